@@ -1,0 +1,63 @@
+// Shared widths, constants and register addresses of the receiver front end.
+package bsr_pkg;
+
+  // SAMPLE FORMATS
+  localparam int SAMPLE_BITS = 12;
+  localparam int ROT_BITS = 16;
+  localparam int INTERP_BITS = 20;
+  localparam int FFT_BITS = 18;
+
+  // LOOP TIMING, IN SAMPLES OF ONE CHAIN
+  localparam int AGC_DELAY = 8;
+  localparam int FOLD_AT = 32;
+  localparam int OFFSET_BITS = 13;
+
+  // LOOP STATE WIDTHS
+  localparam int GAIN_BITS = 16;
+  localparam int PHASE_BITS = 24;
+  localparam int FREQ_BITS = 24;
+  localparam int MU_BITS = 16;
+  localparam int MU_INDEX_BITS = 5;
+  localparam int DELTA_BITS = 17;
+  localparam logic [GAIN_BITS-1:0] GAIN_UNITY = 16'h1000;
+
+  // CONTEXT WORD FIELDS
+  localparam int CTX_BITS = 256;
+  localparam int CTX_G_LSB = 0;
+  localparam int CTX_P_LSB = 16;
+  localparam int CTX_FQ_LSB = 40;
+  localparam int CTX_FI_LSB = 64;
+  localparam int CTX_MU_LSB = 88;
+  localparam int CTX_TI_LSB = 104;
+
+  // SCHEDULE ENTRY FIELDS
+  localparam int SCHED_STATE_LSB = 0;
+  localparam int SCHED_PRIOR_EN = 8;
+
+  // REGISTER ADDRESSES
+  localparam logic [15:0] REG_ID = 16'h0000;
+  localparam logic [15:0] REG_CTRL = 16'h0004;
+  localparam logic [15:0] REG_STATUS = 16'h0008;
+  localparam logic [15:0] REG_SCHED_LEN = 16'h000C;
+  localparam logic [15:0] REG_SCHED_SET = 16'h0010;
+  localparam logic [15:0] REG_FFT_CFG = 16'h0014;
+  localparam logic [15:0] REG_AGC_CFG = 16'h0018;
+  localparam logic [15:0] REG_FREQ_CFG = 16'h001C;
+  localparam logic [15:0] REG_TIME_CFG = 16'h0020;
+  localparam logic [15:0] REG_CP_THRESH = 16'h0024;
+  localparam logic [15:0] REG_OVF0 = 16'h0028;
+  localparam logic [15:0] REG_OVF1 = 16'h002C;
+  localparam logic [15:0] REG_REFUSE_COUNT = 16'h0030;
+  localparam logic [31:0] ID_VALUE = 32'h4253_5201;
+
+  // MEMORY WINDOWS
+  localparam logic [15:0] WIN_SCHED = 16'h1000;
+  localparam logic [15:0] WIN_CTX = 16'h2000;
+  localparam logic [15:0] WIN_PROF = 16'h4000;
+
+  // AXI RESPONSES
+  localparam logic [1:0] RESP_OKAY = 2'b00;
+  localparam logic [1:0] RESP_SLVERR = 2'b10;
+  localparam logic [1:0] RESP_DECERR = 2'b11;
+
+endpackage
