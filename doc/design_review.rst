@@ -1,0 +1,155 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it and had only the
+requirements and the plan. They worked concrete cases through it and reported faults they could
+show. A second review of the plan added cases R2-1 to R2-6. Each row gives the failing case, its
+severity, the fix or the reason for none, and the test or run that covers it. "Planned" means the
+test is written into the plan but has not run on the design yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - DR-1
+     - serious
+     - Four FIFO macros of 28 um in one column with 10 um halos need 142 um in a 138.75 um core.
+     - Each chain's pair abuts end to end, 10 um between chains, a 122 um column 14 um inside the
+       west edge, pins east.
+     - Floorplan check in CI (``scripts/check_floorplan.py``): macros inside the core, legal,
+       oriented as planned. Planned.
+   * - DR-2
+     - serious
+     - 10 um halos on every macro side block 38% of the core; rows reach 80 to 97% after scan and
+       repair.
+     - 10 um on the pin face only, 2 um elsewhere, pairs back to back; free-row density checked
+       at freeze with room for about 1,600 hold buffers.
+     - Placement run record: free-row density and placed utilization. Planned.
+   * - DR-3
+     - serious
+     - A solid M7 keep-out over the east third leaves 74 um fed sideways on M6; the delay-profile
+       stores alone use 1.2 to 2.0% of the 3% IR budget.
+     - Vertical keep-out bands, 56 tracks in every 168, repeating across the width; grid
+       connections in the free two thirds.
+     - signoff ir at 3%; CI layout check that M7 has no signal or via in a band. Planned.
+   * - DR-4
+     - serious
+     - An LVT tree plus ICG, OR and test mux gives about 410 ps of clk_core insertion against
+       350, and 443 ps for clk_cfg against 420.
+     - Every clock cell SLVT, only two cells before the tree; a clock-tree trial on the first
+       placed database measures insertion per stage.
+     - Own insertion and skew script, per mode and corner. Planned.
+   * - DR-5
+     - serious
+     - The side pipe took gain and phase at the FIFO read but the tag was made later, so the first
+       samples after a strobe mixed old gain and phase with new mu.
+     - The tag is made at the FIFO read and the side pipe selects its bank from it.
+     - Bench run ``strobes``: every state change falls on the tagged sample, checked against the
+       model.
+   * - DR-6
+     - serious
+     - Loop updates counted core cycles, so bubbles placed by the clk_fe phase changed the
+       outputs by one AGC step; no bit-exact model was possible.
+     - Every update takes effect at a fixed count of the chain's samples (AGC delay 8, folds at
+       sample 32).
+     - Bench run ``phase``: the same input at two clk_fe phases gives identical outputs, equal to
+       the model's.
+   * - DR-7
+     - serious
+     - ``clk_sel`` reversed within the synchronizer window enabled both sources and gave clk_core
+       pulses down to nearly zero.
+     - Request register on clk_b that changes only when the mux is idle; settled selection on
+       ``clk_sel_ack``.
+     - Bench run ``clkswitch``: 50 switches each way plus reversals; narrowest pulse, switch
+       length, lost samples.
+   * - DR-8
+     - serious
+     - A short ``rst_core_n`` cleared the read pointer while writing went on, so stale entries
+       reached the FFT for about 12.7 us; a clk_fe reset alone made a pointer jump across the
+       synchronizer.
+     - Flush by request and acknowledge; pointers outside the domain resets, cleared only while
+       both sides are held; release waits for the far side.
+     - Bench run ``resets``: each domain reset alone, short and long, mid-traffic; no stale or
+       duplicated sample.
+   * - DR-9
+     - serious
+     - A strobe before the shadow load completed swapped in the outgoing state and wrote another
+       TRP's state back; a strobe right after a core reset wrote reset values over a trained entry.
+     - No swap on an early strobe; the active bank is written back to its own entry; banks
+       invalid after reset are never written back; outgoing state in a write-back register.
+     - Bench run ``strobes``: early, duplicated and post-reset strobes; context stores checked
+       against the model.
+   * - DR-10
+     - serious
+     - A port register reset synchronously accepted a word in the edge that discarded it; an AXI
+       write accepted just before ``rst_cfg_n`` got no response.
+     - Ports drop ready and valid one cycle before their logic is reset; AXI handshake and response
+       logic on ``rst_n`` only.
+     - Bench run ``resets`` with resets in every phase of a ce_upd and an AXI transfer.
+   * - DR-11
+     - minor
+     - The offered load is 925.18 per kcycle against a goal of 925, so clock rounding or a window
+       that includes the fill fails a correct design, and a small loss passes.
+     - Exact periods, a steady window, and ``lost_samples`` held at 0.
+     - Bench run ``workload``: ``FIGURE samples_per_kcycle`` and ``FIGURE lost_samples``.
+   * - DR-12
+     - minor
+     - Side by side, the eastern delay-profile store's pins opened into the western store's halo.
+     - Back to back, the eastern store mirrored to face the port channel.
+     - Floorplan check in CI (orientation). Planned.
+   * - DR-13
+     - minor
+     - A centred north row left no room for the config block and came within 2 um of the
+       delay-profile pair.
+     - Row moved west of centre; config block beside it under the AXI pins.
+     - Floorplan check in CI (pin sides, spacing). Planned.
+   * - DR-14
+     - minor
+     - Overflow counts and flush requests crossed domains with no synchronizer or exception.
+     - Counts travel as toggle events into clk_core counters; every crossing has set_max_delay
+       and set_false_path -hold.
+     - signoff crossings and constrained. Planned.
+   * - R2-1
+     - serious
+     - Chains read on separate decisions could tag pairs 100 and 101, so the polarizations started
+       a symbol zero or two samples apart from symbol to symbol.
+     - One common read decision for both chains, chain 1 one slot behind, one tag decision for
+       both; the latency becomes 12 to 15 cycles, within 16.
+     - Bench runs ``workload`` and ``strobes``: both chains' tags on the same pair.
+   * - R2-2
+     - serious
+     - Queued AGC updates from the old TRP were added to the new TRP's gain after a swap.
+     - Deltas computed before a swap go to the outgoing state's write-back gain.
+     - Bench run ``strobes`` against the model, which applies the rule.
+   * - R2-3
+     - serious
+     - ``clk_sel`` reversed during a switch while clk_a was stopped left the mux waiting for clk_a
+       edges forever.
+     - Interface rules: ``clk_sel`` held until ``clk_sel_ack`` equals it; clk_a stops only after
+       a completed switch to clk_b.
+     - Interface specification, Clock switching; bench run ``clkswitch`` obeys and checks the
+       rules.
+   * - R2-4
+     - serious
+     - The reset synchronizer's asynchronous clear reached running logic as data inside its setup
+       window.
+     - Two plain flops after each reset synchronizer; every synchronous reset, port shut-off and
+       status comes from the second or a later stage.
+     - Bench run ``resets``; signoff crossings (reset scheme). Planned for signoff.
+   * - R2-5
+     - serious
+     - An estimator that withheld ``ce_prior_ready`` until its update was taken deadlocked with
+       updates that waited for the prior reads.
+     - ``ce_upd_ready`` never depends on ``ce_prior_ready``; update has priority at the store.
+     - Bench run ``ce_backpressure`` with that estimator.
+   * - R2-6
+     - serious
+     - After a refused strobe or a core reset the schedule pointer could stay one symbol off for
+       good.
+     - The pointer advances on every strobe; ``SCHED_SET`` realigns it at the next strobe.
+     - Bench run ``strobes`` (refused and duplicated strobes, then ``SCHED_SET``).

@@ -1,0 +1,453 @@
+Yerupaja-BSR interface specification
+====================================
+
+This is what the block shows at its ports and registers. A testbench can be written from it and
+from the arithmetic in the specification (``doc/spec.rst``, sections Arithmetic and Loops) without
+reading the RTL. Times are in cycles of the named clock. Where two requests can meet on one
+address or resource, the outcome is given below, or it is stated that the order is free.
+
+Ports
+-----
+
+.. list-table:: Clocks, resets and test (south edge)
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``clk_a``
+     - in
+     - 1
+     - main PLL clock, 1062.5 MHz
+   * - ``clk_b``
+     - in
+     - 1
+     - reference PLL clock, 491.52 MHz, always running
+   * - ``clk_sel``
+     - in
+     - 1
+     - asynchronous; 1 selects clk_a for clk_core
+   * - ``clk_sel_ack``
+     - out
+     - 1
+     - asynchronous; the settled selection
+   * - ``rst_n``
+     - in
+     - 1
+     - asynchronous power-on reset of the whole block, active low
+   * - ``rst_core_n``
+     - in
+     - 1
+     - asynchronous reset of the clk_core domain, active low
+   * - ``scan_clk``
+     - in
+     - 1
+     - test clock, 200 MHz in shift
+   * - ``scan_en``
+     - in
+     - 1
+     - scan shift enable, 0 in functional modes
+   * - ``test_mode``
+     - in
+     - 1
+     - selects scan_clk at every clock root, 0 in functional modes
+   * - ``scan_in[7:0]``
+     - in
+     - 8
+     - scan chain inputs
+   * - ``scan_out[7:0]``
+     - out
+     - 8
+     - scan chain outputs (0 in the RTL, chains are stitched in the layout)
+
+.. list-table:: Front-end ingress (west edge, clk_fe)
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``clk_fe``
+     - in
+     - 1
+     - front-end clock, 122.88 MHz
+   * - ``rst_fe_n``
+     - in
+     - 1
+     - asynchronous reset of the clk_fe domain, active low
+   * - ``fe0_valid``, ``fe1_valid``
+     - in
+     - 1
+     - a word of four samples for chain 0 or 1 in this cycle
+   * - ``fe0_data``, ``fe1_data``
+     - in
+     - 96
+     - sample k (k = 0 first) in bits 24k+23:24k, I in the low 12 bits, Q in the high 12 bits
+
+There is no ready. A word is accepted when valid is 1, the chain is enabled, the clk_fe domain
+is out of reset and no flush is running. A word that arrives while the chain's FIFO is full is
+dropped and counted in ``OVF0`` or ``OVF1``. Words that arrive while the domain is in reset, a
+flush runs or the chain is disabled are dropped and not counted.
+
+.. list-table:: FFT and channel estimator (east edge, clk_core)
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``clk_core_out``
+     - out
+     - 1
+     - forwarded clk_core
+   * - ``fft_valid``
+     - out
+     - 1
+     - a corrected sample in this cycle
+   * - ``fft_chain``
+     - out
+     - 1
+     - its chain
+   * - ``fft_sym_start``
+     - out
+     - 1
+     - the first sample of a symbol
+   * - ``fft_data``
+     - out
+     - 36
+     - I in bits 17:0, Q in bits 35:18, 18-bit signed
+   * - ``ce_prior_valid``, ``ce_prior_ready``
+     - out, in
+     - 1
+     - prior word handshake
+   * - ``ce_prior_data``
+     - out
+     - 128
+     - delay-profile word
+   * - ``ce_prior_chain``, ``ce_prior_state``, ``ce_prior_index``
+     - out
+     - 1, 6, 2
+     - which word
+   * - ``ce_upd_valid``, ``ce_upd_ready``
+     - in, out
+     - 1
+     - update word handshake
+   * - ``ce_upd_data``
+     - in
+     - 128
+     - new delay-profile word
+   * - ``ce_upd_chain``, ``ce_upd_state``, ``ce_upd_index``
+     - in
+     - 1, 6, 2
+     - which word
+
+The FFT has no ready and must take every sample. Both handshakes follow the AXI rule: a word
+moves in a cycle in which valid and ready are both 1, and valid holds with its data until then.
+
+.. list-table:: Slot timer and AXI4-Lite (north edge)
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``sym_strobe``
+     - in
+     - 1
+     - clk_core; a one-cycle pulse at each symbol boundary
+   * - ``rst_cfg_n``
+     - in
+     - 1
+     - asynchronous reset of the clk_cfg registers, active low
+   * - ``clk_cfg_out``
+     - out
+     - 1
+     - forwarded clk_cfg; the AXI ports are timed against it
+   * - ``axi_aw*``, ``axi_w*``, ``axi_b*``, ``axi_ar*``, ``axi_r*``
+     - 
+     - 
+     - AXI4-Lite slave, 16-bit address, 32-bit data, write strobes, no protection bits
+
+Output timing is in the constraints (``constraints/``): FFT, channel-estimator ports and strobe at
+45% of the clk_core period, AXI at 55% of the clk_cfg period, the front end at 3.3 ns of clk_fe.
+
+Corrected samples
+-----------------
+
+Each chain's samples leave in their input order with no loss and no duplicate while the domains
+are out of reset. Chain 0 leaves in even slots and chain 1 in odd slots of the core cycle count,
+and the two chains stay on the same sample pair: chain 1's sample of a pair leaves one cycle after
+chain 0's. With both chains enabled, sample pair p of chain 0 and sample pair p of chain 1 leave
+within the same four cycles.
+
+Latency. A read takes two samples of each enabled chain. With cycle 0 the cycle of the read, the
+samples reach ``fft_valid`` in cycle 12 (chain 0, first), 13 (chain 1, first), 14 (chain 0,
+second) and 15 (chain 1, second). The latency from FIFO read to FFT port is therefore 12 to 15
+cycles, within the FFT's window alignment limit of 16. A sample waits in the FIFO for at most 4
+cycles once both chains hold a half-entry (two samples), plus the two-flop synchronization of the
+write pointer.
+
+The values follow the arithmetic of the specification with the loop state of the sample's TCI
+state.
+
+Symbol strobe
+-------------
+
+``sym_strobe`` is registered at the port. The first read after the registered strobe carries the
+tag: its first sample in each enabled chain has ``fft_sym_start`` = 1. Loop state changes on
+exactly that sample in both chains. A strobe while the core domain is in reset is ignored.
+
+At each tag the engine decides:
+
+- **swap**, if the shadow load for the next schedule entry has completed and names another state:
+  the shadow state becomes active on the tagged sample;
+- **carry-over**, if the next entry names the state that is already active: nothing is swapped or
+  reloaded;
+- **refused**, if the shadow load has not completed: no swap, ``STATUS.refused`` is set and
+  ``REFUSE_COUNT`` counts up.
+
+In every case the schedule pointer advances (to ``SCHED_SET``'s index if one is pending, else to
+the next entry modulo ``SCHED_LEN``) and the next load starts for the new pointer. A refused strobe
+therefore skips its entry, and the active state keeps running for one more symbol and is later
+written back to its own entry. ``fft_sym_start`` is 1 on the tagged samples in all three cases.
+
+.. list-table:: Strobe cases
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - same state twice (A, A)
+     - carry-over; no write-back, no load; the loops continue
+   * - A, B, A
+     - A is written back before A is loaded again, so the second A starts from the first A's final
+       state
+   * - early strobe (before the load completed)
+     - refused
+   * - duplicated strobe (two strobes before one load completed)
+     - the first may swap, the second is refused; the pointer moves by two, and ``SCHED_SET``
+       realigns it
+   * - strobe in the first cycle after a core reset
+     - refused, because nothing is loaded; invalid banks are never written back
+   * - two strobes before one read (no input)
+     - one tag; the pending flag is set once
+
+Minimum strobe spacing. A strobe is accepted only after the write-back and the next load, which
+complete within 48 samples of each chain after a swap at full rate. The strobes must be at least
+128 samples of each chain apart for every strobe to be accepted. Symbols are at least 1096 samples
+long.
+
+Loop update delays
+------------------
+
+Counted in samples of one chain, independent of bubbles and clock phases:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Update
+     - Takes effect on
+   * - AGC delta from sample n
+     - sample n + 8
+   * - swap of a tagged sample
+     - the tagged sample
+   * - frequency and timing folds of symbol k-1
+     - sample 32 of symbol k (the tagged sample is sample 0)
+   * - context write-back after a swap
+     - after sample 32 of the symbol has left the FFT port, before the next load
+   * - shadow load
+     - after the write-back
+
+AGC deltas computed from samples before a swap are added to the outgoing state's write-back gain,
+never to the new state's gain.
+
+Channel-estimator ports
+-----------------------
+
+After every tag that swaps or carries over, when the new schedule entry has its prior enable set,
+the four prior words of the new state are sent on ``ce_prior_*``: chain 0 index 0 to 3, then
+chain 1 index 0 to 3. ``ce_prior_state`` is the TCI state.
+
+An update on ``ce_upd_*`` writes word ``state * 4 + index`` of the chain's delay-profile store.
+``ce_upd_ready`` never depends on ``ce_prior_ready``: a prior word that waits at the port leaves
+the store free for updates, so an estimator that holds ``ce_prior_ready`` low until its update is
+taken does not deadlock. Store priority is update, then prior read, then AXI.
+
+Update against prior read of the same word: a prior word carries every update to that word that
+was accepted at least 4 cycles before its ``ce_prior_valid`` rose. For an update accepted later
+the order is free.
+
+Registers
+---------
+
+Access is over AXI4-Lite on clk_cfg. Responses are OKAY (0), SLVERR (2) while the target's domain
+is in reset, and DECERR (3) for an unmapped address. The block takes one write and one read at a
+time. Every accepted transaction is answered.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ID
+     - RO
+     - 0x42535201
+     - block identifier
+   * - 0x004
+     - CTRL
+     - RW
+     - 0x0000003E
+     - [0] run, [1] agc_en, [2] freq_en, [3] time_en, [5:4] chain_en
+   * - 0x008
+     - STATUS
+     - RO, W1C
+     - 0
+     - [0] refused (W1C), [1] core in reset, [2] front end in reset, [3] flush busy, [4] mu
+       clamped chain 0 (W1C), [5] mu clamped chain 1 (W1C)
+   * - 0x00C
+     - SCHED_LEN
+     - RW
+     - 1
+     - [8:0] schedule length, 1 to 256; 0 acts as 1
+   * - 0x010
+     - SCHED_SET
+     - RW
+     - 0
+     - write [7:0] entry for the symbol after the next strobe, [31] = 1 to request; read [7:0]
+       current pointer, [31] request pending
+   * - 0x014
+     - FFT_CFG
+     - RW
+     - 0x01200002
+     - [1:0] log2(N) - 10 (3 acts as 2), [25:16] CP_LEN
+   * - 0x018
+     - AGC_CFG
+     - RW
+     - 0x00082000
+     - [15:0] AGC_TARGET, [19:16] AGC_SHIFT
+   * - 0x01C
+     - FREQ_CFG
+     - RW
+     - 0x00000604
+     - [4:0] FREQ_KP, [12:8] FREQ_KI
+   * - 0x020
+     - TIME_CFG
+     - RW
+     - 0x00000604
+     - [4:0] TIME_KP, [12:8] TIME_KI
+   * - 0x024
+     - CP_THRESH
+     - RW
+     - 0x00000400
+     - [14:0] CP quantizer threshold
+   * - 0x028
+     - OVF0
+     - RO
+     - 0
+     - [15:0] chain 0 words dropped on a full FIFO, saturating
+   * - 0x02C
+     - OVF1
+     - RO
+     - 0
+     - [15:0] chain 1
+   * - 0x030
+     - REFUSE_COUNT
+     - RO
+     - 0
+     - [15:0] refused strobes, saturating
+
+Unlisted bits read as 0 and ignore writes. Registers take their reset values on ``rst_n`` or
+``rst_cfg_n``. ``OVF0``, ``OVF1``, ``REFUSE_COUNT`` and the schedule pointer are core-domain state
+and clear on ``rst_n`` or ``rst_core_n``.
+
+Memory windows
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Window
+     - Word
+   * - 0x1000 + 8e + 4w
+     - schedule entry e (0 to 255)
+     - w = 0, 1 (bits 31:0, 63:32)
+   * - 0x2000 + 0x800c + 0x20s + 4w
+     - context of state s (0 to 63), chain c
+     - w = 0 to 7
+   * - 0x4000 + 0x1000c + 0x10r + 4w
+     - delay-profile row r = 4s + index, chain c
+     - w = 0 to 3
+
+A window write is a read-modify-write of the macro word in clk_core, under the write strobes. A
+window access answers SLVERR while the core domain is in reset.
+
+Collisions:
+
+- AXI and the engine on one context entry: the engine goes first in any cycle. An AXI write to the
+  entry of a state that is active, being loaded or waiting for write-back is overwritten by the
+  write-back. Software writes a context while ``CTRL.run`` is 0, or for a state that is not
+  in use.
+- AXI and the engine on one schedule entry: the engine goes first. An entry written before the
+  engine reads it is used; the order against a read in progress is free.
+- AXI and ``ce_upd`` or a prior read on one delay-profile word: update first, then prior read, then
+  AXI. The order between an AXI write and a prior read of the same word is free.
+
+Resets
+------
+
+Each reset is asynchronous at its pin and released on its domain's clock through a
+synchronizer, so the release takes effect three to four cycles of that clock after the pin rises.
+Ports stop accepting one cycle before the logic behind them is reset, and a word already accepted
+completes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Clears
+     - Ports during it
+     - After it
+   * - ``rst_n``
+     - everything, the clock unit included; clk_b is selected
+     - every valid and ready 0; ``clk_sel_ack`` 0; AXI not ready
+     - registers at reset values; engine idle until ``CTRL.run``
+   * - ``rst_core_n`` alone
+     - core logic, loop state (active and shadow banks invalid), schedule pointer, counters; the
+       FIFOs are flushed
+     - ``fft_valid``, ``ce_prior_valid``, ``ce_upd_ready`` 0; ``sym_strobe`` ignored; window
+       accesses answer SLVERR
+     - the first strobe before a completed load is refused; no stale or duplicated sample
+       reaches the FFT port
+   * - ``rst_fe_n`` alone
+     - the write side; both FIFOs of each chain are flushed
+     - front-end words dropped, not counted
+     - accepted words flow again once the flush has completed (``STATUS.flush_busy`` 0)
+   * - ``rst_cfg_n`` alone
+     - the registers
+     - AXI still accepts and answers SLVERR
+     - registers at reset values
+
+The AXI handshake and response logic is reset by ``rst_n`` only, so a transaction accepted before
+``rst_cfg_n`` or ``rst_core_n`` is always answered.
+
+Clock switching
+---------------
+
+After ``rst_n`` clk_core runs from clk_b and ``clk_sel_ack`` is 0. To switch, the power controller
+sets ``clk_sel`` and holds it until ``clk_sel_ack`` equals it. A switch completes within four
+cycles of the old source and four cycles of the new one, counted from the request register. No
+clk_core pulse is narrower than 0.47 ns, and no ingress sample is lost.
+
+Rules for the power controller:
+
+- ``clk_sel`` must not select clk_a unless clk_a is running.
+- ``clk_sel`` is held until ``clk_sel_ack`` equals it. A change in the meantime waits until the
+  current switch has finished, and is then taken as a new request.
+- clk_a may be stopped only when ``clk_sel`` and ``clk_sel_ack`` are both 0, after a completed
+  switch to clk_b. A switch that is left half-done with clk_a stopped stops clk_core until
+  ``rst_n``.

@@ -1,0 +1,634 @@
+Yerupaja-BSR specification
+==========================
+
+Yerupaja-BSR is the beam-switch receiver front end of an FR2 handset modem. It takes the two
+receive chains of the active antenna module (both polarizations), corrects gain, frequency and
+timing for the transmission point (TRP) that serves each symbol, and hands one interleaved,
+corrected sample stream to the FFT. Loop state is kept per TCI state and swapped at each symbol
+strobe, so the corrections follow the serving beam as it moves between TRPs from slot to slot.
+
+The block is one flat level in ASAP7 with 11 SRAM macros and about 50,000 cells. One routed
+layout closes three modes: ``func_a`` (clk_core at 1062.5 MHz), ``func_b`` (491.52 MHz, main PLL
+off) and ``shift`` (full scan at 200 MHz). The port-level behaviour, register map and every
+ordering rule are in the interface specification (``doc/interface.rst``). This document covers
+the architecture, the arithmetic and the physical plan, and derives the main budgets.
+
+Function
+--------
+
+Each chain delivers four 12-bit complex samples per clk_fe cycle (122.88 MHz), which is
+491.52 Msps per chain in func_a. The samples cross into clk_core through a dual-clock FIFO per
+chain and then share one correction path that carries one complex sample per core cycle. Even
+slots belong to chain 0 and odd slots to chain 1, and a slot without a sample is a bubble.
+
+The correction path applies, in order:
+
+- AGC gain and NCO phase rotation, as one complex multiply by ``G * exp(j*theta)``;
+- a fractional-delay interpolator with ``INTERP_TAPS`` taps (6 by default, 4 to 8 legal);
+- rounding and saturation to 18-bit I and Q at the FFT port.
+
+Three loops close around it:
+
+- AGC, updated every sample from the output power, with a fixed delay of 8 samples;
+- frequency, updated once per symbol from the cyclic-prefix (CP) correlation;
+- timing, updated once per symbol from an early-late error.
+
+A per-symbol TCI schedule names the TCI state of every symbol. At each symbol strobe the context
+engine swaps the shadow and active loop state of both chains, writes the outgoing state back to
+its context store, loads the state of the following symbol into the shadows, and streams the
+channel estimator's delay-profile prior for the new state.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Job
+     - Clock
+   * - ``bsr_ingress`` (x2)
+     - input registers, dual-clock FIFO on two 64x64 two-clock macros, overflow count
+     - clk_fe / clk_core
+   * - ``bsr_issue``
+     - common read decision for both chains, slot assignment, strobe register, symbol-start tag,
+       sample offset and fold marker
+     - clk_core
+   * - ``bsr_rotator``
+     - gain, phase and frequency state, side pipe (sine table and gain multiply), complex multiply
+     - clk_core
+   * - ``bsr_interp``
+     - ``INTERP_TAPS``-tap fractional delay, coefficient table, per-chain delay line
+     - clk_core
+   * - ``bsr_out``
+     - rounding, saturation and the FFT port register
+     - clk_core
+   * - ``bsr_est``
+     - power, CP correlation against the 2-bit CP buffer, early-late timing error
+     - clk_core
+   * - ``bsr_loop``, ``bsr_cordic``
+     - AGC delta, frequency and timing loop filters, CORDIC angle
+     - clk_core
+   * - ``bsr_ctx``
+     - schedule pointer, shadow loads, write-back, prior stream, update port, memory windows
+     - clk_core
+   * - ``bsr_cfg``
+     - AXI4-Lite slave and registers
+     - clk_cfg
+   * - ``bsr_clk``
+     - glitch-free clock mux, divider, test muxes, reset synchronizers
+     - all
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - func_a
+     - func_b
+     - shift
+   * - clk_a
+     - main PLL pin
+     - 1062.5 MHz (941.18 ps)
+     - off
+     - mux flops only
+   * - clk_b
+     - reference PLL pin, always on
+     - 491.52 MHz
+     - 491.52 MHz
+     - mux flops only
+   * - clk_core
+     - glitch-free mux of clk_a and clk_b
+     - clk_a
+     - clk_b
+     - scan_clk
+   * - clk_cfg
+     - divide-by-2 of clk_core
+     - 531.25 MHz
+     - 245.76 MHz
+     - scan_clk
+   * - clk_fe
+     - front-end pin
+     - 122.88 MHz
+     - 122.88 MHz
+     - scan_clk
+   * - scan_clk
+     - test pin
+     - unused
+     - unused
+     - 200 MHz
+
+The clock mux has, per source, a two-flop synchronizer on the falling edge of that source and an
+ICG. One OR3 gate combines the two gated sources and the gated test clock, so only two cells stand
+between a pin and the clk_core tree. The power controller drives ``clk_sel`` (1 selects clk_a). It
+is synchronized into clk_b and held in a request register that takes a new value only when the mux
+is idle, so a reversal during a switch waits for the switch to finish and both sources are never
+enabled together. The settled selection is reported on ``clk_sel_ack``.
+
+clk_cfg is a toggle flop on clk_core followed by a clock mux cell that also selects scan_clk in
+test mode. The generated clock is defined on that cell's output. Core and cfg paths are
+synchronous 2:1 and timed. clk_core and clk_cfg are forwarded on ``clk_core_out`` and
+``clk_cfg_out``.
+
+Every mode uses clock gating. The ICGs inserted by synthesis have their test enable on
+``scan_en``.
+
+Data flow and pipeline
+----------------------
+
+Both chains are read on one common decision. In the cycle before a read slot, ``bsr_issue``
+reads both enabled chains when each of them has a two-sample half-entry ready. This keeps the two
+polarizations aligned on the same sample pair, so a symbol starts on the same pair in both chains.
+A disabled chain (``CTRL.chain_en``) takes no part in the decision.
+
+The symbol strobe is registered at the port. The first read after it tags the first sample of that
+read in both chains. The tag is the definition of "the first sample after the strobe": gain,
+phase, mu and the estimators all change on exactly that sample.
+
+The pipeline, counted from the cycle in which the FIFO read is issued (cycle 0):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - chain 0, first sample
+     - chain 1, first sample
+     - chain 0, second sample
+     - chain 1, second sample
+   * - side pipe (descriptors)
+     - 0
+     - 1
+     - 2
+     - 3
+   * - issued sample
+     - 2
+     - 3
+     - 4
+     - 5
+   * - rotator output
+     - 6
+     - 7
+     - 8
+     - 9
+   * - interpolator output
+     - 10
+     - 11
+     - 12
+     - 13
+   * - FFT port
+     - 12
+     - 13
+     - 14
+     - 15
+
+The latency from FIFO read to FFT port is therefore 12 + c + 2h cycles for chain c and half h,
+12 to 15 cycles against the required 16. The second sample of a read and chain 1 wait in the issue
+registers, which costs three cycles over the bare path and keeps the two chains one slot apart.
+
+Reads come at most once every four cycles, so each chain has a capacity of two samples per four
+cycles, 531.25 Msps in func_a against 491.52 Msps offered. The correction path is busy in 92.5% of
+the core cycles at the full func_a rate, and 925.18 samples per 1000 cycles reach the FFT port.
+
+Arithmetic
+----------
+
+All arithmetic is two's complement. ``>>>`` is an arithmetic right shift (floor). ``sat_w``
+clamps to the signed w-bit range and ``usat_w`` to ``[0, 2^w - 1]``.
+
+.. list-table:: Formats
+   :header-rows: 1
+
+   * - Quantity
+     - Bits
+     - Scale
+   * - input sample I, Q
+     - 12 signed
+     - integer
+   * - rotator output y
+     - 16 signed
+     - same as input
+   * - interpolator output z
+     - 20 signed
+     - input x 16
+   * - FFT port F
+     - 18 signed
+     - same as input
+   * - gain G
+     - 16 unsigned
+     - 1.0 = 0x1000
+   * - phase P
+     - 24 unsigned
+     - turns x 2^24
+   * - frequency FQ, integrator FI
+     - 24 signed
+     - turns per sample x 2^24
+   * - mu MU
+     - 16 unsigned
+     - sample fraction x 2^16
+   * - timing integrator TI
+     - 24 signed
+     - mu units x 2^8
+
+Rotator
+~~~~~~~
+
+The sine table holds ``Q[k] = round(2047 * sin(pi * k / 512))`` for k = 0 to 256. The index is
+``i = P[23:14]`` with quadrant ``q = i[9:8]`` and ``r = i[7:0]``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - q
+     - sin
+     - cos
+   * - 0
+     - Q[r]
+     - Q[256 - r]
+   * - 1
+     - Q[256 - r]
+     - -Q[r]
+   * - 2
+     - -Q[r]
+     - -Q[256 - r]
+   * - 3
+     - -Q[256 - r]
+     - Q[r]
+
+The side pipe forms ``cr = (G * cos) >>> 12`` and ``ci = (G * sin) >>> 12``. The sample path then
+computes::
+
+   y_I = sat16((x_I * cr - x_Q * ci + 1024) >>> 11)
+   y_Q = sat16((x_I * ci + x_Q * cr + 1024) >>> 11)
+
+and the phase advances by FQ after every sample of the chain, modulo 2^24.
+
+Interpolator
+~~~~~~~~~~~~
+
+The coefficient table has 32 phases selected by ``MU[15:11]``. Each row is a Blackman-windowed
+sinc over ``INTERP_TAPS`` taps, centred at ``INTERP_TAPS/2 - 1 + m/32`` samples, scaled by 4096
+and rounded, with the largest tap adjusted so that the row sums to exactly 4096. The generator in
+``model/tables.py`` defines it, and the RTL table is generated from the same code. For chain
+samples ``y(n)``::
+
+   z(n) = sat20((sum over j of h_j(m) * y(n - j)) >>> 8)
+   F(n) = sat18((z(n) + 8) >>> 4)
+
+Samples before the first one after a core reset count as zero.
+
+Loops
+-----
+
+Every loop update takes effect at a fixed count of that chain's samples. Bubbles fall where the
+phase of clk_fe against clk_core puts them, so no loop counts core cycles, and the outputs depend
+only on the input samples and on which sample carries the tag.
+
+Before sample n of a chain is processed, in this order:
+
+#. If n carries a tag with an accepted swap, the active state moves to the write-back (WB)
+   registers and the shadow state becomes active. AGC deltas still queued at that point belong to
+   the old state.
+#. If n is the fold sample of its symbol, the frequency and timing folds are applied (below).
+#. If n >= 8, the AGC delta of sample n - 8 is added to the gain, saturating to 16 bits. A delta
+   of the old state goes to the WB gain and never to the new active gain.
+
+AGC
+~~~
+
+From the rotator output, ``p(n) = usat16((y_I^2 + y_Q^2) >>> 15)`` and
+``delta(n) = (AGC_TARGET - p(n)) >>> AGC_SHIFT``, 17 bits signed, or 0 when the AGC is off. The
+delay of 8 samples covers the longest loop delay: the delta of a sample is ready about 12 cycles
+after its issue, and 8 samples take at least 16 cycles.
+
+Estimates
+~~~~~~~~~
+
+u is the offset of a sample from its symbol's tagged sample. The symbol length is ``N = 2^LOG2N``
+(1024, 2048 or 4096).
+
+- CP correlation. Each component v of y is quantized to two bits: sign s = (v < 0) and magnitude
+  m = (\|v\| >= CP_THRESH), with value (s ? -1 : 1) x (m ? 3 : 1). The codes of samples u = 0 to
+  N - 1 are stored in the chain's CP buffer, 16 samples per 64-bit word. For u = N to
+  N + CP_LEN - 1 the sum ``C = sum of q(y(u)) * conj(q(y(u - N)))`` accumulates in 16 bits per
+  component.
+- Timing error. From the FFT-port values, ``a = F >>> 10`` (8 bits per component) and
+  ``e(n) = a_I(n) * (a_I(n+1) - a_I(n-1)) + a_Q(n) * (a_Q(n+1) - a_Q(n-1))``, summed over the
+  samples of the symbol whose neighbours are in the same symbol (32 bits, wrapping).
+
+Both are latched at the tag that ends the symbol. The stretch from a core reset to the first tag
+gives no estimates.
+
+Folds
+~~~~~
+
+The folds of symbol k-1's estimates apply before the sample at u = 32 of symbol k (the fold
+sample), inside the shortest CP of 72 samples:
+
+- Frequency. ``theta`` is the angle of C in turns x 2^16, from a 14-step vectoring CORDIC
+  (``bsr_cordic``). With ``ferr = theta >>> (LOG2N - 8)``, ``FI' = sat24(FI - (ferr >>> FREQ_KI))``
+  and ``FQ' = sat24(FI' - (ferr >>> FREQ_KP))``.
+- Timing. With ``terr = sat16(E >>> 6)``, ``TI' = sat24(TI + (terr >>> TIME_KI))``,
+  ``step = sat16((TI' >>> 8) + (terr >>> TIME_KP))`` and ``MU' = usat16(MU + step)``.
+
+A fold goes to the WB registers if symbol k started with an accepted swap, and to the active
+registers otherwise. A symbol that ends before its fold sample has no fold.
+
+The CORDIC extends C to 20 bits and shifts it left by 2. A vector in the left half-plane is
+negated and starts at half a turn. Each of the 14 steps rotates towards the x axis by
+``A[i] = round(atan(2^-i) / 2pi x 65536)``. A zero vector gives an angle of 0.
+
+Context engine and schedule
+---------------------------
+
+Each chain has a context store (64 TCI states x 256 bits) and a delay-profile store (64 states x
+4 words of 128 bits). One schedule store holds 256 entries of 64 bits, one per symbol.
+
+.. list-table:: Context word
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 15:0
+     - G
+   * - 39:16
+     - P
+   * - 63:40
+     - FQ
+   * - 87:64
+     - FI
+   * - 103:88
+     - MU
+   * - 127:104
+     - TI
+   * - 255:128
+     - reserved, written back as 0
+
+A schedule entry holds the TCI state in bits 5:0 and the prior enable in bit 8.
+
+The schedule pointer names the entry that is loaded next. At strobe k the active state becomes
+the state of symbol k. The engine then waits until the outgoing state is final, writes it back,
+reads the schedule entry of symbol k+1 and loads the shadows from the context stores. Loop state
+lives in the unit that uses it, as an active and a shadow copy per chain. Each unit swaps when the
+tagged sample reaches it, so the strobe is a tag in the stream and no single net loads all the
+loop registers.
+
+- If symbol k+1 uses the state that is already active, nothing is loaded and the active state
+  carries over.
+- A load never starts before the write-back of the same chain has completed, which covers
+  A-B-A.
+- A strobe that comes before the shadow load has completed causes no swap. The active state keeps
+  running and is later written back to its own entry, the pending load is cancelled, and the
+  refusal is counted.
+- After a core reset both banks are invalid until a load has completed, and an invalid bank is
+  never written back.
+- The pointer advances on every strobe, accepted or refused. Software can move it with
+  ``SCHED_SET``, which takes effect at the next strobe.
+
+The write-back waits for the outgoing state to be final: the last AGC delta of the old state
+comes 8 samples after the swap, and the folds at 32 samples. The whole sequence completes within
+about 48 samples of each chain after an accepted swap, so strobes must be at least 128 samples of
+each chain apart. Real symbols are at least 1096 samples long.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Size (um)
+     - Count
+     - Use
+   * - ingress FIFO
+     - fakeregfile_64x64
+     - 8.36 x 28
+     - 4
+     - two per chain, write clk_fe, read clk_core, write mask used
+   * - context store
+     - fakeram7_64x256
+     - 33.25 x 46.8
+     - 2
+     - 64 TCI states x 256 bits
+   * - delay-profile store
+     - fakeram_256x128
+     - 16.72 x 84
+     - 2
+     - 64 states x 4 words
+   * - CP buffer
+     - fakeram_256x64
+     - 16.72 x 42
+     - 2
+     - 4096 samples at 2-bit I and Q
+   * - TCI schedule
+     - fakeram_256x64
+     - 16.72 x 42
+     - 1
+     - one entry per symbol
+
+Each macro sits behind a wrapper and has its own behavioural model, written to its LEF and
+Liberty pins (``rtl/macros``). The kit's models do not fit those pins for the register file and
+OR the written data into the old word. The Liberty views are typical only, so they carry a 10%
+derate, and every figure that rests on them is an estimate. Macro outputs are registered before
+any logic.
+
+Resets
+------
+
+``rst_n`` resets the whole block, the clock unit included. ``rst_fe_n``, ``rst_core_n`` and
+``rst_cfg_n`` each reset one domain. Each reset is asserted asynchronously into a two-flop
+synchronizer in its domain and released on that domain's clock. Two plain flops follow each
+synchronizer, so that every synchronous reset, port shut-off and status bit comes from a stage
+that cannot be metastable. Port shut-off comes one cycle before the logic reset, so a port stops
+accepting before the logic behind it is cleared. Only the synchronizers and the clock unit use
+flops with an asynchronous reset, because the ASAP7 scan flops have none.
+
+The FIFO Gray pointers are outside the domain resets. A domain reset alone flushes both FIFOs of a
+chain with a request and acknowledge handshake in which the core side leads. Both pointers are
+cleared only while the reader is held empty and the writer held off, and the far side's
+acknowledge extends the release. No pointer ever moves by more than one Gray step across a live
+crossing.
+
+Size
+----
+
+.. list-table:: Cell budget (planning estimate, replaced by synthesis figures in runs/)
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+   * - ingress (x2)
+     - 3,000
+   * - issue
+     - 800
+   * - rotator
+     - 9,000
+   * - interpolator at 6 taps
+     - 15,000
+   * - output
+     - 600
+   * - estimators
+     - 7,000
+   * - loops
+     - 5,000
+   * - context engine
+     - 4,500
+   * - config
+     - 3,500
+   * - clock unit
+     - 100
+   * - total
+     - 48,500
+
+The interpolator moves the size most. ``INTERP_TAPS`` is set after the first synthesis to the
+value in 4 to 8 that comes nearest 50,000 cells. The synthesis counts are in the run records.
+
+Floorplan
+---------
+
+The core is a rectangle at 1.6:1, wide side east-west, sized for 52% utilization counted as
+synthesized standard-cell area plus macro area over the core area. The macros take
+4 x 234.1 + 2 x 1556.1 + 2 x 1404.5 + 3 x 702.2 = 8,964 um^2. With the planning estimate of
+7,000 um^2 of cells the core is (8,964 + 7,000) / 0.52 = 30,700 um^2, or about 222 x 139 um. The
+outline is fixed at RTL freeze from the synthesis of the frozen RTL. Until then the flow sizes it
+from the latest synthesis by the same rule.
+
+Data runs from west to east:
+
+- The four FIFO macros stand in one column about 14 um inside the west edge, pins facing east
+  (mirrored). Each chain's two macros abut end to end, chain 0 flush with the north edge and
+  chain 1 below it with 10 um between the pairs, for a column of 122 um. The clk_fe input
+  registers stand in the channel to the west.
+- The issue logic, rotator and interpolator follow eastward through the middle.
+- The two delay-profile stores stand back to back near the east edge. The eastern one is mirrored
+  to face the port channel and the ``ce_*`` pins, the western one faces the context engine.
+- The schedule and the two context stores form a row flush with the north edge, west of centre,
+  above the context engine, ending at least 10 um west of the delay-profile pair. The config block
+  stands east of the row, under the AXI pins and ``sym_strobe``.
+- The CP buffers stand back to back, flush with the south edge in the south-east, beside the
+  estimators. The output stage and the ``fft_*`` pins are in the south-east.
+- The clock unit is a fixed cluster just inside the south edge below the core centre, at the
+  clk_a and clk_b pins.
+
+Every macro has all its pins on one face (M4). The pin face gets a 10 um channel and the other
+sides 2 um. A macro is flush with an edge or at least 14 um from it, so that no short row goes
+without taps. The channels between macros get soft placement blockages. The free rows must keep
+room for about 1,600 hold buffers on SRAM inputs, so their density is checked at freeze, not only
+the core utilization.
+
+.. list-table:: Pin edges
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+   * - west
+     - ``clk_fe``, ``rst_fe_n``, ``fe0_*``, ``fe1_*``
+   * - east
+     - ``fft_*``, ``ce_*``, ``clk_core_out``
+   * - north
+     - ``axi_*``, ``sym_strobe``, ``rst_cfg_n``, ``clk_cfg_out``
+   * - south
+     - ``clk_a``, ``clk_b``, ``clk_sel``, ``clk_sel_ack``, ``rst_n``, ``rst_core_n``,
+       ``scan_*``, ``test_mode``
+
+Routing uses M1 to M7. The top level reserves a third of the M7 tracks over the block for the
+modem's sample bus to the demodulator, as vertical bands over the full height: 56 tracks in every
+168, which is 3.584 um in every 10.752 um. The block routes no signal on M7 inside a band. The
+bands are listed in the integration notes as the top level's reservation.
+
+Power grid
+~~~~~~~~~~
+
+- M1 and M2 rails, M5 vertical and M6 horizontal straps.
+- M8 horizontal and M9 vertical straps at the top, with the block's power pins on M9.
+- M7 carries only the short connections between M6 and M8, outside the bands, so every point
+  of the block has an M8 feed within one band pitch.
+- Macros connect through their M4 pins to M5.
+
+IR budget. The supply at the typical corner is 0.7 V, so 3% is 21 mV per rail. The block is
+flat, so all of it is the block's. The macros are assumed to take 1.5 mW each (single-port) and
+2.0 mW each (two-clock) at 1062.5 MHz, 18.5 mW in all, or 26 mA. The logic power comes from the
+workload's activity in the power run. The drop figures rest on typical-only SRAM views and are
+estimates.
+
+Clock tree
+----------
+
+One clk_core tree below the mux serves both sources, so the skew from the mux to the sinks is the
+same in both modes. Targets are a skew of at most 80 ps and an insertion delay of at most 350 ps
+from the pin, in both modes and at every corner, and at most 420 ps for clk_cfg.
+
+Insertion budget at SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Estimate (ps)
+   * - pin to mux wiring, symmetric for clk_a and clk_b
+     - 15
+   * - ICG and OR3, SLVT, with 5% derate
+     - 55
+   * - tree from the mux to the leaves, SLVT, BUFx12 trunk, clock wires at M5 RC
+     - 260
+   * - total
+     - 330
+
+An LVT tree of this size takes about 300 ps, which would give about 410 ps, so every clock cell
+from the pin to the leaves is SLVT. That is a few hundred cells, well inside the 25% SLVT cap. The
+SRAM clock pins hang on the register tree, so each macro is clocked near its registers. The
+clk_cfg tree starts at the divider in the clock cluster and is balanced to clk_core within about
+30 ps. clk_fe has its own small tree on the west side. A clock-tree trial on the first placed
+database measures the insertion per stage before the clock unit is frozen.
+
+Timing constraints
+------------------
+
+There is one SDC per mode, each assembled from files by clock and by interface
+(``constraints/``). Setup uncertainty is 3% of each period and hold uncertainty 8 ps. Derates are
+5% on cells and nets, early and late, and 10% on the fakeram cells. Port delays count from the mean
+clock arrival at the registers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Budget
+   * - ``fe0_*``, ``fe1_*``
+     - clk_fe
+     - 3.3 ns input delay (max), 0 (min)
+   * - ``fft_*``, ``ce_*``, ``sym_strobe``
+     - clk_core
+     - 45% of the period (424 ps in func_a)
+   * - ``axi_*``
+     - clk_cfg
+     - 55% of the period (1.04 ns in func_a)
+   * - ``scan_*``
+     - scan_clk
+     - 40% of the period
+
+The crossings are the FIFO Gray pointers, the flush request and acknowledge, the clk_sel request,
+the mux enables, ``clk_sel_ack``, the resets and the overflow event toggles. Each has a
+``set_max_delay -ignore_clock_latency`` and a ``set_false_path -hold``. The mux's mode selection is
+case analysis on the mux enables. The asynchronous inputs are bounded by one clk_core period in
+func_a.
+
+Test
+----
+
+Scan uses 8 chains, stitched by placement and balanced within a few flops, shifted at 200 MHz on
+scan_clk. The scan ports are declared in the RTL with the outputs tied low. The clock unit's flops,
+the reset synchronizers and every synchronizer's first stage stay off the chains, and no chain
+ends on a first stage.
+
+Verification
+------------
+
+The reference model (``model/``) is bit-exact for the sample path, the three loops and the context
+engine's visible behaviour, and writes the testbench vectors into ``tests/cases/``. The
+self-checking testbench (``tb/``) is written from this specification and the interface
+specification. Its runs are listed in the design review table with the findings they cover.
