@@ -25,18 +25,19 @@ def sine_rom():
     lines.append(f"  output logic [{SINE_BITS - 1}:0] sine,\n")
     lines.append(f"  output logic [{SINE_BITS - 1}:0] cosine\n")
     lines.append(");\n\n")
-    # constant arrays rather than a case statement, so synthesis builds plain logic and
-    # never folds the index register into a ROM read port
+    # Constant vectors rather than a case statement, so synthesis builds plain logic and
+    # never folds the index register into a ROM read port. The vectors are flat because
+    # Icarus does not take packed array parameters.
     for name, offset in (("sine", lambda r: r), ("cosine", lambda r: 256 - r)):
         table = name.upper()
         lines.append(f"  // {table} TABLE\n")
-        lines.append(f"  localparam logic [255:0][{SINE_BITS - 1}:0] {table} = {{\n")
+        lines.append(f"  localparam logic [{256 * SINE_BITS - 1}:0] {table} = {{\n")
         entries = [f"{SINE_BITS}'d{quarter[offset(r)]}" for r in reversed(range(256))]
         for start in range(0, 256, 8):
             tail = "," if start + 8 < 256 else ""
             lines.append("    " + ", ".join(entries[start:start + 8]) + tail + "\n")
         lines.append("  };\n\n")
-        lines.append(f"  assign {name} = {table}[index];\n\n")
+        lines.append(f"  assign {name} = {table}[index*{SINE_BITS} +: {SINE_BITS}];\n\n")
     lines[-1] = lines[-1].rstrip("\n") + "\n"
     lines.append("\nendmodule\n")
     return "".join(lines)
@@ -51,20 +52,21 @@ def interp_coef():
     lines.append("  input  logic [4:0] phase,\n")
     lines.append(f"  output logic [TAPS-1:0][{COEF_BITS - 1}:0] coef\n")
     lines.append(");\n\n")
-    # constant arrays rather than a case statement, so synthesis builds plain logic and
-    # never folds the phase register into a ROM read port
+    # Constant vectors rather than a case statement, so synthesis builds plain logic and
+    # never folds the phase register into a ROM read port. The vectors are flat because
+    # Icarus does not take packed array parameters.
     for count, taps in enumerate(range(4, 9)):
         table = tables.interp_table(taps)
         keyword = "if" if count == 0 else "end else if"
         lines.append(f"  {keyword} (TAPS == {taps}) begin : g_taps{taps}\n")
-        lines.append(f"    localparam logic [31:0][{taps * COEF_BITS - 1}:0] TABLE = {{\n")
+        lines.append(f"    localparam logic [{len(table) * taps * COEF_BITS - 1}:0] TABLE = {{\n")
         for m in reversed(range(len(table))):
             # tap 0 in the low bits, phase 0 last
             fields = ", ".join(signed_literal(h, COEF_BITS) for h in reversed(table[m]))
             tail = "," if m > 0 else ""
             lines.append(f"      {{{fields}}}{tail}\n")
         lines.append("    };\n")
-        lines.append("    assign coef = TABLE[phase];\n")
+        lines.append(f"    assign coef = TABLE[phase*{taps * COEF_BITS} +: {taps * COEF_BITS}];\n")
     lines.append("  end\n\n")
     lines.append("endmodule\n")
     return "".join(lines)

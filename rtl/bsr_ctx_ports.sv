@@ -121,6 +121,15 @@ module bsr_ctx_ports (
   always_ff @(posedge clk_core) begin
     if (prior_flight[1]) begin
       ce_prior_data <= prof_capture[flight_count[2]];
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (core_rst) begin
+      ce_prior_chain <= 1'b0;
+      ce_prior_state <= 6'd0;
+      ce_prior_index <= 2'd0;
+    end else if (prior_flight[1]) begin
       ce_prior_chain <= flight_count[2];
       ce_prior_state <= flight_state;
       ce_prior_index <= flight_count[1:0];

@@ -120,8 +120,12 @@ module bsr_est
   always_ff @(posedge clk_core) begin
     if (core_rst) begin
       offset <= {OFFSET_MAX, OFFSET_MAX};
-    end else if (y_valid) begin
-      offset[y_chain] <= offset_next;
+    end else begin
+      for (int c = 0; c < 2; c++) begin
+        if (y_valid && y_chain == c[0]) begin
+          offset[c] <= offset_next;
+        end
+      end
     end
   end
 
@@ -168,9 +172,20 @@ module bsr_est
 
   logic [1:0][59:0] gather;
 
+  logic gather_write;
+
+  assign gather_write = qz_valid && store_part && !store_write;
+
+  // Nibbles are written through constant selects, because the synthesis front end
+  // reads a variable chain index with a variable part-select as clearing the other nibbles.
   always_ff @(posedge clk_core) begin
-    if (qz_valid && store_part && !store_write) begin
-      gather[qz_chain][qz_offset[3:0]*4 +: 4] <= qz_code;
+    for (int n = 0; n < 15; n++) begin
+      if (gather_write && !qz_chain && qz_offset[3:0] == 4'(n)) begin
+        gather[0][n*4 +: 4] <= qz_code;
+      end
+      if (gather_write && qz_chain && qz_offset[3:0] == 4'(n)) begin
+        gather[1][n*4 +: 4] <= qz_code;
+      end
     end
   end
 
@@ -262,8 +277,10 @@ module bsr_est
   logic [1:0][63:0] window_word;
 
   always_ff @(posedge clk_core) begin
-    if (rd_valid && rd_read) begin
-      window_word[rd_chain] <= mem_rdata[rd_chain];
+    for (int c = 0; c < 2; c++) begin
+      if (rd_valid && rd_read && rd_chain == c[0]) begin
+        window_word[c] <= mem_rdata[c];
+      end
     end
   end
 
@@ -314,14 +331,18 @@ module bsr_est
   logic [1:0]       cp_started;
 
   always_ff @(posedge clk_core) begin
-    if (cr_valid && cr_tag) begin
-      corr_r[cr_chain] <= 16'd0;
-      corr_q[cr_chain] <= 16'd0;
-      cp_r[cr_chain] <= corr_r[cr_chain];
-      cp_q[cr_chain] <= corr_q[cr_chain];
-    end else if (cr_valid && cr_corr) begin
-      corr_r[cr_chain] <= corr_r[cr_chain] + 16'(term_r);
-      corr_q[cr_chain] <= corr_q[cr_chain] + 16'(term_q);
+    for (int c = 0; c < 2; c++) begin
+      if (cr_valid && cr_chain == c[0]) begin
+        if (cr_tag) begin
+          corr_r[c] <= 16'd0;
+          corr_q[c] <= 16'd0;
+          cp_r[c] <= corr_r[c];
+          cp_q[c] <= corr_q[c];
+        end else if (cr_corr) begin
+          corr_r[c] <= corr_r[c] + 16'(term_r);
+          corr_q[c] <= corr_q[c] + 16'(term_q);
+        end
+      end
     end
   end
 
@@ -331,11 +352,12 @@ module bsr_est
       cp_has <= 2'b00;
       cp_started <= 2'b00;
     end else begin
-      cp_done <= '0;
-      if (cr_valid && cr_tag) begin
-        cp_done[cr_chain] <= 1'b1;
-        cp_has[cr_chain] <= cp_started[cr_chain];
-        cp_started[cr_chain] <= 1'b1;
+      for (int c = 0; c < 2; c++) begin
+        cp_done[c] <= cr_valid && cr_tag && cr_chain == c[0];
+        if (cr_valid && cr_tag && cr_chain == c[0]) begin
+          cp_has[c] <= cp_started[c];
+          cp_started[c] <= 1'b1;
+        end
       end
     end
   end
@@ -371,19 +393,25 @@ module bsr_est
   logic [1:0][1:0] history;   // samples of this symbol seen, up to 2
 
   always_ff @(posedge clk_core) begin
-    if (ta_valid) begin
-      late_i[ta_chain] <= ta_i;
-      late_q[ta_chain] <= ta_q;
-      early_i[ta_chain] <= late_i[ta_chain];
-      early_q[ta_chain] <= late_q[ta_chain];
+    for (int c = 0; c < 2; c++) begin
+      if (ta_valid && ta_chain == c[0]) begin
+        late_i[c] <= ta_i;
+        late_q[c] <= ta_q;
+        early_i[c] <= late_i[c];
+        early_q[c] <= late_q[c];
+      end
     end
   end
 
   always_ff @(posedge clk_core) begin
     if (core_rst) begin
       history <= '0;
-    end else if (ta_valid) begin
-      history[ta_chain] <= ta_tag ? 2'd1 : history[ta_chain] == 2'd2 ? 2'd2 : history[ta_chain] + 2'd1;
+    end else begin
+      for (int c = 0; c < 2; c++) begin
+        if (ta_valid && ta_chain == c[0]) begin
+          history[c] <= ta_tag ? 2'd1 : history[c] == 2'd2 ? 2'd2 : history[c] + 2'd1;
+        end
+      end
     end
   end
 
@@ -446,11 +474,15 @@ module bsr_est
   assign error_term = 18'(tp_i) + 18'(tp_q);
 
   always_ff @(posedge clk_core) begin
-    if (tp_valid && tp_tag) begin
-      error_sum[tp_chain] <= 32'd0;
-      te[tp_chain] <= error_sum[tp_chain];
-    end else if (tp_valid && tp_add) begin
-      error_sum[tp_chain] <= error_sum[tp_chain] + 32'(error_term);
+    for (int c = 0; c < 2; c++) begin
+      if (tp_valid && tp_chain == c[0]) begin
+        if (tp_tag) begin
+          error_sum[c] <= 32'd0;
+          te[c] <= error_sum[c];
+        end else if (tp_add) begin
+          error_sum[c] <= error_sum[c] + 32'(error_term);
+        end
+      end
     end
   end
 
@@ -460,11 +492,12 @@ module bsr_est
       te_has <= 2'b00;
       te_started <= 2'b00;
     end else begin
-      te_done <= '0;
-      if (tp_valid && tp_tag) begin
-        te_done[tp_chain] <= 1'b1;
-        te_has[tp_chain] <= te_started[tp_chain];
-        te_started[tp_chain] <= 1'b1;
+      for (int c = 0; c < 2; c++) begin
+        te_done[c] <= tp_valid && tp_tag && tp_chain == c[0];
+        if (tp_valid && tp_tag && tp_chain == c[0]) begin
+          te_has[c] <= te_started[c];
+          te_started[c] <= 1'b1;
+        end
       end
     end
   end

@@ -107,13 +107,17 @@ module bsr_interp
     end
   end
 
+  logic [1:0][MU_BITS-1:0] load_mu;
+
+  assign load_mu = {load_word[1][CTX_MU_LSB +: MU_BITS], load_word[0][CTX_MU_LSB +: MU_BITS]};
+
   always_ff @(posedge clk_core) begin
     if (core_rst) begin
       shd_mu <= '0;
     end else begin
       for (int k = 0; k < 2; k++) begin
         if (load_valid[k]) begin
-          shd_mu[k] <= load_word[k][CTX_MU_LSB +: MU_BITS];
+          shd_mu[k] <= load_mu[k];
         end
       end
     end
@@ -202,11 +206,13 @@ module bsr_interp
                                        input int digits);
     logic [SUM_BITS:0]   padded;
     logic [SUM_BITS-1:0] magnitude;
+    logic [SUM_BITS-1:0] signs;
     logic                one;
     logic                two;
     logic                neg;
     padded = {multiplier, 1'b0};
     booth_rows = '0;
+    signs = '0;
     for (int k = 0; k < SUM_BITS / 2 - 1; k++) begin
       if (k < digits) begin
         one = padded[2*k+1] ^ padded[2*k];
@@ -214,7 +220,14 @@ module bsr_interp
         neg = padded[2*k+2] & ~(padded[2*k+1] & padded[2*k]);
         magnitude = one ? multiplicand : (two ? multiplicand << 1 : '0);
         booth_rows[k] = (neg ? ~magnitude : magnitude) << (2 * k);
-        booth_rows[digits][2*k] = neg;
+        signs[2*k] = neg;
+      end
+    end
+
+    // sign corrections in the row after the last digit
+    for (int k = 0; k < MAX_ROWS; k++) begin
+      if (k == digits) begin
+        booth_rows[k] = signs;
       end
     end
   endfunction
@@ -233,9 +246,11 @@ module bsr_interp
           next[2*g+1] = ((rows[3*g] & rows[3*g+1]) | (rows[3*g] & rows[3*g+2]) | (rows[3*g+1] & rows[3*g+2])) << 1;
         end
       end
-      for (int j = 0; j < 2; j++) begin
-        if (3 * groups + j < remaining) begin
-          next[2*groups+j] = rows[3*groups+j];
+      for (int g = 0; g <= MAX_ROWS / 3; g++) begin
+        for (int j = 0; j < 2 && 3 * g + j < MAX_ROWS; j++) begin
+          if (g == groups && 3 * g + j < remaining) begin
+            next[2*g+j] = rows[3*g+j];
+          end
         end
       end
       if (remaining > 2) begin
@@ -274,12 +289,8 @@ module bsr_interp
   always_comb begin
     sum_rows_re = '0;
     sum_rows_im = '0;
-    for (int j = 0; j < INTERP_TAPS; j++) begin
-      sum_rows_re[2*j] = tap_re[j][0];
-      sum_rows_re[2*j+1] = tap_re[j][1];
-      sum_rows_im[2*j] = tap_im[j][0];
-      sum_rows_im[2*j+1] = tap_im[j][1];
-    end
+    sum_rows_re[2*INTERP_TAPS-1:0] = tap_re;
+    sum_rows_im[2*INTERP_TAPS-1:0] = tap_im;
   end
 
   // LOW PART OF THE FINAL ADD

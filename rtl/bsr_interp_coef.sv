@@ -8,7 +8,7 @@ module bsr_interp_coef #(
 );
 
   if (TAPS == 4) begin : g_taps4
-    localparam logic [31:0][51:0] TABLE = {
+    localparam logic [1663:0] TABLE = {
       {13'h1fd9, 13'h0ff7, 13'h0030, 13'h0000},
       {13'h1fba, 13'h0fdc, 13'h006a, 13'h0000},
       {13'h1fa3, 13'h0faf, 13'h00ae, 13'h0000},
@@ -42,9 +42,9 @@ module bsr_interp_coef #(
       {13'h0000, 13'h0030, 13'h0ff7, 13'h1fd9},
       {13'h0000, 13'h0000, 13'h0fff, 13'h0000}
     };
-    assign coef = TABLE[phase];
+    assign coef = TABLE[phase*52 +: 52];
   end else if (TAPS == 5) begin : g_taps5
-    localparam logic [31:0][64:0] TABLE = {
+    localparam logic [2079:0] TABLE = {
       {13'h0002, 13'h1fc4, 13'h0ff7, 13'h0046, 13'h1ffd},
       {13'h0004, 13'h1f91, 13'h0fdb, 13'h0097, 13'h1ff9},
       {13'h0005, 13'h1f66, 13'h0fb0, 13'h00f1, 13'h1ff4},
@@ -78,9 +78,9 @@ module bsr_interp_coef #(
       {13'h0000, 13'h1ffd, 13'h0046, 13'h0ff9, 13'h1fc4},
       {13'h0000, 13'h0000, 13'h0000, 13'h0fff, 13'h0000}
     };
-    assign coef = TABLE[phase];
+    assign coef = TABLE[phase*65 +: 65];
   end else if (TAPS == 6) begin : g_taps6
-    localparam logic [31:0][77:0] TABLE = {
+    localparam logic [2495:0] TABLE = {
       {13'h0008, 13'h1fb4, 13'h0ff7, 13'h0056, 13'h1ff7, 13'h0000},
       {13'h000e, 13'h1f72, 13'h0fdf, 13'h00b5, 13'h1fec, 13'h0000},
       {13'h0013, 13'h1f3a, 13'h0fb5, 13'h011e, 13'h1fe0, 13'h0000},
@@ -114,9 +114,9 @@ module bsr_interp_coef #(
       {13'h0000, 13'h1ff7, 13'h0056, 13'h0ff7, 13'h1fb4, 13'h0008},
       {13'h0000, 13'h0000, 13'h0000, 13'h0fff, 13'h0000, 13'h0000}
     };
-    assign coef = TABLE[phase];
+    assign coef = TABLE[phase*78 +: 78];
   end else if (TAPS == 7) begin : g_taps7
-    localparam logic [31:0][90:0] TABLE = {
+    localparam logic [2911:0] TABLE = {
       {13'h1fff, 13'h000e, 13'h1fa9, 13'h0ff9, 13'h0060, 13'h1ff0, 13'h0001},
       {13'h1fff, 13'h001a, 13'h1f5d, 13'h0fe0, 13'h00ca, 13'h1fde, 13'h0002},
       {13'h1ffe, 13'h0025, 13'h1f19, 13'h0fb9, 13'h013d, 13'h1fca, 13'h0004},
@@ -150,9 +150,9 @@ module bsr_interp_coef #(
       {13'h0000, 13'h0001, 13'h1ff0, 13'h0060, 13'h0ff8, 13'h1fa9, 13'h000e},
       {13'h0000, 13'h0000, 13'h0000, 13'h0000, 13'h0fff, 13'h0000, 13'h0000}
     };
-    assign coef = TABLE[phase];
+    assign coef = TABLE[phase*91 +: 91];
   end else if (TAPS == 8) begin : g_taps8
-    localparam logic [31:0][103:0] TABLE = {
+    localparam logic [3327:0] TABLE = {
       {13'h1ffd, 13'h0015, 13'h1fa2, 13'h0ff8, 13'h0068, 13'h1fe9, 13'h0003, 13'h0000},
       {13'h1ffb, 13'h0027, 13'h1f4d, 13'h0fe1, 13'h00d9, 13'h1fd0, 13'h0007, 13'h0000},
       {13'h1ff9, 13'h0037, 13'h1f02, 13'h0fbc, 13'h0152, 13'h1fb5, 13'h000b, 13'h0000},
@@ -186,7 +186,7 @@ module bsr_interp_coef #(
       {13'h0000, 13'h0003, 13'h1fe9, 13'h0068, 13'h0ff8, 13'h1fa2, 13'h0015, 13'h1ffd},
       {13'h0000, 13'h0000, 13'h0000, 13'h0000, 13'h0fff, 13'h0000, 13'h0000, 13'h0000}
     };
-    assign coef = TABLE[phase];
+    assign coef = TABLE[phase*104 +: 104];
   end
 
 endmodule

@@ -447,13 +447,19 @@ module bsr_loop
   end
 
   // Write-back and shadow banks
+  logic [1:0][FREQ_BITS-1:0] load_fi;
+  logic [1:0][FREQ_BITS-1:0] load_ti;
+
+  assign load_fi = {load_word[1][CTX_FI_LSB +: FREQ_BITS], load_word[0][CTX_FI_LSB +: FREQ_BITS]};
+  assign load_ti = {load_word[1][CTX_TI_LSB +: FREQ_BITS], load_word[0][CTX_TI_LSB +: FREQ_BITS]};
+
   always_ff @(posedge clk_core) begin
     for (int c = 0; c < 2; c++) begin
       wb_fi[c] <= swap_event[c] ? fi_folded[c] : fi_wb_folded[c];
       wb_ti[c] <= swap_event[c] ? ti_folded[c] : ti_wb_folded[c];
       if (load_valid[c]) begin
-        fi_shadow[c] <= load_word[c][CTX_FI_LSB +: FREQ_BITS];
-        ti_shadow[c] <= load_word[c][CTX_TI_LSB +: FREQ_BITS];
+        fi_shadow[c] <= load_fi[c];
+        ti_shadow[c] <= load_ti[c];
       end
     end
   end

@@ -55,14 +55,22 @@ module bsr_rotator
   always_ff @(posedge clk_core) begin
     if (core_rst) begin
       delta_write <= '0;
-    end else if (agc_valid) begin
-      delta_write[agc_chain] <= delta_write[agc_chain] + 1'b1;
+    end else begin
+      for (int k = 0; k < 2; k++) begin
+        if (agc_valid && agc_chain == k[0]) begin
+          delta_write[k] <= delta_write[k] + 1'b1;
+        end
+      end
     end
   end
 
   always_ff @(posedge clk_core) begin
-    if (agc_valid) begin
-      delta_slot[agc_chain][delta_write[agc_chain]] <= agc_delta;
+    for (int k = 0; k < 2; k++) begin
+      for (int n = 0; n < AGC_DELAY; n++) begin
+        if (agc_valid && agc_chain == k[0] && delta_write[k] == SLOT_BITS'(n)) begin
+          delta_slot[k][n] <= agc_delta;
+        end
+      end
     end
   end
 
@@ -138,6 +146,15 @@ module bsr_rotator
     end
   end
 
+  // SHADOW LOAD FIELDS
+  logic [1:0][GAIN_BITS-1:0]  load_g;
+  logic [1:0][PHASE_BITS-1:0] load_p;
+  logic [1:0][FREQ_BITS-1:0]  load_fq;
+
+  assign load_g = {load_word[1][CTX_G_LSB +: GAIN_BITS], load_word[0][CTX_G_LSB +: GAIN_BITS]};
+  assign load_p = {load_word[1][CTX_P_LSB +: PHASE_BITS], load_word[0][CTX_P_LSB +: PHASE_BITS]};
+  assign load_fq = {load_word[1][CTX_FQ_LSB +: FREQ_BITS], load_word[0][CTX_FQ_LSB +: FREQ_BITS]};
+
   // STATE REGISTERS
   always_ff @(posedge clk_core) begin
     if (core_rst) begin
@@ -175,9 +192,9 @@ module bsr_rotator
     end else begin
       for (int k = 0; k < 2; k++) begin
         if (load_valid[k]) begin
-          shd_g[k] <= load_word[k][CTX_G_LSB +: GAIN_BITS];
-          shd_p[k] <= load_word[k][CTX_P_LSB +: PHASE_BITS];
-          shd_fq[k] <= load_word[k][CTX_FQ_LSB +: FREQ_BITS];
+          shd_g[k] <= load_g[k];
+          shd_p[k] <= load_p[k];
+          shd_fq[k] <= load_fq[k];
         end
       end
     end
@@ -264,11 +281,13 @@ module bsr_rotator
                                        input int digits);
     logic [ROW_BITS:0]   padded;
     logic [ROW_BITS-1:0] magnitude;
+    logic [ROW_BITS-1:0] signs;
     logic                one;
     logic                two;
     logic                neg;
     padded = {multiplier, 1'b0};
     booth_rows = '0;
+    signs = '0;
     for (int k = 0; k < ROW_BITS / 2 - 1; k++) begin
       if (k < digits) begin
         one = padded[2*k+1] ^ padded[2*k];
@@ -276,7 +295,14 @@ module bsr_rotator
         neg = padded[2*k+2] & ~(padded[2*k+1] & padded[2*k]);
         magnitude = one ? multiplicand : (two ? multiplicand << 1 : '0);
         booth_rows[k] = (neg ? ~magnitude : magnitude) << (2 * k);
-        booth_rows[digits][2*k] = neg;
+        signs[2*k] = neg;
+      end
+    end
+
+    // sign corrections in the row after the last digit
+    for (int k = 0; k < MAX_ROWS; k++) begin
+      if (k == digits) begin
+        booth_rows[k] = signs;
       end
     end
   endfunction
@@ -295,9 +321,11 @@ module bsr_rotator
           next[2*g+1] = ((rows[3*g] & rows[3*g+1]) | (rows[3*g] & rows[3*g+2]) | (rows[3*g+1] & rows[3*g+2])) << 1;
         end
       end
-      for (int j = 0; j < 2; j++) begin
-        if (3 * groups + j < remaining) begin
-          next[2*groups+j] = rows[3*groups+j];
+      for (int g = 0; g <= MAX_ROWS / 3; g++) begin
+        for (int j = 0; j < 2 && 3 * g + j < MAX_ROWS; j++) begin
+          if (g == groups && 3 * g + j < remaining) begin
+            next[2*g+j] = rows[3*g+j];
+          end
         end
       end
       if (remaining > 2) begin

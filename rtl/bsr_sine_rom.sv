@@ -7,7 +7,7 @@ module bsr_sine_rom (
 );
 
   // SINE TABLE
-  localparam logic [255:0][10:0] SINE = {
+  localparam logic [2815:0] SINE = {
     11'd2047, 11'd2047, 11'd2047, 11'd2046, 11'd2046, 11'd2046, 11'd2045, 11'd2045,
     11'd2044, 11'd2043, 11'd2042, 11'd2041, 11'd2040, 11'd2039, 11'd2038, 11'd2037,
     11'd2036, 11'd2035, 11'd2033, 11'd2032, 11'd2030, 11'd2028, 11'd2027, 11'd2025,
@@ -42,10 +42,10 @@ module bsr_sine_rom (
     11'd88, 11'd75, 11'd63, 11'd50, 11'd38, 11'd25, 11'd13, 11'd0
   };
 
-  assign sine = SINE[index];
+  assign sine = SINE[index*11 +: 11];
 
   // COSINE TABLE
-  localparam logic [255:0][10:0] COSINE = {
+  localparam logic [2815:0] COSINE = {
     11'd13, 11'd25, 11'd38, 11'd50, 11'd63, 11'd75, 11'd88, 11'd100,
     11'd113, 11'd126, 11'd138, 11'd151, 11'd163, 11'd176, 11'd188, 11'd201,
     11'd213, 11'd226, 11'd238, 11'd251, 11'd263, 11'd275, 11'd288, 11'd300,
@@ -80,6 +80,6 @@ module bsr_sine_rom (
     11'd2045, 11'd2046, 11'd2046, 11'd2046, 11'd2047, 11'd2047, 11'd2047, 11'd2047
   };
 
-  assign cosine = COSINE[index];
+  assign cosine = COSINE[index*11 +: 11];
 
 endmodule
