@@ -1,0 +1,2363 @@
+`timescale 1ns/1fs
+
+// Self-checking top-level testbench of the beam-switch receiver front end.
+module bsr_tb;
+
+  // CLOCK PERIODS (NS)
+  localparam real PERIOD_A_NS = 0.941176470588;
+  localparam real PERIOD_B_NS = 2.034505208333;
+  localparam real PERIOD_FE_NS = 8.138020833333;
+  localparam real MIN_PULSE_NS = 0.47;
+
+  // The 6-tap interpolator at mu = 0 passes sample n-2 with unity gain.
+  localparam int INTERP_DELAY = 2;
+
+  localparam int MAX_IDS = 1 << 18;
+  localparam int MAX_VEC = 1 << 15;
+  localparam int MAX_PRIOR = 1024;
+  localparam int AXI_TIMEOUT = 4000;
+
+  // REGISTERS
+  localparam logic [15:0] REG_ID = 16'h0000;
+  localparam logic [15:0] REG_CTRL = 16'h0004;
+  localparam logic [15:0] REG_STATUS = 16'h0008;
+  localparam logic [15:0] REG_SCHED_LEN = 16'h000C;
+  localparam logic [15:0] REG_SCHED_SET = 16'h0010;
+  localparam logic [15:0] REG_FFT_CFG = 16'h0014;
+  localparam logic [15:0] REG_AGC_CFG = 16'h0018;
+  localparam logic [15:0] REG_FREQ_CFG = 16'h001C;
+  localparam logic [15:0] REG_TIME_CFG = 16'h0020;
+  localparam logic [15:0] REG_CP_THRESH = 16'h0024;
+  localparam logic [15:0] REG_OVF0 = 16'h0028;
+  localparam logic [15:0] REG_OVF1 = 16'h002C;
+  localparam logic [15:0] REG_REFUSE_COUNT = 16'h0030;
+  localparam logic [31:0] CTRL_RESET = 32'h0000_003E;
+  localparam logic [31:0] CTRL_PASS = 32'h0000_0030;  // both chains, engine and loops off
+  localparam logic [1:0] OKAY = 2'b00;
+  localparam logic [1:0] SLVERR = 2'b10;
+  localparam logic [1:0] DECERR = 2'b11;
+
+  // CHECK MODES OF THE FFT MONITOR
+  localparam int MODE_FREE = 0;
+  localparam int MODE_ID = 1;
+  localparam int MODE_VEC = 2;
+
+  // PORTS
+  logic clk_a;
+  logic clk_b;
+  logic clk_sel;
+  logic clk_sel_ack;
+  logic rst_n;
+  logic rst_core_n;
+  logic rst_cfg_n;
+  logic rst_fe_n;
+  logic clk_fe;
+  logic fe0_valid;
+  logic [95:0] fe0_data;
+  logic fe1_valid;
+  logic [95:0] fe1_data;
+  logic fft_valid;
+  logic fft_chain;
+  logic fft_sym_start;
+  logic [35:0] fft_data;
+  logic clk_core_out;
+  logic ce_prior_valid;
+  logic ce_prior_ready;
+  logic [127:0] ce_prior_data;
+  logic ce_prior_chain;
+  logic [5:0] ce_prior_state;
+  logic [1:0] ce_prior_index;
+  logic ce_upd_valid;
+  logic ce_upd_ready;
+  logic [127:0] ce_upd_data;
+  logic ce_upd_chain;
+  logic [5:0] ce_upd_state;
+  logic [1:0] ce_upd_index;
+  logic sym_strobe;
+  logic axi_awvalid;
+  logic axi_awready;
+  logic [15:0] axi_awaddr;
+  logic axi_wvalid;
+  logic axi_wready;
+  logic [31:0] axi_wdata;
+  logic [3:0] axi_wstrb;
+  logic axi_bvalid;
+  logic axi_bready;
+  logic [1:0] axi_bresp;
+  logic axi_arvalid;
+  logic axi_arready;
+  logic [15:0] axi_araddr;
+  logic axi_rvalid;
+  logic axi_rready;
+  logic [31:0] axi_rdata;
+  logic [1:0] axi_rresp;
+  logic clk_cfg_out;
+  logic scan_clk;
+  logic scan_en;
+  logic test_mode;
+  logic [7:0] scan_in;
+  logic [7:0] scan_out;
+
+  bsr dut (
+    .clk_a,
+    .clk_b,
+    .clk_sel,
+    .clk_sel_ack,
+    .rst_n,
+    .rst_core_n,
+    .rst_cfg_n,
+    .rst_fe_n,
+    .clk_fe,
+    .fe0_valid,
+    .fe0_data,
+    .fe1_valid,
+    .fe1_data,
+    .fft_valid,
+    .fft_chain,
+    .fft_sym_start,
+    .fft_data,
+    .clk_core_out,
+    .ce_prior_valid,
+    .ce_prior_ready,
+    .ce_prior_data,
+    .ce_prior_chain,
+    .ce_prior_state,
+    .ce_prior_index,
+    .ce_upd_valid,
+    .ce_upd_ready,
+    .ce_upd_data,
+    .ce_upd_chain,
+    .ce_upd_state,
+    .ce_upd_index,
+    .sym_strobe,
+    .axi_awvalid,
+    .axi_awready,
+    .axi_awaddr,
+    .axi_wvalid,
+    .axi_wready,
+    .axi_wdata,
+    .axi_wstrb,
+    .axi_bvalid,
+    .axi_bready,
+    .axi_bresp,
+    .axi_arvalid,
+    .axi_arready,
+    .axi_araddr,
+    .axi_rvalid,
+    .axi_rready,
+    .axi_rdata,
+    .axi_rresp,
+    .clk_cfg_out,
+    .scan_clk,
+    .scan_en,
+    .test_mode,
+    .scan_in,
+    .scan_out
+  );
+
+  // RUN CONTROL
+  string test_name = "workload";
+  int seed = 1;
+  real period_a = PERIOD_A_NS;
+  real watchdog_ns = 150000.0;
+  int errors = 0;
+  int unsigned rng_state = 32'h2545_f491;
+
+  function automatic void fail(input string msg);
+    errors++;
+    if (errors <= 40)
+      $display("ERROR at %0.3f ns: %s", $realtime, msg);
+  endfunction
+
+  function automatic int unsigned rnd();
+    rng_state = rng_state ^ (rng_state << 13);
+    rng_state = rng_state ^ (rng_state >> 17);
+    rng_state = rng_state ^ (rng_state << 5);
+    return rng_state;
+  endfunction
+
+  function automatic int rnd_range(input int low, input int high);
+    return low + int'(rnd() % (high - low + 1));
+  endfunction
+
+  task automatic finish_bench();
+    $display("SUMMARY test=%s seed=%0d errors=%0d time_ns=%0.1f", test_name, seed, errors, $realtime);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  endtask
+
+  initial begin : watchdog
+    #1;
+    forever begin
+      #1000;
+      if ($realtime > watchdog_ns) begin
+        fail($sformatf("watchdog: test %s did not finish within %0.0f ns", test_name, watchdog_ns));
+        finish_bench();
+      end
+    end
+  end
+
+  // CLOCKS
+  bit run_a = 1'b1;
+  bit run_fe = 1'b1;
+  real fe_start_ns = 1.3;
+  real fe_shift_ns = 0.0;
+
+  initial begin : clock_a
+    clk_a = 1'b0;
+    #0.21;
+    forever begin
+      if (!run_a) begin
+        clk_a = 1'b0;
+        wait (run_a);
+      end
+      #(period_a / 2.0) clk_a = 1'b1;
+      #(period_a / 2.0) clk_a = 1'b0;
+    end
+  end
+
+  initial begin : clock_b
+    clk_b = 1'b0;
+    #0.57;
+    forever begin
+      #(PERIOD_B_NS / 2.0) clk_b = 1'b1;
+      #(PERIOD_B_NS / 2.0) clk_b = 1'b0;
+    end
+  end
+
+  // scan_clk runs in some functional runs to show that test_mode = 0 keeps it out
+  bit run_scan = 1'b0;
+
+  initial begin : clock_scan
+    wait (run_scan);
+    #0.77;
+    forever begin
+      #2.5 scan_clk = 1'b1;
+      #2.5 scan_clk = 1'b0;
+    end
+  end
+
+  initial begin : clock_fe
+    clk_fe = 1'b0;
+    #0.001;
+    #(fe_start_ns);
+    forever begin
+      if (!run_fe) begin
+        clk_fe = 1'b0;
+        wait (run_fe);
+      end
+      #(PERIOD_FE_NS / 2.0) clk_fe = 1'b1;
+      #(PERIOD_FE_NS / 2.0) clk_fe = 1'b0;
+      if (fe_shift_ns > 0.0) begin
+        #(fe_shift_ns);
+        fe_shift_ns = 0.0;
+      end
+    end
+  end
+
+  // Reset edges as counted by the monitors
+  real core_reset_at = -1.0;
+  real fe_reset_at = -1.0;
+  real fe_release_at = -1.0;
+  real cfg_reset_at = -1.0;
+  int core_negedges = 0;
+  bit monitor_armed = 1'b0;  // outputs are judged only once power-on reset has acted
+  int core_reset_mark = -1;
+  bit core_quiet = 1'b0;
+
+  wire core_rst_pin = !(rst_n && rst_core_n);
+  wire fe_rst_pin = !(rst_n && rst_fe_n);
+  wire cfg_rst_pin = !(rst_n && rst_cfg_n);
+
+  int monitor_mode = MODE_FREE;
+  real vec_word_time [MAX_VEC];
+
+  // FE DRIVER
+  logic [191:0] fe_queue [$];
+  int fe_meta_queue [$];
+  int fe_rate = 0;  // 0 full rate, 1 one word in four, 2 random
+  int fe_rate_pct = 100;
+  int fe_slot = 0;
+  int fe_cur_meta = 0;
+  int fe_words_captured = 0;
+  real fe_last_capture = 0.0;
+
+  initial begin
+    fe0_valid = 1'b0;
+    fe1_valid = 1'b0;
+    fe0_data = '0;
+    fe1_data = '0;
+  end
+
+  always @(negedge clk_fe) begin : fe_driver
+    logic [191:0] word;
+    bit send;
+    fe_slot++;
+    case (fe_rate)
+      0: send = 1'b1;
+      1: send = (fe_slot % 4) == 0;
+      default: send = rnd_range(1, 100) <= fe_rate_pct;
+    endcase
+    if (send && fe_queue.size() > 0) begin
+      word = fe_queue.pop_front();
+      fe_cur_meta = fe_meta_queue.pop_front();
+      fe0_valid = 1'b1;
+      fe1_valid = 1'b1;
+      fe0_data = word[95:0];
+      fe1_data = word[191:96];
+    end else begin
+      fe0_valid = 1'b0;
+      fe1_valid = 1'b0;
+    end
+  end
+
+  always @(posedge clk_fe) begin : fe_capture
+    if (fe0_valid) begin
+      fe_words_captured++;
+      fe_last_capture = $realtime;
+      word_captured(fe_cur_meta);
+    end
+  end
+
+  // SAMPLE IDENTITIES (pass-through checks)
+  // Sample id k of chain c is sent as the code 2k+c spread over I and Q, each within
+  // +-1023, where the rotator at unity gain and the centre tap are exact.
+  int next_id = 1;
+  real id_time [MAX_IDS];
+  bit id_first [MAX_IDS];
+  bit id_gap [MAX_IDS];
+  bit id_drop_ok [MAX_IDS];
+  bit id_must_drop [MAX_IDS];
+  bit id_sent [MAX_IDS];
+  bit id_seen [2][MAX_IDS];
+  int captured_end = 1;  // first id not yet captured at the fe port
+  int core_stale_id = 1;
+  bit strobe_mark = 1'b0;
+  bit gap_mark = 1'b0;
+  real drop_until_ns = 0.0;
+  real lookback_ns = 700.0;
+
+  function automatic logic [23:0] id_sample(input int id, input int chain);
+    int code;
+    int i_value;
+    int q_value;
+    logic [11:0] i_bits;
+    logic [11:0] q_bits;
+    code = 2 * id + chain;
+    i_value = (code % 2047) - 1023;
+    q_value = (code / 2047) - 1023;
+    i_bits = i_value[11:0];
+    q_bits = q_value[11:0];
+    return {q_bits, i_bits};
+  endfunction
+
+  task automatic push_id_word();
+    logic [95:0] d0;
+    logic [95:0] d1;
+    for (int k = 0; k < 4; k++) begin
+      d0[24*k +: 24] = id_sample(next_id + k, 0);
+      d1[24*k +: 24] = id_sample(next_id + k, 1);
+    end
+    fe_queue.push_back({d1, d0});
+    fe_meta_queue.push_back(next_id);
+    next_id += 4;
+  endtask
+
+  // Words arriving in a reset window may be dropped; words while the fe logic is
+  // surely in reset must be.
+  task automatic word_captured(input int meta);
+    bit drop_ok;
+    bit must_drop;
+    if (monitor_mode == MODE_VEC) begin
+      if (meta >= 0 && meta < MAX_VEC)
+        vec_word_time[meta] = $realtime;
+      return;
+    end
+    if (monitor_mode != MODE_ID || meta <= 0 || meta + 3 >= MAX_IDS)
+      return;
+    drop_ok = core_rst_pin || fe_rst_pin || ($realtime < drop_until_ns);
+    must_drop = fe_rst_pin && (fe_reset_at >= 0.0) && ($realtime > fe_reset_at + 3.0 * PERIOD_FE_NS);
+    for (int k = 0; k < 4; k++) begin
+      id_time[meta + k] = $realtime;
+      id_drop_ok[meta + k] = drop_ok;
+      id_must_drop[meta + k] = must_drop;
+      id_first[meta + k] = (k == 0) && strobe_mark;
+      id_gap[meta + k] = (k == 0) && gap_mark;
+      id_sent[meta + k] = 1'b1;
+    end
+    captured_end = meta + 4;
+    strobe_mark = 1'b0;
+    gap_mark = 1'b0;
+  endtask
+
+  // Everything captured in the last lookback window may have been flushed.
+  task automatic mark_recent_droppable();
+    int id;
+    id = next_id - 1;
+    while (id > 0 && (!id_sent[id] || id_time[id] >= $realtime - lookback_ns)) begin
+      id_drop_ok[id] = 1'b1;
+      id--;
+    end
+  endtask
+
+  // FFT MONITOR
+  int out_pos [2];
+  int last_id [2];
+  int stale_limit [2];
+  real pos_time [2][MAX_IDS];
+  bit pos_tag [2][MAX_IDS];
+  int lost_samples = 0;
+  int delivered [2];
+  int tags_seen [2];
+  int prev_chain = 1;
+  int prev_cycle = -10;
+  int chain_count [2];
+  int chain_cycle [2];
+  int single_chain = -1;  // the only enabled chain, or -1 for both
+  bit prev_tag0 = 1'b0;
+  real last_valid_time = 0.0;
+  real latency_max_ns = 0.0;
+  real gap_latency_max_ns = 0.0;
+  // After an empty FIFO, the input register and FIFO write take two clk_fe edges; the pointer
+  // synchronizer, registered availability, slot wait and the 16-cycle read-to-port budget fit in 28 core cycles.
+  real gap_latency_bound_ns = 40.0;
+  real latency_bound_ns = 3000.0;
+  bit throughput_on = 1'b0;
+  int throughput_cycles = 0;
+  int throughput_samples = 0;
+  bit free_expect_tag = 1'b0;
+  bit free_tag_required = 1'b0;
+  int free_tag_hits = 0;
+
+  // vector mode state
+  logic [39:0] vec_out0 [MAX_VEC];
+  logic [39:0] vec_out1 [MAX_VEC];
+  int vec_idx [2];
+  int vec_limit = 0;
+  int vec_mismatches = 0;
+  bit vec_gap_word [MAX_VEC];
+
+  task automatic reset_streams(input int first_id);
+    for (int c = 0; c < 2; c++) begin
+      out_pos[c] = 0;
+      last_id[c] = first_id - 1;
+      stale_limit[c] = first_id;
+    end
+    prev_chain = 1;
+    prev_cycle = -10;
+    chain_count[0] = 0;
+    chain_count[1] = 0;
+    delivered[0] = 0;
+    delivered[1] = 0;
+  endtask
+
+  always @(negedge clk_core_out) begin : core_monitor
+    core_negedges++;
+    if (core_reset_mark >= 0 && core_negedges >= core_reset_mark) begin
+      core_reset_mark = -1;
+      core_quiet = 1'b1;
+      reset_streams(core_stale_id);
+    end
+    if (core_quiet && !core_rst_pin)
+      core_quiet = 1'b0;
+    if (throughput_on) begin
+      throughput_cycles++;
+      if (fft_valid)
+        throughput_samples++;
+    end
+    if (monitor_armed && core_quiet) begin
+      if (fft_valid)
+        fail("fft_valid while the core is in reset");
+      if (ce_prior_valid)
+        fail("ce_prior_valid while the core is in reset");
+      if (ce_upd_ready)
+        fail("ce_upd_ready while the core is in reset");
+    end
+    if (monitor_armed && fft_valid)
+      fft_sample();
+  end
+
+  // clk_cfg_out divides clk_core_out by two
+  int core_rises_since_cfg = 0;
+  bit cfg_seen = 1'b0;
+
+  always @(posedge clk_core_out)
+    core_rises_since_cfg++;
+
+  // rst_n holds the divider, so counting starts again after it
+  always @(negedge rst_n)
+    cfg_seen = 1'b0;
+
+  always @(posedge clk_cfg_out) begin
+    if (!rst_n)
+      cfg_seen = 1'b0;
+    else if (cfg_seen && monitor_armed && core_rises_since_cfg != 2)
+      fail($sformatf("clk_cfg_out rose after %0d clk_core_out edges, expected 2", core_rises_since_cfg));
+    else
+      cfg_seen = 1'b1;
+    core_rises_since_cfg = 0;
+  end
+
+  task automatic fft_sample();
+    int c;
+    c = int'(fft_chain);
+    last_valid_time = $realtime;
+    if (fft_sym_start)
+      tags_seen[c]++;
+
+    // one read gives samples a and b of each chain, so b follows a two cycles later
+    if ((chain_count[c] % 2) == 1 && core_negedges - chain_cycle[c] != 2)
+      fail($sformatf("chain %0d: second sample of a read %0d cycles after the first, expected 2", c, core_negedges - chain_cycle[c]));
+    chain_count[c]++;
+    chain_cycle[c] = core_negedges;
+
+    // pair structure: chain 1 follows chain 0 in the next cycle with the same tag
+    if (single_chain >= 0) begin
+      if (c != single_chain)
+        fail($sformatf("chain %0d sample while only chain %0d is enabled", c, single_chain));
+    end else if (c == 1) begin
+      if (prev_chain != 0 || prev_cycle != core_negedges - 1)
+        fail($sformatf("chain 1 sample not in the cycle after a chain 0 sample (previous chain %0d, %0d cycles back)", prev_chain, core_negedges - prev_cycle));
+      else if (fft_sym_start != prev_tag0)
+        fail($sformatf("fft_sym_start differs between the chains of one pair (chain 0 %0b, chain 1 %0b)", prev_tag0, fft_sym_start));
+    end else begin
+      if (prev_chain != 1)
+        fail("two chain 0 samples without a chain 1 sample between them");
+      prev_tag0 = fft_sym_start;
+    end
+    prev_chain = c;
+    prev_cycle = core_negedges;
+
+    case (monitor_mode)
+      MODE_ID: id_check(c);
+      MODE_VEC: vec_check(c);
+      default: free_check(c);
+    endcase
+  endtask
+
+  task automatic free_check(input int c);
+    if (c != 0)
+      return;
+    if (free_expect_tag) begin
+      free_expect_tag = 1'b0;
+      if (fft_sym_start)
+        free_tag_hits++;
+      else if (free_tag_required)
+        fail("no fft_sym_start on the first pair after a strobe");
+    end else if (fft_sym_start) begin
+      fail("fft_sym_start without a strobe");
+    end
+  endtask
+
+  task automatic id_check(input int c);
+    int pos;
+    int code;
+    int id;
+    int i_value;
+    int q_value;
+    real latency;
+    pos = out_pos[c];
+    out_pos[c]++;
+    if (pos >= MAX_IDS)
+      return;
+    pos_time[c][pos] = $realtime;
+    pos_tag[c][pos] = fft_sym_start;
+    i_value = int'($signed(fft_data[17:0]));
+    q_value = int'($signed(fft_data[35:18]));
+    if (pos < INTERP_DELAY) begin
+      if (i_value != 0 || q_value != 0)
+        fail($sformatf("chain %0d output %0d after core reset is %0d,%0d, expected the zero fill", c, pos, i_value, q_value));
+      return;
+    end
+    if (i_value < -1023 || i_value > 1023 || q_value < -1023 || q_value > 1023) begin
+      fail($sformatf("chain %0d output %0d value %0d,%0d is not a sent sample", c, pos, i_value, q_value));
+      return;
+    end
+    code = (i_value + 1023) + 2047 * (q_value + 1023);
+    id = code / 2;
+    if ((code % 2) != c) begin
+      fail($sformatf("chain %0d output carries a chain %0d sample (id %0d)", c, code % 2, id));
+      return;
+    end
+    if (id <= last_id[c] || id >= next_id) begin
+      if (id < stale_limit[c])
+        fail($sformatf("chain %0d: stale sample id %0d after a reset (first valid id %0d)", c, id, stale_limit[c]));
+      else
+        fail($sformatf("chain %0d: sample id %0d out of order or duplicated (last id %0d)", c, id, last_id[c]));
+      return;
+    end
+    for (int j = last_id[c] + 1; j < id; j++) begin
+      if (!id_drop_ok[j]) begin
+        lost_samples++;
+        if (lost_samples <= 10)
+          fail($sformatf("chain %0d: sample id %0d lost (next delivered %0d)", c, j, id));
+      end
+    end
+    last_id[c] = id;
+    delivered[c]++;
+    id_seen[c][id] = 1'b1;
+    if (id_must_drop[id])
+      fail($sformatf("chain %0d: sample id %0d was sent while the fe logic was in reset and still delivered", c, id));
+    if (pos_tag[c][pos - INTERP_DELAY] != id_first[id])
+      fail($sformatf("chain %0d: fft_sym_start %0b on sample id %0d, expected %0b", c, pos_tag[c][pos - INTERP_DELAY], id, id_first[id]));
+    latency = pos_time[c][pos - INTERP_DELAY] - id_time[id];
+    if (latency > latency_max_ns)
+      latency_max_ns = latency;
+    if (latency > latency_bound_ns)
+      fail($sformatf("chain %0d: sample id %0d took %0.2f ns from the fe port to the fft port", c, id, latency));
+    if (id_gap[id]) begin
+      if (latency > gap_latency_max_ns)
+        gap_latency_max_ns = latency;
+      if (latency > gap_latency_bound_ns)
+        fail($sformatf("chain %0d: first sample after an empty FIFO took %0.2f ns (bound %0.2f ns)", c, latency, gap_latency_bound_ns));
+    end
+  endtask
+
+  task automatic vec_check(input int c);
+    int idx;
+    logic [39:0] expected;
+    real latency;
+    idx = vec_idx[c];
+    vec_idx[c]++;
+    if (idx >= vec_limit) begin
+      fail($sformatf("chain %0d: output %0d beyond the %0d expected samples", c, idx, vec_limit));
+      return;
+    end
+    expected = (c == 0) ? vec_out0[idx] : vec_out1[idx];
+    if (fft_data !== expected[35:0] || fft_sym_start !== expected[36]) begin
+      vec_mismatches++;
+      if (vec_mismatches <= 12)
+        fail($sformatf("chain %0d sample %0d: fft_data I %0d Q %0d start %0b, model I %0d Q %0d start %0b", c, idx,
+                       $signed(fft_data[17:0]), $signed(fft_data[35:18]), fft_sym_start,
+                       $signed(expected[17:0]), $signed(expected[35:18]), expected[36]));
+      else
+        errors++;
+    end
+    if ((idx % 4) == 0 && vec_gap_word[idx / 4]) begin
+      latency = $realtime - vec_word_time[idx / 4];
+      if (latency > gap_latency_max_ns)
+        gap_latency_max_ns = latency;
+      if (latency > gap_latency_bound_ns)
+        fail($sformatf("chain %0d: first sample of word %0d after an empty FIFO took %0.2f ns (bound %0.2f ns)", c, idx / 4, latency, gap_latency_bound_ns));
+    end
+  endtask
+
+  // CLOCK PULSE AND SWITCH MONITOR
+  real last_rise_a = -1.0;
+  real last_rise_b = -1.0;
+  real core_last_edge = 0.0;
+  real min_pulse_ns = 1.0e9;
+  bit pulse_check_on = 1'b0;
+  int core_source = 0;  // 1 clk_a, 2 clk_b
+  int unknown_edges = 0;
+  // switch window
+  bit switch_on = 1'b0;
+  int switch_b_edges = 0;
+  real switch_req_ns = 0.0;
+  int switch_old = 0;
+  real switch_last_old_rise = -1.0;
+  real switch_last_old_fall = -1.0;
+  real switch_first_new_rise = -1.0;
+  bit switch_seen_new = 1'b0;
+
+  always @(posedge clk_a)
+    last_rise_a = $realtime;
+
+  always @(posedge clk_b) begin
+    last_rise_b = $realtime;
+    if (switch_on && switch_b_edges < 3) begin
+      switch_b_edges++;
+      if (switch_b_edges == 3)
+        switch_req_ns = $realtime;
+    end
+  end
+
+  always @(clk_core_out) begin : pulse_monitor
+    real now;
+    real width;
+    int source;
+    now = $realtime;
+    width = now - core_last_edge;
+    if (pulse_check_on && rst_n) begin
+      if (width < min_pulse_ns)
+        min_pulse_ns = width;
+      if (width < MIN_PULSE_NS - 0.000001)
+        fail($sformatf("clk_core_out %s phase of %0.4f ns", clk_core_out ? "low" : "high", width));
+    end
+    core_last_edge = now;
+    if (clk_core_out) begin
+      if (now == last_rise_a && now == last_rise_b)
+        source = core_source;
+      else if (now == last_rise_a)
+        source = 1;
+      else if (now == last_rise_b)
+        source = 2;
+      else
+        source = 0;
+      if (source == 0 && pulse_check_on && rst_n) begin
+        unknown_edges++;
+        fail("clk_core_out rising edge that matches neither source");
+      end
+      core_source = source;
+      if (switch_on && switch_b_edges >= 3) begin
+        if (source == switch_old && !switch_seen_new)
+          switch_last_old_rise = now;
+        else if (source != 0 && source != switch_old && !switch_seen_new) begin
+          switch_seen_new = 1'b1;
+          switch_first_new_rise = now;
+        end
+      end else if (switch_on && source == switch_old) begin
+        switch_last_old_rise = now;
+      end
+    end else if (switch_on && !switch_seen_new && core_source == switch_old) begin
+      switch_last_old_fall = now;
+    end
+  end
+
+  // AXI MASTER
+  typedef struct packed {
+    logic write;
+    logic [15:0] addr;
+    logic [31:0] data;
+    logic [3:0] strb;
+  } axi_request_t;
+
+  axi_request_t axi_queue [$];
+  int axi_tickets = 0;
+  int axi_done = 0;
+  logic [31:0] axi_result_data [int];
+  logic [1:0] axi_result_resp [int];
+  real axi_result_time [int];
+  bit axi_hold = 1'b0;
+  int aw_handshakes = 0;
+  int b_handshakes = 0;
+  int ar_handshakes = 0;
+  int r_handshakes = 0;
+
+  initial begin : axi_master
+    axi_request_t request;
+    int ticket;
+    int cycles;
+    bit aw_done;
+    bit w_done;
+    bit aw_now;
+    bit w_now;
+    axi_awvalid = 1'b0;
+    axi_awaddr = '0;
+    axi_wvalid = 1'b0;
+    axi_wdata = '0;
+    axi_wstrb = '0;
+    axi_bready = 1'b1;
+    axi_arvalid = 1'b0;
+    axi_araddr = '0;
+    axi_rready = 1'b1;
+    ticket = 0;
+    forever begin
+      @(negedge clk_cfg_out);
+      if (axi_queue.size() == 0 || !rst_n || axi_hold)
+        continue;
+      request = axi_queue.pop_front();
+      cycles = 0;
+      if (request.write) begin
+        axi_awvalid = 1'b1;
+        axi_awaddr = request.addr;
+        axi_wvalid = 1'b1;
+        axi_wdata = request.data;
+        axi_wstrb = request.strb;
+        aw_done = 1'b0;
+        w_done = 1'b0;
+        while (!(aw_done && w_done) && cycles < AXI_TIMEOUT) begin
+          aw_now = axi_awvalid && axi_awready;
+          w_now = axi_wvalid && axi_wready;
+          if (axi_bvalid)
+            fail("write response before the write was accepted");
+          @(negedge clk_cfg_out);
+          cycles++;
+          if (aw_now) begin
+            aw_done = 1'b1;
+            axi_awvalid = 1'b0;
+            axi_result_time[ticket] = $realtime;
+          end
+          if (w_now) begin
+            w_done = 1'b1;
+            axi_wvalid = 1'b0;
+          end
+        end
+        while (!axi_bvalid && cycles < AXI_TIMEOUT) begin
+          @(negedge clk_cfg_out);
+          cycles++;
+        end
+        axi_result_resp[ticket] = axi_bresp;
+        axi_result_data[ticket] = '0;
+      end else begin
+        axi_arvalid = 1'b1;
+        axi_araddr = request.addr;
+        aw_done = 1'b0;
+        while (!aw_done && cycles < AXI_TIMEOUT) begin
+          aw_now = axi_arvalid && axi_arready;
+          if (axi_rvalid)
+            fail("read data before the read address was accepted");
+          @(negedge clk_cfg_out);
+          cycles++;
+          if (aw_now) begin
+            aw_done = 1'b1;
+            axi_arvalid = 1'b0;
+            axi_result_time[ticket] = $realtime;
+          end
+        end
+        while (!axi_rvalid && cycles < AXI_TIMEOUT) begin
+          @(negedge clk_cfg_out);
+          cycles++;
+        end
+        axi_result_resp[ticket] = axi_rresp;
+        axi_result_data[ticket] = axi_rdata;
+      end
+      if (cycles >= AXI_TIMEOUT) begin
+        fail($sformatf("AXI %s at 0x%04h got no response within %0d clk_cfg cycles", request.write ? "write" : "read", request.addr, AXI_TIMEOUT));
+        axi_awvalid = 1'b0;
+        axi_wvalid = 1'b0;
+        axi_arvalid = 1'b0;
+        axi_result_resp[ticket] = 2'bxx;
+      end else begin
+        @(negedge clk_cfg_out);
+      end
+      ticket++;
+      axi_done = ticket;
+    end
+  end
+
+  // handshake counts: every accepted address is answered exactly once
+  always @(negedge clk_cfg_out) begin : axi_counter
+    if (rst_n && monitor_armed) begin
+      if (axi_awvalid && axi_awready)
+        aw_handshakes++;
+      if (axi_bvalid && axi_bready)
+        b_handshakes++;
+      if (axi_arvalid && axi_arready)
+        ar_handshakes++;
+      if (axi_rvalid && axi_rready)
+        r_handshakes++;
+    end
+  end
+
+  logic [3:0] next_strobe = 4'hF;  // byte strobes of the next posted write
+
+  task automatic axi_post(input bit write, input logic [15:0] addr, input logic [31:0] data, output int ticket);
+    axi_request_t request;
+    request.write = write;
+    request.addr = addr;
+    request.data = data;
+    request.strb = next_strobe;
+    next_strobe = 4'hF;
+    ticket = axi_tickets;
+    axi_tickets++;
+    axi_queue.push_back(request);
+  endtask
+
+  task automatic axi_write(input logic [15:0] addr, input logic [31:0] data, output logic [1:0] resp);
+    int ticket;
+    axi_post(1'b1, addr, data, ticket);
+    wait (axi_done > ticket);
+    resp = axi_result_resp[ticket];
+  endtask
+
+  task automatic axi_read(input logic [15:0] addr, output logic [31:0] data, output logic [1:0] resp);
+    int ticket;
+    axi_post(1'b0, addr, '0, ticket);
+    wait (axi_done > ticket);
+    resp = axi_result_resp[ticket];
+    data = axi_result_data[ticket];
+  endtask
+
+  task automatic wr(input logic [15:0] addr, input logic [31:0] data);
+    logic [1:0] resp;
+    axi_write(addr, data, resp);
+    if (resp !== OKAY)
+      fail($sformatf("write 0x%08h to 0x%04h answered %0d", data, addr, resp));
+  endtask
+
+  function automatic logic [31:0] lane_mask(input logic [3:0] strobe);
+    return {{8{strobe[3]}}, {8{strobe[2]}}, {8{strobe[1]}}, {8{strobe[0]}}};
+  endfunction
+
+  // A write with byte strobes changes only its lanes.
+  task automatic strobe_write_check(input logic [15:0] addr, input logic [31:0] mask);
+    logic [31:0] old_word;
+    logic [31:0] new_word;
+    logic [31:0] value;
+    logic [1:0] resp;
+    logic [3:0] strobe;
+    for (int k = 0; k < 5; k++) begin
+      strobe = (k < 4) ? 4'(1 << k) : 4'b1010;
+      rd(addr, old_word);
+      value = rnd();
+      next_strobe = strobe;
+      axi_write(addr, value, resp);
+      if (resp !== OKAY)
+        fail($sformatf("write with strobes %b to 0x%04h answered %0d", strobe, addr, resp));
+      rd(addr, new_word);
+      if (((new_word ^ ((old_word & ~lane_mask(strobe)) | (value & lane_mask(strobe)))) & mask) != 0)
+        fail($sformatf("write 0x%08h with strobes %b to 0x%04h: read 0x%08h, was 0x%08h", value, strobe, addr, new_word, old_word));
+    end
+  endtask
+
+  task automatic rd(input logic [15:0] addr, output logic [31:0] data);
+    logic [1:0] resp;
+    axi_read(addr, data, resp);
+    if (resp !== OKAY)
+      fail($sformatf("read of 0x%04h answered %0d", addr, resp));
+  endtask
+
+  task automatic rd_expect(input logic [15:0] addr, input logic [31:0] mask, input logic [31:0] expected, input string what);
+    logic [31:0] data;
+    rd(addr, data);
+    if ((data & mask) !== (expected & mask))
+      fail($sformatf("%s: read 0x%08h from 0x%04h, expected 0x%08h (mask 0x%08h)", what, data, addr, expected, mask));
+  endtask
+
+  function automatic logic [15:0] sched_addr(input int entry, input int word);
+    return 16'h1000 + 16'(entry * 8 + word * 4);
+  endfunction
+
+  function automatic logic [15:0] ctx_addr(input int chain, input int state, input int word);
+    return 16'h2000 + 16'(chain * 16'h800 + state * 16'h20 + word * 4);
+  endfunction
+
+  function automatic logic [15:0] prof_addr(input int chain, input int row, input int word);
+    return 16'h4000 + 16'(chain * 16'h1000 + row * 16'h10 + word * 4);
+  endfunction
+
+  // CHANNEL ESTIMATOR MODEL
+  int prior_mode = 0;  // 0 always ready, 1 random, 2 withhold until own update accepted
+  int prior_ready_pct = 100;
+  logic [139:0] vec_prior [MAX_PRIOR];
+  int prior_limit = 0;
+  int prior_count = 0;
+  bit prior_check_vec = 1'b0;
+  bit prior_waiting = 1'b0;
+  logic [136:0] prior_held;
+  int prior_upd_ticket = -1;
+  bit same_value_updates = 1'b0;
+  logic [127:0] prof_model [2][256];
+  logic [127:0] prof_prev [2][256];
+  bit prof_touched [2][256];
+  int prof_upd_cycle [2][256];
+  logic [127:0] prior_allow_now;
+  logic [127:0] prior_allow_old;
+  bit prior_use_model = 1'b0;
+
+  // update queue
+  logic [136:0] upd_queue [$];  // {chain, state, index, data}
+  int upd_accepted = 0;
+  int upd_posted = 0;
+  bit upd_pending = 1'b0;
+
+  initial begin
+    ce_prior_ready = 1'b1;
+    ce_upd_valid = 1'b0;
+    ce_upd_data = '0;
+    ce_upd_chain = 1'b0;
+    ce_upd_state = '0;
+    ce_upd_index = '0;
+    sym_strobe = 1'b0;
+  end
+
+  task automatic post_update(input int chain, input int state, input int index, input logic [127:0] data);
+    upd_queue.push_back({chain[0], state[5:0], index[1:0], data});
+    upd_posted++;
+  endtask
+
+  always @(negedge clk_core_out) begin : ce_model
+    logic [136:0] word;
+
+    // updates: a handshake seen now completes at the next rising edge
+    if (upd_pending) begin
+      upd_pending = 1'b0;
+      ce_upd_valid = 1'b0;
+      upd_accepted++;
+      prof_prev[ce_upd_chain][{ce_upd_state, ce_upd_index}] = prof_model[ce_upd_chain][{ce_upd_state, ce_upd_index}];
+      prof_model[ce_upd_chain][{ce_upd_state, ce_upd_index}] = ce_upd_data;
+      prof_touched[ce_upd_chain][{ce_upd_state, ce_upd_index}] = 1'b1;
+      prof_upd_cycle[ce_upd_chain][{ce_upd_state, ce_upd_index}] = core_negedges;
+    end
+    if (!ce_upd_valid && upd_queue.size() > 0) begin
+      word = upd_queue.pop_front();
+      ce_upd_valid = 1'b1;
+      ce_upd_chain = word[136];
+      ce_upd_state = word[135:130];
+      ce_upd_index = word[129:128];
+      ce_upd_data = word[127:0];
+    end
+    if (ce_upd_valid && ce_upd_ready)
+      upd_pending = 1'b1;
+
+    // prior words: ready set now is what the next rising edge sees
+    if (monitor_armed)
+      prior_port();
+  end
+
+  task automatic prior_port();
+    logic [136:0] seen;
+    logic [139:0] expected;
+    bit handshake;
+    seen = {ce_prior_chain, ce_prior_state, ce_prior_index, ce_prior_data};
+    if (prior_waiting && !ce_prior_valid)
+      fail("ce_prior_valid dropped before ready");
+    if (prior_waiting && ce_prior_valid && seen !== prior_held)
+      fail("ce_prior word changed while waiting for ready");
+
+    // a prior word shows every update accepted at least 4 cycles before it appeared
+    if (ce_prior_valid && !prior_waiting) begin
+      prior_use_model = prof_touched[ce_prior_chain][{ce_prior_state, ce_prior_index}];
+      prior_allow_now = prof_model[ce_prior_chain][{ce_prior_state, ce_prior_index}];
+      if (prof_upd_cycle[ce_prior_chain][{ce_prior_state, ce_prior_index}] > core_negedges - 4)
+        prior_allow_old = prof_prev[ce_prior_chain][{ce_prior_state, ce_prior_index}];
+      else
+        prior_allow_old = prior_allow_now;
+    end
+    case (prior_mode)
+      0: ce_prior_ready = 1'b1;
+      1: ce_prior_ready = rnd_range(1, 100) <= prior_ready_pct;
+      default: begin
+        if (ce_prior_valid && !prior_waiting) begin
+          // a new word: send its update first and hold ready until that is accepted
+          prior_upd_ticket = upd_posted;
+          post_update(ce_prior_chain, ce_prior_state, ce_prior_index,
+                      same_value_updates ? ce_prior_data : ~ce_prior_data);
+          ce_prior_ready = 1'b0;
+        end else if (ce_prior_valid && upd_accepted > prior_upd_ticket) begin
+          ce_prior_ready = rnd_range(1, 100) <= prior_ready_pct;
+        end else begin
+          ce_prior_ready = 1'b0;
+        end
+      end
+    endcase
+    handshake = ce_prior_valid && ce_prior_ready;
+    if (handshake) begin
+      if (prior_check_vec) begin
+        if (prior_count >= prior_limit) begin
+          fail($sformatf("unexpected prior word: chain %0d state %0d index %0d", ce_prior_chain, ce_prior_state, ce_prior_index));
+        end else begin
+          expected = vec_prior[prior_count];
+          if (prior_use_model && (ce_prior_data === prior_allow_now || ce_prior_data === prior_allow_old))
+            expected[127:0] = ce_prior_data;
+          else if (prior_use_model)
+            expected[127:0] = prior_allow_now;
+          if (seen !== expected[136:0])
+            fail($sformatf("prior word %0d: chain %0d state %0d index %0d data %h, model chain %0d state %0d index %0d data %h",
+                           prior_count, ce_prior_chain, ce_prior_state, ce_prior_index, ce_prior_data,
+                           expected[136], expected[135:130], expected[129:128], expected[127:0]));
+        end
+      end
+      prior_count++;
+    end
+    prior_waiting = ce_prior_valid && !handshake;
+    prior_held = seen;
+  endtask
+
+  // STROBE AND TRAFFIC
+  task automatic core_cycles(input int count);
+    repeat (count) @(negedge clk_core_out);
+  endtask
+
+  task automatic cfg_cycles(input int count);
+    repeat (count) @(negedge clk_cfg_out);
+  endtask
+
+  task automatic pulse_strobe();
+    @(negedge clk_core_out);
+    sym_strobe = 1'b1;
+    @(negedge clk_core_out);
+    sym_strobe = 1'b0;
+  endtask
+
+  // Wait until the FE queue is sent and the FFT port has been idle for a while.
+  task automatic drain(input int idle_cycles);
+    int idle;
+    wait (fe_queue.size() == 0);
+    repeat (3) @(posedge clk_fe);
+    idle = 0;
+    while (idle < idle_cycles) begin
+      @(negedge clk_core_out);
+      if (fft_valid)
+        idle = 0;
+      else
+        idle++;
+    end
+  endtask
+
+  bit id_traffic = 1'b0;
+
+  always @(negedge clk_fe) begin : id_producer
+    if (id_traffic && fe_queue.size() < 2)
+      push_id_word();
+  end
+
+  task automatic id_send(input int words);
+    repeat (words) begin
+      wait (fe_queue.size() < 2);
+      push_id_word();
+      @(negedge clk_fe);
+    end
+  endtask
+
+  task automatic id_strobe_gap();
+    id_traffic = 1'b0;
+    drain(80);
+    pulse_strobe();
+    core_cycles(4);
+    strobe_mark = 1'b1;
+    gap_mark = 1'b1;
+  endtask
+
+  // Close the pass-through stream: every sent sample delivered except the last ones in the delay line.
+  task automatic id_final_check();
+    int tail;
+    for (int c = 0; c < 2; c++) begin
+      if (single_chain >= 0 && c != single_chain)
+        continue;
+      tail = 0;
+      for (int j = last_id[c] + 1; j < next_id; j++)
+        if (!id_drop_ok[j])
+          tail++;
+      if (tail > INTERP_DELAY) begin
+        lost_samples += tail - INTERP_DELAY;
+        fail($sformatf("chain %0d: %0d samples sent after id %0d never reached the fft port", c, tail - INTERP_DELAY, last_id[c]));
+      end
+    end
+  endtask
+
+  // RESET AND CLOCK CONTROL
+  task automatic switch_clock(input bit select_a);
+    int waited;
+    clk_sel = select_a;
+    waited = 0;
+    while (clk_sel_ack !== select_a && waited < 2000) begin
+      #1;
+      waited++;
+    end
+    if (clk_sel_ack !== select_a)
+      fail($sformatf("clk_sel_ack did not follow clk_sel = %0b within 2 us", select_a));
+  endtask
+
+  task automatic power_on(input bit select_a);
+    rst_n = 1'b0;
+    rst_core_n = 1'b0;
+    rst_cfg_n = 1'b0;
+    rst_fe_n = 1'b0;
+    clk_sel = 1'b0;
+    scan_clk = 1'b0;
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    scan_in = '0;
+    core_reset_at = $realtime;
+    #60;
+    rst_n = 1'b1;
+    #3.1;
+    rst_core_n = 1'b1;
+    rst_cfg_n = 1'b1;
+    rst_fe_n = 1'b1;
+    #20;
+    if (clk_sel_ack !== 1'b0)
+      fail("clk_sel_ack is not 0 after rst_n");
+    pulse_check_on = 1'b1;
+    if (select_a)
+      switch_clock(1'b1);
+    core_cycles(16);
+    reset_streams(next_id);
+    monitor_armed = 1'b1;
+  endtask
+
+  // A core reset restarts the pass-through stream.
+  always @(negedge core_rst_pin or posedge core_rst_pin) begin
+    if (core_rst_pin) begin
+      core_reset_at = $realtime;
+      core_reset_mark = core_negedges + 3;
+      core_stale_id = captured_end;
+      if (monitor_mode == MODE_ID)
+        mark_recent_droppable();
+    end
+  end
+
+  always @(posedge fe_rst_pin) begin
+    fe_reset_at = $realtime;
+    if (monitor_mode == MODE_ID)
+      mark_recent_droppable();
+  end
+
+  always @(negedge fe_rst_pin)
+    fe_release_at = $realtime;
+
+  always @(posedge cfg_rst_pin)
+    cfg_reset_at = $realtime;
+
+  task automatic pulse_reset(input int which, input real width_ns);
+    case (which)
+      0: rst_fe_n = 1'b0;
+      1: rst_core_n = 1'b0;
+      2: rst_cfg_n = 1'b0;
+      default: rst_n = 1'b0;
+    endcase
+    #(width_ns);
+    case (which)
+      0: rst_fe_n = 1'b1;
+      1: rst_core_n = 1'b1;
+      2: rst_cfg_n = 1'b1;
+      default: rst_n = 1'b1;
+    endcase
+    drop_until_ns = $realtime + 40.0 * PERIOD_FE_NS;
+  endtask
+
+  // VECTOR PLAYBACK
+  logic [31:0] vec_param [24];
+  logic [63:0] vec_sched [256];
+  logic [255:0] vec_ctx0_init [64];
+  logic [255:0] vec_ctx1_init [64];
+  logic [255:0] vec_ctx0_final [64];
+  logic [255:0] vec_ctx1_final [64];
+  logic [127:0] vec_prof0 [256];
+  logic [127:0] vec_prof1 [256];
+  logic [23:0] vec_in0 [MAX_VEC];
+  logic [23:0] vec_in1 [MAX_VEC];
+  logic [31:0] vec_strobe [256];
+  logic [31:0] vec_sset [256];
+  bit state_used [64];
+  bit vec_configured = 1'b0;
+  int vec_words = 0;
+  // engine state per strobe, from the strobe spacing rules
+  int track_active [256];  // active state after each strobe, -1 while invalid
+  bit track_swapped_out [256];
+
+  // hammer controls for the collision run
+  bit hammer_on = 1'b0;
+  int hammer_symbol = -1;
+  int hammer_state = -1;
+  bit hammer_gap = 1'b0;
+  int junk_writes = 0;
+
+  task automatic load_vectors(input string scenario);
+    string base;
+    base = {"tests/cases/", scenario};
+    for (int i = 0; i < 24; i++)
+      vec_param[i] = '0;
+    $readmemh({base, "_param.hex"}, vec_param);
+    // a missing file only warns, so an empty parameter list stops the run here
+    if (vec_param[8] == 0 || vec_param[8] > MAX_VEC / 4) begin
+      fail($sformatf("no usable vectors in %s_param.hex (run from the project root)", base));
+      finish_bench();
+    end
+    $readmemh({base, "_sched.hex"}, vec_sched);
+    $readmemh({base, "_ctx0_init.hex"}, vec_ctx0_init);
+    $readmemh({base, "_ctx1_init.hex"}, vec_ctx1_init);
+    $readmemh({base, "_ctx0_final.hex"}, vec_ctx0_final);
+    $readmemh({base, "_ctx1_final.hex"}, vec_ctx1_final);
+    $readmemh({base, "_prof0.hex"}, vec_prof0);
+    $readmemh({base, "_prof1.hex"}, vec_prof1);
+    $readmemh({base, "_strobe.hex"}, vec_strobe);
+    $readmemh({base, "_sset.hex"}, vec_sset);
+    $readmemh({base, "_prior.hex"}, vec_prior);
+    vec_words = int'(vec_param[8]);
+    if (4 * vec_words > MAX_VEC) begin
+      fail($sformatf("%s has %0d words, more than the bench holds", scenario, vec_words));
+      finish_bench();
+    end
+    $readmemh({base, "_in0.hex"}, vec_in0, 0, 4 * vec_words - 1);
+    $readmemh({base, "_in1.hex"}, vec_in1, 0, 4 * vec_words - 1);
+    $readmemh({base, "_out0.hex"}, vec_out0, 0, 4 * vec_words - 1);
+    $readmemh({base, "_out1.hex"}, vec_out1, 0, 4 * vec_words - 1);
+    if (vec_param[7] != 32'd6)
+      fail($sformatf("%s vectors assume INTERP_TAPS = %0d, the design's default is 6", scenario, vec_param[7]));
+  endtask
+
+  // Active state after each strobe: refused before run and within 32 samples of a swap, accepted after 128.
+  task automatic track_engine();
+    int ns;
+    int nss;
+    int run_w;
+    int len;
+    int ptr;
+    int active;
+    int pair;
+    int last_swap;
+    int last_tag;
+    bit last_was_swap;
+    bit accepted;
+    int next_state;
+    int sset_i;
+    ns = int'(vec_param[10]);
+    nss = int'(vec_param[11]);
+    run_w = int'(vec_param[9]);
+    len = int'(vec_param[1][8:0]);
+    if (len == 0)
+      len = 1;
+    ptr = 0;
+    active = -1;
+    last_swap = -100000;
+    last_tag = -100000;
+    last_was_swap = 1'b0;
+    sset_i = 0;
+    for (int s = 0; s < 256; s++) begin
+      track_active[s] = -1;
+      track_swapped_out[s] = 1'b0;
+    end
+    for (int s = 0; s < ns; s++) begin
+      // merged pulses in one gap give one tag
+      if (s > 0 && vec_strobe[s] == vec_strobe[s - 1]) begin
+        track_active[s] = active;
+        continue;
+      end
+      pair = 2 * int'(vec_strobe[s]);
+      if (pair < 2 * run_w)
+        accepted = 1'b0;
+      else if (last_tag < 2 * run_w || pair - last_tag >= 64)
+        accepted = 1'b1;
+      else
+        accepted = !(last_was_swap && pair - last_swap >= 4 && pair - last_swap <= 16);
+      last_was_swap = 1'b0;
+      if (accepted) begin
+        next_state = int'(vec_sched[ptr][5:0]);
+        if (next_state != active) begin
+          for (int k = 0; k < s; k++)
+            if (track_active[k] == active && active >= 0)
+              track_swapped_out[k] = 1'b1;
+          active = next_state;
+          last_swap = pair;
+          last_was_swap = 1'b1;
+        end
+      end
+      last_tag = pair;
+      track_active[s] = active;
+      // a SCHED_SET written since the last tag is applied at this one, the last write winning
+      if (sset_i < nss && int'(vec_sset[sset_i][31:16]) <= int'(vec_strobe[s])) begin
+        while (sset_i < nss && int'(vec_sset[sset_i][31:16]) <= int'(vec_strobe[s])) begin
+          ptr = int'(vec_sset[sset_i][7:0]);
+          sset_i++;
+        end
+      end else begin
+        ptr = (ptr + 1) % len;
+      end
+    end
+  endtask
+
+  task automatic vec_setup(input string scenario);
+    int len;
+    int entries;
+    int state;
+    int nss;
+    logic [31:0] ctrl;
+    vec_configured = 1'b0;
+    len = int'(vec_param[1][8:0]);
+    if (len == 0)
+      len = 1;
+    entries = len;
+    nss = int'(vec_param[11]);
+    for (int i = 0; i < nss; i++)
+      if (int'(vec_sset[i][7:0]) + 1 > entries)
+        entries = int'(vec_sset[i][7:0]) + 1;
+    for (int s = 0; s < 64; s++)
+      state_used[s] = 1'b0;
+    for (int e = 0; e < entries; e++) begin
+      wr(sched_addr(e, 0), vec_sched[e][31:0]);
+      wr(sched_addr(e, 1), vec_sched[e][63:32]);
+      state_used[vec_sched[e][5:0]] = 1'b1;
+    end
+    wr(REG_SCHED_LEN, vec_param[1]);
+    wr(REG_FFT_CFG, vec_param[2]);
+    wr(REG_AGC_CFG, vec_param[3]);
+    wr(REG_FREQ_CFG, vec_param[4]);
+    wr(REG_TIME_CFG, vec_param[5]);
+    wr(REG_CP_THRESH, vec_param[6]);
+    for (state = 0; state < 64; state++) begin
+      if (!state_used[state])
+        continue;
+      for (int w = 0; w < 8; w++) begin
+        wr(ctx_addr(0, state, w), vec_ctx0_init[state][32 * w +: 32]);
+        wr(ctx_addr(1, state, w), vec_ctx1_init[state][32 * w +: 32]);
+      end
+      for (int r = 4 * state; r < 4 * state + 4; r++) begin
+        prof_model[0][r] = vec_prof0[r];
+        prof_model[1][r] = vec_prof1[r];
+        for (int w = 0; w < 4; w++) begin
+          wr(prof_addr(0, r, w), vec_prof0[r][32 * w +: 32]);
+          wr(prof_addr(1, r, w), vec_prof1[r][32 * w +: 32]);
+        end
+      end
+    end
+
+    // the engine starts loading as soon as run is set, so CTRL goes last
+    ctrl = vec_param[0];
+    if (vec_param[9] != 0)
+      ctrl[0] = 1'b0;
+    wr(REG_CTRL, ctrl);
+    vec_configured = 1'b1;
+    core_cycles(70);
+  endtask
+
+  task automatic vec_push_word(input int w);
+    logic [95:0] d0;
+    logic [95:0] d1;
+    for (int k = 0; k < 4; k++) begin
+      d0[24 * k +: 24] = vec_in0[4 * w + k];
+      d1[24 * k +: 24] = vec_in1[4 * w + k];
+    end
+    wait (fe_queue.size() < 2);
+    fe_queue.push_back({d1, d0});
+    fe_meta_queue.push_back(w);
+  endtask
+
+  task automatic wait_outputs(input int count);
+    wait (vec_idx[0] >= count && vec_idx[1] >= count);
+  endtask
+
+  // Play one scenario from reset state; returns after the final compare.
+  task automatic play_vectors(input string scenario, input bit final_checks);
+    int ns;
+    int nss;
+    int run_w;
+    int si;
+    int ssi;
+    bit gap;
+    bit first;
+    logic [1:0] resp;
+    logic [31:0] data;
+    load_vectors(scenario);
+    track_engine();
+    vec_setup(scenario);
+    ns = int'(vec_param[10]);
+    nss = int'(vec_param[11]);
+    run_w = int'(vec_param[9]);
+    vec_limit = 4 * vec_words;
+    vec_idx[0] = 0;
+    vec_idx[1] = 0;
+    tags_seen[0] = 0;
+    tags_seen[1] = 0;
+    prior_limit = int'(vec_param[12]);
+    prior_count = 0;
+    prior_check_vec = 1'b1;
+    for (int w = 0; w < vec_words; w++)
+      vec_gap_word[w] = 1'b0;
+    monitor_mode = MODE_VEC;
+    si = 0;
+    ssi = 0;
+    for (int w = 0; w < vec_words; w++) begin
+      gap = (run_w > 0 && w == run_w);
+      if (si < ns && int'(vec_strobe[si]) == w)
+        gap = 1'b1;
+      if (ssi < nss && int'(vec_sset[ssi][31:16]) == w)
+        gap = 1'b1;
+      if (gap) begin
+        hammer_gap = 1'b1;
+        wait_outputs(4 * w);
+        core_cycles(2);
+        while (ssi < nss && int'(vec_sset[ssi][31:16]) == w) begin
+          wr(REG_SCHED_SET, 32'h8000_0000 | vec_sset[ssi][7:0]);
+          ssi++;
+        end
+        if (run_w > 0 && w == run_w) begin
+          wr(REG_CTRL, vec_param[0]);
+          core_cycles(70);
+        end
+        first = 1'b1;
+        while (si < ns && int'(vec_strobe[si]) == w) begin
+          if (!first)
+            core_cycles(2);
+          pulse_strobe();
+          hammer_symbol = si;
+          si++;
+          first = 1'b0;
+        end
+        core_cycles(4);
+        hammer_gap = 1'b0;
+        vec_gap_word[w] = 1'b1;
+      end
+      vec_push_word(w);
+    end
+    wait_outputs(4 * vec_words);
+    core_cycles(220);
+    hammer_symbol = -1;
+    if (!final_checks)
+      return;
+    vec_final_checks(scenario);
+  endtask
+
+  task automatic vec_final_checks(input string scenario);
+    logic [31:0] data;
+    logic [255:0] word0;
+    logic [255:0] word1;
+    int ctx_bad;
+    if (vec_idx[0] != vec_limit || vec_idx[1] != vec_limit)
+      fail($sformatf("%s: %0d and %0d samples at the fft port, expected %0d per chain", scenario, vec_idx[0], vec_idx[1], vec_limit));
+    if (tags_seen[0] != int'(vec_param[16]) || tags_seen[1] != int'(vec_param[16]))
+      fail($sformatf("%s: %0d and %0d symbol starts, expected %0d per chain", scenario, tags_seen[0], tags_seen[1], vec_param[16]));
+    if (prior_count != prior_limit)
+      fail($sformatf("%s: %0d prior words, model %0d", scenario, prior_count, prior_limit));
+    ctx_bad = 0;
+    for (int s = 0; s < 64; s++) begin
+      if (!state_used[s])
+        continue;
+      for (int w = 0; w < 8; w++) begin
+        rd(ctx_addr(0, s, w), data);
+        word0[32 * w +: 32] = data;
+        rd(ctx_addr(1, s, w), data);
+        word1[32 * w +: 32] = data;
+      end
+      if (word0 !== vec_ctx0_final[s] || word1 !== vec_ctx1_final[s]) begin
+        ctx_bad++;
+        fail($sformatf("%s: context of state %0d after the run: chain 0 %h, model %h; chain 1 %h, model %h", scenario, s,
+                       word0[127:0], vec_ctx0_final[s][127:0], word1[127:0], vec_ctx1_final[s][127:0]));
+      end
+    end
+    rd_expect(REG_REFUSE_COUNT, 32'h0000_FFFF, vec_param[13], {scenario, " REFUSE_COUNT"});
+    rd_expect(REG_SCHED_SET, 32'h8000_00FF, vec_param[14], {scenario, " SCHED_SET"});
+    rd_expect(REG_STATUS, 32'h0000_0031, vec_param[15], {scenario, " STATUS"});
+    rd_expect(REG_OVF0, 32'h0000_FFFF, 32'h0, {scenario, " OVF0"});
+    rd_expect(REG_OVF1, 32'h0000_FFFF, 32'h0, {scenario, " OVF1"});
+    $display("CHECK %s: %0d samples per chain compared, %0d mismatches, %0d prior words, %0d context entries wrong",
+             scenario, vec_limit, vec_mismatches, prior_count, ctx_bad);
+  endtask
+
+  // Pass-through configuration: engine and loops off, so fft_data = fe sample.
+  task automatic pass_through_setup();
+    wr(REG_CTRL, CTRL_PASS);
+    rd_expect(REG_ID, 32'hFFFF_FFFF, 32'h4253_5201, "ID");
+    rd_expect(REG_CTRL, 32'h0000_003F, CTRL_PASS, "CTRL");
+  endtask
+
+  task automatic start_id_mode();
+    wait (fe_queue.size() == 0);
+    reset_streams(next_id);
+    captured_end = next_id;
+    monitor_mode = MODE_ID;
+  endtask
+
+  task automatic report_axi_balance();
+    if (aw_handshakes != b_handshakes || ar_handshakes != r_handshakes)
+      fail($sformatf("AXI: %0d writes accepted and %0d answered, %0d reads accepted and %0d answered",
+                     aw_handshakes, b_handshakes, ar_handshakes, r_handshakes));
+  endtask
+
+  // TESTS
+  task automatic test_workload();
+    real start_ns;
+    int ovf0;
+    int ovf1;
+    logic [31:0] data;
+    watchdog_ns = 140000.0;
+    power_on(1'b1);
+    fe_rate = 0;
+    prior_mode = 0;
+    gap_latency_bound_ns = 2.0 * PERIOD_FE_NS + 28.0 * period_a;
+
+    // model vectors at the full rate
+    play_vectors("workload", 1'b1);
+    $display("FIGURE workload_vectors_end_ns %0.0f", $realtime);
+
+    // long steady pass-through stream for the throughput window
+    wr(REG_CTRL, CTRL_PASS);
+    pulse_reset(1, 5.0);
+    core_cycles(20);
+    start_id_mode();
+    id_traffic = 1'b1;
+    #3000;
+    throughput_cycles = 0;
+    throughput_samples = 0;
+    throughput_on = 1'b1;
+    start_ns = $realtime;
+    #60000;
+    throughput_on = 1'b0;
+    id_traffic = 1'b0;
+    drain(120);
+    id_final_check();
+    rd(REG_OVF0, data);
+    ovf0 = int'(data[15:0]);
+    rd(REG_OVF1, data);
+    ovf1 = int'(data[15:0]);
+    lost_samples += ovf0 + ovf1 + (vec_limit - vec_idx[0]) + (vec_limit - vec_idx[1]);
+    $display("FIGURE samples_per_kcycle %0.2f", 1000.0 * throughput_samples / throughput_cycles);
+    $display("FIGURE lost_samples %0d", lost_samples);
+    $display("FIGURE fifo_to_fft_gap_latency_ns %0.2f", gap_latency_max_ns);
+    $display("FIGURE fe_to_fft_latency_max_ns %0.2f", latency_max_ns);
+    $display("FIGURE cycles %0d", core_negedges);
+    $display("window of %0d core cycles from %0.0f ns, %0d samples delivered", throughput_cycles, start_ns, throughput_samples);
+    if (1000.0 * throughput_samples / throughput_cycles < 925.0)
+      fail($sformatf("throughput %0.2f samples per kcycle, goal 925", 1000.0 * throughput_samples / throughput_cycles));
+    if (lost_samples != 0)
+      fail($sformatf("%0d samples lost", lost_samples));
+  endtask
+
+  task automatic test_funcb();
+    real period;
+    watchdog_ns = 120000.0;
+    run_a = 1'b0;
+    power_on(1'b0);
+    fe_rate = 1;
+    gap_latency_bound_ns = 2.0 * PERIOD_FE_NS + 28.0 * PERIOD_B_NS;
+    // clk_core must run from clk_b
+    @(posedge clk_core_out);
+    period = $realtime;
+    @(posedge clk_core_out);
+    period = $realtime - period;
+    if (period < PERIOD_B_NS - 0.001 || period > PERIOD_B_NS + 0.001)
+      fail($sformatf("clk_core_out period %0.4f ns in func_b, expected %0.4f", period, PERIOD_B_NS));
+    play_vectors("workload", 1'b1);
+    if (clk_sel_ack !== 1'b0)
+      fail("clk_sel_ack left 0 in func_b");
+    $display("FIGURE funcb_gap_latency_ns %0.2f", gap_latency_max_ns);
+
+    // chain 0 alone: chain 1 words are dropped and its slots stay empty
+    wr(REG_CTRL, 32'h0000_0010);
+    pulse_reset(1, 5.0);
+    core_cycles(20);
+    start_id_mode();
+    single_chain = 0;
+    id_traffic = 1'b1;
+    #2000;
+    id_strobe_gap();
+    id_traffic = 1'b1;
+    #1000;
+    id_traffic = 1'b0;
+    drain(100);
+    id_final_check();
+    if (delivered[1] != 0)
+      fail($sformatf("%0d chain 1 samples delivered while chain 1 was disabled", delivered[1]));
+    single_chain = -1;
+
+    // chain 1 alone at the full input rate: chain 0 words are dropped without counting
+    wr(REG_CTRL, 32'h0000_0020);
+    pulse_reset(1, 5.0);
+    core_cycles(20);
+    start_id_mode();
+    single_chain = 1;
+    fe_rate = 0;
+    drop_until_ns = $realtime + 1.0e9;
+    id_traffic = 1'b1;
+    #1500;
+    id_traffic = 1'b0;
+    drain(200);
+    if (delivered[0] != 0)
+      fail($sformatf("%0d chain 0 samples delivered while chain 0 was disabled", delivered[0]));
+    rd_expect(REG_OVF0, 32'h0000_FFFF, 32'h0, "OVF0 with chain 0 disabled");
+    drop_until_ns = 0.0;
+    single_chain = -1;
+    fe_rate = 1;
+
+    // full-rate input on clk_b overflows both FIFOs; OVF counts the dropped words
+    overflow_check();
+  endtask
+
+  task automatic overflow_check();
+    int first_id;
+    int missing [2];
+    logic [31:0] data;
+    wr(REG_CTRL, CTRL_PASS);
+    pulse_reset(1, 5.0);
+    core_cycles(20);
+    start_id_mode();
+    first_id = next_id;
+    drop_until_ns = $realtime + 1.0e9;
+    fe_rate = 0;
+    id_traffic = 1'b1;
+    #3000;
+    id_traffic = 1'b0;
+    drain(200);
+    for (int c = 0; c < 2; c++) begin
+      missing[c] = 0;
+      for (int j = first_id; j < next_id; j++)
+        if (!id_seen[c][j])
+          missing[c]++;
+      // the last samples stay in the interpolator delay line
+      missing[c] -= INTERP_DELAY;
+    end
+    rd(REG_OVF0, data);
+    if (missing[0] == 0 || int'(data[15:0]) * 4 != missing[0])
+      fail($sformatf("chain 0: %0d samples dropped at a full FIFO, OVF0 reads %0d words", missing[0], data[15:0]));
+    rd(REG_OVF1, data);
+    if (missing[1] == 0 || int'(data[15:0]) * 4 != missing[1])
+      fail($sformatf("chain 1: %0d samples dropped at a full FIFO, OVF1 reads %0d words", missing[1], data[15:0]));
+    $display("CHECK overflow: %0d and %0d samples dropped on a full FIFO", missing[0], missing[1]);
+    drop_until_ns = 0.0;
+  endtask
+
+  task automatic measure_switch(input bit to_a, input bit check_counts, inout real worst_old, inout real worst_new);
+    real t_old;
+    real t_new;
+    real old_cycles;
+    real new_cycles;
+    switch_old = to_a ? 2 : 1;
+    switch_b_edges = 0;
+    switch_last_old_rise = -1.0;
+    switch_last_old_fall = -1.0;
+    switch_first_new_rise = -1.0;
+    switch_seen_new = 1'b0;
+    switch_on = 1'b1;
+    switch_clock(to_a);
+    #25;
+    switch_on = 1'b0;
+    if (!switch_seen_new) begin
+      fail($sformatf("no clk_core_out edge from the new source after a switch to %s", to_a ? "clk_a" : "clk_b"));
+      return;
+    end
+    t_old = to_a ? PERIOD_B_NS : period_a;
+    t_new = to_a ? period_a : PERIOD_B_NS;
+    if (switch_last_old_fall < 0.0)
+      switch_last_old_fall = switch_req_ns;
+    old_cycles = (switch_last_old_fall - switch_req_ns) / t_old;
+    new_cycles = (switch_first_new_rise - switch_last_old_fall) / t_new;
+    if (old_cycles < 0.0)
+      old_cycles = 0.0;
+    if (check_counts) begin
+      if (old_cycles > worst_old)
+        worst_old = old_cycles;
+      if (new_cycles > worst_new)
+        worst_new = new_cycles;
+      if (old_cycles > 4.0 || new_cycles > 4.0)
+        fail($sformatf("switch to %s took %0.2f old and %0.2f new source cycles after the request register", to_a ? "clk_a" : "clk_b", old_cycles, new_cycles));
+    end
+  endtask
+
+  task automatic test_clkswitch();
+    real worst_old;
+    real worst_new;
+    watchdog_ns = 100000.0;
+    power_on(1'b0);
+    fe_rate = 1;
+    gap_latency_bound_ns = 2.0 * PERIOD_FE_NS + 28.0 * PERIOD_B_NS;
+    pass_through_setup();
+    start_id_mode();
+    id_traffic = 1'b1;
+    #500;
+    worst_old = 0.0;
+    worst_new = 0.0;
+    for (int i = 0; i < 50; i++) begin
+      #(real'(rnd_range(150000, 400000)) / 1000.0);
+      measure_switch(1'b1, 1'b1, worst_old, worst_new);
+      #(real'(rnd_range(150000, 400000)) / 1000.0);
+      measure_switch(1'b0, 1'b1, worst_old, worst_new);
+      if (i == 20)
+        id_strobe_gap();
+      if (i == 21)
+        id_traffic = 1'b1;
+    end
+    // reversals: clk_sel turned back as soon as clk_sel_ack allows, at swept delays
+    for (int i = 0; i < 24; i++) begin
+      #(real'(rnd_range(100000, 200000)) / 1000.0);
+      clk_sel = 1'b1;
+      wait (clk_sel_ack === 1'b1);
+      #(real'((i * 97) % 1500) / 1000.0);
+      clk_sel = 1'b0;
+      wait (clk_sel_ack === 1'b0);
+      #(real'((i * 61) % 1500) / 1000.0);
+      clk_sel = 1'b1;
+      wait (clk_sel_ack === 1'b1);
+      #(real'((i * 37) % 1500) / 1000.0);
+      clk_sel = 1'b0;
+      wait (clk_sel_ack === 1'b0);
+    end
+    // clk_a may stop once clk_b is settled
+    #300;
+    run_a = 1'b0;
+    #1500;
+    run_a = 1'b1;
+    #200;
+    measure_switch(1'b1, 1'b1, worst_old, worst_new);
+    #500;
+    measure_switch(1'b0, 1'b1, worst_old, worst_new);
+    #300;
+    id_traffic = 1'b0;
+    drain(200);
+    id_final_check();
+    $display("CHECK clkswitch: 51 switches each way timed, 24 rounds of reversals, clk_a stopped once");
+    $display("FIGURE switch_old_cycles_max %0.2f", worst_old);
+    $display("FIGURE switch_new_cycles_max %0.2f", worst_new);
+    $display("FIGURE lost_samples %0d", lost_samples);
+    rd_expect(REG_OVF0, 32'h0000_FFFF, 32'h0, "OVF0 after switching");
+    rd_expect(REG_OVF1, 32'h0000_FFFF, 32'h0, "OVF1 after switching");
+  endtask
+
+  // One ce_upd word in flight while rst_core_n falls at a given offset.
+  task automatic ce_update_under_reset(input int offset, input int row);
+    logic [127:0] value;
+    value = {4{rnd()}};
+    post_update(0, row / 4, row % 4, value);
+    core_cycles(offset);
+    pulse_reset(1, 4.0 + offset);
+    core_cycles(30);
+  endtask
+
+  // An AXI window write in flight while a reset falls; its response decides whether it landed.
+  task automatic axi_under_reset(input int which, input int offset, input int row);
+    int ticket;
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    logic [31:0] data;
+    logic [1:0] resp;
+    rd(prof_addr(1, row, 0), old_value);
+    if (offset % 2 == 1)
+      rd(prof_addr(1, row, 0), old_value);
+    new_value = rnd();
+    axi_post(1'b1, prof_addr(1, row, 0), new_value, ticket);
+    cfg_cycles(offset);
+    pulse_reset(which, (which == 2) ? 6.0 + 2.0 * offset : 3.0 + offset);
+    wait (axi_done > ticket);
+    resp = axi_result_resp[ticket];
+    if (resp !== OKAY && resp !== SLVERR)
+      fail($sformatf("window write during reset %0d answered %0d", which, resp));
+    core_cycles(40);
+    axi_read(prof_addr(1, row, 0), data, resp);
+    if (resp !== OKAY)
+      fail("window read after reset not OKAY");
+    else if (resp === OKAY && axi_result_resp[ticket] === OKAY && data !== new_value)
+      fail($sformatf("window write answered OKAY across reset %0d at offset %0d did not land (0x%08h, expected 0x%08h)", which, offset, data, new_value));
+    else if (axi_result_resp[ticket] === SLVERR && data !== old_value)
+      fail($sformatf("window write answered SLVERR across reset %0d at offset %0d changed the word (0x%08h, was 0x%08h)", which, offset, data, old_value));
+
+    // a read in flight across the same reset returns the word or SLVERR
+    old_value = data;
+    axi_post(1'b0, prof_addr(1, row, 0), '0, ticket);
+    cfg_cycles(offset);
+    pulse_reset(which, (which == 2) ? 6.0 + 2.0 * offset : 3.0 + offset);
+    wait (axi_done > ticket);
+    if (axi_result_resp[ticket] === OKAY && axi_result_data[ticket] !== old_value)
+      fail($sformatf("window read answered OKAY across reset %0d at offset %0d returned 0x%08h, word holds 0x%08h", which, offset, axi_result_data[ticket], old_value));
+    else if (axi_result_resp[ticket] !== OKAY && axi_result_resp[ticket] !== SLVERR)
+      fail($sformatf("window read across reset %0d answered %0d", which, axi_result_resp[ticket]));
+    core_cycles(40);
+  endtask
+
+  task automatic register_check();
+    logic [1:0] resp;
+    logic [31:0] data;
+    logic [15:0] addresses [9];
+    logic [31:0] masks [9];
+    logic [31:0] resets [9];
+    logic [31:0] patterns [9];
+    addresses = '{REG_CTRL, REG_SCHED_LEN, REG_FFT_CFG, REG_AGC_CFG, REG_FREQ_CFG, REG_TIME_CFG, REG_CP_THRESH, REG_OVF0, REG_OVF1};
+    masks = '{32'h0000_003F, 32'h0000_01FF, 32'h03FF_0003, 32'h000F_FFFF, 32'h0000_1F1F, 32'h0000_1F1F, 32'h0000_7FFF, 32'h0000_FFFF, 32'h0000_FFFF};
+    resets = '{CTRL_RESET, 32'h1, 32'h0120_0002, 32'h0008_2000, 32'h0604, 32'h0604, 32'h0400, 32'h0, 32'h0};
+    patterns = '{32'h0000_002A, 32'h0000_01A5, 32'h015A_0001, 32'h0005_A5A5, 32'h0000_0A15, 32'h0000_150A, 32'h0000_2A5A, 32'h0, 32'h0};
+    rd_expect(REG_ID, 32'hFFFF_FFFF, 32'h4253_5201, "ID");
+    rd_expect(REG_STATUS, 32'h0000_003F, 32'h0, "STATUS after reset");
+    rd_expect(REG_SCHED_SET, 32'h8000_00FF, 32'h0, "SCHED_SET after reset");
+    rd_expect(REG_REFUSE_COUNT, 32'h0000_FFFF, 32'h0, "REFUSE_COUNT after reset");
+    for (int i = 0; i < 9; i++)
+      rd_expect(addresses[i], masks[i], resets[i], $sformatf("register 0x%04h after reset", addresses[i]));
+    for (int i = 0; i < 7; i++) begin
+      wr(addresses[i], patterns[i]);
+      rd_expect(addresses[i], masks[i], patterns[i], $sformatf("register 0x%04h read-back", addresses[i]));
+      wr(addresses[i], resets[i]);
+    end
+    // read-only registers ignore writes
+    wr(REG_ID, 32'h0);
+    rd_expect(REG_ID, 32'hFFFF_FFFF, 32'h4253_5201, "ID after a write");
+
+    // byte strobes on registers and on the three memory windows
+    strobe_write_check(REG_AGC_CFG, 32'h000F_FFFF);
+    strobe_write_check(REG_FFT_CFG, 32'h03FF_0003);
+    strobe_write_check(REG_FREQ_CFG, 32'h0000_1F1F);
+    strobe_write_check(REG_TIME_CFG, 32'h0000_1F1F);
+    strobe_write_check(REG_CP_THRESH, 32'h0000_7FFF);
+    strobe_write_check(sched_addr(200, 1), 32'hFFFF_FFFF);
+    strobe_write_check(ctx_addr(1, 60, 3), 32'hFFFF_FFFF);
+    strobe_write_check(prof_addr(0, 250, 2), 32'hFFFF_FFFF);
+    wr(REG_AGC_CFG, 32'h0008_2000);
+    wr(REG_FFT_CFG, 32'h0120_0002);
+    wr(REG_FREQ_CFG, 32'h0604);
+    wr(REG_TIME_CFG, 32'h0604);
+    wr(REG_CP_THRESH, 32'h0400);
+
+    // unmapped addresses answer DECERR
+    axi_write(16'h0F00, 32'h1234_5678, resp);
+    if (resp !== DECERR)
+      fail($sformatf("unmapped write answered %0d, expected DECERR", resp));
+    axi_read(16'h0044, data, resp);
+    if (resp !== DECERR)
+      fail($sformatf("unmapped read answered %0d, expected DECERR", resp));
+  endtask
+
+  task automatic test_resets();
+    logic [31:0] data;
+    logic [1:0] resp;
+    int ticket;
+    int row;
+    watchdog_ns = 120000.0;
+    power_on(1'b1);
+    register_check();
+    fe_rate = 0;
+    gap_latency_bound_ns = 2.0 * PERIOD_FE_NS + 28.0 * period_a;
+    pass_through_setup();
+    start_id_mode();
+    id_traffic = 1'b1;
+    #1500;
+
+    // fe domain alone, short and long, mid-traffic
+    pulse_reset(0, 3.0);
+    #1500;
+    pulse_reset(0, 2500.0);
+    #1500;
+    pulse_reset(0, 9.0);
+    #1500;
+
+    // core domain alone, short and long; status shows it while held
+    pulse_reset(1, 2.0);
+    #1500;
+    rst_core_n = 1'b0;
+    core_reset_at = $realtime;
+    #200;
+    axi_read(REG_STATUS, data, resp);
+    if (resp !== OKAY || data[1] !== 1'b1)
+      fail($sformatf("STATUS during a core reset: 0x%08h resp %0d, core-in-reset bit expected", data, resp));
+    axi_read(ctx_addr(0, 5, 0), data, resp);
+    if (resp !== SLVERR)
+      fail($sformatf("context window read during a core reset answered %0d, expected SLVERR", resp));
+    #800;
+    rst_core_n = 1'b1;
+    drop_until_ns = $realtime + 40.0 * PERIOD_FE_NS;
+    // access in the first cycle after the reset ends
+    axi_read(prof_addr(0, 7, 1), data, resp);
+    if (resp !== OKAY && resp !== SLVERR)
+      fail($sformatf("window read just after a core reset answered %0d", resp));
+    post_update(0, 1, 3, 128'h1234_5678_9abc_def0_0fed_cba9_8765_4321);
+    #1500;
+
+    // ce_upd transfers at every phase of a core reset
+    for (int offset = 0; offset < 5; offset++)
+      ce_update_under_reset(offset, 20 + offset);
+    wait (upd_queue.size() == 0 && !ce_upd_valid);
+    core_cycles(10);
+    for (int r = 0; r < 64; r++) begin
+      if (r != 7 && (r < 20 || r >= 25))
+        continue;
+      for (int w = 0; w < 4; w++) begin
+        axi_read(prof_addr(0, r, w), data, resp);
+        if (r == 7 && resp === OKAY && data !== prof_model[0][r][32 * w +: 32])
+          fail($sformatf("delay profile row %0d word %0d is 0x%08h after its update, expected 0x%08h", r, w, data, prof_model[0][r][32 * w +: 32]));
+        if (r != 7 && data !== prof_model[0][r][32 * w +: 32])
+          fail($sformatf("ce_upd across a core reset: row %0d word %0d is 0x%08h, expected 0x%08h", r, w, data, prof_model[0][r][32 * w +: 32]));
+      end
+    end
+    if (upd_accepted != upd_posted)
+      fail($sformatf("%0d ce_upd words posted, %0d accepted", upd_posted, upd_accepted));
+
+    // AXI window writes at every phase of core and cfg resets
+    for (int offset = 0; offset < 6; offset++)
+      axi_under_reset(1, offset, 40 + offset);
+
+    // cfg resets: the fe stream pauses because the reset turns the loops back on
+    id_traffic = 1'b0;
+    drain(80);
+    for (int offset = 0; offset < 6; offset++) begin
+      axi_under_reset(2, offset, 50 + offset);
+      wr(REG_CTRL, CTRL_PASS);
+    end
+    // register write held in reset must not land
+    axi_post(1'b1, REG_CP_THRESH, 32'h0000_0123, ticket);
+    rst_cfg_n = 1'b0;
+    cfg_cycles(8);
+    axi_write(REG_TIME_CFG, 32'h0000_0A0A, resp);
+    if (resp !== SLVERR)
+      fail($sformatf("register write during a cfg reset answered %0d, expected SLVERR", resp));
+    #400;
+    rst_cfg_n = 1'b1;
+    axi_read(REG_CTRL, data, resp);
+    if (resp === OKAY && data !== CTRL_RESET)
+      fail($sformatf("CTRL read just after a cfg reset is 0x%08h, expected the reset value", data));
+    else if (resp !== OKAY && resp !== SLVERR)
+      fail($sformatf("CTRL read just after a cfg reset answered %0d", resp));
+    cfg_cycles(8);
+    rd_expect(REG_TIME_CFG, 32'hFFFF_FFFF, 32'h0000_0604, "TIME_CFG after a write refused in reset");
+    rd_expect(REG_CP_THRESH, 32'hFFFF_FFFF, 32'h0000_0400, "CP_THRESH after a cfg reset");
+    rd_expect(REG_CTRL, 32'hFFFF_FFFF, CTRL_RESET, "CTRL after a cfg reset");
+    wr(REG_CTRL, CTRL_PASS);
+    strobe_mark = 1'b0;
+    id_traffic = 1'b1;
+    #1500;
+
+    // whole block: the stream stops while the registers return to reset values
+    rst_n = 1'b0;
+    #30;
+    id_traffic = 1'b0;
+    #400;
+    rst_n = 1'b1;
+    drop_until_ns = $realtime + 40.0 * PERIOD_FE_NS;
+    switch_clock(1'b1);
+    rd_expect(REG_CTRL, 32'hFFFF_FFFF, CTRL_RESET, "CTRL after rst_n");
+    wr(REG_CTRL, CTRL_PASS);
+    id_traffic = 1'b1;
+    #1500;
+    id_strobe_gap();
+    id_traffic = 1'b1;
+    #1000;
+    id_traffic = 1'b0;
+    drain(120);
+    id_final_check();
+    rd_expect(REG_OVF0, 32'h0000_FFFF, 32'h0, "OVF0 after resets");
+    rd_expect(REG_OVF1, 32'h0000_FFFF, 32'h0, "OVF1 after resets");
+    report_axi_balance();
+    row = 0;
+    ticket = 0;
+    for (int j = 1; j < next_id; j++) begin
+      if (id_must_drop[j])
+        row++;
+      if (id_drop_ok[j] && !id_seen[0][j])
+        ticket++;
+    end
+    if (row == 0)
+      fail("no word was sent while the fe logic was in reset");
+    $display("CHECK resets: %0d samples sent into a held fe port, %0d samples of chain 0 dropped in reset windows", row, ticket);
+    $display("FIGURE lost_samples %0d", lost_samples);
+    $display("FIGURE fe_to_fft_latency_max_ns %0.2f", latency_max_ns);
+  endtask
+
+  // Strobe in the first cycles after a core reset: trained entries stay as they are.
+  task automatic strobe_after_core_reset(input string scenario);
+    logic [31:0] data;
+    logic [255:0] word0;
+    logic [255:0] word1;
+    monitor_mode = MODE_FREE;
+    prior_check_vec = 1'b0;
+    for (int k = 0; k < 8; k++) begin
+      drain(60);
+      pulse_reset(1, 1.5);
+      wait (core_quiet == 1'b0 && rst_core_n);
+      core_cycles(k);
+      pulse_strobe();
+      core_cycles(4);
+      free_expect_tag = 1'b1;
+      free_tag_required = (k >= 5);
+      for (int w = 0; w < 40; w++)
+        vec_push_word(w);
+      drain(60);
+      free_expect_tag = 1'b0;
+    end
+    // a strobe while rst_core_n is held must leave no tag behind
+    drain(60);
+    rst_core_n = 1'b0;
+    core_cycles(6);
+    pulse_strobe();
+    core_cycles(4);
+    rst_core_n = 1'b1;
+    core_cycles(12);
+    free_expect_tag = 1'b0;
+    for (int w = 0; w < 16; w++)
+      vec_push_word(w);
+    drain(60);
+
+    core_cycles(300);
+    for (int s = 0; s < 64; s++) begin
+      if (!state_used[s])
+        continue;
+      for (int w = 0; w < 8; w++) begin
+        rd(ctx_addr(0, s, w), data);
+        word0[32 * w +: 32] = data;
+        rd(ctx_addr(1, s, w), data);
+        word1[32 * w +: 32] = data;
+      end
+      if (word0 !== vec_ctx0_final[s] || word1 !== vec_ctx1_final[s])
+        fail($sformatf("state %0d context changed by strobes after core resets: chain 0 %h, expected %h", s, word0[127:0], vec_ctx0_final[s][127:0]));
+    end
+    $display("CHECK strobes after core reset: %0d of 8 tagged", free_tag_hits);
+  endtask
+
+  task automatic test_strobes();
+    watchdog_ns = 100000.0;
+    power_on(1'b1);
+    fe_rate = 0;
+    gap_latency_bound_ns = 2.0 * PERIOD_FE_NS + 28.0 * period_a;
+    play_vectors("strobes", 1'b1);
+    strobe_after_core_reset("strobes");
+    drain(60);
+    wr(REG_STATUS, 32'h0000_0031);
+    rd_expect(REG_STATUS, 32'h0000_0031, 32'h0, "STATUS after write-one-to-clear");
+    $display("FIGURE fifo_to_fft_gap_latency_ns %0.2f", gap_latency_max_ns);
+  endtask
+
+  // AXI traffic against the engine while the workload scenario runs.
+  always @(negedge clk_cfg_out) begin : hammer
+    int symbol;
+    int state;
+    int dummy;
+    if (hammer_on && !hammer_gap && hammer_symbol >= 0 && axi_queue.size() < 2 && vec_param[1][8:0] != 0) begin
+      symbol = hammer_symbol;
+      state = track_active[symbol];
+      // junk into the entry of the active state, which its write-back must replace
+      if (state >= 0 && track_swapped_out[symbol] && rnd_range(0, 15) == 0) begin
+        axi_post(1'b1, ctx_addr(rnd_range(0, 1), state, rnd_range(0, 7)), 32'hDEAD_BEEF, dummy);
+        junk_writes++;
+      end
+      // same-value writes to the schedule and to the profile rows being streamed
+      else if (rnd_range(0, 7) == 0) begin
+        dummy = rnd_range(0, int'(vec_param[1][8:0]) - 1);
+        axi_post(1'b1, sched_addr(dummy, 0), vec_sched[dummy][31:0], dummy);
+      end else if (state >= 0 && rnd_range(0, 7) == 0) begin
+        dummy = rnd_range(0, 3);
+        axi_post(1'b1, prof_addr(0, 4 * state + dummy, 1), vec_prof0[4 * state + dummy][63:32], dummy);
+      end else if (rnd_range(0, 3) == 0) begin
+        axi_post(1'b0, ctx_addr(rnd_range(0, 1), rnd_range(0, 63), rnd_range(0, 7)), '0, dummy);
+      end
+    end
+  end
+
+  // Two writes issued back to back, the second before the first response: both answered, both land.
+  task automatic axi_back_to_back(input logic [15:0] addr0, input logic [15:0] addr1, input logic [31:0] data0, input logic [31:0] data1);
+    int sent;
+    int answered;
+    int cycles;
+    bit aw_now;
+    bit w_now;
+    logic [31:0] data;
+    wait (axi_queue.size() == 0 && axi_done == axi_tickets);
+    axi_hold = 1'b1;
+    @(negedge clk_cfg_out);
+    sent = 0;
+    answered = 0;
+    cycles = 0;
+    axi_awvalid = 1'b1;
+    axi_awaddr = addr0;
+    axi_wvalid = 1'b1;
+    axi_wdata = data0;
+    axi_wstrb = 4'hF;
+    while ((sent < 2 || answered < 2) && cycles < AXI_TIMEOUT) begin
+      aw_now = axi_awvalid && axi_awready;
+      w_now = axi_wvalid && axi_wready;
+      if (axi_bvalid) begin
+        answered++;
+        if (axi_bresp !== OKAY)
+          fail($sformatf("back-to-back write answered %0d", axi_bresp));
+      end
+      @(negedge clk_cfg_out);
+      cycles++;
+      if (aw_now)
+        axi_awvalid = 1'b0;
+      if (w_now)
+        axi_wvalid = 1'b0;
+      if (!axi_awvalid && !axi_wvalid && sent < 2) begin
+        sent++;
+        if (sent == 1) begin
+          axi_awvalid = 1'b1;
+          axi_awaddr = addr1;
+          axi_wvalid = 1'b1;
+          axi_wdata = data1;
+        end
+      end
+    end
+    axi_awvalid = 1'b0;
+    axi_wvalid = 1'b0;
+    axi_hold = 1'b0;
+    if (answered != 2)
+      fail($sformatf("back-to-back writes: %0d of 2 answered within %0d cycles", answered, cycles));
+    rd(addr0, data);
+    if (addr0 != addr1 && data !== data0)
+      fail($sformatf("first of two back-to-back writes reads 0x%08h, expected 0x%08h", data, data0));
+    rd(addr1, data);
+    if (data !== data1)
+      fail($sformatf("second of two back-to-back writes reads 0x%08h, expected 0x%08h", data, data1));
+  endtask
+
+  task automatic test_axi_collide();
+    logic [31:0] data;
+    logic [1:0] resp;
+    int row;
+    int unused_state;
+    watchdog_ns = 100000.0;
+    power_on(1'b1);
+    fe_rate = 0;
+    load_vectors("workload");
+    track_engine();
+    hammer_on = 1'b1;
+    play_vectors("workload", 1'b0);
+    hammer_on = 1'b0;
+    wait (axi_queue.size() == 0);
+    cfg_cycles(20);
+    vec_final_checks("workload");
+
+    // profile word written by AXI and by ce_upd together: either order, nothing else
+    unused_state = 63;
+    while (unused_state > 0 && state_used[unused_state])
+      unused_state--;
+    for (int i = 0; i < 6; i++) begin
+      row = 4 * unused_state + (i % 4);
+      post_update(0, unused_state, i % 4, {4{32'h5555_0000 + i}});
+      core_cycles(i);
+      axi_write(prof_addr(0, row, 0), 32'hAAAA_0000 + i, resp);
+      core_cycles(20);
+      axi_read(prof_addr(0, row, 0), data, resp);
+      if (data !== 32'h5555_0000 + i && data !== 32'hAAAA_0000 + i)
+        fail($sformatf("profile word hit by ce_upd and AXI together holds 0x%08h", data));
+      // well apart, the later one wins
+      axi_write(prof_addr(0, row, 1), 32'hAAAA_1000 + i, resp);
+      core_cycles(40);
+      post_update(0, unused_state, i % 4, {4{32'h5555_1000 + i}});
+      core_cycles(40);
+      axi_read(prof_addr(0, row, 1), data, resp);
+      if (data !== 32'h5555_1000 + i)
+        fail($sformatf("profile word written by AXI then ce_upd holds 0x%08h", data));
+    end
+    axi_back_to_back(REG_CP_THRESH, REG_TIME_CFG, 32'h0000_1111, 32'h0000_0A05);
+    axi_back_to_back(prof_addr(1, 4 * unused_state, 2), prof_addr(1, 4 * unused_state + 1, 3), 32'hC0DE_0001, 32'hC0DE_0002);
+    axi_back_to_back(REG_FREQ_CFG, prof_addr(0, 4 * unused_state + 2, 0), 32'h0000_0B07, 32'h5A5A_A5A5);
+    if (junk_writes < 10)
+      fail($sformatf("only %0d writes hit an active context entry", junk_writes));
+    $display("CHECK axi_collide: %0d writes to active context entries, all replaced by write-backs", junk_writes);
+    // unmapped address
+    axi_read(16'h0F00, data, resp);
+    if (resp !== DECERR)
+      fail($sformatf("unmapped read answered %0d, expected DECERR", resp));
+    report_axi_balance();
+  endtask
+
+  task automatic test_ce_backpressure();
+    watchdog_ns = 100000.0;
+    power_on(1'b1);
+    fe_rate = 0;
+    prior_mode = 2;
+    prior_ready_pct = 40;
+    same_value_updates = 1'b0;
+    play_vectors("strobes", 1'b1);
+    if (upd_accepted != upd_posted)
+      fail($sformatf("%0d ce_upd words posted, %0d accepted", upd_posted, upd_accepted));
+    prof_readback();
+    $display("CHECK ce_backpressure: %0d prior words, %0d updates accepted", prior_count, upd_accepted);
+  endtask
+
+  // every profile word the estimator updated holds its last update
+  task automatic prof_readback();
+    logic [31:0] data;
+    int checked;
+    checked = 0;
+    for (int c = 0; c < 2; c++)
+      for (int r = 0; r < 256; r++)
+        if (prof_touched[c][r]) begin
+          checked++;
+          for (int w = 0; w < 4; w++) begin
+            rd(prof_addr(c, r, w), data);
+            if (data !== prof_model[c][r][32 * w +: 32])
+              fail($sformatf("delay profile chain %0d row %0d word %0d is 0x%08h, last update 0x%08h", c, r, w, data, prof_model[c][r][32 * w +: 32]));
+          end
+        end
+    $display("CHECK %0d updated delay-profile rows read back", checked);
+  endtask
+
+  task automatic test_phase();
+    watchdog_ns = 100000.0;
+    power_on(1'b1);
+    fe_rate = 0;
+    play_vectors("workload", 1'b1);
+    // same input with clk_fe moved by a fraction of its period
+    rst_n = 1'b0;
+    #40;
+    fe_shift_ns = 0.37 * PERIOD_FE_NS + 0.0123;
+    #40;
+    rst_n = 1'b1;
+    switch_clock(1'b1);
+    core_cycles(16);
+    vec_mismatches = 0;
+    play_vectors("workload", 1'b1);
+  endtask
+
+  // concurrent register reads with known answers
+  bit reg_reader_on = 1'b0;
+
+  initial begin : register_reader
+    logic [31:0] data;
+    logic [1:0] resp;
+    forever begin
+      #(200.0 + real'(rnd_range(0, 300)));
+      if (reg_reader_on && vec_configured && axi_queue.size() == 0) begin
+        axi_read(REG_ID, data, resp);
+        if (resp !== OKAY || data !== 32'h4253_5201)
+          fail($sformatf("ID read during traffic: 0x%08h resp %0d", data, resp));
+        axi_read(REG_AGC_CFG, data, resp);
+        if (resp !== OKAY || data !== vec_param[3])
+          fail($sformatf("AGC_CFG read during traffic: 0x%08h resp %0d", data, resp));
+      end
+    end
+  end
+
+  task automatic test_random();
+    watchdog_ns = 130000.0;
+    rng_state = 32'h9e37_79b9 ^ (seed * 32'h0101_0101);
+    fe_start_ns = real'(rnd_range(1, 8000)) / 1000.0;
+    power_on(1'b1);
+    fe_rate = 2;
+    fe_rate_pct = rnd_range(75, 100);
+    run_scan = 1'b1;
+    prior_mode = 1;
+    prior_ready_pct = rnd_range(30, 100);
+    gap_latency_bound_ns = 2.0 * PERIOD_FE_NS + 28.0 * period_a;
+    reg_reader_on = 1'b1;
+    play_vectors("random", 1'b1);
+    reg_reader_on = 1'b0;
+    $display("CHECK random seed %0d: fe rate %0d%%, prior ready %0d%%", seed, fe_rate_pct, prior_ready_pct);
+  endtask
+
+  initial begin : clear_tables
+    for (int i = 0; i < MAX_IDS; i++) begin
+      id_sent[i] = 1'b0;
+      id_drop_ok[i] = 1'b0;
+      id_must_drop[i] = 1'b0;
+      id_first[i] = 1'b0;
+      id_gap[i] = 1'b0;
+      id_time[i] = 0.0;
+      id_seen[0][i] = 1'b0;
+      id_seen[1][i] = 1'b0;
+    end
+    for (int c = 0; c < 2; c++) begin
+      out_pos[c] = 0;
+      last_id[c] = 0;
+      stale_limit[c] = 1;
+      delivered[c] = 0;
+      tags_seen[c] = 0;
+      vec_idx[c] = 0;
+      chain_count[c] = 0;
+      chain_cycle[c] = 0;
+    end
+    for (int r = 0; r < 256; r++) begin
+      prof_touched[0][r] = 1'b0;
+      prof_touched[1][r] = 1'b0;
+    end
+  end
+
+  // MAIN
+  initial begin : main
+    real period_arg;
+    rst_n = 1'b0;
+    rst_core_n = 1'b0;
+    rst_cfg_n = 1'b0;
+    rst_fe_n = 1'b0;
+    clk_sel = 1'b0;
+    scan_clk = 1'b0;
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    scan_in = '0;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    if ($value$plusargs("period_ns=%f", period_arg)) begin
+      // the exact clk_a period is kept unless a clearly different one is asked for
+      if (period_arg > 1.01 * PERIOD_A_NS || period_arg < 0.99 * PERIOD_A_NS)
+        period_a = period_arg;
+    end
+    rng_state = rng_state ^ (seed * 32'h2f6b_1d35);
+    $display("bsr_tb: test %s, seed %0d, clk_a %0.6f ns, clk_b %0.6f ns, clk_fe %0.6f ns", test_name, seed, period_a, PERIOD_B_NS, PERIOD_FE_NS);
+    case (test_name)
+      "workload": test_workload();
+      "funcb": test_funcb();
+      "clkswitch": test_clkswitch();
+      "resets": test_resets();
+      "strobes": test_strobes();
+      "axi_collide": test_axi_collide();
+      "ce_backpressure": test_ce_backpressure();
+      "phase": test_phase();
+      "random": test_random();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    report_axi_balance();
+    if (unknown_edges != 0)
+      fail($sformatf("%0d clk_core_out edges from no source", unknown_edges));
+    $display("FIGURE min_clk_core_pulse_ns %0.4f", min_pulse_ns);
+    finish_bench();
+  end
+
+endmodule
