@@ -1,0 +1,55 @@
+# Every crossing below ends on the first stage of a two-flop synchronizer, or
+# on the clear pins of one. Each is bounded by one clk_core period of the mode
+# so that a Gray pointer or handshake bit never arrives more than a cycle
+# late, and its hold check is dropped because the synchronizer resolves any
+# overlap. The mux control crossings are bounded by one clk_a period.
+set mux_period 941.18
+
+# INGRESS FIFO GRAY POINTERS
+# Write pointer into clk_core and read pointer into clk_fe, one Gray step at a time.
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_fe_root] -to [get_cells u_ing*/u_wptr_sync.sync_q1*]
+set_false_path -hold -from [get_clocks clk_fe_root] -to [get_cells u_ing*/u_wptr_sync.sync_q1*]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_core] -to [get_cells u_ing*/u_rptr_sync.sync_q1*]
+set_false_path -hold -from [get_clocks clk_core] -to [get_cells u_ing*/u_rptr_sync.sync_q1*]
+
+# INGRESS FLUSH HANDSHAKE
+# Request into clk_fe, acknowledge and front-end reset report into clk_core,
+# each a level held until the far side answers.
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_core] -to [get_cells u_ing*/u_req_sync.sync_q1*]
+set_false_path -hold -from [get_clocks clk_core] -to [get_cells u_ing*/u_req_sync.sync_q1*]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_fe_root] -to [get_cells {u_ing*/u_ack_sync.sync_q1* u_ing*/u_report_sync.sync_q1*}]
+set_false_path -hold -from [get_clocks clk_fe_root] -to [get_cells {u_ing*/u_ack_sync.sync_q1* u_ing*/u_report_sync.sync_q1*}]
+
+# INGRESS OVERFLOW EVENTS
+# One toggle per dropped word, counted on the clk_core side.
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_fe_root] -to [get_cells u_ing*/u_ovf_sync.sync_q1*]
+set_false_path -hold -from [get_clocks clk_fe_root] -to [get_cells u_ing*/u_ovf_sync.sync_q1*]
+
+# CHAIN ENABLES
+# Static configuration bits from clk_cfg, synchronized into clk_fe.
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_cfg] -to [get_cells u_ing*/u_enable_sync.sync_q1*]
+set_false_path -hold -from [get_clocks clk_cfg] -to [get_cells u_ing*/u_enable_sync.sync_q1*]
+
+# FRONT-END RESET STATUS
+# The front end's logic reset is read as a status bit on clk_cfg.
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_fe_root] -to [get_cells u_cfg/u_fe_rst_sync.sync_q1*]
+set_false_path -hold -from [get_clocks clk_fe_root] -to [get_cells u_cfg/u_fe_rst_sync.sync_q1*]
+
+# CLOCK MUX CONTROL
+# The clk_a enable request leaves the clk_b controller for a falling-edge
+# synchronizer on clk_a, and the controller's reset, released on clk_b, clears
+# both of its stages. The settled clk_a enable returns to clk_b.
+set_max_delay $mux_period -ignore_clock_latency -from [get_clocks clk_b] -to [get_cells {u_clk/u_a_enable_sync.sync_q1* u_clk/a_enable*}]
+set_false_path -hold -from [get_clocks clk_b] -to [get_cells {u_clk/u_a_enable_sync.sync_q1* u_clk/a_enable*}]
+set_max_delay $mux_period -ignore_clock_latency -from [get_clocks clk_a] -to [get_cells u_clk/u_a_on_sync.sync_q1*]
+set_false_path -hold -from [get_clocks clk_a] -to [get_cells u_clk/u_a_on_sync.sync_q1*]
+
+# ASYNCHRONOUS PINS
+# Resets and clk_sel have no clock at the pin and reach only synchronizers.
+# clk_sel_ack is a status level for the power controller. They carry no port
+# delay and are bounded by one clk_core period of the main mode instead.
+set async_inputs [get_ports {rst_n rst_core_n rst_cfg_n rst_fe_n clk_sel}]
+set_max_delay $mux_period -ignore_clock_latency -from $async_inputs
+set_false_path -hold -from $async_inputs
+set_max_delay $mux_period -ignore_clock_latency -to [get_ports clk_sel_ack]
+set_false_path -hold -to [get_ports clk_sel_ack]

@@ -1,0 +1,37 @@
+source flow/settings.tcl
+
+read_db $build/2_floorplan.odb
+set_parasitic_layers
+dont_use_cells
+read_mode func_a
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+
+# FIRST PLACEMENT
+# A quick placement without the pins orders the pins on their sides, and
+# places the flops for scan stitching.
+global_placement -skip_io -density $::env(PLACE_DENSITY)
+set block [ord::get_db_block]
+source flow/pins.tcl
+source flow/stitch.tcl
+check_constraints func_a
+
+# GLOBAL PLACEMENT
+global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
+
+# REPAIR AT THE SLOW CORNER
+estimate_parasitics -placement
+# The resizer leaves nets under case analysis alone, so scan_en and test_mode
+# get their port buffers and fanout trees with the case lifted for a moment.
+set held [get_ports {scan_en test_mode}]
+unset_case_analysis $held
+buffer_ports -inputs -outputs
+repair_design
+set_case_analysis 0 $held
+repair_timing -setup -repair_tns 100 -max_passes 50
+detailed_placement
+check_placement -verbose
+global_connect
+check_supplies
+
+write_stage 3_place
+report_mode 3_place func_a

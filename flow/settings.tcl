@@ -1,0 +1,139 @@
+set design $::env(DESIGN)
+set build $::env(BUILD)
+set reports $::env(REPORTS)
+set_thread_count $::env(THREADS)
+
+# LIBRARIES
+# The Liberty files are read by every stage, the LEF files only where the
+# database starts. The kit's Liberty files draw one harmless warning per
+# output-pin timing group.
+suppress_message STA 1212
+proc read_lefs {} {
+    read_lef $::env(TECH_LEF)
+    foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
+        read_lef $lef
+    }
+}
+foreach lib [concat $::env(SLOW_LIBS) $::env(MACRO_LIBS)] {
+    read_liberty $lib
+}
+
+proc set_parasitic_layers {} {
+    source $::env(PLATFORM_DIR)/setRC.tcl
+    # The kit gives M8 and M9 no resistance, which stops the grid analysis.
+    set_layer_rc -layer M8 -resistance 8.4e-3
+    set_layer_rc -layer M9 -resistance 8.9e-3
+    # Clock wires are estimated on M5 and not with the kit's average.
+    set_wire_rc -clock -layer M5
+}
+
+proc dont_use_cells {} {
+    foreach pattern $::env(DONT_USE) {
+        set_dont_use [get_lib_cells */$pattern]
+    }
+}
+
+# Reads a mode's constraints and stops on any warning, such as a name that
+# matches nothing, since an empty object list can widen an exception.
+proc read_mode {mode} {
+    set log $::env(REPORTS)/sdc_$mode.rpt
+    tee -file $log -quiet [list read_sdc constraints/$mode.sdc]
+    set channel [open $log r]
+    set text [read $channel]
+    close $channel
+    set warnings [regexp -all -inline -line {^.*(?:WARNING|Error).*$} $text]
+    if {[llength $warnings]} {
+        puts [join $warnings \n]
+        error "constraints of $mode gave [llength $warnings] warnings, see $log"
+    }
+}
+
+# Stops on anything that the mode leaves unchecked. Asynchronous inputs carry
+# no port delay by design, and an endpoint that only a set_max_delay bounds,
+# or an output that forwards a clock, counts as constrained.
+proc check_constraints {mode} {
+    set file $::env(REPORTS)/check_$mode.rpt
+    tee -file $file -quiet {
+        check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -no_input_delay -loops -generated_clocks
+    }
+    set channel [open $file r]
+    set lines [split [read $channel] \n]
+    close $channel
+
+    set asynchronous {}
+    foreach port $::async_inputs {
+        lappend asynchronous [get_full_name $port]
+    }
+    set forwarded {}
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] {
+            lappend forwarded [get_full_name $source]
+        }
+    }
+    set open {}
+    set kind ""
+    foreach line $lines {
+        if {[regexp {^Warning: There (?:are|is) \d+ (.*)\.$} $line -> kind]} {
+            continue
+        }
+        set name [string trim $line]
+        if {$name eq ""} {
+            continue
+        }
+        if {[string match "*missing set_input_delay*" $kind] && $name in $asynchronous} {
+            continue
+        }
+        if {[string match "*unconstrained endpoint*" $kind]} {
+            if {$name in $forwarded} {
+                continue
+            }
+            if {[llength [find_timing_paths -to [get_pins -quiet $name] -path_delay max]]} {
+                continue
+            }
+        }
+        lappend open "$kind: $name"
+    }
+    if {[llength $open]} {
+        puts [join [lrange $open 0 19] \n]
+        error "constraints of $mode leave [llength $open] items unchecked, see $file"
+    }
+}
+
+proc check_supplies {} {
+    set open {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        foreach iterm [$inst getITerms] {
+            set type [[$iterm getMTerm] getSigType]
+            if {$type ne "POWER" && $type ne "GROUND"} {
+                continue
+            }
+            if {[$iterm getNet] eq "NULL"} {
+                lappend open "[$inst getName]/[[$iterm getMTerm] getName]"
+            }
+        }
+    }
+    if {[llength $open]} {
+        error "[llength $open] supply pins are unconnected, first [lrange $open 0 9]"
+    }
+}
+
+proc write_stage {name} {
+    set file $::env(BUILD)/$name.odb
+    write_db $file.tmp
+    file rename -force $file.tmp $file
+}
+
+proc report_mode {stage mode} {
+    set file $::env(REPORTS)/${stage}_$mode.rpt
+    tee -file $file -quiet [list puts "mode $mode stage $stage"]
+    foreach command {
+        {report_worst_slack -max -digits 1}
+        {report_tns -digits 1}
+        {report_worst_slack -min -digits 1}
+        {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+        {report_checks -path_delay max -group_path_count 10 -format end -digits 1}
+        {report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 1}
+    } {
+        tee -file $file -append -quiet $command
+    }
+}

@@ -1,0 +1,115 @@
+yosys -import
+
+set design $::env(DESIGN)
+set build $::env(BUILD)
+set reports $::env(REPORTS)
+set libs [concat $::env(SLOW_LIBS) $::env(MACRO_LIBS)]
+
+set dont_use {}
+foreach cell $::env(DONT_USE) {
+    lappend dont_use -dont_use $cell
+}
+
+set liberty {}
+foreach lib $::env(SLOW_LIBS) {
+    lappend liberty -liberty $lib
+}
+
+# CELLS AND MACROS AS BLACK BOXES
+foreach lib $libs {
+    read_liberty -overwrite -setattr liberty_cell -lib $lib
+}
+
+# ELABORATION
+set blackboxes {}
+foreach name [split $::env(SYNTH_BLACKBOXES)] {
+    if {$name ne ""} {
+        lappend blackboxes --blackboxed-module $name
+    }
+}
+read_slang --top $design --keep-hierarchy --ignore-assertions {*}$blackboxes {*}$::env(RTL_FILES)
+setattr -unset init
+hierarchy -check -top $design
+
+# HIERARCHY
+# Large units keep their own module, so that ABC maps each one alone and the
+# placed cells carry the unit's name. Wrappers and small helpers are flattened.
+foreach module [tee -q -s result.string select -list-mod =*] {
+    foreach name $::env(KEEP_MODULES) {
+        if {$module eq $name || [string match "$name\$*" $module]} {
+            setattr -mod -set keep_hierarchy 1 $module
+        }
+    }
+}
+
+# GENERIC SYNTHESIS
+# Multipliers are built as Booth trees. On the power estimator's squares this
+# placed about 30 ps faster at the slow corner than the default array.
+synth -top $design -flatten -noabc -booth
+opt_clean -purge
+
+# CLOCK GATES
+set gated {}
+foreach module [tee -q -s result.string select -list-mod *] {
+    if {![string match bsr_clk* $module]} {
+        lappend gated $module
+    }
+}
+# Registers with a common enable share one ICG. SE is tied low here and is
+# joined to scan_en when the scan flops are put in. The clock unit is left
+# alone because its flops build the glitch-free mux.
+if {[llength $gated]} {
+    clockgate -pos $::env(CLOCK_GATE) ENA:CLK:GCLK -tie_lo SE -min_net_size $::env(CLOCK_GATE_MIN) {*}$gated
+}
+
+# REGISTER NAMES
+splitnets
+yosys rename -wire t:*DFF*
+
+# MAPPING
+dfflibmap {*}$liberty {*}$dont_use
+opt
+setundef -zero
+abc -D $::env(CLOCK_PERIOD_PS) {*}$liberty {*}$dont_use
+splitnets
+opt_clean -purge
+hilomap -singleton -hicell {*}$::env(TIE_HI) -locell {*}$::env(TIE_LO)
+opt_clean -purge
+
+# CHECKS
+tee -o $reports/synth_check.txt check -mapped
+check -assert -mapped
+set areas $liberty
+foreach lib $::env(MACRO_LIBS) {
+    lappend areas -liberty $lib
+}
+tee -o $reports/synth_stat.txt stat -top $design {*}$areas
+
+write_verilog -noexpr -noattr -nohex -nodec $build/1_synth.v.tmp
+
+# CELL COUNTS
+# Counted on a flat copy. Logic cells leave out buffers and ties, and no
+# count includes the macros but their own.
+design -save mapped
+flatten
+set all [tee -q -s result.string select -count t:*_ASAP7_*]
+set buffers [tee -q -s result.string select -count t:BUF*_ASAP7_* t:HB*_ASAP7_*]
+set ties [tee -q -s result.string select -count t:TIE*_ASAP7_*]
+set flops [tee -q -s result.string select -count t:DFF*_ASAP7_* t:SDF*_ASAP7_*]
+set gates [tee -q -s result.string select -count t:ICG*_ASAP7_*]
+set macros [tee -q -s result.string select -count t:fake*]
+design -load mapped
+proc number {text} {
+    regexp {(\d+)} $text -> value
+    return $value
+}
+set counts [open $reports/synth_cells.txt w]
+puts $counts "cells [number $all]"
+puts $counts "logic_cells [expr {[number $all] - [number $buffers] - [number $ties]}]"
+puts $counts "buffers [number $buffers]"
+puts $counts "ties [number $ties]"
+puts $counts "flops [number $flops]"
+puts $counts "clock_gates [number $gates]"
+puts $counts "macros [number $macros]"
+close $counts
+file rename -force $build/1_synth.v.tmp $build/1_synth.v

@@ -1,0 +1,91 @@
+include = "signoff/bsr.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/bsr/1_synth.v"
+odb = "build/bsr/6_final.odb"
+gds = "build/bsr/6_final.gds"
+
+# MODES
+[[mode]]
+name = "func_a"
+sdc = ["constraints/func_a.sdc"]
+
+[[mode]]
+name = "func_b"
+sdc = ["constraints/func_b.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# CLOCKS
+# The front-end registers are clocked by a generated clock at the output of
+# the front-end test mux, which the limits do not name. It takes the limits
+# of its source clk_fe in the functional modes; in shift every clock is held
+# to the scan clock's limits.
+[[timing.clock]]
+name = ["clk_fe_root"]
+modes = ["func_a", "func_b"]
+period_ns = 8.1381
+uncertainty_ns = [0.008, 0.2442]
+
+# MACROS
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/macros/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["rtl/macros/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/macros/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/macros/fakeram_256x64.sv"]
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ingress*/u_wptr_sync.d*", "u_ingress*/rgray_q*"]
+reason = "FIFO pointers cross in Gray code, one step at a time, through two-flop synchronizers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ingress*/req_q*", "u_ingress*/held_q*", "u_ingress*/report_q*"]
+reason = "flush request, acknowledge and front-end reset report are levels held until the far side answers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ingress*/ovf_toggle_q*"]
+reason = "each dropped word toggles a level that the clk_core side counts"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg/chain_en*"]
+reason = "static chain enables from the configuration registers, synchronized into clk_fe"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_clk/fe_rst*"]
+reason = "the front end's logic reset is read as a status bit on clk_cfg through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["clk_sel", "u_clk/a_request*", "u_clk/a_enable*"]
+reason = "clk_sel comes from the always-on power controller, and the mux enables cross between clk_a and clk_b, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "rst_core_n", "rst_cfg_n", "rst_fe_n", "u_clk/mux_release_n*"]
+reason = "resets are asserted asynchronously and released through a two-flop synchronizer in each domain; the mux controller's reset clears the clk_a enable synchronizer"
+
+# INSERTED TEST LOGIC
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are put in after synthesis, and the clock gates take scan_en as their test enable"
