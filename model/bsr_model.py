@@ -13,7 +13,7 @@ from model import tables
 AGC_DELAY = 8
 FOLD_AT = 32
 OFFSET_LIMIT = 8191
-DEFAULT_TAPS = 6
+DEFAULT_TAPS = 8
 LOAD_SPACING = 64  # pairs (128 samples of each chain)
 EARLY_FIRST = 4
 EARLY_LAST = 16

@@ -2,7 +2,7 @@
 module bsr
   import bsr_pkg::*;
 #(
-  parameter int INTERP_TAPS = 6
+  parameter int INTERP_TAPS = 8
 ) (
   // CLOCKS AND RESETS
   input  logic         clk_a,

@@ -50,11 +50,26 @@ module bsr_est
   assign y_q = y_data[31:16];
 
   // POWER
+  // Each square is split at bit 8 into three 8-bit products, so no stage holds a
+  // whole 16-bit multiply or a 32-bit carry chain at the slow corner.
+  logic signed [7:0] high_i;
+  logic signed [7:0] high_q;
+  logic [7:0]        low_i;
+  logic [7:0]        low_q;
+
+  assign high_i = y_i[15:8];
+  assign high_q = y_q[15:8];
+  assign low_i = y_i[7:0];
+  assign low_q = y_q[7:0];
 
   logic        sq_valid;
   logic        sq_chain;
-  logic [30:0] sq_i;
-  logic [30:0] sq_q;
+  logic [14:0] sq_high_i;   // high squared
+  logic [14:0] sq_high_q;
+  logic [15:0] sq_cross_i;  // high times low, signed
+  logic [15:0] sq_cross_q;
+  logic [15:0] sq_low_i;    // low squared
+  logic [15:0] sq_low_q;
 
   always_ff @(posedge clk_core) begin
     if (core_rst) begin
@@ -66,24 +81,87 @@ module bsr_est
 
   always_ff @(posedge clk_core) begin
     sq_chain <= y_chain;
-    sq_i <= 31'(32'(y_i) * 32'(y_i));
-    sq_q <= 31'(32'(y_q) * 32'(y_q));
+    sq_high_i <= 15'(high_i * high_i);
+    sq_high_q <= 15'(high_q * high_q);
+    sq_cross_i <= 16'(17'(high_i) * $signed({9'd0, low_i}));
+    sq_cross_q <= 16'(17'(high_q) * $signed({9'd0, low_q}));
+    sq_low_i <= low_i * low_i;
+    sq_low_q <= low_q * low_q;
+  end
+
+  // Six terms to two rows
+  logic [31:0] term_high_i;
+  logic [31:0] term_high_q;
+  logic [31:0] term_cross_i;
+  logic [31:0] term_cross_q;
+  logic [31:0] term_low_i;
+  logic [31:0] term_low_q;
+  logic [31:0] row_a_sum;
+  logic [31:0] row_a_carry;
+  logic [31:0] row_b_sum;
+  logic [31:0] row_b_carry;
+  logic [31:0] row_c_sum;
+  logic [31:0] row_c_carry;
+  logic [31:0] row_sum;
+  logic [31:0] row_carry;
+
+  assign term_high_i = {1'b0, sq_high_i, 16'd0};
+  assign term_high_q = {1'b0, sq_high_q, 16'd0};
+  assign term_cross_i = {{7{sq_cross_i[15]}}, sq_cross_i, 9'd0};
+  assign term_cross_q = {{7{sq_cross_q[15]}}, sq_cross_q, 9'd0};
+  assign term_low_i = {16'd0, sq_low_i};
+  assign term_low_q = {16'd0, sq_low_q};
+
+  assign row_a_sum = term_high_i ^ term_cross_i ^ term_low_i;
+  assign row_a_carry = ((term_high_i & term_cross_i) | (term_high_i & term_low_i) | (term_cross_i & term_low_i)) << 1;
+  assign row_b_sum = term_high_q ^ term_cross_q ^ term_low_q;
+  assign row_b_carry = ((term_high_q & term_cross_q) | (term_high_q & term_low_q) | (term_cross_q & term_low_q)) << 1;
+  assign row_c_sum = row_a_sum ^ row_a_carry ^ row_b_sum;
+  assign row_c_carry = ((row_a_sum & row_a_carry) | (row_a_sum & row_b_sum) | (row_a_carry & row_b_sum)) << 1;
+  assign row_sum = row_c_sum ^ row_c_carry ^ row_b_carry;
+  assign row_carry = ((row_c_sum & row_c_carry) | (row_c_sum & row_b_carry) | (row_c_carry & row_b_carry)) << 1;
+
+  // Both halves of the final add
+  // The sum is below 2^32, so the rows are added modulo 2^32. Only the carry of
+  // the low fifteen bits is kept, and it joins the upper bits in the next stage.
+  logic        sum_valid;
+  logic        sum_chain;
+  logic [16:0] sum_upper;
+  logic        sum_carry;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [15:0] low_total;     // only the carry is kept
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign low_total = 16'(row_sum[14:0]) + 16'(row_carry[14:0]);
+
+  always_ff @(posedge clk_core) begin
+    if (core_rst) begin
+      sum_valid <= 1'b0;
+    end else begin
+      sum_valid <= sq_valid;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    sum_chain <= sq_chain;
+    sum_upper <= row_sum[31:15] + row_carry[31:15];
+    sum_carry <= low_total[15];
   end
 
   logic [16:0] power_scaled;
 
-  assign power_scaled = 17'((32'(sq_i) + 32'(sq_q)) >> 15);
+  assign power_scaled = sum_upper + 17'(sum_carry);
 
   always_ff @(posedge clk_core) begin
     if (core_rst) begin
       pwr_valid <= 1'b0;
     end else begin
-      pwr_valid <= sq_valid;
+      pwr_valid <= sum_valid;
     end
   end
 
   always_ff @(posedge clk_core) begin
-    pwr_chain <= sq_chain;
+    pwr_chain <= sum_chain;
     pwr <= power_scaled[16] ? 16'hFFFF : power_scaled[15:0];
   end
 
@@ -325,6 +403,31 @@ module bsr_est
     code_product = a[1] ^ b[1] ? -$signed({1'b0, magnitude}) : $signed({1'b0, magnitude});
   endfunction
 
+  // Products are registered apart from the accumulators, because the word
+  // select, the products and a 16-bit carry chain do not fit one cycle.
+  logic              ct_valid;
+  logic              ct_chain;
+  logic              ct_tag;
+  logic              ct_corr;
+  logic signed [5:0] ct_term_r;
+  logic signed [5:0] ct_term_q;
+
+  always_ff @(posedge clk_core) begin
+    if (core_rst) begin
+      ct_valid <= 1'b0;
+    end else begin
+      ct_valid <= cr_valid;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    ct_chain <= cr_chain;
+    ct_tag <= cr_tag;
+    ct_corr <= cr_corr;
+    ct_term_r <= term_r;
+    ct_term_q <= term_q;
+  end
+
   // ACCUMULATE AND LATCH
   logic [1:0][15:0] corr_r;
   logic [1:0][15:0] corr_q;
@@ -332,15 +435,15 @@ module bsr_est
 
   always_ff @(posedge clk_core) begin
     for (int c = 0; c < 2; c++) begin
-      if (cr_valid && cr_chain == c[0]) begin
-        if (cr_tag) begin
+      if (ct_valid && ct_chain == c[0]) begin
+        if (ct_tag) begin
           corr_r[c] <= 16'd0;
           corr_q[c] <= 16'd0;
           cp_r[c] <= corr_r[c];
           cp_q[c] <= corr_q[c];
-        end else if (cr_corr) begin
-          corr_r[c] <= corr_r[c] + 16'(term_r);
-          corr_q[c] <= corr_q[c] + 16'(term_q);
+        end else if (ct_corr) begin
+          corr_r[c] <= corr_r[c] + 16'(ct_term_r);
+          corr_q[c] <= corr_q[c] + 16'(ct_term_q);
         end
       end
     end
@@ -353,8 +456,8 @@ module bsr_est
       cp_started <= 2'b00;
     end else begin
       for (int c = 0; c < 2; c++) begin
-        cp_done[c] <= cr_valid && cr_tag && cr_chain == c[0];
-        if (cr_valid && cr_tag && cr_chain == c[0]) begin
+        cp_done[c] <= ct_valid && ct_tag && ct_chain == c[0];
+        if (ct_valid && ct_tag && ct_chain == c[0]) begin
           cp_has[c] <= cp_started[c];
           cp_started[c] <= 1'b1;
         end
@@ -466,22 +569,56 @@ module bsr_est
     tp_q <= td_mid_q * td_diff_q;
   end
 
-  // ACCUMULATE AND LATCH
-  logic [1:0][31:0] error_sum;
-  logic [1:0]       te_started;
-  logic signed [17:0] error_term;
+  // ERROR TERM
+  logic               tt_valid;
+  logic               tt_chain;
+  logic               tt_tag;
+  logic               tt_add;
+  logic signed [17:0] tt_term;
 
-  assign error_term = 18'(tp_i) + 18'(tp_q);
+  always_ff @(posedge clk_core) begin
+    if (core_rst) begin
+      tt_valid <= 1'b0;
+    end else begin
+      tt_valid <= tp_valid;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    tt_chain <= tp_chain;
+    tt_tag <= tp_tag;
+    tt_add <= tp_add;
+    tt_term <= 18'(tp_i) + 18'(tp_q);
+  end
+
+  // ACCUMULATE AND LATCH
+  // The error sum is kept in two 16-bit halves, and the carry out of the low
+  // half is added to the high half in the following cycle. That cycle never
+  // holds a sample of the same chain, because the chains take alternate slots.
+  logic [1:0][15:0] error_low;
+  logic [1:0][15:0] error_high;
+  logic [1:0]       error_carry;
+  logic [1:0]       te_started;
+  logic [16:0]      low_next;
+  logic [15:0]      high_step;
+
+  assign low_next = {1'b0, error_low[tt_chain]} + {1'b0, tt_term[15:0]};
+  assign high_step = {{14{tt_term[17]}}, tt_term[17:16]};
 
   always_ff @(posedge clk_core) begin
     for (int c = 0; c < 2; c++) begin
-      if (tp_valid && tp_chain == c[0]) begin
-        if (tp_tag) begin
-          error_sum[c] <= 32'd0;
-          te[c] <= error_sum[c];
-        end else if (tp_add) begin
-          error_sum[c] <= error_sum[c] + 32'(error_term);
-        end
+      if (tt_valid && tt_chain == c[0] && tt_tag) begin
+        error_low[c] <= 16'd0;
+        error_high[c] <= 16'd0;
+        error_carry[c] <= 1'b0;
+        te[c] <= {error_high[c], error_low[c]};
+      end else if (tt_valid && tt_chain == c[0] && tt_add) begin
+        error_low[c] <= low_next[15:0];
+        error_high[c] <= error_high[c] + high_step;
+        error_carry[c] <= low_next[16];
+      end else if (error_carry[c]) begin
+        error_high[c] <= error_high[c] + 16'd1;
+        error_carry[c] <= 1'b0;
       end
     end
   end
@@ -493,8 +630,8 @@ module bsr_est
       te_started <= 2'b00;
     end else begin
       for (int c = 0; c < 2; c++) begin
-        te_done[c] <= tp_valid && tp_tag && tp_chain == c[0];
-        if (tp_valid && tp_tag && tp_chain == c[0]) begin
+        te_done[c] <= tt_valid && tt_tag && tt_chain == c[0];
+        if (tt_valid && tt_tag && tt_chain == c[0]) begin
           te_has[c] <= te_started[c];
           te_started[c] <= 1'b1;
         end

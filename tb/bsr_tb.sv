@@ -9,8 +9,9 @@ module bsr_tb;
   localparam real PERIOD_FE_NS = 8.138020833333;
   localparam real MIN_PULSE_NS = 0.47;
 
-  // The 6-tap interpolator at mu = 0 passes sample n-2 with unity gain.
-  localparam int INTERP_DELAY = 2;
+  // The interpolator at mu = 0 passes sample n - (INTERP_TAPS/2 - 1) with unity gain.
+  localparam int INTERP_TAPS = 8;
+  localparam int INTERP_DELAY = INTERP_TAPS / 2 - 1;
 
   localparam int MAX_IDS = 1 << 18;
   localparam int MAX_VEC = 1 << 15;
@@ -1268,8 +1269,8 @@ module bsr_tb;
     $readmemh({base, "_in1.hex"}, vec_in1, 0, 4 * vec_words - 1);
     $readmemh({base, "_out0.hex"}, vec_out0, 0, 4 * vec_words - 1);
     $readmemh({base, "_out1.hex"}, vec_out1, 0, 4 * vec_words - 1);
-    if (vec_param[7] != 32'd6)
-      fail($sformatf("%s vectors assume INTERP_TAPS = %0d, the design's default is 6", scenario, vec_param[7]));
+    if (vec_param[7] != 32'(INTERP_TAPS))
+      fail($sformatf("%s vectors assume INTERP_TAPS = %0d, the design's default is %0d", scenario, vec_param[7], INTERP_TAPS));
   endtask
 
   // Active state after each strobe: refused before run and within 32 samples of a swap, accepted after 128.
