@@ -24,7 +24,8 @@ slots belong to chain 0 and odd slots to chain 1, and a slot without a sample is
 The correction path applies, in order:
 
 - AGC gain and NCO phase rotation, as one complex multiply by ``G * exp(j*theta)``;
-- a fractional-delay interpolator with ``INTERP_TAPS`` taps (6 by default, 4 to 8 legal);
+- a fractional-delay interpolator with ``INTERP_TAPS`` taps (8, chosen from the legal 4 to 8 after
+  the first synthesis);
 - rounding and saturation to 18-bit I and Q at the FFT port.
 
 Three loops close around it:
@@ -300,8 +301,10 @@ AGC
 
 From the rotator output, ``p(n) = usat16((y_I^2 + y_Q^2) >>> 15)`` and
 ``delta(n) = (AGC_TARGET - p(n)) >>> AGC_SHIFT``, 17 bits signed, or 0 when the AGC is off. The
-delay of 8 samples covers the longest loop delay: the delta of a sample is ready about 12 cycles
-after its issue, and 8 samples take at least 16 cycles.
+delay of 8 samples covers the longest loop delay. The power of a sample is registered 3 cycles
+after the rotator output and its delta reaches the rotator one cycle later, 10 cycles after the
+sample was issued. Sample n + 8 of the same chain is issued at least 16 cycles after sample n, and
+the rotator reads its delta one cycle before the side pipe needs it, so 4 cycles are spare.
 
 Estimates
 ~~~~~~~~~
@@ -483,8 +486,9 @@ Size
    * - total
      - 48,500
 
-The interpolator moves the size most. ``INTERP_TAPS`` is set after the first synthesis to the
-value in 4 to 8 that comes nearest 50,000 cells. The synthesis counts are in the run records.
+The interpolator moves the size most. The first synthesis of the full RTL (run record
+``2026-12-22-synth-taps``) gave 35,990 cells at 4 taps, 38,582 at 6 and 42,004 at 8, so
+``INTERP_TAPS`` is 8, the legal value nearest 50,000. No logic is added to make up the rest.
 
 Floorplan
 ---------
@@ -499,9 +503,11 @@ from the latest synthesis by the same rule.
 Data runs from west to east:
 
 - The four FIFO macros stand in one column about 14 um inside the west edge, pins facing east
-  (mirrored). Each chain's two macros abut end to end, chain 0 flush with the north edge and
-  chain 1 below it with 10 um between the pairs, for a column of 122 um. The clk_fe input
-  registers stand in the channel to the west.
+  (mirrored). Each chain's two macros abut end to end (56 um). Chain 0's pair is flush with the
+  north edge and chain 1's pair flush with the south edge. The plan's 10 um gap between the pairs
+  would leave chain 1's pair 9.5 um above the south edge of a 131 um core, inside the 14 um within
+  which a macro must be flush, so the gap is 19.5 um at that height. The clk_fe input registers
+  stand in the channel to the west.
 - The issue logic, rotator and interpolator follow eastward through the middle.
 - The two delay-profile stores stand back to back near the east edge. The eastern one is mirrored
   to face the port channel and the ``ce_*`` pins, the western one faces the context engine.

@@ -1,0 +1,40 @@
+Run table
+=========
+
+One line per run that decided something, failed runs included. WNS and TNS are setup figures at
+the slow corner (SS) in func_a unless the record says otherwise. Each run has a record beside
+this file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Area (um^2)
+     - Record
+   * - synth-taps
+     - c0ec012
+     - synthesis at 4, 6 and 8 taps
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 5,296 cells + 8,964 macros (6 taps)
+     - ``2026-12-22-synth-taps.rst``
+   * - place-1
+     - 16156a0
+     - global placement and repair at SS
+     - -69.7
+     - -1.97
+     - +12.6 (ideal clocks)
+     - not routed
+     - not routed
+     - core 209.57 x 130.95
+     - ``2026-12-22-place-1.rst``
