@@ -3,7 +3,7 @@ include flow/config.mk
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place timing check early ci clean FORCE
+.PHONY: all synth floorplan place timing check early test xcheck shift-sim shift-sim-broken cts clock-report picture clean FORCE
 
 export RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 export SYNTH_BLACKBOXES ?=
@@ -15,6 +15,7 @@ synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
 place: $(BUILD)/3_place.odb
 timing: $(REPORTS)/3_place_func_b.rpt
+cts: $(BUILD)/4_cts.odb
 
 # CONTENT STAMPS
 # Each stage depends on a stamp that holds the digests of its input files and
@@ -28,7 +29,8 @@ endef
 
 SYNTH_SETTINGS = $(DESIGN) $(SLOW_LIBS) $(MACRO_LIBS) $(DONT_USE) $(CLOCK_GATE) $(CLOCK_GATE_MIN) $(CLOCK_PERIOD_PS) $(KEEP_MODULES) $(TIE_HI) $(TIE_LO) $(SYNTH_BLACKBOXES)
 FLOORPLAN_SETTINGS = $(CORE_UTIL) $(CORE_ASPECT) $(CORE_MARGIN) $(SITE) $(TAP_CELL) $(M7_BAND_TRACKS) $(M7_BAND_PERIOD) $(CELL_LEFS) $(MACRO_LEFS)
-PLACE_SETTINGS = $(PLACE_DENSITY) $(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(THREADS)
+PLACE_SETTINGS = $(PLACE_DENSITY) $(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(SCAN_EXCLUDE) $(THREADS)
+CTS_SETTINGS = $(CLOCK_ROOT_BUFFER) $(CLOCK_BUFFERS) $(CLOCK_LAYERS) $(THREADS)
 STAGE_SCRIPTS = flow/settings.tcl flow/config.mk
 CONSTRAINTS = $(wildcard constraints/*.sdc constraints/*.tcl)
 
@@ -39,7 +41,10 @@ $(BUILD)/2_floorplan.sum: $(BUILD)/1_synth.v FORCE
 	$(call stamp,$< $(STAGE_SCRIPTS) flow/floorplan.tcl flow/scan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl,$(FLOORPLAN_SETTINGS))
 
 $(BUILD)/3_place.sum: $(BUILD)/2_floorplan.odb FORCE
-	$(call stamp,$< $(STAGE_SCRIPTS) flow/place.tcl $(CONSTRAINTS),$(PLACE_SETTINGS))
+	$(call stamp,$< $(STAGE_SCRIPTS) flow/place.tcl flow/pins.tcl flow/scan_stitch.tcl $(CONSTRAINTS),$(PLACE_SETTINGS))
+
+$(BUILD)/4_cts.sum: $(BUILD)/3_place.odb FORCE
+	$(call stamp,$< $(STAGE_SCRIPTS) flow/cts.tcl $(CONSTRAINTS),$(CTS_SETTINGS))
 
 # STAGES
 # Each tool's output goes to its log, whose tail is shown when it fails.
@@ -57,6 +62,10 @@ $(BUILD)/3_place.odb: $(BUILD)/3_place.sum
 	$(call run,$(OPENROAD) flow/place.tcl,3_place)
 	@head -4 $(REPORTS)/3_place_func_a.rpt
 
+$(BUILD)/4_cts.odb: $(BUILD)/4_cts.sum
+	$(call run,$(OPENROAD) flow/cts.tcl,4_cts)
+	@cat $(REPORTS)/4_cts_tree.txt
+
 $(REPORTS)/3_place_func_b.rpt: $(BUILD)/3_place.odb
 	$(call run,MODE=func_b STAGE=3_place $(OPENROAD) flow/timing.tcl,3_place_func_b)
 	@head -4 $@
@@ -67,6 +76,47 @@ check: $(BUILD)/3_place.odb $(REPORTS)/3_place_func_b.rpt
 
 early: $(BUILD)/3_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/3_place.odb
+
+# No control output may be unknown after reset in a four-state simulation.
+xcheck:
+	@mkdir -p $(LOGS)
+	$(call run,tclsh tests/xcheck/xcheck.tcl $(BUILD)/xcheck $(RTL_FILES),xcheck)
+	@tail -1 $(LOGS)/xcheck.log
+
+# Every chain of the placed netlist shifts its own length and inversion.
+shift-sim: $(BUILD)/3_place.odb
+	$(call run,tclsh tests/scan/shift_sim.tcl $(BUILD)/3_place.v $(BUILD)/scan_chains.txt $(BUILD)/scan_sim,shift_sim)
+	@tail -1 $(LOGS)/shift_sim.log
+
+# The same simulation on a copy with chain 3 cut must report chain 3. The
+# grep, not a plain negation, keeps a compile error from passing.
+shift-sim-broken: $(BUILD)/3_place.odb
+	$(call run,tclsh tests/scan/break_chain.tcl cut $(BUILD)/3_place.v $(BUILD)/scan_chains.txt $(BUILD)/scan_broken.v,break_chain)
+	tclsh tests/scan/shift_sim.tcl $(BUILD)/scan_broken.v $(BUILD)/scan_chains.txt $(BUILD)/scan_sim_broken > $(LOGS)/shift_sim_broken.log 2>&1 || true
+	@grep '^chain 3 .*FAIL' $(LOGS)/shift_sim_broken.log || { tail -25 $(LOGS)/shift_sim_broken.log; echo "the cut chain was not found"; exit 1; }
+
+# CI
+test:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage
+	$(MAKE) check
+	$(MAKE) early
+	$(MAKE) xcheck
+
+# CLOCK TREE TRIAL
+# One session for each mode and corner, so that no generated clock mixes the
+# corners' latencies.
+clock-report: $(BUILD)/4_cts.odb
+	@for mode in func_a func_b; do for corner in SS FF; do \
+	  MODE=$$mode CORNER=$$corner $(OPENROAD) scripts/clock_report.tcl > $(LOGS)/clock_report_$${mode}_$$corner.log 2>&1 \
+	    || { tail -25 $(LOGS)/clock_report_$${mode}_$$corner.log; exit 1; }; \
+	  cat $(REPORTS)/clock_$${mode}_$$corner.rpt; \
+	done; done
+
+# LAYOUT PICTURE
+picture: $(REPORTS)/place.png
+
+$(REPORTS)/place.png: $(BUILD)/3_place.odb scripts/layout_png.py
+	$(call run,$(PYTHON_EXE) scripts/layout_png.py $(BUILD)/3_place.odb $@,layout_png)
 
 clean:
 	rm -rf $(BUILD)

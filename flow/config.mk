@@ -52,7 +52,13 @@ export PLACE_DENSITY   = 0.62
 export SIGNAL_LAYERS   = M2-M7
 export CLOCK_LAYERS    = M4-M7
 
+# CLOCK TREE
+# Every clock cell from the pin to the leaves is SLVT, with a BUFx12 trunk.
+export CLOCK_ROOT_BUFFER = BUFx12_ASAP7_75t_SL
+export CLOCK_BUFFERS   = BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL
+
 # TOOLS
 export THREADS         = 8
 export OPENROAD        = openroad -no_init -no_splash -exit -threads $(THREADS)
 export YOSYS           = yosys
+export PYTHON_EXE      ?= python3

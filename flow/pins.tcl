@@ -60,8 +60,55 @@ set south_low [expr {$die_width / 2 - 40.0}]
 set south_high [expr {min($die_width / 2 + 40.0, [lindex [macro_edges fakeram_256x64 u_est] 0] - 2.0)}]
 set regions [dict create left left:* right right:* top top:$north_low-$north_high bottom bottom:$south_low-$south_high]
 
+# SCAN PINS
+# Chain i is stitched through the i-th vertical strip of flops from the west,
+# and starts and ends low in it. scan_in[i] and scan_out[i] therefore stand
+# in index order from west to east, spread evenly over the south edge that no
+# macro and no clock cluster covers.
+set core [$block getCoreArea]
+set blocked [list [list 0.0 [expr {$::env(CORE_MARGIN) + 2.0}]] \
+    [list [expr {$die_width - $::env(CORE_MARGIN) - 2.0}] $die_width] \
+    [list [expr {$die_width / 2 - 10.0}] [expr {$die_width / 2 + 10.0}]]]
+foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[[$inst getMaster] isBlock] && [$box yMin] <= [$core yMin]} {
+        lappend blocked [list [expr {[ord::dbu_to_microns [$box xMin]] - 2.0}] [expr {[ord::dbu_to_microns [$box xMax]] + 2.0}]]
+    }
+}
+set free {}
+set x 0.0
+foreach span [lsort -real -index 0 $blocked] {
+    lassign $span low high
+    if {$low > $x} {
+        lappend free [list $x $low]
+    }
+    set x [expr {max($x, $high)}]
+}
+set free_length [tcl::mathop::+ 0.0 {*}[lmap span $free {expr {[lindex $span 1] - [lindex $span 0]}}]]
+set scan_pins {}
+for {set chain 0} {$chain < 8} {incr chain} {
+    lappend scan_pins "scan_in\[$chain\]" "scan_out\[$chain\]"
+}
+set step [expr {$free_length / [llength $scan_pins]}]
+set offset [expr {$step / 2}]
+foreach pin $scan_pins {
+    set rest $offset
+    foreach span $free {
+        lassign $span low high
+        if {$rest <= $high - $low} {
+            break
+        }
+        set rest [expr {$rest - ($high - $low)}]
+    }
+    # on an M5 track
+    set x [expr {0.012 + round(($low + $rest - 0.012) / 0.048) * 0.048}]
+    place_pin -pin_name $pin -layer M5 -location [list $x 0] -pin_size {0.072 0.288}
+    set offset [expr {$offset + $step}]
+}
+
+# OTHER PINS
 foreach side {left right top bottom} {
-    set names [lsearch -all -inline -not -regexp [dict get $sides $side] {^clk_(a|b|fe)$}]
+    set names [lsearch -all -inline -not -regexp [dict get $sides $side] {^(clk_(a|b|fe)|scan_(in|out)\[\d+\])$}]
     set_io_pin_constraint -pin_names $names -region [dict get $regions $side]
 }
 place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks

@@ -12,7 +12,7 @@ set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 global_placement -skip_io -density $::env(PLACE_DENSITY)
 set block [ord::get_db_block]
 source flow/pins.tcl
-source flow/stitch.tcl
+source flow/scan_stitch.tcl
 check_constraints func_a
 
 # GLOBAL PLACEMENT
@@ -33,5 +33,17 @@ check_placement -verbose
 global_connect
 check_supplies
 
+# NET NAMES
+# Port buffering can leave an inner net named exactly like a port bit, such
+# as the functional net of a chain's last flop. The netlist writer prints it
+# as that port bit, which shorts it to the port, so it is renamed.
+foreach net [$block getNets] {
+    set port [$block findBTerm [string map {\\ {}} [$net getName]]]
+    if {$port ne "NULL" && [$port getNet] ne $net} {
+        $net rename "[$net getName]_inner"
+    }
+}
+
 write_stage 3_place
+write_verilog $build/3_place.v
 report_mode 3_place func_a

@@ -14,7 +14,12 @@ proc read_lefs {} {
         read_lef $lef
     }
 }
-foreach lib [concat $::env(SLOW_LIBS) $::env(MACRO_LIBS)] {
+# One corner a session, the slow one unless CORNER names the fast one.
+set corner_libs $::env(SLOW_LIBS)
+if {[info exists ::env(CORNER)] && $::env(CORNER) eq "FF"} {
+    set corner_libs $::env(FAST_LIBS)
+}
+foreach lib [concat $corner_libs $::env(MACRO_LIBS)] {
     read_liberty $lib
 }
 

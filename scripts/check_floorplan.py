@@ -67,7 +67,8 @@ def shape_layers(box):
 
 def next_link(net):
     """The scan flop whose SI the net reaches, or else the output ports it
-    reaches, through the buffers and inverters that repair put on the chain."""
+    reaches, through lockup latches and the buffers and inverters that repair
+    put on the chain."""
     seen = set()
     ports = set()
     nets = [net]
@@ -83,7 +84,7 @@ def next_link(net):
             master = inst.getMaster().getName()
             if iterm.getMTerm().getName() == "SI":
                 return inst, None
-            if re.match(r"(BUF|INV|HB)", master):
+            if re.match(r"(BUF|INV|HB|DLL)", master):
                 for output in inst.getITerms():
                     if output.isOutputSignal():
                         nets.append(output.getNet())
@@ -91,6 +92,20 @@ def next_link(net):
             if bterm.getIoType() == "OUTPUT":
                 ports.add(bterm.getName())
     return None, ports
+
+
+def chain_table(path):
+    """Chain number to its rows, in position order, from the stitcher's table."""
+    chains = {}
+    with open(path) as text:
+        header = text.readline().rstrip("\n").split("\t")
+        for line in text:
+            if line.strip():
+                row = dict(zip(header, line.rstrip("\n").split("\t")))
+                chains.setdefault(int(row["chain"]), []).append(row)
+    for rows in chains.values():
+        rows.sort(key=lambda row: int(row["position"]))
+    return chains
 
 
 def overlaps(low, high, bands):
@@ -234,6 +249,19 @@ def main(path):
         if layer not in ("M4", "M5"):
             fail(f"pin {name} is on {layer}")
 
+    # Scan pins stand in chain order from west to east.
+    scan_pins = [f"scan_{kind}[{chain}]" for chain in range(SCAN_CHAINS) for kind in ("in", "out")]
+    scan_x = []
+    for name in scan_pins:
+        bterm = block.findBTerm(name)
+        if bterm is None or not bterm.getBPins():
+            fail(f"scan pin {name} is missing or not placed")
+            continue
+        box = bterm.getBPins()[0].getBBox()
+        scan_x.append((box.xMin() + box.xMax()) / 2)
+    if len(scan_x) == len(scan_pins) and scan_x != sorted(scan_x):
+        fail("scan pins are not in chain order from west to east")
+
     # SCAN CHAINS
     scan = [inst for inst in block.getInsts() if inst.getMaster().getName().startswith("SDFH")]
     stitched = any(inst.findITerm("SI").getNet() is not None for inst in scan)
@@ -241,10 +269,12 @@ def main(path):
         print(f"scan chains: {len(scan)} scan flops, not stitched yet")
     if stitched:
         lengths = []
+        traced = []
         on_chain = set()
         for chain in range(SCAN_CHAINS):
             net = block.findBTerm(f"scan_in[{chain}]").getNet()
-            length = 0
+            order = []
+            ports = set()
             while True:
                 flop, ports = next_link(net)
                 if flop is None:
@@ -253,12 +283,44 @@ def main(path):
                     fail(f"chain {chain} loops at {flop.getName()}")
                     break
                 on_chain.add(flop.getName())
-                length += 1
+                order.append(flop.getName())
                 net = flop.findITerm("QN").getNet()
             if f"scan_out[{chain}]" not in ports:
                 fail(f"chain {chain} does not end on scan_out[{chain}]")
-            lengths.append(length)
+            lengths.append(len(order))
+            traced.append(order)
         print(f"scan chains: {lengths}")
+
+        # The stitcher's chain table feeds the shift simulation, so it must
+        # describe the chains that the database holds.
+        table_path = os.path.join(os.path.dirname(path), "scan_chains.txt")
+        if not os.path.exists(table_path):
+            fail(f"no chain table {table_path}")
+        else:
+            table = chain_table(table_path)
+            if sorted(table) != list(range(SCAN_CHAINS)):
+                fail(f"chain table holds chains {sorted(table)}, expected 0 to {SCAN_CHAINS - 1}")
+            table_lengths = []
+            lockups = 0
+            for chain, rows in sorted(table.items()):
+                if [int(row["position"]) for row in rows] != list(range(len(rows))):
+                    fail(f"chain {chain} positions in the table are not 0 to {len(rows) - 1}")
+                flops = [row["instance"] for row in rows if row["kind"] == "flop"]
+                lockups += len(rows) - len(flops)
+                table_lengths.append(len(flops))
+                if rows[-1]["kind"] != "flop":
+                    fail(f"chain {chain} ends on a {rows[-1]['kind']} in the table")
+                last = rows[-1]["instance"]
+                if any(re.search(pattern, last) for pattern in OFF_CHAIN):
+                    fail(f"chain {chain} ends on {last}, a synchronizer first stage or clock unit flop")
+                for name in flops:
+                    if any(re.search(pattern, name) for pattern in OFF_CHAIN):
+                        fail(f"chain table puts {name} on chain {chain}")
+                if chain < len(traced) and flops != traced[chain]:
+                    fail(f"chain {chain} in the table differs from the database")
+            print(f"chain table: {table_lengths}, {lockups} lockup latches")
+            if table_lengths and max(table_lengths) - min(table_lengths) > SCAN_SPREAD:
+                fail(f"chain table lengths {min(table_lengths)} to {max(table_lengths)}")
         if len(on_chain) != len(scan):
             fail(f"{len(scan) - len(on_chain)} scan flops are on no chain")
         if max(lengths) - min(lengths) > SCAN_SPREAD:
