@@ -3,7 +3,7 @@ include flow/config.mk
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place timing check early test xcheck shift-sim shift-sim-broken cts clock-report picture clean FORCE
+.PHONY: all synth floorplan place timing check early test xcheck shift-sim shift-sim-broken cts clock-report picture clean FORCE slvt density mux-switch ir-report
 
 export RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 export SYNTH_BLACKBOXES ?=
@@ -120,3 +120,24 @@ $(REPORTS)/place.png: $(BUILD)/3_place.odb scripts/layout_png.py
 
 clean:
 	rm -rf $(BUILD)
+
+# OWN TARGET CHECKS
+# These cover the targets that signoff does not measure. CHECK_ODB defaults to
+# the final database; give the placed one before routing.
+CHECK_ODB ?= $(BUILD)/6_final.odb
+DENSITY_LIMIT ?= 0.85
+HOLD_BUFFERS ?= 1600
+
+slvt: $(CHECK_ODB)
+	ODB=$(CHECK_ODB) $(OPENROAD) scripts/slvt_share.tcl
+
+density: $(CHECK_ODB)
+	ODB=$(CHECK_ODB) DENSITY_LIMIT=$(DENSITY_LIMIT) HOLD_BUFFERS=$(HOLD_BUFFERS) $(OPENROAD) scripts/row_density.tcl
+
+# The bench alone, in its own folder, read for the clock-switching figures.
+mux-switch:
+	python3 scripts/mux_switch.py --run --jobs $(THREADS) $(BUILD)/mux_switch
+
+# The IR figures of the last whole signoff run, labelled as estimates.
+ir-report:
+	python3 scripts/ir_estimate.py build/signoff/bsr/report.json

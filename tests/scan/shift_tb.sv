@@ -34,22 +34,8 @@ module shift_tb;
     .rst_fe_n     (rst_fe_n),
     .test_mode    (test_mode),
     .scan_en      (scan_en),
-    .\scan_in[0]  (scan_in[0]),
-    .\scan_in[1]  (scan_in[1]),
-    .\scan_in[2]  (scan_in[2]),
-    .\scan_in[3]  (scan_in[3]),
-    .\scan_in[4]  (scan_in[4]),
-    .\scan_in[5]  (scan_in[5]),
-    .\scan_in[6]  (scan_in[6]),
-    .\scan_in[7]  (scan_in[7]),
-    .\scan_out[0] (scan_out[0]),
-    .\scan_out[1] (scan_out[1]),
-    .\scan_out[2] (scan_out[2]),
-    .\scan_out[3] (scan_out[3]),
-    .\scan_out[4] (scan_out[4]),
-    .\scan_out[5] (scan_out[5]),
-    .\scan_out[6] (scan_out[6]),
-    .\scan_out[7] (scan_out[7])
+    .scan_in      (scan_in),
+    .scan_out     (scan_out)
   );
 
   logic stimulus [CHAINS][CYCLES];
