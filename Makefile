@@ -3,7 +3,7 @@ include flow/config.mk
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place timing check early test xcheck shift-sim shift-sim-broken cts clock-report picture clean FORCE slvt density mux-switch ir-report
+.PHONY: all synth floorplan place timing check early test xcheck shift-sim shift-sim-broken cts clock-report picture clean FORCE slvt density mux-switch ir-report vectors
 
 export RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 export SYNTH_BLACKBOXES ?=
@@ -141,3 +141,8 @@ mux-switch:
 # The IR figures of the last whole signoff run, labelled as estimates.
 ir-report:
 	python3 scripts/ir_estimate.py build/signoff/bsr/report.json
+
+# VECTORS
+# The bench's vectors come from the model; the files are committed.
+vectors:
+	python3 model/gen_vectors.py
