@@ -50,8 +50,8 @@ model = ["rtl/macros/fakeram_256x64.sv"]
 # CROSSINGS
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ingress*/u_wptr_sync.d*", "u_ingress*/rgray_q*"]
-reason = "FIFO pointers cross in Gray code, one step at a time, through two-flop synchronizers"
+from = ["u_ingress*/u_wptr_sync.d*", "u_ingress*/rgray_q*", "u_ingress*/rbin_q[6]"]
+reason = "FIFO pointers cross in Gray code, one step at a time, through two-flop synchronizers; synthesis merges the read pointer's top Gray bit with the equal top binary bit"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -82,6 +82,24 @@ reason = "clk_sel comes from the always-on power controller, and the mux enables
 scheme = "reset"
 from = ["rst_n", "rst_core_n", "rst_cfg_n", "rst_fe_n", "u_clk/mux_release_n*"]
 reason = "resets are asserted asynchronously and released through a two-flop synchronizer in each domain; the mux controller's reset clears the clk_a enable synchronizer"
+
+[[crossing]]
+scheme = "other"
+modes = ["func_a", "func_b"]
+from = ["*"]
+to = ["scan_out"]
+reason = "scan_out carries the last flop of each chain and is read only in shift, where every chain flop runs on scan_clk; in the functional modes the port has no receiver"
+
+# STRUCTURE
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches hold the scan data for half a cycle where a chain passes from one clock tree to another"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]"]
+reason = "every register and window word is 32 bits wide and word aligned, so the two low address bits select nothing"
 
 # INSERTED TEST LOGIC
 [[inserted]]
