@@ -42,6 +42,10 @@ export SCAN_EXCLUDE    = u_clk/* *sync_q1*
 export CORE_UTIL       = 0.52
 export CORE_ASPECT     = 1.6
 export CORE_MARGIN     = 2.16
+# Fixed at RTL freeze from the frozen RTL's synthesis (5,759 um2 of cells and
+# 8,964 um2 of macros at 52%, 1.6:1); empty values size the core afresh
+export CORE_WIDTH      = 213.030
+export CORE_HEIGHT     = 133.110
 export SITE            = asap7sc7p5t
 export TAP_CELL        = TAPCELL_ASAP7_75t_L
 export M7_BAND_TRACKS  = 56

@@ -24,6 +24,12 @@ set row_height 0.270
 set core_area [expr {($cell_area + $macro_area) / $::env(CORE_UTIL)}]
 set core_height [expr {ceil(sqrt($core_area / $::env(CORE_ASPECT)) / $row_height) * $row_height}]
 set core_width [expr {ceil($core_height * $::env(CORE_ASPECT) / $site_width) * $site_width}]
+
+# The outline is fixed at RTL freeze. Once it is set, later netlists keep it.
+if {$::env(CORE_WIDTH) ne "" && $::env(CORE_HEIGHT) ne ""} {
+    set core_width $::env(CORE_WIDTH)
+    set core_height $::env(CORE_HEIGHT)
+}
 set margin $::env(CORE_MARGIN)
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]

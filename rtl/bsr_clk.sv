@@ -211,8 +211,9 @@ module bsr_clk (
   );
 
   // CFG RESETS
-  // These run on clk_core and step only in cfg_phase, so they release on
-  // clk_cfg edges but still assert while rst_n holds the divider.
+  // These run on clk_core, so they still assert while rst_n holds the
+  // divider. Their plain stages step only in cfg_phase, so the resets change
+  // on clk_cfg edges.
   logic unused_cfg_por_late;
   logic unused_cfg_por_release_n;
   logic unused_cfg_release_n;

@@ -3,7 +3,7 @@ module bsr_rst_sync #(
   parameter bit LATE = 1'b0                   // add the third plain flop for reset_late
 ) (
   input  logic clk,
-  input  logic enable,                        // clock enable of every stage, 1 outside clk_cfg
+  input  logic enable,                        // clock enable of the plain stages, 1 outside clk_cfg
   input  logic arst_n,
   output logic release_n,                     // asynchronous assert, synchronous release
   output logic reset,                         // second plain flop, active high
@@ -19,11 +19,13 @@ module bsr_rst_sync #(
   logic hold_q2;
 
   // CLEARING STAGES
+  // These run on every edge. An enable here would make each stage feed
+  // itself, which a synchronizer's first stage must not do.
   always_ff @(posedge clk or negedge arst_n) begin
     if (!arst_n) begin
       sync_q1 <= 1'b0;
       sync_q2 <= 1'b0;
-    end else if (enable) begin
+    end else begin
       sync_q1 <= 1'b1;
       sync_q2 <= sync_q1;
     end
