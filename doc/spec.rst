@@ -495,10 +495,34 @@ Floorplan
 
 The core is a rectangle at 1.6:1, wide side east-west, sized for 52% utilization counted as
 synthesized standard-cell area plus macro area over the core area. The macros take
-4 x 234.1 + 2 x 1556.1 + 2 x 1404.5 + 3 x 702.2 = 8,964 um^2. With the planning estimate of
-7,000 um^2 of cells the core is (8,964 + 7,000) / 0.52 = 30,700 um^2, or about 222 x 139 um. The
-outline is fixed at RTL freeze from the synthesis of the frozen RTL. Until then the flow sizes it
-from the latest synthesis by the same rule.
+4 x 234.1 + 2 x 1556.1 + 2 x 1404.5 + 3 x 702.2 = 8,964 um^2. The planning estimate of 7,000 um^2
+of cells gave (8,964 + 7,000) / 0.52 = 30,700 um^2, about 222 x 139 um.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit 4bd3043. The outline is fixed from the synthesis of that RTL
+(``flow/config.mk``, ``CORE_WIDTH`` and ``CORE_HEIGHT``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - synthesized standard cells
+     - 42,054 cells, 5,759.0 um^2
+   * - macros
+     - 11, 8,964.2 um^2
+   * - core area for 52%
+     - (5,759.0 + 8,964.2) / 0.52 = 28,314 um^2
+   * - core, in whole rows (0.27 um) and sites (0.054 um)
+     - 213.030 x 133.110 um = 28,356 um^2, utilization 51.9%
+   * - margin to the die edge
+     - 2.16 um
+   * - die
+     - 217.350 x 137.430 um = 29,870 um^2
+
+After freeze an RTL change needs a reason from a report, a review or a failing test.
 
 Data runs from west to east:
 
