@@ -67,17 +67,68 @@ foreach inst [$block getInsts] {
 set divider_clock [[find_inst $divider] findITerm CLK]
 $divider_clock disconnect
 
+# ROOTS STAY IN THE CLOCK UNIT
+# The tree builder moves the driver of each root net to the centre of its
+# sinks, which would pull the clk_core mux and the clk_cfg and clk_fe test
+# muxes out of the clock cluster and leave the mux gates driving the long
+# wire. They are held where placement put them while the trees are built,
+# and the clk_core mux gets the OR3 of four times drive for the wire to the
+# tree root.
+set roots [lmap name [list $core_mux $cfg_cell $fe_mux] {find_inst $name}]
+foreach inst $roots {
+    $inst setPlacementStatus FIRM
+}
+[find_inst $core_mux] swapMaster [$db findMaster OR3x4_ASAP7_75t_SL]
+
+# CLK_B PIN NET
+# The clk_b pin also clocks the mux controller flops, which doubles its load
+# against clk_a's and slows the edge into the clk_b gate. The controller
+# flops get a buffer of their own, so that both mux gates see the same pin
+# load.
+set pin_net [[$block findBTerm clk_b] getNet]
+set gate_clock [[find_inst u_clk/u_b_gate.u_cell] findITerm CLK]
+set controller {}
+foreach iterm [$pin_net getITerms] {
+    if {$iterm ne $gate_clock} {
+        lappend controller $iterm
+    }
+}
+set sum_x 0
+set sum_y 0
+foreach iterm $controller {
+    lassign [lrange [$iterm getAvgXY] 1 2] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+}
+set controller_buffer [odb::dbInst_create $block [$db findMaster BUFx4_ASAP7_75t_SL] u_clk/clk_b_control_buf]
+$controller_buffer setLocation [expr {$sum_x / [llength $controller]}] [expr {$sum_y / [llength $controller]}]
+$controller_buffer setPlacementStatus PLACED
+set controller_net [odb::dbNet_create $block u_clk/clk_b_control]
+$controller_net setSigType CLOCK
+[$controller_buffer findITerm A] connect $pin_net
+[$controller_buffer findITerm Y] connect $controller_net
+foreach iterm $controller {
+    $iterm disconnect
+    $iterm connect $controller_net
+}
+
 # TREES
-# BUFx12 on the root and the trunk, smaller SLVT buffers at the leaves.
+# BUFx12 on the root and the trunk. Each BUFx16f leaf takes up to 30 sinks
+# within 60 um, and the clock gates are grouped by ten, so the trunk needs
+# fewer levels.
 clock_tree_synthesis -root_buf $::env(CLOCK_ROOT_BUFFER) -tree_buf $::env(CLOCK_ROOT_BUFFER) \
-    -buf_list $::env(CLOCK_BUFFERS) -sink_clustering_enable -balance_levels -apply_ndr none
+    -buf_list $::env(CLOCK_BUFFERS) -sink_clustering_enable -apply_ndr none \
+    -sink_clustering_buffer BUFx16f_ASAP7_75t_SL -sink_clustering_size 30 -sink_clustering_max_diameter 60 \
+    -macro_clustering_size 10 -macro_clustering_max_diameter 80
 
 $divider_clock connect [[[find_inst $core_mux] findITerm Y] getNet]
 
 # SRAM CLOCK PINS
-# Each SRAM clock pin goes on the register leaf net of its former tree whose
-# buffer stands nearest to the pin, so that the SRAM is clocked with the
-# registers around it.
+# Each SRAM clock pin gets a BUFx16f of its own beside the pin, because the
+# pin is 25 fF. The buffer is driven by the nearest net one level above the
+# register leaves, at the depth of most such nets, that no other macro uses.
+# The macro is then clocked one leaf stage after that net, as the registers
+# around it are, and the wire along the macro edge slows no other leaf.
 proc tree_leaves {root} {
     set leaves {}
     set nets [list $root]
@@ -116,30 +167,211 @@ proc driver_location {net} {
     return {}
 }
 
+proc input_net {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+            return [[[$iterm getInst] findITerm A] getNet]
+        }
+    }
+    return ""
+}
+
+proc net_depth {net} {
+    set depth 0
+    while {[set net [input_net $net]] ne ""} {
+        incr depth
+    }
+    return $depth
+}
+
+set sram_buffer BUFx16f_ASAP7_75t_SL
 set hung {}
+set used {}
 foreach entry $held {
     lassign $entry iterm root
     lassign [lrange [$iterm getAvgXY] 1 2] pin_x pin_y
-    set best ""
-    set best_distance inf
+    set feeders {}
     foreach leaf [tree_leaves $root] {
-        set location [driver_location $leaf]
-        if {![llength $location]} {
-            continue
+        set feeder [input_net $leaf]
+        if {$feeder ne "" && [lsearch -exact $feeders $feeder] < 0} {
+            lappend feeders $feeder
         }
-        lassign $location x y
+    }
+    set depths [dict create]
+    foreach feeder $feeders {
+        dict lappend depths [net_depth $feeder] $feeder
+    }
+    set common ""
+    dict for {depth nets} $depths {
+        if {$common eq "" || [llength $nets] > [llength [dict get $depths $common]]} {
+            set common $depth
+        }
+    }
+    set feeders [dict get $depths $common]
+    set unused [lmap feeder $feeders {expr {[lsearch -exact $used $feeder] < 0 ? $feeder : [continue]}}]
+    if {[llength $unused]} {
+        set feeders $unused
+    }
+    set parent $root
+    set best_distance inf
+    foreach feeder $feeders {
+        lassign [driver_location $feeder] x y
         set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
         if {$distance < $best_distance} {
-            set best $leaf
+            set parent $feeder
             set best_distance $distance
         }
     }
-    if {$best eq ""} {
-        set best $root
-    }
-    $iterm connect $best
-    lappend hung [list "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" [$best getName] \
+    lappend used $parent
+    set index [llength $hung]
+    set buffer [odb::dbInst_create $block [$db findMaster $sram_buffer] clkbuf_sram_$index]
+    $buffer setLocation [expr {int($pin_x)}] [expr {int($pin_y)}]
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block clknet_sram_$index]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm Y] connect $net
+    $iterm connect $net
+    lappend hung [list "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" [$parent getName] \
         [format %.1f [ord::dbu_to_microns $best_distance]]]
+}
+
+# DELAY BUFFER TRIM
+# The tree builder pads every branch to the slowest branch's mean arrival,
+# and a chain of its delay buffers comes out slower than it estimates, so
+# the latest sinks are those behind three or four of them. Delay buffers
+# are taken out again, each time the one ahead of most of the sinks within
+# 10 ps of the latest clk_core sink, while the spread of all register and
+# SRAM clock pins stays within the skew goal.
+set skew_goal 65.0 ;# ps from the tree root, no derate, against the 80 ps target
+set band 10.0 ;# ps
+
+proc clock_cone {net} {
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set output ""
+        foreach term [$inst getITerms] {
+            if {[$term isOutputSignal]} {
+                set output [$term getNet]
+            }
+        }
+        if {[regexp {^(BUF|ICG|INV|CKINV)} [[$inst getMaster] getName]]} {
+            if {$output ne "" && $output ne "NULL"} {
+                lappend sinks {*}[clock_cone $output]
+            }
+        } else {
+            lappend sinks [pin_name $iterm]
+        }
+    }
+    return $sinks
+}
+
+proc pin_name {iterm} {
+    return [string map {\\ {}} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+set core_root [[find_inst $core_mux] findITerm Y]
+set macro_pins {}
+foreach entry $held {
+    lassign $entry iterm root
+    if {$root eq [$core_root getNet]} {
+        lappend macro_pins [pin_name $iterm] "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+}
+
+set_propagated_clock [all_clocks]
+set trimmed {}
+while {1} {
+    estimate_parasitics -placement
+    set arrival [dict create]
+    foreach pin [all_registers -clock clk_core -clock_pins] {
+        set cell [get_cells -of_objects $pin]
+        if {![string match ICG* [get_property $cell ref_name]] && [get_full_name $cell] ne $divider} {
+            dict set arrival [get_full_name $pin] [get_property $pin arrival_max_rise]
+        }
+    }
+    foreach {name escaped} $macro_pins {
+        dict set arrival $name [get_property [get_pins $escaped] arrival_max_rise]
+    }
+    set latest [tcl::mathfunc::max {*}[dict values $arrival]]
+    set best ""
+    set best_count 0
+    foreach inst [$block getInsts] {
+        if {![string match *delaybuf_*_clk_core [$inst getName]]} {
+            continue
+        }
+        set cone [dict create]
+        foreach sink [clock_cone [[$inst findITerm Y] getNet]] {
+            if {[dict exists $arrival $sink]} {
+                dict set cone $sink 1
+            }
+        }
+        if {![dict size $cone]} {
+            continue
+        }
+        set delay [expr {[get_property [get_pins [$inst getName]/Y] arrival_max_rise] \
+            - [get_property [get_pins [$inst getName]/A] arrival_max_rise]}]
+        set low inf
+        set high -inf
+        set count 0
+        dict for {sink time} $arrival {
+            if {[dict exists $cone $sink]} {
+                if {$time > $latest - $band} {
+                    incr count
+                }
+                set time [expr {$time - $delay}]
+            }
+            set low [expr {min($low, $time)}]
+            set high [expr {max($high, $time)}]
+        }
+        if {$count > $best_count && $high - $low <= $skew_goal} {
+            set best $inst
+            set best_count $count
+        }
+    }
+    if {$best eq ""} {
+        break
+    }
+    set input [[$best findITerm A] getNet]
+    set output [[$best findITerm Y] getNet]
+    lappend trimmed [list [$best getName] [format %.1f $latest] $best_count]
+    foreach iterm [$output getITerms] {
+        if {[$iterm isInputSignal]} {
+            $iterm disconnect
+            $iterm connect $input
+        }
+    }
+    odb::dbInst_destroy $best
+    odb::dbNet_destroy $output
+}
+
+# SLVT DUMMY LOADS AND CLOCK OUTPUTS
+# The tree builder takes its dummy loads from any Vt, and the port buffers of
+# the forwarded clocks come from the first Vt. They go to SLVT like every
+# other clock cell.
+proc to_slvt {inst} {
+    if {[regexp {^(\w+)_ASAP7_75t_(L|R)$} [[$inst getMaster] getName] -> base]} {
+        set slvt [[ord::get_db] findMaster ${base}_ASAP7_75t_SL]
+        if {$slvt ne "NULL"} {
+            $inst swapMaster $slvt
+        }
+    }
+}
+foreach inst [$block getInsts] {
+    if {[string match clkload* [$inst getName]]} {
+        to_slvt $inst
+    }
+}
+foreach port {clk_core_out clk_cfg_out} {
+    foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            to_slvt [$iterm getInst]
+        }
+    }
 }
 
 # TRUNK RULE
@@ -166,6 +398,9 @@ estimate_parasitics -placement
 repair_clock_nets
 detailed_placement
 check_placement -verbose
+foreach inst $roots {
+    $inst setPlacementStatus PLACED
+}
 global_connect
 check_supplies
 
@@ -193,5 +428,8 @@ puts $report "clock_cells_not_slvt [llength $non_slvt] [lrange $non_slvt 0 9]"
 puts $report "trunk_nets $trunk_nets"
 foreach entry $hung {
     puts $report "sram_clock [join $entry { }]"
+}
+foreach entry $trimmed {
+    puts $report "delay_buffer_removed [join $entry { }]"
 }
 close $report
