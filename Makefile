@@ -3,7 +3,7 @@ include flow/config.mk
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place timing check early test xcheck shift-sim shift-sim-broken cts clock-report picture clean FORCE slvt density mux-switch ir-report vectors
+.PHONY: route final gds eco timing-final all synth floorplan place timing check early test xcheck shift-sim shift-sim-broken cts clock-report picture clean FORCE slvt density mux-switch ir-report vectors
 
 export RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 export SYNTH_BLACKBOXES ?=
@@ -68,6 +68,66 @@ $(BUILD)/4_cts.odb: $(BUILD)/4_cts.sum
 
 $(REPORTS)/3_place_func_b.rpt: $(BUILD)/3_place.odb
 	$(call run,MODE=func_b STAGE=3_place $(OPENROAD) flow/timing.tcl,3_place_func_b)
+	@head -4 $@
+
+
+# CLOCK TREE, ROUTING AND FINAL
+route: $(BUILD)/5_route.odb
+final: $(BUILD)/6_final.odb $(BUILD)/6_final.gds
+gds: $(BUILD)/6_final.gds
+eco: $(BUILD)/7_eco.odb
+
+ROUTE_SETTINGS = $(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(M7_BAND_TRACKS) $(M7_BAND_PERIOD) $(THREADS)
+FINAL_SETTINGS = $(VT_TAGS) $(PLATFORM_DIR)
+GDS_SETTINGS = $(VT_TAGS) $(CELL_LEFS) $(MACRO_LEFS) $(PLATFORM_DIR)
+
+$(BUILD)/4_repair.sum: $(BUILD)/4_cts.odb FORCE
+	$(call stamp,$< $(STAGE_SCRIPTS) flow/cts_repair.tcl $(CONSTRAINTS),$(THREADS))
+
+$(BUILD)/5_route.sum: $(BUILD)/4_repair.odb FORCE
+	$(call stamp,$< $(STAGE_SCRIPTS) flow/route.tcl $(CONSTRAINTS),$(ROUTE_SETTINGS))
+
+$(BUILD)/6_final.sum: $(BUILD)/5_route.odb FORCE
+	$(call stamp,$< $(STAGE_SCRIPTS) flow/final.tcl,$(FINAL_SETTINGS))
+
+$(BUILD)/6_gds.sum: $(BUILD)/6_final.def FORCE
+	$(call stamp,$< flow/gds.py,$(GDS_SETTINGS))
+
+$(BUILD)/7_eco.sum: $(BUILD)/6_final.odb FORCE
+	$(call stamp,$< $(STAGE_SCRIPTS) flow/eco.tcl $(CONSTRAINTS),$(ROUTE_SETTINGS))
+
+$(BUILD)/4_repair.odb: $(BUILD)/4_repair.sum
+	$(call run,$(OPENROAD) flow/cts_repair.tcl,4_repair)
+	@head -4 $(REPORTS)/4_repair_func_a.rpt
+
+$(BUILD)/5_route.odb: $(BUILD)/5_route.sum
+	$(call run,$(OPENROAD) flow/route.tcl,5_route)
+	@grep -h '^M7 bands\|^detailed route' $(LOGS)/5_route.log
+
+$(BUILD)/6_final.odb: $(BUILD)/6_final.sum
+	$(call run,$(OPENROAD) flow/final.tcl,6_final)
+
+# Written by the same session as the database.
+$(BUILD)/6_final.def $(BUILD)/6_final.v $(BUILD)/6_final.spef: $(BUILD)/6_final.odb ;
+
+$(BUILD)/6_final.gds: $(BUILD)/6_gds.sum
+	$(call run,$(PYTHON_EXE) flow/gds.py $(BUILD)/6_final.def $@,6_gds)
+	@tail -2 $(LOGS)/6_gds.log
+
+$(BUILD)/7_eco.odb: $(BUILD)/7_eco.sum
+	$(call run,$(OPENROAD) flow/eco.tcl,7_eco)
+	@grep -h '^eco:' $(LOGS)/7_eco.log
+
+# Routed timing, one session for each mode and corner.
+FINAL_TIMING = $(foreach corner,SS FF,$(foreach mode,func_a func_b,$(REPORTS)/6_final_$(corner)_$(mode).rpt))
+timing-final: $(FINAL_TIMING)
+
+$(REPORTS)/6_final_SS_%.rpt: $(BUILD)/6_final.spef
+	$(call run,MODE=$* CORNER=SS STAGE=6_final $(OPENROAD) flow/timing.tcl,6_final_SS_$*)
+	@head -4 $@
+
+$(REPORTS)/6_final_FF_%.rpt: $(BUILD)/6_final.spef
+	$(call run,MODE=$* CORNER=FF STAGE=6_final $(OPENROAD) flow/timing.tcl,6_final_FF_$*)
 	@head -4 $@
 
 # CHECKS

@@ -375,16 +375,16 @@ foreach port {clk_core_out clk_cfg_out} {
 }
 
 # TRUNK RULE
-# The nets driven by the root and trunk buffers get double width and double
-# spacing on the clock layers.
-set widths {}
+# The nets driven by the root and trunk buffers get double spacing on the
+# clock layers. Double width is not a legal width on ASAP7's M4 to M7, whose
+# width tables jump from 0.024 to 0.12 um (M4, M5) and 0.032 to 0.16 um (M6,
+# M7); the router left over a thousand markers on such wires.
 set spacings {}
 foreach name {M4 M5 M6 M7} {
     set layer [[ord::get_db_tech] findLayer $name]
-    lappend widths $name [expr {2 * [ord::dbu_to_microns [$layer getWidth]]}]
     lappend spacings $name [expr {2 * [ord::dbu_to_microns [$layer getSpacing]]}]
 }
-create_ndr -name clock_trunk -width $widths -spacing $spacings
+create_ndr -name clock_trunk -spacing $spacings
 set trunk_nets 0
 foreach inst [$block getInsts] {
     if {[string match clkbuf* [$inst getName]] && [[$inst getMaster] getName] eq $::env(CLOCK_ROOT_BUFFER)} {

@@ -36,9 +36,9 @@ foreach bterm [$block getBTerms] {
 # CLOCK PINS
 # clk_a and clk_b stand either side of the clock unit, so that the two mux
 # inputs are wired alike. clk_fe enters between the two FIFO pairs.
-place_pin -pin_name clk_a -layer M5 -location [list [expr {$die_width / 2 - 2.016}] 0] -pin_size {0.072 0.288}
-place_pin -pin_name clk_b -layer M5 -location [list [expr {$die_width / 2 + 2.016}] 0] -pin_size {0.072 0.288}
-place_pin -pin_name clk_fe -layer M4 -location [list 0 [expr {$die_height - 61.0 - $::env(CORE_MARGIN)}]] -pin_size {0.288 0.072}
+place_pin -pin_name clk_a -layer M5 -location [list [expr {$die_width / 2 - 2.016}] 0.144] -pin_size {0.072 0.288}
+place_pin -pin_name clk_b -layer M5 -location [list [expr {$die_width / 2 + 2.016}] 0.144] -pin_size {0.072 0.288}
+place_pin -pin_name clk_fe -layer M4 -location [list 0.144 [expr {$die_height - 61.0 - $::env(CORE_MARGIN)}]] -pin_size {0.288 0.072}
 
 # The north pins stand over the gap between the context stores and the
 # delay-profile stores, above the config block, and the south pins between
@@ -102,7 +102,7 @@ foreach pin $scan_pins {
     }
     # on an M5 track
     set x [expr {0.012 + round(($low + $rest - 0.012) / 0.048) * 0.048}]
-    place_pin -pin_name $pin -layer M5 -location [list $x 0] -pin_size {0.072 0.288}
+    place_pin -pin_name $pin -layer M5 -location [list $x 0.144] -pin_size {0.072 0.288}
     set offset [expr {$offset + $step}]
 }
 

@@ -74,3 +74,38 @@ The power path gets one more pipeline stage. The AGC delta then reaches the rota
 later, still within the 8-sample budget.
 
 Not run: clock tree, routing, hold repair. The hold figures are before the clock tree.
+
+Second placement
+----------------
+
+Commit 48d1080 adds the stage to the power path, splits the timing-error accumulate and
+registers the CP products, and sets ``INTERP_TAPS`` to 8. ``make check`` on it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before
+     - After
+   * - cells after synthesis
+     - 38,582
+     - 42,083
+   * - func_a setup WNS at SS
+     - -69.7 ps
+     - +0.4 ps
+   * - func_a setup TNS
+     - -1.97 ns
+     - 0
+   * - func_b setup WNS
+     - +617.9 ps
+     - +645.7 ps
+   * - hold WNS, ideal clocks
+     - +12.6 ps
+     - +12.5 ps
+   * - placed utilization, free-row density
+     - 55.1%, 39.6%
+     - 54.8%, 39.9%
+
+The worst func_a endpoints are now spread over the rotator's phase accumulator
+(``u_rotator/act_p[23]``, +0.4 ps), its coefficient, the interpolator's coefficient register and
+the loop integrators, each within 3 ps of zero.

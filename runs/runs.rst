@@ -38,3 +38,23 @@ this file.
      - not routed
      - core 209.57 x 130.95
      - ``2026-12-22-place-1.rst``
+   * - place-2
+     - 48d1080
+     - global placement and repair at SS, 8 taps, estimators pipelined
+     - +0.4
+     - 0
+     - +12.5 (ideal clocks)
+     - not routed
+     - not routed
+     - core 213.03 x 133.11
+     - ``2026-12-22-place-1.rst``
+   * - cts-trial
+     - 51ee472, tuned tree after 7f60be2
+     - clock-tree trial on the placed database
+     - -42.6 (after the tree, no repair)
+     - -2.62
+     - -28.1 (no repair)
+     - not routed
+     - not routed
+     - 
+     - ``2026-12-22-cts-trial.rst``
