@@ -58,3 +58,13 @@ this file.
      - not routed
      - 
      - ``2026-12-22-cts-trial.rst``
+   * - signoff-1
+     - 88e8133
+     - GDS and a whole sign-off run, all three modes
+     - -29.1
+     - -0.24
+     - -33.9 (FF), shift -308.6
+     - 0
+     - 0 (router), DRC pass
+     - die 217.35 x 137.43
+     - ``2026-12-22-signoff-1.rst``
