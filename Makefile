@@ -3,7 +3,7 @@ include flow/config.mk
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: route final gds eco timing-final all synth floorplan place timing check early test xcheck shift-sim shift-sim-broken cts clock-report picture clean FORCE slvt density mux-switch ir-report vectors
+.PHONY: signoff route final gds eco timing-final all synth floorplan place timing check early test xcheck shift-sim shift-sim-broken cts clock-report picture clean FORCE slvt density mux-switch ir-report vectors
 
 export RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 export SYNTH_BLACKBOXES ?=
@@ -84,7 +84,10 @@ GDS_SETTINGS = $(VT_TAGS) $(CELL_LEFS) $(MACRO_LEFS) $(PLATFORM_DIR)
 $(BUILD)/4_repair.sum: $(BUILD)/4_cts.odb FORCE
 	$(call stamp,$< $(STAGE_SCRIPTS) flow/cts_repair.tcl $(CONSTRAINTS),$(THREADS))
 
-$(BUILD)/5_route.sum: $(BUILD)/4_repair.odb FORCE
+$(BUILD)/4_hold.sum: $(BUILD)/4_repair.odb FORCE
+	$(call stamp,$< $(STAGE_SCRIPTS) flow/hold.tcl $(CONSTRAINTS),$(THREADS))
+
+$(BUILD)/5_route.sum: $(BUILD)/4_hold.odb FORCE
 	$(call stamp,$< $(STAGE_SCRIPTS) flow/route.tcl $(CONSTRAINTS),$(ROUTE_SETTINGS))
 
 $(BUILD)/6_final.sum: $(BUILD)/5_route.odb FORCE
@@ -99,6 +102,12 @@ $(BUILD)/7_eco.sum: $(BUILD)/6_final.odb FORCE
 $(BUILD)/4_repair.odb: $(BUILD)/4_repair.sum
 	$(call run,$(OPENROAD) flow/cts_repair.tcl,4_repair)
 	@head -4 $(REPORTS)/4_repair_func_a.rpt
+
+# Hold at the fast corner in func_a, then in shift, each in its own session.
+$(BUILD)/4_hold.odb: $(BUILD)/4_hold.sum
+	$(call run,MODE=func_a CORNER=FF SOURCE=4_repair TARGET=4_hold_func_a $(OPENROAD) flow/hold.tcl,4_hold_func_a)
+	$(call run,MODE=shift CORNER=FF SOURCE=4_hold_func_a TARGET=4_hold $(OPENROAD) flow/hold.tcl,4_hold_shift)
+	@head -4 $(REPORTS)/4_hold_func_a_func_a.rpt $(REPORTS)/4_hold_shift.rpt
 
 $(BUILD)/5_route.odb: $(BUILD)/5_route.sum
 	$(call run,$(OPENROAD) flow/route.tcl,5_route)
@@ -144,8 +153,12 @@ xcheck:
 	@tail -1 $(LOGS)/xcheck.log
 
 # Every chain of the placed netlist shifts its own length and inversion.
-shift-sim: $(BUILD)/3_place.odb
-	$(call run,tclsh tests/scan/shift_sim.tcl $(BUILD)/3_place.v $(BUILD)/scan_chains.txt $(BUILD)/scan_sim,shift_sim)
+# Written by the placement session.
+$(BUILD)/3_place.v: $(BUILD)/3_place.odb ;
+
+SHIFT_NETLIST ?= $(BUILD)/3_place.v
+shift-sim: $(SHIFT_NETLIST)
+	$(call run,tclsh tests/scan/shift_sim.tcl $(SHIFT_NETLIST) $(BUILD)/scan_chains.txt $(BUILD)/scan_sim,shift_sim)
 	@tail -1 $(LOGS)/shift_sim.log
 
 # The same simulation on a copy with chain 3 cut must report chain 3. The
@@ -206,3 +219,16 @@ ir-report:
 # The bench's vectors come from the model; the files are committed.
 vectors:
 	python3 model/gen_vectors.py
+
+# SIGN-OFF
+# Everything from a clean checkout to GDS, then the sign-off command and the
+# project's own scripts on the final database and netlist.
+signoff: $(BUILD)/6_final.gds
+	signoff run $(SIGNOFF_CONFIG)
+	$(MAKE) xcheck
+	$(MAKE) shift-sim SHIFT_NETLIST=$(BUILD)/6_final.v
+	$(MAKE) shift-sim-broken
+	$(MAKE) slvt density CHECK_ODB=$(BUILD)/6_final.odb
+	$(MAKE) clock-report
+	python3 scripts/mux_switch.py build/signoff/bsr
+	$(MAKE) ir-report

@@ -32,9 +32,11 @@ foreach {clock setup} {clk_a 28.3 clk_b 61.1 clk_fe 244.2 clk_fe_root 150.0 scan
 }
 
 # PORT BUDGETS
-# Every port is timed at 40% of the scan clock that its registers shift on.
+# Every port is timed at 40% of the scan clock that its registers shift on,
+# counted from that clock's root, since no register hangs on scan_clk itself.
+# Most chains start and end on the clk_core tree.
 set core_period 5000.0
-set budget(fe) [list scan_clk [expr {0.40 * 5000.0}]]
+set budget(fe) [list clk_fe_root [expr {0.40 * 5000.0}]]
 set budget(core) [list clk_core [expr {0.40 * 5000.0}]]
 set budget(cfg) [list clk_cfg [expr {0.40 * 5000.0}]]
-set budget(scan) [list scan_clk [expr {0.40 * 5000.0}]]
+set budget(scan) [list clk_core [expr {0.40 * 5000.0}]]

@@ -10,10 +10,29 @@ check_constraints func_a
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# CLOCK GATE DRIVE
+# A clock gate that drives its registers directly, with no buffer below it,
+# gave clock pins up to 112 ps of slew at TT against 60. Such gates are sized
+# up to the four-times drive; the resizer leaves clock nets alone.
+set strong [[ord::get_db] findMaster ICGx4_ASAP7_75t_SL]
+set resized 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match ICGx1_* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set output [[$inst findITerm GCLK] getNet]
+    if {$output ne "NULL" && [llength [$output getITerms]] > 9} {
+        $inst swapMaster $strong
+        incr resized
+    }
+}
+puts "clock gates sized up: $resized"
+
 # SETUP AND HOLD REPAIR
 # Setup first, so that the hold buffers go only where setup leaves room. The
 # hold margin covers the step from placement estimates to extracted wires.
-repair_timing -setup -repair_tns 100 -max_passes 50
+repair_design
+repair_timing -setup -setup_margin 20 -repair_tns 100 -max_passes 50
 repair_timing -hold -hold_margin 15 -max_buffer_percent 25
 
 # LEGALIZATION

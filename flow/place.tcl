@@ -25,6 +25,12 @@ estimate_parasitics -placement
 set held [get_ports {scan_en test_mode}]
 unset_case_analysis $held
 buffer_ports -inputs -outputs
+# scan_clk reaches only the clock roots' test muxes, which buffer_ports leaves
+# alone, so its port buffer is put in by name.
+set scan_pin [[$block findBTerm scan_clk] getBBox]
+insert_buffer -buffer_cell BUFx4_ASAP7_75t_SL -net scan_clk \
+    -location [list [ord::dbu_to_microns [$scan_pin xMin]] [expr {[ord::dbu_to_microns [$scan_pin yMax]] + 1.0}]] \
+    -buffer_name scan_clk_port_buf -net_name scan_clk_buffered
 repair_design
 set_case_analysis 0 $held
 repair_timing -setup -repair_tns 100 -max_passes 50

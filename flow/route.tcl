@@ -1,6 +1,6 @@
 source flow/settings.tcl
 
-read_db $build/4_repair.odb
+read_db $build/4_hold.odb
 set_parasitic_layers
 set block [ord::get_db_block]
 
