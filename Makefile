@@ -201,10 +201,13 @@ CHECK_ODB ?= $(BUILD)/6_final.odb
 DENSITY_LIMIT ?= 0.85
 HOLD_BUFFERS ?= 1600
 
-slvt: $(CHECK_ODB)
+# They read the database as it stands and never rebuild it; a missing one fails.
+slvt:
+	@test -f $(CHECK_ODB) || { echo "no $(CHECK_ODB)"; exit 1; }
 	ODB=$(CHECK_ODB) $(OPENROAD) scripts/slvt_share.tcl
 
-density: $(CHECK_ODB)
+density:
+	@test -f $(CHECK_ODB) || { echo "no $(CHECK_ODB)"; exit 1; }
 	ODB=$(CHECK_ODB) DENSITY_LIMIT=$(DENSITY_LIMIT) HOLD_BUFFERS=$(HOLD_BUFFERS) $(OPENROAD) scripts/row_density.tcl
 
 # The bench alone, in its own folder, read for the clock-switching figures.

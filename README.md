@@ -10,39 +10,54 @@ ASAP7 level with 11 SRAM macros, and one layout must close func_a (clk_core 1062
 
 ![Placement](doc/place.png)
 
-Placement of commit 48d1080 (macros blue, standard cells grey, pins red). Data flows west to
-east: FIFO column on the west, context and schedule stores on the north edge, delay-profile
-stores on the east, CP buffers on the south.
+Placement of the frozen RTL (commit 88e8133; macros blue, standard cells grey, pins red). Data
+flows west to east: FIFO column on the west, schedule and context stores on the north edge,
+delay-profile stores on the east, CP buffers on the south.
 
-**Status: not signed off.** The design is placed and its clock trees are on trial. Routing,
-GDS and a whole `signoff run` are still open.
+**Status: not signed off.** The first whole `signoff run` on the routed GDS (commit 88e8133)
+ended SIGNOFF FAIL: 23 checks pass, among them DRC, LVS, equivalence, crossings, gate simulation,
+power and IR, and slack, electrical, clocks, sdc (shift) and rtl fail. Each miss stands in
+`signoff/pending`. The RTL is frozen (doc/spec.rst, RTL freeze).
 
 ## Targets and measured results
 
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| func_a setup at SS, placed (ideal clocks, scan, OCV, uncertainty) | within 5% of 941.18 ps (WNS >= -47 ps) | +0.4 ps | place, commit 48d1080 |
-| func_b setup at SS, placed | met | +645.7 ps | place, commit 48d1080 |
-| Throughput at the full func_a rate | >= 925 samples per kcycle | 925.24 | bench workload, commit 48d1080 |
-| Lost samples | 0 | 0 | bench workload, commit 48d1080 |
-| FIFO read to FFT port | <= 16 cycles | 12 to 15 by design, bounded at the ports by the bench | bench, every run |
-| clk_core skew, SS | <= 80 ps | 98.8 ps (trial tree) | clock-tree trial, commit 51ee472 |
-| clk_core insertion from the pin, SS | <= 350 ps | 419.6 ps func_a, 435.1 ps func_b (trial tree) | clock-tree trial, commit 51ee472 |
-| clk_cfg insertion from the pin, SS | <= 420 ps | 405.2 ps func_a, 420.6 ps func_b (trial tree) | clock-tree trial, commit 51ee472 |
-| SLVT share | <= 25% of cells | 0.45% placed, 4.07% with the trial trees | own script, commit 51ee472 |
-| Narrowest clk_core pulse over 50 switches each way | >= 0.47 ns | 0.4706 ns (RTL simulation) | bench clkswitch |
-| Longest clock switch | <= 4 cycles of each source | 2 old, 3.54 new | bench clkswitch |
-| Static IR drop per rail | <= 3% | not run (no routed layout) | |
-| Setup and hold in all modes, SS and FF, extracted | met | not run (no routed layout) | |
-| Cells | about 50,000 | 42,004 at first synthesis with 8 taps | synthesis, commit 48d1080 |
+Figures from the whole run on commit 88e8133 (run record `runs/2026-12-22-signoff-1.rst`)
+unless the row says otherwise.
 
-Figures that rest on the fakeram Liberty views, which are typical only, are estimates.
+| Target | Limit | Measured | Status |
+|---|---|---|---|
+| func_a setup, SS, routed, OCV and uncertainty | >= 0 | -29.1 ps (37 endpoints) | open |
+| func_b setup, SS, routed | >= 0 | +605.6 ps | met |
+| shift setup, SS | >= 0 | +718.5 ps | met |
+| Hold, func_a and func_b, SS / TT / FF | >= 0 | +9.5 / -17.3 / -33.9 ps | open |
+| Hold, shift, SS | >= 0 | -308.6 ps | open |
+| clk_core skew, SS (own script, tuned tree, placement parasitics) | <= 80 ps | 47.3 ps | met (trial) |
+| clk_core insertion from the pin, SS (same) | <= 350 ps | 342.3 ps func_a, 345.6 ps func_b | met (trial) |
+| clk_cfg insertion from the pin, SS (same) | <= 420 ps | 357.9 ps func_a, 361.2 ps func_b | met (trial) |
+| SLVT share | <= 25% of cells | 4.07% with the trial tree (own script) | met |
+| Static IR drop per rail | <= 3% | 2.10% (14.7 mV), estimate | met |
+| Throughput at the full func_a rate | >= 925 samples per kcycle | 925.24 | met |
+| Lost samples | 0 | 0 | met |
+| FIFO read to FFT port | <= 16 cycles | 12 to 15 by design, bounded at the ports by the bench | met |
+| Narrowest clk_core pulse, 50 switches each way | >= 0.47 ns | 0.4706 ns (RTL simulation) | met |
+| Longest clock switch | <= 4 cycles of each source | 2 old, 3.54 new | met |
+| Clock pin slew at TT | <= 60 ps | 111.75 ps on 15 pins | open |
+| Cells | about 50,000 | 42,054 at synthesis, INTERP_TAPS 8 (the nearest legal length) | recorded |
+| Outline | 52% at 1.6:1 | core 213.03 x 133.11 um, die 217.35 x 137.43 um (29,870 um2) | fixed at freeze |
+| Power, func_a workload | | 68.2 mW, estimate | recorded |
+
+The IR and power figures rest on the fakeram Liberty views, which are typical only, and on the
+assumed macro power, so they are estimates.
 
 ## What is open
 
-- Clock trees miss skew and insertion at SS (trial figures above).
-- Routing, the final database, GDS and the whole sign-off run in all three modes.
-- RTL freeze and the final outline.
+- Setup (-29.1 ps), hold at TT and FF and in shift, slew in `u_ctx`, one clock gate's clock-pin
+  slew, the shift-mode port budgets and the `scan_clk` port buffer. The flow changes for all of
+  them are in commit 7b37f5b, which has not yet had a whole run.
+- The rtl check: 571 RTL registers are not matched to the netlist, mostly bits of
+  two-dimensional arrays that synthesis flattens.
+- The ECO stage (`flow/eco.tcl`) stops at its incremental global route.
+- The clock unit's fence does not hold its cells.
 
 ## Using it
 
@@ -54,7 +69,8 @@ ASAP7 kit under `$FLOW_HOME/platforms/asap7`. Python 3 with NumPy runs the model
 |---|---|
 | `make test` | the CI test: sign-off of lock, design, bench, mutants and coverage, the flow through placement with the floorplan check, `signoff run --early` on the placed database, and the four-state check |
 | `make vectors` | regenerates `tests/cases/` from the model |
-| `make synth`, `make floorplan`, `make place`, `make cts` | the flow stages, each saving a database under `build/bsr/` |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final`, `make gds` | the flow stages, each saving a database under `build/bsr/` |
+| `make signoff` | everything from a clean checkout to GDS, then `signoff run` and the project's own scripts |
 | `make clock-report` | own skew and insertion report per mode and corner |
 | `make shift-sim`, `make shift-sim-broken` | own scan shift simulation, and its run on a cut chain, which must fail |
 | `make slvt`, `make density`, `make mux-switch`, `make ir-report` | own checks of the targets that sign-off does not measure |
