@@ -89,3 +89,59 @@ Diagnosis and fixes for the next run
 
 Not run here: the project's own shift simulation on the final netlist (run separately: 8 chains
 pass), the ECO stage (it stops at its incremental global route).
+
+Second whole run
+----------------
+
+The same command on the layout of commit 7b37f5b, rebuilt from placement with those fixes (the
+placement stamp still listed the earlier shift budget file, which placement does not read).
+Routing again ended with no overflow and no router violation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 88e8133
+     - 7b37f5b
+   * - setup func_a SS
+     - -29.1 ps, 37 endpoints
+     - -60.0 ps, 30 endpoints (u_loop/wb_fi to fi_sum)
+   * - setup func_b SS, shift SS
+     - +605.6 ps, +718.5 ps
+     - +616.1 ps, +718.5 ps
+   * - hold func_a SS / TT / FF
+     - +9.5 / -17.3 / -33.9 ps
+     - +31.1 / +16.6 / +0.6 ps
+   * - hold shift SS / FF
+     - -308.6 / -206.6 ps
+     - -66.4 / -62.0 ps
+   * - output hold shift FF
+     - met
+     - -10.6 ps (scan_out[0])
+   * - slew over the limit at SS
+     - 100 pins, worst 474 ps
+     - 121 pins, worst 469 ps
+   * - clock pin slew TT
+     - 111.75 ps, 15 pins
+     - 87.2 ps, 20 pins
+   * - scan_clk port buffer, shift budgets
+     - fail
+     - pass
+   * - IR drop (estimate), power (estimate)
+     - 2.10%, 68.2 mW
+     - 2.10% (14.7 mV), 68.3 mW
+   * - placed cells, utilization
+     - 47,194, 56.2%
+     - 48,388, 56.6%
+
+The verdict was again SIGNOFF FAIL, now only on slack, electrical and clocks and the rtl check
+(23 checks pass, DRC and LVS among them). ``signoff/pending`` was rewritten to this run's misses.
+The project's own scripts on this final database: SLVT 3.40% of 48,388 cells, core utilization
+56.6%, free-row density 41.0% with room for about 105,000 BUFx2 cells below 85%. The shift
+simulation passed on the final netlist of commit 88e8133 (8 chains) and failed, as it must, on the
+copy with chain 3 cut.
+
+What limits the rest: setup and slew move between placement estimates and routed parasitics by
+30 to 60 ps, and nothing repairs after routing while the ECO stage stops at its incremental
+global route. The shift hold misses are cfg-to-core paths between the two shift trees, which the
+hold session repaired on placement estimates only.

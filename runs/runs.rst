@@ -68,3 +68,13 @@ this file.
      - 0 (router), DRC pass
      - die 217.35 x 137.43
      - ``2026-12-22-signoff-1.rst``
+   * - signoff-2
+     - 7b37f5b
+     - GDS and a whole sign-off run, all three modes
+     - -60.0
+     - -1.46
+     - +0.6 (FF), shift -66.4
+     - 0
+     - 0 (router), DRC pass
+     - die 217.35 x 137.43
+     - ``2026-12-22-signoff-1.rst``

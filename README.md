@@ -14,50 +14,53 @@ Placement of the frozen RTL (commit 88e8133; macros blue, standard cells grey, p
 flows west to east: FIFO column on the west, schedule and context stores on the north edge,
 delay-profile stores on the east, CP buffers on the south.
 
-**Status: not signed off.** The first whole `signoff run` on the routed GDS (commit 88e8133)
+**Status: not signed off.** The latest whole `signoff run` on the routed GDS (commit 7b37f5b)
 ended SIGNOFF FAIL: 23 checks pass, among them DRC, LVS, equivalence, crossings, gate simulation,
-power and IR, and slack, electrical, clocks, sdc (shift) and rtl fail. Each miss stands in
-`signoff/pending`. The RTL is frozen (doc/spec.rst, RTL freeze).
+coverage, mutants, power and IR, and slack, electrical, clocks and rtl stay open. Each miss stands
+in `signoff/pending`. The RTL is frozen (doc/spec.rst, RTL freeze).
 
 ## Targets and measured results
 
-Figures from the whole run on commit 88e8133 (run record `runs/2026-12-22-signoff-1.rst`)
-unless the row says otherwise.
+Figures from the whole run on commit 7b37f5b (run record `runs/2026-12-22-signoff-1.rst`, second
+run) unless the row says otherwise.
 
 | Target | Limit | Measured | Status |
 |---|---|---|---|
-| func_a setup, SS, routed, OCV and uncertainty | >= 0 | -29.1 ps (37 endpoints) | open |
-| func_b setup, SS, routed | >= 0 | +605.6 ps | met |
+| func_a setup, SS, routed, OCV and uncertainty | >= 0 | -60.0 ps (30 endpoints) | open |
+| func_b setup, SS, routed | >= 0 | +616.1 ps | met |
 | shift setup, SS | >= 0 | +718.5 ps | met |
-| Hold, func_a and func_b, SS / TT / FF | >= 0 | +9.5 / -17.3 / -33.9 ps | open |
-| Hold, shift, SS | >= 0 | -308.6 ps | open |
-| clk_core skew, SS (own script, tuned tree, placement parasitics) | <= 80 ps | 47.3 ps | met (trial) |
+| Hold, func_a and func_b, SS / TT / FF | >= 0 | +31.1 / +16.6 / +0.6 ps | met |
+| Hold, shift, SS / FF | >= 0 | -66.4 / -62.0 ps | open |
+| clk_core skew, SS (own script, tuned tree, placement parasitics, commit 7f60be2 tree) | <= 80 ps | 47.3 ps | met (trial) |
 | clk_core insertion from the pin, SS (same) | <= 350 ps | 342.3 ps func_a, 345.6 ps func_b | met (trial) |
 | clk_cfg insertion from the pin, SS (same) | <= 420 ps | 357.9 ps func_a, 361.2 ps func_b | met (trial) |
-| SLVT share | <= 25% of cells | 4.07% with the trial tree (own script) | met |
+| Clock pin slew at TT | <= 60 ps | 87.2 ps on 20 pins | open |
+| SLVT share | <= 25% of cells | 3.40% of 48,388 (own script) | met |
 | Static IR drop per rail | <= 3% | 2.10% (14.7 mV), estimate | met |
 | Throughput at the full func_a rate | >= 925 samples per kcycle | 925.24 | met |
 | Lost samples | 0 | 0 | met |
 | FIFO read to FFT port | <= 16 cycles | 12 to 15 by design, bounded at the ports by the bench | met |
 | Narrowest clk_core pulse, 50 switches each way | >= 0.47 ns | 0.4706 ns (RTL simulation) | met |
 | Longest clock switch | <= 4 cycles of each source | 2 old, 3.54 new | met |
-| Clock pin slew at TT | <= 60 ps | 111.75 ps on 15 pins | open |
-| Cells | about 50,000 | 42,054 at synthesis, INTERP_TAPS 8 (the nearest legal length) | recorded |
+| Cells | about 50,000 | 42,054 at synthesis with INTERP_TAPS 8, the nearest legal length; 48,388 placed | recorded |
 | Outline | 52% at 1.6:1 | core 213.03 x 133.11 um, die 217.35 x 137.43 um (29,870 um2) | fixed at freeze |
-| Power, func_a workload | | 68.2 mW, estimate | recorded |
+| Power, func_a workload | | 68.3 mW, estimate | recorded |
 
 The IR and power figures rest on the fakeram Liberty views, which are typical only, and on the
 assumed macro power, so they are estimates.
 
 ## What is open
 
-- Setup (-29.1 ps), hold at TT and FF and in shift, slew in `u_ctx`, one clock gate's clock-pin
-  slew, the shift-mode port budgets and the `scan_clk` port buffer. The flow changes for all of
-  them are in commit 7b37f5b, which has not yet had a whole run.
+- func_a setup (-60.0 ps), hold in shift (-66.4 ps), output hold on scan_out[0] in shift
+  (-10.6 ps), slew on 121 pins in `u_ctx`, and clock-pin slew on 20 pins. They all appear after
+  routing, where nothing repairs yet.
+- The ECO stage (`flow/eco.tcl`) stops at its incremental global route, so no repair runs on the
+  routed database.
 - The rtl check: 571 RTL registers are not matched to the netlist, mostly bits of
   two-dimensional arrays that synthesis flattens.
-- The ECO stage (`flow/eco.tcl`) stops at its incremental global route.
 - The clock unit's fence does not hold its cells.
+- The clock targets are met on the trial tree with placement parasitics; the project's own clock
+  report has not yet run on the routed database.
 
 ## Using it
 
