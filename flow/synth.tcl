@@ -33,7 +33,7 @@ hierarchy -check -top $design
 
 # HIERARCHY
 # Large units keep their own module, so that ABC maps each one alone and the
-# placed cells carry the unit's name. Wrappers and small helpers are flattened.
+# placed cells carry the unit's name. Wrappers and small modules are flattened.
 foreach module [tee -q -s result.string select -list-mod =*] {
     foreach name $::env(KEEP_MODULES) {
         if {$module eq $name || [string match "$name\$*" $module]} {
