@@ -109,3 +109,13 @@ registers the CP products, and sets ``INTERP_TAPS`` to 8. ``make check`` on it:
 The worst func_a endpoints are now spread over the rotator's phase accumulator
 (``u_rotator/act_p[23]``, +0.4 ps), its coefficient, the interpolator's coefficient register and
 the loop integrators, each within 3 ps of zero.
+
+Placement of the frozen RTL
+---------------------------
+
+The frozen RTL (commit 4bd3043 and later) with the pins moved half a pin length inside the die
+placed at -53.6 ps func_a WNS (TNS -0.224 ns) at the end of the placement stage, in both the
+build of commit 88e8133 and the CI run of commit 1b29224, against +0.4 ps on commit 48d1080. The
+stage after the tree repairs it: setup +20.0 ps and hold +15.1 ps at SS on the propagated clocks
+before routing (commit 7b37f5b). The placement-stage figure is 6.6 ps past the -47 ps aim of the
+trial netlist; its worst paths have not been read yet.

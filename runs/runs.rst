@@ -78,3 +78,13 @@ this file.
      - 0 (router), DRC pass
      - die 217.35 x 137.43
      - ``2026-12-22-signoff-1.rst``
+   * - place-3
+     - 88e8133, 1b29224
+     - global placement and repair at SS, frozen RTL
+     - -53.6
+     - -0.22
+     - +12.0 (ideal clocks)
+     - not routed
+     - not routed
+     - core 213.03 x 133.11
+     - ``2026-12-22-place-1.rst``
