@@ -26,6 +26,7 @@ run) unless the row says otherwise.
 
 | Target | Limit | Measured | Status |
 |---|---|---|---|
+| func_a setup, SS, placed (trial netlist aim) | >= -47 ps | +0.4 ps on 48d1080; -53.6 ps for the frozen RTL, +20.0 ps after the tree and repair (place-3 record) | met after repair |
 | func_a setup, SS, routed, OCV and uncertainty | >= 0 | -60.0 ps (30 endpoints) | open |
 | func_b setup, SS, routed | >= 0 | +616.1 ps | met |
 | shift setup, SS | >= 0 | +718.5 ps | met |
