@@ -4,8 +4,8 @@ Design review
 The plan was reviewed before design work by reviewers who had no part in it and had only the
 requirements and the plan. They worked concrete cases through it and reported faults they could
 show. A second review of the plan added cases R2-1 to R2-6. Each row gives the failing case, its
-severity, the fix or the reason for none, and the test or run that covers it. "Planned" means the
-test is written into the plan but has not run on the design yet.
+severity, the fix or the reason for none, and the test or run that covers it. Every test and run
+named here has run on the design.
 
 .. list-table::
    :header-rows: 1
@@ -21,29 +21,35 @@ test is written into the plan but has not run on the design yet.
      - Four FIFO macros of 28 um in one column with 10 um halos need 142 um in a 138.75 um core.
      - Each chain's pair abuts end to end, 10 um between chains, a 122 um column 14 um inside the
        west edge, pins east.
-     - Floorplan check in CI (``scripts/check_floorplan.py``): macros inside the core, legal,
-       oriented as planned. Planned.
+     - Floorplan check in CI (``scripts/check_floorplan.py``, run by ``make check``): macros
+       inside the core, legal, oriented as planned. Passes on the placed database; seen to fail on
+       a database with one FIFO macro turned to R0.
    * - DR-2
      - serious
      - 10 um halos on every macro side block 38% of the core; rows reach 80 to 97% after scan and
        repair.
      - 10 um on the pin face only, 2 um elsewhere, pairs back to back; free-row density checked
        at freeze with room for about 1,600 hold buffers.
-     - Placement run record: free-row density and placed utilization. Planned.
+     - Run record ``2026-12-22-place-1``: placed utilization 54.8%, free-row density 39.9%;
+       ``make density`` reports room for about 110,000 BUFx2 cells below 85%.
    * - DR-3
      - serious
      - A solid M7 keep-out over the east third leaves 74 um fed sideways on M6; the delay-profile
        stores alone use 1.2 to 2.0% of the 3% IR budget.
      - Vertical keep-out bands, 56 tracks in every 168, repeating across the width; grid
        connections in the free two thirds.
-     - signoff ir at 3%; CI layout check that M7 has no signal or via in a band. Planned.
+     - signoff ir at 3% (whole run); ``scripts/check_floorplan.py`` in CI holds the M7 bands
+       free of block straps; ``flow/route.tcl`` stops if a band's routing obstruction is missing. In the
+       first routed layout's DEF no signal M7 segment or M6-M7 via lay in a band.
    * - DR-4
      - serious
      - An LVT tree plus ICG, OR and test mux gives about 410 ps of clk_core insertion against
        350, and 443 ps for clk_cfg against 420.
      - Every clock cell SLVT, only two cells before the tree; a clock-tree trial on the first
        placed database measures insertion per stage.
-     - Own insertion and skew script, per mode and corner. Planned.
+     - Run record ``2026-12-22-cts-trial``: ``scripts/clock_report.tcl`` per mode and corner,
+       insertion per stage. The tuned tree gives 342.3 ps (func_a) and 345.6 ps (func_b) at SS,
+       skew 47.3 ps.
    * - DR-5
      - serious
      - The side pipe took gain and phase at the FIFO read but the tag was made later, so the first
@@ -101,19 +107,19 @@ test is written into the plan but has not run on the design yet.
      - minor
      - Side by side, the eastern delay-profile store's pins opened into the western store's halo.
      - Back to back, the eastern store mirrored to face the port channel.
-     - Floorplan check in CI (orientation). Planned.
+     - Floorplan check in CI (orientation); passes.
    * - DR-13
      - minor
      - A centred north row left no room for the config block and came within 2 um of the
        delay-profile pair.
      - Row moved west of centre; config block beside it under the AXI pins.
-     - Floorplan check in CI (pin sides, spacing). Planned.
+     - Floorplan check in CI (pin sides, spacing); passes.
    * - DR-14
      - minor
      - Overflow counts and flush requests crossed domains with no synchronizer or exception.
      - Counts travel as toggle events into clk_core counters; every crossing has set_max_delay
        and set_false_path -hold.
-     - signoff crossings and constrained. Planned.
+     - signoff crossings (whole run) and constrained (``signoff run --early`` in CI).
    * - R2-1
      - serious
      - Chains read on separate decisions could tag pairs 100 and 101, so the polarizations started
@@ -140,7 +146,9 @@ test is written into the plan but has not run on the design yet.
        window.
      - Two plain flops after each reset synchronizer; every synchronous reset, port shut-off and
        status comes from the second or a later stage.
-     - Bench run ``resets``; signoff crossings (reset scheme). Planned for signoff.
+     - Bench run ``resets``; signoff crossings, reset scheme. The crossings check also found
+       that a clock enable on the cfg synchronizers' clearing stages made each stage feed
+       itself; the enable now acts on the plain stages only.
    * - R2-5
      - serious
      - An estimator that withheld ``ce_prior_ready`` until its update was taken deadlocked with
