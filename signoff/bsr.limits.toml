@@ -121,3 +121,9 @@ min = 925.0
 [[goal]]
 figure = "bench_lost_samples"
 max = 0.0
+
+# outline fixed at RTL freeze: 52% starting utilization of the frozen RTL's
+# synthesized cells and the macros, 1.6:1 (die)
+[[goal]]
+figure = "die_area_um2"
+max = 29871.0
