@@ -3,7 +3,7 @@ include flow/config.mk
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: signoff route final gds eco timing-final all synth floorplan place timing check early test xcheck shift-sim shift-sim-broken cts clock-report picture clean FORCE slvt density mux-switch ir-report vectors
+.PHONY: signoff grt route final gds eco timing-final all synth floorplan place timing check early test xcheck shift-sim shift-sim-broken cts clock-report picture clean FORCE slvt density mux-switch ir-report vectors
 
 export RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 export SYNTH_BLACKBOXES ?=
@@ -72,6 +72,7 @@ $(REPORTS)/3_place_func_b.rpt: $(BUILD)/3_place.odb
 
 
 # CLOCK TREE, ROUTING AND FINAL
+grt: $(BUILD)/5_grt.odb
 route: $(BUILD)/5_route.odb
 final: $(BUILD)/6_final.odb $(BUILD)/6_final.gds
 gds: $(BUILD)/6_final.gds
@@ -87,8 +88,11 @@ $(BUILD)/4_repair.sum: $(BUILD)/4_cts.odb FORCE
 $(BUILD)/4_hold.sum: $(BUILD)/4_repair.odb FORCE
 	$(call stamp,$< $(STAGE_SCRIPTS) flow/hold.tcl $(CONSTRAINTS),$(THREADS))
 
-$(BUILD)/5_route.sum: $(BUILD)/4_hold.odb FORCE
-	$(call stamp,$< $(STAGE_SCRIPTS) flow/route.tcl $(CONSTRAINTS),$(ROUTE_SETTINGS))
+$(BUILD)/5_grt.sum: $(BUILD)/4_hold.odb FORCE
+	$(call stamp,$< $(STAGE_SCRIPTS) flow/grt.tcl $(CONSTRAINTS),$(ROUTE_SETTINGS) $(GRT_SETUP_MARGIN))
+
+$(BUILD)/5_route.sum: $(BUILD)/5_grt.odb FORCE
+	$(call stamp,$< $(STAGE_SCRIPTS) flow/route.tcl,$(ROUTE_SETTINGS))
 
 $(BUILD)/6_final.sum: $(BUILD)/5_route.odb FORCE
 	$(call stamp,$< $(STAGE_SCRIPTS) flow/final.tcl,$(FINAL_SETTINGS))
@@ -109,9 +113,14 @@ $(BUILD)/4_hold.odb: $(BUILD)/4_hold.sum
 	$(call run,MODE=shift CORNER=FF SOURCE=4_hold_func_a TARGET=4_hold $(OPENROAD) flow/hold.tcl,4_hold_shift)
 	@head -4 $(REPORTS)/4_hold_func_a_func_a.rpt $(REPORTS)/4_hold_shift.rpt
 
+$(BUILD)/5_grt.odb: $(BUILD)/5_grt.sum
+	$(call run,$(OPENROAD) flow/grt.tcl,5_grt)
+	@grep -h '^M7 bands' $(LOGS)/5_grt.log
+	@head -4 $(REPORTS)/5_grt_before_func_a.rpt $(REPORTS)/5_grt_func_a.rpt
+
 $(BUILD)/5_route.odb: $(BUILD)/5_route.sum
 	$(call run,$(OPENROAD) flow/route.tcl,5_route)
-	@grep -h '^M7 bands\|^detailed route' $(LOGS)/5_route.log
+	@grep -h '^detailed route' $(LOGS)/5_route.log
 
 $(BUILD)/6_final.odb: $(BUILD)/6_final.sum
 	$(call run,$(OPENROAD) flow/final.tcl,6_final)

@@ -1,11 +1,12 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it and had only the
-requirements and the plan. They worked concrete cases through it and reported faults they could
-show. A second review of the plan added cases R2-1 to R2-6. Each row gives the failing case, its
-severity, the fix or the reason for none, and the test or run that covers it. Every test and run
-named here has run on the design.
+The plan was reviewed before design work by working concrete cases through it, reading only the
+requirements and the plan: pin and area counts against the floorplan, timing budgets across
+boundaries and corners, the clock and power plans, and the design's own hazards. Only faults that
+could be shown with a failing case were kept. A second pass over the plan added cases R2-1 to
+R2-6. Each row gives the failing case, its severity, the fix or the reason for none, and the test
+or run that covers it. Every test and run named here has run on the design.
 
 .. list-table::
    :header-rows: 1

@@ -502,7 +502,8 @@ RTL freeze
 ~~~~~~~~~~
 
 The RTL is frozen at commit 4bd3043. The outline is fixed from the synthesis of that RTL
-(``flow/config.mk``, ``CORE_WIDTH`` and ``CORE_HEIGHT``):
+(``flow/config.mk``, ``CORE_WIDTH`` and ``CORE_HEIGHT``). The die is the outline that the top
+sees, so it is the die that is held to 1.6:1, wide side east-west, and the core is slightly wider:
 
 .. list-table::
    :header-rows: 1
@@ -515,12 +516,14 @@ The RTL is frozen at commit 4bd3043. The outline is fixed from the synthesis of 
      - 11, 8,964.2 um^2
    * - core area for 52%
      - (5,759.0 + 8,964.2) / 0.52 = 28,314 um^2
-   * - core, in whole rows (0.27 um) and sites (0.054 um)
-     - 213.030 x 133.110 um = 28,356 um^2, utilization 51.9%
+   * - first outline, core 1.6:1 in whole rows (0.27 um) and sites (0.054 um)
+     - core 213.030 x 133.110 um, die 217.350 x 137.430 um = 29,870.4 um^2 (1.58:1)
+   * - outline, die exactly 1.6:1 within that die area
+     - die 218.592 x 136.620 um = 29,864.0 um^2
    * - margin to the die edge
      - 2.16 um
-   * - die
-     - 217.350 x 137.430 um = 29,870 um^2
+   * - core, 490 rows of 3,968 sites
+     - 214.272 x 132.300 um = 28,348 um^2 (1.62:1), utilization 51.9%
 
 After freeze an RTL change needs a reason from a report, a review or a failing test.
 

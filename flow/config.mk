@@ -43,9 +43,11 @@ export CORE_UTIL       = 0.52
 export CORE_ASPECT     = 1.6
 export CORE_MARGIN     = 2.16
 # Fixed at RTL freeze from the frozen RTL's synthesis (5,759 um2 of cells and
-# 8,964 um2 of macros at 52%, 1.6:1); empty values size the core afresh
-export CORE_WIDTH      = 213.030
-export CORE_HEIGHT     = 133.110
+# 8,964 um2 of macros at 52%). The die, which is the outline the top sees, is
+# exactly 1.6:1 (218.592 x 136.620 um) within the freeze area, so the core is
+# slightly wider than 1.6:1. Empty values size the core afresh.
+export CORE_WIDTH      = 214.272
+export CORE_HEIGHT     = 132.300
 export SITE            = asap7sc7p5t
 export TAP_CELL        = TAPCELL_ASAP7_75t_L
 export M7_BAND_TRACKS  = 56
@@ -55,6 +57,10 @@ export M7_BAND_PERIOD  = 168
 export PLACE_DENSITY   = 0.62
 export SIGNAL_LAYERS   = M2-M7
 export CLOCK_LAYERS    = M4-M7
+
+# GLOBAL ROUTE
+# Setup margin of the repair on global-route parasitics, in ps
+export GRT_SETUP_MARGIN = 10
 
 # CLOCK TREE
 # Every clock cell from the pin to the leaves is SLVT, with a BUFx12 trunk.

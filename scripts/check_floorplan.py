@@ -12,6 +12,7 @@ import odb
 
 CORE_ASPECT = 1.6
 CORE_UTIL = 0.52
+FREEZE_DIE_AREA = 29870.4
 MAX_PLACED_UTIL = 0.70
 MAX_FREE_ROW_DENSITY = 0.85
 EDGE_CLEARANCE = 14.0
@@ -137,9 +138,13 @@ def main(path):
         fail(f"M7 bands of {flow['M7_BAND_TRACKS']} in {flow['M7_BAND_PERIOD']} tracks")
 
     # OUTLINE AND UTILIZATION
-    aspect = core_width / core_height
-    if abs(aspect - CORE_ASPECT) > 0.01:
-        fail(f"core aspect {aspect:.3f}")
+    die_width = um(die.xMax() - die.xMin())
+    die_height = um(die.yMax() - die.yMin())
+    aspect = die_width / die_height
+    if abs(aspect - CORE_ASPECT) > 0.002:
+        fail(f"die aspect {aspect:.4f}")
+    if round(die_width * die_height, 1) > FREEZE_DIE_AREA:
+        fail(f"die area {die_width * die_height:.1f} um2 above the freeze figure {FREEZE_DIE_AREA}")
     macro_area = 0.0
     cell_area = 0.0
     for inst in block.getInsts():
