@@ -88,3 +88,13 @@ this file.
      - not routed
      - core 213.03 x 133.11
      - ``2026-12-22-place-1.rst``
+   * - closure-1
+     - ac256b9
+     - GDS and a whole sign-off run, all three modes, die 1.6:1, repair at global route
+     - +14.4
+     - 0
+     - -30.0 (FF), shift -58.6
+     - 0
+     - 0 (router), DRC pass
+     - die 218.592 x 136.620
+     - ``2026-12-22-closure-1.rst``
