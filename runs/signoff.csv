@@ -9,16 +9,16 @@ bsr,bench_samples_per_kcycle,925.24
 bsr,bench_switch_new_cycles_max,3.54
 bsr,bench_switch_old_cycles_max,2
 bsr,bench_workload_vectors_end_ns,11981
-bsr,cell_area_um2,6969.97
-bsr,core_area_um2,28356.4
-bsr,die_area_um2,29870.4
+bsr,cell_area_um2,6975.48
+bsr,core_area_um2,28348.2
+bsr,die_area_um2,29864
 bsr,excepted_endpoints,374
 bsr,exceptions,35
-bsr,hold_slack_ns,-0.066379
+bsr,hold_slack_ns,-0.058595
 bsr,max_delays_ns,7.97568
 bsr,period_ns,0.94118
-bsr,power_mw,68.2654
-bsr,setup_slack_ns,-0.060007
+bsr,power_mw,68.356
+bsr,setup_slack_ns,0.014387
 bsr,synth_cells,42054
-bsr,timed_endpoints,31519
-bsr,wire_length_um,390465
+bsr,timed_endpoints,31516
+bsr,wire_length_um,395061
