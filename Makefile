@@ -29,7 +29,7 @@ endef
 
 SYNTH_SETTINGS = $(DESIGN) $(SLOW_LIBS) $(MACRO_LIBS) $(DONT_USE) $(CLOCK_GATE) $(CLOCK_GATE_MIN) $(CLOCK_PERIOD_PS) $(KEEP_MODULES) $(TIE_HI) $(TIE_LO) $(SYNTH_BLACKBOXES)
 FLOORPLAN_SETTINGS = $(CORE_UTIL) $(CORE_WIDTH) $(CORE_HEIGHT) $(CORE_ASPECT) $(CORE_MARGIN) $(SITE) $(TAP_CELL) $(M7_BAND_TRACKS) $(M7_BAND_PERIOD) $(CELL_LEFS) $(MACRO_LEFS)
-PLACE_SETTINGS = $(PLACE_DENSITY) $(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(SCAN_EXCLUDE) $(THREADS)
+PLACE_SETTINGS = $(PLACE_DENSITY) $(TIE_HI) $(TIE_LO) $(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(SCAN_EXCLUDE) $(THREADS)
 CTS_SETTINGS = $(CLOCK_ROOT_BUFFER) $(CLOCK_BUFFERS) $(CLOCK_LAYERS) $(THREADS)
 STAGE_SCRIPTS = flow/settings.tcl flow/config.mk
 CONSTRAINTS = $(wildcard constraints/*.sdc constraints/*.tcl)
@@ -89,7 +89,7 @@ $(BUILD)/4_hold.sum: $(BUILD)/4_repair.odb FORCE
 	$(call stamp,$< $(STAGE_SCRIPTS) flow/hold.tcl $(CONSTRAINTS),$(THREADS))
 
 $(BUILD)/5_grt.sum: $(BUILD)/4_hold.odb FORCE
-	$(call stamp,$< $(STAGE_SCRIPTS) flow/grt.tcl $(CONSTRAINTS),$(ROUTE_SETTINGS) $(GRT_SETUP_MARGIN))
+	$(call stamp,$< $(STAGE_SCRIPTS) flow/grt.tcl flow/hold.tcl $(CONSTRAINTS),$(ROUTE_SETTINGS) $(GRT_SETUP_MARGIN))
 
 $(BUILD)/5_route.sum: $(BUILD)/5_grt.odb FORCE
 	$(call stamp,$< $(STAGE_SCRIPTS) flow/route.tcl,$(ROUTE_SETTINGS))
@@ -113,10 +113,14 @@ $(BUILD)/4_hold.odb: $(BUILD)/4_hold.sum
 	$(call run,MODE=shift CORNER=FF SOURCE=4_hold_func_a TARGET=4_hold $(OPENROAD) flow/hold.tcl,4_hold_shift)
 	@head -4 $(REPORTS)/4_hold_func_a_func_a.rpt $(REPORTS)/4_hold_shift.rpt
 
+# Setup and slew at the slow corner, then hold at the fast corner in func_a
+# and in shift, each on global-route parasitics in a session of its own.
 $(BUILD)/5_grt.odb: $(BUILD)/5_grt.sum
-	$(call run,$(OPENROAD) flow/grt.tcl,5_grt)
-	@grep -h '^M7 bands' $(LOGS)/5_grt.log
-	@head -4 $(REPORTS)/5_grt_before_func_a.rpt $(REPORTS)/5_grt_func_a.rpt
+	$(call run,$(OPENROAD) flow/grt.tcl,5_grt_setup)
+	@grep -h '^M7 bands' $(LOGS)/5_grt_setup.log
+	$(call run,ROUTED=1 MODE=func_a CORNER=FF SOURCE=5_grt_setup TARGET=5_grt_func_a $(OPENROAD) flow/hold.tcl,5_grt_func_a)
+	$(call run,ROUTED=1 MODE=shift CORNER=FF SOURCE=5_grt_func_a TARGET=5_grt $(OPENROAD) flow/hold.tcl,5_grt_shift)
+	@head -4 $(REPORTS)/5_grt_before_func_a.rpt $(REPORTS)/5_grt_setup_func_a.rpt $(REPORTS)/5_grt_func_a_func_a.rpt $(REPORTS)/5_grt_shift.rpt
 
 $(BUILD)/5_route.odb: $(BUILD)/5_route.sum
 	$(call run,$(OPENROAD) flow/route.tcl,5_route)
@@ -184,10 +188,10 @@ test:
 	$(MAKE) early
 	$(MAKE) xcheck
 
-# CLOCK TREE TRIAL
-# One session for each mode and corner, so that no generated clock mixes the
-# corners' latencies.
-clock-report: $(BUILD)/4_cts.odb
+# CLOCK TARGETS
+# On the routed database with its extracted parasitics, one session for each
+# mode and corner, so that no generated clock mixes the corners' latencies.
+clock-report: $(BUILD)/6_final.spef
 	@for mode in func_a func_b; do for corner in SS FF; do \
 	  MODE=$$mode CORNER=$$corner $(OPENROAD) scripts/clock_report.tcl > $(LOGS)/clock_report_$${mode}_$$corner.log 2>&1 \
 	    || { tail -25 $(LOGS)/clock_report_$${mode}_$$corner.log; exit 1; }; \

@@ -32,14 +32,7 @@ read_mode func_a
 set_propagated_clock [all_clocks]
 
 # GLOBAL ROUTE
-# M2 and M3 are derated most, so that the detailed router finds room at the
-# pins, and the upper layers carry the long nets. M7 is derated no further,
-# because a third of its tracks are already obstructed.
-set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
-foreach {layer adjustment} {M2 0.50 M3 0.35 M4 0.15 M5 0.15 M6 0.15 M7 0.0} {
-    set_global_routing_layer_adjustment $layer $adjustment
-}
-global_route -congestion_iterations 50 -congestion_report_file $reports/5_grt_congestion.rpt -verbose
+route_globally $reports/5_grt_congestion.rpt
 
 estimate_parasitics -global_routing
 report_mode 5_grt_before func_a
@@ -68,7 +61,7 @@ check_placement -verbose
 global_connect
 check_supplies
 estimate_parasitics -global_routing
-report_mode 5_grt func_a
+report_mode 5_grt_setup func_a
 
 
 # ANTENNAS
@@ -77,4 +70,4 @@ report_mode 5_grt func_a
 repair_antennas -iterations 5
 check_antennas -report_file $reports/5_route_antennas_grt.rpt
 
-write_stage 5_grt
+write_stage 5_grt_setup

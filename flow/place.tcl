@@ -18,6 +18,24 @@ check_constraints func_a
 # GLOBAL PLACEMENT
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
 
+# The clock unit is fixed only for global placement. From here on its cells
+# are sized and legalized like any other, since the resizer sizes fixed cells
+# too and the legalizer cannot then move them apart.
+foreach inst [$block getInsts] {
+    if {[string match u_clk/* [$inst getName]]} {
+        $inst setPlacementStatus PLACED
+    }
+}
+
+# TIE CELLS
+# Synthesis leaves one tie cell a module. The clock unit's high tie reached
+# 30 reset and data pins across the block at 570 ps of slew, and the
+# resizer does not buffer a tie net. Every load gets a tie cell beside it.
+foreach {cell port} [concat $::env(TIE_HI) $::env(TIE_LO)] {
+    set library [get_name [get_property [lindex [get_lib_cells */$cell] 0] library]]
+    repair_tie_fanout -separation 0.5 $library/$cell/$port
+}
+
 # REPAIR AT THE SLOW CORNER
 estimate_parasitics -placement
 # The resizer leaves nets under case analysis alone, so scan_en and test_mode

@@ -122,6 +122,17 @@ proc check_supplies {} {
     }
 }
 
+# M2 and M3 are derated most, so that the detailed router finds room at the
+# pins, and the upper layers carry the long nets. M7 is derated no further,
+# because a third of its tracks are already obstructed.
+proc route_globally {congestion_report} {
+    set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+    foreach {layer adjustment} {M2 0.50 M3 0.35 M4 0.15 M5 0.15 M6 0.15 M7 0.0} {
+        set_global_routing_layer_adjustment $layer $adjustment
+    }
+    global_route -congestion_iterations 50 -congestion_report_file $congestion_report -verbose
+}
+
 proc write_stage {name} {
     set file $::env(BUILD)/$name.odb
     write_db $file.tmp

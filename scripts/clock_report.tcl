@@ -2,12 +2,19 @@ source flow/settings.tcl
 
 set mode $::env(MODE)
 set corner $::env(CORNER)
-read_db $build/4_cts.odb
+set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "6_final"}]
+read_db $build/$stage.odb
 set_parasitic_layers
 set ::clock_tree_built 1
 read_mode $mode
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+if {[file exists $build/$stage.spef]} {
+    read_spef $build/$stage.spef
+    set parasitics "extracted parasitics"
+} else {
+    estimate_parasitics -placement
+    set parasitics "placement parasitics"
+}
 
 # TARGETS (ps)
 set skew_limit 80.0
@@ -104,7 +111,7 @@ proc verdict {value limit} {
     return [expr {$value <= $limit ? "met" : "missed"}]
 }
 
-line "mode $mode corner $corner, insertion from the $source_pin pin, late derate, placement parasitics"
+line "$stage mode $mode corner $corner, insertion from the $source_pin pin, late derate, $parasitics"
 
 # CLK_CORE
 # The clk_cfg divider hangs on the clk_core root on purpose and starts the
