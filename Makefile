@@ -76,7 +76,7 @@ grt: $(BUILD)/5_grt.odb
 route: $(BUILD)/5_route.odb
 final: $(BUILD)/6_final.odb $(BUILD)/6_final.gds
 gds: $(BUILD)/6_final.gds
-eco: $(BUILD)/7_eco.odb
+eco: $(BUILD)/5_eco.odb
 
 ROUTE_SETTINGS = $(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(M7_BAND_TRACKS) $(M7_BAND_PERIOD) $(THREADS)
 FINAL_SETTINGS = $(VT_TAGS) $(PLATFORM_DIR)
@@ -94,14 +94,15 @@ $(BUILD)/5_grt.sum: $(BUILD)/4_hold.odb FORCE
 $(BUILD)/5_route.sum: $(BUILD)/5_grt.odb FORCE
 	$(call stamp,$< $(STAGE_SCRIPTS) flow/route.tcl,$(ROUTE_SETTINGS))
 
-$(BUILD)/6_final.sum: $(BUILD)/5_route.odb FORCE
+$(BUILD)/5_eco.sum: $(BUILD)/5_route.odb FORCE
+	$(call stamp,$< $(STAGE_SCRIPTS) flow/eco.tcl flow/eco_route.tcl $(CONSTRAINTS),$(ROUTE_SETTINGS))
+
+$(BUILD)/6_final.sum: $(BUILD)/5_eco.odb FORCE
 	$(call stamp,$< $(STAGE_SCRIPTS) flow/final.tcl,$(FINAL_SETTINGS))
 
 $(BUILD)/6_gds.sum: $(BUILD)/6_final.def FORCE
 	$(call stamp,$< flow/gds.py,$(GDS_SETTINGS))
 
-$(BUILD)/7_eco.sum: $(BUILD)/6_final.odb FORCE
-	$(call stamp,$< $(STAGE_SCRIPTS) flow/eco.tcl $(CONSTRAINTS),$(ROUTE_SETTINGS))
 
 $(BUILD)/4_repair.odb: $(BUILD)/4_repair.sum
 	$(call run,$(OPENROAD) flow/cts_repair.tcl,4_repair)
@@ -126,6 +127,15 @@ $(BUILD)/5_route.odb: $(BUILD)/5_route.sum
 	$(call run,$(OPENROAD) flow/route.tcl,5_route)
 	@grep -h '^detailed route' $(LOGS)/5_route.log
 
+# ECO on the routed database: hold at the fast corner in func_a, then in
+# shift, each on the extraction of the routed wires, then routing of what
+# they changed.
+$(BUILD)/5_eco.odb: $(BUILD)/5_eco.sum
+	$(call run,MODE=func_a CORNER=FF SOURCE=5_route TARGET=5_eco_func_a $(OPENROAD) flow/eco.tcl,5_eco_func_a)
+	$(call run,MODE=shift CORNER=FF SOURCE=5_eco_func_a TARGET=5_eco_shift $(OPENROAD) flow/eco.tcl,5_eco_shift)
+	$(call run,$(OPENROAD) flow/eco_route.tcl,5_eco_route)
+	@grep -h '^eco' $(LOGS)/5_eco_func_a.log $(LOGS)/5_eco_shift.log $(LOGS)/5_eco_route.log
+
 $(BUILD)/6_final.odb: $(BUILD)/6_final.sum
 	$(call run,$(OPENROAD) flow/final.tcl,6_final)
 
@@ -136,9 +146,6 @@ $(BUILD)/6_final.gds: $(BUILD)/6_gds.sum
 	$(call run,$(PYTHON_EXE) flow/gds.py $(BUILD)/6_final.def $@,6_gds)
 	@tail -2 $(LOGS)/6_gds.log
 
-$(BUILD)/7_eco.odb: $(BUILD)/7_eco.sum
-	$(call run,$(OPENROAD) flow/eco.tcl,7_eco)
-	@grep -h '^eco:' $(LOGS)/7_eco.log
 
 # Routed timing, one session for each mode and corner.
 FINAL_TIMING = $(foreach corner,SS FF,$(foreach mode,func_a func_b,$(REPORTS)/6_final_$(corner)_$(mode).rpt))
@@ -239,12 +246,25 @@ vectors:
 # SIGN-OFF
 # Everything from a clean checkout to GDS, then the sign-off command and the
 # project's own scripts on the final database and netlist.
+# A failing script does not stop the ones after it. Each failure is listed
+# at the end, and any failure, the verdict's included, fails the target.
+OWN_CHECKS = xcheck "shift-sim SHIFT_NETLIST=$(BUILD)/6_final.v" shift-sim-broken \
+	"slvt density CHECK_ODB=$(BUILD)/6_final.odb" clock-report ir-report \
+	views views-check views-check-broken power-modes mux-gate mux-gate-broken
 signoff: $(BUILD)/6_final.gds
-	signoff run $(SIGNOFF_CONFIG)
-	$(MAKE) xcheck
-	$(MAKE) shift-sim SHIFT_NETLIST=$(BUILD)/6_final.v
-	$(MAKE) shift-sim-broken
-	$(MAKE) slvt density CHECK_ODB=$(BUILD)/6_final.odb
-	$(MAKE) clock-report
-	python3 scripts/mux_switch.py build/signoff/bsr
-	$(MAKE) ir-report
+	@rm -f $(BUILD)/failed.txt
+	signoff run $(SIGNOFF_CONFIG) --record || echo "signoff run" >> $(BUILD)/failed.txt
+	python3 scripts/mux_switch.py build/signoff/bsr || echo "mux_switch.py" >> $(BUILD)/failed.txt
+	@for check in $(OWN_CHECKS); do \
+	  $(MAKE) $$check || echo "$$check" >> $(BUILD)/failed.txt; \
+	done
+	@if [ -s $(BUILD)/failed.txt ]; then echo "failed:"; cat $(BUILD)/failed.txt; exit 1; fi
+
+# HAND-OFF VIEWS
+include flow/views.mk
+
+# POWER BY MODE
+include flow/power.mk
+
+# GATE-LEVEL MUX SWITCHING
+include flow/mux_gate.mk

@@ -1,79 +1,456 @@
-Integration notes
-=================
+Yerupaja-BSR integration notes
+==============================
 
-These notes are for the chip-level team that places Yerupaja-BSR. The block is one flat hard
-macro with 11 SRAMs inside. Its ports, registers and ordering rules are in the interface
-specification.
+Yerupaja-BSR is one flat hard block of 218.592 x 136.620 um (29,864 um^2) with 11 SRAM macros
+inside. It routes signals on M1 to M7, keeps a third of the M7 tracks free for the top level's
+sample bus, and has its supply pins on M9. These notes give what the top level needs to place the
+block, connect it and close timing and power around it. What the ports and registers do is in the
+interface specification, and the derivation of the budgets is in the specification.
 
-Hand-off views
---------------
+The block is not signed off yet. The open items, with their figures, are listed at the end.
 
-``make views`` builds the hand-off set from the routed database into ``build/bsr/views``:
+Outline and pins
+----------------
+
+The outline is a rectangle at 1.6:1, wide side east-west, with the core 2.16 um inside the die
+edge. The pins stand on the edge that faces their logic.
 
 .. list-table::
    :header-rows: 1
 
-   * - View
-     - File
-   * - layout
-     - ``bsr.gds``
-   * - abstract
-     - ``bsr.lef``
-   * - timing, one file per corner
-     - ``bsr_SS.lib``, ``bsr_TT.lib``, ``bsr_FF.lib``
-   * - netlist
-     - ``bsr.v``
-   * - parasitics
-     - ``bsr_SS.spef``, ``bsr_FF.spef``
-   * - constraints
-     - ``func_a.sdc``, ``func_b.sdc``, ``shift.sdc``
+   * - Edge
+     - Ports
+     - Layer
+   * - west
+     - ``clk_fe``, ``rst_fe_n``, ``fe0_*``, ``fe1_*``
+     - M4
+   * - east
+     - ``fft_*``, ``ce_*``, ``clk_core_out``
+     - M4
+   * - north
+     - ``axi_*``, ``sym_strobe``, ``rst_cfg_n``, ``clk_cfg_out``
+     - M5
+   * - south
+     - ``clk_a``, ``clk_b``, ``clk_sel``, ``clk_sel_ack``, ``rst_n``, ``rst_core_n``,
+       ``scan_clk``, ``scan_en``, ``test_mode``, ``scan_in[7:0]``, ``scan_out[7:0]``
+     - M5
 
-Each timing view is written in an OpenROAD session that has only its own corner loaded, because
-with several corners loaded the fast view takes the slow clock-to-output and hides hold misses at
-the top level. The views are written from an SDC without ``set_driving_cell``, so that the clock
-port's driver is not counted into every arc.
+``clk_a`` and ``clk_b`` stand 2.016 um either side of the die's centre line on the south edge,
+above the clock unit, so that the two mux inputs are wired alike. ``clk_fe`` enters the west edge
+at y = 73.46 um, between the two FIFO pairs. ``scan_in[i]`` and ``scan_out[i]`` stand in index
+order from west to east along the south edge. The north pins stand between the context stores and
+the delay-profile stores.
 
-Top-level reservation on M7
----------------------------
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - func_a
+     - func_b
+     - shift
+   * - ``clk_a``
+     - main PLL, pin
+     - 1062.5 MHz (941.18 ps)
+     - off
+     - mux flops only
+   * - ``clk_b``
+     - always-on reference PLL, pin
+     - 491.52 MHz (2034.5 ps)
+     - 491.52 MHz
+     - mux flops only
+   * - ``clk_core``
+     - glitch-free mux of clk_a and clk_b
+     - clk_a
+     - clk_b
+     - scan_clk
+   * - ``clk_cfg``
+     - divide-by-2 of clk_core
+     - 531.25 MHz
+     - 245.76 MHz
+     - scan_clk
+   * - ``clk_fe``
+     - front-end pin
+     - 122.88 MHz (8138 ps)
+     - 122.88 MHz
+     - scan_clk
+   * - ``scan_clk``
+     - test pin
+     - unused
+     - unused
+     - 200 MHz (5000 ps)
+
+clk_a, clk_b and clk_fe are asynchronous to each other. The top level need not relate their
+phases, and every crossing between them inside the block goes through a synchronizer.
+
+clk_core is made by a glitch-free mux: one ICG per source, each enabled through a two-flop
+synchronizer on the falling edge of its source, and one OR3 gate that also takes the gated
+scan_clk. Only these two cells stand between a pin and the clk_core tree, and one tree serves
+both sources. clk_cfg is a toggle flop on clk_core followed by a clock mux cell that selects
+scan_clk in test mode. It is synchronous to clk_core at 2:1, its rising edge follows every second
+rising edge of clk_core, and paths between the two are timed. clk_fe has its own small tree on
+the west side.
+
+The block's own targets, from the pin to the registers at SS, are a clk_core skew of at most
+80 ps, a clk_core insertion of at most 350 ps and a clk_cfg insertion of at most 420 ps, in both
+functional modes. The trial tree met them (run record Clock-tree trial: 342.3 ps in func_a,
+345.6 ps in func_b, skew 47.3 ps, clk_cfg 357.9 and 361.2 ps), but the routed database has not
+been measured yet.
+
+The mux takes its selection from ``clk_sel`` and reports the settled selection on
+``clk_sel_ack``, both asynchronous. The interface specification, section Clock switching, binds
+the power controller, and its rules are repeated here because the top level implements them:
+
+- After ``rst_n`` clk_core runs from clk_b and ``clk_sel_ack`` is 0.
+- ``clk_sel`` (1 selects clk_a) must not select clk_a unless clk_a is running.
+- ``clk_sel`` is held until ``clk_sel_ack`` equals it. A change in the meantime waits until the
+  running switch has finished, and is then taken as a new request.
+- clk_a may be stopped only when ``clk_sel`` and ``clk_sel_ack`` are both 0, after a completed
+  switch to clk_b. A switch left half done with clk_a stopped stops clk_core until ``rst_n``.
+
+A switch completes within four cycles of the old source and four cycles of the new one, counted
+from the request register, with no clk_core pulse narrower than 0.47 ns. The RTL simulation of 50
+switches each way gives 2 cycles of the old source, 3.54 of the new one and a narrowest pulse of
+0.4706 ns (the whole run on commit ac256b9). The gate-level run of the mux has not been made.
+
+Forwarded clocks
+----------------
+
+``clk_core_out`` (east edge) and ``clk_cfg_out`` (north edge) carry clk_core and clk_cfg to the
+FFT, the channel estimator, the slot timer and the configuration fabric. Each is a generated
+clock of its root in every mode, and in shift both carry scan_clk. The tree builder balances each
+as a sink of its tree, and it leaves through a BUFx4 in the clock unit and a port buffer.
+
+- ``clk_cfg_out`` is held low while ``rst_n`` is low and until its release has passed the
+  synchronizer on clk_core. The next clk_core edge raises it, so the AXI fabric sees no clock
+  before then.
+- ``clk_core_out`` runs from clk_b while ``rst_n`` is low, and follows every switch of the mux.
+- The port budgets count from the mean clock arrival at the block's registers, and the edge at
+  a forwarded clock's pin comes later than that by its port buffers. The top level therefore
+  closes the FFT, estimator, strobe and AXI interfaces against the timing views, not against the
+  budgets alone.
+
+Resets
+------
+
+``rst_n`` resets the whole block, the clock unit included. ``rst_core_n``, ``rst_cfg_n`` and
+``rst_fe_n`` each reset one domain, and the block combines each of them with ``rst_n``. Every
+reset is asserted asynchronously and released through a two-flop synchronizer on its domain's
+clock, so a release takes effect three to four cycles of that clock after the pin rises. A
+domain's clock must therefore run for its release to be seen. Their pins have no port delay and
+are bounded by one clk_a period (941.18 ps) from the pin to the synchronizer.
+
+We bring the block up in this order:
+
+#. Hold every reset low and start clk_b and clk_fe. clk_core then runs from clk_b.
+#. Release ``rst_n`` and the domain resets, together or in any order. The FIFO flush that a
+   domain reset starts ends by itself, and ``STATUS.flush_busy`` reads 0 when it has.
+#. Program the registers over AXI4-Lite, set ``CTRL.run`` and start the front end.
+#. For func_a, start clk_a, then set ``clk_sel`` to 1 and hold it until ``clk_sel_ack`` is 1.
+
+A domain reset alone may come at any time, also in mid-traffic. Its ports drop valid and ready
+one cycle before the logic behind them enters reset, a word already accepted completes, and
+nothing is accepted while the domain is in reset. A reset of clk_core or clk_fe alone flushes both
+ingress FIFOs of each chain through a request and acknowledge handshake, and front-end words are
+dropped, without being counted, until the flush has finished. The AXI handshake and response
+logic is reset by ``rst_n`` only, so a transaction accepted before ``rst_cfg_n`` or
+``rst_core_n`` is still answered, with SLVERR while the target's domain is in reset. The
+interface specification, section Resets, gives each case.
+
+Port budgets
+------------
+
+Every port delay counts from the mean clock arrival at the block's registers of its clock. The
+inputs are driven by a BUFx4_ASAP7_75t_L and the outputs carry 5 fF. The minimum input and output
+delays are 0 at every port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Measured against
+     - Budget
+     - func_a
+     - func_b
+     - shift
+   * - ``fe0_*``, ``fe1_*`` in
+     - clk_fe, at the root below the front-end test mux (``clk_fe_root``)
+     - 3.3 ns input delay
+     - 3300 ps
+     - 3300 ps
+     - 2000 ps
+   * - ``fft_*``, ``ce_*``, ``sym_strobe``
+     - clk_core
+     - 45% of the period
+     - 423.5 ps
+     - 915.5 ps
+     - 2000 ps
+   * - ``axi_*``
+     - clk_cfg
+     - 55% of the period
+     - 1035.3 ps
+     - 2238.0 ps
+     - 2000 ps
+   * - ``scan_in[7:0]``, ``scan_out[7:0]``
+     - scan_clk in the functional modes, clk_core in shift
+     - 40% of the period
+     - 2000 ps
+     - 2000 ps
+     - 2000 ps
+
+In shift every port is timed at 40% of the scan clock that its registers shift on, counted from
+the root that the scan clock drives. Most chains start and end on the clk_core tree, so the scan
+ports count from clk_core there.
+
+The asynchronous ports have no port delay:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Bound
+   * - ``rst_n``, ``rst_core_n``, ``rst_cfg_n``, ``rst_fe_n``, ``clk_sel`` in
+     - 941.18 ps from the pin to the synchronizer, no hold check
+   * - ``clk_sel_ack`` out
+     - 941.18 ps from the register to the pin, no hold check
+   * - ``scan_out[7:0]`` in func_a and func_b
+     - 5000 ps, no hold check; the port is read only in shift
+
+Setup uncertainty is 3% of each period and hold uncertainty 8 ps. Derates are 5% on cells and
+nets, and 10% on the SRAM cells, whose views are typical only.
+
+Scan
+----
+
+Scan uses 8 chains, stitched after placement. Chain i runs through the i-th vertical strip of
+flops from the west, starts and ends low in it, and goes from ``scan_in[i]`` to ``scan_out[i]``.
+The strips are cut by count, so the chains differ by one flop at most. A lockup latch stands
+wherever a chain passes from one clock tree to another. The flops of the clock unit, the reset
+synchronizers and the first stage of every synchronizer are not on a chain.
+
+For shift, the tester sets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Shift
+     - Functional modes
+   * - ``test_mode``
+     - 1: scan_clk drives the clk_core, clk_cfg and clk_fe roots
+     - 0
+   * - ``scan_en``
+     - 1: every scan flop takes its scan input and every clock gate is open
+     - 0
+   * - ``scan_clk``
+     - 200 MHz
+     - unused
+   * - ``scan_in[7:0]``, ``scan_out[7:0]``
+     - chain data, 40% budgets
+     - ``scan_in`` held, ``scan_out`` not read
+
+``test_mode`` also closes both source gates of the clock mux, through their synchronizers. clk_b,
+and clk_a if it was selected, must therefore run for a few cycles after ``test_mode`` rises and
+before the first shift edge. Our shift simulation holds ``rst_n`` low and pulses every clock 8
+times with ``test_mode`` at 1 before it shifts. Only shift is constrained (the shift mode's SDC),
+so capture cycles are not timed by the block. The scan description among the hand-off views gives
+each chain's length, lockup latches, inversion and order of cells.
+
+M7 reservation
+--------------
 
 The top level routes the modem's sample bus to the demodulator over the block on M7. The block
-keeps vertical bands of M7 free over its full height:
+leaves one third of the M7 tracks free, as vertical bands over the full height that repeat across
+the width. The pattern is set in the flow's configuration (``M7_BAND_TRACKS`` 56 and
+``M7_BAND_PERIOD`` 168) and the power grid step writes one M7 obstruction for each band.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Value
-   * - pitch of the bands
-     - 10.752 um (168 M7 tracks)
-   * - width of each band
-     - 3.584 um (56 M7 tracks)
-   * - first band
-     - starts at the die's west edge
+   * - M7 track pitch and offset
+     - 0.064 um, first track at x = 0.016 um
+   * - band width
+     - 56 tracks, 3.584 um
+   * - band pitch
+     - 168 tracks, 10.752 um
+   * - band k (k = 0 to 20)
+     - x = 10.752 k to 10.752 k + 3.584 um, y = 0 to 136.620 um
+   * - last band (k = 20)
+     - 215.040 to 218.592 um, cut by the east edge to 3.552 um
+   * - tracks free for the top level
+     - 56 in every 168, in 21 bands
    * - inside a band
-     - no block signal, no block via to or from M7, no M7 power
+     - no block signal, no block power, no via to or from M7
 
-The block's power connections between M6 and M8 use M7 only between the bands.
+The block routes its own signals on M7 only between the bands. Its grid's M7 pieces, the joints
+between the M6 and M8 straps, stand between the bands too, so every point of the block has an M8
+feed within one band pitch. Global routing stops if a band obstruction is missing. The abstract
+obstructs M1 to M6 and M8 over the whole block and M7 only between the bands, so the top level's
+router sees the bands as free tracks.
 
-Power
------
+Supplies and IR drop
+--------------------
 
-Power pins are on M9 (VDD and VSS straps over the full height). The top level connects to them
-from its own grid or bumps. The static IR figure of the block is counted from its M9 pins, and the
-3% budget of the requirements is all the block's, since the block is flat. A top level that adds
-its own drop from the bumps to the block pins must share the 3% with it.
+The block has one supply pair, VDD and VSS, at 0.7 V at the typical corner. Its pins are
+vertical M9 straps over the core height (y = 2.151 to 134.469 um), 1.6 um wide, 10 for each net:
 
-Clocks
-------
+.. list-table::
+   :header-rows: 1
 
-``clk_a`` and ``clk_b`` enter on the south edge beside each other, with symmetric wiring to the
-mux. The top level must keep the pin-to-pin skew between the two sources small, since one tree
-below the mux serves both. ``clk_core_out`` and ``clk_cfg_out`` are forwarded for the FFT, the
-channel estimator, the slot timer and the configuration fabric. Data on the east and north ports
-is timed against the mean clock arrival at the block's registers.
+   * - Net
+     - M9 straps at x (um), k = 0 to 9
+   * - VSS
+     - 4.284 + 21.504 k to 5.884 + 21.504 k
+   * - VDD
+     - 7.884 + 21.504 k to 9.484 + 21.504 k
 
-Power controller rules
-----------------------
+Below them the grid has M8 horizontal straps, M5 and M6 straps, and M1 and M2 rails. The macros
+connect from their M4 pins to M5. The top level must feed every M9 strap, since the block's drop
+is counted with all of them fed.
 
-The rules in the interface specification, section Clock switching, are binding on the power
-controller. In particular clk_a may be stopped only after ``clk_sel_ack`` has returned to 0.
+The specification's IR budget is 3% of the supply per rail, 21 mV. It holds from the top level's
+supply to the cells, and the drop of the top level's grid adds to the block's, so the 3% is shared
+between the two levels. The block's figures rest on these assumptions:
+
+- each single-port macro takes 1.5 mW and each two-clock macro 2.0 mW at 1062.5 MHz, 18.5 mW
+  for the 7 single-port and 4 two-clock macros, added to what the macros' Liberty views give;
+- the logic takes the power of the testbench's sustained workload at the func_a rate, with the
+  final netlist's activity;
+- the SRAM views are typical only, so every power and IR figure is an estimate.
+
+The figures below come from the final database of the 2026-12-22 evening build (commit 381e45d
+with the flow changes that commit ba1b800 then took up): ``signoff run --only power,ir`` for the
+workload and the drop, and ``make power-modes`` for both modes. All of them are estimates at the
+typical corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (estimate)
+     - func_a
+     - func_b
+   * - power, workload activity (sign-off power check)
+     - 68.4 mW, of which 52.7 mW in the macros
+     - not run
+   * - power, activity propagated from the inputs (``make power-modes``)
+     - 74.0 mW, of which 52.7 mW in the macros
+     - 36.2 mW, of which 25.8 mW in the macros
+   * - static IR drop, VDD
+     - 1.86% (13.0 mV)
+     - not run
+   * - static IR drop, VSS
+     - 2.05% (14.3 mV)
+     - not run
+   * - left for the top level's grid, worst rail
+     - 0.95% (6.7 mV)
+     - 
+
+The whole run on commit ac256b9 gave the same workload power, 68.4 mW. Both rails drop most at
+the north-west FIFO macro of chain 0. In func_b the macro assumption is scaled to 491.52 MHz, and
+the block draws about half the current of func_a, so its drop is about half as large. The
+propagated activity reads 8% above the workload's in func_a, which is the margin we expect on
+the func_b figure.
+
+The block's drop is checked against the whole 3%. The top level may therefore add at most
+6.7 mV on VSS and 8.0 mV on VDD from its supply to the block's M9 pins at the func_a current.
+``make ir-report`` prints the drop per rail from the last whole sign-off run.
+
+Hand-off views
+--------------
+
+``make views`` builds the hand-off set from the final database into ``build/bsr/views``. The
+timing and parasitic views are written in a session of their own for each corner, because a
+session with several corners gives the fast model the slow delays. The timing models are written
+from constraints without ``set_driving_cell``, so that the drive of an input is not counted into
+every arc, and the top level applies its own drivers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Files
+     - Notes
+   * - layout
+     - ``bsr.gds``
+     - the routed layout with the kit's cell layouts; the SRAM macros are empty cells, because
+       the kit has no layout for them
+   * - placed and routed design
+     - ``bsr.def``
+     - the final database
+   * - abstract
+     - ``bsr.lef``
+     - pins, M1 to M6 and M8 obstructed, M7 obstructed only between the bands, supply pins on M9
+   * - netlist
+     - ``bsr.v``, ``bsr_physical.v``
+     - without fill, taps and decap; with every cell and its supply pins
+   * - parasitics
+     - ``bsr_SS.spef``, ``bsr_FF.spef``
+     - extracted from the final database; the kit has one set of extraction rules for every corner
+   * - timing
+     - ``bsr_func_a_SS.lib``, ``bsr_func_b_SS.lib``, ``bsr_shift_SS.lib`` and the same at FF
+     - one model for each mode and corner, with the constraints it was written from
+   * - constraints
+     - ``bsr_func_a.sdc``, ``bsr_func_b.sdc``, ``bsr_shift.sdc``
+     - the block's constraints for each mode, in ps and fF
+   * - scan
+     - ``bsr_scan.txt``
+     - scan clock, enable and test mode, and for each chain its ports, length, lockup latches and
+       cells in order, traced in the final netlist
+
+SS is 0.63 V at 100 C and FF 0.77 V at 0 C, both with the kit's NLDM libraries. The SRAM timing
+inside the models comes from typical-only views with a 10% derate.
+
+Open items
+----------
+
+These are the items that stand open after the whole sign-off run on commit ac256b9 (run record
+Closure run 1: die 1.6:1 and repair at global route). The run ended SIGNOFF FAIL. Setup closes in
+every mode (func_a +14.4 ps at SS), and DRC, LVS, equivalence, crossings, gate simulation,
+power and IR pass. Each item below is a row of the sign-off pending list and changes with the
+next whole run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 48
+
+   * - Item
+     - Figure
+     - Cause
+   * - hold, func_a and func_b
+     - -30.0 ps at FF, 32 of 8,007 endpoints
+     - Hold is repaired after the tree only, and the repair on global-route parasitics moves these
+       paths. Worst is ``u_ctx/port_prof_data[88]`` to the delay-profile store's write data.
+   * - hold, shift
+     - -58.6 ps at FF, -44.9 ps at SS
+     - Config-to-core paths on the two shift trees (``u_cfg`` to ``u_ctx`` store addresses). The
+       shift hold repair runs before routing only.
+   * - output hold, shift
+     - -19.9 ps at FF on ``scan_out[0]``
+     - The last flop of chain 0 drives the port with too little delay.
+   * - slew
+     - 37 pins over 320 ps at SS, worst 391 ps (423 ps at FF)
+     - Reset nets from the ports into the clock unit, which the repair does not buffer.
+   * - clock pin slew
+     - 84.3 ps at TT against 60 ps on 21 pins
+     - A clock gate in ``u_ctx`` (``load_word``) drives its registers without a buffer.
+   * - RTL against netlist registers
+     - 3 outputs and 768 registers differ; 571 RTL registers unmatched
+     - Synthesis flattens two-dimensional arrays, so their bits are not matched by name.
+       Equivalence of the final and synthesized netlists and gate simulation of both pass.
+   * - ECO stage
+     - no ECO database
+     - The ECO script stops at its incremental global route.
+   * - clock unit fence
+     - cells not held at the south centre
+     - A group on the region made global placement diverge (GPL-0305).
+   * - clock targets on the routed database
+     - not measured
+     - The clock report has run on the trial tree with placement parasitics only.
+
+For the top level, the hold items matter at the ports only through ``scan_out[0]``. The others
+are inside the block, and the block's timing views carry them until they are closed.

@@ -114,11 +114,12 @@ foreach iterm $controller {
 
 # TREES
 # BUFx12 on the root and the trunk. Each BUFx16f leaf takes up to 30 sinks
-# within 60 um, and the clock gates are grouped by ten, so the trunk needs
-# fewer levels.
+# within 40 um, and the clock gates are grouped by ten, so the trunk needs
+# fewer levels. A leaf 56 um across gave 84 ps of slew at TT against 60 on
+# the u_ctx context registers, which spread along the stores.
 clock_tree_synthesis -root_buf $::env(CLOCK_ROOT_BUFFER) -tree_buf $::env(CLOCK_ROOT_BUFFER) \
     -buf_list $::env(CLOCK_BUFFERS) -sink_clustering_enable -apply_ndr none \
-    -sink_clustering_buffer BUFx16f_ASAP7_75t_SL -sink_clustering_size 30 -sink_clustering_max_diameter 60 \
+    -sink_clustering_buffer BUFx16f_ASAP7_75t_SL -sink_clustering_size 30 -sink_clustering_max_diameter 40 \
     -macro_clustering_size 10 -macro_clustering_max_diameter 80
 
 $divider_clock connect [[[find_inst $core_mux] findITerm Y] getNet]

@@ -65,7 +65,7 @@ if {$::env(MODE) ne "shift"} {
     foreach iterm [$mux getITerms] {
         if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
             foreach driver [[$iterm getNet] getITerms] {
-                if {[$driver isOutputSignal] && [string match scan_clk_port_buf* [[$driver getInst] getName]]} {
+                if {[$driver isOutputSignal] && [regexp {(^|/)(scan_clk_port_buf|scan_cfg_delay_)} [[$driver getInst] getName]]} {
                     set scan_input $iterm
                 }
             }

@@ -43,9 +43,41 @@ foreach module [tee -q -s result.string select -list-mod =*] {
 }
 
 # GENERIC SYNTHESIS
+# The steps of synth, with -keepdc so that registers without a reset value are
+# not merged, and with -nordff so that ROM address registers stay ahead of the
+# ROM. Every register of the RTL then keeps its own name, which the
+# register-by-register comparison with the RTL needs.
+yosys proc
+flatten
+opt_expr -keepdc
+opt_clean
+opt -keepdc -nodffe -nosdff
+fsm
+opt -keepdc
+wreduce -keepdc
+peepopt
+opt_clean
 # Multipliers are built as Booth trees. On the power estimator's squares this
 # placed about 30 ps faster at the slow corner than the default array.
-synth -top $design -flatten -noabc -booth
+booth
+alumacc
+share
+opt -keepdc
+memory -nomap -nordff
+opt_clean
+opt -keepdc -fast -full
+memory_map
+opt -keepdc -full
+techmap
+opt -keepdc -fast
+
+# CONSTANT REGISTERS
+# Some register inputs are constant only at gate level (the zero top bits of
+# the interpolator's carry-save rows). A generic ABC pass shows them, and the
+# plain opt_dff removes those registers.
+abc -g AND,NAND,OR,NOR,XOR,XNOR,ANDNOT,ORNOT,MUX
+opt_dff
+opt -keepdc -fast
 opt_clean -purge
 
 # CLOCK GATES

@@ -42,7 +42,7 @@ def write_boxes(odb_path, json_path):
         rect = [box.xMin(), box.yMin(), box.xMax(), box.yMax()]
         if master.isBlock():
             boxes["macro"].append(rect)
-        elif master.getType() in ("CORE_WELLTAP", "ENDCAP") or master.getName().startswith("TAP"):
+        elif master.getType() in ("CORE_WELLTAP", "ENDCAP") or master.getName().startswith(("TAP", "FILLER")):
             continue
         elif inst.getName().startswith("u_clk/"):
             boxes["clock_unit"].append(rect)
@@ -110,7 +110,7 @@ def draw(json_path, png_path):
     index = view.create_layout(True)
     view.cellview(index).layout().assign(layout)
     view.active_cellview().cell = view.cellview(index).layout().top_cell()
-    for name in ("core", "band", "cell", "macro", "tree", "clock", "clock_unit", "pin"):
+    for name in ("core", "cell", "macro", "band", "tree", "clock", "clock_unit", "pin"):
         if name == "tree":
             fill, frame, dither = 0xC00000, 0xC00000, 0
             number = len(STYLE) + 1

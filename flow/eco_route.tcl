@@ -1,0 +1,52 @@
+source flow/settings.tcl
+
+read_db $build/5_eco_shift.odb
+set_parasitic_layers
+set block [ord::get_db_block]
+
+# Nets that the repair sessions opened have no wires. If there are any, every
+# signal net is routed again from a new global route, because the
+# incremental global route on the routed database lost the guides of the
+# changed nets (GRT-0304) and then reported congestion.
+set open 0
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getITermCount] + [$net getBTermCount] < 2} {
+        continue
+    }
+    if {[$net getWire] eq "NULL"} {
+        incr open
+    }
+}
+puts "eco route: $open nets without wires"
+if {$open} {
+    foreach net [$block getNets] {
+        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    route_globally $reports/5_eco_congestion.rpt
+    detailed_route -output_drc $reports/5_eco_drc.rpt -drc_report_iter_step 10 -verbose 1
+    check_antennas -report_file $reports/5_eco_antennas.rpt
+}
+
+set unrouted {}
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getITermCount] + [$net getBTermCount] < 2} {
+        continue
+    }
+    if {[$net getWire] eq "NULL"} {
+        lappend unrouted [$net getName]
+    }
+}
+if {[llength $unrouted]} {
+    error "[llength $unrouted] nets are unrouted, first [lrange $unrouted 0 9]"
+}
+set markers 0
+if {$open && [file exists $reports/5_eco_drc.rpt]} {
+    set channel [open $reports/5_eco_drc.rpt r]
+    set markers [regexp -all -line {^violation type} [read $channel]]
+    close $channel
+}
+puts "eco route: $markers violations"
+
+write_stage 5_eco
