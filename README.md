@@ -14,58 +14,57 @@ Placement of the frozen RTL (commit 88e8133; macros blue, standard cells grey, p
 flows west to east: FIFO column on the west, schedule and context stores on the north edge,
 delay-profile stores on the east, CP buffers on the south.
 
-**Status: not signed off.** The latest whole `signoff run` on the routed GDS (commit ac256b9,
-run record `runs/2026-12-22-closure-1.rst`) ended SIGNOFF FAIL: 24 checks pass, among them DRC,
-LVS, equivalence, crossings, gate simulation, coverage, mutants, power and IR. Setup now closes in
-func_a. Hold, slew, clock-pin slew and the rtl check stay open, and each miss stands in
+**Status: not signed off.** The release run (`make signoff` from a clean checkout of commit
+53d2c04 with an empty build folder) is the record for release 1.0. Its flow stages ran through
+routing and the routed ECO stage, and its sign-off figures are entered below as they are read.
+The last whole `signoff run` that finished is run A (commit 381e45d, record
+`runs/2026-12-22-closure-2.rst`): SIGNOFF OPEN, 25 checks pass, and every miss stands in
 `signoff/pending`. The RTL is frozen (doc/spec.rst, RTL freeze).
 
 ## Targets and measured results
 
-Figures from the whole run on commit ac256b9 (run record `runs/2026-12-22-closure-1.rst`) unless
-the row says otherwise.
+Flow figures come from the release run on commit 53d2c04 (own reports of each stage, OpenROAD,
+kit extraction rules). Sign-off figures come from run A on commit 381e45d unless the row says
+otherwise.
 
 | Target | Limit | Measured | Status |
 |---|---|---|---|
-| func_a setup, SS, routed, OCV and uncertainty | >= 0 | +14.4 ps (-95.2 ps at global route before its repair) | met |
-| func_b and shift setup, SS, routed | >= 0 | no endpoint misses | met |
-| Hold, func_a and func_b, TT / FF | >= 0 | -15.5 / -30.0 ps (9 and 32 endpoints) | open |
-| Hold, shift, SS / FF | >= 0 | -44.9 / -58.6 ps | open |
-| Output hold, scan_out[0], shift, FF | >= 0 | -19.9 ps | open |
-| Slew, SS | <= 320 ps | 37 pins over, worst 391 ps (reset nets into u_clk) | open |
-| Clock pin slew at TT | <= 60 ps | 84.3 ps on 21 pins | open |
-| clk_core skew, SS (own script, tuned tree, placement parasitics, commit 7f60be2 tree) | <= 80 ps | 47.3 ps | met (trial only) |
-| clk_core insertion from the pin, SS (same) | <= 350 ps | 342.3 ps func_a, 345.6 ps func_b | met (trial only) |
-| clk_cfg insertion from the pin, SS (same) | <= 420 ps | 357.9 ps func_a, 361.2 ps func_b | met (trial only) |
+| func_a setup, SS, sign-off (run A) | >= 0 | +14.4 ps | met |
+| func_a setup at global route, release run | >= 0 | -61.5 ps before repair, +9.3 ps after | met at global route |
+| Hold, func_a and func_b, FF, sign-off (run A) | >= 0 | -30.0 ps, 32 endpoints | open; routed ECO added |
+| Hold, func_a, FF, routed, release run before its ECO (kit extraction) | >= 0 | -25.6 ps; the ECO added 195 hold buffers | repaired by ECO |
+| Hold, shift, FF, sign-off (run A) | >= 0 | -58.6 ps, 844 endpoints | open; root offset balanced |
+| Hold, shift, FF, routed, release run before its ECO (kit extraction) | >= 0 | -13.9 ps; the ECO added 258 hold buffers | repaired by ECO |
+| Output hold, scan_out[0], shift, FF (run A) | >= 0 | -19.9 ps | open |
+| Slew, SS (run A) | <= 320 ps | 37 pins over, all on one tie net | fixed at the cause; 0 pins at placement |
+| Clock pin slew at TT (run A) | <= 60 ps | 84.3 ps on 21 pins of one 56 um leaf | fixed at the cause; 56.7 ps at placement |
+| rtl check (run A) | pass | 3 outputs, 768 registers differ | fixed at the cause; passes on the new synthesis's netlist |
 | SLVT share (own script, commit 7b37f5b layout) | <= 25% of cells | 3.40% of 48,388 | met |
-| Static IR drop per rail (commit 7b37f5b run) | <= 3% | 2.10% (14.7 mV), estimate | met |
+| Static IR drop per rail (run A, estimate) | <= 3% | VDD 1.86% (13.0 mV), VSS 2.05% (14.3 mV) | met |
+| Power, func_a / func_b (run A database, TT, estimate) | | 74.0 / 36.2 mW (`make power-modes`); 68.4 mW func_a workload in sign-off | recorded |
 | Throughput at the full func_a rate | >= 925 samples per kcycle | 925.24 | met |
 | Lost samples | 0 | 0 | met |
 | FIFO read to FFT port | <= 16 cycles | 12 to 15 by design, bounded at the ports by the bench | met |
-| Narrowest clk_core pulse, 50 switches each way | >= 0.47 ns | 0.4706 ns (RTL simulation) | met in RTL; gate level not run |
-| Longest clock switch | <= 4 cycles of each source | 2 old, 3.54 new (RTL simulation) | met in RTL |
-| Cells | about 50,000 | 42,054 at synthesis with INTERP_TAPS 8, the nearest legal length | recorded |
+| Narrowest clk_core pulse, gate level with SDF (run A database) | >= 0.47 ns | low phase 0.4430 ns SS, 0.4570 ns FF at the mux output without any switch; no switch narrows a pulse | open |
+| Longest clock switch, gate level (run A database) | <= 4 cycles of each source | 2.17 old, 4.02 new at SS; 2.09 and 3.61 at FF | open at SS |
+| Cells | about 50,000 | 42,417 at synthesis (release run) | recorded |
 | Outline, die | 1.6:1, at most 29,871 um2 | 218.592 x 136.620 um, 29,864 um2 | met |
-| Power, func_a workload | | 68.4 mW, estimate | recorded |
 
-The IR and power figures rest on the fakeram Liberty views, which are typical only, and on the
-assumed macro power, so they are estimates.
+The IR, power and gate-level mux figures rest on the fakeram Liberty views, which are typical
+only, and on the assumed macro power, so they are estimates.
 
 ## What is open
 
-- Hold in func_a and func_b at TT and FF (-30.0 ps), hold in shift (-58.6 ps) and output hold on
-  scan_out[0] (-19.9 ps). Hold is repaired after the tree only, and the repair on global-route
-  parasitics and the routing move these paths.
-- Slew on 37 pins of the reset nets into `u_clk`, and clock-pin slew on 21 pins below a clock
-  gate of `u_ctx` that drives its registers without a buffer.
-- The ECO stage (`flow/eco.tcl`) stops at its incremental global route, so no repair runs on the
-  routed database.
-- The rtl check: 571 RTL registers are not matched to the netlist, mostly bits of
-  two-dimensional arrays that synthesis flattens.
-- The clock unit's fence does not hold its cells.
-- The clock targets are met on the trial tree with placement parasitics; the project's own clock
-  report has not yet run on the routed database.
-- No hand-off views (`make views`) and no gate-level mux-switching run exist yet.
+- Hold after routing. The hold repair on global-route parasitics does not foresee the routed
+  wires (the release run read -25.6 ps at FF in func_a after routing), so the ECO stage repairs
+  hold on the routed database in func_a and shift. Its sign-off figures are not yet read.
+- The clk_core low phase at gate level is 27.5 ps (SS) short of the 0.47 ns limit at the mux
+  output with no switch at all, because the OR3 falls slower than it rises and the tree stretches
+  the high phase further. The limit equals half the clk_a period, so any duty-cycle distortion
+  misses it. One switch to clk_b took 4.02 clk_b cycles at SS, from the two synchronizer stages
+  on clk_b. Both stay in `signoff/pending`.
+- `duplicates` still lists the Booth multiplier functions repeated in `bsr_rotator` and
+  `bsr_interp`; setup closes without an RTL change, so the fold has no routed report behind it.
 
 ## Using it
 
@@ -77,9 +76,12 @@ ASAP7 kit under `$FLOW_HOME/platforms/asap7`. Python 3 with NumPy runs the model
 |---|---|
 | `make test` | the CI test: sign-off of lock, design, bench, mutants and coverage, the flow through placement with the floorplan check, `signoff run --early` on the placed database, and the four-state check |
 | `make vectors` | regenerates `tests/cases/` from the model |
-| `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final`, `make gds` | the flow stages, each saving a database under `build/bsr/` |
-| `make signoff` | everything from a clean checkout to GDS, then `signoff run` and the project's own scripts |
-| `make clock-report` | own skew and insertion report per mode and corner |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make final`, `make gds` | the flow stages, each saving a database under `build/bsr/`; `eco` repairs hold on the routed database |
+| `make signoff` | everything from a clean checkout to GDS, then `signoff run --record` and every own check below, each failure listed at the end |
+| `make views`, `make views-check`, `make views-check-broken` | the hand-off views in `build/bsr/views/`, their read-back into a small top, and that check failing on broken views |
+| `make mux-gate`, `make mux-gate-broken` | gate-level clock switching on the routed netlist with SDF at SS and FF, and the same bench failing on a mux that cuts a pulse |
+| `make power-modes` | power estimates for func_a and func_b at TT |
+| `make clock-report` | own skew and insertion report per mode and corner on the routed database |
 | `make shift-sim`, `make shift-sim-broken` | own scan shift simulation, and its run on a cut chain, which must fail |
 | `make slvt`, `make density`, `make mux-switch`, `make ir-report` | own checks of the targets that sign-off does not measure |
 
