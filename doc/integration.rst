@@ -96,9 +96,10 @@ the west side.
 
 The block's own targets, from the pin to the registers at SS, are a clk_core skew of at most
 80 ps, a clk_core insertion of at most 350 ps and a clk_cfg insertion of at most 420 ps, in both
-functional modes. The trial tree met them (run record Clock-tree trial: 342.3 ps in func_a,
-345.6 ps in func_b, skew 47.3 ps, clk_cfg 357.9 and 361.2 ps), but the routed database has not
-been measured yet.
+functional modes. On the routed database of the release run, with extracted
+parasitics, the clock report reads a clk_core skew of 71.6 ps at SS and 69.3 ps at FF, a clk_core
+insertion of 333.9 ps (func_a) and 335.7 ps (func_b) and a clk_cfg insertion of 332.9 and
+334.7 ps at SS, all within the targets.
 
 The mux takes its selection from ``clk_sel`` and reports the settled selection on
 ``clk_sel_ack``, both asynchronous. The interface specification, section Clock switching, binds
@@ -114,7 +115,7 @@ the power controller, and its rules are repeated here because the top level impl
 A switch completes within four cycles of the old source and four cycles of the new one, counted
 from the request register, with no clk_core pulse narrower than 0.47 ns. The RTL simulation of 50
 switches each way gives 2 cycles of the old source, 3.54 of the new one and a narrowest pulse of
-0.4706 ns (the whole run on commit ac256b9). The gate-level run of the mux has not been made.
+0.4706 ns (the whole run on commit ac256b9). At gate level on the routed netlist the low phase is short of 0.47 ns without any switch, as the open items say.
 
 Forwarded clocks
 ----------------
@@ -408,11 +409,10 @@ inside the models comes from typical-only views with a 10% derate.
 Open items
 ----------
 
-These are the items that stand open after the whole sign-off run on commit ac256b9 (run record
-Closure run 1: die 1.6:1 and repair at global route). The run ended SIGNOFF FAIL. Setup closes in
-every mode (func_a +14.4 ps at SS), and DRC, LVS, equivalence, crossings, gate simulation,
-power and IR pass. Each item below is a row of the sign-off pending list and changes with the
-next whole run.
+These are the items that stand open after the release run, ``make signoff`` from a clean
+checkout of commit 53d2c04 (run record Release run 1). The run ended SIGNOFF FAIL with 25 checks
+passed, among them rtl, equivalence, clocks, DRC, LVS, gate simulation, power and IR. Each item
+below is a row of the sign-off pending list and changes with the next whole run.
 
 .. list-table::
    :header-rows: 1
@@ -421,36 +421,26 @@ next whole run.
    * - Item
      - Figure
      - Cause
+   * - setup, func_a
+     - -64.6 ps at SS, 46 of 8,117 endpoints
+     - Paths from ``u_ctx/u_win.byte_mask`` into the context store's write data run through
+       HB4xp67 hold delay cells that the routed ECO added at FF, without a setup check at SS.
    * - hold, func_a and func_b
-     - -30.0 ps at FF, 32 of 8,007 endpoints
-     - Hold is repaired after the tree only, and the repair on global-route parasitics moves these
-       paths. Worst is ``u_ctx/port_prof_data[88]`` to the delay-profile store's write data.
+     - -9.2 ps at FF, 114 of 8,075 endpoints
+     - The registers below the clock gate ``u_ctx/_8298_`` are clocked 82 ps after their launch
+       registers.
    * - hold, shift
-     - -58.6 ps at FF, -44.9 ps at SS
-     - Config-to-core paths on the two shift trees (``u_cfg`` to ``u_ctx`` store addresses). The
-       shift hold repair runs before routing only.
-   * - output hold, shift
-     - -19.9 ps at FF on ``scan_out[0]``
-     - The last flop of chain 0 drives the port with too little delay.
+     - -59.8 ps at FF, -39.5 ps at SS, 856 endpoints
+     - The same gated subtree. The flow's shift sessions hold scan_en at 1, which leaves these
+       registers untimed in its own hold repair.
    * - slew
-     - 37 pins over 320 ps at SS, worst 391 ps (423 ps at FF)
-     - Reset nets from the ports into the clock unit, which the repair does not buffer.
-   * - clock pin slew
-     - 84.3 ps at TT against 60 ps on 21 pins
-     - A clock gate in ``u_ctx`` (``load_word``) drives its registers without a buffer.
-   * - RTL against netlist registers
-     - 3 outputs and 768 registers differ; 571 RTL registers unmatched
-     - Synthesis flattens two-dimensional arrays, so their bits are not matched by name.
-       Equivalence of the final and synthesized netlists and gate simulation of both pass.
-   * - ECO stage
-     - no ECO database
-     - The ECO script stops at its incremental global route.
-   * - clock unit fence
-     - cells not held at the south centre
-     - A group on the region made global placement diverge (GPL-0305).
-   * - clock targets on the routed database
-     - not measured
-     - The clock report has run on the trial tree with placement parasitics only.
+     - 84 pins over 320 ps at SS, worst 517 ps
+     - Nets driven by the HB4xp67 hold delay cells of the routed ECO.
+   * - gate-level clk_core pulse
+     - low phase 0.4430 ns at SS, 0.4570 ns at FF at the mux output, without a switch (run A
+       database)
+     - Duty-cycle distortion of the OR3 and the tree against a limit equal to half the clk_a
+       period. No switch narrows a pulse.
 
-For the top level, the hold items matter at the ports only through ``scan_out[0]``. The others
-are inside the block, and the block's timing views carry them until they are closed.
+For the top level, these items matter at the ports only through the block's timing views, which
+carry them until they are closed. Output hold on ``scan_out[0]`` now passes.

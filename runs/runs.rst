@@ -98,3 +98,23 @@ this file.
      - 0 (router), DRC pass
      - die 218.592 x 136.620
      - ``2026-12-22-closure-1.rst``
+   * - closure-2 (run A)
+     - 381e45d
+     - GDS and a whole sign-off run from an empty build folder, read for causes
+     - +14.4
+     - 0
+     - -30.0 (FF), shift -58.6
+     - 0
+     - 0 (router), DRC pass
+     - die 218.592 x 136.620
+     - ``2026-12-22-closure-2.rst``
+   * - release-1
+     - 53d2c04
+     - ``make signoff`` from a clean checkout: routed ECO, GDS and a whole sign-off run
+     - -64.6
+     - -1.30
+     - -9.2 (FF), shift -59.8
+     - 0
+     - 0 (router and ECO router), DRC pass
+     - die 218.592 x 136.620, cells 7,064 um^2
+     - ``2026-12-22-release-1.rst``

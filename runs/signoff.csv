@@ -9,16 +9,16 @@ bsr,bench_samples_per_kcycle,925.24
 bsr,bench_switch_new_cycles_max,3.54
 bsr,bench_switch_old_cycles_max,2
 bsr,bench_workload_vectors_end_ns,11981
-bsr,cell_area_um2,6975.48
+bsr,cell_area_um2,7064
 bsr,core_area_um2,28348.2
 bsr,die_area_um2,29864
-bsr,excepted_endpoints,374
+bsr,excepted_endpoints,386
 bsr,exceptions,35
-bsr,hold_slack_ns,-0.058595
+bsr,hold_slack_ns,-0.059781
 bsr,max_delays_ns,7.97568
 bsr,period_ns,0.94118
-bsr,power_mw,68.356
-bsr,setup_slack_ns,0.014387
-bsr,synth_cells,42054
-bsr,timed_endpoints,31516
-bsr,wire_length_um,395061
+bsr,power_mw,68.1027
+bsr,setup_slack_ns,-0.06461
+bsr,synth_cells,42417
+bsr,timed_endpoints,31778
+bsr,wire_length_um,400607

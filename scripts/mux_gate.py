@@ -403,9 +403,12 @@ def write_header(text, ports, pin_nets, out):
     mux = "u_clk/u_core_or.u_cell"
     if mux not in cells:
         fail(f"mux gate {mux} not found")
-    request = [name for name in cells if name.startswith("u_clk/sel_req")]
-    if len(request) != 1 or "QN" not in cells[request[0]][1]:
+    # The resizer may clone the register; a clone has the same inputs and
+    # carries the original's name with a number appended.
+    request = sorted((name for name in cells if name.startswith("u_clk/sel_req")), key=len)
+    if not request or "QN" not in cells[request[0]][1]:
         fail(f"request register u_clk/sel_req not found ({request})")
+    request = request[:1]
 
     # The register behind the fft_valid port, through its output buffers
     net = "fft_valid"

@@ -50,8 +50,8 @@ model = ["rtl/macros/fakeram_256x64.sv"]
 # CROSSINGS
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ingress*/u_wptr_sync.d*", "u_ingress*/rgray_q*", "u_ingress*/rbin_q[6]"]
-reason = "FIFO pointers cross in Gray code, one step at a time, through two-flop synchronizers; synthesis merges the read pointer's top Gray bit with the equal top binary bit"
+from = ["u_ingress*/u_wptr_sync.d*", "u_ingress*/rgray_q*"]
+reason = "FIFO pointers cross in Gray code, one step at a time, through two-flop synchronizers"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -8,46 +8,52 @@ Loop state is kept per TCI state in SRAM and swapped at each symbol strobe. The 
 ASAP7 level with 11 SRAM macros, and one layout must close func_a (clk_core 1062.5 MHz), func_b
 (491.52 MHz) and scan shift.
 
-![Placement](doc/place.png)
+![Routed layout](doc/layout.png)
 
-Placement of the frozen RTL (commit 88e8133; macros blue, standard cells grey, pins red). Data
-flows west to east: FIFO column on the west, schedule and context stores on the north edge,
-delay-profile stores on the east, CP buffers on the south.
+Routed layout of the release run (commit 53d2c04), drawn by `scripts/layout_png.py` from the
+final database: macros blue, standard cells grey, clock buffers orange, the clock unit purple at
+the south centre, clock nets red as lines from each driver to its loads, the top's M7 bands
+hatched green and pins red. Data flows west to east: FIFO column on the west, schedule and
+context stores on the north edge, delay-profile stores on the east, CP buffers on the south.
 
-**Status: not signed off.** The release run (`make signoff` from a clean checkout of commit
-53d2c04 with an empty build folder) is the record for release 1.0. Its flow stages ran through
-routing and the routed ECO stage, and its sign-off figures are entered below as they are read.
-The last whole `signoff run` that finished is run A (commit 381e45d, record
-`runs/2026-12-22-closure-2.rst`): SIGNOFF OPEN, 25 checks pass, and every miss stands in
-`signoff/pending`. The RTL is frozen (doc/spec.rst, RTL freeze).
+**Release 1.0, not signed off.** Release 1.0 is the layout that `make signoff` built from a
+clean checkout of commit 53d2c04 (record `runs/2026-12-22-release-1.rst`). The flow and the
+whole `signoff run --record` ran in one go in 3 h 33 min and ended **SIGNOFF FAIL**: 25 checks
+pass, among them rtl, equivalence, clocks, DRC, LVS, gate simulation, coverage, mutants, power and
+IR. Setup in func_a, hold in all three modes and slew fail, and the crossings entry that named a
+register the new synthesis no longer merges failed until it was corrected after the run. Every
+miss stands in `signoff/pending` with its cause. The project's own checks ran on the same final
+database after the verdict, outside that command (the record says why). The RTL is frozen
+(doc/spec.rst, RTL freeze).
 
 ## Targets and measured results
 
-Flow figures come from the release run on commit 53d2c04 (own reports of each stage, OpenROAD,
-kit extraction rules). Sign-off figures come from run A on commit 381e45d unless the row says
-otherwise.
+Figures from the release run on commit 53d2c04 unless the row says otherwise.
 
 | Target | Limit | Measured | Status |
 |---|---|---|---|
-| func_a setup, SS, sign-off (run A) | >= 0 | +14.4 ps | met |
-| func_a setup at global route, release run | >= 0 | -61.5 ps before repair, +9.3 ps after | met at global route |
-| Hold, func_a and func_b, FF, sign-off (run A) | >= 0 | -30.0 ps, 32 endpoints | open; routed ECO added |
-| Hold, func_a, FF, routed, release run before its ECO (kit extraction) | >= 0 | -25.6 ps; the ECO added 195 hold buffers | repaired by ECO |
-| Hold, shift, FF, sign-off (run A) | >= 0 | -58.6 ps, 844 endpoints | open; root offset balanced |
-| Hold, shift, FF, routed, release run before its ECO (kit extraction) | >= 0 | -13.9 ps; the ECO added 258 hold buffers | repaired by ECO |
-| Output hold, scan_out[0], shift, FF (run A) | >= 0 | -19.9 ps | open |
-| Slew, SS (run A) | <= 320 ps | 37 pins over, all on one tie net | fixed at the cause; 0 pins at placement |
-| Clock pin slew at TT (run A) | <= 60 ps | 84.3 ps on 21 pins of one 56 um leaf | fixed at the cause; 56.7 ps at placement |
-| rtl check (run A) | pass | 3 outputs, 768 registers differ | fixed at the cause; passes on the new synthesis's netlist |
-| SLVT share (own script, commit 7b37f5b layout) | <= 25% of cells | 3.40% of 48,388 | met |
-| Static IR drop per rail (run A, estimate) | <= 3% | VDD 1.86% (13.0 mV), VSS 2.05% (14.3 mV) | met |
-| Power, func_a / func_b (run A database, TT, estimate) | | 74.0 / 36.2 mW (`make power-modes`); 68.4 mW func_a workload in sign-off | recorded |
+| func_a setup, SS, sign-off | >= 0 | -64.6 ps, 46 endpoints (+9.3 ps at global route; run A on 381e45d: +14.4 ps) | open |
+| func_b and shift setup, SS | >= 0 | no endpoint misses | met |
+| Hold, func_a and func_b, FF | >= 0 | -9.2 ps, 114 endpoints | open |
+| Hold, shift, FF / SS | >= 0 | -59.8 / -39.5 ps, 856 endpoints at FF | open |
+| Output hold, scan_out[0], shift | >= 0 | no miss | met |
+| Slew, SS | <= 320 ps | 84 pins over, worst 517 ps, on nets of hold delay cells | open |
+| Clock pin slew, TT (sign-off clocks check) | <= 60 ps | no pin over | met |
+| clk_core skew, SS / FF, func_a and func_b (own script, routed, extracted) | <= 80 ps | 71.6 / 69.3 ps | met |
+| clk_core insertion from the pin, SS, func_a / func_b (same) | <= 350 ps | 333.9 / 335.7 ps | met |
+| clk_cfg insertion from the pin, SS, func_a / func_b (same) | <= 420 ps | 332.9 / 334.7 ps | met |
+| rtl check | pass | pass, 7 of 7 | met |
+| Crossings | pass | the corrected entry passes 12 of 12 (`--only crossings` on the release database) | met after the run |
+| SLVT share (own script) | <= 25% of cells | 3.39% of 49,866 cells | met |
+| Static IR drop per rail (sign-off IR, estimate) | <= 3% | VDD 1.86% (13.0 mV), VSS 2.04% (14.3 mV), worst at the FIFO macro u_ingress0/u_mem_a | met |
+| Power, func_a / func_b (`make power-modes`, TT, estimate) | | 72.5 / 35.4 mW; 68.1 mW func_a workload in sign-off | recorded |
 | Throughput at the full func_a rate | >= 925 samples per kcycle | 925.24 | met |
 | Lost samples | 0 | 0 | met |
 | FIFO read to FFT port | <= 16 cycles | 12 to 15 by design, bounded at the ports by the bench | met |
-| Narrowest clk_core pulse, gate level with SDF (run A database) | >= 0.47 ns | low phase 0.4430 ns SS, 0.4570 ns FF at the mux output without any switch; no switch narrows a pulse | open |
-| Longest clock switch, gate level (run A database) | <= 4 cycles of each source | 2.17 old, 4.02 new at SS; 2.09 and 3.61 at FF | open at SS |
-| Cells | about 50,000 | 42,417 at synthesis (release run) | recorded |
+| Narrowest clk_core pulse, gate level with SDF | >= 0.47 ns | release database: running at the time of this commit; run A database: low phase 0.4430 ns SS, 0.4570 ns FF at the mux output without a switch, and no switch narrows a pulse | open |
+| Longest clock switch, gate level | <= 4 cycles of each source | release database: running; run A database: 2.17 old, 4.02 new at SS, 2.09 and 3.61 at FF | open at SS |
+| Narrowest clk_core pulse and switch, RTL bench | >= 0.47 ns, <= 4 cycles | 0.4706 ns, 2 and 3.54 cycles | met |
+| Cells | about 50,000 | 42,417 at synthesis, 48,854 placed without fill | recorded |
 | Outline, die | 1.6:1, at most 29,871 um2 | 218.592 x 136.620 um, 29,864 um2 | met |
 
 The IR, power and gate-level mux figures rest on the fakeram Liberty views, which are typical
@@ -55,16 +61,20 @@ only, and on the assumed macro power, so they are estimates.
 
 ## What is open
 
-- Hold after routing. The hold repair on global-route parasitics does not foresee the routed
-  wires (the release run read -25.6 ps at FF in func_a after routing), so the ECO stage repairs
-  hold on the routed database in func_a and shift. Its sign-off figures are not yet read.
-- The clk_core low phase at gate level is 27.5 ps (SS) short of the 0.47 ns limit at the mux
-  output with no switch at all, because the OR3 falls slower than it rises and the tree stretches
-  the high phase further. The limit equals half the clk_a period, so any duty-cycle distortion
-  misses it. One switch to clk_b took 4.02 clk_b cycles at SS, from the two synchronizer stages
-  on clk_b. Both stay in `signoff/pending`.
+- **Setup and slew after the routed ECO.** The ECO repairs hold at FF alone, with HB4xp67 delay
+  cells that the flow's dont-use list bars elsewhere. Their nets reach 517 ps of slew, and the
+  paths through them into the context store miss setup by 64.6 ps. The ECO needs the dont-use list
+  and a slew and setup repair at SS after its hold repair.
+- **Hold below one clock gate.** The registers below `u_ctx/_8298_` are clocked 82 ps after their
+  launch registers. In shift the flow holds scan_en at 1, and OpenSTA then passes no clock through
+  the gates, so the flow's own hold repair never saw them (-13.9 ps in the flow against -59.8 ps in
+  sign-off). The shift sessions must lift that case analysis.
+- **Gate-level mux.** The clk_core low phase is short of 0.47 ns with no switch at all, because the
+  OR3 falls slower than it rises and the tree stretches the high phase further. The limit equals
+  half the clk_a period, so any duty-cycle distortion misses it. No switch narrows a pulse.
+- None of the open items has three recorded attempts yet, so none is a settled miss.
 - `duplicates` still lists the Booth multiplier functions repeated in `bsr_rotator` and
-  `bsr_interp`; setup closes without an RTL change, so the fold has no routed report behind it.
+  `bsr_interp`, and the wire checks repeated in `flow/route.tcl` and `flow/eco_route.tcl`.
 
 ## Using it
 
