@@ -437,8 +437,8 @@ below is a row of the sign-off pending list and changes with the next whole run.
      - 84 pins over 320 ps at SS, worst 517 ps
      - Nets driven by the HB4xp67 hold delay cells of the routed ECO.
    * - gate-level clk_core pulse
-     - low phase 0.4430 ns at SS, 0.4570 ns at FF at the mux output, without a switch (run A
-       database)
+     - low phase 0.4431 ns at SS, 0.4572 ns at FF at the mux output, without a switch; 4.03
+       clk_b cycles for two switches to clk_b at SS
      - Duty-cycle distortion of the OR3 and the tree against a limit equal to half the clk_a
        period. No switch narrows a pulse.
 

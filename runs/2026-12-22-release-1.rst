@@ -108,3 +108,36 @@ Figures
    * - cell area, wire length
      - 6,975.5 um^2, 395,061 um
      - 7,064 um^2, 400,610 um
+
+Own checks on the release database
+----------------------------------
+
+Each ran with ``make -o`` on the final files, after the verdict.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - four-state check (xcheck)
+     - pass, 16 control outputs known
+   * - SLVT share
+     - 3.39% of 49,866 cells
+   * - clock report, SS and FF, func_a and func_b
+     - skew 71.6 / 69.3 ps, clk_core insertion 333.9 and 335.7 ps, clk_cfg 332.9 and 334.7 ps
+   * - IR per rail (estimate)
+     - VDD 1.86%, VSS 2.04%
+   * - power, func_a / func_b, TT (estimate)
+     - 72.5 / 35.4 mW
+   * - views and their read-back
+     - pass in all six mode and corner pairs; the broken LEF, band and Liberty each fail
+   * - gate-level mux, SS
+     - low phase 0.4431 ns at the mux, 0.4221 ns at a leaf, 0.3893 ns at clk_core_out;
+       4.03 clk_b cycles on two of 51 switches to clk_b; no pulse narrowed by a switch; 0 lost
+   * - gate-level mux, FF
+     - low phase 0.4572 ns at the mux; switches 2.08 and 3.62 cycles; 0 lost
+
+The gate-level bench first stopped on this netlist because the resizer had cloned the request
+register (``u_clk/sel_req$_DFF_PN0__9427``). The script now takes the original, and that change
+(commit 43cb291) was copied into the release folder before the rerun. The scan shift simulation,
+the cut-chain check and the broken-mux check had not finished when this record was written.

@@ -50,9 +50,10 @@ Figures from the release run on commit 53d2c04 unless the row says otherwise.
 | Throughput at the full func_a rate | >= 925 samples per kcycle | 925.24 | met |
 | Lost samples | 0 | 0 | met |
 | FIFO read to FFT port | <= 16 cycles | 12 to 15 by design, bounded at the ports by the bench | met |
-| Narrowest clk_core pulse, gate level with SDF | >= 0.47 ns | release database: running at the time of this commit; run A database: low phase 0.4430 ns SS, 0.4570 ns FF at the mux output without a switch, and no switch narrows a pulse | open |
-| Longest clock switch, gate level | <= 4 cycles of each source | release database: running; run A database: 2.17 old, 4.02 new at SS, 2.09 and 3.61 at FF | open at SS |
+| Narrowest clk_core pulse, gate level with SDF (own script, estimate) | >= 0.47 ns | low phase 0.4431 ns SS and 0.4572 ns FF at the mux output, 0.4221 / 0.4505 ns at a leaf and 0.3893 / 0.4422 ns at clk_core_out, with no switch; no switch narrows a pulse; high phase at least 0.4840 ns | open |
+| Longest clock switch, gate level (same) | <= 4 cycles of each source | 2.15 old and 4.03 new at SS (two of 51 switches to clk_b over), 2.08 and 3.62 at FF; 0 samples lost; 32 reversals as specified | open at SS |
 | Narrowest clk_core pulse and switch, RTL bench | >= 0.47 ns, <= 4 cycles | 0.4706 ns, 2 and 3.54 cycles | met |
+| Hand-off views read back into a small top (own script) | every pin and arc | pass in func_a, func_b and shift at SS and FF; fails as it should on a LEF without a pin, a LEF over an M7 band and a Liberty without arcs | met |
 | Cells | about 50,000 | 42,417 at synthesis, 48,854 placed without fill | recorded |
 | Outline, die | 1.6:1, at most 29,871 um2 | 218.592 x 136.620 um, 29,864 um2 | met |
 
