@@ -139,5 +139,7 @@ Each ran with ``make -o`` on the final files, after the verdict.
 
 The gate-level bench first stopped on this netlist because the resizer had cloned the request
 register (``u_clk/sel_req$_DFF_PN0__9427``). The script now takes the original, and that change
-(commit 43cb291) was copied into the release folder before the rerun. The scan shift simulation,
-the cut-chain check and the broken-mux check had not finished when this record was written.
+(commit 43cb291) was copied into the release folder before the rerun. The scan shift simulation
+passed on all 8 chains of the final netlist, the copy with chain 3 cut failed on chain 3 as it
+must, the free-row density is 0.415 against 0.85, and the bench on a mux that cuts a pulse failed
+with a narrowing of 0.4228 ns, as it must.

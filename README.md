@@ -54,6 +54,7 @@ Figures from the release run on commit 53d2c04 unless the row says otherwise.
 | Longest clock switch, gate level (same) | <= 4 cycles of each source | 2.15 old and 4.03 new at SS (two of 51 switches to clk_b over), 2.08 and 3.62 at FF; 0 samples lost; 32 reversals as specified | open at SS |
 | Narrowest clk_core pulse and switch, RTL bench | >= 0.47 ns, <= 4 cycles | 0.4706 ns, 2 and 3.54 cycles | met |
 | Hand-off views read back into a small top (own script) | every pin and arc | pass in func_a, func_b and shift at SS and FF; fails as it should on a LEF without a pin, a LEF over an M7 band and a Liberty without arcs | met |
+| Scan shift through every chain, final netlist (own script) | 8 chains | pass; the cut-chain copy fails on chain 3 | met |
 | Cells | about 50,000 | 42,417 at synthesis, 48,854 placed without fill | recorded |
 | Outline, die | 1.6:1, at most 29,871 um2 | 218.592 x 136.620 um, 29,864 um2 | met |
 
