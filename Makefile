@@ -95,7 +95,7 @@ $(BUILD)/5_route.sum: $(BUILD)/5_grt.odb FORCE
 	$(call stamp,$< $(STAGE_SCRIPTS) flow/route.tcl,$(ROUTE_SETTINGS))
 
 $(BUILD)/5_eco.sum: $(BUILD)/5_route.odb FORCE
-	$(call stamp,$< $(STAGE_SCRIPTS) flow/eco.tcl flow/eco_route.tcl $(CONSTRAINTS),$(ROUTE_SETTINGS))
+	$(call stamp,$< $(STAGE_SCRIPTS) flow/eco.tcl flow/eco_route.tcl $(CONSTRAINTS),$(ROUTE_SETTINGS) $(ECO_HOLD_MARGIN) $(ECO_SETUP_MARGIN))
 
 $(BUILD)/6_final.sum: $(BUILD)/5_eco.odb FORCE
 	$(call stamp,$< $(STAGE_SCRIPTS) flow/final.tcl,$(FINAL_SETTINGS))
@@ -115,26 +115,29 @@ $(BUILD)/4_hold.odb: $(BUILD)/4_hold.sum
 	@head -4 $(REPORTS)/4_hold_func_a_func_a.rpt $(REPORTS)/4_hold_shift.rpt
 
 # Setup and slew at the slow corner, then hold at the fast corner in func_a
-# and in shift, each on global-route parasitics in a session of its own.
+# and in shift, then setup and slew at the slow corner again, each on
+# global-route parasitics in a session of its own.
 $(BUILD)/5_grt.odb: $(BUILD)/5_grt.sum
 	$(call run,$(OPENROAD) flow/grt.tcl,5_grt_setup)
 	@grep -h '^M7 bands' $(LOGS)/5_grt_setup.log
 	$(call run,ROUTED=1 MODE=func_a CORNER=FF SOURCE=5_grt_setup TARGET=5_grt_func_a $(OPENROAD) flow/hold.tcl,5_grt_func_a)
-	$(call run,ROUTED=1 MODE=shift CORNER=FF SOURCE=5_grt_func_a TARGET=5_grt $(OPENROAD) flow/hold.tcl,5_grt_shift)
-	@head -4 $(REPORTS)/5_grt_before_func_a.rpt $(REPORTS)/5_grt_setup_func_a.rpt $(REPORTS)/5_grt_func_a_func_a.rpt $(REPORTS)/5_grt_shift.rpt
+	$(call run,ROUTED=1 MODE=shift CORNER=FF SOURCE=5_grt_func_a TARGET=5_grt_shift $(OPENROAD) flow/hold.tcl,5_grt_shift)
+	$(call run,ROUTED=1 MODE=func_a CORNER=SS SOURCE=5_grt_shift TARGET=5_grt $(OPENROAD) flow/hold.tcl,5_grt_slow)
+	@head -4 $(REPORTS)/5_grt_before_func_a.rpt $(REPORTS)/5_grt_setup_func_a.rpt $(REPORTS)/5_grt_func_a_func_a.rpt $(REPORTS)/5_grt_shift_shift.rpt $(REPORTS)/5_grt_func_a.rpt
 
 $(BUILD)/5_route.odb: $(BUILD)/5_route.sum
 	$(call run,$(OPENROAD) flow/route.tcl,5_route)
 	@grep -h '^detailed route' $(LOGS)/5_route.log
 
 # ECO on the routed database: hold at the fast corner in func_a, then in
-# shift, each on the extraction of the routed wires, then routing of what
-# they changed.
+# shift, then slew and setup at the slow corner in func_a, each on the
+# extraction of the routed wires, then routing of what they changed.
 $(BUILD)/5_eco.odb: $(BUILD)/5_eco.sum
 	$(call run,MODE=func_a CORNER=FF SOURCE=5_route TARGET=5_eco_func_a $(OPENROAD) flow/eco.tcl,5_eco_func_a)
 	$(call run,MODE=shift CORNER=FF SOURCE=5_eco_func_a TARGET=5_eco_shift $(OPENROAD) flow/eco.tcl,5_eco_shift)
+	$(call run,MODE=func_a CORNER=SS SOURCE=5_eco_shift TARGET=5_eco_slow $(OPENROAD) flow/eco.tcl,5_eco_slow)
 	$(call run,$(OPENROAD) flow/eco_route.tcl,5_eco_route)
-	@grep -h '^eco' $(LOGS)/5_eco_func_a.log $(LOGS)/5_eco_shift.log $(LOGS)/5_eco_route.log
+	@grep -h '^eco' $(LOGS)/5_eco_func_a.log $(LOGS)/5_eco_shift.log $(LOGS)/5_eco_slow.log $(LOGS)/5_eco_route.log
 
 $(BUILD)/6_final.odb: $(BUILD)/6_final.sum
 	$(call run,$(OPENROAD) flow/final.tcl,6_final)
@@ -245,19 +248,21 @@ vectors:
 
 # SIGN-OFF
 # Everything from a clean checkout to GDS, then the sign-off command and the
-# project's own scripts on the final database and netlist.
-# A failing script does not stop the ones after it. Each failure is listed
+# project's own scripts on the final database and netlist. The own checks
+# run in three groups beside the sign-off command (scripts/own_checks.sh,
+# logs in LOGS/own); the two that read sign-off's report follow it.
+# A failing check does not stop the ones after it. Each failure is listed
 # at the end, and any failure, the verdict's included, fails the target.
-OWN_CHECKS = xcheck "shift-sim SHIFT_NETLIST=$(BUILD)/6_final.v" shift-sim-broken \
-	"slvt density CHECK_ODB=$(BUILD)/6_final.odb" clock-report ir-report \
-	views views-check views-check-broken power-modes mux-gate mux-gate-broken
+OWN_GROUPS = "mux-gate-SS; mux-gate-broken; xcheck" \
+	"mux-gate-FF; shift-sim SHIFT_NETLIST=$(BUILD)/6_final.v; shift-sim-broken" \
+	"views; views-check; views-check-broken; slvt density CHECK_ODB=$(BUILD)/6_final.odb; clock-report; power-modes"
 signoff: $(BUILD)/6_final.gds
 	@rm -f $(BUILD)/failed.txt
-	signoff run $(SIGNOFF_CONFIG) --record || echo "signoff run" >> $(BUILD)/failed.txt
-	python3 scripts/mux_switch.py build/signoff/bsr || echo "mux_switch.py" >> $(BUILD)/failed.txt
-	@for check in $(OWN_CHECKS); do \
-	  $(MAKE) $$check || echo "$$check" >> $(BUILD)/failed.txt; \
-	done
+	MAKE="$(MAKE)" bash scripts/own_checks.sh $(BUILD)/failed.txt $(OWN_GROUPS) & own=$$!; \
+	signoff run $(SIGNOFF_CONFIG) --record || echo "signoff run" >> $(BUILD)/failed.txt; \
+	python3 scripts/mux_switch.py build/signoff/bsr || echo "mux_switch.py" >> $(BUILD)/failed.txt; \
+	$(MAKE) --no-print-directory ir-report || echo "ir-report" >> $(BUILD)/failed.txt; \
+	wait $$own; true
 	@if [ -s $(BUILD)/failed.txt ]; then echo "failed:"; cat $(BUILD)/failed.txt; exit 1; fi
 
 # HAND-OFF VIEWS

@@ -62,6 +62,13 @@ export CLOCK_LAYERS    = M4-M7
 # Setup margin of the repair on global-route parasitics, in ps
 export GRT_SETUP_MARGIN = 10
 
+# ECO
+# Margins of the repairs on the extracted routed wires, in ps. They cover the
+# full re-route that follows, whose wires differ from those that the repairs
+# read, and the slow session's resizing after the hold repair.
+export ECO_HOLD_MARGIN  = 8
+export ECO_SETUP_MARGIN = 5
+
 # CLOCK TREE
 # Every clock cell from the pin to the leaves is SLVT, with a BUFx12 trunk.
 export CLOCK_ROOT_BUFFER = BUFx12_ASAP7_75t_SL

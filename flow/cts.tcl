@@ -350,6 +350,84 @@ while {1} {
     odb::dbNet_destroy $output
 }
 
+# GATED BRANCH BALANCE
+# The tree builder hangs each clock gate from the trunk's leaves and builds
+# the gate's own tree below it, so a gate with a deep tree clocks its
+# registers late. On the release-1 database one u_ctx gate, an ICGx1 with
+# 48 ps of delay at FF, clocked its registers 34 ps after the clk_core mean
+# in shift at FF (30 ps in func_a at SS), and the paths into them from the
+# trunk's registers missed hold by up to 59.8 ps. A gate whose registers are
+# more than the band late is first given the three-times drive, and if
+# still late it is hung one level higher in the tree, provided its
+# registers then stay within the band of the mean on the early side.
+set gate_band 15.0 ;# ps
+set gate_master [$db findMaster ICGx3_ASAP7_75t_SL]
+set balanced {}
+proc register_arrivals {} {
+    set arrival [dict create]
+    foreach pin [all_registers -clock clk_core -clock_pins] {
+        set cell [get_cells -of_objects $pin]
+        if {![string match ICG* [get_property $cell ref_name]] && [get_full_name $cell] ne $::divider} {
+            dict set arrival [get_full_name $pin] [get_property $pin arrival_max_rise]
+        }
+    }
+    return $arrival
+}
+for {set round 0} {$round < 20} {incr round} {
+    estimate_parasitics -placement
+    set arrival [register_arrivals]
+    set mean [expr {[tcl::mathop::+ {*}[dict values $arrival]] / [dict size $arrival]}]
+    set changed 0
+    foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        if {![string match ICG* $master] || [string match u_clk/* [$inst getName]]} {
+            continue
+        }
+        set times {}
+        foreach sink [clock_cone [[$inst findITerm GCLK] getNet]] {
+            if {[dict exists $arrival $sink]} {
+                lappend times [dict get $arrival $sink]
+            }
+        }
+        if {![llength $times]} {
+            continue
+        }
+        set late [expr {[tcl::mathop::+ {*}$times] / [llength $times] - $mean}]
+        if {$late <= $gate_band} {
+            continue
+        }
+        if {[regexp {^ICGx[12]_} $master]} {
+            $inst swapMaster $gate_master
+            lappend balanced [list [$inst getName] sized [format %.1f $late]]
+            set changed 1
+            continue
+        }
+        set clock_pin [$inst findITerm CLK]
+        set parent [input_net [$clock_pin getNet]]
+        if {$parent eq ""} {
+            continue
+        }
+        set driver ""
+        foreach iterm [[$clock_pin getNet] getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        set step [expr {[get_property [get_pins [$driver getName]/Y] arrival_max_rise] \
+            - [get_property [get_pins [$driver getName]/A] arrival_max_rise]}]
+        if {$late - $step < -$gate_band} {
+            continue
+        }
+        $clock_pin disconnect
+        $clock_pin connect $parent
+        lappend balanced [list [$inst getName] raised [format %.1f $late] [format %.1f $step]]
+        set changed 1
+    }
+    if {!$changed} {
+        break
+    }
+}
+
 # SLVT DUMMY LOADS AND CLOCK OUTPUTS
 # The tree builder takes its dummy loads from any Vt, and the port buffers of
 # the forwarded clocks come from the first Vt. They go to SLVT like every
@@ -432,5 +510,8 @@ foreach entry $hung {
 }
 foreach entry $trimmed {
     puts $report "delay_buffer_removed [join $entry { }]"
+}
+foreach entry $balanced {
+    puts $report "clock_gate [join $entry { }]"
 }
 close $report

@@ -2,6 +2,7 @@ source flow/settings.tcl
 
 read_db $build/4_cts.odb
 set_parasitic_layers
+dont_use_cells
 
 # From the tree on, port budgets count from the clock arrivals.
 set ::clock_tree_built 1

@@ -1,30 +1,48 @@
 source flow/settings.tcl
 
 # One mode at one corner, from the routed database SOURCE to TARGET, on the
-# kit's extraction of the routed wires. New and resized cells are placed and
-# their nets lose their wires; eco_route.tcl routes them.
+# kit's extraction of the routed wires. At the fast corner hold is repaired,
+# at the slow corner slew, capacitance and setup. New and resized cells are
+# placed and their nets lose their wires; eco_route.tcl routes them.
 read_db $build/$::env(SOURCE).odb
 set_parasitic_layers
+dont_use_cells
 set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_mode $::env(MODE)
 set_propagated_clock [all_clocks]
+if {$::env(MODE) eq "shift"} {
+    time_gated_registers
+}
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 report_mode $::env(TARGET)_before $::env(MODE)
 
-# HOLD REPAIR
-# Cells already placed are locked, so that only new and resized cells move
-# in legalization.
+# REPAIR
+# The hold repair at the fast corner cannot see setup at the slow corner, so
+# the slow session that follows it repairs what the hold buffers cost: in
+# the release-1 run they took func_a setup from +9.3 ps at global route to
+# -64.6 ps at sign-off. That session keeps every buffer, so that no hold
+# buffer is removed again. Cells already placed are locked during the hold
+# repair, so that only new cells move in legalization; the slow session
+# resizes cells in place, so those are legalized with their neighbours.
 set before [dict create]
 foreach inst [$block getInsts] {
     set status [$inst getPlacementStatus]
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] $status]
-    if {$status eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-    }
 }
-repair_timing -hold -hold_margin 5 -max_buffer_percent 5
-detailed_placement
+if {$::env(CORNER) eq "SS"} {
+    repair_design -slew_margin 10 -cap_margin 10
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffer_removal -repair_tns 100 -max_passes 50
+    detailed_placement -max_displacement {3000 600}
+} else {
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+        }
+    }
+    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 5
+    detailed_placement
+}
 
 # CHANGED NETS
 set changed_nets [dict create]
@@ -61,6 +79,6 @@ check_placement -verbose
 set summary [open $reports/$::env(TARGET)_changes.txt w]
 puts $summary "$new_cells $changed_cells [dict size $changed_nets]"
 close $summary
-puts "eco $::env(MODE): $new_cells new cells, $changed_cells resized or moved, [dict size $changed_nets] nets without wires"
+puts "eco $::env(MODE) $::env(CORNER): $new_cells new cells, $changed_cells resized or moved, [dict size $changed_nets] nets without wires"
 
 write_stage $::env(TARGET)

@@ -1,6 +1,6 @@
 source flow/settings.tcl
 
-read_db $build/5_eco_shift.odb
+read_db $build/5_eco_slow.odb
 set_parasitic_layers
 set block [ord::get_db_block]
 

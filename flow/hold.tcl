@@ -2,13 +2,18 @@ source flow/settings.tcl
 
 # One mode at one corner, from the database SOURCE to TARGET. The fast corner
 # and the shift mode need hold buffers that the slow functional session does
-# not see; setup is kept as it is. After global routing (ROUTED=1) the nets
+# not see; setup is kept as it is. On global-route parasitics a last session
+# at the slow corner repairs setup again. After global routing (ROUTED=1) the nets
 # are routed again here and the repair reads their routed lengths.
 read_db $build/$::env(SOURCE).odb
 set_parasitic_layers
+dont_use_cells
 set ::clock_tree_built 1
 read_mode $::env(MODE)
 set_propagated_clock [all_clocks]
+if {$::env(MODE) eq "shift"} {
+    time_gated_registers
+}
 set routed [expr {[info exists ::env(ROUTED)] && $::env(ROUTED)}]
 if {$routed} {
     route_globally $reports/$::env(TARGET)_congestion.rpt
@@ -95,7 +100,16 @@ if {$::env(MODE) ne "shift"} {
     puts [format "shift root balance: offset %.1f ps to %.1f ps with %d buffers, functional %.1f ps" $before $offset $added $target]
 }
 
-if {$routed} {
+if {$routed && $::env(CORNER) eq "SS"} {
+    # The hold buffers of the fast sessions are placed without sight of the
+    # slow corner, so a last slow session repairs slew, capacitance and
+    # setup again, keeping every buffer.
+    repair_design -slew_margin 15 -cap_margin 10
+    repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN) -skip_buffer_removal -repair_tns 100 -max_passes 50
+    global_route -start_incremental
+    detailed_placement -max_displacement {3000 600}
+    global_route -end_incremental -congestion_report_file $reports/$::env(TARGET)_congestion_setup.rpt
+} elseif {$routed} {
     repair_timing -hold -hold_margin 5 -max_buffer_percent 10
     global_route -start_incremental
     detailed_placement -max_displacement {3000 600}

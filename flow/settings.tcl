@@ -104,6 +104,38 @@ proc check_constraints {mode} {
     }
 }
 
+# GATED REGISTERS IN SHIFT
+# OpenSTA passes no clock edge through an ICG whose SE pin is held at 1, so
+# with scan_en held at 1 the registers below every clock gate go untimed in a
+# shift session: 2,543 of the 6,769 register clock pins on the release-1
+# database. The hold repair then never saw the paths into them, and read
+# -13.9 ps where sign-off read -59.8 ps. In the flow's shift sessions the
+# gates' SE pins are held at 0 instead, so that each gate passes the clock
+# as it does in shift, while the registers' own SE pins stay at 1.
+proc time_gated_registers {} {
+    set pins {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match ICG* [[$inst getMaster] getName]]} {
+            lappend pins [get_pins "[$inst getName]/SE"]
+        }
+    }
+    if {![llength $pins]} {
+        error "no clock gates found"
+    }
+    set_case_analysis 0 $pins
+    set untimed 0
+    foreach pin [all_registers -clock_pins] {
+        set arrival [get_property $pin arrival_max_rise]
+        if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+            incr untimed
+        }
+    }
+    puts "shift: SE held at 0 on [llength $pins] clock gates, $untimed register clock pins untimed"
+    if {$untimed} {
+        error "shift: $untimed register clock pins get no clock"
+    }
+}
+
 proc check_supplies {} {
     set open {}
     foreach inst [[ord::get_db_block] getInsts] {
