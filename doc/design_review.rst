@@ -162,3 +162,53 @@ or run that covers it. Every test and run named here has run on the design.
        good.
      - The pointer advances on every strobe; ``SCHED_SET`` realigns it at the next strobe.
      - Bench run ``strobes`` (refused and duplicated strobes, then ``SCHED_SET``).
+
+Change review: the clk_b enable register
+----------------------------------------
+
+The gate-level mux run on the release-1 layout (run record ``2026-12-22-release-1``) found two
+of 51 switches to clk_b that took 4.03 clk_b cycles against the limit of four. The clk_b enable
+then passed a two-flop synchronizer on the falling edge of clk_b, although its request was
+already on clk_b: the clk_a enable reaches the clk_b side through its own two-flop synchronizer
+(``a_on``). The clk_b enable now comes from one register on the falling edge of clk_b, which
+takes one clk_b cycle out of every switch. The change was reviewed as the plan was, by working
+these cases through the RTL of the clock unit. None gave a failing case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 30 24
+
+   * - Id
+     - Case worked through
+     - Result
+     - Test or run
+   * - C-1
+     - Switch to clk_b: can the clk_b gate open while the clk_a gate still passes a pulse?
+     - No. ``a_enable`` falls on a clk_a falling edge, while the clk_a gate's latch is open, so
+       the gate passes no pulse after it. ``a_on`` falls on a clk_b rising edge at least one
+       clk_b cycle (2.03 ns) later; the enable register rises on the next clk_b falling edge, and
+       the clk_b gate opens on the rising edge after that.
+     - Bench run ``clkswitch``; gate-level mux runs at SS and FF.
+   * - C-2
+     - Switch to clk_a: can the clk_a gate open while the clk_b gate still passes a pulse?
+     - No. ``a_request`` rises on a clk_b rising edge only once ``b_enable`` is 0. The enable
+       register fell on the falling edge before it, so the clk_b gate's latch already holds 0
+       and the last clk_b pulse has ended. ``a_enable`` then needs two clk_a falling edges.
+     - Bench run ``clkswitch``; gate-level mux runs.
+   * - C-3
+     - ``clk_sel`` reversed during a switch.
+     - Unchanged: the request register moves only when ``idle``, which reads ``b_enable`` and
+       ``a_on``, and both are on clk_b. The enable settles one clk_b cycle sooner, so ``idle``
+       does too.
+     - Bench run ``clkswitch`` reversals; gate-level reversal trace.
+   * - C-4
+     - Metastability at the enable register.
+     - Its input comes from clk_b registers and the static ``test_mode`` only, as the
+       ``a_request`` register's does; no asynchronous signal reaches it. The register has half a
+       clk_b cycle (1.02 ns) of timed path.
+     - signoff crossings; signoff slack in func_a and func_b.
+   * - C-5
+     - Reset.
+     - The controller's reset sets the register to 1, as it set both stages before, so clk_core
+       runs from clk_b after ``rst_n``.
+     - Bench run ``resets``; xcheck.

@@ -86,9 +86,10 @@ Clocks
 clk_a, clk_b and clk_fe are asynchronous to each other. The top level need not relate their
 phases, and every crossing between them inside the block goes through a synchronizer.
 
-clk_core is made by a glitch-free mux: one ICG per source, each enabled through a two-flop
-synchronizer on the falling edge of its source, and one OR3 gate that also takes the gated
-scan_clk. Only these two cells stand between a pin and the clk_core tree, and one tree serves
+clk_core is made by a glitch-free mux: one ICG per source, the clk_a gate enabled through a
+two-flop synchronizer on the falling edge of clk_a, the clk_b gate through one falling-edge
+register on clk_b behind the two-flop synchronizer that brings the clk_a enable into clk_b, and
+one OR3 gate that also takes the gated scan_clk. Only these two cells stand between a pin and the clk_core tree, and one tree serves
 both sources. clk_cfg is a toggle flop on clk_core followed by a clock mux cell that selects
 scan_clk in test mode. It is synchronous to clk_core at 2:1, its rising edge follows every second
 rising edge of clk_core, and paths between the two are timed. clk_fe has its own small tree on

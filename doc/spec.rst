@@ -122,9 +122,11 @@ Clocks and modes
      - unused
      - 200 MHz
 
-The clock mux has, per source, a two-flop synchronizer on the falling edge of that source and an
-ICG. One OR3 gate combines the two gated sources and the gated test clock, so only two cells stand
-between a pin and the clk_core tree. The power controller drives ``clk_sel`` (1 selects clk_a). It
+The clock mux has an ICG per source. The clk_a gate is enabled through a two-flop synchronizer on
+the falling edge of clk_a. The clk_b gate is enabled by one register on the falling edge of clk_b,
+since its request is already on clk_b: the clk_a enable reaches it through a two-flop
+synchronizer on clk_b. One OR3 gate combines the two gated sources and the gated test clock, so
+only two cells stand between a pin and the clk_core tree. The power controller drives ``clk_sel`` (1 selects clk_a). It
 is synchronized into clk_b and held in a request register that takes a new value only when the mux
 is idle, so a reversal during a switch waits for the switch to finish and both sources are never
 enabled together. The settled selection is reported on ``clk_sel_ack``.

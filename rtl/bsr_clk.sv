@@ -91,8 +91,8 @@ module bsr_clk (
     end
   end
 
-  // The clk_b enable stages share the controller's clock, so the request is
-  // decoded straight into the first falling-edge stage to save a clk_b cycle.
+  // The clk_b enable register shares the controller's clock, so the request
+  // is decoded straight into it.
   assign b_request = ~sel_req & ~a_on & ~test_mode;
 
   assign clk_sel_ack = ack_q;
@@ -109,16 +109,17 @@ module bsr_clk (
     .q     (a_enable)
   );
 
-  bsr_sync #(
-    .FALLING    (1'b1),
-    .RESET      (1'b1),
-    .RESET_VALUE(1'b1)
-  ) u_b_enable_sync (
-    .clk   (clk_b),
-    .arst_n(mux_release_n),
-    .d     (b_request),
-    .q     (b_enable)
-  );
+  // The clk_b request is already on clk_b, since a_on has passed its
+  // synchronizer, so one falling-edge register holds the clk_b gate's
+  // enable steady while clk_b is high. A second stage would only add a
+  // clk_b cycle to every switch to clk_b.
+  always_ff @(negedge clk_b or negedge mux_release_n) begin
+    if (!mux_release_n) begin
+      b_enable <= 1'b1;
+    end else begin
+      b_enable <= b_request;
+    end
+  end
 
   // CORE CLOCK ROOT
   logic gated_a;
