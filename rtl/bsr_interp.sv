@@ -193,73 +193,11 @@ module bsr_interp
   end
 
   // PARTIAL PRODUCTS
-  // Each tap is a radix-4 Booth multiply whose rows are compressed to two and registered,
+  // Each tap is a radix-4 Booth multiply (the package's booth_rows and booth_compress)
+  // whose rows are compressed to two and registered,
   // because a whole 13x16 multiply does not fit one cycle at the slow corner. The next
   // stage compresses all taps to two rows, and the final add is split over the last two.
   localparam int COEF_DIGITS = (COEF_BITS + 1) / 2;
-  localparam int MAX_ROWS = 16;
-
-  typedef logic [MAX_ROWS-1:0][SUM_BITS-1:0] rows_t;
-
-  function automatic rows_t booth_rows(input logic [SUM_BITS-1:0] multiplier,
-                                       input logic [SUM_BITS-1:0] multiplicand,
-                                       input int digits);
-    logic [SUM_BITS:0]   padded;
-    logic [SUM_BITS-1:0] magnitude;
-    logic [SUM_BITS-1:0] signs;
-    logic                one;
-    logic                two;
-    logic                neg;
-    padded = {multiplier, 1'b0};
-    booth_rows = '0;
-    signs = '0;
-    for (int k = 0; k < SUM_BITS / 2 - 1; k++) begin
-      if (k < digits) begin
-        one = padded[2*k+1] ^ padded[2*k];
-        two = (padded[2*k+2] & ~padded[2*k+1] & ~padded[2*k]) | (~padded[2*k+2] & padded[2*k+1] & padded[2*k]);
-        neg = padded[2*k+2] & ~(padded[2*k+1] & padded[2*k]);
-        magnitude = one ? multiplicand : (two ? multiplicand << 1 : '0);
-        booth_rows[k] = (neg ? ~magnitude : magnitude) << (2 * k);
-        signs[2*k] = neg;
-      end
-    end
-
-    // sign corrections in the row after the last digit
-    for (int k = 0; k < MAX_ROWS; k++) begin
-      if (k == digits) begin
-        booth_rows[k] = signs;
-      end
-    end
-  endfunction
-
-  function automatic logic [1:0][SUM_BITS-1:0] compress(input rows_t rows, input int count);
-    rows_t next;
-    int    remaining;
-    int    groups;
-    remaining = count;
-    for (int level = 0; level < 8; level++) begin
-      groups = remaining / 3;
-      next = '0;
-      for (int g = 0; g < MAX_ROWS / 3; g++) begin
-        if (g < groups) begin
-          next[2*g] = rows[3*g] ^ rows[3*g+1] ^ rows[3*g+2];
-          next[2*g+1] = ((rows[3*g] & rows[3*g+1]) | (rows[3*g] & rows[3*g+2]) | (rows[3*g+1] & rows[3*g+2])) << 1;
-        end
-      end
-      for (int g = 0; g <= MAX_ROWS / 3; g++) begin
-        for (int j = 0; j < 2 && 3 * g + j < MAX_ROWS; j++) begin
-          if (g == groups && 3 * g + j < remaining) begin
-            next[2*g+j] = rows[3*g+j];
-          end
-        end
-      end
-      if (remaining > 2) begin
-        rows = next;
-        remaining = remaining - groups;
-      end
-    end
-    compress = {rows[1], rows[0]};
-  endfunction
 
   // COEFFICIENT LOOKUP
   logic [INTERP_TAPS-1:0][COEF_BITS-1:0] coef;
@@ -277,14 +215,14 @@ module bsr_interp
 
   always_ff @(posedge clk_core) begin
     for (int j = 0; j < INTERP_TAPS; j++) begin
-      tap_re[j] <= compress(booth_rows(SUM_BITS'($signed(coef[j])), SUM_BITS'($signed(tap[j][0 +: ROT_BITS])), COEF_DIGITS), COEF_DIGITS + 1);
-      tap_im[j] <= compress(booth_rows(SUM_BITS'($signed(coef[j])), SUM_BITS'($signed(tap[j][ROT_BITS +: ROT_BITS])), COEF_DIGITS), COEF_DIGITS + 1);
+      tap_re[j] <= booth_compress(booth_rows(SUM_BITS'($signed(coef[j])), SUM_BITS'($signed(tap[j][0 +: ROT_BITS])), COEF_DIGITS), COEF_DIGITS + 1);
+      tap_im[j] <= booth_compress(booth_rows(SUM_BITS'($signed(coef[j])), SUM_BITS'($signed(tap[j][ROT_BITS +: ROT_BITS])), COEF_DIGITS), COEF_DIGITS + 1);
     end
   end
 
   // TAP SUM
-  rows_t sum_rows_re;
-  rows_t sum_rows_im;
+  booth_rows_t sum_rows_re;
+  booth_rows_t sum_rows_im;
 
   always_comb begin
     sum_rows_re = '0;
@@ -303,8 +241,8 @@ module bsr_interp
   logic [1:0][SUM_BITS-LOW_BITS-1:0] high_re;
   logic [1:0][SUM_BITS-LOW_BITS-1:0] high_im;
 
-  assign tree_re = compress(sum_rows_re, 2 * INTERP_TAPS);
-  assign tree_im = compress(sum_rows_im, 2 * INTERP_TAPS);
+  assign tree_re = booth_compress(sum_rows_re, 2 * INTERP_TAPS);
+  assign tree_im = booth_compress(sum_rows_im, 2 * INTERP_TAPS);
 
   always_ff @(posedge clk_core) begin
     low_re <= (LOW_BITS+1)'(tree_re[0][LOW_BITS-1:0]) + (LOW_BITS+1)'(tree_re[1][LOW_BITS-1:0]);

@@ -60,4 +60,75 @@ package bsr_pkg;
   localparam logic [1:0] RESP_SLVERR = 2'b10;
   localparam logic [1:0] RESP_DECERR = 2'b11;
 
+  // RADIX-4 BOOTH MULTIPLY
+  // Partial-product rows of a signed multiply and their carry-save reduction to
+  // two rows, shared by the rotator and the interpolator. Rows are BOOTH_BITS
+  // wide. A narrower product takes the low bits of each row: every step is
+  // bitwise or a left shift, so the low bits depend only on the low bits of
+  // the operands, as long as 2 * digits stays within the narrower width.
+  localparam int BOOTH_BITS = 32;
+  localparam int BOOTH_ROWS = 16;
+
+  typedef logic [BOOTH_ROWS-1:0][BOOTH_BITS-1:0] booth_rows_t;
+
+  function automatic booth_rows_t booth_rows(input logic [BOOTH_BITS-1:0] multiplier,
+                                       input logic [BOOTH_BITS-1:0] multiplicand,
+                                       input int digits);
+    logic [BOOTH_BITS:0]   padded;
+    logic [BOOTH_BITS-1:0] magnitude;
+    logic [BOOTH_BITS-1:0] signs;
+    logic                one;
+    logic                two;
+    logic                neg;
+    padded = {multiplier, 1'b0};
+    booth_rows = '0;
+    signs = '0;
+    for (int k = 0; k < BOOTH_BITS / 2 - 1; k++) begin
+      if (k < digits) begin
+        one = padded[2*k+1] ^ padded[2*k];
+        two = (padded[2*k+2] & ~padded[2*k+1] & ~padded[2*k]) | (~padded[2*k+2] & padded[2*k+1] & padded[2*k]);
+        neg = padded[2*k+2] & ~(padded[2*k+1] & padded[2*k]);
+        magnitude = one ? multiplicand : (two ? multiplicand << 1 : '0);
+        booth_rows[k] = (neg ? ~magnitude : magnitude) << (2 * k);
+        signs[2*k] = neg;
+      end
+    end
+
+    // sign corrections in the row after the last digit
+    for (int k = 0; k < BOOTH_ROWS; k++) begin
+      if (k == digits) begin
+        booth_rows[k] = signs;
+      end
+    end
+  endfunction
+
+  function automatic logic [1:0][BOOTH_BITS-1:0] booth_compress(input booth_rows_t rows, input int count);
+    booth_rows_t next;
+    int    remaining;
+    int    groups;
+    remaining = count;
+    for (int level = 0; level < 8; level++) begin
+      groups = remaining / 3;
+      next = '0;
+      for (int g = 0; g < BOOTH_ROWS / 3; g++) begin
+        if (g < groups) begin
+          next[2*g] = rows[3*g] ^ rows[3*g+1] ^ rows[3*g+2];
+          next[2*g+1] = ((rows[3*g] & rows[3*g+1]) | (rows[3*g] & rows[3*g+2]) | (rows[3*g+1] & rows[3*g+2])) << 1;
+        end
+      end
+      for (int g = 0; g <= BOOTH_ROWS / 3; g++) begin
+        for (int j = 0; j < 2 && 3 * g + j < BOOTH_ROWS; j++) begin
+          if (g == groups && 3 * g + j < remaining) begin
+            next[2*g+j] = rows[3*g+j];
+          end
+        end
+      end
+      if (remaining > 2) begin
+        rows = next;
+        remaining = remaining - groups;
+      end
+    end
+    booth_compress = {rows[1], rows[0]};
+  endfunction
+
 endpackage

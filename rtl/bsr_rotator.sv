@@ -268,72 +268,15 @@ module bsr_rotator
   end
 
   // PARTIAL PRODUCTS
-  // Multipliers are built from radix-4 Booth rows and a carry-save tree, registered
-  // before the carry-propagate adder, because a whole 12x16 multiply does not fit one
-  // cycle at the slow corner.
+  // Multipliers are built from radix-4 Booth rows and a carry-save tree (the package's
+  // booth_rows and booth_compress), registered before the carry-propagate adder,
+  // because a whole 12x16 multiply does not fit one cycle at the slow corner.
   localparam int ROW_BITS = 30;
-  localparam int MAX_ROWS = 16;
 
-  typedef logic [MAX_ROWS-1:0][ROW_BITS-1:0] rows_t;
-
-  function automatic rows_t booth_rows(input logic [ROW_BITS-1:0] multiplier,
-                                       input logic [ROW_BITS-1:0] multiplicand,
-                                       input int digits);
-    logic [ROW_BITS:0]   padded;
-    logic [ROW_BITS-1:0] magnitude;
-    logic [ROW_BITS-1:0] signs;
-    logic                one;
-    logic                two;
-    logic                neg;
-    padded = {multiplier, 1'b0};
-    booth_rows = '0;
-    signs = '0;
-    for (int k = 0; k < ROW_BITS / 2 - 1; k++) begin
-      if (k < digits) begin
-        one = padded[2*k+1] ^ padded[2*k];
-        two = (padded[2*k+2] & ~padded[2*k+1] & ~padded[2*k]) | (~padded[2*k+2] & padded[2*k+1] & padded[2*k]);
-        neg = padded[2*k+2] & ~(padded[2*k+1] & padded[2*k]);
-        magnitude = one ? multiplicand : (two ? multiplicand << 1 : '0);
-        booth_rows[k] = (neg ? ~magnitude : magnitude) << (2 * k);
-        signs[2*k] = neg;
-      end
-    end
-
-    // sign corrections in the row after the last digit
-    for (int k = 0; k < MAX_ROWS; k++) begin
-      if (k == digits) begin
-        booth_rows[k] = signs;
-      end
-    end
-  endfunction
-
-  function automatic logic [1:0][ROW_BITS-1:0] compress(input rows_t rows, input int count);
-    rows_t next;
-    int    remaining;
-    int    groups;
-    remaining = count;
-    for (int level = 0; level < 8; level++) begin
-      groups = remaining / 3;
-      next = '0;
-      for (int g = 0; g < MAX_ROWS / 3; g++) begin
-        if (g < groups) begin
-          next[2*g] = rows[3*g] ^ rows[3*g+1] ^ rows[3*g+2];
-          next[2*g+1] = ((rows[3*g] & rows[3*g+1]) | (rows[3*g] & rows[3*g+2]) | (rows[3*g+1] & rows[3*g+2])) << 1;
-        end
-      end
-      for (int g = 0; g <= MAX_ROWS / 3; g++) begin
-        for (int j = 0; j < 2 && 3 * g + j < MAX_ROWS; j++) begin
-          if (g == groups && 3 * g + j < remaining) begin
-            next[2*g+j] = rows[3*g+j];
-          end
-        end
-      end
-      if (remaining > 2) begin
-        rows = next;
-        remaining = remaining - groups;
-      end
-    end
-    compress = {rows[1], rows[0]};
+  // The multiplies run at the shared row width and keep the low ROW_BITS of
+  // each of the two rows.
+  function automatic logic [1:0][ROW_BITS-1:0] narrow(input logic [1:0][BOOTH_BITS-1:0] rows);
+    narrow = {ROW_BITS'(rows[1]), ROW_BITS'(rows[0])};
   endfunction
 
   // SIDE PIPE: COEFFICIENT ROWS
@@ -343,8 +286,8 @@ module bsr_rotator
   logic [1:0][ROW_BITS-1:0] coef_im_rows;
 
   always_ff @(posedge clk_core) begin
-    coef_re_rows <= compress(booth_rows(ROW_BITS'(cos_q), ROW_BITS'(gain_q), TRIG_DIGITS), TRIG_DIGITS + 1);
-    coef_im_rows <= compress(booth_rows(ROW_BITS'(sin_q), ROW_BITS'(gain_q), TRIG_DIGITS), TRIG_DIGITS + 1);
+    coef_re_rows <= narrow(booth_compress(booth_rows(BOOTH_BITS'(cos_q), BOOTH_BITS'(gain_q), TRIG_DIGITS), TRIG_DIGITS + 1));
+    coef_im_rows <= narrow(booth_compress(booth_rows(BOOTH_BITS'(sin_q), BOOTH_BITS'(gain_q), TRIG_DIGITS), TRIG_DIGITS + 1));
   end
 
   // SIDE PIPE: COEFFICIENT
@@ -406,22 +349,22 @@ module bsr_rotator
   // The rounding constant 1024 rides along as one more row.
   localparam int SAMPLE_DIGITS = SAMPLE_BITS / 2;
   localparam int NEG_DIGITS = SAMPLE_BITS / 2 + 1;
-  localparam logic [ROW_BITS-1:0] ROUND_ROW = ROW_BITS'(1 << 10);
+  localparam logic [BOOTH_BITS-1:0] ROUND_ROW = BOOTH_BITS'(1 << 10);
 
-  rows_t                    re_rows;
-  rows_t                    im_rows;
-  rows_t                    part_a;
-  rows_t                    part_b;
-  rows_t                    part_c;
-  rows_t                    part_d;
+  booth_rows_t              re_rows;
+  booth_rows_t              im_rows;
+  booth_rows_t              part_a;
+  booth_rows_t              part_b;
+  booth_rows_t              part_c;
+  booth_rows_t              part_d;
   logic [1:0][ROW_BITS-1:0] re_save;
   logic [1:0][ROW_BITS-1:0] im_save;
 
   always_comb begin
-    part_a = booth_rows(ROW_BITS'(x_re_q), ROW_BITS'(coef_re), SAMPLE_DIGITS);
-    part_b = booth_rows(ROW_BITS'(x_im_neg_q), ROW_BITS'(coef_im), NEG_DIGITS);
-    part_c = booth_rows(ROW_BITS'(x_re_q), ROW_BITS'(coef_im), SAMPLE_DIGITS);
-    part_d = booth_rows(ROW_BITS'(x_im_q), ROW_BITS'(coef_re), SAMPLE_DIGITS);
+    part_a = booth_rows(BOOTH_BITS'(x_re_q), BOOTH_BITS'(coef_re), SAMPLE_DIGITS);
+    part_b = booth_rows(BOOTH_BITS'(x_im_neg_q), BOOTH_BITS'(coef_im), NEG_DIGITS);
+    part_c = booth_rows(BOOTH_BITS'(x_re_q), BOOTH_BITS'(coef_im), SAMPLE_DIGITS);
+    part_d = booth_rows(BOOTH_BITS'(x_im_q), BOOTH_BITS'(coef_re), SAMPLE_DIGITS);
     re_rows = '0;
     im_rows = '0;
     for (int k = 0; k <= SAMPLE_DIGITS; k++) begin
@@ -437,8 +380,8 @@ module bsr_rotator
   end
 
   always_ff @(posedge clk_core) begin
-    re_save <= compress(re_rows, SAMPLE_DIGITS + NEG_DIGITS + 3);
-    im_save <= compress(im_rows, 2 * SAMPLE_DIGITS + 3);
+    re_save <= narrow(booth_compress(re_rows, SAMPLE_DIGITS + NEG_DIGITS + 3));
+    im_save <= narrow(booth_compress(im_rows, 2 * SAMPLE_DIGITS + 3));
   end
 
   // SAMPLE PIPE: SUM AND SATURATE
