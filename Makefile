@@ -3,7 +3,7 @@ include flow/config.mk
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: signoff grt route final gds eco timing-final all synth floorplan place timing check early test xcheck shift-sim shift-sim-broken cts clock-report picture clean FORCE slvt density mux-switch ir-report vectors
+.PHONY: clock-duty signoff grt route final gds eco timing-final all synth floorplan place timing check early test xcheck shift-sim shift-sim-broken cts clock-report picture clean FORCE slvt density mux-switch ir-report vectors
 
 export RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 export SYNTH_BLACKBOXES ?=
@@ -207,6 +207,18 @@ clock-report: $(BUILD)/6_final.spef
 	    || { tail -25 $(LOGS)/clock_report_$${mode}_$$corner.log; exit 1; }; \
 	  cat $(REPORTS)/clock_$${mode}_$$corner.rpt; \
 	done; done
+
+# CLOCK DUTY CYCLE
+# The clk_core high and low pulses from a 50% clk_a at the mux output, the
+# register clock pins and clk_core_out, at SS and FF on the final database.
+# ATTEMPT=name[,name] evaluates an edit of the clock path in the session only
+# (see scripts/clock_duty.tcl).
+clock-duty: $(BUILD)/6_final.spef
+	@for corner in SS FF; do \
+	  ATTEMPT=$(ATTEMPT) CORNER=$$corner ODB=$(BUILD)/6_final.odb SPEF=$(BUILD)/6_final.spef $(OPENROAD) scripts/clock_duty.tcl \
+	    > $(LOGS)/clock_duty_$$corner.log 2>&1 || { tail -25 $(LOGS)/clock_duty_$$corner.log; exit 1; }; \
+	  grep '^duty' $(LOGS)/clock_duty_$$corner.log; \
+	done
 
 # LAYOUT PICTURE
 picture: $(REPORTS)/place.png

@@ -528,6 +528,15 @@ sees, so it is the die that is held to 1.6:1, wide side east-west, and the core 
      - 214.272 x 132.300 um = 28,348 um^2 (1.62:1), utilization 51.9%
 
 After freeze an RTL change needs a reason from a report, a review or a failing test.
+Changes since freeze:
+
+- Commit a9cc74d: the clk_b gate's enable comes from one falling-edge register instead of a
+  second two-flop synchronizer. Reason: the gate-level mux run on the release-1 layout, where two
+  of 51 switches to clk_b took 4.03 clk_b cycles against four. Reviewed in the design review's
+  change review.
+- Commit 6d876a3: the rotator and the interpolator share one radix-4 Booth multiply from
+  ``bsr_pkg``. Reason: ``duplicates`` listed the two copies. yosys ``equiv_simple`` and
+  ``equiv_induct`` proved both modules equal before and after.
 
 Data runs from west to east:
 
