@@ -201,12 +201,18 @@ test:
 # CLOCK TARGETS
 # On the routed database with its extracted parasitics, one session for each
 # mode and corner, so that no generated clock mixes the corners' latencies.
+# The target fails when any report calls a limit missed.
 clock-report: $(BUILD)/6_final.spef
 	@for mode in func_a func_b; do for corner in SS FF; do \
 	  MODE=$$mode CORNER=$$corner $(OPENROAD) scripts/clock_report.tcl > $(LOGS)/clock_report_$${mode}_$$corner.log 2>&1 \
 	    || { tail -25 $(LOGS)/clock_report_$${mode}_$$corner.log; exit 1; }; \
 	  cat $(REPORTS)/clock_$${mode}_$$corner.rpt; \
 	done; done
+	@for report in $(foreach mode,func_a func_b,$(foreach corner,SS FF,$(REPORTS)/clock_$(mode)_$(corner).rpt)); do \
+	  test -s $$report || { echo "clock report: $$report is missing"; exit 1; }; \
+	  grep -q ', met$$\|, missed$$' $$report || { echo "clock report: no verdict in $$report"; exit 1; }; \
+	  if grep -H ', missed$$' $$report; then echo "clock report: a clock target is missed"; exit 1; fi; \
+	done
 
 # CLOCK DUTY CYCLE
 # The clk_core high and low pulses from a 50% clk_a at the mux output, the

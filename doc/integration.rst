@@ -97,10 +97,10 @@ the west side.
 
 The block's own targets, from the pin to the registers at SS, are a clk_core skew of at most
 80 ps, a clk_core insertion of at most 350 ps and a clk_cfg insertion of at most 420 ps, in both
-functional modes. On the routed database of the release run, with extracted
-parasitics, the clock report reads a clk_core skew of 71.6 ps at SS and 69.3 ps at FF, a clk_core
-insertion of 333.9 ps (func_a) and 335.7 ps (func_b) and a clk_cfg insertion of 332.9 and
-334.7 ps at SS, all within the targets.
+functional modes. On the routed database of release run 2 (commit 6d876a3), with extracted
+parasitics, the clock report reads a clk_core skew of 89.2 ps at SS, over the target, and
+57.5 ps at FF, a clk_core insertion of 342.1 ps (func_a) and 345.2 ps (func_b) and a clk_cfg
+insertion of 332.0 and 335.1 ps at SS. The skew miss is an open item below.
 
 The mux takes its selection from ``clk_sel`` and reports the settled selection on
 ``clk_sel_ack``, both asynchronous. The interface specification, section Clock switching, binds
@@ -115,8 +115,11 @@ the power controller, and its rules are repeated here because the top level impl
 
 A switch completes within four cycles of the old source and four cycles of the new one, counted
 from the request register, with no clk_core pulse narrower than 0.47 ns. The RTL simulation of 50
-switches each way gives 2 cycles of the old source, 3.54 of the new one and a narrowest pulse of
-0.4706 ns (the whole run on commit ac256b9). At gate level on the routed netlist the low phase is short of 0.47 ns without any switch, as the open items say.
+switches each way gives 1.96 cycles of the old source, 3.57 of the new one and a narrowest pulse
+of 0.4706 ns. At gate level on the routed netlist of release run 2 the longest switch is 2.16 old
+and 3.61 new cycles at SS, and the low pulse is short of 0.47 ns without any switch, as the open
+items say. The top level should allow for that duty-cycle distortion in its own pulse-width
+checks of clk_core_out.
 
 Forwarded clocks
 ----------------
@@ -325,10 +328,9 @@ between the two levels. The block's figures rest on these assumptions:
   final netlist's activity;
 - the SRAM views are typical only, so every power and IR figure is an estimate.
 
-The figures below come from the final database of the 2026-12-22 evening build (commit 381e45d
-with the flow changes that commit ba1b800 then took up): ``signoff run --only power,ir`` for the
-workload and the drop, and ``make power-modes`` for both modes. All of them are estimates at the
-typical corner.
+The figures below come from the final database of release run 2 (commit 6d876a3): the sign-off
+power and IR checks for the workload and the drop, and ``make power-modes`` for both modes. All of
+them are estimates at the typical corner.
 
 .. list-table::
    :header-rows: 1
@@ -337,25 +339,25 @@ typical corner.
      - func_a
      - func_b
    * - power, workload activity (sign-off power check)
-     - 68.4 mW, of which 52.7 mW in the macros
+     - 68.2 mW, of which 52.7 mW in the macros
      - not run
    * - power, activity propagated from the inputs (``make power-modes``)
-     - 74.0 mW, of which 52.7 mW in the macros
-     - 36.2 mW, of which 25.8 mW in the macros
+     - 74.2 mW, of which 52.7 mW in the macros
+     - 36.3 mW, of which 25.9 mW in the macros
    * - static IR drop, VDD
      - 1.86% (13.0 mV)
      - not run
    * - static IR drop, VSS
-     - 2.05% (14.3 mV)
+     - 2.04% (14.3 mV)
      - not run
    * - left for the top level's grid, worst rail
      - 0.95% (6.7 mV)
      - 
 
-The whole run on commit ac256b9 gave the same workload power, 68.4 mW. Both rails drop most at
+Release run 1 (commit 53d2c04) gave 68.1 mW. Both rails drop most at
 the north-west FIFO macro of chain 0. In func_b the macro assumption is scaled to 491.52 MHz, and
 the block draws about half the current of func_a, so its drop is about half as large. The
-propagated activity reads 8% above the workload's in func_a, which is the margin we expect on
+propagated activity reads 9% above the workload's in func_a, which is the margin to allow on
 the func_b figure.
 
 The block's drop is checked against the whole 3%. The top level may therefore add at most
@@ -410,10 +412,11 @@ inside the models comes from typical-only views with a 10% derate.
 Open items
 ----------
 
-These are the items that stand open after the release run, ``make signoff`` from a clean
-checkout of commit 53d2c04 (run record Release run 1). The run ended SIGNOFF FAIL with 25 checks
-passed, among them rtl, equivalence, clocks, DRC, LVS, gate simulation, power and IR. Each item
-below is a row of the sign-off pending list and changes with the next whole run.
+These are the items that stand open after release run 2, ``make signoff`` from a clean checkout
+of commit 6d876a3 (run record Release run 2). The run ended SIGNOFF FAIL with 25 checks passed,
+among them rtl, equivalence, crossings, DRC, LVS, gate simulation, power and IR; slack and
+electrical are open and clocks failed on clock-pin slew. Each item below is a row of the
+sign-off pending list and changes with the next whole run.
 
 .. list-table::
    :header-rows: 1
@@ -423,25 +426,34 @@ below is a row of the sign-off pending list and changes with the next whole run.
      - Figure
      - Cause
    * - setup, func_a
-     - -64.6 ps at SS, 46 of 8,117 endpoints
-     - Paths from ``u_ctx/u_win.byte_mask`` into the context store's write data run through
-       HB4xp67 hold delay cells that the routed ECO added at FF, without a setup check at SS.
+     - -9.3 ps at SS, 2 of 8,117 endpoints
+     - ``u_issue/e_chain`` to ``u_rotator/act_p``: the phase accumulator through its context
+       select, with four buffers on e_chain's fanout.
    * - hold, func_a and func_b
-     - -9.2 ps at FF, 114 of 8,075 endpoints
-     - The registers below the clock gate ``u_ctx/_8298_`` are clocked 82 ps after their launch
-       registers.
+     - -10.7 ps at FF, 3 of 8,075 endpoints
+     - Registers on one leaf of the clock gate ``u_ctx/_8298_``. The routed ECO repaired them,
+       and its full re-route then lengthened that leaf's clock wire.
    * - hold, shift
-     - -59.8 ps at FF, -39.5 ps at SS, 856 endpoints
-     - The same gated subtree. The flow's shift sessions hold scan_en at 1, which leaves these
-       registers untimed in its own hold repair.
+     - -25.6 ps at FF (130 endpoints), -2.7 ps at SS and -13.8 ps at TT (1 endpoint)
+     - clk_cfg registers into the context store's write data, against the macro's 50 ps hold;
+       the ECO's repair did not survive its re-route.
    * - slew
-     - 84 pins over 320 ps at SS, worst 517 ps
-     - Nets driven by the HB4xp67 hold delay cells of the routed ECO.
+     - 27 pins over 320 ps at SS, worst 593 ps
+     - Three u_ctx nets whose loads the ECO's hold buffers joined; its slow session read them
+       without wires.
+   * - clock-pin slew
+     - 80.95 ps at TT against 60, 19 pins
+     - The same gated leaf of ``u_ctx/_8298_``.
+   * - clk_core skew
+     - 89.2 ps at SS against 80 (57.5 ps at FF)
+     - Clock gates hung one level higher in the tree (u_est) clock the earliest registers, and
+       an ICGx1 of u_ctx with 66 ps at SS the latest.
    * - gate-level clk_core pulse
-     - low phase 0.4431 ns at SS, 0.4572 ns at FF at the mux output, without a switch; 4.03
-       clk_b cycles for two switches to clk_b at SS
-     - Duty-cycle distortion of the OR3 and the tree against a limit equal to half the clk_a
-       period. No switch narrows a pulse.
+     - low pulse 0.4428 ns at SS and 0.4570 ns at FF at the mux output, 0.3911 and 0.4416 ns at
+       clk_core_out, without a switch
+     - Duty-cycle distortion of the OR3, the tree and clk_core_out's delay buffers against a
+       limit 0.6 ps under half the clk_a period. No switch narrows a pulse. Three attempts are
+       recorded (run record Clock duty cycle).
 
 For the top level, these items matter at the ports only through the block's timing views, which
 carry them until they are closed. Output hold on ``scan_out[0]`` now passes.

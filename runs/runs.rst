@@ -118,3 +118,24 @@ this file.
      - 0 (router and ECO router), DRC pass
      - die 218.592 x 136.620, cells 7,064 um^2
      - ``2026-12-22-release-1.rst``
+   * - clock-duty
+     - 53d2c04 (release-1 database)
+     - STA of the clock pulses with three edits of the clock path, made in the session only
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``2026-12-23-clock-duty.rst``
+   * - release-2
+     - 6d876a3
+     - ``make signoff`` from a clean checkout in one go (3 h 39 min): routed ECO, GDS, a whole
+       sign-off run and every own check
+     - -9.3
+     - -0.02
+     - -10.7 (FF), shift -25.6
+     - 0
+     - 0 (router and ECO router), DRC pass
+     - die 218.592 x 136.620, cells 7,393 um^2
+     - ``2026-12-23-release-2.rst``

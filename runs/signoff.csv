@@ -1,24 +1,24 @@
 name,figure,value
 bsr,bench_cycles,79822
 bsr,bench_fe_to_fft_latency_max_ns,33.08
-bsr,bench_fifo_to_fft_gap_latency_ns,27.21
+bsr,bench_fifo_to_fft_gap_latency_ns,27.05
 bsr,bench_funcb_gap_latency_ns,46.08
 bsr,bench_lost_samples,0
 bsr,bench_min_clk_core_pulse_ns,0.4706
-bsr,bench_samples_per_kcycle,925.24
-bsr,bench_switch_new_cycles_max,3.54
-bsr,bench_switch_old_cycles_max,2
-bsr,bench_workload_vectors_end_ns,11981
-bsr,cell_area_um2,7064
+bsr,bench_samples_per_kcycle,925.21
+bsr,bench_switch_new_cycles_max,3.57
+bsr,bench_switch_old_cycles_max,1.96
+bsr,bench_workload_vectors_end_ns,11980
+bsr,cell_area_um2,7393.12
 bsr,core_area_um2,28348.2
 bsr,die_area_um2,29864
 bsr,excepted_endpoints,386
 bsr,exceptions,35
-bsr,hold_slack_ns,-0.059781
+bsr,hold_slack_ns,-0.025583
 bsr,max_delays_ns,7.97568
 bsr,period_ns,0.94118
-bsr,power_mw,68.1027
-bsr,setup_slack_ns,-0.06461
-bsr,synth_cells,42417
-bsr,timed_endpoints,31778
-bsr,wire_length_um,400607
+bsr,power_mw,68.24
+bsr,setup_slack_ns,-0.009278
+bsr,synth_cells,42442
+bsr,timed_endpoints,31775
+bsr,wire_length_um,404228

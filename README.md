@@ -10,52 +10,51 @@ ASAP7 level with 11 SRAM macros, and one layout must close func_a (clk_core 1062
 
 ![Routed layout](doc/layout.png)
 
-Routed layout of the release run (commit 53d2c04), drawn by `scripts/layout_png.py` from the
+Routed layout of release run 2 (commit 6d876a3), drawn by `scripts/layout_png.py` from the
 final database: macros blue, standard cells grey, clock buffers orange, the clock unit purple at
 the south centre, clock nets red as lines from each driver to its loads, the top's M7 bands
 hatched green and pins red. Data flows west to east: FIFO column on the west, schedule and
 context stores on the north edge, delay-profile stores on the east, CP buffers on the south.
 
 **Release 1.0, not signed off.** Release 1.0 is the layout that `make signoff` built from a
-clean checkout of commit 53d2c04 (record `runs/2026-12-22-release-1.rst`). The flow and the
-whole `signoff run --record` ran in one go in 3 h 33 min and ended **SIGNOFF FAIL**: 25 checks
-pass, among them rtl, equivalence, clocks, DRC, LVS, gate simulation, coverage, mutants, power and
-IR. Setup in func_a, hold in all three modes and slew fail, and the crossings entry that named a
-register the new synthesis no longer merges failed until it was corrected after the run. Every
-miss stands in `signoff/pending` with its cause. The project's own checks ran on the same final
-database after the verdict, outside that command (the record says why). The RTL is frozen
-(doc/spec.rst, RTL freeze).
+clean checkout of commit 6d876a3 with an empty build folder (record
+`runs/2026-12-23-release-2.rst`). The flow, the whole `signoff run --record` and every own check
+ran in one go in 3 h 39 min. The verdict is **SIGNOFF FAIL**: 25 checks pass, among them rtl,
+equivalence, crossings, DRC, LVS, gate simulation, coverage, mutants, power and IR; slack and
+electrical are open with every miss in `signoff/pending`; clocks fails on clock-pin slew at TT,
+which was not on the pending list. The remaining misses are small (setup 2 endpoints, functional
+hold 3, shift hold 130 at FF, slew 27 pins, clock-pin slew 19 pins) and each has two recorded
+attempts, so none is a settled miss. Every figure below comes from that run unless the row says
+otherwise. RTL changes since freeze are listed in doc/spec.rst, RTL freeze.
 
 ## Targets and measured results
 
-Figures from the release run on commit 53d2c04 unless the row says otherwise.
-
-| Target | Limit | Measured | Status |
+| Target | Limit | Measured (release run 2, commit 6d876a3) | Status |
 |---|---|---|---|
-| func_a setup, SS, sign-off | >= 0 | -64.6 ps, 46 endpoints (+9.3 ps at global route; run A on 381e45d: +14.4 ps) | open |
-| func_b and shift setup, SS | >= 0 | no endpoint misses | met |
-| Hold, func_a and func_b, FF | >= 0 | -9.2 ps, 114 endpoints | open |
-| Hold, shift, FF / SS | >= 0 | -59.8 / -39.5 ps, 856 endpoints at FF | open |
+| func_a setup, SS, sign-off | >= 0 | -9.3 ps, 2 of 8,117 endpoints (release 1: -64.6 ps, 46) | open |
+| func_b and shift setup, SS | >= 0 | +593.0 / +681.1 ps | met |
+| Hold, func_a and func_b, FF | >= 0 | -10.7 ps, 3 endpoints; SS and TT met | open |
+| Hold, shift, FF / SS / TT | >= 0 | -25.6 ps (130 endpoints) / -2.7 / -13.8 ps (1 endpoint) (release 1: -59.8 ps, 856) | open |
 | Output hold, scan_out[0], shift | >= 0 | no miss | met |
-| Slew, SS | <= 320 ps | 84 pins over, worst 517 ps, on nets of hold delay cells | open |
-| Clock pin slew, TT (sign-off clocks check) | <= 60 ps | no pin over | met |
-| clk_core skew, SS / FF, func_a and func_b (own script, routed, extracted) | <= 80 ps | 71.6 / 69.3 ps | met |
-| clk_core insertion from the pin, SS, func_a / func_b (same) | <= 350 ps | 333.9 / 335.7 ps | met |
-| clk_cfg insertion from the pin, SS, func_a / func_b (same) | <= 420 ps | 332.9 / 334.7 ps | met |
+| Slew, SS | <= 320 ps | 27 pins over, worst 593 ps, on three u_ctx nets that the routed ECO changed (release 1: 84 pins) | open |
+| Clock pin slew, TT (sign-off clocks check) | <= 60 ps | 80.95 ps on 19 pins below one u_ctx clock gate (release 1: met) | open |
+| clk_core skew, SS / FF, func_a and func_b (own script, routed, extracted) | <= 80 ps | 89.2 / 57.5 ps (release 1: 71.6 / 69.3 ps) | open at SS |
+| clk_core insertion from the pin, SS, func_a / func_b (same) | <= 350 ps | 342.1 / 345.2 ps | met |
+| clk_cfg insertion from the pin, SS, func_a / func_b (same) | <= 420 ps | 332.0 / 335.1 ps | met |
 | rtl check | pass | pass, 7 of 7 | met |
-| Crossings | pass | the corrected entry passes 12 of 12 (`--only crossings` on the release database) | met after the run |
-| SLVT share (own script) | <= 25% of cells | 3.39% of 49,866 cells | met |
+| Crossings | pass | pass, 12 of 12 | met |
+| SLVT share (own script) | <= 25% of cells | 3.53% of 55,169 cells | met |
 | Static IR drop per rail (sign-off IR, estimate) | <= 3% | VDD 1.86% (13.0 mV), VSS 2.04% (14.3 mV), worst at the FIFO macro u_ingress0/u_mem_a | met |
-| Power, func_a / func_b (`make power-modes`, TT, estimate) | | 72.5 / 35.4 mW; 68.1 mW func_a workload in sign-off | recorded |
-| Throughput at the full func_a rate | >= 925 samples per kcycle | 925.24 | met |
+| Power, func_a / func_b (`make power-modes`, TT, estimate) | | 74.2 / 36.3 mW; 68.2 mW func_a workload in sign-off | recorded |
+| Throughput at the full func_a rate | >= 925 samples per kcycle | 925.21 | met |
 | Lost samples | 0 | 0 | met |
 | FIFO read to FFT port | <= 16 cycles | 12 to 15 by design, bounded at the ports by the bench | met |
-| Narrowest clk_core pulse, gate level with SDF (own script, estimate) | >= 0.47 ns | low phase 0.4431 ns SS and 0.4572 ns FF at the mux output, 0.4221 / 0.4505 ns at a leaf and 0.3893 / 0.4422 ns at clk_core_out, with no switch; no switch narrows a pulse; high phase at least 0.4840 ns | open |
-| Longest clock switch, gate level (same) | <= 4 cycles of each source | 2.15 old and 4.03 new at SS (two of 51 switches to clk_b over), 2.08 and 3.62 at FF; 0 samples lost; 32 reversals as specified | open at SS |
-| Narrowest clk_core pulse and switch, RTL bench | >= 0.47 ns, <= 4 cycles | 0.4706 ns, 2 and 3.54 cycles | met |
-| Hand-off views read back into a small top (own script) | every pin and arc | pass in func_a, func_b and shift at SS and FF; fails as it should on a LEF without a pin, a LEF over an M7 band and a Liberty without arcs | met |
+| Narrowest clk_core pulse, gate level with SDF (own script, estimate) | >= 0.47 ns | low pulse 0.4428 / 0.4570 ns (SS / FF) at the mux output, 0.4221 / 0.4501 ns at a leaf, 0.3911 / 0.4416 ns at clk_core_out, with no switch; no switch narrows a pulse; three attempts by STA on the release-1 database, best 0.4653 / 0.4512 / 0.4358 ns at SS (`runs/2026-12-23-clock-duty.rst`) | open |
+| Longest clock switch, gate level (same) | <= 4 cycles of each source | 2.16 old and 3.61 new at SS, 2.09 and 3.61 at FF; 0 samples lost; 30 reversals as specified (release 1: 4.03 new at SS) | met |
+| Narrowest clk_core pulse and switch, RTL bench | >= 0.47 ns, <= 4 cycles | 0.4706 ns, 1.96 and 3.57 cycles | met |
+| Hand-off views read back into a small top (own script) | every pin and arc | pass in func_a, func_b and shift at SS and FF; fails as it should on broken views | met |
 | Scan shift through every chain, final netlist (own script) | 8 chains | pass; the cut-chain copy fails on chain 3 | met |
-| Cells | about 50,000 | 42,417 at synthesis, 48,854 placed without fill | recorded |
+| Cells | about 50,000 | 42,442 at synthesis, 55,169 placed without taps and fill | recorded |
 | Outline, die | 1.6:1, at most 29,871 um2 | 218.592 x 136.620 um, 29,864 um2 | met |
 
 The IR, power and gate-level mux figures rest on the fakeram Liberty views, which are typical
@@ -63,20 +62,23 @@ only, and on the assumed macro power, so they are estimates.
 
 ## What is open
 
-- **Setup and slew after the routed ECO.** The ECO repairs hold at FF alone, with HB4xp67 delay
-  cells that the flow's dont-use list bars elsewhere. Their nets reach 517 ps of slew, and the
-  paths through them into the context store miss setup by 64.6 ps. The ECO needs the dont-use list
-  and a slew and setup repair at SS after its hold repair.
-- **Hold below one clock gate.** The registers below `u_ctx/_8298_` are clocked 82 ps after their
-  launch registers. In shift the flow holds scan_en at 1, and OpenSTA then passes no clock through
-  the gates, so the flow's own hold repair never saw them (-13.9 ps in the flow against -59.8 ps in
-  sign-off). The shift sessions must lift that case analysis.
-- **Gate-level mux.** The clk_core low phase is short of 0.47 ns with no switch at all, because the
-  OR3 falls slower than it rises and the tree stretches the high phase further. The limit equals
-  half the clk_a period, so any duty-cycle distortion misses it. No switch narrows a pulse.
-- None of the open items has three recorded attempts yet, so none is a settled miss.
-- `duplicates` still lists the Booth multiplier functions repeated in `bsr_rotator` and
-  `bsr_interp`, and the wire checks repeated in `flow/route.tcl` and `flow/eco_route.tcl`.
+- **Repairs that do not survive the ECO route.** The ECO repaired hold to +4.5 ps (func_a) and
+  +8.0 ps (shift) on the extraction of the routed wires, then routed every net again; the final
+  database reads -10.7 and -25.6 ps, in the flow's own STA as in sign-off. Its slow session read
+  the new buffers' nets without wires, so it missed the 27 slew pins. Next: a second pass after
+  the ECO route, on the extraction of the re-routed database.
+- **One gated leaf of u_ctx**: 80.95 ps of clock-pin slew at TT on 19 pins and the late side of
+  the hold misses. The tree builds a gate's own leaves without the 40 um cluster bound.
+- **clk_core skew at SS, 89.2 ps.** The clock gates that the gate balance hung one level higher
+  (u_est) became the earliest sinks, and the ICGx1 `u_ctx/_8297_` (66 ps at SS) feeds the latest.
+  The release run's clock-report check printed the miss and still passed; it now fails on it.
+- **Setup, 2 endpoints**: the phase accumulator's context select (`u_issue/e_chain` to
+  `u_rotator/act_p`), -9.3 ps.
+- **Clock duty cycle.** The low pulse is short of 0.47 ns with no switch at all. The limit lies
+  0.6 ps under half the clk_a period, so any duty-cycle distortion misses it. Three attempts
+  (NOR3 and inverter for the OR3, BUFx16f tree, stronger port buffers) gained up to 46 ps and
+  still miss; the first of them costs insertion delay and is not in the flow.
+- Every open item is a row of `signoff/pending` with its figure and the attempts so far.
 
 ## Using it
 
@@ -89,11 +91,12 @@ ASAP7 kit under `$FLOW_HOME/platforms/asap7`. Python 3 with NumPy runs the model
 | `make test` | the CI test: sign-off of lock, design, bench, mutants and coverage, the flow through placement with the floorplan check, `signoff run --early` on the placed database, and the four-state check |
 | `make vectors` | regenerates `tests/cases/` from the model |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make final`, `make gds` | the flow stages, each saving a database under `build/bsr/`; `eco` repairs hold on the routed database |
-| `make signoff` | everything from a clean checkout to GDS, then `signoff run --record` and every own check below, each failure listed at the end |
+| `make signoff` | everything from a clean checkout to GDS, then `signoff run --record` and, beside it in three groups, every own check below, each failure listed at the end |
 | `make views`, `make views-check`, `make views-check-broken` | the hand-off views in `build/bsr/views/`, their read-back into a small top, and that check failing on broken views |
 | `make mux-gate`, `make mux-gate-broken` | gate-level clock switching on the routed netlist with SDF at SS and FF, and the same bench failing on a mux that cuts a pulse |
 | `make power-modes` | power estimates for func_a and func_b at TT |
-| `make clock-report` | own skew and insertion report per mode and corner on the routed database |
+| `make clock-report` | own skew and insertion report per mode and corner on the routed database; fails on a missed limit |
+| `make clock-duty` | clk_core high and low pulses at the mux, the register clock pins and clk_core_out by STA at SS and FF, with optional clock-path edits for comparison |
 | `make shift-sim`, `make shift-sim-broken` | own scan shift simulation, and its run on a cut chain, which must fail |
 | `make slvt`, `make density`, `make mux-switch`, `make ir-report` | own checks of the targets that sign-off does not measure |
 
