@@ -8,15 +8,7 @@ set block [ord::get_db_block]
 # signal net is routed again from a new global route, because the
 # incremental global route on the routed database lost the guides of the
 # changed nets (GRT-0304) and then reported congestion.
-set open 0
-foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getITermCount] + [$net getBTermCount] < 2} {
-        continue
-    }
-    if {[$net getWire] eq "NULL"} {
-        incr open
-    }
-}
+set open [llength [unrouted_nets]]
 puts "eco route: $open nets without wires"
 if {$open} {
     foreach net [$block getNets] {
@@ -29,24 +21,8 @@ if {$open} {
     check_antennas -report_file $reports/5_eco_antennas.rpt
 }
 
-set unrouted {}
-foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getITermCount] + [$net getBTermCount] < 2} {
-        continue
-    }
-    if {[$net getWire] eq "NULL"} {
-        lappend unrouted [$net getName]
-    }
-}
-if {[llength $unrouted]} {
-    error "[llength $unrouted] nets are unrouted, first [lrange $unrouted 0 9]"
-}
-set markers 0
-if {$open && [file exists $reports/5_eco_drc.rpt]} {
-    set channel [open $reports/5_eco_drc.rpt r]
-    set markers [regexp -all -line {^violation type} [read $channel]]
-    close $channel
-}
+check_routed
+set markers [expr {$open ? [drc_markers $reports/5_eco_drc.rpt] : 0}]
 puts "eco route: $markers violations"
 
 write_stage 5_eco

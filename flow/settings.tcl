@@ -165,6 +165,40 @@ proc route_globally {congestion_report} {
     global_route -congestion_iterations 50 -congestion_report_file $congestion_report -verbose
 }
 
+# Signal nets with two or more pins and no wire.
+proc unrouted_nets {} {
+    set names {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial] || [$net getITermCount] + [$net getBTermCount] < 2} {
+            continue
+        }
+        if {[$net getWire] eq "NULL"} {
+            lappend names [$net getName]
+        }
+    }
+    return $names
+}
+
+# Stops if a signal net is left without a wire after routing.
+proc check_routed {} {
+    set unrouted [unrouted_nets]
+    if {[llength $unrouted]} {
+        error "[llength $unrouted] nets are unrouted, first [lrange $unrouted 0 9]"
+    }
+}
+
+# Markers in the detailed router's DRC report; a report that the router
+# did not write counts none, as before.
+proc drc_markers {file} {
+    if {![file exists $file]} {
+        return 0
+    }
+    set channel [open $file r]
+    set markers [regexp -all -line {^violation type} [read $channel]]
+    close $channel
+    return $markers
+}
+
 proc write_stage {name} {
     set file $::env(BUILD)/$name.odb
     write_db $file.tmp
