@@ -14,7 +14,14 @@ set_propagated_clock [all_clocks]
 if {$::env(MODE) eq "shift"} {
     time_gated_registers
 }
+# The timer takes the extraction only through a SPEF: on the release-2
+# database the session read +53.9 ps of setup and no slew miss straight after
+# extract_parasitics, and -9.3 ps and 27 slew pins, the sign-off figures,
+# once the SPEF was read back. Every ECO session before had repaired on
+# timing without the routed wires.
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $reports/$::env(TARGET)_extracted.spef
+read_spef $reports/$::env(TARGET)_extracted.spef
 report_mode $::env(TARGET)_before $::env(MODE)
 
 # REPAIR
