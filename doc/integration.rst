@@ -431,16 +431,16 @@ sign-off pending list and changes with the next whole run.
        select, with four buffers on e_chain's fanout.
    * - hold, func_a and func_b
      - -10.7 ps at FF, 3 of 8,075 endpoints
-     - Registers on one leaf of the clock gate ``u_ctx/_8298_``. The routed ECO repaired them,
-       and its full re-route then lengthened that leaf's clock wire.
+     - Registers on one leaf of the clock gate ``u_ctx/_8298_``. The routed ECO repaired on
+       timing without the routed wires, since the timer takes the extraction only through a SPEF.
    * - hold, shift
      - -25.6 ps at FF (130 endpoints), -2.7 ps at SS and -13.8 ps at TT (1 endpoint)
      - clk_cfg registers into the context store's write data, against the macro's 50 ps hold;
-       the ECO's repair did not survive its re-route.
+       the same ECO timing without wires.
    * - slew
      - 27 pins over 320 ps at SS, worst 593 ps
-     - Three u_ctx nets whose loads the ECO's hold buffers joined; its slow session read them
-       without wires.
+     - Three u_ctx nets whose loads the ECO's hold buffers joined; its slow session timed without
+       wires and saw no slew miss.
    * - clock-pin slew
      - 80.95 ps at TT against 60, 19 pins
      - The same gated leaf of ``u_ctx/_8298_``.

@@ -75,7 +75,7 @@ Setup WNS at SS in func_a, hold WNS at FF, from the flow's own reports.
    * - ECO, slow session
      - +53.9
      -
-     - no change; the nets of the new cells had no wires
+     - no change; the session timed without the routed wires (see Causes)
    * - ECO route
      -
      -
@@ -128,24 +128,27 @@ Paths read
 - **Hold, func_a FF** (``timing/func_a/FF/hold.rpt``): ``u_ctx/prof_capture[21]`` to
   ``u_ctx/ce_prior_data[21]``. The capture register hangs on the leaf of the clock gate
   ``u_ctx/_8298_``, with 81 ps of slew and 26.8 ps of wire at its clock pin. The ECO's func_a
-  session had repaired hold to +4.5 ps; the flow's own STA on the final database reads -10.7 ps
-  as sign-off does, so the full re-route after the repair lengthened that clock wire.
+  session reported +4.5 ps after its repair, but on timing without the routed wires (see
+  Causes); the flow's own STA on the final database, with the SPEF read, reads -10.7 ps as
+  sign-off does.
 - **Hold, shift FF** (``timing/shift/FF/hold.rpt``): ``u_cfg/win_wdata[5]`` to the context
-  store's ``wd_in[229]``, against the macro's 50 ps hold. The ECO's shift session had reached
-  +8.0 ps on the extraction before the re-route.
+  store's ``wd_in[229]``, against the macro's 50 ps hold. The ECO's shift session reported
+  +8.0 ps, on the same timing without wires.
 - **Slew**: every pin is on three nets of u_ctx (``u_ctx/place8475``, a BUFx2 with 15 loads,
   one of them the ECO's hold buffer ``u_ctx/hold18263``; ``place9255``; ``place9260``). The ECO's
-  slow session ran before those nets were routed again and read them without wires.
+  slow session timed every net without its wire and saw no slew miss.
 - **Clock-pin slew**: the same leaf of ``u_ctx/_8298_`` (12 sinks). The tree builder makes the
   gate's own leaves without the 40 um cluster bound of the main tree.
 
 Causes and next fixes (not made in this run)
 -------------------------------------------
 
-- The ECO repairs on one extraction and then routes every net again, so the repaired figures do
-  not survive the route, and its slow session sees the new nets without wires. The next fix is a
-  second pass after the ECO route: slow session, then the fast hold sessions, on the extraction
-  of the re-routed database, with an incremental route of the nets they change.
+- **The ECO sessions timed without the routed wires.** They call extract_parasitics, but the
+  timer takes an extraction only through a SPEF. On this run's ``5_eco.odb`` one session read
+  +53.9 ps of setup and no slew miss straight after extract_parasitics, and -9.3 ps with the
+  same 27 slew pins as sign-off (592.6 ps worst) once the SPEF was written and read back. Every
+  routed ECO so far, in release run 1 too, repaired on timing without wires. Commit 0790b98 reads
+  the extraction back as a SPEF in each ECO session.
 - The gated leaves need the cluster bound, or the clock gate must be cloned by its sinks'
   location.
 - The gate balance must compare the routed arrivals of raised gates with the early side of the

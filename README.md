@@ -62,11 +62,11 @@ only, and on the assumed macro power, so they are estimates.
 
 ## What is open
 
-- **Repairs that do not survive the ECO route.** The ECO repaired hold to +4.5 ps (func_a) and
-  +8.0 ps (shift) on the extraction of the routed wires, then routed every net again; the final
-  database reads -10.7 and -25.6 ps, in the flow's own STA as in sign-off. Its slow session read
-  the new buffers' nets without wires, so it missed the 27 slew pins. Next: a second pass after
-  the ECO route, on the extraction of the re-routed database.
+- **The routed ECO repaired on timing without wires.** Its sessions call extract_parasitics,
+  but the timer takes an extraction only through a SPEF: on the release-2 database a session read
+  +53.9 ps of setup and no slew miss after extraction, and -9.3 ps with the 27 slew pins, as
+  sign-off does, once the SPEF was read back. The hold, setup and slew misses left after the ECO
+  follow from that. The fix (commit 0790b98) has not had a whole run yet.
 - **One gated leaf of u_ctx**: 80.95 ps of clock-pin slew at TT on 19 pins and the late side of
   the hold misses. The tree builds a gate's own leaves without the 40 um cluster bound.
 - **clk_core skew at SS, 89.2 ps.** The clock gates that the gate balance hung one level higher
