@@ -139,3 +139,13 @@ this file.
      - 0 (router and ECO router), DRC pass
      - die 218.592 x 136.620, cells 7,393 um^2
      - ``2026-12-23-release-2.rst``
+   * - closure-3
+     - 0790b98 scripts on the 6d876a3 routed database
+     - ECO redone with its extraction read back, GDS, ``signoff run --only`` timing
+     - -13.0
+     - -0.03
+     - met (FF), shift -31.5
+     - 0
+     - 0 (ECO router)
+     - 
+     - ``2026-12-23-closure-3.rst``

@@ -66,7 +66,11 @@ only, and on the assumed macro power, so they are estimates.
   but the timer takes an extraction only through a SPEF: on the release-2 database a session read
   +53.9 ps of setup and no slew miss after extraction, and -9.3 ps with the 27 slew pins, as
   sign-off does, once the SPEF was read back. The hold, setup and slew misses left after the ECO
-  follow from that. The fix (commit 0790b98) has not had a whole run yet.
+  follow from that. With the fix (commit 0790b98), closure run 3 redid only the ECO on the
+  release-2 routed database: functional hold met, worst slew 400 ps (29 pins), shift hold
+  -31.5 ps, setup -13.0 ps, clock-pin slew 86.1 ps (`runs/2026-12-23-closure-3.rst`). The ECO
+  route re-routes every net, clock nets too, which moves the clock arrivals that the repair
+  was made against; it should keep the clock wires. No whole run has these fixes yet.
 - **One gated leaf of u_ctx**: 80.95 ps of clock-pin slew at TT on 19 pins and the late side of
   the hold misses. The tree builds a gate's own leaves without the 40 um cluster bound.
 - **clk_core skew at SS, 89.2 ps.** The clock gates that the gate balance hung one level higher
