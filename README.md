@@ -23,8 +23,9 @@ ran in one go in 3 h 39 min. The verdict is **SIGNOFF FAIL**: 25 checks pass, am
 equivalence, crossings, DRC, LVS, gate simulation, coverage, mutants, power and IR; slack and
 electrical are open with every miss in `signoff/pending`; clocks fails on clock-pin slew at TT,
 which was not on the pending list. The remaining misses are small (setup 2 endpoints, functional
-hold 3, shift hold 130 at FF, slew 27 pins, clock-pin slew 19 pins) and each has two recorded
-attempts, so none is a settled miss. Every figure below comes from that run unless the row says
+hold 3, shift hold 130 at FF, slew 27 pins, clock-pin slew 19 pins). Each has two attempts in
+whole runs and a third in closure run 3, which redid only the ECO; their causes are known and
+their next fixes not yet made, so they stay open. Every figure below comes from that run unless the row says
 otherwise. RTL changes since freeze are listed in doc/spec.rst, RTL freeze.
 
 ## Targets and measured results
