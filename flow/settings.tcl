@@ -112,6 +112,7 @@ proc check_constraints {mode} {
 # -13.9 ps where sign-off read -59.8 ps. In the flow's shift sessions the
 # gates' SE pins are held at 0 instead, so that each gate passes the clock
 # as it does in shift, while the registers' own SE pins stay at 1.
+set test_gate u_clk/u_test_gate.u_cell
 proc time_gated_registers {} {
     set pins {}
     foreach inst [[ord::get_db_block] getInsts] {
@@ -123,6 +124,38 @@ proc time_gated_registers {} {
         error "no clock gates found"
     }
     set_case_analysis 0 $pins
+    # The test clock gate passes scan_clk to the clk_core root with test_mode
+    # on its ENA. Held at 1 by the mode's case analysis, the gate passes no
+    # edge either, and clk_core, generated at the root from scan_clk, then
+    # lost the 42 ps from the scan_clk pin to the root: on closure run 3's
+    # layout the flow read +10.1 ps of hold where sign-off read -31.5 ps,
+    # from u_cfg/win_addr into the context store's addr_in. test_mode stays
+    # held at 1 on every other pin that it reaches.
+    set enable [get_pins $::test_gate/ENA]
+    set chain [list [get_full_name $enable]]
+    set net [get_nets -of_objects $enable]
+    unset_case_analysis [get_ports test_mode]
+    while {1} {
+        set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+        foreach load [get_pins -quiet -of_objects $net -filter "direction==input"] {
+            if {[lsearch -exact $chain [get_full_name $load]] < 0} {
+                set_case_analysis 1 $load
+            }
+        }
+        if {[llength [get_ports -quiet -of_objects $net]]} {
+            break
+        }
+        if {![llength $driver] || ![regexp {^BUF} [get_property [get_cells -of_objects $driver] ref_name]]} {
+            error "shift: test_mode reaches $::test_gate/ENA through [get_full_name $driver], not buffers only"
+        }
+        set input [get_pins [get_full_name [get_cells -of_objects $driver]]/A]
+        lappend chain [get_full_name $input]
+        set net [get_nets -of_objects $input]
+    }
+    set root [get_property [get_pins u_clk/u_core_or.u_cell/Y] arrival_max_rise]
+    if {![string is double -strict $root] || $root < 5.0} {
+        error "shift: clk_core reaches its root at $root ps, without the path from scan_clk"
+    }
     set untimed 0
     foreach pin [all_registers -clock_pins] {
         set arrival [get_property $pin arrival_max_rise]
@@ -130,7 +163,7 @@ proc time_gated_registers {} {
             incr untimed
         }
     }
-    puts "shift: SE held at 0 on [llength $pins] clock gates, $untimed register clock pins untimed"
+    puts "shift: SE held at 0 on [llength $pins] clock gates, clk_core root at [format %.1f $root] ps, $untimed register clock pins untimed"
     if {$untimed} {
         error "shift: $untimed register clock pins get no clock"
     }
