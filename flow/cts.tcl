@@ -34,11 +34,26 @@ set_case_analysis 0 [get_ports scan_en]
 # SLVT CLOCK GATES
 # Synthesis maps the core's clock gates on the first Vt. Every clock cell
 # from the pin to the leaves is SLVT to keep the insertion delay in budget.
+#
+# A gate with eight or more registers drives the root of a tree of its own,
+# and gets the three-times drive before the tree is built, so that the tree
+# builder balances against its real delay. On the release-2 layout the ICGx1
+# u_ctx/_8297_ took 66 ps at SS into its tree's 40 um root net, and its
+# registers were the latest clk_core sinks (342.1 ps, skew 89.2 ps).
 set swapped 0
+set gates_sized 0
 foreach inst [$block getInsts] {
-    if {[regexp {^(ICGx\w+)_ASAP7_75t_(L|R)$} [[$inst getMaster] getName] -> base]} {
-        $inst swapMaster [$db findMaster ${base}_ASAP7_75t_SL]
-        incr swapped
+    if {[regexp {^(ICGx\w+)_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] -> base]} {
+        set output [[$inst findITerm GCLK] getNet]
+        if {![string match u_clk/* [$inst getName]] && [regexp {^ICGx[12]$} $base]
+                && $output ne "NULL" && [$output getITermCount] > 8} {
+            set base ICGx3
+            incr gates_sized
+        }
+        if {[[$inst getMaster] getName] ne "${base}_ASAP7_75t_SL"} {
+            $inst swapMaster [$db findMaster ${base}_ASAP7_75t_SL]
+            incr swapped
+        }
     }
 }
 
@@ -237,6 +252,121 @@ foreach entry $held {
         [format %.1f [ord::dbu_to_microns $best_distance]]]
 }
 
+# WIDE LEAVES
+# Below a clock gate the tree builder builds an H-tree of BUFx12 leaves
+# without the 40 um cluster bound. On the release-2 layout the clock pins of
+# one such leaf of the u_ctx gate _8298_ reached 80.95 ps of slew at TT
+# against 60: its twelve registers lay within 4 um, and its buffer stood at
+# the H-tree's branch point 40 um east of them. A BUFx12 leaf whose
+# registers span more than 30 um (width plus height) is split at the widest
+# gap along its longer side: the far group gets a BUFx12 of its own beside
+# it, fed from the same net, and the leaf's buffer moves to the centre of
+# the near group. Each group is split again while it is still too wide. A
+# leaf's buffer more than 10 um from the centre of its registers is moved to
+# it.
+set leaf_span [ord::microns_to_dbu 30.0]
+set leaf_buffer BUFx12_ASAP7_75t_SL
+set leaf_move [ord::microns_to_dbu 10.0]
+set split {}
+set moved {}
+proc leaf_sinks {net} {
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        # The tree builder's dummy loads stay with the leaf's own buffer.
+        if {[$iterm isOutputSignal] || [string match clkload* [[$iterm getInst] getName]]} {
+            continue
+        }
+        if {[regexp {^(BUF|INV|ICG)} [[[$iterm getInst] getMaster] getName]]} {
+            return {}
+        }
+        lappend sinks $iterm
+    }
+    return $sinks
+}
+proc centre {iterms} {
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $iterms {
+        lassign [lrange [$iterm getAvgXY] 1 2] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+    }
+    return [list [expr {int($sum_x / [llength $iterms])}] [expr {int($sum_y / [llength $iterms])}]]
+}
+set pending {}
+foreach inst [$block getInsts] {
+    if {[string match clkbuf* [$inst getName]] && [[$inst getMaster] getName] eq $leaf_buffer} {
+        set net [[$inst findITerm Y] getNet]
+        if {$net ne "NULL" && [llength [leaf_sinks $net]] > 1} {
+            lappend pending $inst
+        }
+    }
+}
+while {[llength $pending]} {
+    set inst [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set net [[$inst findITerm Y] getNet]
+    set sinks [leaf_sinks $net]
+    set points {}
+    foreach iterm $sinks {
+        lappend points [list $iterm {*}[lrange [$iterm getAvgXY] 1 2]]
+    }
+    set xs [lmap point $points {lindex $point 1}]
+    set ys [lmap point $points {lindex $point 2}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$width + $height <= $leaf_span} {
+        # The H-tree places a leaf's buffer at its branch point, which can
+        # lie far from its registers: the leaf clknet_4_0__leaf_u_ctx/_3968_
+        # of the release-2 layout had its twelve registers within 4 um and
+        # its buffer 40 um east of them. The buffer moves to their centre,
+        # with its dummy load, and the wire moves above it, where it
+        # drives buffer inputs only.
+        lassign [centre $sinks] x y
+        lassign [$inst getLocation] bx by
+        if {abs($bx - $x) + abs($by - $y) > $leaf_move} {
+            $inst setLocation $x $y
+            foreach iterm [$net getITerms] {
+                if {[string match clkload* [[$iterm getInst] getName]]} {
+                    [$iterm getInst] setLocation $x $y
+                }
+            }
+            lappend moved [list [$net getName] [llength $sinks] \
+                [format %.1f [ord::dbu_to_microns [expr {abs($bx - $x) + abs($by - $y)}]]]]
+        }
+        continue
+    }
+    set axis [expr {$width >= $height ? 1 : 2}]
+    set points [lsort -integer -index $axis $points]
+    set cut 1
+    set widest -1
+    for {set i 1} {$i < [llength $points]} {incr i} {
+        set gap [expr {[lindex $points $i $axis] - [lindex $points [expr {$i - 1}] $axis]}]
+        if {$gap > $widest} {
+            set widest $gap
+            set cut $i
+        }
+    }
+    set near [lmap point [lrange $points 0 [expr {$cut - 1}]] {lindex $point 0}]
+    set far [lmap point [lrange $points $cut end] {lindex $point 0}]
+    set index [llength $split]
+    set clone [odb::dbInst_create $block [$db findMaster $leaf_buffer] clkbuf_split_$index]
+    $clone setLocation {*}[centre $far]
+    $clone setPlacementStatus PLACED
+    set clone_net [odb::dbNet_create $block clknet_split_$index]
+    $clone_net setSigType CLOCK
+    [$clone findITerm A] connect [[$inst findITerm A] getNet]
+    [$clone findITerm Y] connect $clone_net
+    foreach iterm $far {
+        $iterm disconnect
+        $iterm connect $clone_net
+    }
+    $inst setLocation {*}[centre $near]
+    lappend split [list [$net getName] [llength $near] [llength $far] \
+        [format %.1f [ord::dbu_to_microns [expr {$width + $height}]]]]
+    lappend pending $inst $clone
+}
+
 # DELAY BUFFER TRIM
 # The tree builder pads every branch to the slowest branch's mean arrival,
 # and a chain of its delay buffers comes out slower than it estimates, so
@@ -393,6 +523,7 @@ for {set round 0} {$round < 20} {incr round} {
             continue
         }
         set late [expr {[tcl::mathop::+ {*}$times] / [llength $times] - $mean}]
+        set earliest [expr {[tcl::mathfunc::min {*}$times] - $mean}]
         if {$late <= $gate_band} {
             continue
         }
@@ -415,7 +546,10 @@ for {set round 0} {$round < 20} {incr round} {
         }
         set step [expr {[get_property [get_pins [$driver getName]/Y] arrival_max_rise] \
             - [get_property [get_pins [$driver getName]/A] arrival_max_rise]}]
-        if {$late - $step < -$gate_band} {
+        # Raised, every register of the gate moves earlier by the step, and
+        # the earliest of them, not only their mean, must stay within the
+        # band.
+        if {$earliest - $step < -$gate_band} {
             continue
         }
         $clock_pin disconnect
@@ -500,6 +634,7 @@ foreach inst [$block getInsts] {
 }
 set report [open $reports/4_cts_tree.txt w]
 puts $report "clock_gates_to_slvt $swapped"
+puts $report "clock_gates_sized_before_tree $gates_sized"
 dict for {master count} $buffers {
     puts $report "buffers $master $count"
 }
@@ -513,5 +648,11 @@ foreach entry $trimmed {
 }
 foreach entry $balanced {
     puts $report "clock_gate [join $entry { }]"
+}
+foreach entry $split {
+    puts $report "leaf_split [join $entry { }]"
+}
+foreach entry $moved {
+    puts $report "leaf_moved [join $entry { }]"
 }
 close $report
