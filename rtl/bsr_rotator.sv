@@ -104,14 +104,11 @@ module bsr_rotator
   logic                      swap_now;
   logic                      fold_now;
   logic                      fold_to_wb;
-  logic                      fold_to_act;
   logic                      agc_now;
   logic                      agc_old;
   logic [GAIN_BITS-1:0]      cur_g;
   logic [PHASE_BITS-1:0]     cur_p;
-  logic [FREQ_BITS-1:0]      cur_fq;
   logic [GAIN_BITS-1:0]      out_g;
-  logic [FREQ_BITS-1:0]      next_fq;
   logic [DELTA_BITS-1:0]     delta;
   logic [GAIN_BITS-1:0]      gain_base;
   logic [GAIN_SUM_BITS-1:0]  gain_sum;
@@ -121,15 +118,30 @@ module bsr_rotator
   assign swap_now = e_tag & e_swap;
   assign fold_now = e_fold & fold_fq_valid[chain];
   assign fold_to_wb = fold_now & sym_swapped[chain];
-  assign fold_to_act = fold_now & ~sym_swapped[chain];
   assign agc_now = agc_started[chain];
   assign agc_old = swap_now | swap_recent[chain];
 
   assign cur_g = swap_now ? shd_g[chain] : act_g[chain];
   assign cur_p = swap_now ? shd_p[chain] : act_p[chain];
-  assign cur_fq = swap_now ? shd_fq[chain] : act_fq[chain];
   assign out_g = swap_now ? act_g[chain] : wb_g[chain];
-  assign next_fq = fold_to_act ? fold_fq[chain] : cur_fq;
+
+  // PHASE AND FREQUENCY PER CHAIN
+  // A chain's registers load only when e_chain names that chain, so each
+  // chain's accumulator adds its own state, selected by the swap and the fold
+  // alone, and e_chain stays out of the add. Through the chain select, e_chain
+  // reached the adder behind four fanout buffers, and act_p missed setup at
+  // the slow corner on the routed layout (run record 2026-12-23-release-2).
+  logic [1:0][PHASE_BITS-1:0] own_p;
+  logic [1:0][FREQ_BITS-1:0]  own_fq;
+  logic [1:0][FREQ_BITS-1:0]  own_next_fq;
+
+  always_comb begin
+    for (int k = 0; k < 2; k++) begin
+      own_p[k] = swap_now ? shd_p[k] : act_p[k];
+      own_fq[k] = swap_now ? shd_fq[k] : act_fq[k];
+      own_next_fq[k] = (e_fold & fold_fq_valid[k] & ~sym_swapped[k]) ? fold_fq[k] : own_fq[k];
+    end
+  end
 
   // GAIN UPDATE
   assign delta = delta_next[chain];
@@ -168,8 +180,8 @@ module bsr_rotator
       for (int k = 0; k < 2; k++) begin
         if (e_valid && chain == k[0]) begin
           act_g[k] <= (agc_now & ~agc_old) ? gain_new : cur_g;
-          act_p[k] <= cur_p + next_fq;
-          act_fq[k] <= next_fq;
+          act_p[k] <= own_p[k] + own_next_fq[k];
+          act_fq[k] <= own_next_fq[k];
           if (swap_now | (agc_now & agc_old)) begin
             wb_g[k] <= (agc_now & agc_old) ? gain_new : out_g;
           end
