@@ -212,3 +212,41 @@ these cases through the RTL of the clock unit. None gave a failing case.
      - The controller's reset sets the register to 1, as it set both stages before, so clk_core
        runs from clk_b after ``rst_n``.
      - Bench run ``resets``; xcheck.
+
+Change review: the rotator's phase accumulators
+-----------------------------------------------
+
+Release run 2 (run record ``2026-12-23-release-2``) missed setup at SS by 9.3 ps on two
+``act_p`` endpoints. Its routed paths start at ``u_issue/e_chain``, which selected the operands of
+the 24-bit phase add through four fanout buffers. Each chain's accumulator now adds its own
+state, chosen by the swap and the fold only (commit 773133e). The cases below were worked through
+the rotator's RTL, and the equivalence run covers the whole module.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 30 24
+
+   * - Id
+     - Case worked through
+     - Result
+     - Test or run
+   * - R-1
+     - Can chain k's register load a sum built from the other chain's state?
+     - No. ``act_p[k]`` and ``act_fq[k]`` load only when ``e_valid`` and ``e_chain == k``, and
+       then the old select by ``e_chain`` and the new one by ``k`` pick the same registers.
+     - yosys ``equiv_simple`` and ``equiv_induct`` on the module before and after: 4,560 of
+       4,560 equivalence cells proved.
+   * - R-2
+     - Fold and swap on the same sample.
+     - The fold condition per chain is ``e_fold``, the chain's ``fold_fq_valid`` and not its
+       ``sym_swapped``, as the selected one was; the swap still picks the shadow state first.
+     - Bench runs ``strobes`` and ``random``; the equivalence run.
+   * - R-3
+     - The angle side pipe.
+     - Unchanged: it still reads the phase selected by ``e_chain`` (``cur_p``), one register
+       stage away from the adder.
+     - Bench runs; the equivalence run.
+   * - R-4
+     - Reset.
+     - The registers and their reset values are unchanged.
+     - Bench run ``resets``; xcheck.

@@ -537,6 +537,14 @@ Changes since freeze:
 - Commit 6d876a3: the rotator and the interpolator share one radix-4 Booth multiply from
   ``bsr_pkg``. Reason: ``duplicates`` listed the two copies. yosys ``equiv_simple`` and
   ``equiv_induct`` proved both modules equal before and after.
+- Commit 773133e: in the rotator, each chain's phase accumulator adds that chain's own phase and
+  frequency, chosen by the swap and the fold only, so ``e_chain`` no longer selects the adder's
+  operands. A chain's registers load only when ``e_chain`` names it, so the result is the same.
+  Reason: the routed report of release run 2, where ``u_issue/e_chain`` reached the adder through
+  four fanout buffers (65 ps) and ``act_p`` missed setup at SS by 9.3 ps (2 endpoints). yosys
+  ``equiv_simple`` and ``equiv_induct`` proved the module equal before and after (4,560 of 4,560
+  equivalence cells); the bench, mutants and coverage passed with it. Reviewed in the design
+  review's change review.
 
 Data runs from west to east:
 

@@ -32,3 +32,10 @@ catch it, and the design was left as it is.
      - It adds CP-buffer reads at offsets that are multiples of 16 outside the window. The window
        starts at u = N, a multiple of 16, so every word used is read again inside the window. The
        extra reads never write.
+
+On the RTL of commit 773133e (the rotator's accumulators), ``signoff run signoff/bsr.toml --only
+lock,design,bench,mutants,coverage`` passed again with the same four survivors. The two rotator
+lines moved: the ``sym_swapped`` mutant is now at line 238 and the ``agc_started[1]`` mutant at
+line 216, since the change added twelve lines above them. The bench figures of that run: 925.21
+samples per kcycle, 0 lost samples, narrowest clk_core pulse 0.4706 ns, switches 1.96 old and
+3.57 new cycles at most.
