@@ -250,3 +250,11 @@ the rotator's RTL, and the equivalence run covers the whole module.
      - Reset.
      - The registers and their reset values are unchanged.
      - Bench run ``resets``; xcheck.
+   * - R-5
+     - The per-chain swap registers (``e_swap_chain``): can chain k's accumulator see a swap
+       that belongs to the other chain, or miss its own?
+     - No. ``e_swap_chain[k]`` and ``e_chain`` load on the same edge from the same slot, so
+       whenever ``e_chain`` is k the register holds ``e_tag & e_swap`` and the other bit is 0;
+       both reset to 0.
+     - yosys ``sat -tempinduct`` on the issue unit (the identity holds in every state reached;
+       the swapped bit order fails); ``equiv_induct`` on the rotator with that input.

@@ -545,6 +545,15 @@ Changes since freeze:
   ``equiv_simple`` and ``equiv_induct`` proved the module equal before and after (4,560 of 4,560
   equivalence cells); the bench, mutants and coverage passed with it. Reviewed in the design
   review's change review.
+- Commit after 773133e (this entry's commit): the swap that selects each chain's accumulator
+  operands comes from a register of that chain's own in the issue unit (``e_swap_chain[k]``,
+  loaded with the next ``e_tag & e_swap`` when the next ``e_chain`` is k). Reason: on the layout
+  of 773133e the shared swap select became the late input (``u_issue/e_tag`` to ``act_p[47]``,
+  -30.2 ps after the tree repair and -75.8 ps at global route, at SS). yosys ``sat -tempinduct``
+  proved in the issue unit that ``e_swap_chain`` always equals ``{2{e_tag & e_swap}} &
+  {e_chain, ~e_chain}`` (and failed on the swapped bit order), and ``equiv_simple`` and
+  ``equiv_induct`` proved the rotator with that input equal to its previous version (4,560 of
+  4,560 equivalence cells). The bench, mutants and coverage passed with it.
 
 Data runs from west to east:
 

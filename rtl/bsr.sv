@@ -197,6 +197,7 @@ module bsr
   logic                      e_chain;
   logic                      e_tag;
   logic                      e_swap;
+  logic [1:0]                e_swap_chain;
   logic                      e_fold;
   logic                      s_valid;
   logic                      s_chain;
@@ -224,6 +225,7 @@ module bsr
     .e_tag        (e_tag),
     .e_swap       (e_swap),
     .e_fold       (e_fold),
+    .e_swap_chain (e_swap_chain),
     .s_valid      (s_valid),
     .s_chain      (s_chain),
     .s_tag        (s_tag),
@@ -258,6 +260,7 @@ module bsr
     .e_tag         (e_tag),
     .e_swap        (e_swap),
     .e_fold        (e_fold),
+    .e_swap_chain  (e_swap_chain),
     .s_valid       (s_valid),
     .s_chain       (s_chain),
     .s_tag         (s_tag),

@@ -23,6 +23,7 @@ module bsr_issue
   output logic                            e_tag,
   output logic                            e_swap,
   output logic                            e_fold,
+  output logic [1:0]                      e_swap_chain,
 
   output logic                            s_valid,
   output logic                            s_chain,
@@ -197,12 +198,17 @@ module bsr_issue
       e_tag <= 1'b0;
       e_swap <= 1'b0;
       e_fold <= 1'b0;
+      e_swap_chain <= 2'b00;
     end else begin
       e_valid <= e_valid_next;
       e_chain <= ~slot[0];
       e_tag <= e_tag_next;
       e_swap <= e_swap_next;
       e_fold <= e_fold_next;
+      // A swap on a tag, one register for each chain (the rotator's phase
+      // accumulators): whenever e_chain is k, e_swap_chain[k] equals
+      // e_tag & e_swap.
+      e_swap_chain <= {2{e_tag_next & e_swap_next}} & {~slot[0], slot[0]};
     end
   end
 

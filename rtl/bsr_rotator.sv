@@ -10,6 +10,7 @@ module bsr_rotator
   input  logic                            e_tag,
   input  logic                            e_swap,
   input  logic                            e_fold,
+  input  logic [1:0]                      e_swap_chain,
 
   input  logic                            s_valid,
   input  logic                            s_chain,
@@ -131,14 +132,18 @@ module bsr_rotator
   // alone, and e_chain stays out of the add. Through the chain select, e_chain
   // reached the adder behind four fanout buffers, and act_p missed setup at
   // the slow corner on the routed layout (run record 2026-12-23-release-2).
+  // The swap comes from a register of the chain's own (e_swap_chain[k], equal
+  // to e_tag & e_swap whenever e_chain is k), since the shared swap_now then
+  // became the late select (e_tag through an inverter, a NAND and three
+  // buffers at placement).
   logic [1:0][PHASE_BITS-1:0] own_p;
   logic [1:0][FREQ_BITS-1:0]  own_fq;
   logic [1:0][FREQ_BITS-1:0]  own_next_fq;
 
   always_comb begin
     for (int k = 0; k < 2; k++) begin
-      own_p[k] = swap_now ? shd_p[k] : act_p[k];
-      own_fq[k] = swap_now ? shd_fq[k] : act_fq[k];
+      own_p[k] = e_swap_chain[k] ? shd_p[k] : act_p[k];
+      own_fq[k] = e_swap_chain[k] ? shd_fq[k] : act_fq[k];
       own_next_fq[k] = (e_fold & fold_fq_valid[k] & ~sym_swapped[k]) ? fold_fq[k] : own_fq[k];
     end
   end
