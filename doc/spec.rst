@@ -545,7 +545,7 @@ Changes since freeze:
   ``equiv_simple`` and ``equiv_induct`` proved the module equal before and after (4,560 of 4,560
   equivalence cells); the bench, mutants and coverage passed with it. Reviewed in the design
   review's change review.
-- Commit after 773133e (this entry's commit): the swap that selects each chain's accumulator
+- Commit ba1274d: the swap that selects each chain's accumulator
   operands comes from a register of that chain's own in the issue unit (``e_swap_chain[k]``,
   loaded with the next ``e_tag & e_swap`` when the next ``e_chain`` is k). Reason: on the layout
   of 773133e the shared swap select became the late input (``u_issue/e_tag`` to ``act_p[47]``,
