@@ -65,9 +65,16 @@ export GRT_SETUP_MARGIN = 10
 # ECO
 # Margins of the repairs on the extracted routed wires, in ps. They cover the
 # full re-route that follows, whose wires differ from those that the repairs
-# read, and the slow session's resizing after the hold repair.
-export ECO_HOLD_MARGIN  = 8
+# read, and the slow session's resizing after the hold repair. In the whole
+# run of commit 773133e the hold sessions ended at +8.0 ps and sign-off read
+# -17.5 ps at FF after the re-route, so the hold margin is 20 ps.
+export ECO_HOLD_MARGIN  = 20
 export ECO_SETUP_MARGIN = 5
+# Longest signal wire, in um, that the slow session leaves unbuffered. In
+# the same run a 168 um net of u_ctx (u_ctx/net8204, a BUFx2 driving six
+# loads along one row) had 263 ps of slew at SS before the re-route and
+# 408 ps after it, against 320; the re-routed wire's layers decide its RC.
+export ECO_MAX_WIRE_UM  = 100
 
 # CLOCK TREE
 # Every clock cell from the pin to the leaves is SLVT, with a BUFx12 trunk.

@@ -38,7 +38,7 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] $status]
 }
 if {$::env(CORNER) eq "SS"} {
-    repair_design -slew_margin 10 -cap_margin 10
+    repair_design -slew_margin 10 -cap_margin 10 -max_wire_length $::env(ECO_MAX_WIRE_UM)
     repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffer_removal -repair_tns 100 -max_passes 50
     detailed_placement -max_displacement {3000 600}
 } else {
