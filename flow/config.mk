@@ -67,8 +67,10 @@ export GRT_SETUP_MARGIN = 10
 # full re-route that follows, whose wires differ from those that the repairs
 # read, and the slow session's resizing after the hold repair. In the whole
 # run of commit 773133e the hold sessions ended at +8.0 ps and sign-off read
-# -17.5 ps at FF after the re-route, so the hold margin is 20 ps.
-export ECO_HOLD_MARGIN  = 20
+# -17.5 ps at FF after the re-route. A margin of 20 ps found 4,814 shift
+# endpoints to repair on that run's successor and stopped at the buffer
+# limit (RSZ-0060), so the margin stays at 8 ps.
+export ECO_HOLD_MARGIN  = 8
 export ECO_SETUP_MARGIN = 5
 # Longest signal wire, in um, that the slow session leaves unbuffered. In
 # the same run a 168 um net of u_ctx (u_ctx/net8204, a BUFx2 driving six
