@@ -97,10 +97,10 @@ the west side.
 
 The block's own targets, from the pin to the registers at SS, are a clk_core skew of at most
 80 ps, a clk_core insertion of at most 350 ps and a clk_cfg insertion of at most 420 ps, in both
-functional modes. On the routed database of release run 2 (commit 6d876a3), with extracted
-parasitics, the clock report reads a clk_core skew of 89.2 ps at SS, over the target, and
-57.5 ps at FF, a clk_core insertion of 342.1 ps (func_a) and 345.2 ps (func_b) and a clk_cfg
-insertion of 332.0 and 335.1 ps at SS. The skew miss is an open item below.
+functional modes. On the routed database of closure run 4b (commit ba1274d), with extracted
+parasitics, the clock report reads a clk_core skew of 41.7 ps at SS and 41.5 ps at FF, a clk_core
+insertion of 319.5 ps (func_a) and 322.2 ps (func_b) and a clk_cfg insertion of 327.5 and
+330.2 ps at SS, all within the targets.
 
 The mux takes its selection from ``clk_sel`` and reports the settled selection on
 ``clk_sel_ack``, both asynchronous. The interface specification, section Clock switching, binds
@@ -116,8 +116,8 @@ the power controller, and its rules are repeated here because the top level impl
 A switch completes within four cycles of the old source and four cycles of the new one, counted
 from the request register, with no clk_core pulse narrower than 0.47 ns. The RTL simulation of 50
 switches each way gives 1.96 cycles of the old source, 3.57 of the new one and a narrowest pulse
-of 0.4706 ns. At gate level on the routed netlist of release run 2 the longest switch is 2.16 old
-and 3.61 new cycles at SS, and the low pulse is short of 0.47 ns without any switch, as the open
+of 0.4706 ns. At gate level on the routed netlist of closure run 4b the longest switch is 2.17
+old and 3.63 new cycles at SS, and the low pulse is short of 0.47 ns without any switch, as the open
 items say. The top level should allow for that duty-cycle distortion in its own pulse-width
 checks of clk_core_out.
 
@@ -328,7 +328,7 @@ between the two levels. The block's figures rest on these assumptions:
   final netlist's activity;
 - the SRAM views are typical only, so every power and IR figure is an estimate.
 
-The figures below come from the final database of release run 2 (commit 6d876a3): the sign-off
+The figures below come from the final database of closure run 4b (commit ba1274d): the sign-off
 power and IR checks for the workload and the drop, and ``make power-modes`` for both modes. All of
 them are estimates at the typical corner.
 
@@ -339,26 +339,26 @@ them are estimates at the typical corner.
      - func_a
      - func_b
    * - power, workload activity (sign-off power check)
-     - 68.2 mW, of which 52.7 mW in the macros
+     - 68.1 mW, of which 52.7 mW in the macros
      - not run
    * - power, activity propagated from the inputs (``make power-modes``)
-     - 74.2 mW, of which 52.7 mW in the macros
-     - 36.3 mW, of which 25.9 mW in the macros
+     - 69.0 mW, of which 52.7 mW in the macros
+     - 33.8 mW, of which 25.9 mW in the macros
    * - static IR drop, VDD
      - 1.86% (13.0 mV)
      - not run
    * - static IR drop, VSS
-     - 2.04% (14.3 mV)
+     - 2.05% (14.3 mV)
      - not run
    * - left for the top level's grid, worst rail
      - 0.95% (6.7 mV)
      - 
 
-Release run 1 (commit 53d2c04) gave 68.1 mW. Both rails drop most at
+Release run 2 (commit 6d876a3) gave 68.2, 74.2 and 36.3 mW. Both rails drop most at
 the north-west FIFO macro of chain 0. In func_b the macro assumption is scaled to 491.52 MHz, and
 the block draws about half the current of func_a, so its drop is about half as large. The
-propagated activity reads 9% above the workload's in func_a, which is the margin to allow on
-the func_b figure.
+propagated activity reads 1.3% above the workload's in func_a (9% in release run 2), which is
+the margin to allow on the func_b figure.
 
 The block's drop is checked against the whole 3%. The top level may therefore add at most
 6.7 mV on VSS and 8.0 mV on VDD from its supply to the block's M9 pins at the func_a current.
@@ -412,11 +412,12 @@ inside the models comes from typical-only views with a 10% derate.
 Open items
 ----------
 
-These are the items that stand open after release run 2, ``make signoff`` from a clean checkout
-of commit 6d876a3 (run record Release run 2). The run ended SIGNOFF FAIL with 25 checks passed,
-among them rtl, equivalence, crossings, DRC, LVS, gate simulation, power and IR; slack and
-electrical are open and clocks failed on clock-pin slew. Each item below is a row of the
-sign-off pending list and changes with the next whole run.
+These are the items that stand open after closure run 4b, ``make signoff`` from a clean
+checkout of commit ba1274d (run record Closure run 4). The run ended SIGNOFF FAIL with 25 checks
+passed, among them rtl, equivalence, crossings, DRC, LVS, gate simulation, power and IR; slack
+and electrical are open. Clocks failed only on a pending row that no longer matched a miss:
+clock-pin slew is met. Each item below is a row of the sign-off pending list and changes with
+the next whole run.
 
 .. list-table::
    :header-rows: 1
@@ -426,30 +427,21 @@ sign-off pending list and changes with the next whole run.
      - Figure
      - Cause
    * - setup, func_a
-     - -9.3 ps at SS, 2 of 8,117 endpoints
-     - ``u_issue/e_chain`` to ``u_rotator/act_p``: the phase accumulator through its context
-       select, with four buffers on e_chain's fanout.
+     - -5.95 ps at SS, 2 of 8,118 endpoints
+     - ``u_issue/e_swap_chain[1]`` to ``u_rotator/act_p``: a late-clocked swap register and the
+       24-bit phase add.
    * - hold, func_a and func_b
-     - -10.7 ps at FF, 3 of 8,075 endpoints
-     - Registers on one leaf of the clock gate ``u_ctx/_8298_``. The routed ECO repaired on
-       timing without the routed wires, since the timer takes the extraction only through a SPEF.
+     - -3.4 ps at FF, 9 of 8,076 endpoints
+     - u_ctx registers into the profile store's write data (50 ps macro hold); the ECO's full
+       re-route moves these paths by up to 12 ps after their repair.
    * - hold, shift
-     - -25.6 ps at FF (130 endpoints), -2.7 ps at SS and -13.8 ps at TT (1 endpoint)
-     - clk_cfg registers into the context store's write data, against the macro's 50 ps hold;
-       the same ECO timing without wires.
+     - -3.8 ps at FF, 12 of 14,746 endpoints; SS and TT met
+     - The same paths.
    * - slew
-     - 27 pins over 320 ps at SS, worst 593 ps
-     - Three u_ctx nets whose loads the ECO's hold buffers joined; its slow session timed without
-       wires and saw no slew miss.
-   * - clock-pin slew
-     - 80.95 ps at TT against 60, 19 pins
-     - The same gated leaf of ``u_ctx/_8298_``.
-   * - clk_core skew
-     - 89.2 ps at SS against 80 (57.5 ps at FF)
-     - Clock gates hung one level higher in the tree (u_est) clock the earliest registers, and
-       an ICGx1 of u_ctx with 66 ps at SS the latest.
+     - 11 pins over 320 ps at SS, worst 332.5 ps
+     - Two long u_ctx nets (87 and 99 um) that the ECO's full re-route laid out anew.
    * - gate-level clk_core pulse
-     - low pulse 0.4428 ns at SS and 0.4570 ns at FF at the mux output, 0.3911 and 0.4416 ns at
+     - low pulse 0.4426 ns at SS and 0.4571 ns at FF at the mux output, 0.3923 and 0.4389 ns at
        clk_core_out, without a switch
      - Duty-cycle distortion of the OR3, the tree and clk_core_out's delay buffers against a
        limit 0.6 ps under half the clk_a period. No switch narrows a pulse. Three attempts are

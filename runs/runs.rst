@@ -149,3 +149,23 @@ this file.
      - 0 (ECO router)
      - 
      - ``2026-12-23-closure-3.rst``
+   * - closure-4a
+     - 773133e
+     - ``make signoff`` from a clean checkout in one go (3 h 30 min)
+     - -81.8
+     - -1.69
+     - -17.5 (FF), shift -17.5
+     - 0
+     - 0 (router and ECO router), DRC pass
+     - die 218.592 x 136.620
+     - ``2026-12-23-closure-4.rst``
+   * - closure-4b
+     - ba1274d
+     - ``make signoff`` from a clean checkout in one go (3 h 33 min), beside closure-4a
+     - -5.95
+     - -0.008
+     - -3.4 (FF), shift -3.8
+     - 0
+     - 0 (router and ECO router), DRC pass
+     - die 218.592 x 136.620, cells 7,311 um^2
+     - ``2026-12-23-closure-4.rst``
