@@ -148,3 +148,26 @@ Run 4a's slew misses showed how the re-route acts. The 168 um net ``u_ctx/net820
 driving six loads along one row) had 263 ps of slew at SS in the slow ECO session, before the
 re-route, and 408 ps at sign-off. Commit 0b026c6 buffers signal wires over 100 um in the slow ECO
 session.
+
+Closure run 5: the ECO with long wires buffered (ECO only)
+---------------------------------------------------------
+
+The ECO stage of commit 1303fe1 was run by hand on run 4b's routed database (``5_route.odb`` of
+ba1274d), 12:04 to 13:26 UTC at 8 threads. Its slow session buffers signal wires over 100 um
+(commit 0b026c6). The hold margin stayed at 8 ps. Then ``signoff run signoff/bsr.toml --only
+slack,electrical,clocks,parasitics`` ran in that clone, with the pending list of before d415842.
+This is not a whole run, and run 4b stays the figure of record.
+
+- The slow session added 236 buffers. The ECO route ended with 0 violations.
+- **Slew:** 1 pin over, 321.9 ps at SS (``u_ctx/_6776_/B``), against 11 pins at 332.5 ps in
+  run 4b.
+- **Hold at FF:** -3.6 ps on 5 endpoints in each mode, all ``u_ctx/port_prof_data`` into
+  ``wd_in`` of ``g_prof[0]``, against -3.4 / -3.8 ps on 9 / 12 endpoints.
+- **Setup at SS:** -23.9 ps on 6 endpoints, ``u_issue/e_fold`` to ``act_p[46]``, against
+  -5.95 ps on 2. The new buffers and the re-route moved the fold select's path. The slow session
+  had repaired setup on the wires before the re-route.
+- **Clock-pin slew:** met. The clocks check failed only on the stale pending row.
+
+The long-wire buffering nearly closes slew. Setup then depends on the same re-route noise as
+hold. Both need an ECO route that keeps the repaired wires, and this router does not give one
+yet (the two trials above).

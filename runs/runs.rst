@@ -169,3 +169,13 @@ this file.
      - 0 (router and ECO router), DRC pass
      - die 218.592 x 136.620, cells 7,311 um^2
      - ``2026-12-23-closure-4.rst``
+   * - closure-5
+     - 1303fe1 scripts on the ba1274d routed database
+     - ECO with wires over 100 um buffered, GDS, ``signoff run --only`` timing
+     - -23.9
+     - -0.08
+     - -3.6 (FF), shift -3.6
+     - 0
+     - 0 (ECO router)
+     - 
+     - ``2026-12-23-closure-4.rst``

@@ -84,6 +84,11 @@ only, and on the assumed macro power, so they are estimates.
 - **Slew, 11 pins up to 332.5 ps**, on two long u_ctx nets (87 and 99 um) that the ECO's full
   re-route laid out anew. Commit 0b026c6 buffers signal wires over 100 um in the slow ECO session.
   No whole run has that change yet.
+  - Closure run 5 redid only the ECO with it, on run 4b's routed database. Slew fell to 1 pin
+    at 321.9 ps and hold to -3.6 ps on 5 endpoints.
+  - Setup moved to -23.9 ps on 6 endpoints (`e_fold` to `act_p`) after the re-route.
+  - That run is not a whole run, so run 4b stays the figure of record (record
+    `runs/2026-12-23-closure-4.rst`).
 - **Clock duty cycle.** The low pulse is short of 0.47 ns with no switch at all. The limit lies
   0.6 ps under half the clk_a period, so any duty-cycle distortion misses it. Three attempts
   (NOR3 and inverter for the OR3, BUFx16f tree, stronger port buffers) gained up to 46 ps and
