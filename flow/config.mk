@@ -69,9 +69,11 @@ export GRT_SETUP_MARGIN = 10
 # run of commit 773133e the hold sessions ended at +8.0 ps and sign-off read
 # -17.5 ps at FF after the re-route. A margin of 20 ps found 4,814 shift
 # endpoints to repair on that run's successor and stopped at the buffer
-# limit (RSZ-0060), so the margin stays at 8 ps.
+# limit (RSZ-0060), so the margin stays at 8 ps. The setup margin is 15 ps:
+# in closure run 4b the slow session read +5.4 ps, above its margin of 5 ps,
+# so it repaired nothing, and sign-off read -5.95 ps after the re-route.
 export ECO_HOLD_MARGIN  = 8
-export ECO_SETUP_MARGIN = 5
+export ECO_SETUP_MARGIN = 15
 # Longest signal wire, in um, that the slow session leaves unbuffered. In
 # the same run a 168 um net of u_ctx (u_ctx/net8204, a BUFx2 driving six
 # loads along one row) had 263 ps of slew at SS before the re-route and
