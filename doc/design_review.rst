@@ -258,13 +258,3 @@ the rotator's RTL, and the equivalence run covers the whole module.
        both reset to 0.
      - yosys ``sat -tempinduct`` on the issue unit (the identity holds in every state reached;
        the swapped bit order fails); ``equiv_induct`` on the rotator with that input.
-   * - R-6
-     - The four sums ahead of the selects: does each select pick the sum that the old add
-       formed, in every combination of swap and fold?
-     - Yes. With the swap the old add formed the shadow phase plus the folded or the shadow
-       frequency, and without it the active phase plus the folded or the active frequency; the
-       four sums are exactly those, and the fold condition per chain is unchanged. ``act_fq``
-       still loads the selected frequency.
-     - yosys ``equiv_simple`` and ``equiv_induct`` on the module before and after (4,560 of
-       4,560 cells); the same run fails on a copy with one sum swapped. Bench runs ``strobes``
-       and ``random``.

@@ -554,16 +554,6 @@ Changes since freeze:
   {e_chain, ~e_chain}`` (and failed on the swapped bit order), and ``equiv_simple`` and
   ``equiv_induct`` proved the rotator with that input equal to its previous version (4,560 of
   4,560 equivalence cells). The bench, mutants and coverage passed with it.
-- The change after commit 822369e: each chain's phase accumulator forms four sums ahead of the
-  swap and the fold (the active or the shadow phase, plus its own or the folded frequency), and
-  the swap and the fold select among them, so neither select reaches the 24-bit add. Reason: the
-  routed report of closure run 4b, where ``e_swap_chain[1]`` reached ``act_p[46]`` and
-  ``act_p[47]`` through about 520 ps of adder and missed setup at SS by 5.95 ps, and closure run
-  5, where ``u_issue/e_fold`` took the same path (-23.9 ps). yosys ``equiv_simple`` and
-  ``equiv_induct`` proved the rotator equal to its previous version (4,560 of 4,560 equivalence
-  cells, with the internal wires ``own_fq`` and ``own_next_fq`` left out of the name matching),
-  and failed on a copy whose shadow sum with the fold was swapped for the active one (48 ``act_p``
-  cells unproven).
 
 Data runs from west to east:
 

@@ -136,37 +136,15 @@ module bsr_rotator
   // to e_tag & e_swap whenever e_chain is k), since the shared swap_now then
   // became the late select (e_tag through an inverter, a NAND and three
   // buffers at placement).
-  //
-  // The swap and the fold select among four sums that are formed ahead of
-  // them (the active or the shadow phase plus its own or the folded
-  // frequency), so that neither select reaches the 24-bit add. With the
-  // selects in front of the add, the swap and fold registers reached act_p
-  // through about 520 ps of adder at the slow corner and missed setup by
-  // 5.95 ps on the routed layout (run record 2026-12-23-closure-4).
+  logic [1:0][PHASE_BITS-1:0] own_p;
   logic [1:0][FREQ_BITS-1:0]  own_fq;
   logic [1:0][FREQ_BITS-1:0]  own_next_fq;
-  logic [1:0]                 fold_chain;
-  logic [1:0][PHASE_BITS-1:0] sum_act;        // act_p + act_fq
-  logic [1:0][PHASE_BITS-1:0] sum_act_fold;   // act_p + fold_fq
-  logic [1:0][PHASE_BITS-1:0] sum_shd;        // shd_p + shd_fq
-  logic [1:0][PHASE_BITS-1:0] sum_shd_fold;   // shd_p + fold_fq
-  logic [1:0][PHASE_BITS-1:0] next_p;
 
   always_comb begin
     for (int k = 0; k < 2; k++) begin
+      own_p[k] = e_swap_chain[k] ? shd_p[k] : act_p[k];
       own_fq[k] = e_swap_chain[k] ? shd_fq[k] : act_fq[k];
-      fold_chain[k] = e_fold & fold_fq_valid[k] & ~sym_swapped[k];
-      own_next_fq[k] = fold_chain[k] ? fold_fq[k] : own_fq[k];
-      sum_act[k] = act_p[k] + act_fq[k];
-      sum_act_fold[k] = act_p[k] + fold_fq[k];
-      sum_shd[k] = shd_p[k] + shd_fq[k];
-      sum_shd_fold[k] = shd_p[k] + fold_fq[k];
-      // equal to (e_swap_chain[k] ? shd_p[k] : act_p[k]) + own_next_fq[k]
-      if (e_swap_chain[k]) begin
-        next_p[k] = fold_chain[k] ? sum_shd_fold[k] : sum_shd[k];
-      end else begin
-        next_p[k] = fold_chain[k] ? sum_act_fold[k] : sum_act[k];
-      end
+      own_next_fq[k] = (e_fold & fold_fq_valid[k] & ~sym_swapped[k]) ? fold_fq[k] : own_fq[k];
     end
   end
 
@@ -207,7 +185,7 @@ module bsr_rotator
       for (int k = 0; k < 2; k++) begin
         if (e_valid && chain == k[0]) begin
           act_g[k] <= (agc_now & ~agc_old) ? gain_new : cur_g;
-          act_p[k] <= next_p[k];
+          act_p[k] <= own_p[k] + own_next_fq[k];
           act_fq[k] <= own_next_fq[k];
           if (swap_now | (agc_now & agc_old)) begin
             wb_g[k] <= (agc_now & agc_old) ? gain_new : out_g;
