@@ -73,6 +73,13 @@ export GRT_SETUP_MARGIN = 10
 # in closure run 4b the slow session read +5.4 ps, above its margin of 5 ps,
 # so it repaired nothing, and sign-off read -5.95 ps after the re-route.
 export ECO_HOLD_MARGIN  = 8
+# Hold uncertainty, in ps, at the SRAM clock pins in the fast sessions: the
+# sign-off 8 ps plus 10 ps, since the re-route moved the paths into the
+# SRAM data pins by up to 11.6 ps (closure run 4b: +8.0 ps in the session,
+# -3.6 ps at sign-off). After the tree repair of commit 55b0fb8, at the
+# fast corner, the profile store's wd_in[0] read
+# +5.41 ps with the clock's 8 ps and -4.59 ps with 18 ps at that pin.
+export ECO_MACRO_HOLD_UNCERTAINTY = 18
 export ECO_SETUP_MARGIN = 15
 # Longest signal wire, in um, that the slow session leaves unbuffered. In
 # the same run a 168 um net of u_ctx (u_ctx/net8204, a BUFx2 driving six

@@ -47,6 +47,22 @@ if {$::env(CORNER) eq "SS"} {
             $inst setPlacementStatus LOCKED
         }
     }
+    # The SRAM inputs get a larger margin than the rest: in closure runs 4b
+    # and 5 every FF hold miss after the re-route but one was
+    # u_ctx/port_prof_data into wd_in of a profile store, which the session
+    # had left at +8.0 ps and sign-off read at -3.4 and -3.6 ps. A pin's
+    # uncertainty replaces its clock's, so the value is the sign-off hold
+    # uncertainty plus the extra margin.
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            foreach pin {clk rclk wclk} {
+                set clock_pin [get_pins -quiet [$inst getName]/$pin]
+                if {[llength $clock_pin]} {
+                    set_clock_uncertainty -hold $::env(ECO_MACRO_HOLD_UNCERTAINTY) $clock_pin
+                }
+            }
+        }
+    }
     repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 5
     detailed_placement
 }
