@@ -1,4 +1,5 @@
 include flow/config.mk
+include flow/eco.mk
 
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
@@ -95,7 +96,7 @@ $(BUILD)/5_route.sum: $(BUILD)/5_grt.odb FORCE
 	$(call stamp,$< $(STAGE_SCRIPTS) flow/route.tcl,$(ROUTE_SETTINGS))
 
 $(BUILD)/5_eco.sum: $(BUILD)/5_route.odb FORCE
-	$(call stamp,$< $(STAGE_SCRIPTS) flow/eco.tcl flow/eco_route.tcl $(CONSTRAINTS),$(ROUTE_SETTINGS) $(ECO_HOLD_MARGIN) $(ECO_MACRO_HOLD_UNCERTAINTY) $(ECO_SETUP_MARGIN) $(ECO_MAX_WIRE_UM))
+	$(call stamp,$< $(STAGE_SCRIPTS) flow/eco.tcl flow/eco_route.tcl flow/eco.mk $(CONSTRAINTS),$(ROUTE_SETTINGS) $(ECO_HOLD_MARGIN) $(ECO_MACRO_HOLD_UNCERTAINTY) $(ECO_SETUP_MARGIN) $(ECO_SLEW_MARGIN) $(ECO_MAX_WIRE_UM))
 
 $(BUILD)/6_final.sum: $(BUILD)/5_eco.odb FORCE
 	$(call stamp,$< $(STAGE_SCRIPTS) flow/final.tcl,$(FINAL_SETTINGS))

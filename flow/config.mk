@@ -63,29 +63,8 @@ export CLOCK_LAYERS    = M4-M7
 export GRT_SETUP_MARGIN = 10
 
 # ECO
-# Margins of the repairs on the extracted routed wires, in ps. They cover the
-# full re-route that follows, whose wires differ from those that the repairs
-# read, and the slow session's resizing after the hold repair. In the whole
-# run of commit 773133e the hold sessions ended at +8.0 ps and sign-off read
-# -17.5 ps at FF after the re-route. A margin of 20 ps found 4,814 shift
-# endpoints to repair on that run's successor and stopped at the buffer
-# limit (RSZ-0060), so the margin stays at 8 ps. The setup margin is 15 ps:
-# in closure run 4b the slow session read +5.4 ps, above its margin of 5 ps,
-# so it repaired nothing, and sign-off read -5.95 ps after the re-route.
-export ECO_HOLD_MARGIN  = 8
-# Hold uncertainty, in ps, at the SRAM clock pins in the fast sessions: the
-# sign-off 8 ps plus 10 ps, since the re-route moved the paths into the
-# SRAM data pins by up to 11.6 ps (closure run 4b: +8.0 ps in the session,
-# -3.6 ps at sign-off). After the tree repair of commit 55b0fb8, at the
-# fast corner, the profile store's wd_in[0] read
-# +5.41 ps with the clock's 8 ps and -4.59 ps with 18 ps at that pin.
-export ECO_MACRO_HOLD_UNCERTAINTY = 18
-export ECO_SETUP_MARGIN = 15
-# Longest signal wire, in um, that the slow session leaves unbuffered. In
-# the same run a 168 um net of u_ctx (u_ctx/net8204, a BUFx2 driving six
-# loads along one row) had 263 ps of slew at SS before the re-route and
-# 408 ps after it, against 320; the re-routed wire's layers decide its RC.
-export ECO_MAX_WIRE_UM  = 100
+# The ECO stage's margins are in flow/eco.mk, so that a change to them reruns
+# the ECO stage and not the stages before it.
 
 # CLOCK TREE
 # Every clock cell from the pin to the leaves is SLVT, with a BUFx12 trunk.

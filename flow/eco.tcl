@@ -38,8 +38,14 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] $status]
 }
 if {$::env(CORNER) eq "SS"} {
-    repair_design -slew_margin 10 -cap_margin 10 -max_wire_length $::env(ECO_MAX_WIRE_UM)
-    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffer_removal -repair_tns 100 -max_passes 50
+    repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin 10 -max_wire_length $::env(ECO_MAX_WIRE_UM)
+    # No pin swaps: in closure run 7 this session's seven pin swaps and one
+    # resize took u_rotator/act_p[46] from +5.5 to +20.2 ps on its reading,
+    # and sign-off read -0.22 ps, the routed figure less the 5 to 7 ps that
+    # the re-route moved its neighbours. After a swap the extracted wires
+    # no longer end at the pins that the nets reach, so the session cannot
+    # time a swapped path on routed wires.
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffer_removal -skip_pin_swap -repair_tns 100 -max_passes 50
     detailed_placement -max_displacement {3000 600}
 } else {
     foreach inst [$block getInsts] {
