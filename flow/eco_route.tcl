@@ -1,6 +1,8 @@
 source flow/settings.tcl
 
-read_db $build/5_eco_slow.odb
+# From the last repair session of a pass (SOURCE) to the routed database of
+# that pass (TARGET).
+read_db $build/$::env(SOURCE).odb
 set_parasitic_layers
 set block [ord::get_db_block]
 
@@ -21,7 +23,7 @@ set block [ord::get_db_block]
 set open [llength [unrouted_nets]]
 puts "eco route: $open nets without wires"
 if {$open} {
-    route_globally $reports/5_eco_congestion.rpt
+    route_globally $reports/$::env(TARGET)_congestion.rpt
     set kept 0
     set unguided {}
     foreach net [$block getNets] {
@@ -40,12 +42,12 @@ if {$open} {
         error "[llength $unguided] nets have no guides, first [lrange $unguided 0 9]"
     }
     puts "eco route: $kept nets routed again along the guides of the main global route"
-    detailed_route -output_drc $reports/5_eco_drc.rpt -drc_report_iter_step 10 -verbose 1
-    check_antennas -report_file $reports/5_eco_antennas.rpt
+    detailed_route -output_drc $reports/$::env(TARGET)_drc.rpt -drc_report_iter_step 10 -verbose 1
+    check_antennas -report_file $reports/$::env(TARGET)_antennas.rpt
 }
 
 check_routed
-set markers [expr {$open ? [drc_markers $reports/5_eco_drc.rpt] : 0}]
+set markers [expr {$open ? [drc_markers $reports/$::env(TARGET)_drc.rpt] : 0}]
 puts "eco route: $markers violations"
 
-write_stage 5_eco
+write_stage $::env(TARGET)
