@@ -31,7 +31,7 @@ report_mode $::env(TARGET)_before $::env(MODE)
 # -64.6 ps at sign-off. That session keeps every buffer, so that no hold
 # buffer is removed again. Cells already placed are locked during the hold
 # repair, so that only new cells move in legalization; the slow session
-# resizes cells in place, so those are legalized with their neighbours.
+# resizes cells in place; only the new and resized cells are legalized.
 set before [dict create]
 foreach inst [$block getInsts] {
     set status [$inst getPlacementStatus]
@@ -46,6 +46,17 @@ if {$::env(CORNER) eq "SS"} {
     # no longer end at the pins that the nets reach, so the session cannot
     # time a swapped path on routed wires.
     repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffer_removal -skip_pin_swap -repair_tns 100 -max_passes 50
+    # Only new and resized cells move in legalization. When every cell could
+    # move, the second pass of the ECO-only trial of 66f2e24 moved the hold
+    # buffer u_ctx/hold10622 one row after the hold sessions, and sign-off
+    # read -0.23 ps of hold on its path into the profile store g_prof[1].
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
+                && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+            $inst setPlacementStatus LOCKED
+        }
+    }
     detailed_placement -max_displacement {3000 600}
 } else {
     foreach inst [$block getInsts] {
