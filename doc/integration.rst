@@ -97,10 +97,10 @@ the west side.
 
 The block's own targets, from the pin to the registers at SS, are a clk_core skew of at most
 80 ps, a clk_core insertion of at most 350 ps and a clk_cfg insertion of at most 420 ps, in both
-functional modes. On the routed database of closure run 4b (commit ba1274d), with extracted
-parasitics, the clock report reads a clk_core skew of 41.7 ps at SS and 41.5 ps at FF, a clk_core
-insertion of 319.5 ps (func_a) and 322.2 ps (func_b) and a clk_cfg insertion of 327.5 and
-330.2 ps at SS, all within the targets.
+functional modes. On the final database of closure run 8 (commit 66f2e24), with extracted
+parasitics, the clock report reads a clk_core skew of 65.8 ps at SS and 63.9 ps at FF, a clk_core
+insertion of 344.7 ps (func_a) and 347.1 ps (func_b) and a clk_cfg insertion of 327.5 and
+329.8 ps at SS, all within the targets; the clk_core insertion leaves 2.9 ps in func_b.
 
 The mux takes its selection from ``clk_sel`` and reports the settled selection on
 ``clk_sel_ack``, both asynchronous. The interface specification, section Clock switching, binds
@@ -116,8 +116,8 @@ the power controller, and its rules are repeated here because the top level impl
 A switch completes within four cycles of the old source and four cycles of the new one, counted
 from the request register, with no clk_core pulse narrower than 0.47 ns. The RTL simulation of 50
 switches each way gives 1.96 cycles of the old source, 3.57 of the new one and a narrowest pulse
-of 0.4706 ns. At gate level on the routed netlist of closure run 4b the longest switch is 2.17
-old and 3.63 new cycles at SS, and the low pulse is short of 0.47 ns without any switch, as the open
+of 0.4706 ns. At gate level on the routed netlist of closure run 8 the longest switch is 2.10
+old and 3.65 new cycles at SS, and the low pulse is short of 0.47 ns without any switch, as the open
 items say. The top level should allow for that duty-cycle distortion in its own pulse-width
 checks of clk_core_out.
 
@@ -328,7 +328,7 @@ between the two levels. The block's figures rest on these assumptions:
   final netlist's activity;
 - the SRAM views are typical only, so every power and IR figure is an estimate.
 
-The figures below come from the final database of closure run 4b (commit ba1274d): the sign-off
+The figures below come from the final database of closure run 8 (commit 66f2e24): the sign-off
 power and IR checks for the workload and the drop, and ``make power-modes`` for both modes. All of
 them are estimates at the typical corner.
 
@@ -343,7 +343,7 @@ them are estimates at the typical corner.
      - not run
    * - power, activity propagated from the inputs (``make power-modes``)
      - 69.0 mW, of which 52.7 mW in the macros
-     - 33.8 mW, of which 25.9 mW in the macros
+     - 33.9 mW, of which 25.8 mW in the macros
    * - static IR drop, VDD
      - 1.86% (13.0 mV)
      - not run
@@ -412,12 +412,12 @@ inside the models comes from typical-only views with a 10% derate.
 Open items
 ----------
 
-These are the items that stand open after closure run 4b, ``make signoff`` from a clean
-checkout of commit ba1274d (run record Closure run 4). The run ended SIGNOFF FAIL with 25 checks
-passed, among them rtl, equivalence, crossings, DRC, LVS, gate simulation, power and IR; slack
-and electrical are open. Clocks failed only on a pending row that no longer matched a miss:
-clock-pin slew is met. Each item below is a row of the sign-off pending list and changes with
-the next whole run.
+These are the items that stand open after closure run 8, ``make signoff`` of commit 66f2e24
+(run record Closure runs 6 to 8). The run ended SIGNOFF FAIL with 26 checks
+passed, among them rtl, equivalence, crossings, clocks, DRC, LVS, gate simulation, power and IR.
+Setup and slew are met; slack and electrical failed on pending rows that no longer matched a
+miss, and on the hold miss below. Each item below is a row of the sign-off pending list and
+changes with the next whole run.
 
 .. list-table::
    :header-rows: 1
@@ -426,22 +426,13 @@ the next whole run.
    * - Item
      - Figure
      - Cause
-   * - setup, func_a
-     - -5.95 ps at SS, 2 of 8,118 endpoints
-     - ``u_issue/e_swap_chain[1]`` to ``u_rotator/act_p``: a late-clocked swap register and the
-       24-bit phase add.
-   * - hold, func_a and func_b
-     - -3.4 ps at FF, 9 of 8,076 endpoints
-     - u_ctx registers into the profile store's write data (50 ps macro hold); the ECO's full
-       re-route moves these paths by up to 12 ps after their repair.
-   * - hold, shift
-     - -3.8 ps at FF, 12 of 14,746 endpoints; SS and TT met
-     - The same paths.
-   * - slew
-     - 11 pins over 320 ps at SS, worst 332.5 ps
-     - Two long u_ctx nets (87 and 99 um) that the ECO's full re-route laid out anew.
+   * - hold, func_a, func_b and shift
+     - -0.23 ps at FF, 2 endpoints in each mode
+     - ``u_ctx/port_prof_data[60]`` into the write data of the profile store ``g_prof[1]`` (50 ps
+       macro hold): a hold buffer on the path was moved in the ECO's slow session after the hold
+       repair.
    * - gate-level clk_core pulse
-     - low pulse 0.4426 ns at SS and 0.4571 ns at FF at the mux output, 0.3923 and 0.4389 ns at
+     - low pulse 0.4426 ns at SS and 0.4571 ns at FF at the mux output, 0.3921 and 0.4385 ns at
        clk_core_out, without a switch
      - Duty-cycle distortion of the OR3, the tree and clk_core_out's delay buffers against a
        limit 0.6 ps under half the clk_a period. No switch narrows a pulse. Three attempts are

@@ -179,3 +179,63 @@ this file.
      - 0 (ECO router)
      - 
      - ``2026-12-23-closure-4.rst``
+   * - closure-6
+     - cc15cfe
+     - ``make signoff`` from a clean checkout, stopped at global route
+     - -90.6 (after the tree repair), -103.0 (global route before repair)
+     - -0.60 (after the tree repair)
+     - 
+     - not routed
+     - not routed
+     - cells 42,618 at synthesis
+     - ``2026-12-23-closure-6.rst``
+   * - closure-6t
+     - cc15cfe RTL, synthesis without ``opt_share``
+     - flow to global route at 6 threads
+     - +10.0 (global route, after repair)
+     - 0
+     - +20.4 (FF, global route)
+     - 
+     - not routed
+     - cells 43,455 at synthesis
+     - ``2026-12-23-closure-6.rst``
+   * - closure-7
+     - c3e7beb
+     - ``make signoff`` from a clean checkout (restarted at the floorplan once)
+     - -0.22
+     - -0.0002
+     - met, worst +2.67
+     - 0
+     - 0 (router and ECO router), DRC pass
+     - die 218.592 x 136.620, cells 7,382 um^2
+     - ``2026-12-23-closure-6.rst``
+   * - closure-7e
+     - d83632c scripts on the closure-7 routed database
+     - one-pass ECO at 7 threads, ``signoff run --only`` timing
+     - -5.2
+     - -0.005
+     - -1.5 (FF), shift met
+     - 0
+     - 0 (ECO router)
+     - 
+     - ``2026-12-23-closure-6.rst``
+   * - closure-7e2
+     - 66f2e24's second pass on closure-7e's first pass
+     - second ECO pass at 7 threads, ``signoff run --only`` timing
+     - met
+     - 0
+     - -0.23 (FF), shift -0.23
+     - 0
+     - 0 (ECO router)
+     - 
+     - ``2026-12-23-closure-6.rst``
+   * - closure-8
+     - 66f2e24 (stages to the routed database from d83632c, same content)
+     - ``make signoff``, its ECO rerun in the same folder
+     - met, worst +13.5
+     - 0
+     - -0.23 (FF), shift -0.23
+     - 0
+     - 0 (router and ECO router), DRC pass
+     - die 218.592 x 136.620, cells 7,403 um^2
+     - ``2026-12-23-closure-6.rst``
