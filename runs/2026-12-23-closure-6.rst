@@ -247,7 +247,7 @@ Verdict **SIGNOFF FAIL**, 26 checks passed; failed: slack and electrical.
   (typical-only SRAM views, assumed macro power).
 
 With the pending list rewritten to run 8's misses, ``signoff run signoff/bsr.toml --only
-slack,electrical`` on run 8's build folder (22:29 to 22:45 UTC) read slack OPEN (the two hold
+slack,electrical`` on run 8's build folder (22:29 to 22:33 UTC) read slack OPEN (the two hold
 rows) and electrical PASS. The other 24 checks of the whole run had passed, so run 8 with that
 list would read SIGNOFF OPEN; this was not run as one whole sign-off.
 
