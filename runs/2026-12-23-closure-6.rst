@@ -253,3 +253,13 @@ list would read SIGNOFF OPEN; this was not run as one whole sign-off.
 
 Commit 782ad17 locks every cell that the slow session neither added nor resized before its
 legalization, so that no hold buffer moves after the hold sessions. It is in no whole run yet.
+
+Run 9 (commit 782ad17)
+----------------------
+
+Run 8's build folder up to the routed database was copied, and ``make signoff`` of 782ad17 rebuilt
+the ECO, final stage, GDS, sign-off and own checks (22:30 UTC to about 00:10). Sign-off: 26
+checks passed; slack and electrical failed only on the pending rows for setup, hold and slew,
+which no longer matched a miss. Setup, hold and slew were therefore met at every corner in every
+mode. The rows were removed after this run; a sign-off with the new list was not run, and the
+README figures are still those of run 8.
