@@ -97,10 +97,10 @@ the west side.
 
 The block's own targets, from the pin to the registers at SS, are a clk_core skew of at most
 80 ps, a clk_core insertion of at most 350 ps and a clk_cfg insertion of at most 420 ps, in both
-functional modes. On the final database of closure run 8 (commit 66f2e24), with extracted
-parasitics, the clock report reads a clk_core skew of 65.8 ps at SS and 63.9 ps at FF, a clk_core
-insertion of 344.7 ps (func_a) and 347.1 ps (func_b) and a clk_cfg insertion of 327.5 and
-329.8 ps at SS, all within the targets; the clk_core insertion leaves 2.9 ps in func_b.
+functional modes. On the final database of closure run 10 (commit 7bc09a4), with extracted
+parasitics, the clock report reads a clk_core skew of 65.3 ps at SS and 63.4 ps at FF, a clk_core
+insertion of 343.6 ps (func_a) and 346.1 ps (func_b) and a clk_cfg insertion of 326.2 and
+328.7 ps at SS, all within the targets; the clk_core insertion leaves 3.9 ps in func_b.
 
 The mux takes its selection from ``clk_sel`` and reports the settled selection on
 ``clk_sel_ack``, both asynchronous. The interface specification, section Clock switching, binds
@@ -116,7 +116,7 @@ the power controller, and its rules are repeated here because the top level impl
 A switch completes within four cycles of the old source and four cycles of the new one, counted
 from the request register, with no clk_core pulse narrower than 0.47 ns. The RTL simulation of 50
 switches each way gives 1.96 cycles of the old source, 3.57 of the new one and a narrowest pulse
-of 0.4706 ns. At gate level on the routed netlist of closure run 8 the longest switch is 2.10
+of 0.4706 ns. At gate level on the routed netlist of closure run 10 the longest switch is 2.10
 old and 3.65 new cycles at SS, and the low pulse is short of 0.47 ns without any switch, as the open
 items say. The top level should allow for that duty-cycle distortion in its own pulse-width
 checks of clk_core_out.
@@ -328,7 +328,7 @@ between the two levels. The block's figures rest on these assumptions:
   final netlist's activity;
 - the SRAM views are typical only, so every power and IR figure is an estimate.
 
-The figures below come from the final database of closure run 8 (commit 66f2e24): the sign-off
+The figures below come from the final database of closure run 10 (commit 7bc09a4): the sign-off
 power and IR checks for the workload and the drop, and ``make power-modes`` for both modes. All of
 them are estimates at the typical corner.
 
@@ -412,12 +412,11 @@ inside the models comes from typical-only views with a 10% derate.
 Open items
 ----------
 
-These are the items that stand open after closure run 8, ``make signoff`` of commit 66f2e24
-(run record Closure runs 6 to 8). The run ended SIGNOFF FAIL with 26 checks
-passed, among them rtl, equivalence, crossings, clocks, DRC, LVS, gate simulation, power and IR.
-Setup and slew are met; slack and electrical failed on pending rows that no longer matched a
-miss, and on the hold miss below. Each item below is a row of the sign-off pending list and
-changes with the next whole run.
+These are the items that stand open after closure run 10, ``make signoff`` of commit 7bc09a4
+from an empty build folder (run record Closure run 10). Its sign-off ended SIGNOFF PASS with 28
+checks passed: setup, hold and slew are met in func_a, func_b and shift at every corner, and
+rtl, equivalence, crossings, clocks, DRC, LVS, gate simulation, power and IR pass. The item below
+is the project's own check, a row of the sign-off pending list that sign-off does not judge.
 
 .. list-table::
    :header-rows: 1
@@ -426,17 +425,12 @@ changes with the next whole run.
    * - Item
      - Figure
      - Cause
-   * - hold, func_a, func_b and shift
-     - -0.23 ps at FF, 2 endpoints in each mode
-     - ``u_ctx/port_prof_data[60]`` into the write data of the profile store ``g_prof[1]`` (50 ps
-       macro hold): a hold buffer on the path was moved in the ECO's slow session after the hold
-       repair.
    * - gate-level clk_core pulse
-     - low pulse 0.4426 ns at SS and 0.4571 ns at FF at the mux output, 0.3921 and 0.4385 ns at
+     - low pulse 0.4426 ns at SS and 0.4571 ns at FF at the mux output, 0.3922 and 0.4385 ns at
        clk_core_out, without a switch
      - Duty-cycle distortion of the OR3, the tree and clk_core_out's delay buffers against a
        limit 0.6 ps under half the clk_a period. No switch narrows a pulse. Three attempts are
        recorded (run record Clock duty cycle).
 
-For the top level, these items matter at the ports only through the block's timing views, which
-carry them until they are closed. Output hold on ``scan_out[0]`` now passes.
+For the top level, this item matters at ``clk_core_out``: its own pulse-width checks of the
+forwarded clock should allow for the low pulse above.

@@ -239,3 +239,23 @@ this file.
      - 0 (router and ECO router), DRC pass
      - die 218.592 x 136.620, cells 7,403 um^2
      - ``2026-12-23-closure-6.rst``
+   * - closure-9
+     - 782ad17 (stages to the routed database copied from closure-8's folder)
+     - ``make signoff``, ECO onward rebuilt in a copy of closure-8's folder
+     - met
+     - 0
+     - met
+     - 0
+     - 0 (router and ECO router), DRC pass
+     - 
+     - ``2026-12-23-closure-6.rst``
+   * - closure-10
+     - 7bc09a4
+     - ``make signoff`` from an empty build folder, SIGNOFF PASS (28 passed)
+     - met, worst +14.8
+     - 0
+     - met, worst +4.4 (FF), shift +4.4
+     - 0
+     - 0 (router and ECO router), DRC pass
+     - die 218.592 x 136.620, cells 7,405 um^2
+     - ``2026-12-24-closure-10.rst``

@@ -10,59 +10,57 @@ ASAP7 level with 11 SRAM macros, and one layout must close func_a (clk_core 1062
 
 ![Routed layout](doc/layout.png)
 
-Routed layout of closure run 8 (commit 66f2e24), drawn by `scripts/layout_png.py` from the
+Routed layout of closure run 10 (commit 7bc09a4), drawn by `scripts/layout_png.py` from the
 final database: macros blue, standard cells grey, clock buffers orange, the clock unit purple at
 the south centre, clock nets red as lines from each driver to its loads, the top's M7 bands
 hatched green and pins red. Data flows west to east: FIFO column on the west, schedule and
 context stores on the north edge, delay-profile stores on the east, CP buffers on the south.
 
-**Not signed off.** The latest whole run is closure run 8 (record
-`runs/2026-12-23-closure-6.rst`). It is `make signoff` of commit 66f2e24: the stages up to the
-routed database were built by the same make from commit d83632c, whose inputs to those stages
-have the same content, and the ECO, final stage, GDS, `signoff run --record` and every own check
-were built from 66f2e24 (20:43 to 22:21 UTC). Its verdict is **SIGNOFF FAIL**: 26 checks pass,
-among them rtl, equivalence, crossings, clocks, DRC, LVS, gate simulation, coverage, mutants,
-power and IR. Setup and slew are met for the first time: slack and electrical failed only on
-pending rows that no longer matched a miss, and those rows are now removed. One miss is left in
-sign-off:
+**SIGNOFF PASS.** The latest whole run is closure run 10 (record
+`runs/2026-12-24-closure-10.rst`): `make signoff` of commit 7bc09a4 from an empty build folder,
+at 8 threads (02:09 to 04:20 UTC on 2026-12-24). `signoff run signoff/bsr.toml --record` on its
+routed GDS ended **SIGNOFF PASS bsr: 28 passed**, not applicable: frozen, antenna, rebuilt,
+levels, faults and record, each with its reason in the record. Setup, hold and slew are met in
+func_a, func_b and shift at every corner, with the 3% setup uncertainty, 8 ps hold uncertainty
+and the derates of the constraints.
 
-- hold at FF, 2 endpoints in each mode, -0.23 ps, into the write data of a profile store.
+One target that sign-off does not measure is still open: the project's own gate-level check of
+the narrowest clk_core pulse (below). `make signoff` therefore ends with its two own checks
+mux-gate-SS and mux-gate-FF listed as failed, and both stand in `signoff/pending`.
 
-With the pending list rewritten to that miss, `signoff run --only slack,electrical` on run 8's
-build read slack OPEN and electrical PASS; the whole sign-off was not rerun with that list.
-
-Commit 782ad17 addresses its cause (below) and is in no whole run yet. Every figure below comes
-from closure run 8 unless the row says otherwise. RTL changes since freeze are listed in
-doc/spec.rst, RTL freeze.
+Every figure below comes from closure run 10 unless the row says otherwise. RTL changes since
+freeze are listed in doc/spec.rst, RTL freeze.
 
 ## Targets and measured results
 
-| Target | Limit | Measured (closure run 8, commit 66f2e24) | Status |
+| Target | Limit | Measured (closure run 10, commit 7bc09a4) | Status |
 |---|---|---|---|
-| func_a setup, SS, sign-off | >= 0 | +13.5 ps (closure run 7: -0.22 ps, 1 endpoint; run 4b: -5.95 ps, 2) | met |
-| func_b and shift setup, SS | >= 0 | no miss | met |
-| Hold, func_a and func_b, FF | >= 0 | -0.23 ps, 2 of 8,076 endpoints; SS and TT met (closure run 7: met, +2.67 ps; run 4b: -3.4 ps, 9) | open |
-| Hold, shift, FF / SS / TT | >= 0 | -0.23 ps (2 of 14,746 endpoints) / met / met (closure run 7: met; run 4b: -3.8 ps, 12) | open |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | met |
+| func_a setup, SS, sign-off | >= 0 | +14.8 ps (closure run 8: +13.5 ps; run 4b: -5.95 ps, 2 endpoints) | met |
+| func_b and shift setup, SS | >= 0 | +617.8 / +668.7 ps | met |
+| Hold, func_a and func_b, FF / SS / TT | >= 0 | +4.4 / +23.7 / +15.8 ps (closure run 8: -0.23 ps at FF, 2 endpoints) | met |
+| Hold, shift, FF / SS / TT | >= 0 | +4.4 / +21.7 / +13.7 ps (closure run 8: -0.23 ps at FF) | met |
 | Output hold, scan_out[0], shift | >= 0 | no miss | met |
 | Slew, SS | <= 320 ps | no pin over (closure run 7: 6 pins, 343.6 ps; run 4b: 11 pins, 332.5 ps) | met |
-| Clock pin slew, TT (sign-off clocks check) | <= 60 ps | no pin over | met |
-| clk_core skew, SS / FF, func_a and func_b (own script, routed, extracted) | <= 80 ps | 65.8 / 63.9 ps (run 4b: 41.7 / 41.5 ps) | met |
-| clk_core insertion from the pin, SS, func_a / func_b (same) | <= 350 ps | 344.7 / 347.1 ps (run 4b: 319.5 / 322.2 ps) | met, 2.9 ps left |
-| clk_cfg insertion from the pin, SS, func_a / func_b (same) | <= 420 ps | 327.5 / 329.8 ps | met |
+| Clock pin slew, TT (sign-off clocks check) | <= 60 ps | 47.4 ps worst | met |
+| clk_core skew, SS / FF, func_a and func_b (own script, routed, extracted) | <= 80 ps | 65.3 / 63.4 ps (run 4b: 41.7 / 41.5 ps) | met |
+| clk_core insertion from the pin, SS, func_a / func_b (same) | <= 350 ps | 343.6 / 346.1 ps (run 4b: 319.5 / 322.2 ps) | met, 3.9 ps left |
+| clk_cfg insertion from the pin, SS, func_a / func_b (same) | <= 420 ps | 326.2 / 328.7 ps | met |
 | rtl check | pass | pass, 7 of 7 | met |
 | Crossings | pass | pass, 12 of 12 | met |
-| SLVT share (own script) | <= 25% of cells | 3.30% of 55,226 cells | met |
+| DRC, LVS, router violations | pass, 0 | pass, pass, 0 | met |
+| SLVT share (own script) | <= 25% of cells | 3.30% (1,825 of 55,245 cells) | met |
 | Static IR drop per rail (sign-off IR, estimate) | <= 3% | VDD 1.86% (13.0 mV), VSS 2.05% (14.3 mV), worst at the FIFO macro u_ingress0/u_mem_a | met |
 | Power, func_a / func_b (`make power-modes`, TT, estimate) | | 68.98 / 33.86 mW; 68.1 mW func_a workload in sign-off | recorded |
 | Throughput at the full func_a rate | >= 925 samples per kcycle | 925.21 | met |
 | Lost samples | 0 | 0 | met |
 | FIFO read to FFT port | <= 16 cycles | 12 to 15 by design, bounded at the ports by the bench | met |
-| Narrowest clk_core pulse, gate level with SDF (own script, estimate) | >= 0.47 ns | low pulse 0.4426 / 0.4571 ns (SS / FF) at the mux output, 0.4214 / 0.4490 ns at a leaf, 0.3921 / 0.4385 ns at clk_core_out, with no switch; no switch narrows a pulse; three attempts by STA on the release-1 database, best 0.4653 / 0.4512 / 0.4358 ns at SS (`runs/2026-12-23-clock-duty.rst`) | open |
+| Narrowest clk_core pulse, gate level with SDF (own script, estimate) | >= 0.47 ns | low pulse 0.4426 / 0.4571 ns (SS / FF) at the mux output, 0.4215 / 0.4490 ns at a leaf, 0.3922 / 0.4385 ns at clk_core_out, with no switch; no switch narrows a pulse; three attempts by STA on the release-1 database, best 0.4653 / 0.4512 / 0.4358 ns at SS (`runs/2026-12-23-clock-duty.rst`) | open |
 | Longest clock switch, gate level (same) | <= 4 cycles of each source | 2.10 old and 3.65 new at SS, 2.08 and 3.60 at FF; 0 samples lost; 30 reversals as specified | met |
 | Narrowest clk_core pulse and switch, RTL bench | >= 0.47 ns, <= 4 cycles | 0.4706 ns, 1.96 and 3.57 cycles | met |
 | Hand-off views read back into a small top (own script) | every pin and arc | pass in func_a, func_b and shift at SS and FF; fails as it should on broken views | met |
 | Scan shift through every chain, final netlist (own script) | 8 chains | pass; the cut-chain copy fails | met |
-| Cells | about 50,000 | 42,686 at synthesis, 55,226 placed without taps and fill | recorded |
+| Cells | about 50,000 | 42,686 at synthesis, 55,245 placed without taps and fill; cell area 7,404.7 um2 | recorded |
 | Outline, die | 1.6:1, at most 29,871 um2 | 218.592 x 136.620 um, 29,864 um2 | met |
 
 The IR, power and gate-level mux figures rest on the fakeram Liberty views, which are typical
@@ -70,29 +68,28 @@ only, and on the assumed macro power, so they are estimates.
 
 ## What is open
 
-- **Hold at FF, -0.23 ps on 2 endpoints** (each mode): `u_ctx/port_prof_data[60]` into
-  `wd_in[60]` of the profile store `g_prof[1]`, which has 50 ps of macro hold. The ECO's hold
-  sessions had repaired it. The slow session that follows them then moved the path's hold buffer
-  one row in legalization. Commit 782ad17 lets that legalization move only the cells that the
-  session added or resized; it is in no whole run yet.
-  - Attempts so far: an ECO hold margin of 20 ps (stopped at the buffer limit); 18 ps of hold
-    uncertainty at the SRAM clock pins in the ECO (c3e7beb, met in closure run 7); a second ECO
-    pass (66f2e24, this run).
-- **Clock duty cycle.** The low pulse is short of 0.47 ns with no switch at all. The limit lies
-  0.6 ps under half the clk_a period, so any duty-cycle distortion misses it. Three attempts
-  (NOR3 and inverter for the OR3, BUFx16f tree, stronger port buffers) gained up to 46 ps and
-  still miss; the first of them costs insertion delay and is not in the flow.
-- **Thin margins, met.** clk_core insertion is 347.1 ps against 350 in func_b at SS. The latest
+- **Clock duty cycle (own check).** The gate-level low pulse of clk_core is short of 0.47 ns with
+  no switch at all. The limit lies 0.6 ps under half the clk_a period, so any duty-cycle
+  distortion misses it: the OR3 adds 27 ps, each BUFx12 of the tree 1.5 to 3 ps, and
+  clk_core_out's delay buffers 32 ps. Three attempts (NOR3 and inverter for the OR3, BUFx16f
+  tree, stronger port buffers) gained up to 46 ps and still miss; the first of them costs
+  insertion delay and is not in the flow. It stays a row of `signoff/pending`, with its best
+  figure.
+- **Thin margins, met.** clk_core insertion is 346.1 ps against 350 in func_b at SS. The latest
   sink sits behind a split leaf buffer of u_ctx 68 ps after its parent. Closure run 4b, with the
-  same tree stages, read 319.5 ps; the cause of the difference was not found.
-- Found and fixed in this round (record `runs/2026-12-23-closure-6.rst`):
+  same tree stages, read 319.5 ps and 41.7 ps of skew; the cause of the difference was not found.
+- Found and fixed in the last rounds (records `runs/2026-12-23-closure-6.rst` and
+  `runs/2026-12-24-closure-10.rst`):
   - The ECO route routes only the open nets globally and re-routes every wire along the main
     global route's guides (822369e).
+  - 18 ps of hold uncertainty at the SRAM clock pins in the ECO's FF sessions (c3e7beb).
   - The ECO's slow session no longer swaps pins, since a swapped pin was timed on the old
     extracted wire, and it repairs slew with a 30% margin, since the re-route raised a pin's slew
     by up to 1.32 times (d83632c).
   - The ECO runs twice, the second pass on the extraction of the first pass's routing, since a
     session times the nets that its own repairs split on their old extracted wires (66f2e24).
+  - The slow session's legalization moves only the cells it added or resized, so that no hold
+    buffer moves after the hold sessions (782ad17); this closed the last hold miss of run 8.
   - Four phase sums ahead of the rotator's selects (cc15cfe) were reverted: synthesis merged
     them back in front of the add, and the run was worse at placement.
 - Every open item is a row of `signoff/pending` with its figure and the attempts so far.
