@@ -70,6 +70,11 @@ view listed), levels (no hardened block), faults (none listed) and record (23 fi
   (VDD) and 2.05% (VSS), worst at ``u_ingress0/u_mem_a``. Power and IR rest on the typical-only
   SRAM views and the assumed macro power, so they are estimates.
 
+After the whole run, ``signoff run signoff/bsr.toml --release`` on the same build folder, with
+its own output folder (04:22 to about 04:45 UTC), also ended **SIGNOFF PASS bsr: 29 passed**; not
+applicable: frozen, antenna, rebuilt, levels and faults. With the release bars the record check
+compared the figures with ``runs/signoff.csv`` as written by this run: 25 of 25 items passed.
+
 Own checks
 ----------
 

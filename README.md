@@ -20,7 +20,8 @@ context stores on the north edge, delay-profile stores on the east, CP buffers o
 `runs/2026-12-24-closure-10.rst`): `make signoff` of commit 7bc09a4 from an empty build folder,
 at 8 threads (02:09 to 04:20 UTC on 2026-12-24). `signoff run signoff/bsr.toml --record` on its
 routed GDS ended **SIGNOFF PASS bsr: 28 passed**, not applicable: frozen, antenna, rebuilt,
-levels, faults and record, each with its reason in the record. Setup, hold and slew are met in
+levels, faults and record, each with its reason in the record; `signoff run --release` on the
+same build then also ended SIGNOFF PASS, 29 passed. Setup, hold and slew are met in
 func_a, func_b and shift at every corner, with the 3% setup uncertainty, 8 ps hold uncertainty
 and the derates of the constraints.
 
