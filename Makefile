@@ -31,7 +31,11 @@ endef
 SYNTH_SETTINGS = $(DESIGN) $(SLOW_LIBS) $(MACRO_LIBS) $(DONT_USE) $(CLOCK_GATE) $(CLOCK_GATE_MIN) $(CLOCK_PERIOD_PS) $(KEEP_MODULES) $(TIE_HI) $(TIE_LO) $(SYNTH_BLACKBOXES)
 FLOORPLAN_SETTINGS = $(CORE_UTIL) $(CORE_WIDTH) $(CORE_HEIGHT) $(CORE_ASPECT) $(CORE_MARGIN) $(SITE) $(TAP_CELL) $(M7_BAND_TRACKS) $(M7_BAND_PERIOD) $(CELL_LEFS) $(MACRO_LEFS)
 PLACE_SETTINGS = $(PLACE_DENSITY) $(TIE_HI) $(TIE_LO) $(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(SCAN_EXCLUDE) $(THREADS)
-CTS_SETTINGS = $(CLOCK_ROOT_BUFFER) $(CLOCK_BUFFERS) $(CLOCK_LAYERS) $(THREADS)
+# 1 moves the branch buffers below the clock gates to their loads and the
+# dummy loads to their drivers (flow/cts.tcl, BRANCH BUFFERS AT THEIR LOADS).
+# Off in the signed-off flow; see run record Closure run 11.
+export CLOCK_BRANCH_MOVE ?= 0
+CTS_SETTINGS = $(CLOCK_ROOT_BUFFER) $(CLOCK_BUFFERS) $(CLOCK_LAYERS) $(THREADS) $(CLOCK_BRANCH_MOVE)
 STAGE_SCRIPTS = flow/settings.tcl flow/config.mk
 CONSTRAINTS = $(wildcard constraints/*.sdc constraints/*.tcl)
 

@@ -367,6 +367,96 @@ while {[llength $pending]} {
     lappend pending $inst $clone
 }
 
+# BRANCH BUFFERS AT THEIR LOADS
+# Below a clock gate the H-tree puts its branch buffers at the branch
+# points, and a branch whose leaves lie in one far group is driven from
+# there over the whole distance. On closure run 10 the gate u_ctx/_8298_
+# stood 41 um east of half its registers; its branch buffer
+# clkbuf_2_0_0_u_ctx/_3968_ stayed beside it and drove its five leaf
+# buffers, all in the west group, over 41 um, with 93 ps of slew at their
+# inputs at SS on the routed database. A branch buffer below a clock gate
+# that drives only buffers, and stands more than 10 um from their centre,
+# moves to it; the long wire is then driven once, into one input.
+#
+# Off by default (CLOCK_BRANCH_MOVE = 0 in the Makefile): in closure run 11
+# these moves and the dummy-load moves below took clk_core insertion from
+# 346.1 to 323.9 ps and skew from 65.3 to 43.8 ps at SS on the final
+# database, but the run missed hold by 0.034 ps on one SRAM input, so the
+# flow of closure run 10, which signs off, stays the default.
+set branches {}
+set dummies {}
+if {$::env(CLOCK_BRANCH_MOVE)} {
+    set branches {}
+    foreach inst [$block getInsts] {
+        if {![string match clkbuf_*_u_* [$inst getName]] || [[$inst getMaster] getName] ne $leaf_buffer} {
+            continue
+        }
+        set net [[$inst findITerm Y] getNet]
+        if {$net eq "NULL"} {
+            continue
+        }
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            if {![regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+                set loads {}
+                break
+            }
+            lappend loads $iterm
+        }
+        if {[llength $loads] < 2} {
+            continue
+        }
+        lassign [centre $loads] x y
+        lassign [$inst getLocation] bx by
+        set distance [expr {abs($bx - $x) + abs($by - $y)}]
+        if {$distance > $leaf_move} {
+            $inst setLocation $x $y
+            lappend branches [list [$inst getName] [llength $loads] \
+                [format %.1f [ord::dbu_to_microns $distance]]]
+        }
+    }
+
+    # DUMMY LOADS BESIDE THEIR DRIVER
+    # The tree builder places each dummy load at its driver, but a leaf split
+    # above moves the leaf's buffer to its near group and leaves the dummy load
+    # at the H-tree branch point. On closure run 10 the dummy loads clkload145
+    # and clkload148 stood 50.3 and 41.0 um from their u_ctx leaf buffers, and
+    # the registers of clkbuf_4_2__f_u_ctx/_3968_ were the latest clk_core sinks
+    # (346.1 ps at SS in func_b, against 350), 69 ps behind the leaf's parent.
+    # Every dummy load more than 10 um from its driver moves beside it.
+    set dummy_move [ord::microns_to_dbu 10.0]
+    set dummies {}
+    foreach inst [$block getInsts] {
+        if {![string match clkload* [$inst getName]]} {
+            continue
+        }
+        set driver ""
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                foreach term [[$iterm getNet] getITerms] {
+                    if {[$term isOutputSignal]} {
+                        set driver [$term getInst]
+                    }
+                }
+            }
+        }
+        if {$driver eq ""} {
+            continue
+        }
+        lassign [$inst getLocation] x y
+        lassign [$driver getLocation] dx dy
+        set distance [expr {abs($x - $dx) + abs($y - $dy)}]
+        if {$distance > $dummy_move} {
+            $inst setLocation $dx $dy
+            lappend dummies [list [$inst getName] [$driver getName] \
+                [format %.1f [ord::dbu_to_microns $distance]]]
+        }
+    }
+}
+
 # DELAY BUFFER TRIM
 # The tree builder pads every branch to the slowest branch's mean arrival,
 # and a chain of its delay buffers comes out slower than it estimates, so
@@ -654,5 +744,11 @@ foreach entry $split {
 }
 foreach entry $moved {
     puts $report "leaf_moved [join $entry { }]"
+}
+foreach entry $branches {
+    puts $report "branch_moved [join $entry { }]"
+}
+foreach entry $dummies {
+    puts $report "dummy_load_moved [join $entry { }]"
 }
 close $report

@@ -140,3 +140,70 @@ What is still open
 - clk_core insertion leaves 3.9 ps in func_b at SS, and clk_core skew at the routed database is
   about 65 ps against about 42 ps in closure run 4b's clock report; the cause of that difference
   was not found.
+
+Closure run 11: branch buffers and dummy loads of the gated trees (trial, not adopted)
+-------------------------------------------------------------------------------------
+
+**Paths read.** The latest clk_core sink of closure run 10, ``u_ctx/ce_prior_data[104]``, was read
+stage by stage on the final database (func_a, SS, extracted): the leaf buffer
+``clkbuf_4_2__f_u_ctx/_3968_`` had its input at 300.8 ps with 93 ps of slew, 30 ps after its
+parent ``clkbuf_2_0_0_u_ctx/_3968_`` (270.9 ps), and its output at 339.8 ps.
+
+**Cause.** The clock gate ``u_ctx/_8298_`` stands at x = 204.6 um, and half its registers lie in a
+group 41 um to the west. The tree builder's H-tree below the gate kept its branch buffer
+``clkbuf_2_0_0`` beside the gate, so that buffer drove all five of its leaf buffers, every one in
+the west group, over 41 um of wire. In addition, the flow's own leaf split (flow/cts.tcl, WIDE
+LEAVES) moves a split leaf's buffer to its near group but left the tree builder's dummy load at
+the old branch point: ``clkload145`` and ``clkload148`` stood 49.6 and 38.6 um from their u_ctx
+leaf buffers, and three more dummy loads 12.9 to 57.9 um from theirs. This also explains why
+clk_core skew rose from about 42 ps (closure run 4b) to about 65 ps on the routed database.
+
+**Fix tried.** Below a clock gate, each branch buffer that drives only buffers and stands more than
+10 um from their centre moves to it (6 buffers moved, 11.8 to 39.0 um), and every dummy load more
+than 10 um from its driver moves beside it (5 loads). ``make cts`` on run 10's placement: the
+u_ctx leaf input slew fell from 56 to 25 ps at SS with placement parasitics; the delay-buffer trim
+and the slacks of the repair stages after the tree were unchanged, and global route read +9.5 ps
+setup and +25.1 ps hold, against +10.1 and +25.1.
+
+**Run.** ``make signoff`` in a copy of run 10's build folder, rebuilding from the clock tree onward
+at 8 threads (04:41 to 06:54 UTC). On the routed database before the ECO the clock report (func_b,
+SS) read a clk_core insertion of 326.1 ps (run 10: 344.3) and skew of 45.4 ps (64.2). The ECO
+needed fewer hold buffers: 562 and 282 in the first pass's FF sessions (run 10: 637 and 378), 58
+and 36 in the second (89 and 53).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Closure run 10
+     - Closure run 11 (trial)
+   * - sign-off verdict
+     - SIGNOFF PASS, 28 passed
+     - SIGNOFF FAIL, 27 passed; failed: slack
+   * - setup, func_a, SS
+     - +14.8 ps
+     - +9.5 ps
+   * - hold, FF, each mode
+     - +4.4 ps
+     - -0.034 ps, 1 endpoint: ``u_ctx/sched_capture[8]`` through one OAI21 into ``wd_in[8]`` of
+       ``u_ctx/u_sched_mem``, with no hold buffer on the path
+   * - clk_core insertion, SS, func_a / func_b (own clock report, final database)
+     - 343.6 / 346.1 ps
+     - 321.5 / 323.9 ps
+   * - clk_core skew, SS / FF
+     - 65.3 / 63.4 ps
+     - 43.8 / 37.1 ps
+   * - clk_cfg insertion, SS, func_a
+     - 326.2 ps
+     - 334.5 ps
+   * - cell area, wire
+     - 7,404.7 um^2, 400,578 um
+     - 7,391.6 um^2, 398,280 um
+
+**Decision.** The trial meets every clock target with 26 ps more insertion margin and 21 ps less
+skew, but misses hold by 0.034 ps on one SRAM input, where the ECO's FF sessions had added no
+buffer; why they left that path was not read yet. The moves stay in flow/cts.tcl behind the
+setting ``CLOCK_BRANCH_MOVE``, off by default, so that ``make signoff`` builds the flow of closure
+run 10. With the setting off, ``make cts`` on run 10's placement wrote a clock tree database whose
+DEF is byte for byte that of run 10, and the same tree report. The trial's figures are not in
+the README's table.

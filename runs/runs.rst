@@ -259,3 +259,13 @@ this file.
      - 0 (router and ECO router), DRC pass
      - die 218.592 x 136.620, cells 7,405 um^2
      - ``2026-12-24-closure-10.rst``
+   * - closure-11
+     - 7bc09a4 with the branch-buffer and dummy-load moves (now ``CLOCK_BRANCH_MOVE = 1``)
+     - ``make signoff`` from the clock tree onward in a copy of closure-10's folder
+     - met, worst +9.5
+     - 0
+     - -0.034 (FF, 1 endpoint), shift -0.034
+     - 0
+     - 0 (router and ECO router), DRC pass
+     - cells 7,392 um^2
+     - ``2026-12-24-closure-10.rst``

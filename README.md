@@ -76,9 +76,13 @@ only, and on the assumed macro power, so they are estimates.
   tree, stronger port buffers) gained up to 46 ps and still miss; the first of them costs
   insertion delay and is not in the flow. It stays a row of `signoff/pending`, with its best
   figure.
-- **Thin margins, met.** clk_core insertion is 346.1 ps against 350 in func_b at SS. The latest
-  sink sits behind a split leaf buffer of u_ctx 68 ps after its parent. Closure run 4b, with the
-  same tree stages, read 319.5 ps and 41.7 ps of skew; the cause of the difference was not found.
+- **Thin margins, met.** clk_core insertion is 346.1 ps against 350 in func_b at SS. Cause, found
+  after closure run 10: below the u_ctx clock gate `_8298_` a branch buffer drives its five leaves
+  over 41 um (93 ps of slew at their inputs), and the flow's leaf split left two dummy loads 39
+  and 50 um from their leaves. Moving both (setting `CLOCK_BRANCH_MOVE = 1`) gave 323.9 ps and
+  43.8 ps of skew in closure run 11, but that run missed hold by 0.034 ps on one SRAM input, so
+  the setting stays off and the signed-off flow is that of closure run 10
+  (`runs/2026-12-24-closure-10.rst`).
 - Found and fixed in the last rounds (records `runs/2026-12-23-closure-6.rst` and
   `runs/2026-12-24-closure-10.rst`):
   - The ECO route routes only the open nets globally and re-routes every wire along the main
