@@ -29,7 +29,9 @@ One target that sign-off does not measure is still open: the project's own gate-
 the narrowest clk_core pulse (below). `make signoff` therefore ends with its two own checks
 mux-gate-SS and mux-gate-FF listed as failed, and both stand in `signoff/pending`.
 
-Every figure below comes from closure run 10 unless the row says otherwise. RTL changes since
+Every figure below comes from closure run 10 unless the row says otherwise. The commits after
+7bc09a4 add records and the clock-tree setting `CLOCK_BRANCH_MOVE`, which is off; with it off,
+`make cts` on run 10's placement writes the same clock tree database as run 10. RTL changes since
 freeze are listed in doc/spec.rst, RTL freeze.
 
 ## Targets and measured results
