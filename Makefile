@@ -100,7 +100,7 @@ $(BUILD)/5_route.sum: $(BUILD)/5_grt.odb FORCE
 	$(call stamp,$< $(STAGE_SCRIPTS) flow/route.tcl,$(ROUTE_SETTINGS))
 
 $(BUILD)/5_eco.sum: $(BUILD)/5_route.odb FORCE
-	$(call stamp,$< $(STAGE_SCRIPTS) flow/eco.tcl flow/eco_route.tcl flow/eco.mk $(CONSTRAINTS),$(ROUTE_SETTINGS) $(ECO_HOLD_MARGIN) $(ECO_MACRO_HOLD_UNCERTAINTY) $(ECO_SETUP_MARGIN) $(ECO_SLEW_MARGIN) $(ECO_MAX_WIRE_UM))
+	$(call stamp,$< $(STAGE_SCRIPTS) flow/eco.tcl flow/eco_route.tcl flow/eco.mk flow/eco_stage.mk $(CONSTRAINTS),$(ROUTE_SETTINGS) $(ECO_HOLD_MARGIN) $(ECO_MACRO_HOLD_UNCERTAINTY) $(ECO_SETUP_MARGIN) $(ECO_SLEW_MARGIN) $(ECO_MAX_WIRE_UM))
 
 $(BUILD)/6_final.sum: $(BUILD)/5_eco.odb FORCE
 	$(call stamp,$< $(STAGE_SCRIPTS) flow/final.tcl,$(FINAL_SETTINGS))
@@ -134,25 +134,7 @@ $(BUILD)/5_route.odb: $(BUILD)/5_route.sum
 	$(call run,$(OPENROAD) flow/route.tcl,5_route)
 	@grep -h '^detailed route' $(LOGS)/5_route.log
 
-# ECO on the routed database: hold at the fast corner in func_a, then in
-# shift, then slew and setup at the slow corner in func_a, each on the
-# extraction of the routed wires, then routing of what they changed. The
-# second pass repeats the sessions on the extraction of the first pass's
-# routing. A session times a net that its own repairs split or rewired on
-# that net's old extracted wires: on closure run 7's routed database at
-# 7 threads, the first pass's slew buffers on u_interp/pipe_chain[0] took
-# sum_rows_im[402] from +43.3 ps to -5.2 ps at sign-off, unseen by the
-# setup repair that followed them.
-$(BUILD)/5_eco.odb: $(BUILD)/5_eco.sum
-	$(call run,MODE=func_a CORNER=FF SOURCE=5_route TARGET=5_eco1_func_a $(OPENROAD) flow/eco.tcl,5_eco1_func_a)
-	$(call run,MODE=shift CORNER=FF SOURCE=5_eco1_func_a TARGET=5_eco1_shift $(OPENROAD) flow/eco.tcl,5_eco1_shift)
-	$(call run,MODE=func_a CORNER=SS SOURCE=5_eco1_shift TARGET=5_eco1_slow $(OPENROAD) flow/eco.tcl,5_eco1_slow)
-	$(call run,SOURCE=5_eco1_slow TARGET=5_eco1 $(OPENROAD) flow/eco_route.tcl,5_eco1_route)
-	$(call run,MODE=func_a CORNER=FF SOURCE=5_eco1 TARGET=5_eco2_func_a $(OPENROAD) flow/eco.tcl,5_eco2_func_a)
-	$(call run,MODE=shift CORNER=FF SOURCE=5_eco2_func_a TARGET=5_eco2_shift $(OPENROAD) flow/eco.tcl,5_eco2_shift)
-	$(call run,MODE=func_a CORNER=SS SOURCE=5_eco2_shift TARGET=5_eco2_slow $(OPENROAD) flow/eco.tcl,5_eco2_slow)
-	$(call run,SOURCE=5_eco2_slow TARGET=5_eco $(OPENROAD) flow/eco_route.tcl,5_eco2_route)
-	@grep -h '^eco' $(foreach pass,1 2,$(foreach step,func_a shift slow route,$(LOGS)/5_eco$(pass)_$(step).log))
+include flow/eco_stage.mk
 
 $(BUILD)/6_final.odb: $(BUILD)/6_final.sum
 	$(call run,$(OPENROAD) flow/final.tcl,6_final)
