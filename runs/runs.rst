@@ -269,3 +269,23 @@ this file.
      - 0 (router and ECO router), DRC pass
      - cells 7,392 um^2
      - ``2026-12-24-closure-10.rst``
+   * - closure-12
+     - 879ff6a
+     - ``make signoff`` in a copy of closure-10's folder (the ECO onward rebuilt), SIGNOFF PASS (28 passed)
+     - met, worst +16.2
+     - 0
+     - met, worst +4.2 (FF), shift +4.2
+     - 0
+     - 0 (router and ECO router), DRC pass
+     - die 218.592 x 136.620, cells 7,406 um^2
+     - ``2026-12-24-closure-12.rst``
+   * - closure-13
+     - f2947e3 (879ff6a with ``CLOCK_BRANCH_MOVE = 1``)
+     - ``make signoff`` from an empty build folder, SIGNOFF FAIL (slack)
+     - -3.9 (1 endpoint)
+     - -0.004
+     - met, worst +6.5 (FF), shift +6.5
+     - 0
+     - 0 (router and ECO router), DRC pass
+     - cells 7,393 um^2
+     - ``2026-12-24-closure-12.rst``

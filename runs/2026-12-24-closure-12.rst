@@ -1,0 +1,137 @@
+Closure runs 12 and 13: hold at the fast corner after the slow ECO session
+===========================================================================
+
+Closure run 11 (run record Closure run 10) missed hold by 0.034 ps on one SRAM input. This record
+reads that path, gives the ECO stage a fix for it, and holds the fix to two runs: closure run 12
+with the clock tree of closure run 10, and closure run 13 with the branch-buffer moves of closure
+run 11 (``CLOCK_BRANCH_MOVE = 1``).
+
+Path read
+---------
+
+Closure run 11's only miss, func_a, func_b and shift at FF, -0.034 ps:
+``u_ctx/sched_capture[8]`` (launched at 168.3 ps) through ``u_ctx/_5508_`` (OAI21x1) into
+``wd_in[8]`` of ``u_ctx/u_sched_mem`` (captured at 198.0 ps by ``clkbuf_sram_4``). The flow's own
+timing session on the final database with sign-off's FF parasitics read the same -0.0341 ps.
+
+The same path in the ECO's second-pass func_a session at FF, on that session's extraction and
+with the 18 ps hold uncertainty at the SRAM clock pins, read +15.8 ps: the flop's output net
+(``net5388``) carried 18.4 fF, 115 ps of slew at ``_5508_/A2`` and an arrival of 265.4 ps at
+``wd_in[8]``. On the final database the same net carried 6.9 fF, 46 ps of slew, and the arrival
+was 239.6 ps.
+
+The net's loads were listed in every database of the ECO stage. Up to the second pass's shift
+session they were ``_5508_``, ``sched_capture[15]/SI`` and two BUFx2 54 um to the east. The second
+pass's slow session (func_a, SS), which follows both hold sessions, then split the net by wire
+length: its buffer ``u_ctx/wire17335`` took over the two far loads. The path into the SRAM lost
+26 ps of arrival, and no hold session came after it.
+
+Fix
+---
+
+Commit 879ff6a ends the ECO's second pass with a hold session at FF in func_a and one in shift,
+after the slow session and before the re-route. These sessions lock every placed cell, as the
+other hold sessions do, and see the nets that the pass changed without wires. Those paths are
+therefore timed faster than routed, and the sessions err toward more hold buffers. The stage's recipe moved to
+flow/eco_stage.mk, which the stage's stamp reads, so that the new session order reruns the stage
+in an existing build folder.
+
+Closure run 12: the fix on the clock tree of closure run 10
+-----------------------------------------------------------
+
+``make signoff`` of commit 879ff6a at 8 threads, in a copy of closure run 10's build folder,
+07:26 to 08:58 UTC on 2026-12-24. It ran beside closure run 13.
+- The clock tree stage ran again, since its stamp now names the ``CLOCK_BRANCH_MOVE`` setting (off).
+  Its database was byte for byte that of run 10, so no stage between it and the ECO ran again.
+- The ECO and everything after it were rebuilt.
+
+The ECO's first pass made the same changes as in run 10: 637, 378 and 346 new cells, 25 resized.
+The second pass made:
+- 89 hold buffers at FF in func_a and 53 in shift;
+- 25 slew buffers and 4 resized cells at SS;
+- then 10 and 7 hold buffers in the new sessions at FF.
+
+The re-route ended with 0 violations.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Closure run 10 (7bc09a4)
+     - Closure run 12 (879ff6a)
+   * - sign-off verdict
+     - SIGNOFF PASS, 28 passed
+     - **SIGNOFF PASS, 28 passed**; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   * - setup, SS, func_a / func_b / shift
+     - +14.8 / +617.8 / +668.7 ps
+     - +16.2 / +621.8 / +668.0 ps
+   * - hold, FF, each mode
+     - +4.4 ps
+     - +4.2 ps
+   * - hold, SS and TT, func_a / func_b / shift
+     - SS +23.7 / +23.7 / +21.7, TT +15.8 / +15.8 / +13.7 ps
+     - SS +23.7 / +23.7 / +20.5, TT +15.8 / +15.8 / +13.1 ps
+   * - clock pin slew, TT
+     - 47.4 ps
+     - 47.4 ps
+   * - clk_core insertion, SS, func_a / func_b (own clock report, final database)
+     - 343.6 / 346.1 ps
+     - 342.9 / 345.2 ps
+   * - clk_core skew, SS / FF
+     - 65.3 / 63.4 ps
+     - 65.0 / 63.1 ps
+   * - clk_cfg insertion, SS, func_a / func_b
+     - 326.2 / 328.7 ps
+     - 325.3 / 327.6 ps
+   * - cell area, wire, power in the func_a workload
+     - 7,404.7 um^2, 400,578 um, 68.1 mW
+     - 7,406.0 um^2, 400,384 um, 68.1 mW (estimate)
+
+Own checks of run 12, all as in run 10 except where figures are given:
+- SLVT 3.30%, row density 0.435.
+- IR drop 1.86% (VDD) and 2.05% (VSS), and power 68.99 / 33.86 mW in func_a / func_b at TT. These
+  are estimates.
+- Views, views-check and views-check-broken, shift-sim and shift-sim-broken, xcheck, the clock
+  report, mux-gate-broken and the RTL bench's switching run: all passed.
+- mux-gate-SS and mux-gate-FF failed only on the low pulses, as in run 10:
+  - SS: 0.4426 / 0.4215 / 0.3923 ns at the mux output, a leaf and ``clk_core_out``;
+  - FF: 0.4571 / 0.4491 / 0.4387 ns;
+  - longest switch 2.09 and 3.64 cycles at SS, 2.08 and 3.60 at FF.
+
+``runs/signoff.csv`` is that of run 12. ``signoff run signoff/bsr.toml --release -j 6`` ran on the same build with its own output folder, from 10:08 UTC. It ended **SIGNOFF PASS bsr: 29 passed**; not applicable: frozen, antenna, rebuilt, levels and faults. The record check compared the figures with run 12's ``runs/signoff.csv``: 25 of 25 items passed.
+
+Closure run 13: the fix with the branch-buffer moves (trial, not adopted)
+--------------------------------------------------------------------------
+
+This was ``make signoff`` of commit f2947e3, which is 879ff6a with ``CLOCK_BRANCH_MOVE = 1``. It ran from an empty build folder at 8 threads, 07:26 to 09:45 UTC, beside run 12.
+- Its databases up to global route were byte for byte those of closure run 11, which had started from run 10's placement.
+- The ECO's two passes made 562 / 282 / 347 and then 58 / 36 / 26 new cells, as in run 11. The new hold sessions then added 15 and 5 buffers.
+- The first of those sessions read ``u_sched_mem`` ``wd_in[8]`` at -25.7 ps (18 ps SRAM uncertainty, 8 ps margin) and repaired it.
+
+Sign-off ended **SIGNOFF FAIL, 27 passed; failed: slack**.
+- Hold: met, +6.5 ps at FF in every mode.
+- Setup: func_a at SS missed by 3.9 ps on one endpoint.
+
+**Path read.** The missed path runs from ``u_interp/pipe_chain[0]`` to ``u_interp/sum_rows_im[330]``. It was read on the final database with sign-off's SS parasitics, and in the second pass's slow session on that session's extraction.
+- The slow session read +18.9 ps, above its 15 ps margin, and so left the path as it was.
+- From the start of the path to ``u_interp/load_slew17051`` the two readings differ by 9 ps. That buffer (BUFx16f, 40 loads, 38 fF) was added by the first pass.
+- The largest part of the loss is in that buffer and the NOR2 ``_23901_`` that follows it: 53.3 to 64.7 ps and 66.4 to 78.5 ps. The load of each is the same to 0.4 fF.
+- The cause is the re-route, which routes every net again along its guides. It laid that 40-load net with more resistance, and the path lost 22.8 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Closure run 11 (trial)
+     - Closure run 13 (trial)
+   * - sign-off verdict
+     - SIGNOFF FAIL, 27 passed; slack
+     - SIGNOFF FAIL, 27 passed; slack
+   * - setup, func_a, SS
+     - +9.5 ps
+     - -3.9 ps, 1 endpoint
+   * - hold, FF
+     - -0.034 ps, 1 endpoint
+     - +6.5 ps
+
+**Decision.** The hold fix works with either clock tree. The branch-buffer moves stay off, and the signed-off flow is that of closure run 12. A further trial, with a larger setup margin in the slow session, follows below when it has run.
