@@ -33,8 +33,9 @@ FLOORPLAN_SETTINGS = $(CORE_UTIL) $(CORE_WIDTH) $(CORE_HEIGHT) $(CORE_ASPECT) $(
 PLACE_SETTINGS = $(PLACE_DENSITY) $(TIE_HI) $(TIE_LO) $(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(SCAN_EXCLUDE) $(THREADS)
 # 1 moves the branch buffers below the clock gates to their loads and the
 # dummy loads to their drivers (flow/cts.tcl, BRANCH BUFFERS AT THEIR LOADS).
-# Off in the signed-off flow; see run record Closure run 11.
-export CLOCK_BRANCH_MOVE ?= 0
+# In closure run 11 it took clk_core insertion at SS from 346.1 to 323.9 ps
+# and skew from 65.3 to 43.8 ps (run record Closure run 10, Closure run 11).
+export CLOCK_BRANCH_MOVE ?= 1
 CTS_SETTINGS = $(CLOCK_ROOT_BUFFER) $(CLOCK_BUFFERS) $(CLOCK_LAYERS) $(THREADS) $(CLOCK_BRANCH_MOVE)
 STAGE_SCRIPTS = flow/settings.tcl flow/config.mk
 CONSTRAINTS = $(wildcard constraints/*.sdc constraints/*.tcl)
