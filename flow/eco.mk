@@ -22,8 +22,11 @@ export ECO_MACRO_HOLD_UNCERTAINTY = 18
 # +5.4 ps, above a margin of 5 ps, so it repaired nothing, and sign-off read
 # -5.95 ps after the re-route. In closure run 7, between the routed database
 # and the final one, the endpoints within 30 ps of failing moved by -7.2 ps
-# at worst.
-export ECO_SETUP_MARGIN = 15
+# at worst. In closure run 13 the slow session of the second pass read
+# +18.9 ps on u_interp/pipe_chain[0] to sum_rows_im[330], and sign-off read
+# -3.9 ps after the re-route: the 40-load net of u_interp/load_slew17051 on
+# that path was routed again with more resistance, and the path lost 22.8 ps.
+export ECO_SETUP_MARGIN = 25
 # Slew margin of the slow session, in percent of the 320 ps limit. Between
 # the routed database and the final one of closure run 7, the extracted
 # slew of the 3,706 input pins above 180 ps changed by a factor of 1.16 at
