@@ -97,10 +97,10 @@ the west side.
 
 The block's own targets, from the pin to the registers at SS, are a clk_core skew of at most
 80 ps, a clk_core insertion of at most 350 ps and a clk_cfg insertion of at most 420 ps, in both
-functional modes. On the final database of closure run 12 (commit 879ff6a), with extracted
-parasitics, the clock report reads a clk_core skew of 65.0 ps at SS and 63.1 ps at FF, a clk_core
-insertion of 342.9 ps (func_a) and 345.2 ps (func_b) and a clk_cfg insertion of 325.3 and
-327.6 ps at SS, all within the targets; the clk_core insertion leaves 4.8 ps in func_b.
+functional modes. On the final database of closure run 14 (commit 8356212), with extracted
+parasitics, the clock report reads a clk_core skew of 45.8 ps at SS and 38.8 ps at FF, a clk_core
+insertion of 322.2 ps (func_a) and 324.7 ps (func_b) and a clk_cfg insertion of 335.6 and
+338.1 ps at SS, all within the targets; the clk_core insertion leaves 25.3 ps in func_b.
 
 The mux takes its selection from ``clk_sel`` and reports the settled selection on
 ``clk_sel_ack``, both asynchronous. The interface specification, section Clock switching, binds
@@ -116,7 +116,7 @@ the power controller, and its rules are repeated here because the top level impl
 A switch completes within four cycles of the old source and four cycles of the new one, counted
 from the request register, with no clk_core pulse narrower than 0.47 ns. The RTL simulation of 50
 switches each way gives 1.96 cycles of the old source, 3.57 of the new one and a narrowest pulse
-of 0.4706 ns. At gate level on the routed netlist of closure run 12 the longest switch is 2.09
+of 0.4706 ns. At gate level on the routed netlist of closure run 14 the longest switch is 2.17
 old and 3.64 new cycles at SS, and the low pulse is short of 0.47 ns without any switch, as the open
 items say. The top level should allow for that duty-cycle distortion in its own pulse-width
 checks of clk_core_out.
@@ -328,7 +328,7 @@ between the two levels. The block's figures rest on these assumptions:
   final netlist's activity;
 - the SRAM views are typical only, so every power and IR figure is an estimate.
 
-The figures below come from the final database of closure run 12 (commit 879ff6a): the sign-off
+The figures below come from the final database of closure run 14 (commit 8356212): the sign-off
 power and IR checks for the workload and the drop, and ``make power-modes`` for both modes. All of
 them are estimates at the typical corner.
 
@@ -412,9 +412,9 @@ inside the models comes from typical-only views with a 10% derate.
 Open items
 ----------
 
-These are the items that stand open after closure run 12, ``make signoff`` of commit 879ff6a,
-which rebuilt the ECO onward in a copy of closure run 10's build folder (run records Closure run
-10 and Closure runs 12 and 13). Its sign-off ended SIGNOFF PASS with 28
+These are the items that stand open after closure run 14, ``make signoff`` of commit 8356212,
+which rebuilt the ECO onward in a copy of closure run 13's build folder (run record Closure runs
+12 to 14). Its sign-off ended SIGNOFF PASS with 28
 checks passed: setup, hold and slew are met in func_a, func_b and shift at every corner, and
 rtl, equivalence, crossings, clocks, DRC, LVS, gate simulation, power and IR pass. The item below
 is the project's own check, a row of the sign-off pending list that sign-off does not judge.
@@ -427,7 +427,7 @@ is the project's own check, a row of the sign-off pending list that sign-off doe
      - Figure
      - Cause
    * - gate-level clk_core pulse
-     - low pulse 0.4426 ns at SS and 0.4571 ns at FF at the mux output, 0.3923 and 0.4387 ns at
+     - low pulse 0.4426 ns at SS and 0.4571 ns at FF at the mux output, 0.3923 and 0.4384 ns at
        clk_core_out, without a switch
      - Duty-cycle distortion of the OR3, the tree and clk_core_out's delay buffers against a
        limit 0.6 ps under half the clk_a period. No switch narrows a pulse. Three attempts are

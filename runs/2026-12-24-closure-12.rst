@@ -1,10 +1,11 @@
-Closure runs 12 and 13: hold at the fast corner after the slow ECO session
-===========================================================================
+Closure runs 12 to 14: hold at the fast corner after the slow ECO session, and the branch moves
+================================================================================================
 
 Closure run 11 (run record Closure run 10) missed hold by 0.034 ps on one SRAM input. This record
 reads that path, gives the ECO stage a fix for it, and holds the fix to two runs: closure run 12
 with the clock tree of closure run 10, and closure run 13 with the branch-buffer moves of closure
-run 11 (``CLOCK_BRANCH_MOVE = 1``).
+run 11 (``CLOCK_BRANCH_MOVE = 1``). Closure run 14 then adds a larger setup margin to the slow
+ECO session, for the miss of run 13; its flow is the one now adopted.
 
 Path read
 ---------
@@ -98,7 +99,7 @@ Own checks of run 12, all as in run 10 except where figures are given:
   - FF: 0.4571 / 0.4491 / 0.4387 ns;
   - longest switch 2.09 and 3.64 cycles at SS, 2.08 and 3.60 at FF.
 
-``runs/signoff.csv`` is that of run 12. ``signoff run signoff/bsr.toml --release -j 6`` ran on the same build with its own output folder, from 10:08 UTC. It ended **SIGNOFF PASS bsr: 29 passed**; not applicable: frozen, antenna, rebuilt, levels and faults. The record check compared the figures with run 12's ``runs/signoff.csv``: 25 of 25 items passed.
+Run 12's ``--record`` wrote ``runs/signoff.csv``, which run 14's has since replaced. ``signoff run signoff/bsr.toml --release -j 6`` ran on the same build with its own output folder, from 10:08 UTC. It ended **SIGNOFF PASS bsr: 29 passed**; not applicable: frozen, antenna, rebuilt, levels and faults. The record check compared the figures with run 12's ``runs/signoff.csv``: 25 of 25 items passed.
 
 Closure run 13: the fix with the branch-buffer moves (trial, not adopted)
 --------------------------------------------------------------------------
@@ -134,4 +135,73 @@ Sign-off ended **SIGNOFF FAIL, 27 passed; failed: slack**.
      - -0.034 ps, 1 endpoint
      - +6.5 ps
 
-**Decision.** The hold fix works with either clock tree. The branch-buffer moves stay off, and the signed-off flow is that of closure run 12. A further trial, with a larger setup margin in the slow session, follows below when it has run.
+The hold fix works with either clock tree. Run 13's setup miss led to closure run 14.
+
+Closure run 14: the branch moves with a 25 ps setup margin in the slow ECO session (adopted)
+---------------------------------------------------------------------------------------------
+
+**Fix.** Commit 8356212 raises the slow ECO session's setup margin from 15 to 25 ps, from the
+22.8 ps that run 13's re-route took from a path that the session had left at +18.9 ps. The
+sign-off constraints are unchanged.
+
+**Run.** ``make signoff`` of commit 8356212 at 8 threads, in a copy of closure run 13's build
+folder, 09:58 to 11:26 UTC. Only ``flow/eco.mk`` differs from run 13's commit, so the stamps rebuilt
+the ECO onward; the stages before it are run 13's, which were made from an empty build folder.
+
+- ECO, first pass: 562 and 282 hold buffers at FF, then 347 new and 34 resized cells at SS; the
+  slow session ended at +20.1 ps against its 25 ps margin.
+- Second pass: 61 and 39 hold buffers, 19 new and 39 resized cells at SS (ended at +22.7 ps), then
+  10 and 3 hold buffers in the final hold sessions. Both re-routes ended with 0 violations.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Closure run 12 (879ff6a)
+     - Closure run 14 (8356212)
+   * - sign-off verdict
+     - SIGNOFF PASS, 28 passed
+     - **SIGNOFF PASS, 28 passed**; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   * - setup, SS, func_a / func_b / shift
+     - +16.2 / +621.8 / +668.0 ps
+     - +19.7 / +605.2 / +669.2 ps; worst ``u_issue/e_fold`` to ``u_rotator/act_p[47]``
+   * - hold, FF, func_a and func_b / shift
+     - +4.2 / +4.2 ps
+     - +7.1 / +6.8 ps
+   * - hold, SS and TT, func_a / func_b / shift
+     - SS +23.7 / +23.7 / +20.5, TT +15.8 / +15.8 / +13.1 ps
+     - SS +23.7 / +23.7 / +23.7, TT +15.8 / +15.8 / +13.1 ps
+   * - clock pin slew, TT
+     - 47.4 ps
+     - 46.8 ps
+   * - clk_core insertion, SS, func_a / func_b (own clock report, final database)
+     - 342.9 / 345.2 ps
+     - 322.2 / 324.7 ps
+   * - clk_core skew, SS / FF
+     - 65.0 / 63.1 ps
+     - 45.8 / 38.8 ps
+   * - clk_cfg insertion, SS, func_a / func_b
+     - 325.3 / 327.6 ps
+     - 335.6 / 338.1 ps
+   * - placed cells, SLVT
+     - 55,262, 3.30%
+     - 55,075, 3.28% (1,804)
+   * - cell area, wire, power in the func_a workload
+     - 7,406.0 um^2, 400,384 um, 68.1 mW
+     - 7,392.1 um^2, 399,410 um, 68.1 mW (estimate)
+
+Own checks of run 14:
+- Row density 0.434; IR drop 1.86% (VDD) and 2.05% (VSS); power 68.99 / 33.85 mW in func_a /
+  func_b at TT. IR and power are estimates.
+- Views, views-check and views-check-broken, shift-sim and shift-sim-broken, xcheck, the clock
+  report, mux-gate-broken and the RTL bench's switching run: all passed.
+- mux-gate-SS and mux-gate-FF failed only on the low pulses:
+  - SS: 0.4426 / 0.4216 / 0.3923 ns at the mux output, a leaf and ``clk_core_out``;
+  - FF: 0.4571 / 0.4492 / 0.4384 ns;
+  - longest switch 2.17 and 3.64 cycles at SS, 2.08 and 3.60 at FF; 0 samples lost.
+
+**Decision.** Run 14 meets every sign-off check, and it keeps more margin than run 12 in setup,
+hold, clk_core insertion (25.3 ps left against 4.8) and skew. The flow of 8356212 is adopted:
+``CLOCK_BRANCH_MOVE = 1`` and a slow-session setup margin of 25 ps. ``runs/signoff.csv``, the
+README and the integration notes carry run 14's figures.
+

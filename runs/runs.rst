@@ -289,3 +289,13 @@ this file.
      - 0 (router and ECO router), DRC pass
      - cells 7,393 um^2
      - ``2026-12-24-closure-12.rst``
+   * - closure-14
+     - 8356212
+     - ``make signoff`` in a copy of closure-13's folder (the ECO onward rebuilt), SIGNOFF PASS (28 passed)
+     - met, worst +19.7
+     - 0
+     - met, worst +7.1 (FF), shift +6.8
+     - 0
+     - 0 (router and ECO router), DRC pass
+     - die 218.592 x 136.620, cells 7,392 um^2
+     - ``2026-12-24-closure-12.rst``

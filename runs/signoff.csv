@@ -9,16 +9,16 @@ bsr,bench_samples_per_kcycle,925.21
 bsr,bench_switch_new_cycles_max,3.57
 bsr,bench_switch_old_cycles_max,1.96
 bsr,bench_workload_vectors_end_ns,11980
-bsr,cell_area_um2,7405.97
+bsr,cell_area_um2,7392.1
 bsr,core_area_um2,28348.2
 bsr,die_area_um2,29864
 bsr,excepted_endpoints,386
 bsr,exceptions,35
-bsr,hold_slack_ns,0.004176
+bsr,hold_slack_ns,0.006834
 bsr,max_delays_ns,7.97568
 bsr,period_ns,0.94118
-bsr,power_mw,68.1067
-bsr,setup_slack_ns,0.016223
+bsr,power_mw,68.1215
+bsr,setup_slack_ns,0.019706
 bsr,synth_cells,42686
 bsr,timed_endpoints,31780
-bsr,wire_length_um,400384
+bsr,wire_length_um,399413

@@ -10,21 +10,22 @@ ASAP7 level with 11 SRAM macros, and one layout must close func_a (clk_core 1062
 
 ![Routed layout](doc/layout.png)
 
-Routed layout of closure run 12 (commit 879ff6a), drawn by `scripts/layout_png.py` from the
+Routed layout of closure run 14 (commit 8356212), drawn by `scripts/layout_png.py` from the
 final database: macros blue, standard cells grey, clock buffers orange, the clock unit purple at
 the south centre, clock nets red as lines from each driver to its loads, the top's M7 bands
 hatched green and pins red. Data flows west to east: FIFO column on the west, schedule and
 context stores on the north edge, delay-profile stores on the east, CP buffers on the south.
 
-**SIGNOFF PASS.** The latest run of the signed-off flow is closure run 12 (record
-`runs/2026-12-24-closure-12.rst`): `make signoff` of commit 879ff6a at 8 threads (07:26 to 08:58
-UTC on 2026-12-24) in a copy of closure run 10's build folder. Its stamps reran the clock tree,
-whose database came out byte for byte that of run 10, and rebuilt the ECO onward, which 879ff6a
-changed. Closure run 10 (record `runs/2026-12-24-closure-10.rst`) had made every stage from an
-empty build folder. `signoff run signoff/bsr.toml --record` on run 12's routed GDS ended
+**SIGNOFF PASS.** The latest run of the signed-off flow is closure run 14 (record
+`runs/2026-12-24-closure-12.rst`): `make signoff` of commit 8356212 at 8 threads (09:58 to 11:26
+UTC on 2026-12-24) in a copy of closure run 13's build folder, which closure run 13 (commit
+f2947e3) had made from an empty build folder. 8356212 differs from f2947e3 only in the ECO's
+setup margin, so the stamps rebuilt the ECO onward. `signoff run signoff/bsr.toml --record` on
+run 14's routed GDS ended
 **SIGNOFF PASS bsr: 28 passed**, not applicable: frozen, antenna, rebuilt, levels, faults and
-record, each with its reason in the record; `signoff run --release` on the same build, with its
-own output folder, then ended SIGNOFF PASS, 29 passed. Setup, hold and slew are met in func_a, func_b and
+record, each with its reason in the record. On closure run 12 (879ff6a, the previous flow),
+`signoff run --release` ended SIGNOFF PASS, 29 passed; on run 14 it had not finished when these
+figures were written. Setup, hold and slew are met in func_a, func_b and
 shift at every corner, with the 3% setup uncertainty, 8 ps hold uncertainty and the derates of
 the constraints.
 
@@ -32,39 +33,39 @@ One target that sign-off does not measure is still open: the project's own gate-
 the narrowest clk_core pulse (below). `make signoff` therefore ends with its two own checks
 mux-gate-SS and mux-gate-FF listed as failed, and both stand in `signoff/pending`.
 
-Every figure below comes from closure run 12 unless the row says otherwise. RTL changes since
+Every figure below comes from closure run 14 unless the row says otherwise. RTL changes since
 freeze are listed in doc/spec.rst, RTL freeze.
 
 ## Targets and measured results
 
-| Target | Limit | Measured (closure run 12, commit 879ff6a) | Status |
+| Target | Limit | Measured (closure run 14, commit 8356212) | Status |
 |---|---|---|---|
 | Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed (closure run 10: the same) | met |
-| func_a setup, SS, sign-off | >= 0 | +16.2 ps (closure run 10: +14.8 ps; run 4b: -5.95 ps, 2 endpoints) | met |
-| func_b and shift setup, SS | >= 0 | +621.8 / +668.0 ps | met |
-| Hold, func_a and func_b, FF / SS / TT | >= 0 | +4.2 / +23.7 / +15.8 ps (closure run 8: -0.23 ps at FF, 2 endpoints) | met |
-| Hold, shift, FF / SS / TT | >= 0 | +4.2 / +20.5 / +13.1 ps (closure run 8: -0.23 ps at FF) | met |
+| func_a setup, SS, sign-off | >= 0 | +19.7 ps (closure run 12: +16.2 ps; run 4b: -5.95 ps, 2 endpoints) | met |
+| func_b and shift setup, SS | >= 0 | +605.2 / +669.2 ps | met |
+| Hold, func_a and func_b, FF / SS / TT | >= 0 | +7.1 / +23.7 / +15.8 ps (closure run 8: -0.23 ps at FF, 2 endpoints) | met |
+| Hold, shift, FF / SS / TT | >= 0 | +6.8 / +23.7 / +13.1 ps (closure run 8: -0.23 ps at FF) | met |
 | Output hold, scan_out[0], shift | >= 0 | no miss | met |
 | Slew, SS | <= 320 ps | no pin over (closure run 7: 6 pins, 343.6 ps; run 4b: 11 pins, 332.5 ps) | met |
-| Clock pin slew, TT (sign-off clocks check) | <= 60 ps | 47.4 ps worst | met |
-| clk_core skew, SS / FF, func_a and func_b (own script, routed, extracted) | <= 80 ps | 65.0 / 63.1 ps (run 4b: 41.7 / 41.5 ps) | met |
-| clk_core insertion from the pin, SS, func_a / func_b (same) | <= 350 ps | 342.9 / 345.2 ps (run 4b: 319.5 / 322.2 ps) | met, 4.8 ps left |
-| clk_cfg insertion from the pin, SS, func_a / func_b (same) | <= 420 ps | 325.3 / 327.6 ps | met |
+| Clock pin slew, TT (sign-off clocks check) | <= 60 ps | 46.8 ps worst | met |
+| clk_core skew, SS / FF, func_a and func_b (own script, routed, extracted) | <= 80 ps | 45.8 / 38.8 ps (closure run 12: 65.0 / 63.1 ps) | met |
+| clk_core insertion from the pin, SS, func_a / func_b (same) | <= 350 ps | 322.2 / 324.7 ps (closure run 12: 342.9 / 345.2 ps) | met, 25.3 ps left |
+| clk_cfg insertion from the pin, SS, func_a / func_b (same) | <= 420 ps | 335.6 / 338.1 ps | met |
 | rtl check | pass | pass, 7 of 7 | met |
 | Crossings | pass | pass, 12 of 12 | met |
 | DRC, LVS, router violations | pass, 0 | pass, pass, 0 | met |
-| SLVT share (own script) | <= 25% of cells | 3.30% (1,825 of 55,262 cells) | met |
+| SLVT share (own script) | <= 25% of cells | 3.28% (1,804 of 55,075 cells) | met |
 | Static IR drop per rail (sign-off IR, estimate) | <= 3% | VDD 1.86% (13.0 mV), VSS 2.05% (14.3 mV), worst at the FIFO macro u_ingress0/u_mem_a | met |
-| Power, func_a / func_b (`make power-modes`, TT, estimate) | | 68.99 / 33.86 mW; 68.1 mW func_a workload in sign-off | recorded |
+| Power, func_a / func_b (`make power-modes`, TT, estimate) | | 68.99 / 33.85 mW; 68.1 mW func_a workload in sign-off | recorded |
 | Throughput at the full func_a rate | >= 925 samples per kcycle | 925.21 | met |
 | Lost samples | 0 | 0 | met |
 | FIFO read to FFT port | <= 16 cycles | 12 to 15 by design, bounded at the ports by the bench | met |
-| Narrowest clk_core pulse, gate level with SDF (own script, estimate) | >= 0.47 ns | low pulse 0.4426 / 0.4571 ns (SS / FF) at the mux output, 0.4215 / 0.4491 ns at a leaf, 0.3923 / 0.4387 ns at clk_core_out, with no switch; no switch narrows a pulse; three attempts by STA on the release-1 database, best 0.4653 / 0.4512 / 0.4358 ns at SS (`runs/2026-12-23-clock-duty.rst`) | open |
-| Longest clock switch, gate level (same) | <= 4 cycles of each source | 2.09 old and 3.64 new at SS, 2.08 and 3.60 at FF; 0 samples lost; 30 reversals as specified | met |
+| Narrowest clk_core pulse, gate level with SDF (own script, estimate) | >= 0.47 ns | low pulse 0.4426 / 0.4571 ns (SS / FF) at the mux output, 0.4216 / 0.4492 ns at a leaf, 0.3923 / 0.4384 ns at clk_core_out, with no switch; no switch narrows a pulse; three attempts by STA on the release-1 database, best 0.4653 / 0.4512 / 0.4358 ns at SS (`runs/2026-12-23-clock-duty.rst`) | open |
+| Longest clock switch, gate level (same) | <= 4 cycles of each source | 2.17 old and 3.64 new at SS, 2.08 and 3.60 at FF; 0 samples lost; 30 reversals as specified | met |
 | Narrowest clk_core pulse and switch, RTL bench | >= 0.47 ns, <= 4 cycles | 0.4706 ns, 1.96 and 3.57 cycles | met |
 | Hand-off views read back into a small top (own script) | every pin and arc | pass in func_a, func_b and shift at SS and FF; fails as it should on broken views | met |
 | Scan shift through every chain, final netlist (own script) | 8 chains | pass; the cut-chain copy fails | met |
-| Cells | about 50,000 | 42,686 at synthesis, 55,262 placed without taps and fill; cell area 7,406.0 um2 | recorded |
+| Cells | about 50,000 | 42,686 at synthesis, 55,075 placed without taps and fill; cell area 7,392.1 um2 | recorded |
 | Outline, die | 1.6:1, at most 29,871 um2 | 218.592 x 136.620 um, 29,864 um2 | met |
 
 The IR, power and gate-level mux figures rest on the fakeram Liberty views, which are typical
@@ -79,17 +80,12 @@ only, and on the assumed macro power, so they are estimates.
   tree, stronger port buffers) gained up to 46 ps and still miss; the first of them costs
   insertion delay and is not in the flow. It stays a row of `signoff/pending`, with its best
   figure.
-- **Thin margins, met.** clk_core insertion is 345.2 ps against 350 in func_b at SS. The cause
-  was found after closure run 10. Below the u_ctx clock gate `_8298_`, a branch buffer drives its
-  five leaves over 41 um, which gives 93 ps of slew at their inputs. The flow's leaf split also
-  left two dummy loads 39 and 50 um from their leaves. Moving both (setting
-  `CLOCK_BRANCH_MOVE = 1`) gave 323.9 ps and 43.8 ps of skew in closure run 11. Neither trial with
-  that setting has passed sign-off yet:
-  - closure run 11 missed hold by 0.034 ps;
-  - closure run 13, with the hold fix of 879ff6a, met hold but missed func_a setup by 3.9 ps on one
-    endpoint, where the ECO's re-route took 22.8 ps from a path.
-
-  The setting therefore stays off (`runs/2026-12-24-closure-12.rst`).
+- **Clock tree below the u_ctx gate, fixed.** After closure run 10, clk_core insertion left 3.9 ps.
+  The cause was a branch buffer that drove its five leaves over 41 um, and dummy loads left up to
+  50 um from their leaves. The flow now moves both (`CLOCK_BRANCH_MOVE = 1`). Two trials missed
+  sign-off by 0.034 ps of hold (run 11) and 3.9 ps of setup (run 13); the hold sessions after the
+  slow ECO session (879ff6a) and a 25 ps slow-session setup margin (8356212) fixed them. Run 14
+  leaves 25.3 ps of insertion and 34 ps of skew margin (`runs/2026-12-24-closure-12.rst`).
 - Found and fixed in the last rounds (records `runs/2026-12-23-closure-6.rst`,
   `runs/2026-12-24-closure-10.rst` and `runs/2026-12-24-closure-12.rst`):
   - The ECO route routes only the open nets globally and re-routes every wire along the main
