@@ -203,5 +203,5 @@ Own checks of run 14:
 **Decision.** Run 14 meets every sign-off check, and it keeps more margin than run 12 in setup,
 hold, clk_core insertion (25.3 ps left against 4.8) and skew. The flow of 8356212 is adopted:
 ``CLOCK_BRANCH_MOVE = 1`` and a slow-session setup margin of 25 ps. ``runs/signoff.csv``, the
-README and the integration notes carry run 14's figures.
+README and the integration notes carry run 14's figures. ``signoff run signoff/bsr.toml --release -j 6`` on run 14's build, with its own output folder (from about 11:52 UTC), ended **SIGNOFF PASS bsr: 29 passed**; the record check compared the figures with run 14's ``runs/signoff.csv``: 25 of 25 items passed.
 

@@ -23,9 +23,8 @@ f2947e3) had made from an empty build folder. 8356212 differs from f2947e3 only 
 setup margin, so the stamps rebuilt the ECO onward. `signoff run signoff/bsr.toml --record` on
 run 14's routed GDS ended
 **SIGNOFF PASS bsr: 28 passed**, not applicable: frozen, antenna, rebuilt, levels, faults and
-record, each with its reason in the record. On closure run 12 (879ff6a, the previous flow),
-`signoff run --release` ended SIGNOFF PASS, 29 passed; on run 14 it had not finished when these
-figures were written. Setup, hold and slew are met in func_a, func_b and
+record, each with its reason in the record; `signoff run --release` on the same build, with its
+own output folder, then ended SIGNOFF PASS, 29 passed. Setup, hold and slew are met in func_a, func_b and
 shift at every corner, with the 3% setup uncertainty, 8 ps hold uncertainty and the derates of
 the constraints.
 
