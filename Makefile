@@ -192,6 +192,8 @@ shift-sim-broken: $(BUILD)/3_place.odb
 # CI
 test:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage
+	$(MAKE) $(ECO1)/design.json
+	signoff run signoff/bsr_eco1.toml --only lock,design,bench,mutants,coverage
 	$(MAKE) check
 	$(MAKE) early
 	$(MAKE) xcheck
@@ -264,7 +266,8 @@ vectors:
 
 # SIGN-OFF
 # Everything from a clean checkout to GDS, then the sign-off command and the
-# project's own scripts on the final database and netlist. The own checks
+# project's own scripts on the final database and netlist, for release 1.0
+# and then for ECO 1 on it (signoff-eco1). The own checks
 # run in three groups beside the sign-off command (scripts/own_checks.sh,
 # logs in LOGS/own); the two that read sign-off's report follow it.
 # A failing check does not stop the ones after it. Each failure is listed
@@ -278,7 +281,8 @@ signoff: $(BUILD)/6_final.gds
 	signoff run $(SIGNOFF_CONFIG) --record || echo "signoff run" >> $(BUILD)/failed.txt; \
 	python3 scripts/mux_switch.py build/signoff/bsr || echo "mux_switch.py" >> $(BUILD)/failed.txt; \
 	$(MAKE) --no-print-directory ir-report || echo "ir-report" >> $(BUILD)/failed.txt; \
-	wait $$own; true
+	wait $$own; \
+	$(MAKE) --no-print-directory signoff-eco1 || echo "signoff-eco1" >> $(BUILD)/failed.txt; true
 	@if [ -s $(BUILD)/failed.txt ]; then echo "failed:"; cat $(BUILD)/failed.txt; exit 1; fi
 
 # HAND-OFF VIEWS
@@ -289,3 +293,6 @@ include flow/power.mk
 
 # GATE-LEVEL MUX SWITCHING
 include flow/mux_gate.mk
+
+# ECO 1 (RELEASE 1.1)
+include flow/eco1.mk

@@ -258,3 +258,69 @@ the rotator's RTL, and the equivalence run covers the whole module.
        both reset to 0.
      - yosys ``sat -tempinduct`` on the issue unit (the identity holds in every state reached;
        the swapped bit order fails); ``equiv_induct`` on the rotator with that input.
+
+Change review: ECO 1, clearable event counters
+----------------------------------------------
+
+Release 1.1 lets firmware clear ``OVF0``, ``OVF1`` and ``REFUSE_COUNT`` by a write, without a
+core reset (interface, Counter clear). The change request was read against the interface, the
+RTL of the configuration block, the ingress and the context engine, and the requirements on
+ECOs, before the patch was written. The patch is ``eco/eco1.patch``, and the ECO is built on
+release 1.0's final database by ``make eco1`` (``flow/eco1.mk``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - E1-1
+     - serious
+     - "Release 1.0's database" could be read as release run 1 (53d2c04), which failed
+       sign-off and predates three RTL changes. The comparison with the RTL would then find
+       differences outside the changed cones, and inherited misses would fail the limits.
+     - The start database is the final database of release 1.0's own clean-checkout run, built
+       by the same make call (``build/bsr/6_final.odb``).
+     - ECO sign-off (``signoff/bsr_eco1.toml``): the frozen check against that database, and
+       the rtl check of the ECO netlist against the patched RTL.
+   * - E1-2
+     - serious
+     - The closure ECO's route destroys and re-routes every signal net. The frozen check would
+       count nearly every net as re-routed, and that route has moved slack on untouched paths
+       by up to 22.8 ps against +19.7 ps signed off. Its 25 ps setup and 8 ps hold margins
+       would resize cells that the change does not touch.
+     - Only the nets whose pins changed are routed, with every other net's wires held as
+       special wiring in a scratch session (``scripts/def_hold.py``,
+       ``flow/eco_hold_route.tcl``). Only paths through the new cells are timed and repaired.
+     - ECO goals ``cells_moved`` and ``cells_resized`` at 0 and ``nets_rerouted``;
+       ``def_hold.py compare`` on every held net; ``make eco1-timing``; ECO sign-off slack.
+   * - E1-3
+     - serious
+     - A register write lasts one clk_cfg cycle, two clk_core edges. A clear decoded from it
+       acts twice, and an event counted at the first edge is lost at the second.
+     - The clear is passed only in the first core cycle of the write step (``~cfg_phase``), and
+       an event at the clear edge is counted after the clear. The interface gives the outcome
+       for an event at that edge and at the edges either side.
+     - Bench run ``counter_clear``: refusals swept across the clear edge, offsets -1, 0 and +1
+       each required. A copy that clears at both edges fails it.
+   * - E1-4
+     - serious
+     - The SLVERR rule needs the three addresses on the core-side write decode, which changes
+       ``axi_bresp``. Copying only the counters' cones leaves the layout answering OKAY in core
+       reset where the patched RTL answers SLVERR.
+     - ``axi_bresp[1]`` is among the changed registers. ``frozen.except`` lists the changed
+       registers and the removed start cells.
+     - Bench write in core reset (``counter_clear``, also on the ECO netlist); rtl check of the
+       ECO netlist; frozen check.
+   * - E1-5
+     - minor
+     - Overflow events reach the counters through a two-flop synchronizer from clk_fe. At gate
+       level an event close to a core edge can be counted a cycle later than in RTL, so an
+       exact same-cycle case for ``OVF0`` and ``OVF1`` does not repeat on netlists.
+     - Exact-cycle cases for ``REFUSE_COUNT`` only. For the overflow counters the interface
+       gives a window of four core edges, in which the order against a clear is free.
+     - Bench run ``counter_clear`` places the clear between the windows of two dropped words,
+       on RTL and on the netlists.

@@ -346,23 +346,98 @@ time. Every accepted transaction is answered.
      - [14:0] CP quantizer threshold
    * - 0x028
      - OVF0
-     - RO
+     - RO, write clears
      - 0
      - [15:0] chain 0 words dropped on a full FIFO, saturating
    * - 0x02C
      - OVF1
-     - RO
+     - RO, write clears
      - 0
      - [15:0] chain 1
    * - 0x030
      - REFUSE_COUNT
-     - RO
+     - RO, write clears
      - 0
      - [15:0] refused strobes, saturating
 
 Unlisted bits read as 0 and ignore writes. Registers take their reset values on ``rst_n`` or
 ``rst_cfg_n``. ``OVF0``, ``OVF1``, ``REFUSE_COUNT`` and the schedule pointer are core-domain state
-and clear on ``rst_n`` or ``rst_core_n``.
+and clear on ``rst_n``, on ``rst_core_n`` and on a write of their own address.
+
+Counter clear
+~~~~~~~~~~~~~
+
+From release 1.1 a write to ``OVF0``, ``OVF1`` or ``REFUSE_COUNT`` clears that counter, whatever
+its data and write strobes (``axi_wstrb`` = 0 included). Release 1.0 answered such a write OKAY and
+ignored it. The write is answered like the other core-domain registers: OKAY, or SLVERR while the
+core domain or the registers are in reset, and a write answered SLVERR clears nothing. Clearing
+``REFUSE_COUNT`` leaves ``STATUS.refused`` as it is.
+
+Each write clears its counter once, at one clk_core rising edge, the clear edge. The clear edge is
+one clk_core cycle before the ``clk_cfg_out`` rising edge at which ``axi_bvalid`` rises, so it is
+always a clk_cfg falling edge. At the clear edge the counter loads 1 if one of its own events is
+counted at that same edge, and 0 otherwise. Events counted at earlier edges are lost, and events
+counted at later edges count up from there, saturating at 0xFFFF as before.
+
+The edge at which each event is counted is defined from the ports. Edges are clk_core rising edges
+as seen on ``clk_core_out``, and edge n starts cycle n.
+
+.. list-table:: Counting edges
+   :header-rows: 1
+
+   * - Event
+     - Counted at
+   * - refused strobe (``REFUSE_COUNT``)
+     - edge F - 12, where cycle F is the cycle in which the strobe's tagged chain 0 sample is at the
+       FFT port (``fft_valid`` = 1, ``fft_sym_start`` = 1, ``fft_chain`` = 0). This is the edge that
+       starts cycle 0 of the tagged read.
+   * - word dropped on a full FIFO (``OVF0``, ``OVF1``)
+     - one of the 2nd to 5th edges after t, where t is the ``clk_fe`` rising edge that follows the
+       one at which the port sampled the word. The RTL counts it at the 3rd. The count crosses a
+       two-flop synchronizer, whose cycle is not repeatable at gate level.
+
+For a refused strobe let d = R - C, with R its counting edge and C the clear edge, so d = F - B - 11
+when ``axi_bvalid`` rises at edge B. Reads, and with them refusals, fall on every fourth edge and
+clear edges on every second edge. The parity of d is therefore fixed from the end of one core reset
+to the next. It is even when ``clk_cfg_out`` is low in cycle F, and odd when it is high. A release
+of ``rst_core_n`` while ``clk_cfg_out`` is high (away from a clk_core edge) gives even d, and a
+release while it is low gives odd d.
+
+.. list-table:: Clear cases (no other event of the same counter near the clear edge)
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - clear with no event within 6 cycles of the clear edge
+     - the counter reads 0
+   * - refused strobe counted one cycle before the clear edge (d = -1)
+     - cleared, ``REFUSE_COUNT`` reads 0
+   * - refused strobe counted at the clear edge (d = 0)
+     - counted after the clear, reads 1
+   * - refused strobe counted one cycle after the clear edge (d = +1)
+     - reads 1
+   * - dropped word whose 5th edge after t comes before the clear edge
+     - cleared, ``OVF0`` or ``OVF1`` reads 0
+   * - dropped word with the clear edge as its 3rd, 4th or 5th edge after t
+     - the order is free, reads 0 or 1
+   * - dropped word with the clear edge at or before its 2nd edge after t
+     - counted after the clear, reads 1
+   * - clear of a saturated counter (0xFFFF)
+     - reads 0, or 1 if an event is counted at the clear edge
+   * - clear of one counter
+     - the other two counters keep their values
+   * - write while the core domain is in reset
+     - SLVERR and nothing cleared (the core reset itself leaves the counters at 0)
+   * - write while the registers alone are in reset (``rst_cfg_n``)
+     - SLVERR, the counter keeps its value
+   * - read of the same counter, with ``axi_rvalid`` rising at or after the edge at which
+       ``axi_bvalid`` rises
+     - the cleared value, with the events counted from the clear edge on
+   * - read of the same counter, with ``axi_rvalid`` rising earlier
+     - the value before the clear
+
+As for any counter read, an event counted at the edge at which ``axi_rvalid`` rises may or may not
+be in the value read.
 
 Memory windows
 --------------

@@ -554,6 +554,15 @@ Changes since freeze:
   {e_chain, ~e_chain}`` (and failed on the swapped bit order), and ``equiv_simple`` and
   ``equiv_induct`` proved the rotator with that input equal to its previous version (4,560 of
   4,560 equivalence cells). The bench, mutants and coverage passed with it.
+- Release 1.1, ECO 1: a write to ``OVF0``, ``OVF1`` or ``REFUSE_COUNT`` clears that counter
+  (interface specification, section Counter clear). Reason: the change request for clearable
+  event counters, so that firmware can clear them between measurement windows without a core
+  reset. The three addresses join the core-side write decode, so such a write answers SLVERR in a
+  core reset and ``axi_bresp`` is among the changed registers. The clear is passed only in the
+  clk_core cycle of the write step in which ``cfg_phase`` is 0, so a write clears once although
+  its clk_cfg cycle spans two clk_core edges. A clear loads the event of its own edge, so that
+  event is counted after it. No register is added, and ``ovf_count_q`` and ``refused_count`` keep
+  their names for the physical ECO.
 
 Data runs from west to east:
 
