@@ -97,7 +97,7 @@ the west side.
 
 The block's own targets, from the pin to the registers at SS, are a clk_core skew of at most
 80 ps, a clk_core insertion of at most 350 ps and a clk_cfg insertion of at most 420 ps, in both
-functional modes. On the final database of closure run 14 (commit 8356212), with extracted
+functional modes. On the final database of release run 3 (release 1.0, commit 2f698f4), with extracted
 parasitics, the clock report reads a clk_core skew of 45.8 ps at SS and 38.8 ps at FF, a clk_core
 insertion of 322.2 ps (func_a) and 324.7 ps (func_b) and a clk_cfg insertion of 335.6 and
 338.1 ps at SS, all within the targets; the clk_core insertion leaves 25.3 ps in func_b.
@@ -116,7 +116,7 @@ the power controller, and its rules are repeated here because the top level impl
 A switch completes within four cycles of the old source and four cycles of the new one, counted
 from the request register, with no clk_core pulse narrower than 0.47 ns. The RTL simulation of 50
 switches each way gives 1.96 cycles of the old source, 3.57 of the new one and a narrowest pulse
-of 0.4706 ns. At gate level on the routed netlist of closure run 14 the longest switch is 2.17
+of 0.4706 ns. At gate level on the routed netlist of release run 3 the longest switch is 2.17
 old and 3.64 new cycles at SS, and the low pulse is short of 0.47 ns without any switch, as the open
 items say. The top level should allow for that duty-cycle distortion in its own pulse-width
 checks of clk_core_out.
@@ -328,7 +328,7 @@ between the two levels. The block's figures rest on these assumptions:
   final netlist's activity;
 - the SRAM views are typical only, so every power and IR figure is an estimate.
 
-The figures below come from the final database of closure run 14 (commit 8356212): the sign-off
+The figures below come from the final database of release run 3 (commit 2f698f4): the sign-off
 power and IR checks for the workload and the drop, and ``make power-modes`` for both modes. All of
 them are estimates at the typical corner.
 
@@ -412,9 +412,8 @@ inside the models comes from typical-only views with a 10% derate.
 Open items
 ----------
 
-These are the items that stand open after closure run 14, ``make signoff`` of commit 8356212,
-which rebuilt the ECO onward in a copy of closure run 13's build folder (run record Closure runs
-12 to 14). Its sign-off ended SIGNOFF PASS with 28
+These are the items that stand open in release 1.0, ``make signoff`` of commit 2f698f4 from an
+empty build folder (run record Release run 3). Its sign-off ended SIGNOFF PASS with 28
 checks passed: setup, hold and slew are met in func_a, func_b and shift at every corner, and
 rtl, equivalence, crossings, clocks, DRC, LVS, gate simulation, power and IR pass. The item below
 is the project's own check, a row of the sign-off pending list that sign-off does not judge.

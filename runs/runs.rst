@@ -299,3 +299,13 @@ this file.
      - 0 (router and ECO router), DRC pass
      - die 218.592 x 136.620, cells 7,392 um^2
      - ``2026-12-24-closure-12.rst``
+   * - release-3
+     - 2f698f4
+     - ``make signoff`` from an empty build folder (release 1.0), SIGNOFF PASS (28 passed); databases equal to closure-14's
+     - met, worst +19.7
+     - 0
+     - met, worst +7.1 (FF), shift +6.8
+     - 0
+     - 0 (router and ECO router), DRC pass
+     - die 218.592 x 136.620, cells 7,392 um^2
+     - ``2026-12-24-release-3.rst``

@@ -1,6 +1,7 @@
 """Draws a placed or routed database as a small PNG: macros, standard cells,
-the clock unit, the clock nets as lines from each driver to its loads, the
-top's M7 bands and the pins.
+the top's M7 bands, the clock unit, the clock buffers, the pins and the
+routed wires of the clock tree above the leaf nets, in three weights by the
+number of register and macro clock pins below each net.
 
 Run with a Python that has the klayout module:
     python3 scripts/layout_png.py build/bsr/3_place.odb build/bsr/reports/place.png
@@ -16,16 +17,84 @@ import tempfile
 
 WIDTH = 800
 
-# fill and frame colours, dither pattern (0 solid, 1 hollow)
+# fill and frame colours, dither pattern (0 solid, 1 hollow), in drawing order
 STYLE = {
-    "band": (0x40A040, 0x40A040, 5),
+    "core": (0xFFFFFF, 0x000000, 1),
     "cell": (0xA8A8A8, 0xA8A8A8, 0),
+    "macro": (0x3060C0, 0x183060, 0),
+    "band": (0x40A040, 0x40A040, 5),
+    "lower_branch": (0xE0A0A0, 0xE0A0A0, 0),
+    "branch": (0xA02000, 0xA02000, 0),
+    "trunk": (0x800000, 0x800000, 0),
     "clock": (0xE08020, 0xE08020, 0),
     "clock_unit": (0x8020A0, 0x8020A0, 0),
-    "macro": (0x3060C0, 0x183060, 0),
     "pin": (0xD02020, 0xD02020, 0),
-    "core": (0xFFFFFF, 0x000000, 1),
 }
+
+# wire class, least clock sinks below the net, width in nm
+WIRE_CLASSES = [
+    ("trunk", 1000, 700),
+    ("branch", 200, 100),
+    ("lower_branch", 0, 100),
+]
+
+
+def wire_segments(wire):
+    import odb
+
+    decoder = odb.dbWireDecoder()
+    decoder.begin(wire)
+    segments = []
+    previous = None
+    while True:
+        opcode = decoder.next()
+        if opcode == odb.dbWireDecoder.END_DECODE:
+            break
+        if opcode in (odb.dbWireDecoder.PATH, odb.dbWireDecoder.SHORT, odb.dbWireDecoder.VWIRE):
+            previous = None
+        elif opcode == odb.dbWireDecoder.JUNCTION:
+            point = wire.getCoord(decoder.getJunctionValue())
+            previous = (point.x(), point.y())
+        elif opcode in (odb.dbWireDecoder.POINT, odb.dbWireDecoder.POINT_EXT):
+            point = decoder.getPoint() if opcode == odb.dbWireDecoder.POINT else decoder.getPoint_ext()
+            point = tuple(point[:2])
+            if previous is not None and point != previous:
+                segments.append(previous + point)
+            previous = point
+    return segments
+
+
+def clock_sinks(block):
+    """Counts the register and macro clock pins below each clock net."""
+    children = {}
+    direct = {}
+    for net in block.getNets():
+        if net.getSigType() != "CLOCK":
+            continue
+        children[net] = []
+        direct[net] = 0
+        for term in net.getITerms():
+            if not term.isInputSignal():
+                continue
+            inst = term.getInst()
+            outputs = [output.getNet() for output in inst.getITerms() if output.isOutputSignal()]
+            outputs = [output for output in outputs if output is not None and output.getSigType() == "CLOCK"]
+            if outputs:
+                children[net] += outputs
+            elif not inst.getName().startswith("clkload"):  # dummy loads
+                direct[net] += 1
+
+    totals = {}
+
+    def total(net):
+        if net not in totals:
+            totals[net] = 0
+            totals[net] = direct[net] + sum(total(child) for child in children[net])
+        return totals[net]
+
+    for net in children:
+        total(net)
+    return totals, children
 
 
 def write_boxes(odb_path, json_path):
@@ -35,7 +104,6 @@ def write_boxes(odb_path, json_path):
     odb.read_db(database, odb_path)
     block = database.getChip().getBlock()
     boxes = {name: [] for name in STYLE}
-    lines = []
     for inst in block.getInsts():
         master = inst.getMaster()
         box = inst.getBBox()
@@ -45,7 +113,9 @@ def write_boxes(odb_path, json_path):
         elif master.getType() in ("CORE_WELLTAP", "ENDCAP") or master.getName().startswith(("TAP", "FILLER")):
             continue
         elif inst.getName().startswith("u_clk/"):
-            boxes["clock_unit"].append(rect)
+            # drawn larger, since the unit fills only a few rows
+            grow = 300
+            boxes["clock_unit"].append([rect[0] - grow, rect[1] - grow, rect[2] + grow, rect[3] + grow])
         elif inst.getName().startswith(("clkbuf", "delaybuf", "clkload")):
             boxes["clock"].append(rect)
         else:
@@ -63,27 +133,24 @@ def write_boxes(odb_path, json_path):
         if box.getTechLayer().getName() == "M7":
             boxes["band"].append([box.xMin(), box.yMin(), box.xMax(), box.yMax()])
 
-    # clock nets as lines from the driver's centre to each load's centre
-    def centre(inst):
-        box = inst.getBBox()
-        return [(box.xMin() + box.xMax()) // 2, (box.yMin() + box.yMax()) // 2]
+    # CLOCK TREE WIRES
+    # Nets that drive only registers and macros are left out, because at
+    # this scale their wires cover the placement. Their buffers still show.
+    totals, children = clock_sinks(block)
+    for net, sinks in totals.items():
+        wire = net.getWire()
+        if wire is None or not children[net]:
+            continue
+        name, width = next((name, width) for name, least, width in WIRE_CLASSES if sinks >= least)
+        half = width // 2
+        for x1, y1, x2, y2 in wire_segments(wire):
+            boxes[name].append([min(x1, x2) - half, min(y1, y2) - half, max(x1, x2) + half, max(y1, y2) + half])
 
-    for net in block.getNets():
-        if net.getSigType() != "CLOCK":
-            continue
-        terms = net.getITerms()
-        drivers = [term for term in terms if term.isOutputSignal()]
-        if not drivers:
-            continue
-        start = centre(drivers[0].getInst())
-        for term in terms:
-            if term.isInputSignal():
-                lines.append(start + centre(term.getInst()))
     core = block.getCoreArea()
     boxes["core"].append([core.xMin(), core.yMin(), core.xMax(), core.yMax()])
     die = block.getDieArea()
     with open(json_path, "w") as out:
-        json.dump({"die": [die.xMin(), die.yMin(), die.xMax(), die.yMax()], "boxes": boxes, "lines": lines}, out)
+        json.dump({"die": [die.xMin(), die.yMin(), die.xMax(), die.yMax()], "boxes": boxes}, out)
 
 
 def draw(json_path, png_path):
@@ -95,14 +162,10 @@ def draw(json_path, png_path):
     layout = db.Layout()
     layout.dbu = 0.001
     top = layout.create_cell("place")
-    layers = {}
     for number, name in enumerate(STYLE, start=1):
-        layers[name] = layout.layer(number, 0)
+        layer = layout.layer(number, 0)
         for x1, y1, x2, y2 in data["boxes"][name]:
-            top.shapes(layers[name]).insert(db.Box(x1, y1, x2, y2))
-    tree = layout.layer(len(STYLE) + 1, 0)
-    for x1, y1, x2, y2 in data["lines"]:
-        top.shapes(tree).insert(db.Path([db.Point(x1, y1), db.Point(x2, y2)], 150))
+            top.shapes(layer).insert(db.Box(x1, y1, x2, y2))
 
     view = lay.LayoutView()
     view.set_config("background-color", "#ffffff")
@@ -110,13 +173,7 @@ def draw(json_path, png_path):
     index = view.create_layout(True)
     view.cellview(index).layout().assign(layout)
     view.active_cellview().cell = view.cellview(index).layout().top_cell()
-    for name in ("core", "cell", "macro", "band", "tree", "clock", "clock_unit", "pin"):
-        if name == "tree":
-            fill, frame, dither = 0xC00000, 0xC00000, 0
-            number = len(STYLE) + 1
-        else:
-            fill, frame, dither = STYLE[name]
-            number = list(STYLE).index(name) + 1
+    for number, (fill, frame, dither) in enumerate(STYLE.values(), start=1):
         node = lay.LayerProperties()
         node.source = f"{number}/0@1"
         node.fill_color = fill
@@ -128,10 +185,11 @@ def draw(json_path, png_path):
     view.zoom_box(db.DBox(x1 / 1000 - 1, y1 / 1000 - 1, x2 / 1000 + 1, y2 / 1000 + 1))
     height = round(WIDTH * (y2 - y1 + 2000) / (x2 - x1 + 2000))
     view.save_image(png_path, WIDTH, height)
-    print(f"{png_path}: {WIDTH} x {height} px, {len(data['boxes']['cell'])} cells, "
-          f"{len(data['boxes']['clock'])} clock cells, {len(data['boxes']['clock_unit'])} clock unit cells, "
-          f"{len(data['lines'])} clock connections, {len(data['boxes']['band'])} M7 bands, "
-          f"{len(data['boxes']['macro'])} macros")
+    counts = {name: len(shapes) for name, shapes in data["boxes"].items()}
+    print(f"{png_path}: {WIDTH} x {height} px, {counts['cell']} cells, {counts['clock']} clock cells, "
+          f"{counts['clock_unit']} clock unit cells, "
+          f"{counts['trunk'] + counts['branch'] + counts['lower_branch']} clock wire segments, "
+          f"{counts['band']} M7 bands, {counts['macro']} macros")
 
 
 def main():

@@ -10,45 +10,54 @@ ASAP7 level with 11 SRAM macros, and one layout must close func_a (clk_core 1062
 
 ![Routed layout](doc/layout.png)
 
-Routed layout of closure run 14 (commit 8356212), drawn by `scripts/layout_png.py` from the
-final database: macros blue, standard cells grey, clock buffers orange, the clock unit purple at
-the south centre, clock nets red as lines from each driver to its loads, the top's M7 bands
-hatched green and pins red. Data flows west to east: FIFO column on the west, schedule and
-context stores on the north edge, delay-profile stores on the east, CP buffers on the south.
+Routed layout of release run 3 (commit 2f698f4), drawn by `scripts/layout_png.py` from the final
+database: macros blue, standard cells grey, the top's M7 bands hatched green and pins red. The
+clock unit is purple at the south centre, between the clk_a and clk_b pins, and clock buffers
+are orange. The routed clock tree is drawn in red: the heaviest lines carry the root from the
+clock unit to the tree's centre, thin dark red lines its next levels and pale red lines the
+smaller trees below the clock gates; nets that drive registers and macros directly are left out.
+Data flows west to east: FIFO column on the west, schedule and context stores on the north edge,
+delay-profile stores on the east, CP buffers on the south.
 
-**SIGNOFF PASS.** The latest run of the signed-off flow is closure run 14 (record
-`runs/2026-12-24-closure-12.rst`): `make signoff` of commit 8356212 at 8 threads (09:58 to 11:26
-UTC on 2026-12-24) in a copy of closure run 13's build folder, which closure run 13 (commit
-f2947e3) had made from an empty build folder. 8356212 differs from f2947e3 only in the ECO's
-setup margin, so the stamps rebuilt the ECO onward. `signoff run signoff/bsr.toml --record` on
-run 14's routed GDS ended
-**SIGNOFF PASS bsr: 28 passed**, not applicable: frozen, antenna, rebuilt, levels, faults and
-record, each with its reason in the record; `signoff run --release` on the same build, with its
-own output folder, then ended SIGNOFF PASS, 29 passed. Setup, hold and slew are met in func_a, func_b and
-shift at every corner, with the 3% setup uncertainty, 8 ps hold uncertainty and the derates of
-the constraints.
+## Release 1.0
 
-One target that sign-off does not measure is still open: the project's own gate-level check of
-the narrowest clk_core pulse (below). `make signoff` therefore ends with its two own checks
-mux-gate-SS and mux-gate-FF listed as failed, and both stand in `signoff/pending`.
+**Release 1.0 is commit 2f698f4 (tag v1.0), and it passes sign-off.** It rests on release run 3
+(record `runs/2026-12-24-release-3.rst`): one `make signoff` of 2f698f4 from a fresh clone with
+an empty build folder, at the flow's pinned 8 threads, 17:29 to 19:55 UTC on 2026-12-24 (2 h 26
+min, 11.6 GB peak in one process). `signoff run signoff/bsr.toml --record` ended
+**SIGNOFF PASS bsr: 28 passed**, and `signoff run --release` on the same build ended SIGNOFF PASS, 29 passed.
+Every database of the run is byte for byte that of closure run 14, the last closure run.
 
-Every figure below comes from closure run 14 unless the row says otherwise. RTL changes since
-freeze are listed in doc/spec.rst, RTL freeze.
+Closed: setup, hold and slew in func_a, func_b and shift at every corner, clock slew, crossings,
+equivalence with the RTL, DRC, LVS, the power grid and IR drop, the bench with its coverage and
+mutants on RTL and netlists, the clock tree's insertion and skew targets, the hand-off views and
+the scan chains.
+
+Open: one own target that sign-off does not measure, the gate-level clk_core low pulse (0.47 ns).
+It is 0.4426 ns at the mux output at SS and 0.4571 ns at FF, with no switch at all, because the
+limit lies 0.6 ps under half the clk_a period and every cell of the clock path adds duty-cycle
+distortion (the OR3 27 ps, each BUFx12 1.5 to 3 ps, clk_core_out's delay buffers 32 ps). Three
+attempts (a NOR3 and inverter for the OR3, a BUFx16f tree, stronger port buffers) gained up to
+46 ps and still missed; the best was 0.4653 ns (`runs/2026-12-23-clock-duty.rst`). The row stands
+in `signoff/pending`. **The block passes sign-off, but `make signoff` exits with status 2,
+because it lists its two own checks mux-gate-SS and mux-gate-FF as failed.**
+
+The history of the closure fixes is in the run records (`runs/runs.rst` lists them all).
 
 ## Targets and measured results
 
-| Target | Limit | Measured (closure run 14, commit 8356212) | Status |
+| Target | Limit | Measured (release run 3, commit 2f698f4) | Status |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed (closure run 10: the same) | met |
-| func_a setup, SS, sign-off | >= 0 | +19.7 ps (closure run 12: +16.2 ps; run 4b: -5.95 ps, 2 endpoints) | met |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed; release bar SIGNOFF PASS, 29 passed | met |
+| func_a setup, SS, sign-off | >= 0 | +19.7 ps | met |
 | func_b and shift setup, SS | >= 0 | +605.2 / +669.2 ps | met |
-| Hold, func_a and func_b, FF / SS / TT | >= 0 | +7.1 / +23.7 / +15.8 ps (closure run 8: -0.23 ps at FF, 2 endpoints) | met |
-| Hold, shift, FF / SS / TT | >= 0 | +6.8 / +23.7 / +13.1 ps (closure run 8: -0.23 ps at FF) | met |
+| Hold, func_a and func_b, FF / SS / TT | >= 0 | +7.1 / +23.7 / +15.8 ps | met |
+| Hold, shift, FF / SS / TT | >= 0 | +6.8 / +23.7 / +13.1 ps | met |
 | Output hold, scan_out[0], shift | >= 0 | no miss | met |
-| Slew, SS | <= 320 ps | no pin over (closure run 7: 6 pins, 343.6 ps; run 4b: 11 pins, 332.5 ps) | met |
+| Slew, SS | <= 320 ps | no pin over | met |
 | Clock pin slew, TT (sign-off clocks check) | <= 60 ps | 46.8 ps worst | met |
-| clk_core skew, SS / FF, func_a and func_b (own script, routed, extracted) | <= 80 ps | 45.8 / 38.8 ps (closure run 12: 65.0 / 63.1 ps) | met |
-| clk_core insertion from the pin, SS, func_a / func_b (same) | <= 350 ps | 322.2 / 324.7 ps (closure run 12: 342.9 / 345.2 ps) | met, 25.3 ps left |
+| clk_core skew, SS / FF, func_a and func_b (own script, routed, extracted) | <= 80 ps | 45.8 / 38.8 ps | met |
+| clk_core insertion from the pin, SS, func_a / func_b (same) | <= 350 ps | 322.2 / 324.7 ps | met, 25.3 ps left |
 | clk_cfg insertion from the pin, SS, func_a / func_b (same) | <= 420 ps | 335.6 / 338.1 ps | met |
 | rtl check | pass | pass, 7 of 7 | met |
 | Crossings | pass | pass, 12 of 12 | met |
@@ -59,7 +68,7 @@ freeze are listed in doc/spec.rst, RTL freeze.
 | Throughput at the full func_a rate | >= 925 samples per kcycle | 925.21 | met |
 | Lost samples | 0 | 0 | met |
 | FIFO read to FFT port | <= 16 cycles | 12 to 15 by design, bounded at the ports by the bench | met |
-| Narrowest clk_core pulse, gate level with SDF (own script, estimate) | >= 0.47 ns | low pulse 0.4426 / 0.4571 ns (SS / FF) at the mux output, 0.4216 / 0.4492 ns at a leaf, 0.3923 / 0.4384 ns at clk_core_out, with no switch; no switch narrows a pulse; three attempts by STA on the release-1 database, best 0.4653 / 0.4512 / 0.4358 ns at SS (`runs/2026-12-23-clock-duty.rst`) | open |
+| Narrowest clk_core pulse, gate level with SDF (own script, estimate) | >= 0.47 ns | low pulse 0.4426 / 0.4571 ns (SS / FF) at the mux output, 0.4216 / 0.4492 ns at a leaf, 0.3923 / 0.4384 ns at clk_core_out, with no switch; no switch narrows a pulse; best of three attempts 0.4653 ns at SS | open |
 | Longest clock switch, gate level (same) | <= 4 cycles of each source | 2.17 old and 3.64 new at SS, 2.08 and 3.60 at FF; 0 samples lost; 30 reversals as specified | met |
 | Narrowest clk_core pulse and switch, RTL bench | >= 0.47 ns, <= 4 cycles | 0.4706 ns, 1.96 and 3.57 cycles | met |
 | Hand-off views read back into a small top (own script) | every pin and arc | pass in func_a, func_b and shift at SS and FF; fails as it should on broken views | met |
@@ -72,37 +81,8 @@ only, and on the assumed macro power, so they are estimates.
 
 ## What is open
 
-- **Clock duty cycle (own check).** The gate-level low pulse of clk_core is short of 0.47 ns with
-  no switch at all. The limit lies 0.6 ps under half the clk_a period, so any duty-cycle
-  distortion misses it: the OR3 adds 27 ps, each BUFx12 of the tree 1.5 to 3 ps, and
-  clk_core_out's delay buffers 32 ps. Three attempts (NOR3 and inverter for the OR3, BUFx16f
-  tree, stronger port buffers) gained up to 46 ps and still miss; the first of them costs
-  insertion delay and is not in the flow. It stays a row of `signoff/pending`, with its best
-  figure.
-- **Clock tree below the u_ctx gate, fixed.** After closure run 10, clk_core insertion left 3.9 ps.
-  The cause was a branch buffer that drove its five leaves over 41 um, and dummy loads left up to
-  50 um from their leaves. The flow now moves both (`CLOCK_BRANCH_MOVE = 1`). Two trials missed
-  sign-off by 0.034 ps of hold (run 11) and 3.9 ps of setup (run 13); the hold sessions after the
-  slow ECO session (879ff6a) and a 25 ps slow-session setup margin (8356212) fixed them. Run 14
-  leaves 25.3 ps of insertion and 34 ps of skew margin (`runs/2026-12-24-closure-12.rst`).
-- Found and fixed in the last rounds (records `runs/2026-12-23-closure-6.rst`,
-  `runs/2026-12-24-closure-10.rst` and `runs/2026-12-24-closure-12.rst`):
-  - The ECO route routes only the open nets globally and re-routes every wire along the main
-    global route's guides (822369e).
-  - 18 ps of hold uncertainty at the SRAM clock pins in the ECO's FF sessions (c3e7beb).
-  - The ECO's slow session no longer swaps pins, since a swapped pin was timed on the old
-    extracted wire, and it repairs slew with a 30% margin, since the re-route raised a pin's slew
-    by up to 1.32 times (d83632c).
-  - The ECO runs twice, the second pass on the extraction of the first pass's routing, since a
-    session times the nets that its own repairs split on their old extracted wires (66f2e24).
-  - The slow session's legalization moves only the cells it added or resized, so that no hold
-    buffer moves after the hold sessions (782ad17); this closed the last hold miss of run 8.
-  - The ECO's second pass ends with a hold session at FF in func_a and in shift after the slow
-    session, whose wire-length buffers can speed a hold path (879ff6a). This closed the hold miss
-    of closure run 11.
-  - Four phase sums ahead of the rotator's selects (cc15cfe) were reverted: synthesis merged
-    them back in front of the add, and the run was worse at placement.
-- Every open item is a row of `signoff/pending` with its figure and the attempts so far.
+- **Gate-level clk_core pulse (own check).** See Release 1.0 above. It is the only row of
+  `signoff/pending`, with its best figure and the three attempts.
 
 ## Using it
 
