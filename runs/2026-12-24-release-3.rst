@@ -83,7 +83,7 @@ Release bar
 -----------
 
 ``signoff run signoff/bsr.toml --release -j 6`` on this run's build, with its own output folder,
-ran from 19:56 to 20:20 UTC. It ended **SIGNOFF PASS bsr: 29 passed**; not applicable:
+ran from 19:56 to 20:18 UTC. It ended **SIGNOFF PASS bsr: 29 passed**; not applicable:
 frozen, antenna, rebuilt, levels and faults. The record check compared this run's figures with
 ``runs/signoff.csv``: 25 of 25 items passed.
 
