@@ -7,7 +7,8 @@ sample bus, and has its supply pins on M9. These notes give what the top level n
 block, connect it and close timing and power around it. What the ports and registers do is in the
 interface specification, and the derivation of the budgets is in the specification.
 
-The block is not signed off yet. The open items, with their figures, are listed at the end.
+Release 1.0 (commit 2f698f4) passes sign-off. One own target that sign-off does not measure is
+open, and it is listed with its figures at the end.
 
 Outline and pins
 ----------------
