@@ -365,6 +365,18 @@ The block's drop is checked against the whole 3%. The top level may therefore ad
 6.7 mV on VSS and 8.0 mV on VDD from its supply to the block's M9 pins at the func_a current.
 ``make ir-report`` prints the drop per rail from the last whole sign-off run.
 
+Release 1.1: register change
+----------------------------
+
+Release 1.1 is release 1.0 with one functional ECO (``make eco1``). A write of any data to
+``OVF0`` (0x028), ``OVF1`` (0x02C) or ``REFUSE_COUNT`` (0x030) now clears that counter, so that
+firmware can clear them between measurement windows without a core reset. In release 1.0 such a
+write answered OKAY and changed nothing. The write now answers SLVERR while the core domain is in
+reset, as the other core-domain registers do, and then clears nothing. The clear edge and the
+outcome of an event near it are in the interface specification, Counter clear. Nothing else at
+the ports, pins, outline or clocks changes, and the hand-off views of release 1.1 are built from
+the ECO's database into ``build/eco1/views``.
+
 Hand-off views
 --------------
 
