@@ -92,8 +92,12 @@ $(ECO1)/6_final.def: $(ECO1)/5_eco1_place.def $(BUILD)/6_final.def scripts/def_h
 	mv $@.tmp $@
 
 # FINAL DATABASE
-$(ECO1)/6_final.odb: $(ECO1)/6_final.def flow/eco1_final.tcl
+# The routed nets' wires go into the placed database, which keeps the
+# module hierarchy that a database read from the DEF would lose.
+$(ECO1)/6_final.odb: $(ECO1)/6_final.def flow/eco1_wires.py flow/eco1_final.tcl
+	$(call eco1_run,openroad -python -no_splash -exit flow/eco1_wires.py $(ECO1)/5_eco1_place.odb $< $(ECO1)/route_nets.txt $(ECO1)/5_eco1_wired.odb,eco1_wires)
 	$(call eco1_run,$(ECO1_ENV) $(OPENROAD) flow/eco1_final.tcl,eco1_final)
+	@grep -h '^eco final' $(ECO1)/logs/eco1_final.log
 
 $(ECO1)/6_final.v $(ECO1)/6_final.spef: $(ECO1)/6_final.odb ;
 

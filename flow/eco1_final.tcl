@@ -1,11 +1,17 @@
 source flow/settings.tcl
 
-# From the routed DEF of the ECO (6_final.def) to the final database, its
-# netlist and its parasitics.
-read_lefs
-read_def $build/6_final.def
+# From the placed database with the routed nets' wires copied in
+# (flow/eco1_wires.py) to the final database, its netlist and its
+# parasitics. The database must write the routed DEF again byte for byte.
+read_db $build/5_eco1_wired.odb
 check_supplies
 write_stage 6_final
+write_def $build/6_final_check.def
+if {[exec md5sum < $build/6_final_check.def] ne [exec md5sum < $build/6_final.def]} {
+    error "the final database does not give the routed DEF back"
+}
+file delete $build/6_final_check.def
+puts "eco final: the final database gives the routed DEF back"
 
 set fillers {}
 foreach tag $::env(VT_TAGS) {

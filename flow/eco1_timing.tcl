@@ -18,7 +18,7 @@ set file $::env(REPORTS)/eco1_timing_$::env(MODE)_$::env(CORNER).rpt
 file delete $file
 set failures 0
 foreach {kind delay} {setup max hold min} {
-    set paths [find_timing_paths -through $new_cells -path_delay $delay -group_path_count 1]
+    set paths [find_timing_paths -through $new_cells -path_delay $delay -group_path_count 1 -sort_by_slack]
     if {![llength $paths]} {
         puts "eco timing $label: no $kind path through the new cells"
         continue
@@ -30,8 +30,16 @@ foreach {kind delay} {setup max hold min} {
     }
     tee -file $file -append -quiet [list report_checks -through $new_cells -path_delay $delay -group_path_count 3 -fields {slew cap fanout} -digits 1]
 }
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
+# The new loads on start nets can slow start paths too, so the whole
+# design's worst slack is held to 0 as well.
+foreach {kind delay} {setup max hold min} {
+    set paths [find_timing_paths -path_delay $delay -group_path_count 1 -sort_by_slack]
+    set slack [get_property [lindex $paths 0] slack]
+    puts [format "eco timing %s: worst %s slack of the design %.1f ps" $label $kind $slack]
+    if {$slack < 0} {
+        incr failures
+    }
+}
 
 # SLEW, CAPACITANCE AND FANOUT
 set checks $::env(REPORTS)/eco1_checks_$::env(MODE)_$::env(CORNER).rpt

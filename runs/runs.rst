@@ -309,3 +309,13 @@ this file.
      - 0 (router and ECO router), DRC pass
      - die 218.592 x 136.620, cells 7,392 um^2
      - ``2026-12-24-release-3.rst``
+   * - eco1
+     - 1aae521 and the final stage of the ECO 1 record's commit
+     - ECO 1 on release 1.0's database, ``make signoff-eco1``: SIGNOFF FAIL (27 passed; slack, goals)
+     - -36.5 (3 endpoints); output -20.1
+     - 0.072
+     - met, worst +6.5 (shift FF)
+     - 0
+     - 0 (held-wire route, third round), DRC pass
+     - cells 7,399 um^2 (252 added, 164 removed)
+     - ``2026-12-24-eco1.rst``

@@ -42,6 +42,33 @@ attempts (a NOR3 and inverter for the OR3, a BUFx16f tree, stronger port buffers
 in `signoff/pending`. **The block passes sign-off, but `make signoff` exits with status 2,
 because it lists its two own checks mux-gate-SS and mux-gate-FF as failed.**
 
+## Release 1.1 (ECO 1): built, not signed off
+
+Release 1.1 is release 1.0 with one functional ECO. A write of any data to `OVF0`, `OVF1` or
+`REFUSE_COUNT` clears that counter at one clk_core edge, and answers SLVERR while the core domain
+is in reset (interface specification, Counter clear; integration notes, Release 1.1). The RTL and
+bench change is `eco/eco1.patch`. `make eco1` builds it on release 1.0's final database: it
+synthesizes the patched RTL, copies the fan-in cones of the 49 changed registers into the
+database (252 cells), removes the 164 gates that no longer reach a load, places the new cells with
+every other cell locked, and routes only the changed nets with every other net's wires held
+(`flow/eco1.mk`). `make signoff-eco1` signs it off with `signoff/bsr_eco1.toml`, which includes
+the same locked limits and a [frozen] table against release 1.0's database. `make signoff` builds
+release 1.0 exactly as before and then runs `signoff-eco1`.
+
+**Release 1.1 is not declared.** The ECO's sign-off (record `runs/2026-12-24-eco1.rst`, commit
+1aae521 with the final-stage change recorded there) ended SIGNOFF FAIL, 27 passed: the frozen check passed (252 cells added, 164 removed,
+0 resized, 0 moved), and so did rtl against the patched RTL, the bench with the new
+`counter_clear` run on RTL and both netlists, coverage, mutants, DRC and LVS. It failed on:
+
+| Item | Release 1.0 | ECO 1 | Cause |
+|---|---|---|---|
+| func_a setup, SS | +19.7 ps | -36.5 ps, 3 endpoints | the new clear path from `u_clk/cfg_phase` to the OVF0 counter crosses the die in x1 cells |
+| func_a output setup, SS | met | -20.1 ps at `fft_sym_start` | the new cone's load on `u_clk/core_off`'s output net slows a start path |
+| ECO goal `nets_rerouted` | | 773, at most 700 | 613 routed nets, 164 removed nets and nets whose pins changed |
+
+All three stand in `signoff/pending`. Every other net kept its wires byte for byte. The next
+attempt puts a buffer at each leaf's driver and sizes up the new cells on long nets.
+
 The history of the closure fixes is in the run records (`runs/runs.rst` lists them all).
 
 ## Targets and measured results
@@ -92,10 +119,11 @@ ASAP7 kit under `$FLOW_HOME/platforms/asap7`. Python 3 with NumPy runs the model
 
 | Command | Does |
 |---|---|
-| `make test` | the CI test: sign-off of lock, design, bench, mutants and coverage, the flow through placement with the floorplan check, `signoff run --early` on the placed database, and the four-state check |
+| `make test` | the CI test: sign-off of lock, design, bench, mutants and coverage, for release 1.0 and for the patched RTL of release 1.1, the flow through placement with the floorplan check, `signoff run --early` on the placed database, and the four-state check |
 | `make vectors` | regenerates `tests/cases/` from the model |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make final`, `make gds` | the flow stages, each saving a database under `build/bsr/`; `eco` repairs hold, slew and setup on the extracted routed database in two passes, each ending in a re-route, the second with hold repaired again after the slow session |
-| `make signoff` | everything from a clean checkout to GDS, then `signoff run --record` and, beside it in three groups, every own check below, each failure listed at the end |
+| `make signoff` | everything from a clean checkout to GDS, then `signoff run --record` and, beside it in three groups, every own check below, then `signoff-eco1`; each failure is listed at the end |
+| `make eco1`, `make eco1-timing`, `make signoff-eco1` | release 1.1: the ECO on release 1.0's final database into `build/eco1/`, the timing of the paths through its new cells in every mode at SS and FF, and its sign-off with the own checks that apply |
 | `make views`, `make views-check`, `make views-check-broken` | the hand-off views in `build/bsr/views/`, their read-back into a small top, and that check failing on broken views |
 | `make mux-gate`, `make mux-gate-broken` | gate-level clock switching on the routed netlist with SDF at SS and FF, and the same bench failing on a mux that cuts a pulse |
 | `make power-modes` | power estimates for func_a and func_b at TT |
@@ -117,6 +145,7 @@ changes.
 | `tests/cases/` | generated vectors; `tests/scan/`, `tests/xcheck/` own checks |
 | `constraints/` | one SDC per mode, assembled by clock and interface |
 | `flow/` | the Tcl flow, driven by the `Makefile` |
-| `signoff/` | sign-off configuration and locked limits |
+| `eco/` | the RTL and bench patch of ECO 1 (release 1.1) |
+| `signoff/` | sign-off configurations (`bsr.toml` for release 1.0, `bsr_eco1.toml` for release 1.1) and locked limits |
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | run table and run records |
