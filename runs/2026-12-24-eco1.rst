@@ -120,13 +120,29 @@ Before and after
      - 2.05%
      - 2.05%
 
-Attempt 1 at the two misses
----------------------------
+Attempt 1 at the two misses (not adopted)
+------------------------------------------
 
-The fix under trial puts one buffer (BUFx4) between each leaf net and the new cells, placed at
-the leaf's driver, so that a start net gains one pin and no long wire, and sizes every new cell
-whose net spans more than 15 um to the strongest cell of its family up to x4. It is not part of
-this commit's flow, and its result is not in this record.
+The trial was run from 22:26 to 23:27 UTC, at 6 threads, in a scratch copy on closure run 14's
+final database. That database is byte for byte release 1.0's, but the copy is not release run
+3's build folder. The trial made two changes to the patch session, which are not in this
+commit's flow:
+
+- It put one buffer (BUFx4) between each leaf net and the new cells, at the leaf's driver, so
+  that a start net gains one pin and no long wire. This added 96 buffers.
+- It sized every new cell whose net spans more than 15 um up to the strongest cell of its family
+  up to x4. This changed 60 cells.
+
+On placement parasitics, the clear path to ``u_ingress0/ovf_count[8]`` read +230.2 ps and
+``fft_sym_start`` read +48.5 ps. The first build had read +42 ps on the clear path at that
+stage. The larger cells cover more pins, so 328 held nets lay over new pins, where the first
+build had 243, and the route list grew to 789 nets. The held-wire route did not converge in its
+three rounds: 2, then 3, then 5 violations (3 end-of-line keep-outs, 1 spacing, 1 short). No
+routed database and no sign-off came of it.
+
+Next, as the second attempt: keep the leaf buffers and the sizing, and let the rounds add the
+held nets that a violation names as well as their neighbours within one track, or allow more
+rounds.
 
 What was not rerun
 ------------------

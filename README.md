@@ -66,8 +66,10 @@ release 1.0 exactly as before and then runs `signoff-eco1`.
 | func_a output setup, SS | met | -20.1 ps at `fft_sym_start` | the new cone's load on `u_clk/core_off`'s output net slows a start path |
 | ECO goal `nets_rerouted` | | 773, at most 700 | 613 routed nets, 164 removed nets and nets whose pins changed |
 
-All three stand in `signoff/pending`. Every other net kept its wires byte for byte. The next
-attempt puts a buffer at each leaf's driver and sizes up the new cells on long nets.
+All three stand in `signoff/pending`. Every other net kept its wires byte for byte. A first
+attempt put a buffer at each leaf's driver and sized up the new cells on long nets. On placement
+parasitics it read +230.2 ps and +48.5 ps, but its held-wire route ended with 5 violations
+after three rounds. It is recorded in the run record and is not in the flow.
 
 The history of the closure fixes is in the run records (`runs/runs.rst` lists them all).
 
