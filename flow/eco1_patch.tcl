@@ -4,11 +4,16 @@ source flow/settings.tcl
 # (ECO_CONE) to the patched and placed database (5_eco1_patch), with
 # the nets whose pins changed listed in ECO_NETS, and the cells and nets that
 # it deletes in ECO_REMOVED and ECO_REMOVED_NETS. Start cells keep their
-# places; only fill under the new cells is taken out.
+# places; only fill under the new cells is taken out. The new cells alone
+# are sized up where their nets are long; start cells are untouched.
 read_db $::env(ECO_START)
 source $::env(ECO_CONE)
 set block [ord::get_db_block]
 set db [ord::get_db]
+array set start_inst {}
+foreach inst [$block getInsts] {
+    set start_inst([$inst getName]) 1
+}
 
 proc is_buffer {inst} {
     return [regexp {^(BUF|HB)} [[$inst getMaster] getName]]
@@ -211,8 +216,10 @@ foreach name [array names changed] {
 array set point {}
 array set net_members {}
 foreach inst $new_cells {
-    foreach new_net $cell_pins([$inst getName]) {
-        lappend net_members($new_net) [$inst getName]
+    if {[info exists cell_pins([$inst getName])]} {
+        foreach new_net $cell_pins([$inst getName]) {
+            lappend net_members($new_net) [$inst getName]
+        }
     }
 }
 foreach root $eco_roots {
@@ -241,6 +248,9 @@ foreach inst $new_cells {
 for {set step 0} {$step < 50} {incr step} {
     foreach inst $new_cells {
         set name [$inst getName]
+        if {![info exists cell_pins($name)]} {
+            continue
+        }
         set x 0.0
         set y 0.0
         set weight 0
@@ -260,14 +270,60 @@ for {set step 0} {$step < 50} {incr step} {
     }
 }
 
-# Fill within a few microns of each start point is taken out, and what the
-# new cells do not cover is put back under its own name afterwards.
-set dbu [$block getDefUnits]
-set reach_x [expr {int(4.0 * $dbu)}]
-set reach_y [expr {int(1.62 * $dbu)}]
+# LEAF BUFFERS
+# A leaf net whose new loads lie more than ECO_LEAF_REACH um from its driver
+# feeds them through one new buffer placed at the driver, so that the start
+# net gains one pin and no long wire. In the first build without them, the
+# new loads on u_clk/core_off's output took the start path to fft_sym_start
+# 20.1 ps past its limit. A leaf whose new loads lie near its driver keeps
+# them, since a buffer would only add a cell and a net.
+set leaf_buffer_master [$db findMaster $::env(ECO_LEAF_BUFFER)]
+set leaf_reach [expr {$::env(ECO_LEAF_REACH) * [$block getDefUnits]}]
+set leaf_count 0
+set leaf_kept 0
+foreach leaf $eco_leaves {
+    set new_net [lindex $leaf 0]
+    set net $db_net($new_net)
+    set sinks {}
+    set reach 0
+    lassign $fixed_point($new_net) leaf_x leaf_y
+    foreach iterm [$net getITerms] {
+        set sink_name [[$iterm getInst] getName]
+        if {[$iterm isInputSignal] && [info exists is_new($sink_name)]} {
+            lappend sinks $iterm
+            lassign $point($sink_name) sink_x sink_y
+            set reach [expr {max($reach, abs($sink_x - $leaf_x) + abs($sink_y - $leaf_y))}]
+        }
+    }
+    if {![llength $sinks]} {
+        continue
+    }
+    if {$reach <= $leaf_reach} {
+        incr leaf_kept
+        continue
+    }
+    incr leaf_count
+    set driver [driver_of $net]
+    set unit [expr {$driver eq "" ? "" : [unit_name [[$driver getInst] getName]]}]
+    set name "${unit}eco1_leaf$leaf_count"
+    set buffer [odb::dbInst_create $block $leaf_buffer_master $name]
+    set buffered [odb::dbNet_create $block "${unit}eco1_nleaf$leaf_count"]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $buffered
+    foreach iterm $sinks {
+        $iterm disconnect
+        $iterm connect $buffered
+    }
+    set is_new($name) 1
+    lappend new_cells $buffer
+    set point($name) $fixed_point($new_net)
+    puts [format "eco patch: leaf %s buffered, new loads up to %.1f um away" [$net getName] [expr {$reach / [$block getDefUnits]}]]
+}
+puts "eco patch: $leaf_count leaf buffers, $leaf_kept leaves with their new loads within $::env(ECO_LEAF_REACH) um"
+
+# Every fill cell is taken out for the placement and the repair, and each
+# one that no new cell covers is put back under its own name afterwards.
 set core [$block getCoreArea]
-set bin [expr {20 * $dbu}]
-array set bins {}
 foreach inst $new_cells {
     lassign $point([$inst getName]) x y
     set master [$inst getMaster]
@@ -275,38 +331,15 @@ foreach inst $new_cells {
     set y [expr {max([$core yMin], min([$core yMax] - [$master getHeight], int($y - [$master getHeight] / 2)))}]
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
-    set region [list [expr {$x - $reach_x}] [expr {$y - $reach_y}] [expr {$x + $reach_x}] [expr {$y + $reach_y}]]
-    for {set bx [expr {[lindex $region 0] / $bin}]} {$bx <= [lindex $region 2] / $bin} {incr bx} {
-        for {set by [expr {[lindex $region 1] / $bin}]} {$by <= [lindex $region 3] / $bin} {incr by} {
-            lappend bins($bx,$by) $region
-        }
-    }
 }
 set fill_removed {}
 set locked {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[string match FILLER* [$master getName]]} {
-        set box [$inst getBBox]
-        set regions {}
-        foreach key [list "[expr {[$box xMin] / $bin}],[expr {[$box yMin] / $bin}]" "[expr {[$box xMax] / $bin}],[expr {[$box yMin] / $bin}]"] {
-            if {[info exists bins($key)]} {
-                lappend regions {*}$bins($key)
-            }
-        }
-        set hit 0
-        foreach region $regions {
-            lassign $region x0 y0 x1 y1
-            if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
-                set hit 1
-                break
-            }
-        }
-        if {$hit} {
-            lappend fill_removed [list [$inst getName] [$master getName] [$inst getLocation] [$inst getOrient]]
-            odb::dbInst_destroy $inst
-            continue
-        }
+        lappend fill_removed [list [$inst getName] [$master getName] [$inst getLocation] [$inst getOrient]]
+        odb::dbInst_destroy $inst
+        continue
     }
     if {[$inst getPlacementStatus] eq "PLACED" && ![info exists is_new([$inst getName])]} {
         $inst setPlacementStatus LOCKED
@@ -315,10 +348,120 @@ foreach inst [$block getInsts] {
 }
 puts "eco patch: [llength $fill_removed] fill cells taken out"
 detailed_placement
+
+# DRIVE OF THE NEW CELLS
+# Synthesis mapped the cones for short wires, but their cells now drive
+# nets across the die. Every new cell whose output net spans more than
+# ECO_LONG_NET um takes the strongest cell of its family up to x4, with the
+# same pins. In the first build the path from u_clk/cfg_phase to
+# u_ingress0/ovf_count[8] missed setup by 36.5 ps at sign-off, most of it in
+# x1 cells with 190 to 300 ps of slew on such nets.
+set long_net [expr {$::env(ECO_LONG_NET) * [$block getDefUnits]}]
+set upsized 0
+foreach inst $new_cells {
+    set master [$inst getMaster]
+    if {![regexp {^([A-Z0-9]+)x[0-9a-z]+_ASAP7_75t_([A-Z]+)$} [$master getName] -> family vt]} {
+        continue
+    }
+    set span 0
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        set x0 inf
+        set y0 inf
+        set x1 -inf
+        set y1 -inf
+        foreach pin [[$iterm getNet] getITerms] {
+            set box [[$pin getInst] getBBox]
+            set x0 [expr {min($x0, [$box xMin])}]
+            set y0 [expr {min($y0, [$box yMin])}]
+            set x1 [expr {max($x1, [$box xMax])}]
+            set y1 [expr {max($y1, [$box yMax])}]
+        }
+        set span [expr {max($span, ($x1 - $x0) + ($y1 - $y0))}]
+    }
+    if {$span <= $long_net} {
+        continue
+    }
+    set best ""
+    set best_area [expr {[$master getWidth] * [$master getHeight]}]
+    foreach library [$db getLibs] {
+        foreach candidate [$library getMasters] {
+            if {![regexp "^${family}x(\\d+)f?_ASAP7_75t_${vt}\$" [$candidate getName] -> size] || $size > 4} {
+                continue
+            }
+            set area [expr {[$candidate getWidth] * [$candidate getHeight]}]
+            if {$area > $best_area && [llength [$candidate getMTerms]] == [llength [$master getMTerms]]} {
+                set best $candidate
+                set best_area $area
+            }
+        }
+    }
+    if {$best ne ""} {
+        $inst swapMaster $best
+        incr upsized
+    }
+}
+puts "eco patch: $upsized new cells on nets over $::env(ECO_LONG_NET) um take the strongest cell of their family"
+detailed_placement
+
+# SITES CLEAR OF HELD WIRES
+# The router cannot move a held wire away from a new pin, so each held net
+# whose metal covers a new cell's pins is routed again. In the first build
+# 243 held nets lay over new pins, and in attempt 1, with larger cells, 328.
+# scripts/eco_sites.py moves each new cell within a few microns to the
+# nearest free site where its pins cover no further held net. The nets that
+# lose their wires anyway are not held, so they do not count.
+set sites_def $::env(BUILD)/5_eco1_sites.def
+set sites_nets $::env(BUILD)/5_eco1_sites_nets.txt
+set sites_moves $::env(BUILD)/5_eco1_sites_moves.txt
+array set unheld [array get changed]
+foreach inst $new_cells {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL"} {
+            set unheld([[$iterm getNet] getName]) 1
+        }
+    }
+}
+set file [open $sites_nets w]
+foreach name [lsort [array names unheld]] {
+    puts $file $name
+}
+close $file
+write_def $sites_def
+exec python3 scripts/eco_sites.py $sites_def $sites_nets eco1_ $sites_moves >@ stdout 2>@ stderr
+set file [open $sites_moves r]
+set moved 0
+while {[gets $file line] >= 0} {
+    lassign $line name x y orient
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || ![info exists is_new($name)]} {
+        error "eco sites moves $name, which is no new cell"
+    }
+    $inst setOrient [dict get {N R0 FS MX S R180 FN MY} $orient]
+    $inst setLocation $x $y
+    incr moved
+}
+close $file
+file delete $sites_def
+puts "eco patch: $moved new cells moved to sites clear of held wires"
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
 
+# FILL BACK
+set dbu [$block getDefUnits]
+set bin [expr {20 * $dbu}]
+array set bins {}
+foreach inst $new_cells {
+    set box [$inst getBBox]
+    for {set bx [expr {[$box xMin] / $bin}]} {$bx <= [$box xMax] / $bin} {incr bx} {
+        for {set by [expr {[$box yMin] / $bin}]} {$by <= [$box yMax] / $bin} {incr by} {
+            lappend bins($bx,$by) [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+}
 set fill_back 0
 foreach filler $fill_removed {
     lassign $filler name master_name location orient
@@ -327,11 +470,16 @@ foreach filler $fill_removed {
     set x1 [expr {$x + [$master getWidth]}]
     set y1 [expr {$y + [$master getHeight]}]
     set covered 0
-    foreach inst $new_cells {
-        set box [$inst getBBox]
-        if {[$box xMax] > $x && [$box xMin] < $x1 && [$box yMax] > $y && [$box yMin] < $y1} {
-            set covered 1
-            break
+    foreach key [list "[expr {$x / $bin}],[expr {$y / $bin}]" "[expr {$x1 / $bin}],[expr {$y / $bin}]"] {
+        if {![info exists bins($key)]} {
+            continue
+        }
+        foreach box $bins($key) {
+            lassign $box bx0 by0 bx1 by1
+            if {$bx1 > $x && $bx0 < $x1 && $by1 > $y && $by0 < $y1} {
+                set covered 1
+                break
+            }
         }
     }
     if {!$covered} {
@@ -350,9 +498,10 @@ check_placement -verbose
 # A leaf that feeds a buffer tree is taken from the tree's net whose driver
 # is nearest to the new cell, so that the tree's root keeps its load.
 proc tree_nets {net} {
+    global is_new
     set nets [list $net]
     foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal] && [is_buffer [$iterm getInst]]} {
+        if {[$iterm isInputSignal] && [is_buffer [$iterm getInst]] && ![info exists is_new([[$iterm getInst] getName])]} {
             foreach output [output_nets [$iterm getInst]] {
                 lappend nets {*}[tree_nets $output]
             }

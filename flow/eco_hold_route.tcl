@@ -37,14 +37,15 @@ if {[llength $unguided]} {
 
 # DETAILED ROUTE
 # A violation against a held wire can only be mended by routing that net
-# too, so the router stops after 25 iterations and the caller adds the nets
-# that the report names.
+# too, so the router stops after 25 iterations. The routed DEF is written
+# even with violations left: the caller splices it in, and routes the nets
+# that the report names and their neighbours again in the next round.
+file delete ${prefix}_drc.rpt $::env(ROUTED_DEF)
 detailed_route -droute_end_iter 25 -output_drc ${prefix}_drc.rpt -drc_report_iter_step 10 -verbose 1
 check_routed
 set markers [drc_markers ${prefix}_drc.rpt]
+write_def $::env(ROUTED_DEF)
 puts "hold route: $markers violations"
 if {$markers} {
     error "$markers violations left, see ${prefix}_drc.rpt"
 }
-
-write_def $::env(ROUTED_DEF)

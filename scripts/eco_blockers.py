@@ -10,9 +10,16 @@ held net with metal over a new cell's pins is
 routed again with the changed nets. PREFIX marks the new cells (eco1_);
 their fill is not a new cell.
 
-With --drc, the held nets that the router's violation report names are
-added to OUT_NETS, for another route. It fails when the report names none,
-since another route could then end the same way.
+    python3 scripts/eco_blockers.py --drc DRC_REPORT CURRENT_DEF ROUND_NETS ALL_NETS
+
+With --drc, after a route that left violations, ROUND_NETS gets the nets to
+route in the next round: every net that the router's violation report names,
+and every net with metal on the violation's layer or the routing layers next
+to it (a cut layer's two) within NEIGHBOUR_MARGIN of the violation's box in CURRENT_DEF (the DEF
+with the last round spliced in). Routed and held nets alike are taken, so that
+the router has room to mend the spot, and every other wire stays as it is.
+The held nets among them are added to ALL_NETS, the list of every net that
+the ECO routes. It fails when the report holds no violation box.
 """
 
 import os
@@ -29,32 +36,78 @@ def grow(rect, margin):
     return (rect[0] - margin, rect[1] - margin, rect[2] + margin, rect[3] + margin)
 
 
-def add_from_report(report_path, out_path):
-    names = def_hold.read_net_list(out_path)
-    route = set(names)
-    added = []
+NEIGHBOUR_MARGIN = 0.15
+ROUTING = ("M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9")
+
+
+def read_violations(report_path, units):
+    """Named nets, and (layer, box) of each violation, in DEF units."""
+    named = []
+    boxes = []
     with open(report_path) as report:
         for line in report:
-            if not line.strip().startswith("srcs:"):
-                continue
-            for word in line.split()[1:]:
-                if not word.startswith("net:"):
-                    continue
-                name = word[4:]
-                if name not in route and name not in ("VDD", "VSS"):
-                    route.add(name)
-                    added.append(name)
-    if not added:
-        sys.exit(f"blockers: {report_path} names no held net")
-    with open(out_path, "w") as out:
-        for name in names + added:
+            words = line.split()
+            if words[:1] == ["srcs:"]:
+                named.extend(word[4:] for word in words[1:] if word.startswith("net:"))
+            elif words[:2] == ["bbox", "="]:
+                numbers = [float(word) for word in line.replace("(", " ").replace(")", " ").replace(",", " ").replace("-", " ").split()[2:6]]
+                layer = words[-1]
+                boxes.append((layer, tuple(round(value * units) for value in numbers)))
+    return named, boxes
+
+
+def add_from_report(report_path, current_def, round_path, all_path):
+    lines = def_hold.read_lines(current_def)
+    technology = def_hold.technology_of(lines)
+    named, boxes = read_violations(report_path, technology.units)
+    if not boxes:
+        sys.exit(f"blockers: {report_path} holds no violation box")
+    margin = round(NEIGHBOUR_MARGIN * technology.units)
+    areas = []
+    for layer, box in boxes:
+        if layer in ROUTING:
+            index = ROUTING.index(layer)
+            near = set(ROUTING[max(0, index - 1):index + 2])
+        elif layer[:1] == "V" and f"M{layer[1:]}" in ROUTING[:-1]:
+            index = ROUTING.index(f"M{layer[1:]}")
+            near = set(ROUTING[index:index + 2])
+        else:
+            sys.exit(f"blockers: violation on {layer}, neither a routing nor a cut layer between two")
+        areas.append((near, grow(box, margin)))
+
+    chosen = {name for name in named if name not in ("VDD", "VSS")}
+    for name, span in def_hold.statements(lines, def_hold.section(lines, "NETS")).items():
+        if name in chosen:
+            continue
+        header, wiring = def_hold.split_wiring(def_hold.statement_text(lines, span))
+        if not wiring:
+            continue
+        for item in def_hold.wiring_items(wiring, def_hold.net_rule(header), technology):
+            if item[0] == "wire":
+                shapes = [(item[1], item[2])]
+            else:
+                shapes = def_hold.via_metal(technology, item[2], item[3], item[4])
+            if any(layer in near and def_hold.touches(rect, area)
+                   for layer, rect in shapes for near, area in areas):
+                chosen.add(name)
+                break
+
+    everything = def_hold.read_net_list(all_path)
+    known = set(everything)
+    added = sorted(chosen - known)
+    with open(round_path, "w") as out:
+        for name in sorted(chosen):
             out.write(name + "\n")
-    print(f"blockers: {len(added)} held nets from the violation report routed again, {len(names) + len(added)} nets to route")
+    with open(all_path, "w") as out:
+        for name in everything + added:
+            out.write(name + "\n")
+    print(f"blockers: {len(boxes)} violations; {len(chosen)} nets named or within {NEIGHBOUR_MARGIN} um "
+          f"routed again, {len(added)} of them held until now; {len(everything) + len(added)} nets routed in all")
 
 
 def main():
     if sys.argv[1] == "--drc":
-        add_from_report(sys.argv[2], sys.argv[3])
+        add_from_report(*sys.argv[2:6])
         return
     def_path, nets_path, prefix, out_path = sys.argv[1:5]
     lines = def_hold.read_lines(def_path)

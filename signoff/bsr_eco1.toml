@@ -182,12 +182,14 @@ max = 0
 figure = "cells_resized"
 max = 0
 
-# Cells added and removed, and nets routed again, as release 1.1 made them
+# Cells added and removed, and nets routed again, as release 1.1 makes them
 # on release 1.0's database (run record ECO 1). A larger figure means that
-# the ECO touched more than its cones.
+# the ECO touched more than its cones and their repair. The cells added are
+# the cones' 252 and the 21 buffers that flow/eco1_patch.tcl puts at the
+# drivers of leaf nets whose new loads lie more than 20 um away.
 [[goal]]
 figure = "cells_added"
-max = 252
+max = 273
 
 [[goal]]
 figure = "cells_removed"
