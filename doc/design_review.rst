@@ -294,9 +294,13 @@ release 1.0's final database by ``make eco1`` (``flow/eco1.mk``).
        would resize cells that the change does not touch.
      - Only the nets whose pins changed are routed, with every other net's wires held as
        special wiring in a scratch session (``scripts/def_hold.py``,
-       ``flow/eco_hold_route.tcl``). Only paths through the new cells are timed and repaired.
+       ``flow/eco_hold_route.tcl``). New cells are moved to sites where no held wire covers
+       their pins (``scripts/eco_sites.py``), so that few held nets must be routed with them.
+       Only the new cells are repaired: buffers at the drivers of far leaves, and larger cells
+       on long nets. Paths through the new cells and through every routed net are timed.
      - ECO goals ``cells_moved`` and ``cells_resized`` at 0 and ``nets_rerouted``;
-       ``def_hold.py compare`` on every held net; ``make eco1-timing``; ECO sign-off slack.
+       ``def_hold.py compare`` on every held net; ``make eco1-timing``, with each endpoint
+       below 0 compared with release 1.0's database; ECO sign-off slack.
    * - E1-3
      - serious
      - A register write lasts one clk_cfg cycle, two clk_core edges. A clear decoded from it

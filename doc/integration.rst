@@ -377,6 +377,14 @@ outcome of an event near it are in the interface specification, Counter clear. N
 the ports, pins, outline or clocks changes, and the hand-off views of release 1.1 are built from
 the ECO's database into ``build/eco1/views``.
 
+Release 1.1 is commit f10a6d1. Its ECO run (run record ECO 1, run 2: one ``make signoff-eco1``
+on release run 3's build folder) ended SIGNOFF PASS with 29 checks passed, the frozen check
+against release 1.0's database among them: 273 cells added (the cones' 252 and 21 buffers), 164
+removed, none resized or moved, 555 nets re-routed and every other net's wires unchanged. Setup
+at SS reads +19.7 / +595.5 / +669.0 ps in func_a, func_b and shift, and hold at FF +7.1 ps in the
+functional modes and +6.8 ps in shift, as in release 1.0 but for func_b's setup (+605.2 ps
+there). The open item below stands for release 1.1 as well.
+
 Hand-off views
 --------------
 

@@ -67,7 +67,7 @@ Sign-off
 
 ``signoff run signoff/bsr_eco1.toml --record`` ended **SIGNOFF FAIL bsr_eco1: 27 passed;
 failed: slack, goals**; not applicable: antenna, rebuilt, levels, faults, record. Release 1.1 is
-therefore not declared.
+therefore not declared on this run.
 
 - **frozen** passed, 8 of 8: ports, clock tree, logic, placement, pins, pin order and outline
   unchanged but for the 49 changed registers and the 164 removed cells that ``frozen.except``
@@ -140,9 +140,9 @@ build had 243, and the route list grew to 789 nets. The held-wire route did not 
 three rounds: 2, then 3, then 5 violations (3 end-of-line keep-outs, 1 spacing, 1 short). No
 routed database and no sign-off came of it.
 
-Next, as the second attempt: keep the leaf buffers and the sizing, and let the rounds add the
-held nets that a violation names as well as their neighbours within one track, or allow more
-rounds.
+The second attempt kept the sizing and the leaf buffers where the new loads lie far from the
+driver, moved the new cells to sites clear of held wires, and routed in one round; its sign-off
+passed (run record ECO 1, run 2, ``2026-12-25-eco1-2.rst``).
 
 What was not rerun
 ------------------

@@ -319,3 +319,13 @@ this file.
      - 0 (held-wire route, third round), DRC pass
      - cells 7,399 um^2 (252 added, 164 removed)
      - ``2026-12-24-eco1.rst``
+   * - eco1-2
+     - f10a6d1
+     - ECO 1, attempt 2, one ``make signoff-eco1`` on release 1.0's database: SIGNOFF PASS (29 passed)
+     - met, worst +19.7
+     - 0
+     - met, worst +6.8 (shift FF)
+     - 0
+     - 0 (held-wire route, first round), DRC pass
+     - cells 7,403 um^2 (273 added, 164 removed)
+     - ``2026-12-25-eco1-2.rst``

@@ -32,16 +32,16 @@ bsr_eco1,bench_samples_per_kcycle,925.21
 bsr_eco1,bench_switch_new_cycles_max,3.57
 bsr_eco1,bench_switch_old_cycles_max,1.96
 bsr_eco1,bench_workload_vectors_end_ns,11980
-bsr_eco1,cell_area_um2,7399.42
+bsr_eco1,cell_area_um2,7403.46
 bsr_eco1,core_area_um2,28348.2
 bsr_eco1,die_area_um2,29864
 bsr_eco1,excepted_endpoints,386
 bsr_eco1,exceptions,35
-bsr_eco1,hold_slack_ns,0.006475
+bsr_eco1,hold_slack_ns,0.006834
 bsr_eco1,max_delays_ns,7.97568
 bsr_eco1,period_ns,0.94118
-bsr_eco1,power_mw,68.1354
-bsr_eco1,setup_slack_ns,-0.03652
+bsr_eco1,power_mw,68.1395
+bsr_eco1,setup_slack_ns,0.019678
 bsr_eco1,synth_cells,42669
 bsr_eco1,timed_endpoints,31780
-bsr_eco1,wire_length_um,401899
+bsr_eco1,wire_length_um,402202

@@ -42,34 +42,48 @@ attempts (a NOR3 and inverter for the OR3, a BUFx16f tree, stronger port buffers
 in `signoff/pending`. **The block passes sign-off, but `make signoff` exits with status 2,
 because it lists its two own checks mux-gate-SS and mux-gate-FF as failed.**
 
-## Release 1.1 (ECO 1): built, not signed off
+## Release 1.1 (ECO 1)
 
-Release 1.1 is release 1.0 with one functional ECO. A write of any data to `OVF0`, `OVF1` or
-`REFUSE_COUNT` clears that counter at one clk_core edge, and answers SLVERR while the core domain
-is in reset (interface specification, Counter clear; integration notes, Release 1.1). The RTL and
-bench change is `eco/eco1.patch`. `make eco1` builds it on release 1.0's final database: it
-synthesizes the patched RTL, copies the fan-in cones of the 49 changed registers into the
-database (252 cells), removes the 164 gates that no longer reach a load, places the new cells with
-every other cell locked, and routes only the changed nets with every other net's wires held
-(`flow/eco1.mk`). `make signoff-eco1` signs it off with `signoff/bsr_eco1.toml`, which includes
-the same locked limits and a [frozen] table against release 1.0's database. `make signoff` builds
-release 1.0 exactly as before and then runs `signoff-eco1`.
+**Release 1.1 is commit f10a6d1, and its ECO passes sign-off.** It is release 1.0 with one
+functional ECO. A write of any data to `OVF0`, `OVF1` or `REFUSE_COUNT` clears that counter at
+one clk_core edge, and answers SLVERR while the core domain is in reset (interface
+specification, Counter clear; integration notes, Release 1.1). The RTL and bench change is
+`eco/eco1.patch`. `make eco1` builds it on release 1.0's final database (`flow/eco1.mk`):
 
-**Release 1.1 is not declared.** The ECO's sign-off (record `runs/2026-12-24-eco1.rst`, commit
-1aae521 with the final-stage change recorded there) ended SIGNOFF FAIL, 27 passed: the frozen check passed (252 cells added, 164 removed,
-0 resized, 0 moved), and so did rtl against the patched RTL, the bench with the new
-`counter_clear` run on RTL and both netlists, coverage, mutants, DRC and LVS. It failed on:
+- it synthesizes the patched RTL and copies the fan-in cones of the 49 changed registers into the
+  database (252 cells), and removes the 164 gates that no longer reach a load;
+- it repairs only the new logic: a buffer at the driver of each leaf net whose new loads lie over
+  20 um away (21), and stronger cells for the new cells on nets over 15 um (58);
+- it places the new cells with every other cell locked, on free sites where no held wire covers
+  their pins (`scripts/eco_sites.py`);
+- it routes only the changed nets and the few held nets over new pins, with every other net's
+  wires held byte for byte.
 
-| Item | Release 1.0 | ECO 1 | Cause |
-|---|---|---|---|
-| func_a setup, SS | +19.7 ps | -36.5 ps, 3 endpoints | the new clear path from `u_clk/cfg_phase` to the OVF0 counter crosses the die in x1 cells |
-| func_a output setup, SS | met | -20.1 ps at `fft_sym_start` | the new cone's load on `u_clk/core_off`'s output net slows a start path |
-| ECO goal `nets_rerouted` | | 773, at most 700 | 613 routed nets, 164 removed nets and nets whose pins changed |
+`make signoff-eco1` signs it off with `signoff/bsr_eco1.toml`, which includes the same locked
+limits and a [frozen] table against release 1.0's database. `make signoff` builds release 1.0
+exactly as before and then runs `signoff-eco1`.
 
-All three stand in `signoff/pending`. Every other net kept its wires byte for byte. A first
-attempt put a buffer at each leaf's driver and sized up the new cells on long nets. On placement
-parasitics it read +230.2 ps and +48.5 ps, but its held-wire route ended with 5 violations
-after three rounds. It is recorded in the run record and is not in the flow.
+ECO run 2 (record `runs/2026-12-25-eco1-2.rst`) was one `make signoff-eco1` of f10a6d1 in a
+copy of release run 3's build folder (37 min). `signoff run signoff/bsr_eco1.toml --record` ended
+**SIGNOFF PASS bsr_eco1: 29 passed**.
+
+| Figure | Release 1.0 (release run 3) | Release 1.1 (ECO run 2) |
+|---|---|---|
+| Sign-off | SIGNOFF PASS, 28 passed | SIGNOFF PASS, 29 passed (frozen and goals included) |
+| setup, SS, func_a / func_b / shift | +19.7 / +605.2 / +669.2 ps | +19.7 / +595.5 / +669.0 ps |
+| hold, FF, func_a / shift | +7.1 / +6.8 ps | +7.1 / +6.8 ps |
+| clock pin slew, TT | 46.8 ps | 46.6 ps |
+| cell area, wire length | 7,392.1 um^2, 399,413 um | 7,403.5 um^2, 402,202 um |
+| cells added / removed / resized / moved | | 273 / 164 / 0 / 0 (goals: at most 273 / 164 / 0 / 0) |
+| nets re-routed | | 555 (goal: at most 700); every other net's wires unchanged |
+| power, func_a workload (estimate) | 68.12 mW | 68.14 mW |
+| IR drop, VSS (estimate) | 2.05% | 2.05% |
+
+Open in release 1.1: the same gate-level clk_core low pulse as in release 1.0 (mux-gate-SS and
+mux-gate-FF fail on it on the ECO database too, so `make signoff-eco1` exits non-zero), and the
+bench does not saturate `OVF0` or `OVF1`. The first ECO run failed sign-off on two slack items and
+the re-routed net goal, and attempt 1 at them did not route; both are in
+`runs/2026-12-24-eco1.rst`.
 
 The history of the closure fixes is in the run records (`runs/runs.rst` lists them all).
 
@@ -125,7 +139,7 @@ ASAP7 kit under `$FLOW_HOME/platforms/asap7`. Python 3 with NumPy runs the model
 | `make vectors` | regenerates `tests/cases/` from the model |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make final`, `make gds` | the flow stages, each saving a database under `build/bsr/`; `eco` repairs hold, slew and setup on the extracted routed database in two passes, each ending in a re-route, the second with hold repaired again after the slow session |
 | `make signoff` | everything from a clean checkout to GDS, then `signoff run --record` and, beside it in three groups, every own check below, then `signoff-eco1`; each failure is listed at the end |
-| `make eco1`, `make eco1-timing`, `make signoff-eco1` | release 1.1: the ECO on release 1.0's final database into `build/eco1/`, the timing of the paths through its new cells in every mode at SS and FF, and its sign-off with the own checks that apply |
+| `make eco1`, `make eco1-timing`, `make signoff-eco1` | release 1.1: the ECO on release 1.0's final database into `build/eco1/`, the timing of the paths through its new cells and its routed nets in every mode at SS and FF (an endpoint below 0 is compared with release 1.0's database), and its sign-off with the own checks that apply |
 | `make views`, `make views-check`, `make views-check-broken` | the hand-off views in `build/bsr/views/`, their read-back into a small top, and that check failing on broken views |
 | `make mux-gate`, `make mux-gate-broken` | gate-level clock switching on the routed netlist with SDF at SS and FF, and the same bench failing on a mux that cuts a pulse |
 | `make power-modes` | power estimates for func_a and func_b at TT |
