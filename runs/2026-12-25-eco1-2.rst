@@ -113,8 +113,9 @@ density, shift-sim on the ECO netlist, clock-report, power-modes and the mux swi
 passed; mux-gate-SS and mux-gate-FF failed on the gate-level low pulse, as in release 1.0, so
 ``make signoff-eco1`` exits non-zero on them.
 
-``signoff run signoff/bsr_eco1.toml --release -j 6`` on the same build: see the end of this
-record.
+``signoff run signoff/bsr_eco1.toml --release -j 6`` on the same build (01:34 to about 02:05 UTC):
+**SIGNOFF PASS bsr_eco1: 30 passed**; not applicable: antenna, rebuilt, levels, faults; record
+25 of 25.
 
 Timing through the new cells and the routed nets (``make eco1-timing``, OpenROAD on the
 extraction of the routed wires):
@@ -222,6 +223,8 @@ What was not rerun
   words); ``REFUSE_COUNT`` is saturated and cleared.
 - The bench places no overflow with the clear edge inside its synchronizer window, where the
   order is free by the interface specification.
+- The CI test (``.ci/run`` with an empty HOME) passed on commit 41eac51, which holds this
+  record's first version.
 - The route rounds after the first, and the neighbour search of ``eco_blockers.py --drc``,
   did not run in this run. The neighbour search ran once by hand on attempt 1's violation report
   (26 violations, 153 nets chosen); no route followed it.

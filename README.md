@@ -65,7 +65,8 @@ exactly as before and then runs `signoff-eco1`.
 
 ECO run 2 (record `runs/2026-12-25-eco1-2.rst`) was one `make signoff-eco1` of f10a6d1 in a
 copy of release run 3's build folder (37 min). `signoff run signoff/bsr_eco1.toml --record` ended
-**SIGNOFF PASS bsr_eco1: 29 passed**.
+**SIGNOFF PASS bsr_eco1: 29 passed**, and `signoff run --release` on the same build ended SIGNOFF
+PASS, 30 passed.
 
 | Figure | Release 1.0 (release run 3) | Release 1.1 (ECO run 2) |
 |---|---|---|
