@@ -113,7 +113,7 @@ density, shift-sim on the ECO netlist, clock-report, power-modes and the mux swi
 passed; mux-gate-SS and mux-gate-FF failed on the gate-level low pulse, as in release 1.0, so
 ``make signoff-eco1`` exits non-zero on them.
 
-``signoff run signoff/bsr_eco1.toml --release -j 6`` on the same build (01:34 to about 02:05 UTC):
+``signoff run signoff/bsr_eco1.toml --release -j 6`` on the same build (01:34 to 01:59 UTC):
 **SIGNOFF PASS bsr_eco1: 30 passed**; not applicable: antenna, rebuilt, levels, faults; record
 25 of 25.
 
@@ -223,6 +223,11 @@ What was not rerun
   words); ``REFUSE_COUNT`` is saturated and cleared.
 - The bench places no overflow with the clear edge inside its synchronizer window, where the
   order is free by the interface specification.
+- After this run, the reading of a net's wire and via metal, written three times in
+  ``eco_sites.py`` and ``eco_blockers.py``, became one function in ``def_hold.py``. The trial
+  folder then rebuilt the placed and routed DEF from the patched netlist with it, byte for byte
+  equal to this run's (md5 b74ab688...), and ``eco_blockers.py --drc`` chose the same 153 nets
+  on attempt 1's report. Sign-off was not run again on that commit.
 - The CI test (``.ci/run`` with an empty HOME) passed on commit 41eac51, which holds this
   record's first version.
 - The route rounds after the first, and the neighbour search of ``eco_blockers.py --drc``,

@@ -366,6 +366,17 @@ def via_metal(technology, via, x, y):
             if technology.layers.get(layer, {}).get("type") == "ROUTING"]
 
 
+def wiring_metal(header, wiring, technology):
+    """(layer, rect) of every wire and via shape of a net's wiring."""
+    shapes = []
+    for item in wiring_items(wiring, net_rule(header), technology):
+        if item[0] == "wire":
+            shapes.append((item[1], item[2]))
+        else:
+            shapes.extend(via_metal(technology, item[2], item[3], item[4]))
+    return shapes
+
+
 def ruled_metal(items, technology):
     """Metal shapes of regular wiring that carry a non-default spacing,
     with that spacing."""

@@ -82,15 +82,9 @@ def add_from_report(report_path, current_def, round_path, all_path):
         header, wiring = def_hold.split_wiring(def_hold.statement_text(lines, span))
         if not wiring:
             continue
-        for item in def_hold.wiring_items(wiring, def_hold.net_rule(header), technology):
-            if item[0] == "wire":
-                shapes = [(item[1], item[2])]
-            else:
-                shapes = def_hold.via_metal(technology, item[2], item[3], item[4])
-            if any(layer in near and def_hold.touches(rect, area)
-                   for layer, rect in shapes for near, area in areas):
-                chosen.add(name)
-                break
+        if any(layer in near and def_hold.touches(rect, area)
+               for layer, rect in def_hold.wiring_metal(header, wiring, technology) for near, area in areas):
+            chosen.add(name)
 
     everything = def_hold.read_net_list(all_path)
     known = set(everything)
@@ -138,12 +132,7 @@ def main():
         header, wiring = def_hold.split_wiring(def_hold.statement_text(lines, span))
         if not wiring:
             continue
-        shapes = []
-        for item in def_hold.wiring_items(wiring, def_hold.net_rule(header), technology):
-            if item[0] == "wire":
-                shapes.append((item[1], item[2]))
-            else:
-                shapes.extend(def_hold.via_metal(technology, item[2], item[3], item[4]))
+        shapes = def_hold.wiring_metal(header, wiring, technology)
         hit = False
         for layer, rect in shapes:
             if layer not in LAYERS:

@@ -133,12 +133,7 @@ def main():
         if any(is_new(instance) for instance, _ in connections):
             continue
         held += 1
-        shapes = []
-        for item in def_hold.wiring_items(wiring, def_hold.net_rule(header), technology):
-            if item[0] == "wire":
-                shapes.append((item[1], item[2]))
-            else:
-                shapes.extend(def_hold.via_metal(technology, item[2], item[3], item[4]))
+        shapes = def_hold.wiring_metal(header, wiring, technology)
         for layer, rect in shapes:
             if layer not in LAYERS:
                 continue
