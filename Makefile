@@ -194,9 +194,11 @@ test:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage
 	$(MAKE) $(ECO1)/design.json
 	signoff run signoff/bsr_eco1.toml --only lock,design,bench,mutants,coverage
+	signoff validate signoff/bsr_spares.toml
 	$(MAKE) check
 	$(MAKE) early
 	$(MAKE) xcheck
+	$(MAKE) ovf-sat
 
 # CLOCK TARGETS
 # On the routed database with its extracted parasitics, one session for each
@@ -266,8 +268,9 @@ vectors:
 
 # SIGN-OFF
 # Everything from a clean checkout to GDS, then the sign-off command and the
-# project's own scripts on the final database and netlist, for release 1.0
-# and then for ECO 1 on it (signoff-eco1). The own checks
+# project's own scripts on the final database and netlist, for release 1.0,
+# then for ECO 1 on it (signoff-eco1, release 1.1), then for the spare cells
+# on that (signoff-spares, release 1.2). The own checks
 # run in three groups beside the sign-off command (scripts/own_checks.sh,
 # logs in LOGS/own); the two that read sign-off's report follow it.
 # A failing check does not stop the ones after it. Each failure is listed
@@ -282,7 +285,8 @@ signoff: $(BUILD)/6_final.gds
 	python3 scripts/mux_switch.py build/signoff/bsr || echo "mux_switch.py" >> $(BUILD)/failed.txt; \
 	$(MAKE) --no-print-directory ir-report || echo "ir-report" >> $(BUILD)/failed.txt; \
 	wait $$own; \
-	$(MAKE) --no-print-directory signoff-eco1 || echo "signoff-eco1" >> $(BUILD)/failed.txt; true
+	$(MAKE) --no-print-directory signoff-eco1 || echo "signoff-eco1" >> $(BUILD)/failed.txt; \
+	$(MAKE) --no-print-directory signoff-spares || echo "signoff-spares" >> $(BUILD)/failed.txt; true
 	@if [ -s $(BUILD)/failed.txt ]; then echo "failed:"; cat $(BUILD)/failed.txt; exit 1; fi
 
 # HAND-OFF VIEWS
@@ -296,3 +300,7 @@ include flow/mux_gate.mk
 
 # ECO 1 (RELEASE 1.1)
 include flow/eco1.mk
+include flow/ovf_sat.mk
+
+# SPARE CELLS (RELEASE 1.2)
+include flow/spares.mk

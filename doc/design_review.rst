@@ -328,3 +328,70 @@ release 1.0's final database by ``make eco1`` (``flow/eco1.mk``).
        gives a window of four core edges, in which the order against a clear is free.
      - Bench run ``counter_clear`` places the clear between the windows of two dropped words,
        on RTL and on the netlists.
+
+Change review: release 1.2, spare cells
+---------------------------------------
+
+Release 1.2 adds groups of spare cells to release 1.1's final database (specification, Spare
+cells), built by ``make spares`` (``flow/spares.mk``). The plan was read against the repository
+and the sign-off command's help before the scripts were written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - S-1
+     - critical
+     - A frozen table that keeps every class fails on the first spare: netlist counts every cell
+       and connection, base_layers every cell and its fill, clock_tree an added flop. The fill
+       moved around the spares fails base_layers too.
+     - ``signoff/bsr_spares.toml`` keeps ports, logic, placement, clock_tree, pins, pin_order and
+       outline, with ``spare_*`` as the only except entry. netlist and base_layers are not kept,
+       because this release is the base-layer change.
+     - Release 1.2 sign-off: frozen check against release 1.1's database.
+   * - S-2
+     - high
+     - dont_touch set before the supply connection leaves the spares unpowered, since
+       global_connect skips a dont_touch instance with a warning, and a dont_touch pin cannot be
+       connected by the next ECO.
+     - Create, tie, place and connect the supplies first (``flow/spares_place.tcl``,
+       ``flow/spares_fill.tcl``), and set dont_touch in the final session as the last edit
+       (``flow/spares_final.tcl``). The integration notes tell the metal-only ECO to clear it on
+       each spare that it rewires.
+     - ``check_supplies`` in the fill session; sign-off grid and LVS checks; ``make spare-check``
+       fails on a spare without the flag.
+   * - S-3
+     - high
+     - A re-routed net bound of the tie nets plus 10 leaves no room for a route round. A round
+       re-routes every net near a violation (26 violations chose 153 nets in ECO 1's first run),
+       and sign-off counted 555 re-routed nets where ECO 1's route list held 391.
+     - The ``nets_rerouted`` goal is set from the plan before the run: the tie nets, the held
+       nets that the plan puts under new cells, and 150 for route rounds.
+       ``def_hold.py compare`` still shows that no other wire moved.
+     - Release 1.2 sign-off: goals; ``def_hold.py compare`` in ``make spares``.
+   * - S-4
+     - medium
+     - Moving each new cell alone (``scripts/eco_sites.py`` moved 212 of 273 in ECO 1) breaks up
+       the groups, so a register may fall outside 20 um. Ties without the spare prefix would be
+       missed by the scripts that find new cells by prefix.
+     - ``scripts/spare_plan.py`` chooses each group's window so that every member passes the
+       covering test where it stands, and the groups are placed whole as firm cells and never
+       moved. Coverage is measured on the final database. Spares, ties and tie nets share the
+       prefix ``spare_``.
+     - ``make spare-check`` on the final database, and ``make spare-check-broken`` on a copy
+       with the west third's groups deleted, which must fail; ``eco_blockers.py`` with the
+       prefix ``spare_``.
+   * - S-5
+     - medium
+     - Saturating ``OVF0`` or ``OVF1`` in the sign-off bench takes 65,535 dropped words, about
+       566,000 core cycles, several times the whole bench, repeated on netlists and mutants, and
+       would change release 1.1's patch.
+     - A unit-level simulation of the patched ingress outside the sign-off bench
+       (``tests/ovf_sat``), with ``eco/eco1.patch`` unchanged.
+     - ``make ovf-sat``, and ``make ovf-sat-broken`` on a copy whose count wraps, which must
+       fail.

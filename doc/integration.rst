@@ -385,6 +385,49 @@ at SS reads +19.7 / +595.5 / +669.0 ps in func_a, func_b and shift, and hold at 
 functional modes and +6.8 ps in shift, as in release 1.0 but for func_b's setup (+605.2 ps
 there). The open item below stands for release 1.1 as well.
 
+Release 1.2: spare cells
+------------------------
+
+Release 1.2 is release 1.1 with groups of spare cells on free sites (``make spares``), so that a
+later logic change can be wired in the metal layers alone. Nothing at the ports, pins, outline,
+clocks or registers changes, and the function is release 1.1's. The hand-off views of release
+1.2 are built from its database into ``build/spares/views``.
+
+.. list-table:: Spare groups
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Item
+     - Release 1.2
+   * - groups
+     - 61, each of 16 spares and 2 ties on up to 6 rows and 10 um
+   * - spares in a group
+     - 2 INVx2, 2 NAND2x1, 2 NOR2x1, AND3x1, OR3x1, AOI21x1, OAI21x1, AOI22x1, OAI22x1, XOR2x2,
+       BUFx4, 2 DFFHQNx1, all LVT
+   * - ties in a group
+     - 2 TIELOx1; every spare input, the flops' CLK and D included, is on one of them
+   * - count
+     - 976 spares and 122 ties, 1.99% of the 55,195 placed cells of release 1.1
+   * - spread
+     - every register within 20 um (Manhattan, centre to centre) of every cell of some group; a
+       group beside the clock unit, outside its box; none in a macro halo
+   * - names
+     - cells ``spare_gNNN_KIND`` (``inv0``, ``inv1``, ``nand0``, ``nand1``, ``nor0``, ``nor1``,
+       ``and3``, ``or3``, ``aoi21``, ``oai21``, ``aoi22``, ``oai22``, ``xor2``, ``buf``,
+       ``dff0``, ``dff1``), ties ``spare_gNNN_tie0`` and ``spare_gNNN_tie1``, tie nets
+       ``spare_gNNN_lo0`` and ``spare_gNNN_lo1``
+   * - status
+     - placed FIRM, dont_touch set; outputs unconnected; on no scan chain
+
+The spares are found by one query, for example ``get_cells spare_*`` in OpenSTA or a match on
+``spare_`` over the database's instances, and a group by its prefix ``spare_gNNN_``. The group
+plan, with every cell's site and tie net, is ``build/spares/plan.txt``.
+
+A metal-only ECO that uses a spare must clear dont_touch on each spare that it rewires
+(``$inst setDoNotTouch 0``), disconnect the inputs that it uses from the tie net and leave the
+unused inputs tied. It must move no spare and no other cell. Its own sign-off keeps base_layers
+against release 1.2's database.
+
 Hand-off views
 --------------
 

@@ -654,6 +654,90 @@ clk_cfg tree starts at the divider in the clock cluster and is balanced to clk_c
 30 ps. clk_fe has its own small tree on the west side. A clock-tree trial on the first placed
 database measures the insertion per stage before the clock unit is frozen.
 
+Spare cells
+-----------
+
+Release 1.2 adds groups of spare cells to release 1.1's routed database, so that a later logic
+change can be made in the metal layers alone. Every group holds the same cells. The mix follows
+what a small fix needs and what ECO 1's cones used. Counted from release 1.1's netlist, ECO 1 added
+39 NAND2, 38 inverters, 36 AND3, 23 OR2, 21 buffers, 20 OR3, 17 OR4, 14 AOI21, 9 NOR2, 8 OA21, 7
+OAI21 and 7 AO21, with a few other gates.
+
+.. list-table:: One group
+   :header-rows: 1
+
+   * - Cells
+     - Master
+     - Use
+   * - ``inv0``, ``inv1``
+     - INVx2
+     - inversion, and AND2 or OR2 with a NAND2 or NOR2
+   * - ``nand0``, ``nand1``
+     - NAND2x1
+     - ECO 1's most used gate
+   * - ``nor0``, ``nor1``
+     - NOR2x1
+     - the dual of NAND2
+   * - ``and3``, ``or3``
+     - AND3x1, OR3x1
+     - ECO 1's wide decode gates; an OR3 with one input left tied low is an OR2
+   * - ``aoi21``, ``oai21``
+     - AOI21x1, OAI21x1
+     - ECO 1's compound gates
+   * - ``aoi22``, ``oai22``
+     - AOI22x1, OAI22x1
+     - two-way select and merge; an AOI22 with one pair left low is a NAND2
+   * - ``xor2``
+     - XOR2x2
+     - compare and parity (XNOR with an inverter)
+   * - ``buf``
+     - BUFx4
+     - a long or heavily loaded net, like ECO 1's leaf buffers
+   * - ``dff0``, ``dff1``
+     - DFFHQNx1
+     - a new register stage
+   * - ``tie0``, ``tie1``
+     - TIELOx1
+     - tie every input of the group low
+
+All cells are LVT, the first Vt of the logic. A group is 16 spares and 2 ties, 7.8 um of row.
+
+Every register must lie within 20 um (Manhattan, centre to centre) of every cell of some group.
+The plan covers at 19 um, 1 um inside the rule. The groups are placed at the planned sites and
+never moved after, so the plan's distances are the final ones, and the margin only guards the
+rule against rounding. One group then serves at most a diamond of radius 19 um, 722 um^2. The
+rows outside the macros cover 17,560 um^2, so a perfect tiling would take about 25 groups. Three
+things raise the count. Diamonds overlap the core's edges and the macros. A group's cells spread
+over up to 10 um, which shrinks its diamond. In the dense rows no free window lies near some
+registers, so their groups stand further off.
+
+The plan (``scripts/spare_plan.py``) reads release 1.1's routed DEF and works as follows:
+
+- A group's window is 6 rows by 10 um. Each cell goes on sites that held only fill, outside every
+  macro's 2 um halo and outside the clock unit's box. The cells go widest first, each to the
+  site nearest the window's centre.
+- No held wire on M1 or M2 may touch a cell's pins. In the dense rows of the data path, M2 runs over
+  nearly every free site, and no such window lies within 19 um of some registers. A window there
+  may have up to 24 held shapes over its cells' pins, at a cost in the choice of site, and their
+  nets are routed again. The flop's M2 wiring (its LEF obstructions) shorts a held M2 wire above
+  it, so each cell may also cross two held shapes there, and those nets are routed again too.
+- Candidate points stand every 4 um. Each takes the nearest clear window within 3 um, or else the
+  nearest window at all. The clock unit's group comes first, on the nearest window outside its
+  box. The rest are chosen greedily, each time the window that brings the most uncovered
+  registers within 19 um.
+
+On release 1.1's database the plan gives 61 groups and 1,098 cells, 1.99% of the 55,195 placed
+cells. The worst register lies 18.98 um from a whole group, and the clock unit's group stands
+1.62 um from the clock unit's box. 505 held nets lie over the new cells and are routed again
+with the 122 tie nets.
+
+Each spare input is tied to the nearer of its group's two ties, and each output is left open. No
+spare is on a scan chain. The spares and ties are placed as firm cells, so that the detailed
+placer never moves them, and get dont_touch as the database's last edit, after the supply
+connection. Names follow ``spare_gNNN_KIND`` for the cells, ``spare_gNNN_tie0`` and
+``spare_gNNN_tie1`` for the ties, and ``spare_gNNN_lo0`` and ``spare_gNNN_lo1`` for the tie nets,
+so that one query on ``spare_*`` finds them all.
+
 Timing constraints
 ------------------
 

@@ -1,6 +1,6 @@
 """Draws a placed or routed database as a small PNG: macros, standard cells,
-the top's M7 bands, the clock unit, the clock buffers, the pins and the
-routed wires of the clock tree above the leaf nets, in three weights by the
+the top's M7 bands, the clock unit, the clock buffers, the spare-cell
+groups, the pins and the routed wires of the clock tree above the leaf nets, in three weights by the
 number of register and macro clock pins below each net.
 
 Run with a Python that has the klayout module:
@@ -28,6 +28,7 @@ STYLE = {
     "trunk": (0x800000, 0x800000, 0),
     "clock": (0xE08020, 0xE08020, 0),
     "clock_unit": (0x8020A0, 0x8020A0, 0),
+    "spare": (0x00B0B0, 0x006060, 0),
     "pin": (0xD02020, 0xD02020, 0),
 }
 
@@ -112,6 +113,10 @@ def write_boxes(odb_path, json_path):
             boxes["macro"].append(rect)
         elif master.getType() in ("CORE_WELLTAP", "ENDCAP") or master.getName().startswith(("TAP", "FILLER")):
             continue
+        elif inst.getName().startswith("spare_"):
+            # drawn larger, since a group covers a few um
+            grow = 500
+            boxes["spare"].append([rect[0] - grow, rect[1] - grow, rect[2] + grow, rect[3] + grow])
         elif inst.getName().startswith("u_clk/"):
             # drawn larger, since the unit fills only a few rows
             grow = 300
@@ -187,7 +192,7 @@ def draw(json_path, png_path):
     view.save_image(png_path, WIDTH, height)
     counts = {name: len(shapes) for name, shapes in data["boxes"].items()}
     print(f"{png_path}: {WIDTH} x {height} px, {counts['cell']} cells, {counts['clock']} clock cells, "
-          f"{counts['clock_unit']} clock unit cells, "
+          f"{counts['clock_unit']} clock unit cells, {counts['spare']} spare cells, "
           f"{counts['trunk'] + counts['branch'] + counts['lower_branch']} clock wire segments, "
           f"{counts['band']} M7 bands, {counts['macro']} macros")
 
