@@ -304,3 +304,4 @@ include flow/ovf_sat.mk
 
 # SPARE CELLS (RELEASE 1.2)
 include flow/spares.mk
+include flow/spare_check.mk
