@@ -21,10 +21,12 @@ OBSTRUCTION_LIMIT held shapes, each at a cost of OBSTRUCTION_COST in the
 choice of its site, and the nets of those shapes are routed again with the
 tie nets.
 
-Where no window is clear of held wires over the pins, some registers in the
-densest rows are left beyond PLAN_RADIUS of any group. A second pass covers
-them with windows whose cells may each have up to PIN_LIMIT held shapes
-over their pins, at PIN_COST each; those nets are routed again too.
+In the densest rows no window is clear of held wires over the pins, so a
+window may have up to PIN_LIMIT held shapes over each cell's pins, at
+PIN_COST each, and those nets are routed again too. A clock net is never
+among them: a new cell goes nowhere that a clock wire touches, since a
+re-routed leaf net moves its registers' clock arrivals. In the first trial,
+28 re-routed clock nets left shift hold at FF 1.1 ps short.
 
 Groups are chosen greedily, each time the one that brings the most design
 registers within PLAN_RADIUS of all its members, until every register is
@@ -218,12 +220,14 @@ def main():
         if not wiring:
             continue
         net_names.append(name)
+        options = def_hold.header_parts(header)[2]
+        clock = any(word == "USE" and options[index + 1:index + 2] == ["CLOCK"] for index, word in enumerate(options))
         for layer, rect in def_hold.wiring_metal(header, wiring, technology):
             if layer not in LAYERS:
                 continue
             for index in rows_under((rect[0], rect[1] - margin, rect[2], rect[3] + margin)):
-                held[index].append((LAYERS.index(layer),) + tuple(rect) + (len(net_names) - 1,))
-    held = [numpy.array(rects, dtype=numpy.int64).reshape(-1, 6) for rects in held]
+                held[index].append((LAYERS.index(layer),) + tuple(rect) + (len(net_names) - 1, int(clock)))
+    held = [numpy.array(rects, dtype=numpy.int64).reshape(-1, 7) for rects in held]
 
     # SITES CLEAR FOR EACH MASTER
     # ok[master][row, s] is true when the master can stand at site s of the
@@ -245,22 +249,24 @@ def main():
         for index, y in enumerate(lines_y):
             if not free[index].any() or not len(held[index]):
                 continue
-            counts = {"pin": numpy.zeros(site_count + 2, dtype=numpy.int64),
-                      "obs": numpy.zeros(site_count + 2, dtype=numpy.int64)}
+            counts = {kind: numpy.zeros(site_count + 2, dtype=numpy.int64) for kind in ("pin", "obs", "clock")}
             for layers, shape in cell_shapes(technology, obstructions, master, (0, y), orientation_of[y]):
                 rects = held[index]
                 on_layer = numpy.isin(rects[:, 0], [LAYERS.index(layer) for layer in layers])
-                near = rects[on_layer & (rects[:, 2] <= shape[3]) & (shape[1] <= rects[:, 4])][:, 1:5]
-                if not len(near):
+                selected = rects[on_layer & (rects[:, 2] <= shape[3]) & (shape[1] <= rects[:, 4])]
+                if not len(selected):
                     continue
+                near = selected[:, 1:5]
                 low = numpy.clip(-((origin - near[:, 0] + shape[2]) // step), 0, site_count + 1)
                 high = numpy.clip((near[:, 2] - shape[0] - origin) // step + 1, 0, site_count + 1)
                 keep = high > low
                 kind = "pin" if len(layers) == len(LAYERS) else "obs"
-                numpy.add.at(counts[kind], low[keep], 1)
-                numpy.add.at(counts[kind], high[keep], -1)
+                for counted, mask in ((kind, keep), ("clock", keep & (selected[:, 6] == 1))):
+                    numpy.add.at(counts[counted], low[mask], 1)
+                    numpy.add.at(counts[counted], high[mask], -1)
             crossed[index] = numpy.cumsum(counts["obs"])[:site_count + 1]
             covered_pins[index] = numpy.cumsum(counts["pin"])[:site_count + 1]
+            free[index] &= numpy.cumsum(counts["clock"])[:site_count + 1] == 0
         ok[master] = [free & (covered_pins == 0) & (crossed <= OBSTRUCTION_LIMIT),
                       free & (covered_pins <= PIN_LIMIT) & (crossed <= OBSTRUCTION_LIMIT)]
         hits[master] = crossed
