@@ -15,8 +15,11 @@ down to them, touches its pins. A group is placed whole and never moved
 afterwards.
 
 The cells' own M1 and M2 wiring (the LEF obstructions; a flop has M2 across
-most of its width) shorts any held wire on the same layer over it. In the
-dense rows nearly every flop site has such a wire, so a cell may cross up to
+most of its width) shorts any held wire on the same layer over it, and a
+held wire within OBSTRUCTION_SPACING of it breaks the M2 spacing and
+end-of-line rules, which the router does not check against held wiring. In
+the first trial sign-off found 16 such markers at 7 flops. In the dense rows
+nearly every flop site has such a wire, so a cell may cross up to
 OBSTRUCTION_LIMIT held shapes, each at a cost of OBSTRUCTION_COST in the
 choice of its site, and the nets of those shapes are routed again with the
 tie nets.
@@ -68,8 +71,9 @@ SEARCH_STEP = 0.216
 SEARCH_ROWS = 20
 CANDIDATE_STEP = 4.0
 MACRO_HALO = 2.0
-OBSTRUCTION_LIMIT = 2
+OBSTRUCTION_LIMIT = 8
 OBSTRUCTION_COST = 2.0
+OBSTRUCTION_SPACING = 0.054
 PIN_LIMIT = 24
 PIN_COST = 0.5
 CLEAR_REACH = 3.0
@@ -117,8 +121,13 @@ def cell_shapes(technology, obstructions, master, location, orientation):
     rects = []
     for pin, shapes in def_hold.placed_shapes(shim, master, location, orientation).items():
         for layer, rect in shapes:
-            if layer in LAYERS:
-                rects.append((LAYERS if pin != "OBS" else (layer,), rect))
+            if layer not in LAYERS:
+                continue
+            if pin == "OBS":
+                grow = round(OBSTRUCTION_SPACING * technology.units)
+                rects.append(((layer,), (rect[0] - grow, rect[1] - grow, rect[2] + grow, rect[3] + grow)))
+            else:
+                rects.append((LAYERS, rect))
     return rects
 
 

@@ -140,10 +140,11 @@ max = 0
 figure = "cells_moved"
 max = 0
 
-# The 118 tie nets, the 450 held nets whose wires lie over the new cells'
-# pins or obstructions (the plan lists them), and 150 for route rounds. A
-# round routes every net named by a violation or within 0.15 um of one, and
-# in release 1.1's first ECO run 26 violations chose 153 nets.
+# The 118 tie nets, the 492 held nets whose wires lie over the new cells'
+# pins or within spacing of their obstructions (the plan lists them), and
+# 150 for route rounds. A round routes every net named by a violation or
+# within 0.15 um of one, and in release 1.1's first ECO run 26 violations
+# chose 153 nets.
 [[goal]]
 figure = "nets_rerouted"
-max = 718
+max = 760
