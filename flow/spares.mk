@@ -46,13 +46,16 @@ $(SPARES)/nets.txt $(SPARES)/5_spares_place.def: $(SPARES)/5_spares_place.odb ;
 # The tie nets and the held nets that lie over the new cells are routed, with
 # every other net's wires held, by the held-wire route of release 1.1
 # (scripts/def_hold.py, flow/eco_hold_route.tcl). A round that ends with
-# violations is followed by one that routes again only the nets that the
-# violations name and the nets within reach of them, with the rest held; at
-# most SPARES_ROUTE_ROUNDS rounds. route_nets.txt lists every net that any
-# round routed.
+# violations adds the nets that they name and the nets within reach of them
+# (scripts/eco_blockers.py --drc), and the next round routes again every net
+# routed so far; at most SPARES_ROUTE_ROUNDS rounds. route_nets.txt lists
+# every net that any round routed. Release 1.1's rounds, which route only the
+# violations' nets and neighbours with the last round's wires held, went
+# from 3 violations to 69 in the second trial, since the neighbours could
+# not move round the held wires of the first round.
 SPARES_ROUTE_ROUNDS = 6
 
-$(SPARES)/6_final.def: $(SPARES)/5_spares_place.def $(SPARES)/plan_held.txt $(ECO1)/6_final.def scripts/def_hold.py scripts/eco_blockers.py flow/eco_hold_route.tcl
+$(SPARES)/6_final.def: $(SPARES)/5_spares_place.def $(SPARES)/plan_held.txt $(ECO1)/6_final.def scripts/def_hold.py scripts/eco_blockers.py flow/eco_hold_route.tcl flow/spares.mk
 	cat $(SPARES)/nets.txt $(SPARES)/plan_held.txt > $(SPARES)/nets_planned.txt
 	$(call spares_run,python3 scripts/eco_blockers.py $< $(SPARES)/nets_planned.txt spare_ $(SPARES)/route_nets.txt,spares_blockers)
 	@cat $(SPARES)/logs/spares_blockers.log
@@ -76,6 +79,7 @@ $(SPARES)/6_final.def: $(SPARES)/5_spares_place.def $(SPARES)/plan_held.txt $(EC
 	    $(SPARES)/route_round.txt $(SPARES)/route_nets.txt > $(SPARES)/logs/spares_round_$$round.log 2>&1 \
 	    || { tail -25 $(SPARES)/logs/spares_round_$$round.log; exit 1; }; \
 	  cat $(SPARES)/logs/spares_round_$$round.log; \
+	  cp $(SPARES)/route_nets.txt $(SPARES)/route_round.txt; \
 	done
 	$(call spares_run,python3 scripts/def_hold.py compare $(ECO1)/6_final.def $(SPARES)/5_spares_current.def $(SPARES)/route_nets.txt,spares_compare)
 	@tail -3 $(SPARES)/logs/spares_compare.log
