@@ -18,14 +18,29 @@ endef
 
 spares: $(SPARES)/6_final.gds $(SPARES)/6_final.odb
 
+# NETS THAT KEEP THEIR WIRES
+# Every net with a pin above SPARES_SLEW_KEEP ps at SS in release 1.1 keeps
+# its wires (flow/spares_keep.tcl), as the clock nets do. In the third trial
+# the 40-pin net u_ctx/net7767 went from 227 to 325 ps when it was routed
+# again, so the bound is the 320 ps limit less about 100 ps.
+SPARES_SLEW_KEEP = 200
+
+$(SPARES)/keep.sum: $(ECO1)/6_final.odb $(ECO1)/6_final.spef FORCE
+	$(call spares_stamp,$(filter-out FORCE,$^) flow/spares_keep.tcl $(STAGE_SCRIPTS) $(CONSTRAINTS),$(SPARES_SLEW_KEEP))
+
+$(SPARES)/keep.txt: $(SPARES)/keep.sum
+	$(call spares_run,$(SPARES_ENV) SPARE_START=$(ECO1)/6_final.odb SPARE_SPEF=$(ECO1)/6_final.spef \
+	  SPARE_SLEW_KEEP=$(SPARES_SLEW_KEEP) SPARE_KEEP=$@ $(OPENROAD) flow/spares_keep.tcl,spares_keep)
+	@grep -h '^spares keep' $(SPARES)/logs/spares_keep.log
+
 # GROUP PLAN
 # scripts/spare_plan.py chooses the groups' sites on release 1.1's routed
 # DEF. plan_held.txt lists the held nets whose wires lie over the new cells.
-$(SPARES)/plan.sum: $(ECO1)/6_final.def FORCE
-	$(call spares_stamp,$< scripts/spare_plan.py scripts/eco_sites.py scripts/def_hold.py,$(CELL_LEFS))
+$(SPARES)/plan.sum: $(ECO1)/6_final.def $(SPARES)/keep.txt FORCE
+	$(call spares_stamp,$(filter-out FORCE,$^) scripts/spare_plan.py scripts/eco_sites.py scripts/def_hold.py,$(CELL_LEFS))
 
 $(SPARES)/plan.txt: $(SPARES)/plan.sum
-	$(call spares_run,python3 scripts/spare_plan.py $(ECO1)/6_final.def $@ $(SPARES)/plan_held.txt,spares_plan)
+	$(call spares_run,python3 scripts/spare_plan.py $(ECO1)/6_final.def $(SPARES)/keep.txt $@ $(SPARES)/plan_held.txt,spares_plan)
 	@grep -h '^plan' $(SPARES)/logs/spares_plan.log
 
 $(SPARES)/plan_held.txt: $(SPARES)/plan.txt ;

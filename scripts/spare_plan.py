@@ -1,18 +1,19 @@
 """Chooses the sites of the spare-cell groups on a routed database.
 
-    python3 scripts/spare_plan.py ROUTED_DEF OUT_PLAN OUT_HELD
+    python3 scripts/spare_plan.py ROUTED_DEF KEEP_NETS OUT_PLAN OUT_HELD
 
 ROUTED_DEF is the final DEF of the release that takes the spares. OUT_PLAN
 gets one line for each new cell: name, master, x, y and orientation in DEF
 units, and the tie net that its inputs join ("-" for a tie cell). OUT_HELD
 lists the held nets whose wires touch a new cell's pins or cross its
-obstructions.
+obstructions. KEEP_NETS lists nets that must keep their wires.
 
 A group's cells stand within a window of WINDOW_ROWS rows and WINDOW_WIDTH.
 A cell goes only on sites that held nothing but fill, outside every macro's
-halo and the clock unit's box, and where no held wire on M1 or M2, and no via
-down to them, touches its pins. A group is placed whole and never moved
-afterwards.
+halo and the clock unit's box. Where a window lies within CLEAR_REACH of a
+candidate point in which no held wire on M1 or M2, and no via down to them,
+touches a cell's pins, that window is taken. A group is placed whole and
+never moved afterwards.
 
 The cells' own M1 and M2 wiring (the LEF obstructions; a flop has M2 across
 most of its width) shorts any held wire on the same layer over it, and a
@@ -24,12 +25,13 @@ OBSTRUCTION_LIMIT held shapes, each at a cost of OBSTRUCTION_COST in the
 choice of its site, and the nets of those shapes are routed again with the
 tie nets.
 
-In the densest rows no window is clear of held wires over the pins, so a
-window may have up to PIN_LIMIT held shapes over each cell's pins, at
+In the densest rows no window is clear of held wires over the pins, so
+there a window may have up to PIN_LIMIT held shapes over each cell's pins, at
 PIN_COST each, and those nets are routed again too. A clock net is never
 among them: a new cell goes nowhere that a clock wire touches, since a
 re-routed leaf net moves its registers' clock arrivals. In the first trial,
-28 re-routed clock nets left shift hold at FF 1.1 ps short.
+28 re-routed clock nets left shift hold at FF 1.1 ps short. The nets of
+KEEP_NETS are treated the same way.
 
 Groups are chosen greedily, each time the one that brings the most design
 registers within PLAN_RADIUS of all its members, until every register is
@@ -132,7 +134,8 @@ def cell_shapes(technology, obstructions, master, location, orientation):
 
 
 def main():
-    def_path, out_path, held_path = sys.argv[1:4]
+    def_path, keep_path, out_path, held_path = sys.argv[1:5]
+    keep = set(def_hold.read_net_list(keep_path))
     lines = def_hold.read_lines(def_path)
     technology = def_hold.technology_of(lines)
     units = technology.units
@@ -230,7 +233,8 @@ def main():
             continue
         net_names.append(name)
         options = def_hold.header_parts(header)[2]
-        clock = any(word == "USE" and options[index + 1:index + 2] == ["CLOCK"] for index, word in enumerate(options))
+        clock = name in keep or any(word == "USE" and options[index + 1:index + 2] == ["CLOCK"]
+                                    for index, word in enumerate(options))
         for layer, rect in def_hold.wiring_metal(header, wiring, technology):
             if layer not in LAYERS:
                 continue

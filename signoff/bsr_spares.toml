@@ -123,10 +123,10 @@ except = [
 
 # TARGETS
 # Set from the group plan of scripts/spare_plan.py on release 1.1's final
-# DEF, before the run: 59 groups of 16 spares and 2 ties.
+# DEF, before the run: 58 groups of 16 spares and 2 ties.
 [[goal]]
 figure = "cells_added"
-max = 1062
+max = 1044
 
 [[goal]]
 figure = "cells_removed"
@@ -140,11 +140,11 @@ max = 0
 figure = "cells_moved"
 max = 0
 
-# The 118 tie nets, the 492 held nets whose wires lie over the new cells'
+# The 116 tie nets, the 425 held nets whose wires lie over the new cells'
 # pins or within spacing of their obstructions (the plan lists them), and
 # 150 for route rounds. A round routes every net named by a violation or
 # within 0.15 um of one, and in release 1.1's first ECO run 26 violations
 # chose 153 nets.
 [[goal]]
 figure = "nets_rerouted"
-max = 760
+max = 691
