@@ -379,10 +379,11 @@ and the sign-off command's help before the scripts were written.
      - Moving each new cell alone (``scripts/eco_sites.py`` moved 212 of 273 in ECO 1) breaks up
        the groups, so a register may fall outside 20 um. Ties without the spare prefix would be
        missed by the scripts that find new cells by prefix.
-     - ``scripts/spare_plan.py`` chooses each group's window so that every member passes the
-       covering test where it stands, and the groups are placed whole as firm cells and never
-       moved. Coverage is measured on the final database. Spares, ties and tie nets share the
-       prefix ``spare_``.
+     - ``scripts/spare_plan.py`` chooses each group's window whole, with every member tested
+       where it stands, and the groups are placed as firm cells and never moved. Where no clear
+       window lies near, the plan lists the held nets over the members and routes them again.
+       Coverage is measured on the final database. Spares, ties and tie nets share the prefix
+       ``spare_``.
      - ``make spare-check`` on the final database, and ``make spare-check-broken`` on a copy
        with the west third's groups deleted, which must fail; ``eco_blockers.py`` with the
        prefix ``spare_``.

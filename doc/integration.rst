@@ -400,14 +400,14 @@ clocks or registers changes, and the function is release 1.1's. The hand-off vie
    * - Item
      - Release 1.2
    * - groups
-     - 61, each of 16 spares and 2 ties on up to 6 rows and 10 um
+     - 58, each of 16 spares and 2 ties on up to 6 rows and 10 um
    * - spares in a group
      - 2 INVx2, 2 NAND2x1, 2 NOR2x1, AND3x1, OR3x1, AOI21x1, OAI21x1, AOI22x1, OAI22x1, XOR2x2,
        BUFx4, 2 DFFHQNx1, all LVT
    * - ties in a group
      - 2 TIELOx1; every spare input, the flops' CLK and D included, is on one of them
    * - count
-     - 976 spares and 122 ties, 1.99% of the 55,195 placed cells of release 1.1
+     - 928 spares and 116 ties, 1.89% of the 55,195 placed cells of release 1.1
    * - spread
      - every register within 20 um (Manhattan, centre to centre) of every cell of some group; a
        group beside the clock unit, outside its box; none in a macro halo

@@ -716,27 +716,36 @@ The plan (``scripts/spare_plan.py``) reads release 1.1's routed DEF and works as
 - A group's window is 6 rows by 10 um. Each cell goes on sites that held only fill, outside every
   macro's 2 um halo and outside the clock unit's box. The cells go widest first, each to the
   site nearest the window's centre.
-- No held wire on M1 or M2 may touch a cell's pins. In the dense rows of the data path, M2 runs over
-  nearly every free site, and no such window lies within 19 um of some registers. A window there
-  may have up to 24 held shapes over its cells' pins, at a cost in the choice of site, and their
-  nets are routed again. The flop's M2 wiring (its LEF obstructions) shorts a held M2 wire above
-  it, so each cell may also cross two held shapes there, and those nets are routed again too.
+- No new cell goes where a clock wire lies. A re-routed leaf net moves its registers' clock
+  arrivals, and in the first trial 28 re-routed clock nets left shift hold at FF 1.1 ps short and
+  the clock pin slew at 66 ps. The same holds for every net with a pin above 200 ps of slew at SS
+  in release 1.1 (``flow/spares_keep.tcl``, 144 nets). A high-fanout net routed again can take a
+  longer way, and in the third trial the 40-pin ``u_ctx/net7767`` went from 227 to 325 ps
+  against the 320 ps limit, so the bound is that limit less about 100 ps.
+- No held wire on M1 or M2 may touch a cell's pins where a clear window lies within 3 um. In the
+  dense rows of the data path, M2 runs over nearly every free site, and no such window lies
+  within 19 um of some registers. A window there may have up to 24 held shapes over each cell's
+  pins, at a cost in the choice of site, and their nets are routed again.
+- The flop's own M2 wiring (its LEF obstructions) shorts a held M2 wire above it, and a held wire
+  within 0.054 um of it breaks the M2 spacing and end-of-line rules. The router does not check
+  those against held wiring, and the first trial's sign-off found 16 such markers at 7 flops. A
+  cell may have up to 8 held shapes within that reach, and their nets are routed again too.
 - Candidate points stand every 4 um. Each takes the nearest clear window within 3 um, or else the
   nearest window at all. The clock unit's group comes first, on the nearest window outside its
   box. The rest are chosen greedily, each time the window that brings the most uncovered
   registers within 19 um.
 
-On release 1.1's database the plan gives 61 groups and 1,098 cells, 1.99% of the 55,195 placed
+On release 1.1's database the plan gives 58 groups and 1,044 cells, 1.89% of the 55,195 placed
 cells. The worst register lies 18.98 um from a whole group, and the clock unit's group stands
-1.62 um from the clock unit's box. 505 held nets lie over the new cells and are routed again
-with the 122 tie nets.
+1.62 um from the clock unit's box. 425 held nets lie over the new cells or near their M2 wiring
+and are routed again with the 116 tie nets.
 
-Each spare input is tied to the nearer of its group's two ties, and each output is left open. No
-spare is on a scan chain. The spares and ties are placed as firm cells, so that the detailed
-placer never moves them, and get dont_touch as the database's last edit, after the supply
-connection. Names follow ``spare_gNNN_KIND`` for the cells, ``spare_gNNN_tie0`` and
-``spare_gNNN_tie1`` for the ties, and ``spare_gNNN_lo0`` and ``spare_gNNN_lo1`` for the tie nets,
-so that one query on ``spare_*`` finds them all.
+Half of a group's spares, those nearer its first tie, are tied to that tie and the rest to the
+second, and each output is left open. No spare is on a scan chain. The spares and ties are
+placed as firm cells, so that the detailed placer never moves them, and get dont_touch as the
+database's last edit, after the supply connection. Names follow ``spare_gNNN_KIND`` for the
+cells, ``spare_gNNN_tie0`` and ``spare_gNNN_tie1`` for the ties, and ``spare_gNNN_lo0`` and
+``spare_gNNN_lo1`` for the tie nets, so that one query on ``spare_*`` finds them all.
 
 Timing constraints
 ------------------

@@ -212,7 +212,7 @@ What was not rerun
 ------------------
 
 - Release 1.0's stages did not run again: this run started from release run 3's build folder.
-  The release's stage scripts are unchanged since v1.0 (``git diff v1.0`` touches only the
+  The release's stage scripts are unchanged since 2f698f4 (``git diff 2f698f4`` touches only the
   ``test`` and ``signoff`` targets and the include of ``flow/eco1.mk`` in the Makefile); a
   ``make signoff`` from an empty folder was not run in this session.
 - The own checks' runs on broken copies (mux-gate-broken, shift-sim-broken, views-check-broken)

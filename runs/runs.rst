@@ -329,3 +329,33 @@ this file.
      - 0 (held-wire route, first round), DRC pass
      - cells 7,403 um^2 (273 added, 164 removed)
      - ``2026-12-25-eco1-2.rst``
+   * - spares-1
+     - fd5895a
+     - release 1.2 trial 1 on release 1.1's database (61 groups): SIGNOFF FAIL on slack, clocks, routing
+     - met, worst +16.9
+     - 0
+     - -1.1 (shift FF, 3 endpoints)
+     - 0
+     - 0 (held-wire route, first round); 16 M2 spacing markers at sign-off
+     - cells 7,531.5 um^2 (1,098 added)
+     - ``2026-12-25-spares-1.rst``
+   * - spares-2
+     - 423ad72
+     - release 1.2 trial 2 (59 groups): route rounds of release 1.1 diverged, stopped in round 3
+     - 
+     - 
+     - 
+     - 
+     - 3 after round 1, 69 after round 2
+     - 
+     - ``2026-12-25-spares-1.rst``
+   * - spares-3
+     - 81785fd
+     - release 1.2 trial 3 (59 groups): routed clean in two rounds; sign-off failed on slew, stopped
+     - met
+     - 0
+     - met
+     - 0
+     - 0 (second round), DRC pass, routing pass
+     - 
+     - ``2026-12-25-spares-1.rst``

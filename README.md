@@ -10,18 +10,19 @@ ASAP7 level with 11 SRAM macros, and one layout must close func_a (clk_core 1062
 
 ![Routed layout](doc/layout.png)
 
-Routed layout of release run 3 (commit 2f698f4), drawn by `scripts/layout_png.py` from the final
-database: macros blue, standard cells grey, the top's M7 bands hatched green and pins red. The
-clock unit is purple at the south centre, between the clk_a and clk_b pins, and clock buffers
-are orange. The routed clock tree is drawn in red: the heaviest lines carry the root from the
-clock unit to the tree's centre, thin dark red lines its next levels and pale red lines the
+Routed layout of release 1.2's fourth trial (commit fcf11b4, on release 1.1's database), drawn
+by `scripts/layout_png.py` from the final database (`make spares-picture`): macros blue,
+standard cells grey, the top's M7 bands hatched green and pins red. The 58 spare groups are
+teal. The clock unit is purple at the south centre, between the clk_a and clk_b pins, and clock
+buffers are orange. The routed clock tree is drawn in red: the heaviest lines carry the root from
+the clock unit to the tree's centre, thin dark red lines its next levels and pale red lines the
 smaller trees below the clock gates; nets that drive registers and macros directly are left out.
 Data flows west to east: FIFO column on the west, schedule and context stores on the north edge,
 delay-profile stores on the east, CP buffers on the south.
 
 ## Release 1.0
 
-**Release 1.0 is commit 2f698f4 (tag v1.0), and it passes sign-off.** It rests on release run 3
+**Release 1.0 is commit 2f698f4, and it passes sign-off.** It rests on release run 3
 (record `runs/2026-12-24-release-3.rst`): one `make signoff` of 2f698f4 from a fresh clone with
 an empty build folder, at the flow's pinned 8 threads, 17:29 to 19:55 UTC on 2026-12-24 (2 h 26
 min, 11.6 GB peak in one process). `signoff run signoff/bsr.toml --record` ended
@@ -81,10 +82,39 @@ PASS, 30 passed.
 | IR drop, VSS (estimate) | 2.05% | 2.05% |
 
 Open in release 1.1: the same gate-level clk_core low pulse as in release 1.0 (mux-gate-SS and
-mux-gate-FF fail on it on the ECO database too, so `make signoff-eco1` exits non-zero), and the
-bench does not saturate `OVF0` or `OVF1`. The first ECO run failed sign-off on two slack items and
+mux-gate-FF fail on it on the ECO database too, so `make signoff-eco1` exits non-zero). The
+sign-off bench does not saturate `OVF0` or `OVF1`, since one saturation takes about 566,000 core
+cycles; `make ovf-sat` does it in a unit-level simulation of the patched ingress instead
+(saturation twice, clears at the limit and across the counting edge), and `make ovf-sat-broken`
+fails as it must on a copy whose count wraps. The first ECO run failed sign-off on two slack items and
 the re-routed net goal, and attempt 1 at them did not route; both are in
 `runs/2026-12-24-eco1.rst`.
+
+## Release 1.2 (spare cells), in progress
+
+Release 1.2 adds 58 groups of spare cells to release 1.1's final database, so that a later logic
+change can be wired in metal only (specification, Spare cells; integration notes, Release 1.2).
+Each group holds 16 spares (2 INVx2, 2 NAND2, 2 NOR2, AND3, OR3, AOI21, OAI21, AOI22, OAI22,
+XOR2, BUFx4 and 2 DFFHQNx1, all LVT) and 2 tie cells, 1,044 cells in all (1.89% of the placed
+cells). Every input is tied low, every output is open, and every register lies within 20 um of
+a whole group. `make spares` builds it from release 1.1's database (`flow/spares.mk`):
+
+- `scripts/spare_plan.py` chooses each group's window on free sites, clear of clock wires, of
+  nets near their slew limit and of macro halos, and lists the held nets that lie over the new
+  cells;
+- the cells are placed whole and never moved, the fill under them goes, the ties are connected,
+  the supplies joined and the gaps filled again;
+- the tie nets and those held nets are routed with every other net's wires held, and dont_touch
+  is set on every spare and tie as the last edit.
+
+`make signoff-spares` signs it off with `signoff/bsr_spares.toml` (the same locked limits, a
+[frozen] table against release 1.1's database, goals set from the plan) and runs the own checks,
+the spare check `make spare-check` among them. `make signoff` builds release 1.0, then 1.1, then
+1.2.
+
+**Release 1.2 is not declared yet.** Its release run, one `make signoff` from an empty build
+folder, has not run. The trials on a copy of release 1.1's database are in
+`runs/2026-12-25-spares-1.rst`.
 
 The history of the closure fixes is in the run records (`runs/runs.rst` lists them all).
 
@@ -136,11 +166,14 @@ ASAP7 kit under `$FLOW_HOME/platforms/asap7`. Python 3 with NumPy runs the model
 
 | Command | Does |
 |---|---|
-| `make test` | the CI test: sign-off of lock, design, bench, mutants and coverage, for release 1.0 and for the patched RTL of release 1.1, the flow through placement with the floorplan check, `signoff run --early` on the placed database, and the four-state check |
+| `make test` | the CI test: sign-off of lock, design, bench, mutants and coverage, for release 1.0 and for the patched RTL of release 1.1, a read of release 1.2's configuration, the flow through placement with the floorplan check, `signoff run --early` on the placed database, the four-state check and `ovf-sat` |
 | `make vectors` | regenerates `tests/cases/` from the model |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make final`, `make gds` | the flow stages, each saving a database under `build/bsr/`; `eco` repairs hold, slew and setup on the extracted routed database in two passes, each ending in a re-route, the second with hold repaired again after the slow session |
-| `make signoff` | everything from a clean checkout to GDS, then `signoff run --record` and, beside it in three groups, every own check below, then `signoff-eco1`; each failure is listed at the end |
+| `make signoff` | everything from a clean checkout to GDS, then `signoff run --record` and, beside it in three groups, every own check below, then `signoff-eco1` and `signoff-spares`; each failure is listed at the end |
 | `make eco1`, `make eco1-timing`, `make signoff-eco1` | release 1.1: the ECO on release 1.0's final database into `build/eco1/`, the timing of the paths through its new cells and its routed nets in every mode at SS and FF (an endpoint below 0 is compared with release 1.0's database), and its sign-off with the own checks that apply |
+| `make spares`, `make signoff-spares`, `make spares-picture` | release 1.2: the spare groups on release 1.1's final database into `build/spares/`, their sign-off with the own checks that apply, and the layout picture with the groups drawn |
+| `make spare-check`, `make spare-check-broken` | own check of the spares on the final database (every register within 20 um of a whole group, inputs tied, outputs open, no spare on a chain, dont_touch set), and its run on a copy without the west third's groups, which must fail |
+| `make ovf-sat`, `make ovf-sat-broken` | unit-level simulation of the patched ingress counter up to saturation and through clears, and its run on a copy whose count wraps, which must fail |
 | `make views`, `make views-check`, `make views-check-broken` | the hand-off views in `build/bsr/views/`, their read-back into a small top, and that check failing on broken views |
 | `make mux-gate`, `make mux-gate-broken` | gate-level clock switching on the routed netlist with SDF at SS and FF, and the same bench failing on a mux that cuts a pulse |
 | `make power-modes` | power estimates for func_a and func_b at TT |
@@ -159,10 +192,10 @@ changes.
 | `rtl/` | SystemVerilog, one module per file; `rtl/macros/` holds the SRAM models |
 | `tb/` | the self-checking testbench |
 | `model/` | the bit-exact Python model and the table and vector generators |
-| `tests/cases/` | generated vectors; `tests/scan/`, `tests/xcheck/` own checks |
+| `tests/cases/` | generated vectors; `tests/scan/`, `tests/xcheck/`, `tests/ovf_sat/` own checks |
 | `constraints/` | one SDC per mode, assembled by clock and interface |
 | `flow/` | the Tcl flow, driven by the `Makefile` |
 | `eco/` | the RTL and bench patch of ECO 1 (release 1.1) |
-| `signoff/` | sign-off configurations (`bsr.toml` for release 1.0, `bsr_eco1.toml` for release 1.1) and locked limits |
+| `signoff/` | sign-off configurations (`bsr.toml` for release 1.0, `bsr_eco1.toml` for release 1.1, `bsr_spares.toml` for release 1.2) and locked limits |
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | run table and run records |
