@@ -423,6 +423,12 @@ The spares are found by one query, for example ``get_cells spare_*`` in OpenSTA 
 ``spare_`` over the database's instances, and a group by its prefix ``spare_gNNN_``. The group
 plan, with every cell's site and tie net, is ``build/spares/plan.txt``.
 
+Release 1.2 is not declared yet, because its release run has not run. Trial 4 of its flow
+(commit fcf11b4, run record Spare cells, trials 1 to 4) ended SIGNOFF PASS with 29 checks
+passed on a copy of release 1.1's database. Setup at SS reads +18.4 / +595.8 / +669.0 ps in
+func_a, func_b and shift, hold at FF +7.0 ps in the functional modes and +6.8 ps in shift, and
+the worst slew at SS 309.6 ps against 320 ps, on a 55-pin net that the spares' route took again.
+
 A metal-only ECO that uses a spare must clear dont_touch on each spare that it rewires
 (``$inst setDoNotTouch 0``), disconnect the inputs that it uses from the tie net and leave the
 unused inputs tied. It must move no spare and no other cell. Its own sign-off keeps base_layers

@@ -1,4 +1,4 @@
-Spare cells, trials 1 to 3: release 1.2 on release 1.1's database
+Spare cells, trials 1 to 4: release 1.2 on release 1.1's database
 =================================================================
 
 Release 1.2 adds groups of spare cells to release 1.1's final database (specification, Spare
@@ -101,3 +101,102 @@ Trial 4 (commit fcf11b4, 8 threads)
 
 The plan gave 58 groups and 1,044 cells (1.89%), worst register 18.98 um, and 425 held nets over
 new cells or near their M2 wiring, routed with the 116 tie nets.
+No clock net and none of the 144 kept nets was among them. The route ended clean in one round::
+
+    round 1: hold route: 541 nets to route, 56210 special nets held
+    round 1: hold route: 0 violations
+    compare: 56208 held nets, 0 differences; 541 routed nets, 0 not connected, 0 too close to a
+             held non-default wire
+    spares final: dont_touch set on 1044 spares and ties
+    spares final: the final database gives the routed DEF back
+
+``make signoff-spares`` (07:10 UTC): ``signoff run signoff/bsr_spares.toml --record`` ended
+**SIGNOFF PASS bsr_spares: 29 passed**; not applicable: antenna, rebuilt, levels, faults, record
+(its first ``--record``, which wrote the rows of ``runs/signoff.csv``). frozen passed 8 of 8
+(ports, logic, placement, clock_tree, pins, pin_order and outline with 0 changes outside
+``spare_*``, and no except name unused), goals 8 of 8, rtl 7 of 7 against release 1.1's patched
+RTL, bench, gatesim, equiv, drc, lvs, routing, slack, clocks and electrical too.
+
+.. list-table:: Goals, set from the plan before the run
+   :header-rows: 1
+
+   * - Goal
+     - Bound
+     - Trial 4
+   * - ``cells_added``
+     - at most 1,044 (58 groups of 18)
+     - 1,044
+   * - ``cells_removed``, ``cells_resized``, ``cells_moved``
+     - 0
+     - 0, 0, 0
+   * - ``nets_rerouted``
+     - at most 691 (116 tie nets, 425 held nets, 150 for rounds)
+     - 530
+
+Sign-off counts 530 nets re-routed where 541 were routed; the other 11 came out with the same
+wires.
+
+Own checks on the new database: ovf-sat, spare-check, spare-check-broken (``FAIL 1613 of 6759
+registers lie more than 20 um from a complete spare group`` without the 22 groups of the west
+third, as required), views, views-check, slvt (3.21%), density, shift-sim (8 chains),
+clock-report, power-modes and the mux switching report passed. mux-gate-SS and mux-gate-FF failed
+on the gate-level low pulse, 0.4426 and 0.4571 ns at the mux output, the same figures as in
+release 1.0 and 1.1. The spare check read::
+
+    spare groups: 58, 58 complete
+    spares: 928, ties: 116
+    standard cells without fill and tap cells: 56228, spares 1.65%, spares and ties 1.86%
+    registers: 6759
+    worst register distance: 18.98 um, u_interp/sum_rows_im\[479\]$_DFF_P_ to spare_g018
+    group extent: mean 5.34 um, largest 9.94 um (spare_g021)
+    dont_touch: 928 of 928 spares, 116 of 116 ties
+    spare check: passed
+
+Before and after
+----------------
+
+Release 1.1 is ECO run 2 (commit f10a6d1). Power and IR rest on the typical-only SRAM views and
+the assumed macro power, so they are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - Trial 4
+   * - setup at SS, func_a / func_b / shift
+     - +19.7 / +595.5 / +669.0 ps
+     - +18.4 / +595.8 / +669.0 ps
+   * - hold at FF, functional / shift
+     - +7.1 / +6.8 ps
+     - +7.0 / +6.8 ps
+   * - worst slew at SS
+     - under 320 ps
+     - 309.6 ps (``u_ctx/_6635_/A1``)
+   * - clock pin slew, TT
+     - 46.6 ps
+     - 46.6 ps
+   * - clk_core skew at SS / FF (own clock report)
+     - 45.8 / 38.8 ps (release 1.0)
+     - 45.6 / 38.6 ps
+   * - cell area, wire length
+     - 7,403.5 um^2, 402,202 um
+     - 7,525.2 um^2, 402,910 um
+   * - power, func_a workload in sign-off (estimate)
+     - 68.14 mW
+     - 68.14 mW
+   * - IR drop VDD / VSS (estimate)
+     - 1.86 / 2.05%
+     - 1.86 / 2.05%
+
+The func_a setup path that lost 1.3 ps is ``u_loop/symbol_to_wb[1]`` to ``u_loop/ti_sum[8]``.
+
+What was not rerun
+------------------
+
+- No trial is the release run. Release 1.0's and 1.1's stages did not run in these trials; they
+  started from copies of ECO run 2's databases.
+- The own checks' runs on broken copies of release 1.0 (mux-gate-broken, shift-sim-broken,
+  views-check-broken) were not repeated.
+- eco1-timing was not run on the new database; sign-off's slack covers every path.
+- The scan chains are release 1.1's, since no spare joins a chain.

@@ -359,3 +359,13 @@ this file.
      - 0 (second round), DRC pass, routing pass
      - 
      - ``2026-12-25-spares-1.rst``
+   * - spares-4
+     - fcf11b4
+     - release 1.2 trial 4 on release 1.1's database (58 groups): SIGNOFF PASS bsr_spares (29 passed)
+     - met, worst +18.4
+     - 0
+     - met, worst +6.8 (shift FF)
+     - 0
+     - 0 (held-wire route, first round), DRC pass
+     - cells 7,525 um^2 (1,044 added)
+     - ``2026-12-25-spares-1.rst``

@@ -45,3 +45,26 @@ bsr_eco1,setup_slack_ns,0.019678
 bsr_eco1,synth_cells,42669
 bsr_eco1,timed_endpoints,31780
 bsr_eco1,wire_length_um,402202
+bsr_spares,bench_cycles,79822
+bsr_spares,bench_fe_to_fft_latency_max_ns,33.08
+bsr_spares,bench_fifo_to_fft_gap_latency_ns,27.05
+bsr_spares,bench_funcb_gap_latency_ns,46.08
+bsr_spares,bench_lost_samples,0
+bsr_spares,bench_min_clk_core_pulse_ns,0.4706
+bsr_spares,bench_samples_per_kcycle,925.21
+bsr_spares,bench_switch_new_cycles_max,3.57
+bsr_spares,bench_switch_old_cycles_max,1.96
+bsr_spares,bench_workload_vectors_end_ns,11980
+bsr_spares,cell_area_um2,7525.23
+bsr_spares,core_area_um2,28348.2
+bsr_spares,die_area_um2,29864
+bsr_spares,excepted_endpoints,386
+bsr_spares,exceptions,35
+bsr_spares,hold_slack_ns,0.006832
+bsr_spares,max_delays_ns,7.97568
+bsr_spares,period_ns,0.94118
+bsr_spares,power_mw,68.1419
+bsr_spares,setup_slack_ns,0.018449
+bsr_spares,synth_cells,42669
+bsr_spares,timed_endpoints,31780
+bsr_spares,wire_length_um,402913

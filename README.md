@@ -113,8 +113,32 @@ the spare check `make spare-check` among them. `make signoff` builds release 1.0
 1.2.
 
 **Release 1.2 is not declared yet.** Its release run, one `make signoff` from an empty build
-folder, has not run. The trials on a copy of release 1.1's database are in
-`runs/2026-12-25-spares-1.rst`.
+folder that rebuilds release 1.0, 1.1 and 1.2, has not run. Trial 4 of the flow (commit fcf11b4,
+record `runs/2026-12-25-spares-1.rst`) ran `make spares` and `make signoff-spares` on a copy of
+ECO run 2's build folder: `signoff run signoff/bsr_spares.toml --record` ended **SIGNOFF PASS
+bsr_spares: 29 passed**, with the frozen check against release 1.1's database and every goal
+met. Its own checks passed but for mux-gate-SS and mux-gate-FF, which fail on the same low pulse
+as in release 1.0 and 1.1.
+
+| Figure | Release 1.1 (ECO run 2) | Release 1.2 trial 4 |
+|---|---|---|
+| Sign-off | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 29 passed (frozen and goals included) |
+| setup, SS, func_a / func_b / shift | +19.7 / +595.5 / +669.0 ps | +18.4 / +595.8 / +669.0 ps |
+| hold, FF, functional / shift | +7.1 / +6.8 ps | +7.0 / +6.8 ps |
+| worst slew, SS (limit 320 ps) | 299.6 ps | 309.6 ps |
+| clock pin slew, TT | 46.6 ps | 46.6 ps |
+| cell area, wire length | 7,403.5 um^2, 402,202 um | 7,525.2 um^2, 402,910 um |
+| cells added / removed / resized / moved | 273 / 164 / 0 / 0 | 1,044 / 0 / 0 / 0 (goals: at most 1,044 / 0 / 0 / 0) |
+| nets re-routed | 555 (goal: at most 700) | 530 (goal: at most 691); every other net's wires unchanged |
+| spares | none | 58 groups, 928 spares and 116 ties; worst register 18.98 um from a whole group |
+| power, func_a workload (estimate) | 68.14 mW | 68.14 mW |
+| IR drop, VDD / VSS (estimate) | 1.86 / 2.05% | 1.86 / 2.05% |
+
+The plan differs from a plain spare insertion in two ways, both written in the specification. In
+the dense rows of the data path no free window is clear of held M2 wires, so there the held nets
+over new pins or near the flops' M2 wiring (425) are routed again with the 116 tie nets. Clock
+nets and nets with a pin above 200 ps of slew keep their wires, because re-routing them moved
+hold by 7.9 ps and a slew by 98 ps in the trials.
 
 The history of the closure fixes is in the run records (`runs/runs.rst` lists them all).
 
