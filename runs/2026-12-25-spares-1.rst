@@ -116,6 +116,8 @@ No clock net and none of the 144 kept nets was among them. The route ended clean
 (ports, logic, placement, clock_tree, pins, pin_order and outline with 0 changes outside
 ``spare_*``, and no except name unused), goals 8 of 8, rtl 7 of 7 against release 1.1's patched
 RTL, bench, gatesim, equiv, drc, lvs, routing, slack, clocks and electrical too.
+``signoff run signoff/bsr_spares.toml --release -j 4`` on the same build (07:12 to 07:47 UTC)
+ended **SIGNOFF PASS bsr_spares: 30 passed**; record 25 of 25 against those rows.
 
 .. list-table:: Goals, set from the plan before the run
    :header-rows: 1

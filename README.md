@@ -117,7 +117,7 @@ folder that rebuilds release 1.0, 1.1 and 1.2, has not run. Trial 4 of the flow 
 record `runs/2026-12-25-spares-1.rst`) ran `make spares` and `make signoff-spares` on a copy of
 ECO run 2's build folder: `signoff run signoff/bsr_spares.toml --record` ended **SIGNOFF PASS
 bsr_spares: 29 passed**, with the frozen check against release 1.1's database and every goal
-met. Its own checks passed but for mux-gate-SS and mux-gate-FF, which fail on the same low pulse
+met, and `signoff run --release -j 4` on the same build ended SIGNOFF PASS, 30 passed. Its own checks passed but for mux-gate-SS and mux-gate-FF, which fail on the same low pulse
 as in release 1.0 and 1.1.
 
 | Figure | Release 1.1 (ECO run 2) | Release 1.2 trial 4 |
