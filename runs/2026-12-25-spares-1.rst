@@ -193,11 +193,25 @@ the assumed macro power, so they are estimates.
 
 The func_a setup path that lost 1.3 ps is ``u_loop/symbol_to_wb[1]`` to ``u_loop/ti_sum[8]``.
 
+Verification run of releases 1.0 and 1.1
+----------------------------------------
+
+One ``make signoff`` of commit 423ad72 ran from an empty build folder in a fresh clone, at the
+flow's pinned 8 threads, from 04:53 UTC. Its release 1.0 and 1.1 stages and scripts are those of
+HEAD. Release 1.0's final DEF equals release run 3's byte for byte, and ``signoff run
+signoff/bsr.toml --record`` ended SIGNOFF PASS bsr: 28 passed. Release 1.1's final DEF equals
+ECO run 2's byte for byte (391 nets routed in one round), and ``signoff run
+signoff/bsr_eco1.toml --record`` ended SIGNOFF PASS bsr_eco1: 29 passed. The own checks of both
+passed but for mux-gate-SS and mux-gate-FF. The run was stopped at 07:59 in its spares stage,
+which had the round rule of trial 2, so it is not a release run. Because the start databases are
+byte for byte those of the trials, trial 4 is what the spares stage of HEAD builds on them.
+
 What was not rerun
 ------------------
 
-- No trial is the release run. Release 1.0's and 1.1's stages did not run in these trials; they
-  started from copies of ECO run 2's databases.
+- No trial is the release run, which is one ``make signoff`` of the declared commit from an
+  empty build folder. Release 1.0's and 1.1's stages did not run in these trials; they started
+  from copies of ECO run 2's databases.
 - The own checks' runs on broken copies of release 1.0 (mux-gate-broken, shift-sim-broken,
   views-check-broken) were not repeated.
 - eco1-timing was not run on the new database; sign-off's slack covers every path.
