@@ -83,8 +83,8 @@ trial 2's, and round 2 routed all 646 nets clean::
     spares final: dont_touch set on 1062 spares and ties
     spares final: the final database gives the routed DEF back
 
-Sign-off of trial 3 (stopped after electrical had failed, 16 minutes in; ``../shared/lock`` was
-missing in that folder, so lock read N/A): size, structure, bench, placement, design, grid,
+Sign-off of trial 3 (stopped after electrical had failed, 16 minutes in; that folder had no copy
+of the locked limits to compare, so lock read N/A): size, structure, bench, placement, design, grid,
 equiv, frozen (8 of 8), coverage, crossings, lvs, parasitics, corners, **slack (72 of 72)**,
 power, macros, ir, drc, gatesim, **routing (6 of 6)** and mutants passed, so the clock nets held
 and the obstruction spacing cured the first trial's misses. One check failed::
