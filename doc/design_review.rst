@@ -396,3 +396,10 @@ and the sign-off command's help before the scripts were written.
        (``tests/ovf_sat``), with ``eco/eco1.patch`` unchanged.
      - ``make ovf-sat``, and ``make ovf-sat-broken`` on a copy whose count wraps, which must
        fail.
+
+Each test in the last column ran in release run 4 (commit 79cdeca, run record Release run 4) and
+passed: the sign-off of release 1.2 with its frozen check and goals, ``check_supplies`` in the
+fill session (no message), ``def_hold.py compare`` in ``make spares``, ``make spare-check``, ``make spare-check-broken``
+(which failed on its copy as required) and ``make ovf-sat``. ``make ovf-sat-broken`` is not part of
+``make signoff``; it was run by hand on release run 4's build afterwards and failed on its
+wrapping copy as required (``saturation: OVF0 48, expected 65535``).

@@ -423,11 +423,14 @@ The spares are found by one query, for example ``get_cells spare_*`` in OpenSTA 
 ``spare_`` over the database's instances, and a group by its prefix ``spare_gNNN_``. The group
 plan, with every cell's site and tie net, is ``build/spares/plan.txt``.
 
-Release 1.2 is not declared yet, because its release run has not run. Trial 4 of its flow
-(commit fcf11b4, run record Spare cells, trials 1 to 4) ended SIGNOFF PASS with 29 checks
-passed on a copy of release 1.1's database. Setup at SS reads +18.4 / +595.8 / +669.0 ps in
-func_a, func_b and shift, hold at FF +7.0 ps in the functional modes and +6.8 ps in shift, and
-the worst slew at SS 309.6 ps against 320 ps, on a 55-pin net that the spares' route took again.
+Release 1.2 is commit 79cdeca. Release run 4 (run record Release run 4) was one ``make
+signoff`` of that commit from an empty build folder, which rebuilt releases 1.0, 1.1 and 1.2;
+``signoff run signoff/bsr_spares.toml`` on release 1.2's database ended SIGNOFF PASS with 29
+checks passed, the frozen check against release 1.1's database and every goal included. Setup
+at SS reads +18.4 / +595.8 / +669.0 ps in func_a, func_b and shift, hold at FF +7.0 ps in the
+functional modes and +6.8 ps in shift, and the worst slew at SS 309.6 ps against 320 ps, on a
+55-pin net that the spares' route took again. The own gate-level clk_core low pulse check fails
+on release 1.2 as on release 1.0 and 1.1 (Open items).
 
 A metal-only ECO that uses a spare must clear dont_touch on each spare that it rewires
 (``$inst setDoNotTouch 0``), disconnect the inputs that it uses from the tie net and leave the
@@ -504,3 +507,9 @@ is the project's own check, a row of the sign-off pending list that sign-off doe
 
 For the top level, this item matters at ``clk_core_out``: its own pulse-width checks of the
 forwarded clock should allow for the low pulse above.
+
+Release run 4 (commit 79cdeca) gave the same figures on the databases of release 1.1 and 1.2.
+Release 1.2 adds two weaknesses that pass sign-off but are listed here. The worst slew at SS is
+309.6 ps against 320 ps, on ``u_ctx/net8532``, a 55-pin net that the spares' route took again.
+In the dense rows of the data path, held wires covered spare pins, so 425 held nets were routed
+again (specification, Spare cells); every other net's wires are unchanged.

@@ -183,7 +183,7 @@ the assumed macro power, so they are estimates.
      - 45.6 / 38.6 ps
    * - cell area, wire length
      - 7,403.5 um^2, 402,202 um
-     - 7,525.2 um^2, 402,910 um
+     - 7,525.2 um^2, 402,913 um
    * - power, func_a workload in sign-off (estimate)
      - 68.14 mW
      - 68.14 mW
@@ -211,7 +211,9 @@ What was not rerun
 
 - No trial is the release run, which is one ``make signoff`` of the declared commit from an
   empty build folder. Release 1.0's and 1.1's stages did not run in these trials; they started
-  from copies of ECO run 2's databases.
+  from copies of ECO run 2's databases. Release run 4 (commit 79cdeca, run record Release run
+  4) is the release run: it rebuilt trial 4's final database byte for byte from an empty
+  folder.
 - The own checks' runs on broken copies of release 1.0 (mux-gate-broken, shift-sim-broken,
   views-check-broken) were not repeated.
 - eco1-timing was not run on the new database; sign-off's slack covers every path.

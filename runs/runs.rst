@@ -369,3 +369,13 @@ this file.
      - 0 (held-wire route, first round), DRC pass
      - cells 7,525 um^2 (1,044 added)
      - ``2026-12-25-spares-1.rst``
+   * - release-4
+     - 79cdeca
+     - ``make signoff`` from an empty build folder (releases 1.0, 1.1 and 1.2): SIGNOFF PASS bsr (28), bsr_eco1 (29), bsr_spares (29); final databases equal to release-3's, eco1-2's and spares-4's
+     - met, worst +18.4 (release 1.2)
+     - 0
+     - met, worst +6.8 (shift FF)
+     - 0
+     - 0 (held-wire route, first round), DRC pass
+     - cells 7,525 um^2 (release 1.2)
+     - ``2026-12-25-release-4.rst``

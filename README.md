@@ -10,8 +10,8 @@ ASAP7 level with 11 SRAM macros, and one layout must close func_a (clk_core 1062
 
 ![Routed layout](doc/layout.png)
 
-Routed layout of release 1.2's fourth trial (commit fcf11b4, on release 1.1's database), drawn
-by `scripts/layout_png.py` from the final database (`make spares-picture`): macros blue,
+Routed layout of release 1.2 (release run 4, commit 79cdeca), drawn by `scripts/layout_png.py`
+from the final database (`make spares-picture`): macros blue,
 standard cells grey, the top's M7 bands hatched green and pins red. The 58 spare groups are
 teal. The clock unit is purple at the south centre, between the clk_a and clk_b pins, and clock
 buffers are orange. The routed clock tree is drawn in red: the heaviest lines carry the root from
@@ -28,6 +28,8 @@ an empty build folder, at the flow's pinned 8 threads, 17:29 to 19:55 UTC on 202
 min, 11.6 GB peak in one process). `signoff run signoff/bsr.toml --record` ended
 **SIGNOFF PASS bsr: 28 passed**, and `signoff run --release` on the same build ended SIGNOFF PASS, 29 passed.
 Every database of the run is byte for byte that of closure run 14, the last closure run.
+Release run 4 (commit 79cdeca) rebuilt the same final database byte for byte and ended SIGNOFF
+PASS bsr: 28 passed again.
 
 Closed: setup, hold and slew in func_a, func_b and shift at every corner, clock slew, crossings,
 equivalence with the RTL, DRC, LVS, the power grid and IR drop, the bench with its coverage and
@@ -67,7 +69,8 @@ exactly as before and then runs `signoff-eco1`.
 ECO run 2 (record `runs/2026-12-25-eco1-2.rst`) was one `make signoff-eco1` of f10a6d1 in a
 copy of release run 3's build folder (37 min). `signoff run signoff/bsr_eco1.toml --record` ended
 **SIGNOFF PASS bsr_eco1: 29 passed**, and `signoff run --release` on the same build ended SIGNOFF
-PASS, 30 passed.
+PASS, 30 passed. Release run 4 (commit 79cdeca) rebuilt release 1.1's final database byte for
+byte from an empty folder and ended SIGNOFF PASS bsr_eco1: 29 passed again.
 
 | Figure | Release 1.0 (release run 3) | Release 1.1 (ECO run 2) |
 |---|---|---|
@@ -90,7 +93,7 @@ fails as it must on a copy whose count wraps. The first ECO run failed sign-off 
 the re-routed net goal, and attempt 1 at them did not route; both are in
 `runs/2026-12-24-eco1.rst`.
 
-## Release 1.2 (spare cells), in progress
+## Release 1.2 (spare cells)
 
 Release 1.2 adds 58 groups of spare cells to release 1.1's final database, so that a later logic
 change can be wired in metal only (specification, Spare cells; integration notes, Release 1.2).
@@ -112,27 +115,37 @@ a whole group. `make spares` builds it from release 1.1's database (`flow/spares
 the spare check `make spare-check` among them. `make signoff` builds release 1.0, then 1.1, then
 1.2.
 
-**Release 1.2 is not declared yet.** Its release run, one `make signoff` from an empty build
-folder that rebuilds release 1.0, 1.1 and 1.2, has not run. Trial 4 of the flow (commit fcf11b4,
-record `runs/2026-12-25-spares-1.rst`) ran `make spares` and `make signoff-spares` on a copy of
-ECO run 2's build folder: `signoff run signoff/bsr_spares.toml --record` ended **SIGNOFF PASS
-bsr_spares: 29 passed**, with the frozen check against release 1.1's database and every goal
-met, and `signoff run --release -j 4` on the same build ended SIGNOFF PASS, 30 passed. Its own checks passed but for mux-gate-SS and mux-gate-FF, which fail on the same low pulse
-as in release 1.0 and 1.1.
+**Release 1.2 is commit 79cdeca, and it passes sign-off.** It rests on release run 4 (record
+`runs/2026-12-25-release-4.rst`): one `make signoff` of 79cdeca from a fresh clone with an
+empty build folder, at the flow's pinned 8 threads, 08:19 to 11:58 UTC on 2026-12-25 (3 h 38
+min). That one call rebuilt all three releases, and each sign-off ended as below:
 
-| Figure | Release 1.1 (ECO run 2) | Release 1.2 trial 4 |
-|---|---|---|
-| Sign-off | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 29 passed (frozen and goals included) |
-| setup, SS, func_a / func_b / shift | +19.7 / +595.5 / +669.0 ps | +18.4 / +595.8 / +669.0 ps |
-| hold, FF, functional / shift | +7.1 / +6.8 ps | +7.0 / +6.8 ps |
-| worst slew, SS (limit 320 ps) | 299.6 ps | 309.6 ps |
-| clock pin slew, TT | 46.6 ps | 46.6 ps |
-| cell area, wire length | 7,403.5 um^2, 402,202 um | 7,525.2 um^2, 402,910 um |
-| cells added / removed / resized / moved | 273 / 164 / 0 / 0 | 1,044 / 0 / 0 / 0 (goals: at most 1,044 / 0 / 0 / 0) |
-| nets re-routed | 555 (goal: at most 700) | 530 (goal: at most 691); every other net's wires unchanged |
-| spares | none | 58 groups, 928 spares and 116 ties; worst register 18.98 um from a whole group |
-| power, func_a workload (estimate) | 68.14 mW | 68.14 mW |
-| IR drop, VDD / VSS (estimate) | 1.86 / 2.05% | 1.86 / 2.05% |
+- `signoff run signoff/bsr.toml --record`: **SIGNOFF PASS bsr: 28 passed** (release 1.0, final
+  database byte for byte release run 3's);
+- `signoff run signoff/bsr_eco1.toml --record`: **SIGNOFF PASS bsr_eco1: 29 passed** (release
+  1.1, byte for byte ECO run 2's);
+- `signoff run signoff/bsr_spares.toml --record`: **SIGNOFF PASS bsr_spares: 29 passed**, with
+  the frozen check against release 1.1's database and every goal met (release 1.2, byte for byte
+  spare-cell trial 4's, record `runs/2026-12-25-spares-1.rst`).
+
+`signoff run --release` on the same build ended SIGNOFF PASS for all three (bsr 29, bsr_eco1 30
+and bsr_spares 30 passed, each record 25 of 25).
+The own checks passed but for mux-gate-SS and mux-gate-FF, which fail on the
+same low pulse in all three releases, so `make signoff` exits non-zero.
+
+| Figure | Release 1.0 | Release 1.1 | Release 1.2 |
+|---|---|---|---|
+| Sign-off (release run 4) | SIGNOFF PASS, 28 passed | SIGNOFF PASS, 29 passed (frozen and goals included) | SIGNOFF PASS, 29 passed (frozen and goals included) |
+| setup, SS, func_a / func_b / shift | +19.7 / +605.2 / +669.2 ps | +19.7 / +595.5 / +669.0 ps | +18.4 / +595.8 / +669.0 ps |
+| hold, FF, functional / shift | +7.1 / +6.8 ps | +7.1 / +6.8 ps | +7.0 / +6.8 ps |
+| worst slew, SS (limit 320 ps) | under 320 ps | 299.6 ps | 309.6 ps |
+| clock pin slew, TT | 46.8 ps | 46.6 ps | 46.6 ps |
+| cell area, wire length | 7,392.1 um^2, 399,413 um | 7,403.5 um^2, 402,202 um | 7,525.2 um^2, 402,913 um |
+| cells added / removed / resized / moved | | 273 / 164 / 0 / 0 (goals: at most 273 / 164 / 0 / 0) | 1,044 / 0 / 0 / 0 (goals: at most 1,044 / 0 / 0 / 0) |
+| nets re-routed | | 555 (goal: at most 700) | 530 (goal: at most 691); every other net's wires unchanged |
+| spares | none | none | 58 groups, 928 spares and 116 ties; worst register 18.98 um from a whole group |
+| power, func_a workload (estimate) | 68.12 mW | 68.14 mW | 68.14 mW |
+| IR drop, VDD / VSS (estimate) | 1.86 / 2.05% | 1.86 / 2.05% | 1.86 / 2.05% |
 
 The plan differs from a plain spare insertion in two ways, both written in the specification. In
 the dense rows of the data path no free window is clear of held M2 wires, so there the held nets
@@ -143,6 +156,9 @@ hold by 7.9 ps and a slew by 98 ps in the trials.
 The history of the closure fixes is in the run records (`runs/runs.rst` lists them all).
 
 ## Targets and measured results
+
+The table gives release 1.0 from release run 3; release run 4 rebuilt the same database and
+gave the same figures. Release 1.1's and 1.2's figures are in their sections above.
 
 | Target | Limit | Measured (release run 3, commit 2f698f4) | Status |
 |---|---|---|---|
@@ -180,7 +196,15 @@ only, and on the assumed macro power, so they are estimates.
 ## What is open
 
 - **Gate-level clk_core pulse (own check).** See Release 1.0 above. It is the only row of
-  `signoff/pending`, with its best figure and the three attempts.
+  `signoff/pending`, with its best figure and the three attempts, and it stands in all three
+  releases.
+- **Release 1.2: held wires over new pins.** In the dense rows of the data path no window is
+  clear of held M2, so the plan accepts held wires over spare pins there and routes those 425
+  nets again, as counted and bounded nets (specification, Spare cells).
+- **Release 1.2: thin slew margin.** The worst slew at SS is 309.6 ps against 320 ps, on
+  `u_ctx/net8532`, a 55-pin net that the spares' route took again (under 200 ps before).
+- **ovf-sat** drives `OVF0` only, from the ingress port; the AXI clear path is exercised by the
+  bench's counter_clear run, not by ovf-sat.
 
 ## Using it
 
