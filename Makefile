@@ -195,10 +195,13 @@ test:
 	$(MAKE) $(ECO1)/design.json
 	signoff run signoff/bsr_eco1.toml --only lock,design,bench,mutants,coverage
 	signoff validate signoff/bsr_spares.toml
+	$(MAKE) $(ECO2)/design.json
+	signoff run signoff/bsr_eco2.toml --only lock,design,bench,mutants,coverage
 	$(MAKE) check
 	$(MAKE) early
 	$(MAKE) xcheck
 	$(MAKE) ovf-sat
+	$(MAKE) ovf-status
 
 # CLOCK TARGETS
 # On the routed database with its extracted parasitics, one session for each
@@ -270,7 +273,8 @@ vectors:
 # Everything from a clean checkout to GDS, then the sign-off command and the
 # project's own scripts on the final database and netlist, for release 1.0,
 # then for ECO 1 on it (signoff-eco1, release 1.1), then for the spare cells
-# on that (signoff-spares, release 1.2). The own checks
+# on that (signoff-spares, release 1.2), then for the metal-only ECO 2 on
+# the spares (signoff-eco2, release 1.3). The own checks
 # run in three groups beside the sign-off command (scripts/own_checks.sh,
 # logs in LOGS/own); the two that read sign-off's report follow it.
 # A failing check does not stop the ones after it. Each failure is listed
@@ -286,7 +290,8 @@ signoff: $(BUILD)/6_final.gds
 	$(MAKE) --no-print-directory ir-report || echo "ir-report" >> $(BUILD)/failed.txt; \
 	wait $$own; \
 	$(MAKE) --no-print-directory signoff-eco1 || echo "signoff-eco1" >> $(BUILD)/failed.txt; \
-	$(MAKE) --no-print-directory signoff-spares || echo "signoff-spares" >> $(BUILD)/failed.txt; true
+	$(MAKE) --no-print-directory signoff-spares || echo "signoff-spares" >> $(BUILD)/failed.txt; \
+	$(MAKE) --no-print-directory signoff-eco2 || echo "signoff-eco2" >> $(BUILD)/failed.txt; true
 	@if [ -s $(BUILD)/failed.txt ]; then echo "failed:"; cat $(BUILD)/failed.txt; exit 1; fi
 
 # HAND-OFF VIEWS
@@ -305,3 +310,7 @@ include flow/ovf_sat.mk
 # SPARE CELLS (RELEASE 1.2)
 include flow/spares.mk
 include flow/spare_check.mk
+
+# ECO 2 (RELEASE 1.3)
+include flow/eco2.mk
+include flow/ovf_status.mk

@@ -295,8 +295,9 @@ time. Every accepted transaction is answered.
    * - 0x000
      - ID
      - RO
-     - 0x42535201
-     - block identifier
+     - 0x42535202
+     - [31:8] block code 0x425352, [7:0] metal revision (0x01 before release 1.3, section
+       Identifier)
    * - 0x004
      - CTRL
      - RW
@@ -307,7 +308,8 @@ time. Every accepted transaction is answered.
      - RO, W1C
      - 0
      - [0] refused (W1C), [1] core in reset, [2] front end in reset, [3] flush busy, [4] mu
-       clamped chain 0 (W1C), [5] mu clamped chain 1 (W1C)
+       clamped chain 0 (W1C), [5] mu clamped chain 1 (W1C), [6] dropped (from release 1.3,
+       section Dropped front-end words)
    * - 0x00C
      - SCHED_LEN
      - RW
@@ -438,6 +440,92 @@ release while it is low gives odd d.
 
 As for any counter read, an event counted at the edge at which ``axi_rvalid`` rises may or may not
 be in the value read.
+
+Dropped front-end words
+~~~~~~~~~~~~~~~~~~~~~~~
+
+From release 1.3 ``STATUS[6]`` (dropped) is 1 while ``OVF0`` or ``OVF1`` is non-zero and
+``STATUS[1]`` (core in reset) is 0, and 0 otherwise. Releases 1.0 to 1.2 read it as 0. The bit is
+read-only, and a write to ``STATUS`` leaves it as it is, whatever the data. It falls when both
+counters are 0 again, through their own clear writes, ``rst_n`` or ``rst_core_n``. ``rst_cfg_n``
+alone resets neither the counters nor the bit. A read of ``STATUS`` answers OKAY while the core
+domain is in reset, as before.
+
+The bit follows the counters at the same edges as a counter read does. A drop counted at an edge
+before the one at which ``axi_rvalid`` rises shows, one counted at a later edge does not, and one
+counted at that edge may or may not show. For a dropped word the counting edge is one of the 2nd
+to 5th clk_core edges after t (section Counter clear). With both counters at 0 and one word
+dropped, a read with ``axi_rvalid`` rising at the 1st edge after t or earlier therefore reads 0,
+one at the 6th edge or later reads 1, and one in between may read either.
+
+When ``rst_core_n`` falls, ``STATUS[1]`` rises before the counters clear, and the counters keep
+their values for two clk_core edges after it rises. One clk_cfg edge falls in that window, and a
+read there shows ``STATUS[1]`` = 1 while the counters still hold. The gate on ``STATUS[1]`` makes
+that read show bit 6 = 0 (design review of the ECO 2 change request, finding M2-1). With
+``clk_cfg_out`` high when ``rst_core_n`` falls, that edge is the first clk_cfg edge after the fall
+(the second clk_core edge). With ``clk_cfg_out`` low, the first clk_cfg edge after the fall (the
+first clk_core edge) still reads ``STATUS[1]`` = 0 and bit 6 = 1, and the window's edge is the next
+clk_cfg edge (the third clk_core edge). In every read across the fall, bit 6 is the inverse of bit 1 if a counter was non-zero
+before the fall.
+
+.. list-table:: Dropped-word cases
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - after ``rst_n``
+     - bit 6 reads 0
+   * - a FIFO full, no word dropped yet
+     - 0
+   * - one word dropped on chain 0 alone, or on chain 1 alone
+     - 1
+   * - ``OVF0`` and ``OVF1`` non-zero, one of them cleared
+     - 1
+   * - then the other cleared
+     - 0
+   * - a drop counted at the edge at which ``axi_rvalid`` rises
+     - 0 or 1, as for a counter read
+   * - a drop counted at an earlier edge, or at a later one
+     - 1, or 0
+   * - read while the core domain is in reset (``STATUS[1]`` = 1)
+     - OKAY, bit 6 reads 0
+   * - read at the clk_cfg edge inside the window after ``rst_core_n`` falls, a counter non-zero
+     - OKAY, ``STATUS[1]`` = 1, bit 6 = 0
+   * - ``rst_n`` or ``rst_core_n`` with a counter non-zero
+     - the counters clear, and bit 6 reads 0 after the reset
+   * - ``rst_cfg_n`` alone with a counter non-zero
+     - the counter keeps its value, and bit 6 reads 1 after the reset
+   * - write to ``STATUS`` with any data, bit 6 set or not
+     - bit 6 unchanged, and only bits 0, 4 and 5 clear where the data has a 1. No other register
+       changes.
+   * - a counter saturated at 0xFFFF
+     - 1
+
+The testbench run ``status_dropped`` covers every case but the last. Saturation takes 65,535
+dropped words, too many for the sign-off bench, so that case is left to the overflow status unit
+simulation (``make ovf-status``, ``tests/ovf_status``) on the release 1.3 RTL. At gate level it
+rests on the equivalence of the netlist with that RTL.
+
+Identifier
+~~~~~~~~~~
+
+``ID`` is read-only. Bits 31:8 hold the block code 0x425352 and bits 7:0 the metal revision.
+Release 1.3 steps the revision from 0x01 to 0x02, and no other register's reset value changes.
+The testbench reads every register after reset and compares it with release 1.2's value.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - ``ID``
+   * - 1.0
+     - 0x42535201
+   * - 1.1
+     - 0x42535201
+   * - 1.2
+     - 0x42535201
+   * - 1.3
+     - 0x42535202
 
 Memory windows
 --------------

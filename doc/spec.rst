@@ -563,6 +563,17 @@ Changes since freeze:
   its clk_cfg cycle spans two clk_core edges. A clear loads the event of its own edge, so that
   event is counted after it. No register is added, and ``ovf_count_q`` and ``refused_count`` keep
   their names for the physical ECO.
+- Release 1.3, ECO 2: ``STATUS[6]`` (dropped) is 1 while ``OVF0`` or ``OVF1`` is non-zero and
+  ``STATUS[1]`` is 0, and ``ID`` reads 0x42535202, its low byte being the metal revision
+  (interface specification, sections Dropped front-end words and Identifier). Reason: the change
+  request for a read-only status bit that shows dropped front-end words, and the revision byte of
+  a metal-only release. The bit is the OR of both counters, gated by ``core_busy`` in ``bsr_cfg``.
+  ``core_off`` rises one clk_core edge before ``core_rst``, and the counters clear only at the
+  edge after that, so they keep their values for two core edges after ``STATUS[1]`` rises, and one
+  clk_cfg read falls inside that window (design review of the ECO 2 change request, finding
+  M2-1). The bit has no flop of its own. It enters the read data mux beside the counters, so it
+  follows them at the same edges as a counter read, and a write to ``STATUS`` cannot reach it.
+  No other register changes.
 
 Data runs from west to east:
 
@@ -746,6 +757,33 @@ placed as firm cells, so that the detailed placer never moves them, and get dont
 database's last edit, after the supply connection. Names follow ``spare_gNNN_KIND`` for the
 cells, ``spare_gNNN_tie0`` and ``spare_gNNN_tie1`` for the ties, and ``spare_gNNN_lo0`` and
 ``spare_gNNN_lo1`` for the tie nets, so that one query on ``spare_*`` finds them all.
+
+Spare cells after use
+---------------------
+
+A metal-only ECO uses spares by connection alone. It clears dont_touch on each spare that it
+rewires and on no other cell, moves each used input off its tie net, leaves the unused inputs
+tied and the unused outputs open, and moves no cell. Its plan (``eco/eco2_plan.txt`` for release
+1.3) is written before the run and names each used spare with its master and connections, the
+registers that take new inputs, and the held nets that the route must take again.
+
+After use the rules of release 1.2 hold with these changes:
+
+- Every tie net keeps at least one spare input. A tie net with only its driver stopped the route
+  at the splice in release 1.2's first trial, and removing the tie would be a cell change.
+- A group with any spare used is no longer complete. The registers that no longer lie within
+  20 um of a complete group are counted and listed, and the count has no limit.
+- Every register must still lie within 20 um (Manhattan, centre to centre, to every cell of the
+  group) of a group that holds an unused inverting gate and an unused DFFHQNx1. The inverting
+  gates are INVx2, NAND2x1, NOR2x1, AOI21x1, OAI21x1, AOI22x1 and OAI22x1, each of which
+  inverts a signal wired to all of its inputs, so a later fix can still invert or register a
+  signal near any register.
+
+A group has no four-input gate and only tie-low cells, so it gives at most 12 two-input merges
+toward an OR of positive and inverted inputs: the OR3 and AND3 two each, and the two NOR2, the
+two NAND2 and the four compound gates with paired inputs one each. The inverters only change the
+polarity. Each count bit is available in both polarities, at the inverter after its flop and at
+the flop's QN, which lets the first stage use both kinds of gate.
 
 Timing constraints
 ------------------

@@ -1,9 +1,10 @@
 source flow/settings.tcl
 
 # The endpoints that flow/eco1_timing.tcl found below 0 through the ECO's
-# routed nets (ECO_NEGATIVE), timed on release 1.0's database and extraction
+# routed nets (ECO_NEGATIVE), timed on the start release's database
+# (ECO_BASE, named ECO_BASE_NAME, release 1.0 unless given) and extraction
 # in the same mode and corner. The session fails on each endpoint whose
-# slack the ECO made worse; an endpoint that release 1.0 reads the same or
+# slack the ECO made worse; an endpoint that the start release reads the same or
 # lower in this view is listed and passes, since sign-off judges the whole
 # design on its own.
 read_db $::env(ECO_BASE)/6_final.odb
@@ -13,6 +14,10 @@ set_propagated_clock [all_clocks]
 read_spef $::env(ECO_BASE)/6_final.spef
 
 set label "$::env(MODE) $::env(CORNER)"
+set base_name "release 1.0"
+if {[info exists ::env(ECO_BASE_NAME)]} {
+    set base_name $::env(ECO_BASE_NAME)
+}
 set channel [open $::env(ECO_NEGATIVE) r]
 set lines [split [string trim [read $channel]] "\n"]
 close $channel
@@ -28,19 +33,19 @@ foreach line $lines {
         set pin [get_ports -quiet $name]
     }
     if {![llength $pin]} {
-        error "eco base timing $label: endpoint $name is not in release 1.0's database"
+        error "eco base timing $label: endpoint $name is not in $base_name's database"
     }
     set paths [find_timing_paths -to $pin -path_delay $delay -group_path_count 1 -sort_by_slack]
     if {![llength $paths]} {
-        error "eco base timing $label: no $delay path to $name in release 1.0's database"
+        error "eco base timing $label: no $delay path to $name in $base_name's database"
     }
     set base [get_property [lindex $paths 0] slack]
     incr count
     if {$slack < $base - 0.01} {
         incr worse
-        puts [format "eco base timing %s: %s %s %.1f ps, release 1.0 %.1f ps: worse" $label $delay $name $slack $base]
+        puts [format "eco base timing %s: %s %s %.1f ps, %s %.1f ps: worse" $label $delay $name $slack $base_name $base]
     } else {
-        puts [format "eco base timing %s: %s %s %.1f ps, release 1.0 %.1f ps: not worse" $label $delay $name $slack $base]
+        puts [format "eco base timing %s: %s %s %.1f ps, %s %.1f ps: not worse" $label $delay $name $slack $base_name $base]
     }
 }
 puts "eco base timing $label: $count endpoints below 0 through the routed nets, $worse made worse by the ECO"

@@ -9,12 +9,25 @@ read_mode $::env(MODE)
 set_propagated_clock [all_clocks]
 read_spef $build/6_final.spef
 
-set new_cells [get_cells -quiet *eco1_*]
+# A metal-only ECO names its rewired cells in ECO_CELLS, and its reports
+# take the prefix ECO_TAG.
+set tag eco1
+if {[info exists ::env(ECO_CELLS)]} {
+    set tag $::env(ECO_TAG)
+    set new_cells {}
+    set channel [open $::env(ECO_CELLS) r]
+    foreach name [split [string trim [read $channel]] "\n"] {
+        lappend new_cells [get_cells $name]
+    }
+    close $channel
+} else {
+    set new_cells [get_cells -quiet *eco1_*]
+}
 set label "$::env(MODE) $::env(CORNER)"
 if {![llength $new_cells]} {
     error "no ECO cells in the database"
 }
-set file $::env(REPORTS)/eco1_timing_$::env(MODE)_$::env(CORNER).rpt
+set file $::env(REPORTS)/${tag}_timing_$::env(MODE)_$::env(CORNER).rpt
 file delete $file
 set failures 0
 foreach {kind delay} {setup max hold min} {
@@ -37,8 +50,8 @@ foreach {kind delay} {setup max hold min} {
 # paths that sign-off does not judge, and release 1.0 itself reads -25.1 ps
 # on one of them here. So each endpoint with a negative slack through the
 # routed nets is written to ECO_NEGATIVE, and flow/eco1_base_timing.tcl then
-# fails it if release 1.0's database, in the same mode and corner, reads a
-# better slack there.
+# fails it if the start release's database, in the same mode and corner,
+# reads a better slack there.
 set routed_nets {}
 set channel [open $::env(ECO_ROUTED) r]
 foreach name [split [string trim [read $channel]] "\n"] {
@@ -78,7 +91,7 @@ foreach {kind delay} {setup max hold min} {
 }
 
 # SLEW, CAPACITANCE AND FANOUT
-set checks $::env(REPORTS)/eco1_checks_$::env(MODE)_$::env(CORNER).rpt
+set checks $::env(REPORTS)/${tag}_checks_$::env(MODE)_$::env(CORNER).rpt
 tee -file $checks -quiet {report_check_types -max_slew -max_capacitance -max_fanout -violators}
 set channel [open $checks r]
 set text [read $channel]

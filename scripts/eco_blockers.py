@@ -110,13 +110,30 @@ def main():
     route = set(names)
 
     # PIN SHAPES OF THE NEW CELLS
+    # A PREFIX of @FILE names the cells instead, one per line, each with all
+    # its pins or with the one pin given after its name.
+    listed = None
+    if prefix.startswith("@"):
+        listed = {}
+        for line in def_hold.read_net_list(prefix[1:]):
+            name, *pin = line.split()
+            listed.setdefault(name, set()).update(pin or ["*"])
     pins = []
     for name, (master, location, orientation) in def_hold.components(lines).items():
         local = name.split("/")[-1]
-        if not local.startswith(prefix) or "FILLER" in local:
+        if listed is not None:
+            if name not in listed:
+                continue
+        elif not local.startswith(prefix) or "FILLER" in local:
             continue
-        for shapes in def_hold.placed_shapes(technology, master, location, orientation).values():
+        for pin, shapes in def_hold.placed_shapes(technology, master, location, orientation).items():
+            if listed is not None and "*" not in listed[name] and pin not in listed[name]:
+                continue
             pins.extend(grow(rect, MARGIN) for layer, rect in shapes if layer in LAYERS)
+    if listed is not None:
+        missing = set(listed) - set(def_hold.components(lines))
+        if missing:
+            sys.exit(f"blockers: {len(missing)} listed cells are not in {def_path}, first {sorted(missing)[:5]}")
     bucket = def_hold.BUCKET
     grid = {}
     for rect in pins:

@@ -1,6 +1,6 @@
 """Draws a placed or routed database as a small PNG: macros, standard cells,
 the top's M7 bands, the clock unit, the clock buffers, the spare-cell
-groups, the pins and the routed wires of the clock tree above the leaf nets, in three weights by the
+groups and their rewired spares, the pins and the routed wires of the clock tree above the leaf nets, in three weights by the
 number of register and macro clock pins below each net.
 
 Run with a Python that has the klayout module:
@@ -29,6 +29,7 @@ STYLE = {
     "clock": (0xE08020, 0xE08020, 0),
     "clock_unit": (0x8020A0, 0x8020A0, 0),
     "spare": (0x00B0B0, 0x006060, 0),
+    "spare_used": (0xFFE000, 0x000000, 0),
     "pin": (0xD02020, 0xD02020, 0),
 }
 
@@ -114,9 +115,11 @@ def write_boxes(odb_path, json_path):
         elif master.getType() in ("CORE_WELLTAP", "ENDCAP") or master.getName().startswith(("TAP", "FILLER")):
             continue
         elif inst.getName().startswith("spare_"):
-            # drawn larger, since a group covers a few um
+            # drawn larger, since a group covers a few um; a spare that a
+            # metal-only ECO rewired has lost dont_touch
             grow = 500
-            boxes["spare"].append([rect[0] - grow, rect[1] - grow, rect[2] + grow, rect[3] + grow])
+            kind = "spare" if inst.isDoNotTouch() else "spare_used"
+            boxes[kind].append([rect[0] - grow, rect[1] - grow, rect[2] + grow, rect[3] + grow])
         elif inst.getName().startswith("u_clk/"):
             # drawn larger, since the unit fills only a few rows
             grow = 300
@@ -192,7 +195,8 @@ def draw(json_path, png_path):
     view.save_image(png_path, WIDTH, height)
     counts = {name: len(shapes) for name, shapes in data["boxes"].items()}
     print(f"{png_path}: {WIDTH} x {height} px, {counts['cell']} cells, {counts['clock']} clock cells, "
-          f"{counts['clock_unit']} clock unit cells, {counts['spare']} spare cells, "
+          f"{counts['clock_unit']} clock unit cells, {counts['spare'] + counts['spare_used']} spare cells "
+          f"({counts['spare_used']} rewired), "
           f"{counts['trunk'] + counts['branch'] + counts['lower_branch']} clock wire segments, "
           f"{counts['band']} M7 bands, {counts['macro']} macros")
 

@@ -494,6 +494,16 @@ def check(log, title):
 
 
 # RUN
+def register_word(text):
+    try:
+        value = int(text, 0)
+    except ValueError:
+        raise argparse.ArgumentTypeError(f"{text} is not a number")
+    if not 0 <= value < 1 << 32:
+        raise argparse.ArgumentTypeError(f"{text} does not fit 32 bits")
+    return value
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("out", help="folder for the simulation files and log")
@@ -502,6 +512,8 @@ def main():
     parser.add_argument("--corner", choices=["SS", "FF"], help="SS takes the late delays, FF the early ones")
     parser.add_argument("--fault", choices=["short_pulse"], help="simulate an edited copy of the netlist")
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--id", type=register_word, default=0x42535201,
+                        help="value the ID register must read, which changes with the metal revision")
     parser.add_argument("--switches", type=int, default=50, help="timed switches each way")
     parser.add_argument("--reversals", type=int, default=16, help="reversals each way")
     parser.add_argument("--floor-ps", type=float, default=0.01, help="shortest delay given an element")
@@ -559,10 +571,11 @@ def main():
 
     # Simulate
     started = time.time()
-    command = ["vvp", "-i", "-n", binary, f"+seed={args.seed}", f"+switches={args.switches}", f"+reversals={args.reversals}"]
+    command = ["vvp", "-i", "-n", binary, f"+seed={args.seed}", f"+id={args.id:08x}",
+               f"+switches={args.switches}", f"+reversals={args.reversals}"]
     with open(log, "w") as handle:
         handle.write(f"run: netlist {args.netlist}{', fault ' + args.fault if args.fault else ''}\n")
-        handle.write(f"run: SDF {args.sdf} at {args.corner}, seed {args.seed}\n")
+        handle.write(f"run: SDF {args.sdf} at {args.corner}, seed {args.seed}, ID 0x{args.id:08x}\n")
         handle.write(f"run: {summary}\n")
         handle.flush()
         try:

@@ -17,7 +17,6 @@ module bsr_gate_tb;
   localparam logic [15:0] CTRL_ADDR = 16'h0004;
   localparam logic [15:0] OVERFLOW0_ADDR = 16'h0028;
   localparam logic [15:0] OVERFLOW1_ADDR = 16'h002C;
-  localparam logic [31:0] ID_VALUE = 32'h4253_5201;
   localparam logic [31:0] PASS_THROUGH = 32'h0000_0030;  // both chains on, engine and loops off
 
   // Ports, instance and probes, written from the netlist
@@ -25,6 +24,7 @@ module bsr_gate_tb;
 
   // RUN CONTROL
   int seed = 1;
+  logic [31:0] id_value = 32'h4253_5201;  // the low byte is the metal revision
   int switches = 50;
   int reversals = 16;
   int errors = 0;
@@ -474,10 +474,11 @@ module bsr_gate_tb;
     logic [31:0] data;
     int overflow [2];
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("id=%h", id_value));
     void'($value$plusargs("switches=%d", switches));
     void'($value$plusargs("reversals=%d", reversals));
     random_state = 32'h9e37_79b9 ^ seed;
-    $display("bsr_gate_tb: seed %0d, %0d switches each way, %0d reversals each way", seed, switches, reversals);
+    $display("bsr_gate_tb: seed %0d, %0d switches each way, %0d reversals each way, ID 0x%08h", seed, switches, reversals, id_value);
     $display("bsr_gate_tb: probes %s, %s and clk_core_out", MUX_NAME, LEAF_NAME);
 
     // power-on reset on clk_b, functional mode
@@ -498,8 +499,8 @@ module bsr_gate_tb;
 
     data = 0;
     axi(1'b0, ID_ADDR, data);
-    if (data !== ID_VALUE)
-      error($sformatf("ID reads 0x%08h", data));
+    if (data !== id_value)
+      error($sformatf("ID reads 0x%08h, expected 0x%08h", data, id_value));
     data = PASS_THROUGH;
     axi(1'b1, CTRL_ADDR, data);
     repeat (20) @(negedge clk_core_out);

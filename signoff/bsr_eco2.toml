@@ -1,0 +1,149 @@
+include = "signoff/bsr.limits.toml"
+design = "build/eco2/design.json"
+
+[files]
+synth = "build/eco2/1_synth.v"
+odb = "build/eco2/6_final.odb"
+gds = "build/eco2/6_final.gds"
+
+# MODES
+[[mode]]
+name = "func_a"
+sdc = ["constraints/func_a.sdc"]
+
+[[mode]]
+name = "func_b"
+sdc = ["constraints/func_b.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# CLOCKS
+# The front-end registers are clocked by a generated clock at the output of
+# the front-end test mux, which the limits do not name. It takes the limits
+# of its source clk_fe in the functional modes; in shift every clock is held
+# to the scan clock's limits.
+[[timing.clock]]
+name = ["clk_fe_root"]
+modes = ["func_a", "func_b"]
+period_ns = 8.1381
+uncertainty_ns = [0.008, 0.2442]
+
+# MACROS
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/macros/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["rtl/macros/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/macros/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/macros/fakeram_256x64.sv"]
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ingress*/u_wptr_sync.d*", "u_ingress*/rgray_q*"]
+reason = "FIFO pointers cross in Gray code, one step at a time, through two-flop synchronizers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ingress*/req_q*", "u_ingress*/held_q*", "u_ingress*/report_q*"]
+reason = "flush request, acknowledge and front-end reset report are levels held until the far side answers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ingress*/ovf_toggle_q*"]
+reason = "each dropped word toggles a level that the clk_core side counts"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg/chain_en*"]
+reason = "static chain enables from the configuration registers, synchronized into clk_fe"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_clk/fe_rst*"]
+reason = "the front end's logic reset is read as a status bit on clk_cfg through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["clk_sel", "u_clk/a_request*", "u_clk/a_enable*"]
+reason = "clk_sel comes from the always-on power controller, and the mux enables cross between clk_a and clk_b, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "rst_core_n", "rst_cfg_n", "rst_fe_n", "u_clk/mux_release_n*"]
+reason = "resets are asserted asynchronously and released through a two-flop synchronizer in each domain; the mux controller's reset clears the clk_a enable synchronizer"
+
+[[crossing]]
+scheme = "other"
+modes = ["func_a", "func_b"]
+from = ["*"]
+to = ["scan_out"]
+reason = "scan_out carries the last flop of each chain and is read only in shift, where every chain flop runs on scan_clk; in the functional modes the port has no receiver"
+
+# STRUCTURE
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches hold the scan data for half a cycle where a chain passes from one clock tree to another"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]"]
+reason = "every register and window word is 32 bits wide and word aligned, so the two low address bits select nothing"
+
+# INSERTED TEST LOGIC
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are put in after synthesis, and the clock gates take scan_en as their test enable"
+
+# FROZEN
+# Release 1.3 is release 1.2's final database with the change wired in metal
+# only, through release 1.2's spare cells (flow/eco2.mk, eco/eco2_plan.txt).
+[frozen]
+start = "build/spares/6_final.odb"
+keep = ["ports", "logic", "placement", "base_layers", "clock_tree", "pins", "pin_order", "outline"]
+reason = "release 1.3 changes connections only: the read data registers of ID and STATUS take their new inputs through spare cells that the plan names"
+except = [
+  "u_cfg.axi_rdata[0]",  # ID bit 0 of a local read, cleared
+  "u_cfg.axi_rdata[1]",  # ID bit 1 of a local read, set
+  "u_cfg.axi_rdata[6]",  # STATUS bit 6, dropped words
+]
+
+# TARGETS
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+# The 85 nets that the plan changes (36 new, 32 count bits, 6 decode and
+# reset nets with a new load, the 3 old register inputs and 8 tie nets),
+# the 12 held nets that it names, and 150 for route rounds as in release
+# 1.2, whose route ended clean in its first round with the allowance unused.
+# A round routes every net named by a violation or within 0.15 um of one,
+# and in release 1.1's first ECO run 26 violations chose 153 nets.
+[[goal]]
+figure = "nets_rerouted"
+max = 247
