@@ -141,9 +141,9 @@ eco2-xcheck: $(ECO2)/design.json
 
 .PHONY: eco2-timing eco2-picture eco2-xcheck
 
-# The patched sources are settled first, since the checks beside the
-# sign-off command read them too.
-signoff-eco2: $(ECO2)/6_final.gds $(ECO2)/6_final.spef $(ECO2_TIMING) $(ECO2)/scan_chains.txt $(ECO2)/design.json $(ECO1)/design.json
+# The patched sources and their netlist are settled first, since the
+# checks beside the sign-off command read them too.
+signoff-eco2: $(ECO2)/6_final.gds $(ECO2)/6_final.spef $(ECO2_TIMING) $(ECO2)/scan_chains.txt $(ECO2)/1_synth.v $(ECO2)/design.json $(ECO1)/design.json
 	@rm -f $(ECO2)/failed.txt
 	BUILD=$(ECO2) LOGS=$(ECO2)/logs MAKE="$(MAKE) $(ECO2_ENV)" bash scripts/own_checks.sh $(ECO2)/failed.txt $(ECO2_OWN_GROUPS) & own=$$!; \
 	signoff run signoff/bsr_eco2.toml --record || echo "signoff run" >> $(ECO2)/failed.txt; \
