@@ -403,3 +403,91 @@ fill session (no message), ``def_hold.py compare`` in ``make spares``, ``make sp
 (which failed on its copy as required) and ``make ovf-sat``. ``make ovf-sat-broken`` is not part of
 ``make signoff``; it was run by hand on release run 4's build afterwards and failed on its
 wrapping copy as required (``saturation: OVF0 48, expected 65535``).
+
+Change review: release 1.3, ECO 2 on the spare cells
+----------------------------------------------------
+
+Release 1.3 adds ``STATUS[6]`` (dropped), which is 1 while ``OVF0`` or ``OVF1`` is non-zero and
+the core domain is out of reset, and moves ``ID`` to 0x42535202, whose low byte is the metal
+revision (interface, Dropped front-end words and Identifier). It is the first use of release
+1.2's spare cells and changes connections only. The patch is ``eco/eco2.patch``, applied after
+``eco/eco1.patch``, and the ECO is built on release 1.2's final database by ``make eco2``
+(``flow/eco2.mk``) from the plan ``eco/eco2_plan.txt``. The change request was read against the
+register RTL, the reset synchronizer, the ingress counter, the spare plan and record, the own
+checks and the sign-off command's help before the plan was written, and five findings were
+fixed in it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - M2-0
+     - change
+     - Firmware reads ``STATUS`` once per slot and cannot see a dropped front-end word without
+       reading ``OVF0`` and ``OVF1`` too, and it cannot tell a metal revision from the base
+       release.
+     - ``STATUS[6]`` is the OR of both counters gated by the core-in-reset bit, and enters the
+       read data mux beside the counters. ``ID`` reads 0x42535202. In the layout the 32-input
+       OR, the gate and the corrections of read data bits 0, 1 and 6 are wired from 36 spares
+       of four groups, and only ``axi_rdata[0]``, ``[1]`` and ``[6]`` take new inputs.
+     - Bench run ``status_dropped`` on RTL and at gate level; equivalence of the final netlist
+       with the resynthesized patched RTL and the rtl check; frozen check against release
+       1.2's database with base_layers kept and goals of 0 cells added, removed, resized or
+       moved.
+   * - M2-1
+     - high
+     - ``core_off`` rises one clk_core edge before ``core_rst``, and the counters clear only at
+       the edge after that, so ``OVF0`` and ``OVF1`` keep their values for two core edges after
+       ``STATUS[1]`` rises. A ``STATUS`` read at the clk_cfg edge inside that window would answer
+       OKAY with bits 1 and 6 both set.
+     - Bit 6 is gated by ``STATUS[1]`` (``core_off`` or ``core_rst``), one more spare gate (the
+       OR3 of group 34 folds it in with the STATUS address).
+     - Bench run ``status_dropped``: ``rst_core_n`` falls at 12 positions around a ``STATUS`` read
+       with ``OVF0`` non-zero, and bit 6 must be the inverse of bit 1 in each; ``make
+       ovf-status`` reads ``STATUS`` at the two core edges with ``core_off`` and then
+       ``core_rst`` set while ``OVF0`` holds 65,535.
+   * - M2-2
+     - medium
+     - The sign-off bench cannot reach 65,535 drops and cannot preset a count, and the overflow
+       unit simulation holds the ingress alone, so a saturated counter reading 1 had no test.
+     - A unit simulation of the ingress and the configuration unit of the release 1.3 copy
+       (``tests/ovf_status``) saturates ``OVF0`` at its port and reads ``STATUS`` over AXI. At
+       gate level the case rests on equivalence.
+     - ``make ovf-status``, and ``make ovf-status-broken`` on a copy whose dropped term wraps
+       at 65,535, which must fail; sign-off equivalence.
+   * - M2-3
+     - medium
+     - A group has no four-input gate and only tie-low cells, so it gives at most 12 two-input
+       merges, and a 32-input OR needs 31. The patch cannot sit in one group by the read data
+       register, and the configuration registers lose their complete group.
+     - The plan places the OR in the three groups next to the counters (25, 37 and 34) and the
+       corrections in group 57 by the read data register, before the run. The integration
+       notes give the new path's wire length and delay against one clk_core period at SS and
+       the registers that lose their complete group within 20 um.
+     - ``make eco2-timing`` in every mode at SS and FF; ``make spare-check-eco2``, which counts
+       and lists those registers.
+   * - M2-4
+     - medium
+     - Each group's spares are split eight and eight between its two ties. If every spare on
+       one tie is used, its net keeps only its driver, which stopped release 1.2's first trial
+       at the splice, and removing the tie would break the ``cells_removed`` goal of 0.
+     - The plan keeps at least one tied input on every tie net, and the patch session fails on
+       a changed net without a load.
+     - ``make spare-check-eco2``, and ``make spare-check-eco2-tie-broken`` on a copy whose
+       emptiest tie net keeps only its driver, which must fail.
+   * - M2-5
+     - medium
+     - The gate-level mux bench fixes ``ID`` at 0x42535201 and counts any other read as an
+       error, so its rows on release 1.3 would fail on the ID too, hidden behind the known
+       low-pulse failure. Changing the constant would break the same rows on releases 1.0 to
+       1.2, which the same ``make signoff`` rebuilds.
+     - The bench takes the expected ID per release (``+id=``, ``scripts/mux_gate.py --id``,
+       ``MUX_GATE_ID``, 0x42535201 unless given). Release 1.3's own checks give 0x42535202.
+     - ``make mux-gate-SS`` and ``mux-gate-FF`` on release 1.3 with ``MUX_GATE_ID=0x42535202``,
+       whose only failures are the known low-pulse figures; on release 1.2's netlist with
+       0x42535202 the bench reported the ID read as an error, as it must.

@@ -437,6 +437,83 @@ A metal-only ECO that uses a spare must clear dont_touch on each spare that it r
 unused inputs tied. It must move no spare and no other cell. Its own sign-off keeps base_layers
 against release 1.2's database.
 
+Release 1.3: dropped-word status and revision ID
+------------------------------------------------
+
+Release 1.3 is release 1.2 with a metal-only ECO (``make eco2``). ``STATUS[6]`` (dropped,
+read-only) is 1 while ``OVF0`` or ``OVF1`` is non-zero and ``STATUS[1]`` is 0, so firmware sees a
+dropped front-end word from its one ``STATUS`` read per slot. ``ID`` reads 0x42535202, and its low
+byte is the metal revision (0x01 in releases 1.0 to 1.2). The cases are in the interface
+specification, sections Dropped front-end words and Identifier. No cell is added, removed, moved
+or resized, the fill stays, and nothing at the ports, pins, outline, clocks or scan chains
+changes. The hand-off views of release 1.3 are built from its database into
+``build/eco2/views``.
+
+The change is wired from 36 of release 1.2's spares in four groups, placed by the plan
+``eco/eco2_plan.txt`` before the run. Three read data registers of the configuration unit take new
+inputs.
+
+.. list-table:: Spares used
+   :header-rows: 1
+   :widths: 14 16 20 50
+
+   * - Group
+     - Centre (um)
+     - Spares used
+     - Function
+   * - ``spare_g025``
+     - 138.2, 46.3
+     - 11 of 16
+     - OR of chain 1's count (``ovf_count[16]`` to ``[31]``) to four signals
+   * - ``spare_g037``
+     - 135.6, 70.0
+     - 11 of 16
+     - OR of chain 0's count (``ovf_count[0]`` to ``[15]``) to four signals
+   * - ``spare_g034``
+     - 152.2, 63.4
+     - 8 of 16
+     - OR of the eight, gated by the core-in-reset bit and the ``STATUS`` address, and a BUFx4
+       that drives the 70 um net north
+   * - ``spare_g057``
+     - 156.0, 128.1
+     - 6 of 16
+     - load condition and OR into ``axi_rdata[6]``; clear of ``axi_rdata[0]`` and set of
+       ``axi_rdata[1]`` on a local read of ``ID``
+
+The changed registers are ``u_cfg/axi_rdata[0]``, ``[1]`` and ``[6]``, each of which keeps its
+old input net as an input of its correction. The used spares have lost dont_touch, and the 892
+unused spares and 116 ties keep it, so ``get_cells spare_*`` with ``dont_touch`` false finds the
+36 used ones. Every tie net keeps at least two spare inputs. 85 nets changed (36 new) and 12 held
+nets that lay over the rewired pins were routed with every other net's wires held. No clock net
+and none of release 1.2's 144 slew-bound nets was routed again.
+
+The new path starts at a counter flop on clk_core and ends at ``axi_rdata[6]`` on clk_cfg, one
+clk_core period later (941.2 ps in func_a). At SS its worst case runs from ``ovf_count[8]`` of
+chain 0 through nine gates and 138.2 um of wire, of which 70.0 um is the buffered net from group
+34 to group 57, and takes 494.0 ps from the clock pin to the D pin, 368.3 ps inside the period
+(``make eco2-timing``). The tightest path through the spares is the existing read-step path into
+``axi_rdata[0]``, which gains the correction's two gates and a 19.1 um net and keeps 50.7 ps of
+setup slack at SS.
+
+The used groups are no longer complete, so 506 of the 6,759 registers have no complete group
+within 20 um (189 in ``u_cfg``, 171 in ``u_loop``, 96 in ``u_ctx``, 25 in ``u_est``, 19 in
+``u_interp``, 4 in ``u_rotator`` and one each in ``u_ingress1`` and ``u_out``); the farthest,
+``u_cfg/aw_addr[4]``, lies 35.13 um from one. Every register still lies within 20 um of a group
+with an unused inverting gate and an unused flop (worst 18.98 um), which the specification,
+Spare cells after use, requires. ``make spare-check-eco2`` lists them.
+
+A later metal-only change must leave the 36 used spares and their nets alone, or route them
+again as its own change. The groups that still hold every cell are listed by ``make
+spare-check-eco2``, and the plan of release 1.3 is the model for the next plan.
+
+Release 1.3's trial (run record ECO 2, trial 1, flow of commit ea8f776 on release run 4's
+databases) ended SIGNOFF PASS bsr_eco2 with 29 checks passed, the frozen check against release
+1.2's database with base_layers kept and every goal met (0 cells added, removed, resized or moved,
+96 nets re-routed). Setup at SS reads +17.4 / +596.1 / +669.0 ps in func_a, func_b and shift,
+hold at FF +7.0 ps in the functional modes and +6.8 ps in shift, and the worst slew at SS 309.7
+ps. The own gate-level clk_core low pulse check fails on release 1.3 as on the earlier releases
+(Open items), and its bench reads the new ID without error.
+
 Hand-off views
 --------------
 

@@ -461,7 +461,7 @@ one at the 6th edge or later reads 1, and one in between may read either.
 When ``rst_core_n`` falls, ``STATUS[1]`` rises before the counters clear, and the counters keep
 their values for two clk_core edges after it rises. One clk_cfg edge falls in that window, and a
 read there shows ``STATUS[1]`` = 1 while the counters still hold. The gate on ``STATUS[1]`` makes
-that read show bit 6 = 0 (design review of the ECO 2 change request, finding M2-1). With
+that read show bit 6 = 0 (design review, section Change review: release 1.3, finding M2-1). With
 ``clk_cfg_out`` high when ``rst_core_n`` falls, that edge is the first clk_cfg edge after the fall
 (the second clk_core edge). With ``clk_cfg_out`` low, the first clk_cfg edge after the fall (the
 first clk_core edge) still reads ``STATUS[1]`` = 0 and bit 6 = 1, and the window's edge is the next

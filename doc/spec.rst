@@ -570,7 +570,7 @@ Changes since freeze:
   a metal-only release. The bit is the OR of both counters, gated by ``core_busy`` in ``bsr_cfg``.
   ``core_off`` rises one clk_core edge before ``core_rst``, and the counters clear only at the
   edge after that, so they keep their values for two core edges after ``STATUS[1]`` rises, and one
-  clk_cfg read falls inside that window (design review of the ECO 2 change request, finding
+  clk_cfg read falls inside that window (design review, section Change review: release 1.3, finding
   M2-1). The bit has no flop of its own. It enters the read data mux beside the counters, so it
   follows them at the same edges as a counter read, and a write to ``STATUS`` cannot reach it.
   No other register changes.

@@ -379,3 +379,13 @@ this file.
      - 0 (held-wire route, first round), DRC pass
      - cells 7,525 um^2 (release 1.2)
      - ``2026-12-25-release-4.rst``
+   * - eco2-1
+     - ea8f776
+     - release 1.3 trial 1 on release run 4's database (36 spares rewired): SIGNOFF PASS bsr_eco2 (29 passed), frozen with base_layers and goals met
+     - met, worst +17.4
+     - 0
+     - met, worst +6.8 (shift FF)
+     - 0
+     - 0 (held-wire route, first round), DRC pass
+     - cells 7,525 um^2 (0 added)
+     - ``2026-12-25-eco2.rst``

@@ -10,10 +10,12 @@ ASAP7 level with 11 SRAM macros, and one layout must close func_a (clk_core 1062
 
 ![Routed layout](doc/layout.png)
 
-Routed layout of release 1.2 (release run 4, commit 79cdeca), drawn by `scripts/layout_png.py`
-from the final database (`make spares-picture`): macros blue,
+Routed layout of release 1.3 (ECO 2, trial 1, on release run 4's database), drawn by
+`scripts/layout_png.py` from the final database (`make eco2-picture`): macros blue,
 standard cells grey, the top's M7 bands hatched green and pins red. The 58 spare groups are
-teal. The clock unit is purple at the south centre, between the clk_a and clk_b pins, and clock
+teal, and the 36 spares that release 1.3 rewired are yellow, in four groups: two beside the
+overflow counters at the centre, one east of them and one by the read data registers on the
+north edge. The clock unit is purple at the south centre, between the clk_a and clk_b pins, and clock
 buffers are orange. The routed clock tree is drawn in red: the heaviest lines carry the root from
 the clock unit to the tree's centre, thin dark red lines its next levels and pale red lines the
 smaller trees below the clock gates; nets that drive registers and macros directly are left out.
@@ -153,6 +155,54 @@ over new pins or near the flops' M2 wiring (425) are routed again with the 116 t
 nets and nets with a pin above 200 ps of slew keep their wires, because re-routing them moved
 hold by 7.9 ps and a slew by 98 ps in the trials.
 
+## Release 1.3 (ECO 2)
+
+Release 1.3 adds `STATUS[6]` (dropped), which is 1 while `OVF0` or `OVF1` is non-zero and the
+core domain is out of reset, so that firmware sees a dropped front-end word in its one `STATUS`
+read per slot, and `ID` reads 0x42535202, whose low byte is the metal revision (interface,
+Dropped front-end words and Identifier). It is the first use of release 1.2's spare cells, and
+it changes connections only: no cell is added, removed, moved or resized, and the fill stays.
+`make eco2` builds it from release 1.2's final database (`flow/eco2.mk`):
+
+- `eco/eco2.patch`, applied after `eco/eco1.patch` to a copy of the sources, changes the RTL,
+  the bench (run `status_dropped`) and the model, and the patched RTL is synthesized for the
+  equivalence check alone;
+- the plan `eco/eco2_plan.txt`, written before the run, wires a 32-input OR of both counters,
+  its gate and the corrections of read data bits 0, 1 and 6 from 36 spares of four groups, and
+  names the 12 held nets over their pins;
+- `flow/eco2_patch.tcl` changes those connections and clears dont_touch on the used spares
+  only, and the changed nets are routed with every other net's wires held, in release 1.2's
+  rounds (`flow/eco_rounds.sh`).
+
+`make signoff-eco2` signs it off with `signoff/bsr_eco2.toml` (the same locked limits; [frozen]
+against release 1.2's database keeping ports, logic, placement, base_layers, clock_tree, pins,
+pin_order and outline, with the three changed registers excepted; goals of 0 cells added,
+removed, resized or moved and at most 247 nets re-routed) and runs the own checks, among them the
+spare check's release 1.3 form with two broken inputs, the overflow status unit simulation with
+a broken copy and the gate-level mux bench with the new ID. `make signoff` builds release 1.0,
+then 1.1, 1.2 and 1.3.
+
+**Release 1.3 is not yet declared.** Trial 1 (record `runs/2026-12-25-eco2.rst`: the flow of
+commit ea8f776 on release run 4's databases) ended **SIGNOFF PASS bsr_eco2: 29 passed**, with the
+frozen check and every goal met, and the own checks passed but for the known mux-gate rows.
+The release run, one `make signoff` from an empty build folder that rebuilds releases 1.0 to 1.3,
+decides the declaration.
+
+| Figure | Release 1.2 (release run 4) | Release 1.3 (trial 1) |
+|---|---|---|
+| Sign-off | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 29 passed (frozen with base_layers, goals) |
+| cells added / removed / resized / moved | 1,044 / 0 / 0 / 0 | 0 / 0 / 0 / 0 (goals: at most 0 each) |
+| nets re-routed | 530 (goal: at most 691) | 96 (goal: at most 247); every other net's wires unchanged |
+| setup, SS, func_a / func_b / shift | +18.4 / +595.8 / +669.0 ps | +17.4 / +596.1 / +669.0 ps |
+| hold, FF, functional / shift | +7.0 / +6.8 ps | +7.0 / +6.8 ps |
+| worst slew, SS (limit 320 ps) | 309.6 ps | 309.7 ps |
+| clock pin slew, TT | 46.6 ps | 46.6 ps |
+| cell area, wire length | 7,525.2 um^2, 402,913 um | 7,525.2 um^2, 403,754 um |
+| spares | 58 groups, none used | 36 used in 4 groups; 506 of 6,759 registers without a complete group within 20 um (worst 35.13 um); every register within 18.98 um of a group with an unused inverting gate and flop |
+| new path, SS | | counter to `axi_rdata[6]`: 494.0 ps of the 941.2 ps clk_core period, 138.2 um of wire, +368.3 ps |
+| power, func_a workload (estimate) | 68.14 mW | 68.14 mW |
+| IR drop, VDD / VSS (estimate) | 1.86 / 2.05% | 1.86 / 2.05% |
+
 The history of the closure fixes is in the run records (`runs/runs.rst` lists them all).
 
 ## Targets and measured results
@@ -205,6 +255,24 @@ only, and on the assumed macro power, so they are estimates.
   `u_ctx/net8532`, a 55-pin net that the spares' route took again (under 200 ps before).
 - **ovf-sat** drives `OVF0` only, from the ingress port; the AXI clear path is exercised by the
   bench's counter_clear run, not by ovf-sat.
+- **Release 1.3 is not declared** until its release run (one `make signoff` of the declared
+  commit from an empty build folder) has passed.
+- **Release 1.3: complete groups.** The four used groups are no longer complete, so 506
+  registers (189 in `u_cfg`, 171 in `u_loop`, 96 in `u_ctx` and 50 elsewhere) have no complete
+  group within 20 um, the farthest 35.13 um. The rule after use (specification, Spare cells
+  after use) asks only for a group with an unused inverting gate and flop, which holds.
+- **Release 1.3: read-step path.** The corrections add two gates to the read-step path into
+  `axi_rdata[0]`, whose setup slack at SS goes from 119.6 to 50.7 ps; it is not the block's
+  worst. The block's worst setup moved from +18.4 to +17.4 ps through a held `u_loop` net that
+  was routed again over group 57's pins.
+- **ovf-status** drives chain 0 alone (chain 1's count is tied to 0), and its clk_cfg and
+  `cfg_phase` are made in the harness from the clock unit's description, not simulated with the
+  clock unit. The saturated-counter case at gate level rests on equivalence.
+- **The sign-off bench is at its limit of 12 runs** with `status_dropped`; a later test must go
+  into an existing run.
+- **`duplicates`:** `flow/eco2_final.tcl` repeats the final writes of `flow/eco1_final.tcl` and
+  `flow/spares_final.tcl`, and `tests/ovf_status` repeats the shape of `tests/ovf_sat`'s runner
+  and port declarations of `rtl/bsr.sv`; release 1.1's and 1.2's scripts are kept as they were.
 
 ## Using it
 
@@ -214,16 +282,19 @@ ASAP7 kit under `$FLOW_HOME/platforms/asap7`. Python 3 with NumPy runs the model
 
 | Command | Does |
 |---|---|
-| `make test` | the CI test: sign-off of lock, design, bench, mutants and coverage, for release 1.0 and for the patched RTL of release 1.1, a read of release 1.2's configuration, the flow through placement with the floorplan check, `signoff run --early` on the placed database, the four-state check and `ovf-sat` |
+| `make test` | the CI test: sign-off of lock, design, bench, mutants and coverage, for release 1.0 and for the patched RTL of releases 1.1 and 1.3, a read of release 1.2's configuration, the flow through placement with the floorplan check, `signoff run --early` on the placed database, the four-state check, `ovf-sat` and `ovf-status` |
 | `make vectors` | regenerates `tests/cases/` from the model |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make final`, `make gds` | the flow stages, each saving a database under `build/bsr/`; `eco` repairs hold, slew and setup on the extracted routed database in two passes, each ending in a re-route, the second with hold repaired again after the slow session |
-| `make signoff` | everything from a clean checkout to GDS, then `signoff run --record` and, beside it in three groups, every own check below, then `signoff-eco1` and `signoff-spares`; each failure is listed at the end |
+| `make signoff` | everything from a clean checkout to GDS, then `signoff run --record` and, beside it in three groups, every own check below, then `signoff-eco1`, `signoff-spares` and `signoff-eco2`; each failure is listed at the end |
 | `make eco1`, `make eco1-timing`, `make signoff-eco1` | release 1.1: the ECO on release 1.0's final database into `build/eco1/`, the timing of the paths through its new cells and its routed nets in every mode at SS and FF (an endpoint below 0 is compared with release 1.0's database), and its sign-off with the own checks that apply |
 | `make spares`, `make signoff-spares`, `make spares-picture` | release 1.2: the spare groups on release 1.1's final database into `build/spares/`, their sign-off with the own checks that apply, and the layout picture with the groups drawn |
+| `make eco2`, `make eco2-timing`, `make signoff-eco2`, `make eco2-picture` | release 1.3: the metal-only ECO from `eco/eco2_plan.txt` on release 1.2's final database into `build/eco2/`, the timing through the used spares and the routed nets in every mode at SS and FF (an endpoint below 0 is compared with release 1.2's database), its sign-off with the own checks that apply, and the layout picture with the used spares drawn |
+| `make spare-check-eco2`, `make spare-check-eco2-broken`, `make spare-check-eco2-tie-broken` | the spare check's release 1.3 form with the plan (used spares as planned without dont_touch, every other spare tied and open, every tie net loaded, the registers that lost their complete group listed), and its runs on a copy with an unplanned spare wired and on a copy with an empty tie net, which must fail |
+| `make ovf-status`, `make ovf-status-broken` | unit-level simulation of release 1.3's ingress and configuration unit: `OVF0` saturated at its port and `STATUS` read over AXI, and its run on a copy whose dropped term wraps at 65,535, which must fail |
 | `make spare-check`, `make spare-check-broken` | own check of the spares on the final database (every register within 20 um of a whole group, inputs tied, outputs open, no spare on a chain, dont_touch set), and its run on a copy without the west third's groups, which must fail |
 | `make ovf-sat`, `make ovf-sat-broken` | unit-level simulation of the patched ingress counter up to saturation and through clears, and its run on a copy whose count wraps, which must fail |
 | `make views`, `make views-check`, `make views-check-broken` | the hand-off views in `build/bsr/views/`, their read-back into a small top, and that check failing on broken views |
-| `make mux-gate`, `make mux-gate-broken` | gate-level clock switching on the routed netlist with SDF at SS and FF, and the same bench failing on a mux that cuts a pulse |
+| `make mux-gate`, `make mux-gate-broken` | gate-level clock switching on the routed netlist with SDF at SS and FF, and the same bench failing on a mux that cuts a pulse; `MUX_GATE_ID` gives the ID that the bench expects (0x42535201 unless given, 0x42535202 for release 1.3) |
 | `make power-modes` | power estimates for func_a and func_b at TT |
 | `make clock-report` | own skew and insertion report per mode and corner on the routed database; fails on a missed limit |
 | `make clock-duty` | clk_core high and low pulses at the mux, the register clock pins and clk_core_out by STA at SS and FF, with optional clock-path edits for comparison |
@@ -240,10 +311,10 @@ changes.
 | `rtl/` | SystemVerilog, one module per file; `rtl/macros/` holds the SRAM models |
 | `tb/` | the self-checking testbench |
 | `model/` | the bit-exact Python model and the table and vector generators |
-| `tests/cases/` | generated vectors; `tests/scan/`, `tests/xcheck/`, `tests/ovf_sat/` own checks |
+| `tests/cases/` | generated vectors; `tests/scan/`, `tests/xcheck/`, `tests/ovf_sat/`, `tests/ovf_status/`, `tests/gatesim_mux/` own checks |
 | `constraints/` | one SDC per mode, assembled by clock and interface |
 | `flow/` | the Tcl flow, driven by the `Makefile` |
-| `eco/` | the RTL and bench patch of ECO 1 (release 1.1) |
-| `signoff/` | sign-off configurations (`bsr.toml` for release 1.0, `bsr_eco1.toml` for release 1.1, `bsr_spares.toml` for release 1.2) and locked limits |
+| `eco/` | the RTL and bench patches of ECO 1 (release 1.1) and ECO 2 (release 1.3), and ECO 2's spare plan |
+| `signoff/` | sign-off configurations (`bsr.toml` for release 1.0, `bsr_eco1.toml` for release 1.1, `bsr_spares.toml` for release 1.2, `bsr_eco2.toml` for release 1.3) and locked limits |
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | run table and run records |
