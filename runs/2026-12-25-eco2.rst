@@ -179,3 +179,38 @@ The 506 registers are 189 in ``u_cfg``, 171 in ``u_loop``, 96 in ``u_ctx``, 25 i
 ``u_interp``, 4 in ``u_rotator`` and one each in ``u_ingress1`` and ``u_out``.
 
 ``runs/signoff.csv`` got its ``bsr_eco2`` rows from this run's ``--record``.
+
+Checks of the flow seen to fail
+-------------------------------
+
+Each check that ``make eco2`` adds was run once by hand on a bad input, with the same commands,
+on the trial's build:
+
+- a plan with one of the 12 held lines removed: the held-net comparison printed ``> u_loop/net7582``
+  and ``the held nets over the rewired pins are not the plan's``;
+- a route list with ``clknet_4_8_0_clk_cfg_regs`` added, and one with ``fold_fq\[32\]`` (a net that
+  release 1.2 kept for its slew) added: the route-list check named each and printed ``a clock net or
+  a kept net was routed again``;
+- a plan with a spare input on a net that nothing drives: ``eco patch: eco2_nothing has 0 drivers
+  and 1 loads``;
+- a plan that also uses every spare left on ``spare_g057_lo1``: ``eco patch: spare_g057_lo1 has 1
+  drivers and 0 loads``;
+- the wired database with dont_touch cleared on one unused spare: ``eco final: dont_touch is wrong
+  on 1 spares, first spare_g052_nand0``.
+
+Mutants and coverage
+--------------------
+
+The trial's sign-off ran mutants and coverage on the patched RTL: mutants 27 of 30 caught over
+all modules (at least 85%) and 19 of 20 in control logic, one more proved equivalent; line
+coverage 98.74% and branch coverage 97.35%. The four survivors that the report names
+(``sym_swapped`` and ``agc_started[1]`` in the rotator, ``read_a`` in the ingress, ``window_part``
+in the estimator) lie outside the change and are by name the four traced in run record Mutants
+and coverage, at moved line numbers. None was drawn in the new logic. ``status_dropped`` passed on the resynthesized netlist and on the final netlist in
+gatesim.
+
+Release bars
+------------
+
+``signoff run signoff/bsr_eco2.toml --release -j 4`` on the trial's build ended **SIGNOFF PASS
+bsr_eco2: 30 passed**, record 25 of 25.
