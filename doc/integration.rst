@@ -485,7 +485,10 @@ old input net as an input of its correction. The used spares have lost dont_touc
 unused spares and 116 ties keep it, so ``get_cells spare_*`` with ``dont_touch`` false finds the
 36 used ones. Every tie net keeps at least two spare inputs. 85 nets changed (36 new) and 12 held
 nets that lay over the rewired pins were routed with every other net's wires held. No clock net
-and none of release 1.2's 144 slew-bound nets was routed again.
+and none of release 1.2's 144 slew-bound nets was routed again. The base layers are release 1.2's
+(frozen check), and the routed nets' shapes change on every metal layer from M1 to M7 and on the
+vias V1 to V6 (``make eco2-layers``), so a re-spin of release 1.3 from release 1.2's masks takes
+those 13 masks. The route was not held to fewer layers.
 
 The new path starts at a counter flop on clk_core and ends at ``axi_rdata[6]`` on clk_cfg, one
 clk_core period later (941.2 ps in func_a). At SS its worst case runs from ``ovf_count[8]`` of

@@ -95,6 +95,18 @@ $(ECO2)/6_final.gds: $(ECO2)/6_final.def flow/gds.py
 
 eco2: $(ECO2)/6_final.gds $(ECO2)/6_final.odb
 
+# CHANGED LAYERS
+# The layers whose masks the ECO changes, from the routed nets' shapes in
+# release 1.2's and release 1.3's DEF; the base layers are held by the
+# frozen check.
+eco2-layers: $(ECO2)/reports/eco2_layers.txt
+
+$(ECO2)/reports/eco2_layers.txt: $(ECO2)/6_final.def $(SPARES)/6_final.def scripts/eco_layers.py
+	python3 scripts/eco_layers.py $(SPARES)/6_final.def $< $(ECO2)/route_nets.txt > $@
+	@cat $@
+
+.PHONY: eco2-layers
+
 # TIMING THROUGH THE REWIRED SPARES AND THE ROUTED NETS
 # Every mode at both corners, on the extraction of the routed wires. A miss
 # through the rewired spares fails; an endpoint below 0 through a routed net

@@ -72,6 +72,18 @@ if the script finds any other set.
 
 No clock net and none of release 1.2's 144 slew-bound nets was among the 97.
 
+``make eco2-layers`` (``scripts/eco_layers.py``, written after the trial and run by hand on its
+build) compares the 97 nets' shapes with release 1.2's DEF::
+
+    layers: 97 routed nets, 6008 shapes before and 10022 after
+    layer M1: 188 shapes added, 152 removed
+    layer M2: 1714 shapes added, 984 removed
+    layer M3: 2090 shapes added, 987 removed
+    layer M7: 58 shapes added, 5 removed
+    changed layers: M1 V1 M2 V2 M3 V3 M4 V4 M5 V5 M6 V6 M7
+
+The held-wire route may use every routing layer, so the change touches 13 masks.
+
 Timing
 ------
 

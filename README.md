@@ -200,6 +200,7 @@ decides the declaration.
 | cell area, wire length | 7,525.2 um^2, 402,913 um | 7,525.2 um^2, 403,754 um |
 | spares | 58 groups, none used | 36 used in 4 groups; 506 of 6,759 registers without a complete group within 20 um (worst 35.13 um); every register within 18.98 um of a group with an unused inverting gate and flop |
 | new path, SS | | counter to `axi_rdata[6]`: 494.0 ps of the 941.2 ps clk_core period, 138.2 um of wire, +368.3 ps |
+| layers changed | base layers and metal | metal and vias only: M1 to M7 and V1 to V6 (`make eco2-layers`) |
 | power, func_a workload (estimate) | 68.14 mW | 68.14 mW |
 | IR drop, VDD / VSS (estimate) | 1.86 / 2.05% | 1.86 / 2.05% |
 
@@ -268,6 +269,8 @@ only, and on the assumed macro power, so they are estimates.
 - **ovf-status** drives chain 0 alone (chain 1's count is tied to 0), and its clk_cfg and
   `cfg_phase` are made in the harness from the clock unit's description, not simulated with the
   clock unit. The saturated-counter case at gate level rests on equivalence.
+- **Release 1.3: mask count.** The held-wire route may use every routing layer, so the change
+  touches all 13 metal and via masks from M1 to M7; the route was not held to fewer layers.
 - **The sign-off bench is at its limit of 12 runs** with `status_dropped`; a later test must go
   into an existing run.
 - **`duplicates`:** `flow/eco2_final.tcl` repeats the final writes of `flow/eco1_final.tcl` and
