@@ -491,3 +491,13 @@ fixed in it.
      - ``make mux-gate-SS`` and ``mux-gate-FF`` on release 1.3 with ``MUX_GATE_ID=0x42535202``,
        whose only failures are the known low-pulse figures; on release 1.2's netlist with
        0x42535202 the bench reported the ID read as an error, as it must.
+
+Each test in the last column ran in release run 5 (commit ea8f776, run record Release run 5) and
+passed: the sign-off of release 1.3 with ``status_dropped`` in bench and gatesim, equivalence, the
+rtl check, the frozen check with base_layers kept and the goals, ``make eco2-timing``, ``make
+ovf-status``, ``make ovf-status-broken`` (which failed on its copy as required), ``make
+spare-check-eco2``, ``make spare-check-eco2-broken`` and ``make spare-check-eco2-tie-broken``
+(which failed on their copies as required), and ``make mux-gate-SS`` and ``mux-gate-FF`` with
+``MUX_GATE_ID=0x42535202``, whose only failures were the known low-pulse rows. The run of the
+mux bench on release 1.2's netlist with 0x42535202, which reported the ID read as an error, was
+made by hand during ECO 2's development and is not part of ``make signoff``.

@@ -509,13 +509,15 @@ A later metal-only change must leave the 36 used spares and their nets alone, or
 again as its own change. The groups that still hold every cell are listed by ``make
 spare-check-eco2``, and the plan of release 1.3 is the model for the next plan.
 
-Release 1.3's trial (run record ECO 2, trial 1, flow of commit ea8f776 on release run 4's
-databases) ended SIGNOFF PASS bsr_eco2 with 29 checks passed, the frozen check against release
-1.2's database with base_layers kept and every goal met (0 cells added, removed, resized or moved,
-96 nets re-routed). Setup at SS reads +17.4 / +596.1 / +669.0 ps in func_a, func_b and shift,
-hold at FF +7.0 ps in the functional modes and +6.8 ps in shift, and the worst slew at SS 309.7
-ps. The own gate-level clk_core low pulse check fails on release 1.3 as on the earlier releases
-(Open items), and its bench reads the new ID without error.
+Release 1.3 is commit ea8f776. Release run 5 (run record Release run 5) was one ``make
+signoff`` of that commit from an empty build folder, which rebuilt releases 1.0, 1.1 and 1.2 byte
+for byte and then release 1.3; ``signoff run signoff/bsr_eco2.toml`` on release 1.3's database
+ended SIGNOFF PASS with 29 checks passed, the frozen check against release 1.2's database with
+base_layers kept and every goal included (0 cells added, removed, resized or moved, 96 nets
+re-routed). Setup at SS reads +17.4 / +596.1 / +669.0 ps in func_a, func_b and shift, hold at FF
++7.0 ps in the functional modes and +6.8 ps in shift, and the worst slew at SS 309.7 ps. The own
+gate-level clk_core low pulse check fails on release 1.3 as on the earlier releases (Open items),
+and its bench reads the new ID without error.
 
 Hand-off views
 --------------
@@ -593,3 +595,11 @@ Release 1.2 adds two weaknesses that pass sign-off but are listed here. The wors
 309.6 ps against 320 ps, on ``u_ctx/net8532``, a 55-pin net that the spares' route took again.
 In the dense rows of the data path, held wires covered spare pins, so 425 held nets were routed
 again (specification, Spare cells); every other net's wires are unchanged.
+
+Release run 5 (commit ea8f776) gave the same figures on the databases of releases 1.0 to 1.2 and
+the same low-pulse figures on release 1.3's. Release 1.3 adds these weaknesses, which pass
+sign-off. The four used groups are no longer complete, and 506 registers have no complete group
+within 20 um (section Release 1.3). The read-step path into ``axi_rdata[0]`` keeps 50.7 ps of
+setup slack at SS, down from 119.6 ps. The block's worst setup at SS moved from +18.4 to +17.4 ps
+through a held ``u_loop`` net routed again over a used group's pins. The change touches all 13
+masks from M1 to M7.

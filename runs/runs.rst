@@ -389,3 +389,13 @@ this file.
      - 0 (held-wire route, first round), DRC pass
      - cells 7,525 um^2 (0 added)
      - ``2026-12-25-eco2.rst``
+   * - release-5
+     - ea8f776
+     - ``make signoff`` from an empty build folder (releases 1.0 to 1.3): SIGNOFF PASS bsr (28), bsr_eco1 (29), bsr_spares (29), bsr_eco2 (29); final databases equal to release-4's and eco2-1's
+     - met, worst +17.4 (release 1.3)
+     - 0
+     - met, worst +6.8 (shift FF)
+     - 0
+     - 0 (held-wire route, first round), DRC pass
+     - cells 7,525 um^2 (release 1.3)
+     - ``2026-12-25-release-5.rst``

@@ -10,7 +10,7 @@ ASAP7 level with 11 SRAM macros, and one layout must close func_a (clk_core 1062
 
 ![Routed layout](doc/layout.png)
 
-Routed layout of release 1.3 (ECO 2, trial 1, on release run 4's database), drawn by
+Routed layout of release 1.3 (release run 5, commit ea8f776), drawn by
 `scripts/layout_png.py` from the final database (`make eco2-picture`): macros blue,
 standard cells grey, the top's M7 bands hatched green and pins red. The 58 spare groups are
 teal, and the 36 spares that release 1.3 rewired are yellow, in four groups: two beside the
@@ -182,15 +182,24 @@ spare check's release 1.3 form with two broken inputs, the overflow status unit 
 a broken copy and the gate-level mux bench with the new ID. `make signoff` builds release 1.0,
 then 1.1, 1.2 and 1.3.
 
-**Release 1.3 is not yet declared.** Trial 1 (record `runs/2026-12-25-eco2.rst`: the flow of
-commit ea8f776 on release run 4's databases) ended **SIGNOFF PASS bsr_eco2: 29 passed**, with the
-frozen check and every goal met, and the own checks passed but for the known mux-gate rows.
-The release run, one `make signoff` from an empty build folder that rebuilds releases 1.0 to 1.3,
-decides the declaration.
+**Release 1.3 is commit ea8f776, and it passes sign-off.** It rests on release run 5 (record
+`runs/2026-12-25-release-5.rst`): one `make signoff` of ea8f776 from a fresh clone with an empty
+build folder, at the flow's pinned 8 threads, 14:12 to 18:02 UTC on 2026-12-25 (3 h 49 min).
+That one call rebuilt all four releases: releases 1.0, 1.1 and 1.2 byte for byte as in release
+run 4 (SIGNOFF PASS bsr 28, bsr_eco1 29 and bsr_spares 29 passed again), and then release 1.3:
 
-| Figure | Release 1.2 (release run 4) | Release 1.3 (trial 1) |
+- `signoff run signoff/bsr_eco2.toml --record`: **SIGNOFF PASS bsr_eco2: 29 passed**, with the
+  frozen check against release 1.2's database (base_layers kept) and every goal met; the final
+  database is byte for byte ECO 2 trial 1's (record `runs/2026-12-25-eco2.rst`).
+
+`signoff run --release` on the same build ended SIGNOFF PASS bsr_eco2, 30 passed, record 25 of
+25. The own checks passed but for mux-gate-SS and mux-gate-FF, which fail on the same low pulse
+in all four releases (the release 1.3 bench reads the new ID without error), so `make signoff`
+exits non-zero.
+
+| Figure | Release 1.2 (release run 4) | Release 1.3 (release run 5) |
 |---|---|---|
-| Sign-off | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 29 passed (frozen with base_layers, goals) |
+| Sign-off | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 29 passed (frozen with base_layers, goals); release bar 30 passed |
 | cells added / removed / resized / moved | 1,044 / 0 / 0 / 0 | 0 / 0 / 0 / 0 (goals: at most 0 each) |
 | nets re-routed | 530 (goal: at most 691) | 96 (goal: at most 247); every other net's wires unchanged |
 | setup, SS, func_a / func_b / shift | +18.4 / +595.8 / +669.0 ps | +17.4 / +596.1 / +669.0 ps |
@@ -208,8 +217,8 @@ The history of the closure fixes is in the run records (`runs/runs.rst` lists th
 
 ## Targets and measured results
 
-The table gives release 1.0 from release run 3; release run 4 rebuilt the same database and
-gave the same figures. Release 1.1's and 1.2's figures are in their sections above.
+The table gives release 1.0 from release run 3; release runs 4 and 5 rebuilt the same database
+and gave the same figures. Release 1.1's, 1.2's and 1.3's figures are in their sections above.
 
 | Target | Limit | Measured (release run 3, commit 2f698f4) | Status |
 |---|---|---|---|
@@ -247,7 +256,7 @@ only, and on the assumed macro power, so they are estimates.
 ## What is open
 
 - **Gate-level clk_core pulse (own check).** See Release 1.0 above. It is the only row of
-  `signoff/pending`, with its best figure and the three attempts, and it stands in all three
+  `signoff/pending`, with its best figure and the three attempts, and it stands in all four
   releases.
 - **Release 1.2: held wires over new pins.** In the dense rows of the data path no window is
   clear of held M2, so the plan accepts held wires over spare pins there and routes those 425
@@ -256,8 +265,6 @@ only, and on the assumed macro power, so they are estimates.
   `u_ctx/net8532`, a 55-pin net that the spares' route took again (under 200 ps before).
 - **ovf-sat** drives `OVF0` only, from the ingress port; the AXI clear path is exercised by the
   bench's counter_clear run, not by ovf-sat.
-- **Release 1.3 is not declared** until its release run (one `make signoff` of the declared
-  commit from an empty build folder) has passed.
 - **Release 1.3: complete groups.** The four used groups are no longer complete, so 506
   registers (189 in `u_cfg`, 171 in `u_loop`, 96 in `u_ctx` and 50 elsewhere) have no complete
   group within 20 um, the farthest 35.13 um. The rule after use (specification, Spare cells
