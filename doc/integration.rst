@@ -494,7 +494,7 @@ The new path starts at a counter flop on clk_core and ends at ``axi_rdata[6]`` o
 clk_core period later (941.2 ps in func_a). At SS its worst case runs from ``ovf_count[8]`` of
 chain 0 through nine gates and 138.2 um of wire, of which 70.0 um is the buffered net from group
 34 to group 57, and takes 494.0 ps from the clock pin to the D pin, 368.3 ps inside the period
-(``make eco2-timing``). The tightest path through the spares is the existing read-step path into
+(``make eco2-path``, run by hand on release run 5's build). The tightest path through the spares is the existing read-step path into
 ``axi_rdata[0]``, which gains the correction's two gates and a 19.1 um net and keeps 50.7 ps of
 setup slack at SS.
 

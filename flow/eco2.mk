@@ -107,6 +107,17 @@ $(ECO2)/reports/eco2_layers.txt: $(ECO2)/6_final.def $(SPARES)/6_final.def scrip
 
 .PHONY: eco2-layers
 
+# NEW PATH
+# The counter to STATUS[6] path at SS and the routed length of each new net,
+# for the documents' derivation against one clk_core period.
+eco2-path: $(ECO2)/6_final.spef
+	$(call eco2_run,$(ECO2_ENV) CORNER=SS $(OPENROAD) flow/eco2_path.tcl,eco2_path_SS)
+	@grep -h '^eco path' $(ECO2)/logs/eco2_path_SS.log
+	$(call eco2_run,openroad -python -no_splash -exit scripts/eco_net_lengths.py $(ECO2)/6_final.odb eco2_,eco2_lengths)
+	@tail -1 $(ECO2)/logs/eco2_lengths.log
+
+.PHONY: eco2-path
+
 # TIMING THROUGH THE REWIRED SPARES AND THE ROUTED NETS
 # Every mode at both corners, on the extraction of the routed wires. A miss
 # through the rewired spares fails; an endpoint below 0 through a routed net

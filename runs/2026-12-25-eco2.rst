@@ -122,7 +122,9 @@ against 2080.8 ps required. Release 1.2 reads 119.6 ps there. The counter path i
     INVx1, g037 aoi21, and3, nand0, g034 aoi22, and3, oai22, buf, g057 and3, or3
     u_cfg/axi_rdata[6] D     1719.0 ps, required 2087.3 ps, slack +368.3 ps
 
-Its 494.0 ps from clock pin to D take 138.2 um of wire: 70.0 um of ``eco2_drop`` from the
+This path and the wire lengths below came from a scratch STA session and a scratch OpenDB
+script on the trial's database; ``make eco2-path`` now gives both and gave the same figures on
+release run 5's build. Its 494.0 ps from clock pin to D take 138.2 um of wire: 70.0 um of ``eco2_drop`` from the
 buffer in group 34 to group 57, 22.5 um from group 37 to group 34, 17.2 um into the register,
 the count net's 11.8 um more, and short nets inside the groups.
 

@@ -87,6 +87,11 @@ At the pinned thread count each release came out as before:
   ``rtl_simulation_s``.
 - ``make eco2-layers`` (``scripts/eco_layers.py`` of commit cebb575, run by hand on this run's
   build afterwards): ``changed layers: M1 V1 M2 V2 M3 V3 M4 V4 M5 V5 M6 V6 M7``, as for trial 1.
+- ``flow/eco2_path.tcl`` and ``scripts/eco_net_lengths.py`` (``make eco2-path``, written after
+  this run and run by hand on its build): ``eco path SS: counter to STATUS[6] slack 368.3 ps``,
+  the path of ``u_ingress0/ovf_count[8]`` arriving at 1719.0 ps from a clock pin at 1225.0 ps,
+  and ``net lengths: 36 nets, 383.8 um in all``, ``eco2_drop`` 70.0 um, as in trial 1's scratch
+  session.
 
 Release 1.3 against release 1.2
 -------------------------------

@@ -208,7 +208,7 @@ exits non-zero.
 | clock pin slew, TT | 46.6 ps | 46.6 ps |
 | cell area, wire length | 7,525.2 um^2, 402,913 um | 7,525.2 um^2, 403,754 um |
 | spares | 58 groups, none used | 36 used in 4 groups; 506 of 6,759 registers without a complete group within 20 um (worst 35.13 um); every register within 18.98 um of a group with an unused inverting gate and flop |
-| new path, SS | | counter to `axi_rdata[6]`: 494.0 ps of the 941.2 ps clk_core period, 138.2 um of wire, +368.3 ps |
+| new path, SS | | counter to `axi_rdata[6]`: 494.0 ps of the 941.2 ps clk_core period, 138.2 um of wire, +368.3 ps (`make eco2-path`) |
 | layers changed | base layers and metal | metal and vias only: M1 to M7 and V1 to V6 (`make eco2-layers`) |
 | power, func_a workload (estimate) | 68.14 mW | 68.14 mW |
 | IR drop, VDD / VSS (estimate) | 1.86 / 2.05% | 1.86 / 2.05% |
