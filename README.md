@@ -298,7 +298,7 @@ ASAP7 kit under `$FLOW_HOME/platforms/asap7`. Python 3 with NumPy runs the model
 | `make signoff` | everything from a clean checkout to GDS, then `signoff run --record` and, beside it in three groups, every own check below, then `signoff-eco1`, `signoff-spares` and `signoff-eco2`; each failure is listed at the end |
 | `make eco1`, `make eco1-timing`, `make signoff-eco1` | release 1.1: the ECO on release 1.0's final database into `build/eco1/`, the timing of the paths through its new cells and its routed nets in every mode at SS and FF (an endpoint below 0 is compared with release 1.0's database), and its sign-off with the own checks that apply |
 | `make spares`, `make signoff-spares`, `make spares-picture` | release 1.2: the spare groups on release 1.1's final database into `build/spares/`, their sign-off with the own checks that apply, and the layout picture with the groups drawn |
-| `make eco2`, `make eco2-timing`, `make signoff-eco2`, `make eco2-picture` | release 1.3: the metal-only ECO from `eco/eco2_plan.txt` on release 1.2's final database into `build/eco2/`, the timing through the used spares and the routed nets in every mode at SS and FF (an endpoint below 0 is compared with release 1.2's database), its sign-off with the own checks that apply, and the layout picture with the used spares drawn |
+| `make eco2`, `make eco2-timing`, `make signoff-eco2`, `make eco2-picture`, `make eco2-layers`, `make eco2-path` | release 1.3: the metal-only ECO from `eco/eco2_plan.txt` on release 1.2's final database into `build/eco2/`, the timing through the used spares and the routed nets in every mode at SS and FF (an endpoint below 0 is compared with release 1.2's database), its sign-off with the own checks that apply, the layout picture with the used spares drawn, the layers whose masks the change touches, and the counter to `STATUS[6]` path with the new nets' lengths |
 | `make spare-check-eco2`, `make spare-check-eco2-broken`, `make spare-check-eco2-tie-broken` | the spare check's release 1.3 form with the plan (used spares as planned without dont_touch, every other spare tied and open, every tie net loaded, the registers that lost their complete group listed), and its runs on a copy with an unplanned spare wired and on a copy with an empty tie net, which must fail |
 | `make ovf-status`, `make ovf-status-broken` | unit-level simulation of release 1.3's ingress and configuration unit: `OVF0` saturated at its port and `STATUS` read over AXI, and its run on a copy whose dropped term wraps at 65,535, which must fail |
 | `make spare-check`, `make spare-check-broken` | own check of the spares on the final database (every register within 20 um of a whole group, inputs tied, outputs open, no spare on a chain, dont_touch set), and its run on a copy without the west third's groups, which must fail |
