@@ -96,7 +96,9 @@
       "+test=ce_backpressure",
       "+test=phase",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=counter_clear",
+      "+test=status_dropped"
     ]
   },
   "spec": "doc/spec.rst",

@@ -346,6 +346,47 @@ class Chain:
         return self.writeback.state, self.writeback.loop.pack()
 
 
+# EVENT COUNTERS
+
+class EventCounter:
+    """OVF0, OVF1 or REFUSE_COUNT, stepped once for each core edge.
+
+    A clear loads the event of its own edge, so that event is counted after the clear.
+    """
+
+    LIMIT = 0xFFFF
+
+    def __init__(self, value=0):
+        self.value = value
+
+    def step(self, event, clear=False):
+        if clear:
+            self.value = int(bool(event))
+        elif event and self.value != self.LIMIT:
+            self.value += 1
+        return self.value
+
+
+# STATUS REGISTER
+
+STATUS_DROPPED = 1 << 6
+
+
+def status_word(refused, mu_clamped, overflows=(0, 0), core_in_reset=False):
+    """STATUS as read over AXI, for the bits that the model follows.
+
+    Bit 6 is set while OVF0 or OVF1 is non-zero, and never while bit 1 shows a core reset,
+    because the counters keep their values for two core edges after bit 1 rises.
+    """
+    word = int(bool(refused))
+    word |= int(bool(core_in_reset)) << 1
+    word |= int(bool(mu_clamped[0])) << 4
+    word |= int(bool(mu_clamped[1])) << 5
+    if any(overflows) and not core_in_reset:
+        word |= STATUS_DROPPED
+    return word
+
+
 # CONTEXT ENGINE AND BLOCK
 
 @dataclass
@@ -460,8 +501,11 @@ def run(regs, schedule, contexts, profiles, samples, strobe_pairs, run_pair=0,
             unwritten.append((chain.number, chain.writeback.state))
 
     outcomes = [outcome for _, _, outcome in decisions]
+    refusals = EventCounter()
+    for outcome in outcomes:
+        refusals.step(outcome == "refused")
     return Result(outputs=[chain.outputs for chain in chains], contexts=contexts,
-                  refusals=outcomes.count("refused"), swaps=outcomes.count("swap"),
+                  refusals=refusals.value, swaps=outcomes.count("swap"),
                   tags=len(decisions), pointer=pointer, pending=pending, priors=priors,
                   mu_clamped=[chain.mu_clamped for chain in chains],
                   decisions=decisions, unwritten=unwritten)
@@ -510,6 +554,21 @@ def selftest():
     history = [(1000, -500), (2000, 0), (0, 0), (-1000, 0)]
     expect("interpolator output", interpolate(row, history), (1072, 7))
     expect("interpolator phase 0 row", tables.interp_table(6)[0], [0, 0, 4095, 0, 0, 0])
+
+    counter = EventCounter()
+    expect("counter, three events", [counter.step(True) for _ in range(3)], [1, 2, 3])
+    expect("counter, clear alone", counter.step(False, clear=True), 0)
+    counter = EventCounter(5)
+    expect("counter, event at the clear edge", counter.step(True, clear=True), 1)
+    expect("counter, event after the clear", counter.step(True), 2)
+    counter = EventCounter(EventCounter.LIMIT)
+    expect("counter, saturated", counter.step(True), 0xFFFF)
+    expect("counter, clear when saturated", counter.step(False, clear=True), 0)
+
+    expect("status, refused and chain 1 clamped", status_word(True, [False, True]), 0x21)
+    expect("status, drop on chain 1", status_word(False, [False, False], (0, 1)), 0x40)
+    expect("status, saturated OVF0", status_word(False, [False, False], (0xFFFF, 0)), 0x40)
+    expect("status, drop in a core reset", status_word(False, [False, False], (3, 0), True), 0x02)
 
     failed = 0
     for name, got, want, good in checks:

@@ -51,9 +51,8 @@ def write_scenario(name, regs, schedule, contexts, profiles, samples, strobe_wor
     if result.unwritten:
         raise RuntimeError(f"{name}: write-back still waiting at the end: {result.unwritten}")
 
-    status = (1 if result.refusals else 0)
-    status |= (1 << 4) if result.mu_clamped[0] else 0
-    status |= (1 << 5) if result.mu_clamped[1] else 0
+    # The model's FIFOs never overflow, so STATUS bit 6 stays 0.
+    status = bsr_model.status_word(result.refusals, result.mu_clamped)
     sched_read = result.pointer | ((1 << 31) if result.pending else 0)
     words = len(samples[0]) // 4
     param = [regs.ctrl | 1, regs.sched_len, regs.fft_cfg, regs.agc_cfg, regs.freq_cfg,

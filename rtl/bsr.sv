@@ -147,6 +147,7 @@ module bsr
   logic [1:0]                          rd_avail;
   logic [1:0][4*SAMPLE_BITS-1:0]       rd_data;
   logic [1:0][15:0]                    ovf_count;
+  logic [1:0]                          ovf_clear;
   logic [1:0]                          flush_busy;
 
   bsr_ingress #(.CHAIN(0)) u_ingress0 (
@@ -165,6 +166,7 @@ module bsr
     .rd_avail   (rd_avail[0]),
     .rd_data    (rd_data[0]),
     .ovf_count  (ovf_count[0]),
+    .ovf_clear  (ovf_clear[0]),
     .flush_busy (flush_busy[0])
   );
 
@@ -184,6 +186,7 @@ module bsr
     .rd_avail   (rd_avail[1]),
     .rd_data    (rd_data[1]),
     .ovf_count  (ovf_count[1]),
+    .ovf_clear  (ovf_clear[1]),
     .flush_busy (flush_busy[1])
   );
 
@@ -442,6 +445,7 @@ module bsr
   logic         sched_set_pending;
   logic [15:0]  refused_count;
   logic         refused_event;
+  logic         refused_clear;
   logic         win_req;
   logic [14:2]  win_addr;
   logic         win_write;
@@ -465,6 +469,7 @@ module bsr
     .sched_set_pending (sched_set_pending),
     .refused_count     (refused_count),
     .refused_event     (refused_event),
+    .refused_clear     (refused_clear),
     .win_req           (win_req),
     .win_addr          (win_addr),
     .win_write         (win_write),
@@ -557,6 +562,8 @@ module bsr
     .mu_sat            (mu_sat),
     .flush_busy        (flush_busy),
     .ovf_count         (ovf_count),
+    .ovf_clear         (ovf_clear),
+    .refused_clear     (refused_clear),
     .win_req           (win_req),
     .win_addr          (win_addr),
     .win_wdata         (win_wdata),

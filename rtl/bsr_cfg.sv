@@ -57,6 +57,8 @@ module bsr_cfg
   input  logic [1:0]  mu_sat,
   input  logic [1:0]  flush_busy,
   input  logic [1:0][15:0] ovf_count,
+  output logic [1:0]  ovf_clear,
+  output logic        refused_clear,
 
   output logic        win_req,
   output logic [14:2] win_addr,
@@ -104,6 +106,13 @@ module bsr_cfg
 
   assign cfg_busy = cfg_off | cfg_rst;
   assign core_busy = core_off | core_rst;
+
+  // DROPPED FRONT-END WORDS
+  // Set while either overflow counter is non-zero. The counters keep their values for two
+  // core edges after core_off rises, so the bit is gated by the core-in-reset bit.
+  logic dropped;
+
+  assign dropped = ((|ovf_count[0]) | (|ovf_count[1])) & ~core_busy;
 
   // WRITE ADDRESS AND DATA CHANNELS
   logic        aw_held;
@@ -201,7 +210,11 @@ module bsr_cfg
   assign w_is_win = (aw_addr[15:11] == WIN_SCHED[15:11])
                   | (aw_addr[15:12] == WIN_CTX[15:12])
                   | (aw_addr[15:13] == WIN_PROF[15:13]);
-  assign w_core_side = w_is_win | (w_index == REG_SCHED_SET[5:2]);
+  assign w_core_side = w_is_win
+                     | (w_index == REG_SCHED_SET[5:2])
+                     | (w_index == REG_OVF0[5:2])
+                     | (w_index == REG_OVF1[5:2])
+                     | (w_index == REG_REFUSE_COUNT[5:2]);
 
   assign r_index = ar_addr[5:2];
   assign r_is_reg = (ar_addr[15:6] == 10'd0) & (r_index < 4'(REG_COUNT));
@@ -443,6 +456,16 @@ module bsr_cfg
     end
   end
 
+  // COUNTER CLEAR
+  // A write step lasts one clk_cfg cycle, which spans two clk_core edges. The clear is
+  // passed only in the first core cycle, so each write clears its counter at one edge.
+  logic clear_step;
+
+  assign clear_step = w_local & ~cfg_phase;
+  assign ovf_clear[0] = clear_step & (w_index == REG_OVF0[5:2]);
+  assign ovf_clear[1] = clear_step & (w_index == REG_OVF1[5:2]);
+  assign refused_clear = clear_step & (w_index == REG_REFUSE_COUNT[5:2]);
+
   // SCHEDULE POINTER REQUEST
   // The toggle sits on the power-on reset so that a cfg reset alone never fakes a request.
   always_ff @(posedge clk_cfg) begin
@@ -466,7 +489,7 @@ module bsr_cfg
     case (r_index)
       REG_ID[5:2]: reg_rdata = ID_VALUE;
       REG_CTRL[5:2]: reg_rdata = {26'd0, chain_en, time_en, freq_en, agc_en, run};
-      REG_STATUS[5:2]: reg_rdata = {26'd0, sticky[2], sticky[1], |flush_busy, fe_in_reset, core_busy, sticky[0]};
+      REG_STATUS[5:2]: reg_rdata = {25'd0, dropped, sticky[2], sticky[1], |flush_busy, fe_in_reset, core_busy, sticky[0]};
       REG_SCHED_LEN[5:2]: reg_rdata = {23'd0, sched_len};
       REG_SCHED_SET[5:2]: reg_rdata = {sched_set_pending, 23'd0, sched_ptr};
       REG_FFT_CFG[5:2]: reg_rdata = {6'd0, cp_len, 14'd0, log2n_code};

@@ -16,6 +16,7 @@ module bsr_ctx
   output logic                          sched_set_pending,
   output logic [15:0]                   refused_count,
   output logic                          refused_event,
+  input  logic                          refused_clear,
 
   input  logic                          win_req,
   input  logic [14:2]                   win_addr,
@@ -103,6 +104,7 @@ module bsr_ctx
     .sched_set_pending (sched_set_pending),
     .refused_count      (refused_count),
     .refused_event      (refused_event),
+    .refused_clear      (refused_clear),
     .tag_event         (tag_event),
     .tag_swap          (tag_swap),
     .tag_refused       (tag_refused),

@@ -15,6 +15,7 @@ module bsr_ctx_engine
   output logic        sched_set_pending,
   output logic [15:0] refused_count,
   output logic        refused_event,
+  input  logic        refused_clear,
 
   input  logic        tag_event,
   input  logic        tag_swap,
@@ -98,13 +99,16 @@ module bsr_ctx_engine
   end
 
   // REFUSAL COUNT
+  // A refusal at the clear's own edge is counted after the clear.
   always_ff @(posedge clk_core) begin
     if (core_rst) begin
       refused_count <= 16'd0;
       refused_event <= 1'b0;
     end else begin
       refused_event <= tag_refused;
-      if (tag_refused & (refused_count != 16'hFFFF)) begin
+      if (refused_clear) begin
+        refused_count <= {15'd0, tag_refused};
+      end else if (tag_refused & (refused_count != 16'hFFFF)) begin
         refused_count <= refused_count + 16'd1;
       end
     end

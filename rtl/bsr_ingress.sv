@@ -20,6 +20,7 @@ module bsr_ingress #(
   output logic        rd_avail,
   output logic [47:0] rd_data,
   output logic [15:0] ovf_count,
+  input  logic        ovf_clear,
   output logic        flush_busy
 );
 
@@ -306,8 +307,12 @@ module bsr_ingress #(
   assign rd_data = rd_data_q;
 
   // OVERFLOW COUNT
+  // An overflow at the clear's own edge is counted after the clear.
   logic        ovf_seen_q;
+  logic        ovf_step;
   logic [15:0] ovf_count_q;
+
+  assign ovf_step = (ovf_core ^ ovf_seen_q) & idle & ~pending_q;
 
   always_ff @(posedge clk_core) begin
     ovf_seen_q <= ovf_core;
@@ -316,7 +321,9 @@ module bsr_ingress #(
   always_ff @(posedge clk_core) begin
     if (core_rst) begin
       ovf_count_q <= '0;
-    end else if ((ovf_core ^ ovf_seen_q) && idle && !pending_q && ovf_count_q != 16'hFFFF) begin
+    end else if (ovf_clear) begin
+      ovf_count_q <= {15'd0, ovf_step};
+    end else if (ovf_step && ovf_count_q != 16'hFFFF) begin
       ovf_count_q <= ovf_count_q + 16'd1;
     end
   end

@@ -48,7 +48,7 @@ package bsr_pkg;
   localparam logic [15:0] REG_OVF0 = 16'h0028;
   localparam logic [15:0] REG_OVF1 = 16'h002C;
   localparam logic [15:0] REG_REFUSE_COUNT = 16'h0030;
-  localparam logic [31:0] ID_VALUE = 32'h4253_5201;
+  localparam logic [31:0] ID_VALUE = 32'h4253_5202;
 
   // MEMORY WINDOWS
   localparam logic [15:0] WIN_SCHED = 16'h1000;

@@ -42,6 +42,7 @@ module bsr_tb;
   localparam int MODE_FREE = 0;
   localparam int MODE_ID = 1;
   localparam int MODE_VEC = 2;
+  localparam int MODE_COUNT = 3;
 
   // PORTS
   logic clk_a;
@@ -281,6 +282,8 @@ module bsr_tb;
   int fe_meta_queue [$];
   int fe_rate = 0;  // 0 full rate, 1 one word in four, 2 random
   int fe_rate_pct = 100;
+  bit fe_hold = 1'b0;  // no word while set
+  bit fe_mute [2] = '{1'b0, 1'b0};  // valid of one chain held low
   int fe_slot = 0;
   int fe_cur_meta = 0;
   int fe_words_captured = 0;
@@ -302,17 +305,29 @@ module bsr_tb;
       1: send = (fe_slot % 4) == 0;
       default: send = rnd_range(1, 100) <= fe_rate_pct;
     endcase
-    if (send && fe_queue.size() > 0) begin
+    if (send && !fe_hold && fe_queue.size() > 0) begin
       word = fe_queue.pop_front();
       fe_cur_meta = fe_meta_queue.pop_front();
-      fe0_valid = 1'b1;
-      fe1_valid = 1'b1;
+      fe0_valid = !fe_mute[0];
+      fe1_valid = !fe_mute[1];
       fe0_data = word[95:0];
       fe1_data = word[191:96];
     end else begin
       fe0_valid = 1'b0;
       fe1_valid = 1'b0;
     end
+  end
+
+  // capture times per chain, for the overflow counters
+  real fe_chain_capture [2][$];
+  real fe_rise_time = 0.0;
+
+  always @(posedge clk_fe) begin : fe_chain_log
+    fe_rise_time = $realtime;
+    if (fe0_valid)
+      fe_chain_capture[0].push_back($realtime);
+    if (fe1_valid)
+      fe_chain_capture[1].push_back($realtime);
   end
 
   always @(posedge clk_fe) begin : fe_capture
@@ -485,8 +500,36 @@ module bsr_tb;
   int core_rises_since_cfg = 0;
   bit cfg_seen = 1'b0;
 
-  always @(posedge clk_core_out)
+  // Core edges are numbered by clk_core_out rising edges. A monitor on the falling edge
+  // sees the outputs launched by rising edge core_rises.
+  int core_rises = 0;
+  real core_rise_time [64];
+
+  always @(posedge clk_core_out) begin
     core_rises_since_cfg++;
+    core_rises++;
+    core_rise_time[core_rises % 64] = $realtime;
+  end
+
+  // BVALID and RVALID rise on a clk_cfg edge, which is also a clk_core edge
+  int bvalid_rise_edge = -1;
+  int bvalid_rises = 0;
+  bit bvalid_seen = 1'b0;
+  int rvalid_rise_edge = -1;
+  bit rvalid_seen = 1'b0;
+
+  always @(negedge clk_core_out) begin : response_monitor
+    if (rst_n && axi_bvalid && !bvalid_seen) begin
+      bvalid_rise_edge = core_rises;
+      bvalid_rises++;
+      if (monitor_armed && !clk_cfg_out)
+        fail("axi_bvalid rose on a clk_core edge without a clk_cfg edge");
+    end
+    if (rst_n && axi_rvalid && !rvalid_seen)
+      rvalid_rise_edge = core_rises;
+    bvalid_seen = rst_n && axi_bvalid;
+    rvalid_seen = rst_n && axi_rvalid;
+  end
 
   // rst_n holds the divider, so counting starts again after it
   always @(negedge rst_n)
@@ -535,6 +578,7 @@ module bsr_tb;
     case (monitor_mode)
       MODE_ID: id_check(c);
       MODE_VEC: vec_check(c);
+      MODE_COUNT: count_check(c);
       default: free_check(c);
     endcase
   endtask
@@ -550,6 +594,17 @@ module bsr_tb;
         fail("no fft_sym_start on the first pair after a strobe");
     end else if (fft_sym_start) begin
       fail("fft_sym_start without a strobe");
+    end
+  endtask
+
+  // Tagged chain 0 samples, each a refused strobe while CTRL.run is 0
+  int count_tags = 0;
+  int count_tag_edge = -1;
+
+  task automatic count_check(input int c);
+    if (c == 0 && fft_sym_start) begin
+      count_tags++;
+      count_tag_edge = core_rises;
     end
   endtask
 
@@ -1523,7 +1578,7 @@ module bsr_tb;
   // Pass-through configuration: engine and loops off, so fft_data = fe sample.
   task automatic pass_through_setup();
     wr(REG_CTRL, CTRL_PASS);
-    rd_expect(REG_ID, 32'hFFFF_FFFF, 32'h4253_5201, "ID");
+    rd_expect(REG_ID, 32'hFFFF_FFFF, 32'h4253_5202, "ID");
     rd_expect(REG_CTRL, 32'h0000_003F, CTRL_PASS, "CTRL");
   endtask
 
@@ -1839,7 +1894,7 @@ module bsr_tb;
     masks = '{32'h0000_003F, 32'h0000_01FF, 32'h03FF_0003, 32'h000F_FFFF, 32'h0000_1F1F, 32'h0000_1F1F, 32'h0000_7FFF, 32'h0000_FFFF, 32'h0000_FFFF};
     resets = '{CTRL_RESET, 32'h1, 32'h0120_0002, 32'h0008_2000, 32'h0604, 32'h0604, 32'h0400, 32'h0, 32'h0};
     patterns = '{32'h0000_002A, 32'h0000_01A5, 32'h015A_0001, 32'h0005_A5A5, 32'h0000_0A15, 32'h0000_150A, 32'h0000_2A5A, 32'h0, 32'h0};
-    rd_expect(REG_ID, 32'hFFFF_FFFF, 32'h4253_5201, "ID");
+    rd_expect(REG_ID, 32'hFFFF_FFFF, 32'h4253_5202, "ID");
     rd_expect(REG_STATUS, 32'h0000_003F, 32'h0, "STATUS after reset");
     rd_expect(REG_SCHED_SET, 32'h8000_00FF, 32'h0, "SCHED_SET after reset");
     rd_expect(REG_REFUSE_COUNT, 32'h0000_FFFF, 32'h0, "REFUSE_COUNT after reset");
@@ -1852,7 +1907,13 @@ module bsr_tb;
     end
     // read-only registers ignore writes
     wr(REG_ID, 32'h0);
-    rd_expect(REG_ID, 32'hFFFF_FFFF, 32'h4253_5201, "ID after a write");
+    rd_expect(REG_ID, 32'hFFFF_FFFF, 32'h4253_5202, "ID after a write");
+
+    // a write of any data clears an event counter
+    for (int k = 0; k < 3; k++) begin
+      wr(counter_addr(k), 32'hFFFF_FFFF);
+      rd_expect(counter_addr(k), 32'hFFFF_FFFF, 32'h0, $sformatf("%s after a write", counter_name(k)));
+    end
 
     // byte strobes on registers and on the three memory windows
     strobe_write_check(REG_AGC_CFG, 32'h000F_FFFF);
@@ -2258,6 +2319,832 @@ module bsr_tb;
     play_vectors("workload", 1'b1);
   endtask
 
+  // EVENT COUNTER CLEAR
+  // The clear edge is one core edge before the clk_cfg edge at which BVALID rises. An event
+  // counted at the clear edge is kept.
+  localparam int REFUSE_LEAD_CYCLES = 12;  // refusal counted this many core edges before its tag leaves
+  // A dropped word is counted through a two-flop synchronizer, at one of the core edges
+  // OVF_FIRST_EDGE to OVF_LAST_EDGE after the clk_fe edge that follows its capture at the
+  // port. Its order against a clear edge inside that window is free.
+  localparam int OVF_FIRST_EDGE = 2;
+  localparam int OVF_LAST_EDGE = 5;
+  localparam int COUNT_MAX = 16'hFFFF;
+
+  int clear_edge = -1;
+  real clear_time = 0.0;
+  int clear_latency = 0;  // core edges from an aligned write post to its clear edge
+  int refuse_hits [int];
+
+  // time of a core edge after the last clk_fe rising edge, modulo the clk_fe period
+  function automatic real ovf_phase(input real at_ns);
+    real phase;
+    phase = at_ns - fe_rise_time;
+    while (phase >= PERIOD_FE_NS)
+      phase -= PERIOD_FE_NS;
+    return phase;
+  endfunction
+
+  function automatic logic [15:0] counter_addr(input int which);
+    case (which)
+      0: return REG_OVF0;
+      1: return REG_OVF1;
+      default: return REG_REFUSE_COUNT;
+    endcase
+  endfunction
+
+  function automatic string counter_name(input int which);
+    case (which)
+      0: return "OVF0";
+      1: return "OVF1";
+      default: return "REFUSE_COUNT";
+    endcase
+  endfunction
+
+  // A core falling edge half a cycle after a clk_cfg falling edge, so that a write posted
+  // a fixed even number of core cycles later always starts in the same phase
+  task automatic cfg_align();
+    @(negedge clk_cfg_out);
+    @(negedge clk_core_out);
+  endtask
+
+  task automatic count_read(input int which, output int value);
+    logic [31:0] data;
+    rd(counter_addr(which), data);
+    if (data[31:16] != 0)
+      fail($sformatf("%s reads 0x%08h, bits 31:16 must be 0", counter_name(which), data));
+    value = int'(data[15:0]);
+  endtask
+
+  task automatic count_expect(input int which, input int expected, input string what);
+    int value;
+    count_read(which, value);
+    if (value != expected)
+      fail($sformatf("%s: %s reads %0d, expected %0d", what, counter_name(which), value, expected));
+  endtask
+
+  task automatic count_write(input int which, output logic [1:0] resp);
+    int rises;
+    rises = bvalid_rises;
+    axi_write(counter_addr(which), rnd(), resp);
+    if (bvalid_rises != rises + 1)
+      fail($sformatf("write to %s: %0d BVALID rises seen, expected 1", counter_name(which), bvalid_rises - rises));
+    clear_edge = bvalid_rise_edge - 1;
+    clear_time = core_rise_time[clear_edge % 64];
+  endtask
+
+  task automatic count_clear(input int which);
+    logic [1:0] resp;
+    count_write(which, resp);
+    if (resp !== OKAY)
+      fail($sformatf("write to %s answered %0d, expected OKAY", counter_name(which), resp));
+  endtask
+
+  task automatic count_snapshot(output int values [3]);
+    for (int k = 0; k < 3; k++)
+      count_read(k, values[k]);
+  endtask
+
+  // Clear one counter with no event arriving; the other two keep their values.
+  task automatic clear_one_alone(input int which, input logic [3:0] strobe);
+    int old_values [3];
+    int new_values [3];
+    count_snapshot(old_values);
+    for (int k = 0; k < 3; k++)
+      if (k != which && old_values[k] == 0)
+        fail($sformatf("bench setup: %s is 0 before the clear of %s", counter_name(k), counter_name(which)));
+    next_strobe = strobe;
+    count_clear(which);
+    count_snapshot(new_values);
+    for (int k = 0; k < 3; k++) begin
+      if (k == which && new_values[k] != 0)
+        fail($sformatf("%s reads %0d after its clear, expected 0", counter_name(k), new_values[k]));
+      if (k != which && new_values[k] != old_values[k])
+        fail($sformatf("clear of %s changed %s from %0d to %0d", counter_name(which), counter_name(k), old_values[k], new_values[k]));
+    end
+  endtask
+
+  task automatic refuse_strobes(input int count);
+    int tags;
+    tags = count_tags;
+    for (int k = 0; k < count; k++) begin
+      pulse_strobe();
+      core_cycles(40);
+    end
+    if (count_tags != tags + count)
+      fail($sformatf("%0d strobes gave %0d tags", count, count_tags - tags));
+  endtask
+
+  // One refusal near the clear. The strobe is swept against the write, and the offset of the
+  // counting edge from the clear edge is known only from the tag and BVALID.
+  task automatic refuse_trial(input int strobe_delay, input int write_delay, output int offset);
+    int tags;
+    int value;
+    int expected;
+    logic [1:0] resp;
+
+    // an earlier refusal, so that a missed clear reads 2 or more
+    refuse_strobes(1);
+    tags = count_tags;
+    cfg_align();
+    fork
+      begin
+        core_cycles(strobe_delay);
+        pulse_strobe();
+      end
+      begin
+        core_cycles(write_delay);
+        count_write(2, resp);
+      end
+    join
+    core_cycles(REFUSE_LEAD_CYCLES + 30);
+    offset = count_tag_edge - REFUSE_LEAD_CYCLES - clear_edge;
+    if (resp !== OKAY)
+      fail($sformatf("write to REFUSE_COUNT answered %0d, expected OKAY", resp));
+    if (count_tags != tags + 1) begin
+      fail($sformatf("one strobe near a clear gave %0d tags", count_tags - tags));
+      offset = -1000;
+      return;
+    end
+    expected = (offset >= 0) ? 1 : 0;
+    count_read(2, value);
+    if (value != expected)
+      fail($sformatf("REFUSE_COUNT reads %0d after a refusal counted %0d core edges from the clear edge, expected %0d", value, offset, expected));
+    if (refuse_hits.exists(offset))
+      refuse_hits[offset]++;
+    else
+      refuse_hits[offset] = 1;
+  endtask
+
+  task automatic refuse_sweep();
+    int offset;
+    int center;
+    int write_delay;
+    write_delay = 30;
+
+    // offset with strobe and write posted together
+    refuse_trial(write_delay, write_delay, offset);
+    center = write_delay - offset;
+
+    // the read slots follow the core reset release, so the sweep runs at four release phases
+    for (int phase = 0; phase < 4; phase++) begin
+      if (phase > 0) begin
+        core_cycles(3);
+        pulse_reset(1, 2.0 + 0.5 * real'(phase) * period_a);
+        wait (!core_quiet && rst_core_n);
+        core_cycles(60);
+        count_expect(2, 0, "core reset");
+      end
+      for (int step = -5; step <= 5; step++)
+        refuse_trial(center + step, write_delay, offset);
+    end
+
+    for (int k = -1; k <= 1; k++)
+      if (!refuse_hits.exists(k))
+        fail($sformatf("no refusal was counted %0d core edges from the clear edge", k));
+    foreach (refuse_hits[k])
+      $display("CHECK refusal %0d core edges from the clear edge: %0d trials", k, refuse_hits[k]);
+  endtask
+
+  task automatic send_words(input int count);
+    repeat (count) begin
+      wait (fe_queue.size() < 2);
+      push_id_word();
+    end
+    wait (fe_queue.size() == 0);
+    repeat (2) @(posedge clk_fe);
+  endtask
+
+  // Words of one chain with the other muted. No read takes place, so once its FIFO is full
+  // every word of this chain is dropped.
+  task automatic overflow_fill(input int chain);
+    int first;
+    int second;
+    fe_mute[chain] = 1'b0;
+    fe_mute[1 - chain] = 1'b1;
+    send_words(160);
+    core_cycles(40);
+    count_read(chain, first);
+    send_words(12);
+    core_cycles(40);
+    count_read(chain, second);
+    if (first == 0)
+      fail($sformatf("chain %0d: no word dropped with the other chain muted", chain));
+    if (second != first + 12)
+      fail($sformatf("chain %0d: 12 words into a full FIFO moved %s from %0d to %0d", chain, counter_name(chain), first, second));
+  endtask
+
+  // Words keep coming, so the clear edge is placed between the counting windows of two
+  // successive dropped words.
+  task automatic overflow_trial(input int chain);
+    int old_values [3];
+    int new_values [3];
+    int pre_words;
+    int post_words;
+    int open_words;
+    real fe_edge;
+    real phase;
+    real pre_gap;
+    real post_gap;
+    logic [1:0] resp;
+    overflow_fill(chain);
+    count_snapshot(old_values);
+    fe_chain_capture[chain].delete();
+    id_traffic = 1'b1;
+    repeat (4) @(posedge clk_fe);
+
+    // one core cycle of margin on each side of the window
+    cfg_align();
+    phase = ovf_phase($realtime + (real'(clear_latency) - 0.5) * period_a);
+    while (phase < real'(OVF_LAST_EDGE + 1) * period_a) begin
+      cfg_align();
+      phase = ovf_phase($realtime + (real'(clear_latency) - 0.5) * period_a);
+    end
+    count_write(chain, resp);
+    if (resp !== OKAY)
+      fail($sformatf("write to %s answered %0d, expected OKAY", counter_name(chain), resp));
+    repeat (6) @(posedge clk_fe);
+    id_traffic = 1'b0;
+    wait (fe_queue.size() == 0);
+    repeat (2) @(posedge clk_fe);
+    core_cycles(OVF_LAST_EDGE + 20);
+
+    pre_words = 0;
+    post_words = 0;
+    open_words = 0;
+    pre_gap = 1.0e9;
+    post_gap = 1.0e9;
+    foreach (fe_chain_capture[chain][k]) begin
+      fe_edge = fe_chain_capture[chain][k] + PERIOD_FE_NS;
+      if (fe_edge + real'(OVF_LAST_EDGE) * period_a < clear_time) begin
+        pre_words++;
+        pre_gap = (clear_time - fe_edge) / period_a - real'(OVF_LAST_EDGE);
+      end else if (fe_edge + real'(OVF_FIRST_EDGE - 1) * period_a >= clear_time) begin
+        post_words++;
+        if (post_gap > 1.0e8)
+          post_gap = (fe_edge - clear_time) / period_a + real'(OVF_FIRST_EDGE);
+      end else begin
+        open_words++;
+      end
+    end
+    if (open_words != 0 || pre_words == 0 || post_words == 0)
+      fail($sformatf("bench timing: %0d words counted before the clear edge, %0d inside the window, %0d after", pre_words, open_words, post_words));
+    count_snapshot(new_values);
+    if (new_values[chain] != post_words)
+      fail($sformatf("%s reads %0d, expected the %0d words dropped after the clear edge (%0d dropped before it)",
+                     counter_name(chain), new_values[chain], post_words, pre_words));
+    for (int k = 0; k < 3; k++)
+      if (k != chain && new_values[k] != old_values[k])
+        fail($sformatf("overflow trial of chain %0d changed %s from %0d to %0d", chain, counter_name(k), old_values[k], new_values[k]));
+    $display("CHECK %s: last drop before the clear counted at least %0.1f core cycles before the clear edge, first drop after it at least %0.1f after",
+             counter_name(chain), pre_gap, post_gap);
+  endtask
+
+  // A read beside the master's write, on the read channel alone
+  task automatic side_read(input logic [15:0] addr, output logic [31:0] data, output int rise_edge);
+    int cycles;
+    bit accepted;
+    cycles = 0;
+    accepted = 1'b0;
+    axi_arvalid = 1'b1;
+    axi_araddr = addr;
+    while (!accepted && cycles < AXI_TIMEOUT) begin
+      accepted = axi_arready;
+      @(negedge clk_cfg_out);
+      cycles++;
+    end
+    axi_arvalid = 1'b0;
+    while (!axi_rvalid && cycles < AXI_TIMEOUT) begin
+      @(negedge clk_cfg_out);
+      cycles++;
+    end
+    if (cycles >= AXI_TIMEOUT)
+      fail($sformatf("read of 0x%04h beside a write got no response", addr));
+    data = axi_rdata;
+    rise_edge = rvalid_rise_edge;
+  endtask
+
+  // Read and clear of one counter together: the read returns the cleared value when RVALID
+  // rises at or after the BVALID edge, else the old value.
+  task automatic clear_read_race();
+    logic [31:0] data;
+    logic [1:0] resp;
+    int read_edge;
+    int early;
+    int late;
+    early = 0;
+    late = 0;
+    count_clear(2);
+    for (int lead = 0; lead < 8; lead++) begin
+      refuse_strobes(1);
+      count_expect(2, 1, "refusal before a read beside the clear");
+      fork
+        begin
+          cfg_cycles(3);
+          count_write(2, resp);
+        end
+        begin
+          cfg_cycles(lead);
+          side_read(REG_REFUSE_COUNT, data, read_edge);
+        end
+      join
+      cfg_cycles(4);
+      if (read_edge >= bvalid_rise_edge) begin
+        late++;
+        if (data !== 32'h0)
+          fail($sformatf("REFUSE_COUNT read with RVALID %0d edges after BVALID returned 0x%08h, expected 0", read_edge - bvalid_rise_edge, data));
+      end else begin
+        early++;
+        if (data !== 32'h1)
+          fail($sformatf("REFUSE_COUNT read with RVALID %0d edges before BVALID returned 0x%08h, expected 1", bvalid_rise_edge - read_edge, data));
+      end
+    end
+    if (early == 0 || late == 0)
+      fail($sformatf("reads beside a clear: %0d before BVALID, %0d at or after it", early, late));
+    $display("CHECK reads beside a clear: %0d returned the old value, %0d the cleared value", early, late);
+  endtask
+
+  task automatic refuse_saturate();
+    int tags;
+    count_clear(2);
+    tags = count_tags;
+    id_traffic = 1'b1;
+    core_cycles(40);
+
+    // a strobe every second cycle tags every read
+    while (count_tags - tags < 30000)
+      pulse_strobe();
+    core_cycles(REFUSE_LEAD_CYCLES + 20);
+    count_expect(2, count_tags - tags, "refusal count");
+    while (count_tags - tags < COUNT_MAX + 40)
+      pulse_strobe();
+    core_cycles(REFUSE_LEAD_CYCLES + 20);
+    count_expect(2, COUNT_MAX, "saturation");
+    count_clear(2);
+    count_expect(2, 0, "clear of a saturated counter");
+    refuse_strobes(1);
+    count_expect(2, 1, "refusal after the clear of a saturated counter");
+    $display("CHECK REFUSE_COUNT saturated after %0d refusals", count_tags - tags);
+  endtask
+
+  task automatic test_counter_clear();
+    int post_edge;
+    logic [31:0] data;
+    logic [1:0] resp;
+    watchdog_ns = 400000.0;
+    power_on(1'b1);
+    fe_rate = 0;
+    pass_through_setup();
+    monitor_mode = MODE_COUNT;
+    for (int k = 0; k < 3; k++)
+      count_expect(k, 0, "power-on reset");
+
+    // clear with no event arriving
+    id_traffic = 1'b1;
+    core_cycles(60);
+    refuse_strobes(3);
+    id_traffic = 1'b0;
+    drain(60);
+    count_expect(2, 3, "three refused strobes");
+    cfg_align();
+    post_edge = core_rises;
+    count_clear(2);
+    clear_latency = clear_edge - post_edge;
+    count_expect(2, 0, "clear with no event");
+    rd_expect(REG_STATUS, 32'h0000_0001, 32'h0000_0001, "STATUS.refused after the clear of REFUSE_COUNT");
+    count_clear(0);
+    count_clear(1);
+    for (int k = 0; k < 3; k++)
+      count_expect(k, 0, "clear of a zero counter");
+
+    // refusal at, before and after the clear edge
+    id_traffic = 1'b1;
+    core_cycles(60);
+    refuse_sweep();
+    clear_read_race();
+    refuse_strobes(2);
+    id_traffic = 1'b0;
+    drain(60);
+
+    // overflows before and after the clear edge
+    overflow_trial(0);
+    overflow_trial(1);
+
+    // each clear leaves the other two counters as they are
+    clear_one_alone(2, 4'hF);
+    fe_mute[0] = 1'b0;
+    fe_mute[1] = 1'b1;
+    id_traffic = 1'b1;
+    core_cycles(40);
+    refuse_strobes(3);
+    id_traffic = 1'b0;
+    drain(60);
+    count_expect(2, 3, "three refused strobes");
+    // the write strobes and data do not matter
+    clear_one_alone(1, 4'h0);
+    overflow_fill(1);
+    clear_one_alone(0, 4'h4);
+    fe_mute[0] = 1'b0;
+    fe_mute[1] = 1'b0;
+
+    // a core reset flushes both FIFOs and clears the counters
+    pulse_reset(1, 5.0);
+    wait (!core_quiet && rst_core_n);
+    core_cycles(40);
+    for (int k = 0; k < 3; k++)
+      count_expect(k, 0, "core reset");
+
+    // writes while the core domain is in reset answer SLVERR
+    rst_core_n = 1'b0;
+    cfg_cycles(8);
+    for (int k = 0; k < 3; k++) begin
+      count_write(k, resp);
+      if (resp !== SLVERR)
+        fail($sformatf("write to %s during a core reset answered %0d, expected SLVERR", counter_name(k), resp));
+      axi_read(counter_addr(k), data, resp);
+      if (resp !== SLVERR)
+        fail($sformatf("read of %s during a core reset answered %0d, expected SLVERR", counter_name(k), resp));
+    end
+    rst_core_n = 1'b1;
+    drop_until_ns = $realtime + 40.0 * PERIOD_FE_NS;
+    count_write(2, resp);
+    if (resp !== OKAY && resp !== SLVERR)
+      fail($sformatf("write to REFUSE_COUNT just after a core reset answered %0d", resp));
+    id_traffic = 1'b1;
+    core_cycles(60);
+    refuse_strobes(2);
+    count_expect(2, 2, "refusals after writes in a core reset");
+
+    // a write during a cfg reset answers SLVERR and leaves the counter
+    id_traffic = 1'b0;
+    drain(60);
+    rst_cfg_n = 1'b0;
+    cfg_cycles(8);
+    count_write(2, resp);
+    rst_cfg_n = 1'b1;
+    cfg_cycles(8);
+    if (resp !== SLVERR)
+      fail($sformatf("write to REFUSE_COUNT during a cfg reset answered %0d, expected SLVERR", resp));
+    count_expect(2, 2, "write during a cfg reset");
+    wr(REG_CTRL, CTRL_PASS);
+
+    refuse_saturate();
+    id_traffic = 1'b0;
+    drain(60);
+    report_axi_balance();
+  endtask
+
+  // DROPPED-WORD STATUS BIT
+  localparam int DROPPED_BIT = 6;
+  localparam int CORE_RESET_BIT = 1;
+
+  int fifo_words = 0;  // words one chain's FIFO holds, learned from the first fill
+
+  // Core edges after at_ns, up to and including edge number last
+  function automatic int edges_after(input real at_ns, input int last);
+    int number;
+    number = last;
+    while (number > last - 63 && core_rise_time[number % 64] > at_ns)
+      number--;
+    return last - number;
+  endfunction
+
+  task automatic status_expect(input logic [31:0] mask, input logic [31:0] expected, input string what);
+    rd_expect(REG_STATUS, mask, expected, what);
+  endtask
+
+  task automatic dropped_expect(input bit expected, input string what);
+    logic [31:0] data;
+    rd(REG_STATUS, data);
+    if (data[DROPPED_BIT] !== expected)
+      fail($sformatf("%s: STATUS reads 0x%08h, bit 6 expected %0b", what, data, expected));
+  endtask
+
+  // One word on one chain with the other muted. Returns the clk_fe rising edge t that
+  // follows its capture at the port.
+  task automatic single_word(input int chain, output real fe_edge);
+    int captured;
+    fe_mute[chain] = 1'b0;
+    fe_mute[1 - chain] = 1'b1;
+    captured = fe_chain_capture[chain].size();
+    push_id_word();
+    wait (fe_chain_capture[chain].size() > captured);
+    fe_edge = fe_chain_capture[chain][captured] + PERIOD_FE_NS;
+  endtask
+
+  // Words on one chain until its counter moves. The bulk goes at the full rate, then one
+  // word at a time with a read of STATUS and of the counter after each, so the loop ends
+  // on exactly one dropped word.
+  task automatic fill_to_drop(input int chain, input int bulk, input bit other_counting, input string what);
+    logic [31:0] data;
+    int value;
+    int words;
+    real fe_edge;
+    fe_mute[chain] = 1'b0;
+    fe_mute[1 - chain] = 1'b1;
+    send_words(bulk);
+    words = bulk;
+    value = 0;
+    while (value == 0 && words < bulk + 300) begin
+      rd(REG_STATUS, data);
+      if (data[DROPPED_BIT] !== other_counting)
+        fail($sformatf("%s: STATUS reads 0x%08h after %0d words with no drop on chain %0d, bit 6 expected %0b",
+                       what, data, words, chain, other_counting));
+      single_word(chain, fe_edge);
+      words++;
+      wait ($realtime > fe_edge);
+      core_cycles(8);
+      count_read(chain, value);
+    end
+    if (value != 1)
+      fail($sformatf("%s: %s reads %0d after %0d words, expected one dropped word", what, counter_name(chain), value, words));
+    dropped_expect(1'b1, $sformatf("%s: one word dropped on chain %0d", what, chain));
+    if (fifo_words == 0)
+      fifo_words = words - 1;
+    $display("CHECK %s: chain %0d dropped its word %0d, STATUS bit 6 is 1", what, chain, words);
+  endtask
+
+  // Reset values against release 1.2. Only the revision byte of ID differs.
+  task automatic reset_values_check();
+    logic [15:0] addresses [13];
+    logic [31:0] release_values [13];
+    logic [31:0] expected;
+    logic [31:0] data;
+    logic [1:0] resp;
+    addresses = '{REG_ID, REG_CTRL, REG_STATUS, REG_SCHED_LEN, REG_SCHED_SET, REG_FFT_CFG, REG_AGC_CFG,
+                  REG_FREQ_CFG, REG_TIME_CFG, REG_CP_THRESH, REG_OVF0, REG_OVF1, REG_REFUSE_COUNT};
+    release_values = '{32'h4253_5201, CTRL_RESET, 32'h0, 32'h1, 32'h0, 32'h0120_0002, 32'h0008_2000,
+                       32'h0604, 32'h0604, 32'h0400, 32'h0, 32'h0, 32'h0};
+    for (int i = 0; i < 13; i++) begin
+      expected = (addresses[i] == REG_ID) ? 32'h4253_5202 : release_values[i];
+      rd(addresses[i], data);
+      if (data !== expected)
+        fail($sformatf("register 0x%04h after reset reads 0x%08h, expected 0x%08h", addresses[i], data, expected));
+      $display("CHECK register 0x%04h after reset: release 1.2 0x%08h, read 0x%08h", addresses[i], release_values[i], data);
+    end
+    axi_read(16'h0034, data, resp);
+    if (resp !== DECERR)
+      fail($sformatf("read of 0x0034 answered %0d, expected DECERR", resp));
+  endtask
+
+  task automatic register_snapshot(output logic [31:0] values [13]);
+    for (int i = 0; i < 13; i++)
+      rd(16'(4 * i), values[i]);
+  endtask
+
+  // Writes to STATUS with bit 6 set change only the write-one-to-clear bits 0, 4 and 5.
+  task automatic status_write_check();
+    logic [31:0] old_regs [13];
+    logic [31:0] new_regs [13];
+    logic [31:0] cleared;
+    logic [31:0] patterns [3];
+    patterns = '{32'h0000_0040, 32'h0000_004E, 32'hFFFF_FFFF};
+    for (int p = 0; p < 3; p++) begin
+      register_snapshot(old_regs);
+      if (old_regs[2][DROPPED_BIT] !== 1'b1 || (p == 0 && old_regs[2][0] !== 1'b1))
+        fail($sformatf("bench setup: STATUS reads 0x%08h before a write of 0x%08h", old_regs[2], patterns[p]));
+      wr(REG_STATUS, patterns[p]);
+      register_snapshot(new_regs);
+      cleared = patterns[p] & 32'h0000_0031;
+      for (int i = 0; i < 13; i++) begin
+        if (i == 2 && new_regs[i] !== (old_regs[i] & ~cleared))
+          fail($sformatf("write of 0x%08h to STATUS: STATUS reads 0x%08h, was 0x%08h", patterns[p], new_regs[i], old_regs[i]));
+        if (i != 2 && new_regs[i] !== old_regs[i])
+          fail($sformatf("write of 0x%08h to STATUS changed register 0x%04h from 0x%08h to 0x%08h", patterns[p], 4 * i, old_regs[i], new_regs[i]));
+      end
+      $display("CHECK write of 0x%08h to STATUS: STATUS 0x%08h to 0x%08h, no other register changed", patterns[p], old_regs[2], new_regs[2]);
+    end
+  endtask
+
+  // A STATUS read swept across the counting edges of one dropped word on a full FIFO. The
+  // word is counted at one of the 2nd to 5th core edges after t. A read whose RVALID rises
+  // at or before the 1st edge reads 0, one at or after the 6th reads 1, and between them
+  // either value is accepted.
+  task automatic dropped_edge_sweep();
+    logic [31:0] data;
+    real fe_edge;
+    int offset;
+    int zeros [12];
+    int ones [12];
+    for (int k = 0; k < 12; k++) begin
+      zeros[k] = 0;
+      ones[k] = 0;
+    end
+    for (int delay = 2; delay < 18; delay++) begin
+      count_clear(0);
+      dropped_expect(1'b0, "clear of OVF0 before a swept read");
+      cfg_cycles(2);
+      single_word(0, fe_edge);
+      core_cycles(delay);
+      rd(REG_STATUS, data);
+      offset = edges_after(fe_edge, rvalid_rise_edge);
+      if (offset > 11)
+        offset = 11;
+      if (data[DROPPED_BIT])
+        ones[offset]++;
+      else
+        zeros[offset]++;
+      if (offset <= 1 && data[DROPPED_BIT] !== 1'b0)
+        fail($sformatf("STATUS read with RVALID at core edge %0d after t shows the drop (0x%08h)", offset, data));
+      if (offset >= 6 && data[DROPPED_BIT] !== 1'b1)
+        fail($sformatf("STATUS read with RVALID at core edge %0d after t misses the drop (0x%08h)", offset, data));
+      core_cycles(12);
+      count_expect(0, 1, "one word into a full FIFO");
+      dropped_expect(1'b1, "after a swept read");
+    end
+    for (int k = 0; k < 12; k++)
+      if (zeros[k] + ones[k] > 0)
+        $display("CHECK STATUS read with RVALID at core edge %0d%0s after t: bit 6 read as 0 %0d times, as 1 %0d times%0s",
+                 k, (k == 11) ? " or later" : "", zeros[k], ones[k], (k >= 2 && k <= 5) ? ", either accepted" : "");
+    if (zeros[0] + zeros[1] == 0 || ones[6] + ones[7] == 0)
+      fail("bench timing: the swept reads missed the edges next to the counting window");
+  endtask
+
+  // OVF0 non-zero, a STATUS read in flight while rst_core_n falls at a core falling edge.
+  // Returns the read's RVALID edge counted from the last core edge before the fall.
+  task automatic core_reset_read(input int fall_delay, output int offset, output bit cfg_high, output logic [31:0] data);
+    logic [31:0] held;
+    logic [1:0] resp;
+    real fall_time;
+    int fall_edge;
+    fill_to_drop(0, fifo_words - 1, 1'b0, "fill before a core reset");
+    status_expect(32'h0000_007F, 32'h0000_0040, "STATUS before a core reset");
+    fall_time = 0.0;
+    fall_edge = 0;
+    cfg_high = 1'b0;
+    resp = OKAY;
+    cfg_align();
+    fork
+      begin
+        core_cycles(fall_delay);
+        rst_core_n = 1'b0;
+        fall_time = $realtime;
+        fall_edge = core_rises;
+        cfg_high = clk_cfg_out;
+      end
+      begin
+        core_cycles(6);
+        axi_read(REG_STATUS, data, resp);
+      end
+    join
+    offset = rvalid_rise_edge - fall_edge;
+    $display("CHECK STATUS read across a core reset: rst_core_n fell at %0.3f ns with clk_cfg_out %0s, RVALID rose at %0.3f ns, core edge %0d after the fall: 0x%08h resp %0d",
+             fall_time, cfg_high ? "high" : "low", core_rise_time[rvalid_rise_edge % 64], offset, data, resp);
+    if (resp !== OKAY)
+      fail($sformatf("STATUS read across the fall of rst_core_n answered %0d", resp));
+    if (offset > 0 && data[DROPPED_BIT] === data[CORE_RESET_BIT])
+      fail($sformatf("STATUS read at core edge %0d after rst_core_n fell reads 0x%08h, bit 6 must be the inverse of bit 1", offset, data));
+    if (offset <= 0 && data[6:0] !== 7'h40)
+      fail($sformatf("STATUS read before rst_core_n fell reads 0x%08h, expected 0x00000040", data));
+
+    // held in reset
+    core_cycles(20);
+    axi_read(REG_STATUS, held, resp);
+    if (resp !== OKAY || held[CORE_RESET_BIT] !== 1'b1 || held[DROPPED_BIT] !== 1'b0)
+      fail($sformatf("STATUS during a core reset: 0x%08h resp %0d, bit 1 set and bit 6 clear expected", held, resp));
+    rst_core_n = 1'b1;
+    wait (!core_quiet && rst_core_n);
+    core_cycles(60);
+    status_expect(32'h0000_007F, 32'h0, "STATUS after a core reset with OVF0 non-zero");
+    count_expect(0, 0, "core reset");
+  endtask
+
+  // The counters keep their values for two core edges after STATUS[1] rises, and one clk_cfg
+  // edge falls in that window. The fall of rst_core_n is swept so that a read meets every
+  // clk_cfg edge around it, at both phases of clk_cfg. With clk_cfg_out high at the fall, the
+  // first clk_cfg edge after it is core edge 2, and the read there must show bit 1 and not bit 6.
+  task automatic core_reset_sweep();
+    logic [31:0] data;
+    int offset;
+    bit cfg_high;
+    logic [31:0] seen [2][16];
+    bit hit [2][16];
+    int first_busy;
+    for (int phase = 0; phase < 2; phase++)
+      for (int k = 0; k < 16; k++) begin
+        seen[phase][k] = '0;
+        hit[phase][k] = 1'b0;
+      end
+    for (int fall_delay = 0; fall_delay < 12; fall_delay++) begin
+      core_reset_read(fall_delay, offset, cfg_high, data);
+      if (offset >= 0 && offset < 16) begin
+        seen[cfg_high][offset] = data;
+        hit[cfg_high][offset] = 1'b1;
+      end
+    end
+    if (!hit[1][2])
+      fail("bench timing: no read at the first clk_cfg edge after rst_core_n fell with clk_cfg_out high");
+    else if (seen[1][2][CORE_RESET_BIT] !== 1'b1 || seen[1][2][DROPPED_BIT] !== 1'b0)
+      fail($sformatf("STATUS read at the first clk_cfg edge after rst_core_n fell reads 0x%08h, bit 1 set and bit 6 clear expected", seen[1][2]));
+    else
+      $display("CHECK M2-1: rst_core_n fell with clk_cfg_out high and OVF0 non-zero; the read at the first clk_cfg edge after the fall (core edge 2) returned 0x%08h, bit 1 set and bit 6 clear",
+               seen[1][2]);
+    for (int phase = 0; phase < 2; phase++) begin
+      first_busy = -1;
+      for (int k = 15; k > 0; k--)
+        if (hit[phase][k] && seen[phase][k][CORE_RESET_BIT])
+          first_busy = k;
+      if (first_busy < 1 || !hit[phase][first_busy - 2] || seen[phase][first_busy - 2][CORE_RESET_BIT] !== 1'b0)
+        fail($sformatf("bench timing: with clk_cfg_out %0s at the fall, no read on the clk_cfg edge before the first that shows STATUS[1]",
+                       phase ? "high" : "low"));
+      else
+        $display("CHECK clk_cfg_out %0s at the fall: STATUS 0x%08h at core edge %0d, then 0x%08h at core edge %0d, the first read to show bit 1",
+                 phase ? "high" : "low", seen[phase][first_busy - 2], first_busy - 2, seen[phase][first_busy], first_busy);
+    end
+  endtask
+
+  task automatic test_status_dropped();
+    logic [31:0] data;
+    real fe_edge;
+    watchdog_ns = 200000.0;
+    power_on(1'b1);
+    fe_rate = 0;
+    monitor_mode = MODE_COUNT;
+    reset_values_check();
+    pass_through_setup();
+
+    // refused strobes set STATUS bit 0 and leave bit 6
+    id_traffic = 1'b1;
+    core_cycles(60);
+    refuse_strobes(2);
+    id_traffic = 1'b0;
+    drain(60);
+    status_expect(32'hFFFF_FFFF, 32'h0000_0001, "STATUS after two refused strobes");
+
+    // one dropped word on chain 0 alone
+    fill_to_drop(0, 0, 1'b0, "chain 0 alone");
+    count_expect(1, 0, "drop on chain 0");
+    status_expect(32'hFFFF_FFFF, 32'h0000_0041, "STATUS after a drop on chain 0");
+    $display("CHECK one chain FIFO holds %0d words", fifo_words);
+    status_write_check();
+
+    // drop counted near the edge at which RVALID rises
+    dropped_edge_sweep();
+
+    // a cfg reset leaves the counters and bit 6
+    pulse_reset(2, 6.0);
+    cfg_cycles(8);
+    count_expect(0, 1, "cfg reset");
+    dropped_expect(1'b1, "after a cfg reset with OVF0 non-zero");
+    wr(REG_CTRL, CTRL_PASS);
+    count_clear(0);
+    status_expect(32'h0000_007F, 32'h0, "STATUS after the clear of OVF0");
+    $display("CHECK drop on chain 0: bit 6 kept through a cfg reset, cleared with OVF0");
+
+    // one dropped word on chain 1 alone, after a core reset empties both FIFOs
+    pulse_reset(1, 5.0);
+    wait (!core_quiet && rst_core_n);
+    core_cycles(100);
+    fill_to_drop(1, fifo_words - 1, 1'b0, "chain 1 alone");
+    count_expect(0, 0, "drop on chain 1");
+    status_expect(32'hFFFF_FFFF, 32'h0000_0040, "STATUS after a drop on chain 1");
+
+    // both counters: the first clear leaves bit 6, the second clears it, in both orders
+    fill_to_drop(0, 2 * fifo_words - 4, 1'b1, "chain 0 after chain 1");
+    count_expect(1, 1, "drop on chain 0 after chain 1");
+    count_clear(0);
+    dropped_expect(1'b1, "clear of OVF0 with OVF1 non-zero");
+    count_clear(1);
+    dropped_expect(1'b0, "clear of OVF1 after OVF0");
+    single_word(0, fe_edge);
+    wait ($realtime > fe_edge);
+    core_cycles(8);
+    count_expect(0, 1, "one more word on the full chain 0 FIFO");
+    fill_to_drop(1, 2 * fifo_words - 4, 1'b1, "chain 1 after chain 0");
+    count_clear(1);
+    dropped_expect(1'b1, "clear of OVF1 with OVF0 non-zero");
+    count_clear(0);
+    dropped_expect(1'b0, "clear of OVF0 after OVF1");
+    $display("CHECK both counters non-zero: the first clear left bit 6 at 1 and the second cleared it, in both orders");
+
+    // rst_n clears the counters and bit 6
+    single_word(1, fe_edge);
+    wait ($realtime > fe_edge);
+    core_cycles(8);
+    count_expect(1, 1, "one more word on the full chain 1 FIFO");
+    dropped_expect(1'b1, "before rst_n");
+    rst_n = 1'b0;
+    #400;
+    rst_n = 1'b1;
+    switch_clock(1'b1);
+    core_cycles(40);
+    data = 32'h8;
+
+    // the flush after rst_n ends within a few clk_fe cycles
+    for (int k = 0; k < 20 && data[3]; k++)
+      rd(REG_STATUS, data);
+    if (data !== 32'h0)
+      fail($sformatf("STATUS after rst_n with OVF1 non-zero reads 0x%08h, expected 0", data));
+    count_expect(1, 0, "rst_n");
+    $display("CHECK rst_n with OVF1 non-zero: STATUS 0x%08h", data);
+    wr(REG_CTRL, CTRL_PASS);
+
+    // reads across the fall of rst_core_n, and rst_core_n clearing bit 6
+    core_reset_sweep();
+    fe_mute[0] = 1'b0;
+    fe_mute[1] = 1'b0;
+    report_axi_balance();
+  endtask
+
   // concurrent register reads with known answers
   bit reg_reader_on = 1'b0;
 
@@ -2268,7 +3155,7 @@ module bsr_tb;
       #(200.0 + real'(rnd_range(0, 300)));
       if (reg_reader_on && vec_configured && axi_queue.size() == 0) begin
         axi_read(REG_ID, data, resp);
-        if (resp !== OKAY || data !== 32'h4253_5201)
+        if (resp !== OKAY || data !== 32'h4253_5202)
           fail($sformatf("ID read during traffic: 0x%08h resp %0d", data, resp));
         axi_read(REG_AGC_CFG, data, resp);
         if (resp !== OKAY || data !== vec_param[3])
@@ -2352,6 +3239,8 @@ module bsr_tb;
       "ce_backpressure": test_ce_backpressure();
       "phase": test_phase();
       "random": test_random();
+      "counter_clear": test_counter_clear();
+      "status_dropped": test_status_dropped();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     report_axi_balance();
