@@ -192,11 +192,7 @@ shift-sim-broken: $(BUILD)/3_place.odb
 # CI
 test:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage
-	$(MAKE) $(ECO1)/design.json
-	signoff run signoff/bsr_eco1.toml --only lock,design,bench,mutants,coverage
 	signoff validate signoff/bsr_spares.toml
-	$(MAKE) $(ECO2)/design.json
-	signoff run signoff/bsr_eco2.toml --only lock,design,bench,mutants,coverage
 	$(MAKE) check
 	$(MAKE) early
 	$(MAKE) xcheck
@@ -271,14 +267,13 @@ vectors:
 
 # SIGN-OFF
 # Everything from a clean checkout to GDS, then the sign-off command and the
-# project's own scripts on the final database and netlist, for release 1.0,
-# then for ECO 1 on it (signoff-eco1, release 1.1), then for the spare cells
-# on that (signoff-spares, release 1.2), then for the metal-only ECO 2 on
-# the spares (signoff-eco2, release 1.3). The own checks
-# run in three groups beside the sign-off command (scripts/own_checks.sh,
-# logs in LOGS/own); the two that read sign-off's report follow it.
-# A failing check does not stop the ones after it. Each failure is listed
-# at the end, and any failure, the verdict's included, fails the target.
+# project's own scripts on the final database and netlist, then the spare
+# cells on that database and their own sign-off (signoff-spares). The own
+# checks run in three groups beside the sign-off command
+# (scripts/own_checks.sh, logs in LOGS/own); the two that read sign-off's
+# report follow it. A failing check does not stop the ones after it. Each
+# failure is listed at the end, and any failure, the verdict's included,
+# fails the target.
 OWN_GROUPS = "mux-gate-SS; mux-gate-broken; xcheck" \
 	"mux-gate-FF; shift-sim SHIFT_NETLIST=$(BUILD)/6_final.v; shift-sim-broken" \
 	"views; views-check; views-check-broken; slvt density CHECK_ODB=$(BUILD)/6_final.odb; clock-report; power-modes"
@@ -289,9 +284,7 @@ signoff: $(BUILD)/6_final.gds
 	python3 scripts/mux_switch.py build/signoff/bsr || echo "mux_switch.py" >> $(BUILD)/failed.txt; \
 	$(MAKE) --no-print-directory ir-report || echo "ir-report" >> $(BUILD)/failed.txt; \
 	wait $$own; \
-	$(MAKE) --no-print-directory signoff-eco1 || echo "signoff-eco1" >> $(BUILD)/failed.txt; \
-	$(MAKE) --no-print-directory signoff-spares || echo "signoff-spares" >> $(BUILD)/failed.txt; \
-	$(MAKE) --no-print-directory signoff-eco2 || echo "signoff-eco2" >> $(BUILD)/failed.txt; true
+	$(MAKE) --no-print-directory signoff-spares || echo "signoff-spares" >> $(BUILD)/failed.txt; true
 	@if [ -s $(BUILD)/failed.txt ]; then echo "failed:"; cat $(BUILD)/failed.txt; exit 1; fi
 
 # HAND-OFF VIEWS
@@ -303,14 +296,10 @@ include flow/power.mk
 # GATE-LEVEL MUX SWITCHING
 include flow/mux_gate.mk
 
-# ECO 1 (RELEASE 1.1)
-include flow/eco1.mk
+# OVERFLOW COUNTERS
 include flow/ovf_sat.mk
+include flow/ovf_status.mk
 
-# SPARE CELLS (RELEASE 1.2)
+# SPARE CELLS
 include flow/spares.mk
 include flow/spare_check.mk
-
-# ECO 2 (RELEASE 1.3)
-include flow/eco2.mk
-include flow/ovf_status.mk

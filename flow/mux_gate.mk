@@ -2,13 +2,12 @@
 # The routed netlist with the delays of its extracted parasitics, one
 # simulation per corner. Each SDF is written by its own session, since the
 # Liberty files of one corner are read per session. MUX_GATE_ID is the value
-# that the ID register must read, which the metal revision of each release
-# sets (0x42535202 from release 1.3 on).
+# that the ID register must read.
 .PHONY: mux-gate mux-gate-SS mux-gate-FF mux-gate-broken
 
 MUX_GATE = $(BUILD)/mux_gate
 MUX_GATE_SEED ?= 1
-MUX_GATE_ID ?= 0x42535201
+MUX_GATE_ID ?= 0x42535203
 
 $(MUX_GATE)/bsr_SS.sdf $(MUX_GATE)/bsr_FF.sdf: $(MUX_GATE)/bsr_%.sdf: $(BUILD)/6_final.spef tests/gatesim_mux/write_sdf.tcl
 	@mkdir -p $(MUX_GATE) $(LOGS)

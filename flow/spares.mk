@@ -1,8 +1,9 @@
-# SPARE CELLS (RELEASE 1.2)
-# Release 1.2 is release 1.1's final database with groups of spare cells on
-# free sites, each input tied low by a tie cell of its group and each output
-# open, so that a later logic change can be wired in metal only. Release
-# 1.0's and 1.1's stages are not touched.
+# SPARE CELLS
+# The release database is the flow's final database with groups of spare
+# cells on free sites, each input tied low by a tie cell of its group and
+# each output open, so that a later logic change can be wired in metal only.
+# The flow's stages are not touched.
+SPARE_BASE = $(BUILD)
 SPARES = build/spares
 SPARES_ENV = BUILD=$(SPARES) REPORTS=$(SPARES)/reports LOGS=$(SPARES)/logs
 
@@ -19,38 +20,37 @@ endef
 spares: $(SPARES)/6_final.gds $(SPARES)/6_final.odb
 
 # NETS THAT KEEP THEIR WIRES
-# Every net with a pin above SPARES_SLEW_KEEP ps at SS in release 1.1 keeps
+# Every net with a pin above SPARES_SLEW_KEEP ps at SS in the flow's layout keeps
 # its wires (flow/spares_keep.tcl), as the clock nets do. In the third trial
 # the 40-pin net u_ctx/net7767 went from 227 to 325 ps when it was routed
 # again, so the bound is the 320 ps limit less about 100 ps.
 SPARES_SLEW_KEEP = 200
 
-$(SPARES)/keep.sum: $(ECO1)/6_final.odb $(ECO1)/6_final.spef FORCE
+$(SPARES)/keep.sum: $(SPARE_BASE)/6_final.odb $(SPARE_BASE)/6_final.spef FORCE
 	$(call spares_stamp,$(filter-out FORCE,$^) flow/spares_keep.tcl $(STAGE_SCRIPTS) $(CONSTRAINTS),$(SPARES_SLEW_KEEP))
 
 $(SPARES)/keep.txt: $(SPARES)/keep.sum
-	$(call spares_run,$(SPARES_ENV) SPARE_START=$(ECO1)/6_final.odb SPARE_SPEF=$(ECO1)/6_final.spef \
+	$(call spares_run,$(SPARES_ENV) SPARE_START=$(SPARE_BASE)/6_final.odb SPARE_SPEF=$(SPARE_BASE)/6_final.spef \
 	  SPARE_SLEW_KEEP=$(SPARES_SLEW_KEEP) SPARE_KEEP=$@ $(OPENROAD) flow/spares_keep.tcl,spares_keep)
 	@grep -h '^spares keep' $(SPARES)/logs/spares_keep.log
 
 # GROUP PLAN
-# scripts/spare_plan.py chooses the groups' sites on release 1.1's routed
-# DEF. plan_held.txt lists the held nets whose wires lie over the new cells.
-$(SPARES)/plan.sum: $(ECO1)/6_final.def $(SPARES)/keep.txt FORCE
+# scripts/spare_plan.py chooses the groups' sites on the flow's routed DEF. plan_held.txt lists the held nets whose wires lie over the new cells.
+$(SPARES)/plan.sum: $(SPARE_BASE)/6_final.def $(SPARES)/keep.txt FORCE
 	$(call spares_stamp,$(filter-out FORCE,$^) scripts/spare_plan.py scripts/eco_sites.py scripts/def_hold.py,$(CELL_LEFS))
 
 $(SPARES)/plan.txt: $(SPARES)/plan.sum
-	$(call spares_run,python3 scripts/spare_plan.py $(ECO1)/6_final.def $(SPARES)/keep.txt $@ $(SPARES)/plan_held.txt,spares_plan)
+	$(call spares_run,python3 scripts/spare_plan.py $(SPARE_BASE)/6_final.def $(SPARES)/keep.txt $@ $(SPARES)/plan_held.txt,spares_plan)
 	@grep -h '^plan' $(SPARES)/logs/spares_plan.log
 
 $(SPARES)/plan_held.txt: $(SPARES)/plan.txt ;
 
 # PLACEMENT, TIES AND FILL
-$(SPARES)/5_spares_place.sum: $(SPARES)/plan.txt $(ECO1)/6_final.odb FORCE
+$(SPARES)/5_spares_place.sum: $(SPARES)/plan.txt $(SPARE_BASE)/6_final.odb FORCE
 	$(call spares_stamp,$(filter-out FORCE,$^) flow/spares_place.tcl flow/spares_fill.tcl $(STAGE_SCRIPTS),$(VT_TAGS))
 
 $(SPARES)/5_spares_place.odb: $(SPARES)/5_spares_place.sum
-	$(call spares_run,$(SPARES_ENV) SPARE_START=$(ECO1)/6_final.odb SPARE_PLAN=$(SPARES)/plan.txt \
+	$(call spares_run,$(SPARES_ENV) SPARE_START=$(SPARE_BASE)/6_final.odb SPARE_PLAN=$(SPARES)/plan.txt \
 	  SPARE_NETS=$(SPARES)/nets.txt $(OPENROAD) flow/spares_place.tcl,spares_place)
 	$(call spares_run,$(SPARES_ENV) $(OPENROAD) flow/spares_fill.tcl,spares_fill)
 	@grep -h '^spares' $(SPARES)/logs/spares_place.log
@@ -59,18 +59,18 @@ $(SPARES)/nets.txt $(SPARES)/5_spares_place.def: $(SPARES)/5_spares_place.odb ;
 
 # ROUTING
 # The tie nets and the held nets that lie over the new cells are routed, with
-# every other net's wires held, by the held-wire route of release 1.1
+# every other net's wires held, by the held-wire route
 # (scripts/def_hold.py, flow/eco_hold_route.tcl). A round that ends with
 # violations adds the nets that they name and the nets within reach of them
 # (scripts/eco_blockers.py --drc), and the next round routes again every net
 # routed so far; at most SPARES_ROUTE_ROUNDS rounds. route_nets.txt lists
-# every net that any round routed. Release 1.1's rounds, which route only the
-# violations' nets and neighbours with the last round's wires held, went
-# from 3 violations to 69 in the second trial, since the neighbours could
-# not move round the held wires of the first round.
+# every net that any round routed. Rounds that route only the violations'
+# nets and neighbours, with the last round's wires held, went from 3
+# violations to 69 in a trial, since the neighbours could not move round
+# the held wires of the first round.
 SPARES_ROUTE_ROUNDS = 6
 
-$(SPARES)/6_final.def: $(SPARES)/5_spares_place.def $(SPARES)/plan_held.txt $(ECO1)/6_final.def scripts/def_hold.py scripts/eco_blockers.py flow/eco_hold_route.tcl flow/spares.mk
+$(SPARES)/6_final.def: $(SPARES)/5_spares_place.def $(SPARES)/plan_held.txt $(SPARE_BASE)/6_final.def scripts/def_hold.py scripts/eco_blockers.py flow/eco_hold_route.tcl flow/spares.mk
 	cat $(SPARES)/nets.txt $(SPARES)/plan_held.txt > $(SPARES)/nets_planned.txt
 	$(call spares_run,python3 scripts/eco_blockers.py $< $(SPARES)/nets_planned.txt spare_ $(SPARES)/route_nets.txt,spares_blockers)
 	@cat $(SPARES)/logs/spares_blockers.log
@@ -96,7 +96,7 @@ $(SPARES)/6_final.def: $(SPARES)/5_spares_place.def $(SPARES)/plan_held.txt $(EC
 	  cat $(SPARES)/logs/spares_round_$$round.log; \
 	  cp $(SPARES)/route_nets.txt $(SPARES)/route_round.txt; \
 	done
-	$(call spares_run,python3 scripts/def_hold.py compare $(ECO1)/6_final.def $(SPARES)/5_spares_current.def $(SPARES)/route_nets.txt,spares_compare)
+	$(call spares_run,python3 scripts/def_hold.py compare $(SPARE_BASE)/6_final.def $(SPARES)/5_spares_current.def $(SPARES)/route_nets.txt,spares_compare)
 	@tail -3 $(SPARES)/logs/spares_compare.log
 	mv $(SPARES)/5_spares_current.def $@
 
@@ -122,15 +122,15 @@ $(SPARES)/reports/layout.png: $(SPARES)/6_final.odb scripts/layout_png.py
 	$(call spares_run,$(PYTHON_EXE) scripts/layout_png.py $< $@,spares_layout_png)
 	@tail -1 $(SPARES)/logs/spares_layout_png.log
 
-# SIGN-OFF OF RELEASE 1.2
+# SIGN-OFF OF THE RELEASE DATABASE
 # The sign-off command with signoff/bsr_spares.toml, the own spare check,
-# and the own checks of release 1.1 on the new database and netlist. The
-# scan chains are release 1.1's, since no spare joins a chain.
+# and the flow's own checks on the new database and netlist. The scan
+# chains are the flow's, since no spare joins a chain.
 SPARES_OWN_GROUPS = "mux-gate-SS; ovf-sat; spare-check SPARE_ODB=$(SPARES)/6_final.odb SPARE_CHAINS=$(SPARES)/scan_chains.txt; spare-check-broken SPARE_ODB=$(SPARES)/6_final.odb SPARE_CHAINS=$(SPARES)/scan_chains.txt" \
 	"mux-gate-FF; shift-sim SHIFT_NETLIST=$(SPARES)/6_final.v" \
 	"views; views-check; slvt density CHECK_ODB=$(SPARES)/6_final.odb; clock-report; power-modes"
 
-$(SPARES)/scan_chains.txt: $(ECO1)/scan_chains.txt
+$(SPARES)/scan_chains.txt: $(SPARE_BASE)/scan_chains.txt
 	cp $< $@
 
 signoff-spares: $(SPARES)/6_final.gds $(SPARES)/6_final.spef $(SPARES)/scan_chains.txt

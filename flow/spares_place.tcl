@@ -1,6 +1,6 @@
 source flow/settings.tcl
 
-# From release 1.1's final database (SPARE_START) and the group plan of
+# From the flow's final database (SPARE_START) and the group plan of
 # scripts/spare_plan.py (SPARE_PLAN) to the placed database with the spares
 # and their ties (5_spares_patch). Every start cell keeps its place and
 # master; only fill under the new cells is taken out. The tie nets are listed

@@ -1,8 +1,8 @@
 include = "signoff/bsr.limits.toml"
-design = "build/eco1/design.json"
+design = "design.json"
 
 [files]
-synth = "build/eco1/1_synth.v"
+synth = "build/bsr/1_synth.v"
 odb = "build/spares/6_final.odb"
 gds = "build/spares/6_final.gds"
 
@@ -114,9 +114,9 @@ reason = "scan flops and chains are put in after synthesis, and the clock gates 
 # adding cells changes both and this release is the base-layer change. Fill
 # is not compared.
 [frozen]
-start = "build/eco1/6_final.odb"
+start = "build/bsr/6_final.odb"
 keep = ["ports", "logic", "placement", "clock_tree", "pins", "pin_order", "outline"]
-reason = "release 1.2 adds spare cells and their tie cells on free sites, and changes no start cell or connection"
+reason = "the spare stage adds spare cells and their tie cells on free sites of the flow's final database, and changes no start cell or connection"
 except = [
   "spare_*",  # spares and ties, inputs tied low and outputs open
 ]
