@@ -40,7 +40,7 @@ or run that covers it. Every test and run named here has run on the design.
      - Vertical keep-out bands, 56 tracks in every 168, repeating across the width; grid
        connections in the free two thirds.
      - signoff ir at 3% (whole run); ``scripts/check_floorplan.py`` in CI holds the M7 bands
-       free of block straps; ``flow/route.tcl`` stops if a band's routing obstruction is missing. In the
+       free of block straps; ``flow/grt.tcl`` stops if a band's routing obstruction is missing. In the
        first routed layout's DEF no signal M7 segment or M6-M7 via lay in a band.
    * - DR-4
      - serious

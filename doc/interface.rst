@@ -86,8 +86,9 @@ Ports
      - sample k (k = 0 first) in bits 24k+23:24k, I in the low 12 bits, Q in the high 12 bits
 
 There is no ready. A word is accepted when valid is 1, the chain is enabled, the clk_fe domain
-is out of reset and no flush is running. A word that arrives while the chain's FIFO is full is
-dropped and counted in ``OVF0`` or ``OVF1``. Words that arrive while the domain is in reset, a
+is out of reset and no flush is running. Each chain's FIFO holds 64 words, full as the write side
+sees it through the two-flop synchronization of the read pointer. A word that arrives while the
+chain's FIFO is full is dropped and counted in ``OVF0`` or ``OVF1``. Words that arrive while the domain is in reset, a
 flush runs or the chain is disabled are dropped and not counted.
 
 .. list-table:: FFT and channel estimator (east edge, clk_core)
@@ -194,8 +195,9 @@ state.
 Symbol strobe
 -------------
 
-``sym_strobe`` is registered at the port. The first read after the registered strobe carries the
-tag: its first sample in each enabled chain has ``fft_sym_start`` = 1. Loop state changes on
+``sym_strobe`` is registered at the port. The tag goes on the first read whose cycle 0 starts at
+least one clk_core edge after the edge that samples ``sym_strobe``: its first sample in each
+enabled chain has ``fft_sym_start`` = 1. Loop state changes on
 exactly that sample in both chains. A strobe while the core domain is in reset is ignored.
 
 At each tag the engine decides:
@@ -228,7 +230,8 @@ written back to its own entry. ``fft_sym_start`` is 1 on the tagged samples in a
      - the first may swap, the second is refused; the pointer moves by two, and ``SCHED_SET``
        realigns it
    * - strobe in the first cycle after a core reset
-     - refused, because nothing is loaded; invalid banks are never written back
+     - decided at its tag, the first read after the flush: with ``CTRL.run`` 1 the load has
+       completed and it swaps; invalid banks are never written back
    * - two strobes before one read (no input)
      - one tag; the pending flag is set once
 
@@ -282,7 +285,9 @@ Registers
 
 Access is over AXI4-Lite on clk_cfg. Responses are OKAY (0), SLVERR (2) while the target's domain
 is in reset, and DECERR (3) for an unmapped address. The block takes one write and one read at a
-time. Every accepted transaction is answered.
+time. Every accepted transaction is answered. Address bits 1:0 are ignored, and the write strobes
+select the bytes. A configuration value acts from the clk_core edge at which ``axi_bvalid`` rises.
+Which sample first uses it is free.
 
 .. list-table::
    :header-rows: 1
@@ -295,21 +300,22 @@ time. Every accepted transaction is answered.
    * - 0x000
      - ID
      - RO
-     - 0x42535202
-     - [31:8] block code 0x425352, [7:0] metal revision (0x01 before release 1.3, section
-       Identifier)
+     - 0x42535203
+     - [31:8] block code 0x425352, [7:0] revision (section Identifier)
    * - 0x004
      - CTRL
      - RW
      - 0x0000003E
-     - [0] run, [1] agc_en, [2] freq_en, [3] time_en, [5:4] chain_en
+     - [0] run, [1] agc_en, [2] freq_en, [3] time_en, [5:4] chain_en. With run = 0 samples
+       flow and no shadow load starts. A tag then swaps only to a load completed before, and is
+       otherwise refused and counted.
    * - 0x008
      - STATUS
      - RO, W1C
      - 0
      - [0] refused (W1C), [1] core in reset, [2] front end in reset, [3] flush busy, [4] mu
-       clamped chain 0 (W1C), [5] mu clamped chain 1 (W1C), [6] dropped (from release 1.3,
-       section Dropped front-end words)
+       clamped chain 0 (W1C), [5] mu clamped chain 1 (W1C), [6] dropped (section Dropped
+       front-end words). An event that meets a clear of its flag leaves the flag set.
    * - 0x00C
      - SCHED_LEN
      - RW
@@ -320,7 +326,12 @@ time. Every accepted transaction is answered.
      - RW
      - 0
      - write [7:0] entry for the symbol after the next strobe, [31] = 1 to request; read [7:0]
-       current pointer, [31] request pending
+       current pointer, [31] request pending. Lane 0 writes the index (any entry 0 to 255), and
+       lane 3 with [31] = 1 requests the index last written (free before the first write). A
+       request cannot be withdrawn. It is taken at the first tag whose read starts at least two
+       clk_core edges after the edge at which ``axi_bvalid`` rises, and the index is then the
+       entry loaded for the next tag. From an entry at or beyond ``SCHED_LEN`` the pointer goes
+       on to entry 0.
    * - 0x014
      - FFT_CFG
      - RW
@@ -335,7 +346,10 @@ time. Every accepted transaction is answered.
      - FREQ_CFG
      - RW
      - 0x00000604
-     - [4:0] FREQ_KP, [12:8] FREQ_KI
+     - [4:0] FREQ_KP, [12:8] FREQ_KI. The loop locks with FREQ_KP >= 2, or FREQ_KP = 1 and
+       FREQ_KI >= 1. With the reset values it pulls in any offset below 1/(2N) cycles per sample
+       (60 kHz at 491.52 Msps with the reset N = 4096) and rests with ferr from 0 to
+       2^FREQ_KI - 1 (specification, Folds).
    * - 0x020
      - TIME_CFG
      - RW
@@ -369,9 +383,8 @@ and clear on ``rst_n``, on ``rst_core_n`` and on a write of their own address.
 Counter clear
 ~~~~~~~~~~~~~
 
-From release 1.1 a write to ``OVF0``, ``OVF1`` or ``REFUSE_COUNT`` clears that counter, whatever
-its data and write strobes (``axi_wstrb`` = 0 included). Release 1.0 answered such a write OKAY and
-ignored it. The write is answered like the other core-domain registers: OKAY, or SLVERR while the
+A write to ``OVF0``, ``OVF1`` or ``REFUSE_COUNT`` clears that counter, whatever its data and write
+strobes (``axi_wstrb`` = 0 included). The write is answered like the other core-domain registers: OKAY, or SLVERR while the
 core domain or the registers are in reset, and a write answered SLVERR clears nothing. Clearing
 ``REFUSE_COUNT`` leaves ``STATUS.refused`` as it is.
 
@@ -379,7 +392,7 @@ Each write clears its counter once, at one clk_core rising edge, the clear edge.
 one clk_core cycle before the ``clk_cfg_out`` rising edge at which ``axi_bvalid`` rises, so it is
 always a clk_cfg falling edge. At the clear edge the counter loads 1 if one of its own events is
 counted at that same edge, and 0 otherwise. Events counted at earlier edges are lost, and events
-counted at later edges count up from there, saturating at 0xFFFF as before.
+counted at later edges count up from there, saturating at 0xFFFF.
 
 The edge at which each event is counted is defined from the ports. Edges are clk_core rising edges
 as seen on ``clk_core_out``, and edge n starts cycle n.
@@ -444,12 +457,12 @@ be in the value read.
 Dropped front-end words
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-From release 1.3 ``STATUS[6]`` (dropped) is 1 while ``OVF0`` or ``OVF1`` is non-zero and
-``STATUS[1]`` (core in reset) is 0, and 0 otherwise. Releases 1.0 to 1.2 read it as 0. The bit is
+``STATUS[6]`` (dropped) is 1 while ``OVF0`` or ``OVF1`` is non-zero and ``STATUS[1]`` (core in
+reset) is 0, and 0 otherwise. The bit is
 read-only, and a write to ``STATUS`` leaves it as it is, whatever the data. It falls when both
 counters are 0 again, through their own clear writes, ``rst_n`` or ``rst_core_n``. ``rst_cfg_n``
 alone resets neither the counters nor the bit. A read of ``STATUS`` answers OKAY while the core
-domain is in reset, as before.
+domain is in reset.
 
 The bit follows the counters at the same edges as a counter read does. A drop counted at an edge
 before the one at which ``axi_rvalid`` rises shows, one counted at a later edge does not, and one
@@ -461,7 +474,7 @@ one at the 6th edge or later reads 1, and one in between may read either.
 When ``rst_core_n`` falls, ``STATUS[1]`` rises before the counters clear, and the counters keep
 their values for two clk_core edges after it rises. One clk_cfg edge falls in that window, and a
 read there shows ``STATUS[1]`` = 1 while the counters still hold. The gate on ``STATUS[1]`` makes
-that read show bit 6 = 0 (design review, section Change review: release 1.3, finding M2-1). With
+that read show bit 6 = 0. With
 ``clk_cfg_out`` high when ``rst_core_n`` falls, that edge is the first clk_cfg edge after the fall
 (the second clk_core edge). With ``clk_cfg_out`` low, the first clk_cfg edge after the fall (the
 first clk_core edge) still reads ``STATUS[1]`` = 0 and bit 6 = 1, and the window's edge is the next
@@ -503,15 +516,14 @@ before the fall.
 
 The testbench run ``status_dropped`` covers every case but the last. Saturation takes 65,535
 dropped words, too many for the sign-off bench, so that case is left to the overflow status unit
-simulation (``make ovf-status``, ``tests/ovf_status``) on the release 1.3 RTL. At gate level it
-rests on the equivalence of the netlist with that RTL.
+simulation (``make ovf-status``, ``tests/ovf_status``) on the RTL. At gate level it rests on the
+equivalence of the netlist with the RTL.
 
 Identifier
 ~~~~~~~~~~
 
-``ID`` is read-only. Bits 31:8 hold the block code 0x425352 and bits 7:0 the metal revision.
-Release 1.3 steps the revision from 0x01 to 0x02, and no other register's reset value changes.
-The testbench reads every register after reset and compares it with release 1.2's value.
+``ID`` is read-only. Bits 31:8 hold the block code 0x425352 and bits 7:0 the revision, which
+each release with a logic change steps.
 
 .. list-table::
    :header-rows: 1
@@ -526,6 +538,8 @@ The testbench reads every register after reset and compares it with release 1.2'
      - 0x42535201
    * - 1.3
      - 0x42535202
+   * - 1.4
+     - 0x42535203
 
 Memory windows
 --------------
@@ -580,19 +594,20 @@ completes.
      - every valid and ready 0; ``clk_sel_ack`` 0; AXI not ready
      - registers at reset values; engine idle until ``CTRL.run``
    * - ``rst_core_n`` alone
-     - core logic, loop state (active and shadow banks invalid), schedule pointer, counters; the
-       FIFOs are flushed
+     - core logic, loop state (active and shadow banks invalid), the schedule pointer and a
+       pending ``SCHED_SET`` request, counters; the FIFOs are flushed
      - ``fft_valid``, ``ce_prior_valid``, ``ce_upd_ready`` 0; ``sym_strobe`` ignored; window
        accesses answer SLVERR
      - the first strobe before a completed load is refused; no stale or duplicated sample
-       reaches the FFT port
+       reaches the FFT port; until the first accepted swap the FFT values, the folds and
+       ``STATUS[4]``, ``[5]`` are free
    * - ``rst_fe_n`` alone
      - the write side; both FIFOs of each chain are flushed
      - front-end words dropped, not counted
      - accepted words flow again once the flush has completed (``STATUS.flush_busy`` 0)
    * - ``rst_cfg_n`` alone
      - the registers
-     - AXI still accepts and answers SLVERR
+     - every access answers SLVERR, windows included; an unmapped address answers DECERR
      - registers at reset values
 
 The AXI handshake and response logic is reset by ``rst_n`` only, so a transaction accepted before

@@ -302,8 +302,10 @@ AGC
 ~~~
 
 From the rotator output, ``p(n) = usat16((y_I^2 + y_Q^2) >>> 15)`` and
-``delta(n) = (AGC_TARGET - p(n)) >>> AGC_SHIFT``, 17 bits signed, or 0 when the AGC is off. The
-delay of 8 samples covers the longest loop delay. The power of a sample is registered 3 cycles
+``delta(n) = (AGC_TARGET - p(n)) >>> AGC_SHIFT``, 17 bits signed, or 0 when the AGC is off.
+Because the shift rounds towards minus infinity, the loop rests with p from
+AGC_TARGET - 2^AGC_SHIFT + 1 to AGC_TARGET, and with AGC_TARGET below 2^AGC_SHIFT it can only
+lower G. The delay of 8 samples covers the longest loop delay. The power of a sample is registered 3 cycles
 after the rotator output and its delta reaches the rotator one cycle later, 10 cycles after the
 sample was issued. Sample n + 8 of the same chain is issued at least 16 cycles after sample n, and
 the rotator reads its delta one cycle before the side pipe needs it, so 4 cycles are spare.
@@ -338,12 +340,28 @@ sample), inside the shortest CP of 72 samples:
 - Timing. With ``terr = sat16(E >>> 6)``, ``TI' = sat24(TI + (terr >>> TIME_KI))``,
   ``step = sat16((TI' >>> 8) + (terr >>> TIME_KP))`` and ``MU' = usat16(MU + step)``.
 
+Frequency loop gains. With N samples per symbol, ferr counts the residual frequency in FQ steps
+of 2^-24 cycles per sample, times the detector gain g. The 2-bit quantizer makes g depend on the
+offset and the SNR. A Gaussian signal at the AGC's reset power and the reset CP_THRESH gives g
+from about 0.7 (small offsets, high SNR) to 1.05 (``scripts/cp_gain.py``). Symbol k's error sets FQ for symbol k+1, so with ``a = g / 2^FREQ_KI`` and
+``b = g / 2^FREQ_KP`` the residual obeys ``e(k+1) = (1 - a - b) e(k) + b e(k-1)``. This is stable
+for b < 1 and a + 2b < 2, so for every g below 4/3 when FREQ_KP >= 2 with any FREQ_KI, or
+FREQ_KP = 1 with FREQ_KI >= 1. FREQ_KP = 0 can oscillate. Because ``ferr >>> FREQ_KI`` rounds
+towards minus infinity, FI stops moving with ferr from 0 to 2^FREQ_KI - 1. The angle is
+unambiguous within half a turn over N samples, so any loop that is stable pulls in offsets below
+1/(2N) cycles per sample. With the reset values (N = 4096, FREQ_KP 4, FREQ_KI 6) the roots are
+0.985 and -0.063 at g = 1, so the error falls without overshoot, with a time constant of about
+64/g symbols, from any offset below 60 kHz at 491.52 Msps (15 kHz at 122.88 Msps).
+
 A fold goes to the WB registers if symbol k started with an accepted swap, and to the active
-registers otherwise. A symbol that ends before its fold sample has no fold.
+registers otherwise. A symbol that ends before its fold sample has no fold. With ``freq_en``
+(``time_en``) 0 at the tag that latches the estimates, that symbol's frequency (timing) fold is
+skipped, and FI and FQ (TI and MU) hold.
 
 The CORDIC extends C to 20 bits and shifts it left by 2. A vector in the left half-plane is
 negated and starts at half a turn. Each of the 14 steps rotates towards the x axis by
-``A[i] = round(atan(2^-i) / 2pi x 65536)``. A zero vector gives an angle of 0.
+``A[i] = round(atan(2^-i) / 2pi x 65536)``. A step with y = 0 turns as for y > 0. A zero vector
+gives an angle of 0.
 
 Context engine and schedule
 ---------------------------
@@ -389,8 +407,8 @@ loop registers.
   refusal is counted.
 - After a core reset both banks are invalid until a load has completed, and an invalid bank is
   never written back.
-- The pointer advances on every strobe, accepted or refused. Software can move it with
-  ``SCHED_SET``, which takes effect at the next strobe.
+- The pointer advances at every tag, accepted or refused. Software can move it with
+  ``SCHED_SET``, which takes effect at the next tag.
 
 The write-back waits for the outgoing state to be final: the last AGC delta of the old state
 comes 8 samples after the swap, and the folds at 32 samples. The whole sequence completes within

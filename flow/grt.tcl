@@ -42,7 +42,8 @@ report_mode 5_grt_before func_a
 # -80.4 ps at global route and came back to -60.0 ps in sign-off's extraction,
 # and 121 pins in u_ctx broke the slew limit after routing. Slew and setup are
 # therefore repaired here, on the routed lengths. Global route reads about
-# 20 ps worse than sign-off, so no setup margin is added. Each repair is
+# 20 ps worse than sign-off, so the setup repair adds only the small margin
+# GRT_SETUP_MARGIN of the flow's configuration. Each repair is
 # legalized and its nets routed again incrementally. Buffers that the repair
 # strings along a long net can land over a store, far from the nearest free
 # row, so legalization may move them further than its default reach.
