@@ -259,6 +259,7 @@ class Chain:
         self.count = 0
         self.in_symbol = False
         self.offset = 0
+        self.midpoint = False
         self.symbol_swapped = False
         self.cp_buffer = [(0, 0)] * (1 << regs.log2n)
         self.current = Estimate()
@@ -284,10 +285,12 @@ class Chain:
             self.current = Estimate()
             self.in_symbol = True
             self.offset = 0
+            self.midpoint = False
             self.symbol_swapped = swap
             self.recent = []
         elif self.in_symbol:
             self.offset = min(self.offset + 1, OFFSET_LIMIT)
+            self.midpoint = not self.midpoint
 
         # per-symbol fold
         if self.in_symbol and self.offset == FOLD_AT:
@@ -332,8 +335,9 @@ class Chain:
             self.current.cr = wrap(self.current.cr + code[0] * stored[0] + code[1] * stored[1], 16)
             self.current.cq = wrap(self.current.cq + code[1] * stored[0] - code[0] * stored[1], 16)
 
+        # Gardner product on each midpoint (odd u), taken when the next strobe sample arrives
         self.recent = (self.recent + [(f_i >> 10, f_q >> 10)])[-3:]
-        if len(self.recent) == 3:
+        if len(self.recent) == 3 and not self.midpoint:
             before, middle, after = self.recent
             error = middle[0] * (after[0] - before[0]) + middle[1] * (after[1] - before[1])
             self.current.te = wrap(self.current.te + error, 32)

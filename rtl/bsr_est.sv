@@ -1,4 +1,4 @@
-// Power, cyclic-prefix correlation and early-late timing error of both chains.
+// Power, cyclic-prefix correlation and Gardner timing error of both chains.
 module bsr_est
   import bsr_pkg::*;
 (
@@ -465,7 +465,7 @@ module bsr_est
     end
   end
 
-  // EARLY-LATE TIMING ERROR
+  // GARDNER TIMING ERROR
 
   logic              ta_valid;
   logic              ta_chain;
@@ -489,11 +489,13 @@ module bsr_est
   end
 
   // SAMPLE HISTORY
+  // A tag is always sample a of a read pair, so the strobe samples (even u) are
+  // the a samples and the midpoints (odd u) the b samples.
   logic [1:0][7:0] late_i;    // a(n-1)
   logic [1:0][7:0] late_q;
   logic [1:0][7:0] early_i;   // a(n-2)
   logic [1:0][7:0] early_q;
-  logic [1:0][1:0] history;   // samples of this symbol seen, up to 2
+  logic [1:0]      midpoint;  // last sample had odd u
 
   always_ff @(posedge clk_core) begin
     for (int c = 0; c < 2; c++) begin
@@ -508,11 +510,11 @@ module bsr_est
 
   always_ff @(posedge clk_core) begin
     if (core_rst) begin
-      history <= '0;
+      midpoint <= 2'b00;
     end else begin
       for (int c = 0; c < 2; c++) begin
         if (ta_valid && ta_chain == c[0]) begin
-          history[c] <= ta_tag ? 2'd1 : history[c] == 2'd2 ? 2'd2 : history[c] + 2'd1;
+          midpoint[c] <= !ta_tag && !midpoint[c];
         end
       end
     end
@@ -538,7 +540,7 @@ module bsr_est
   always_ff @(posedge clk_core) begin
     td_chain <= ta_chain;
     td_tag <= ta_tag;
-    td_add <= !ta_tag && history[ta_chain] == 2'd2;
+    td_add <= !ta_tag && midpoint[ta_chain];
     td_mid_i <= late_i[ta_chain];
     td_mid_q <= late_q[ta_chain];
     td_diff_i <= 9'(ta_i) - 9'($signed(early_i[ta_chain]));
