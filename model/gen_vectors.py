@@ -15,6 +15,8 @@ OUTPUT = os.path.join(ROOT, "tests", "cases")
 TAPS = bsr_model.DEFAULT_TAPS
 SYMBOL_WORDS = (1024 + 72) // 4
 PARAM_LINES = 24
+TIMING_SYMBOLS = 4
+TIMING_WORDS = 96
 
 
 # FILE WRITING
@@ -112,6 +114,36 @@ def tones(rng, count, size, offset, amplitudes, noise):
         phase = rng.uniform(0, 2 * np.pi)
         signal += amplitude * np.exp(1j * (2 * np.pi * (bin_index / size + offset) * n + phase))
     signal += noise * (rng.standard_normal(count) + 1j * rng.standard_normal(count))
+    real = np.clip(np.rint(signal.real), -2048, 2047).astype(int)
+    imag = np.clip(np.rint(signal.imag), -2048, 2047).astype(int)
+    return [(int(i), int(q)) for i, q in zip(real, imag)]
+
+
+def raised_cosine(t, period, rolloff):
+    x = np.asarray(t, dtype=float) / period
+    edge = np.isclose(np.abs(2.0 * rolloff * x), 1.0)
+    safe = np.where(edge, 0.0, x)
+    pulse = np.sinc(safe) * np.cos(np.pi * rolloff * safe) / (1.0 - (2.0 * rolloff * safe) ** 2)
+    return np.where(edge, np.pi / 4.0 * np.sinc(1.0 / (2.0 * rolloff)), pulse)
+
+
+def qpsk_symbol(rng, length, zeros, delay, amplitude):
+    """One strobe interval of QPSK at two samples per symbol, sampled delay samples late.
+
+    The symbol instants fall on the even offsets at the FFT port at interpolator phase 16, and
+    zeros samples at each end are exactly 0.
+    """
+    centre = TAPS // 2 - 1
+    span = 8
+    n = np.arange(length)
+    signal = np.zeros(length, dtype=complex)
+    first = (zeros + span + centre) // 2 + 1
+    last = (length - zeros - span + centre) // 2 - 1
+    for k in range(first, last + 1):
+        instant = 2 * k - centre - 0.5
+        value = amplitude * (rng.choice([-1, 1]) + 1j * rng.choice([-1, 1]))
+        t = n + delay - instant
+        signal += np.where(np.abs(t) <= span, value * raised_cosine(t, 2.0, 0.5), 0)
     real = np.clip(np.rint(signal.real), -2048, 2047).astype(int)
     imag = np.clip(np.rint(signal.imag), -2048, 2047).astype(int)
     return [(int(i), int(q)) for i, q in zip(real, imag)]
@@ -229,9 +261,36 @@ def random_scenario():
                           run_word=run_word, sched_sets=sched_sets)
 
 
+def timing():
+    """Late symbols on state 1, early ones on state 2, then a swap to state 3 writes state 2 back."""
+    rng = np.random.default_rng(4004)
+    symbols = TIMING_SYMBOLS
+    regs = Registers(ctrl=0x38, sched_len=2 * symbols + 1, fft_cfg=(72 << 16) | 0,
+                     agc_cfg=0x0008_2000, freq_cfg=0x0604, time_cfg=0x0000, cp_thresh=0x0400)
+    # MU starts in the middle of interpolator phase 16 (half a sample), where the folds of
+    # this short run leave the phase and so the FFT-port samples as they are.
+    start = bsr_model.LoopState(g=0x6000, p=0, fq=0, fi=0, mu=0x8400, ti=0).pack()
+    contexts = [[start] * 64 for _ in range(2)]
+    profiles = [[0] * 256 for _ in range(2)]
+    schedule = [0] * 256
+    schedule[0:2 * symbols + 1] = [1] * symbols + [2] * symbols + [3]
+
+    first = 16
+    strobe_words = [first + k * TIMING_WORDS for k in range(2 * symbols + 1)]
+    words = first + (2 * symbols + 1) * TIMING_WORDS
+    samples = [[(0, 0)] * (4 * first) for _ in range(2)]
+    for k in range(2 * symbols + 1):
+        delay = 0.0 if k == 2 * symbols else 0.35 if k < symbols else -0.35
+        for chain in range(2):
+            samples[chain] += qpsk_symbol(rng, 4 * TIMING_WORDS, 32, delay, 1300)
+    if len(samples[0]) != 4 * words:
+        raise RuntimeError("timing: sample count does not match the word count")
+    return write_scenario("timing", regs, schedule, contexts, profiles, samples, strobe_words)
+
+
 def main():
     os.makedirs(OUTPUT, exist_ok=True)
-    for scenario in (workload, strobes, random_scenario):
+    for scenario in (workload, strobes, random_scenario, timing):
         result = scenario()
         outcomes = [outcome for _, _, outcome in result.decisions]
         print(f"{scenario.__name__}: {len(result.outputs[0])} samples per chain, "

@@ -2302,6 +2302,37 @@ module bsr_tb;
     $display("CHECK %0d updated delay-profile rows read back", checked);
   endtask
 
+  // TIMING LOOP DIRECTION
+  // QPSK at two samples per symbol: state 1 runs the symbols sampled 0.35 sample late and
+  // state 2 those sampled 0.35 sample early, both from MU 0x8400 and TI 0 with TIME_KP and
+  // TIME_KI at 0. A late symbol gives a positive timing error, so MU and TI must rise in
+  // state 1 and fall in state 2.
+  localparam int TIMING_LATE_STATE = 1;
+  localparam int TIMING_EARLY_STATE = 2;
+  localparam logic [15:0] TIMING_MU_START = 16'h8400;
+
+  task automatic timing_direction_check();
+    logic [31:0] word2;
+    logic [31:0] word3;
+    logic [15:0] mu [2];
+    int ti [2];
+    int state;
+    for (int c = 0; c < 2; c++) begin
+      for (int k = 0; k < 2; k++) begin
+        state = k == 0 ? TIMING_LATE_STATE : TIMING_EARLY_STATE;
+        rd(ctx_addr(c, state, 2), word2);
+        rd(ctx_addr(c, state, 3), word3);
+        mu[k] = {word3[7:0], word2[31:24]};
+        ti[k] = int'($signed(word3[31:8]));
+      end
+      $display("CHECK timing chain %0d: late MU 0x%04h TI %0d, early MU 0x%04h TI %0d", c, mu[0], ti[0], mu[1], ti[1]);
+      if (!(mu[0] > TIMING_MU_START && ti[0] > 0))
+        fail($sformatf("timing chain %0d: late symbols left MU 0x%04h and TI %0d, MU must rise above 0x%04h", c, mu[0], ti[0], TIMING_MU_START));
+      if (!(mu[1] < TIMING_MU_START && ti[1] < 0))
+        fail($sformatf("timing chain %0d: early symbols left MU 0x%04h and TI %0d, MU must fall below 0x%04h", c, mu[1], ti[1], TIMING_MU_START));
+    end
+  endtask
+
   task automatic test_phase();
     watchdog_ns = 100000.0;
     power_on(1'b1);
@@ -2317,6 +2348,14 @@ module bsr_tb;
     core_cycles(16);
     vec_mismatches = 0;
     play_vectors("workload", 1'b1);
+    rst_n = 1'b0;
+    #40;
+    rst_n = 1'b1;
+    switch_clock(1'b1);
+    core_cycles(16);
+    vec_mismatches = 0;
+    play_vectors("timing", 1'b1);
+    timing_direction_check();
   endtask
 
   // EVENT COUNTER CLEAR
