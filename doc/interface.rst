@@ -261,6 +261,11 @@ Counted in samples of one chain, independent of bubbles and clock phases:
 AGC deltas computed from samples before a swap are added to the outgoing state's write-back gain,
 never to the new state's gain.
 
+The timing error takes the tagged sample and every second sample after it as the symbol instants,
+and the samples between them as the midpoints. A symbol whose samples at the FFT port were taken
+after its symbol instants (late) raises MU and TI at its fold, and one taken early lowers them
+(specification, Estimates and Folds).
+
 Channel-estimator ports
 -----------------------
 

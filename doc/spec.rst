@@ -32,7 +32,8 @@ Three loops close around it:
 
 - AGC, updated every sample from the output power, with a fixed delay of 8 samples;
 - frequency, updated once per symbol from the cyclic-prefix (CP) correlation;
-- timing, updated once per symbol from an early-late error.
+- timing, updated once per symbol from an early-late error (Gardner's detector at two samples
+  per symbol).
 
 A per-symbol TCI schedule names the TCI state of every symbol. At each symbol strobe the context
 engine swaps the shadow and active loop state of both chains, writes the outgoing state back to
@@ -65,7 +66,7 @@ Units
      - rounding, saturation and the FFT port register
      - clk_core
    * - ``bsr_est``
-     - power, CP correlation against the 2-bit CP buffer, early-late timing error
+     - power, CP correlation against the 2-bit CP buffer, Gardner timing error
      - clk_core
    * - ``bsr_loop``, ``bsr_cordic``
      - AGC delta, frequency and timing loop filters, CORDIC angle
@@ -319,9 +320,13 @@ u is the offset of a sample from its symbol's tagged sample. The symbol length i
   N - 1 are stored in the chain's CP buffer, 16 samples per 64-bit word. For u = N to
   N + CP_LEN - 1 the sum ``C = sum of q(y(u)) * conj(q(y(u - N)))`` accumulates in 16 bits per
   component.
-- Timing error. From the FFT-port values, ``a = F >>> 10`` (8 bits per component) and
-  ``e(n) = a_I(n) * (a_I(n+1) - a_I(n-1)) + a_Q(n) * (a_Q(n+1) - a_Q(n-1))``, summed over the
-  samples of the symbol whose neighbours are in the same symbol (32 bits, wrapping).
+- Timing error. The detector is Gardner's, for two samples per symbol. A tag always falls on the
+  first sample of a read pair, so the samples at even u (the first of each pair) are taken as the
+  symbol instants and those at odd u (the second of each pair) as the midpoints between them.
+  From the FFT-port values, ``a = F >>> 10`` (8 bits per component), and for a midpoint n
+  ``e(n) = a_I(n) * (a_I(n+1) - a_I(n-1)) + a_Q(n) * (a_Q(n+1) - a_Q(n-1))``. E is the sum of
+  e(n) over the midpoints u = 1, 3, ... whose next sample is in the same symbol (32 bits,
+  wrapping), so a symbol of U samples sums U/2 - 1 terms.
 
 Both are latched at the tag that ends the symbol. The stretch from a core reset to the first tag
 gives no estimates.
@@ -337,6 +342,13 @@ sample), inside the shortest CP of 72 samples:
   and ``FQ' = sat24(FI' - (ferr >>> FREQ_KP))``.
 - Timing. With ``terr = sat16(E >>> 6)``, ``TI' = sat24(TI + (terr >>> TIME_KI))``,
   ``step = sat16((TI' >>> 8) + (terr >>> TIME_KP))`` and ``MU' = usat16(MU + step)``.
+
+The sign of the timing loop follows from the detector and the interpolator. When the samples at
+even u are taken late, after the symbol instants of the signal, a midpoint lies past the zero
+crossing of a transition and E is positive. When they are taken early, E is negative. A positive E
+raises TI and MU, and a larger MU moves the interpolator's centre to a longer delay, so every
+output sample is taken from earlier in the signal. A late signal therefore raises MU and an early
+one lowers it, and either way the offset shrinks.
 
 A fold goes to the WB registers if symbol k started with an accepted swap, and to the active
 registers otherwise. A symbol that ends before its fold sample has no fold.
