@@ -149,6 +149,7 @@ module bsr
   logic [1:0][15:0]                    ovf_count;
   logic [1:0]                          ovf_clear;
   logic [1:0]                          flush_busy;
+  logic [1:0]                          fe_hold;
 
   bsr_ingress #(.CHAIN(0)) u_ingress0 (
     .clk_fe     (clk_fe_root),
@@ -158,6 +159,8 @@ module bsr
     .fe_valid   (fe0_valid),
     .fe_data    (fe0_data),
     .chain_en   (chain_en),
+    .fe_hold    (fe_hold[0]),
+    .peer_hold  (fe_hold[1]),
     .clk_core   (clk_core),
     .core_por   (core_por),
     .core_off   (core_off),
@@ -178,6 +181,8 @@ module bsr
     .fe_valid   (fe1_valid),
     .fe_data    (fe1_data),
     .chain_en   (chain_en),
+    .fe_hold    (fe_hold[1]),
+    .peer_hold  (fe_hold[0]),
     .clk_core   (clk_core),
     .core_por   (core_por),
     .core_off   (core_off),

@@ -10,6 +10,8 @@ module bsr_ingress #(
   input  logic        fe_valid,
   input  logic [95:0] fe_data,
   input  logic [1:0]  chain_en,               // configuration register bits, one per chain
+  output logic        fe_hold,
+  input  logic        peer_hold,              // the other chain's fe_hold
 
   // read side, clk_core
   input  logic        clk_core,
@@ -104,7 +106,11 @@ module bsr_ingress #(
   logic                full_q;
   logic                ovf_toggle_q;
 
-  assign writer_on = ~held_q & ~req_fe & ~report_q & ~fe_rst & enable_fe;
+  // Each writer also waits for the other chain's flush. The two request
+  // synchronizers can resolve a clk_fe cycle apart, and both chains must take
+  // their first word after a flush from the same clk_fe cycle.
+  assign fe_hold = held_q | req_fe;
+  assign writer_on = ~fe_hold & ~peer_hold & ~report_q & ~fe_rst & enable_fe;
   assign write = in_valid_q & writer_on & ~full_q;
   assign overflow = in_valid_q & writer_on & full_q;
   assign wbin_next = wbin_q + {{(PTR_BITS-1){1'b0}}, write};
@@ -206,16 +212,21 @@ module bsr_ingress #(
   // CORE FLUSH HANDSHAKE
   // The core side is master: it requests with req_q, clears the read pointer
   // once the front end holds, and stays busy until the acknowledge falls.
-  logic core_down;
-  logic idle;
-  logic start;
-  logic clear;
-  logic release_q;
-  logic pending_q;
+  // A change of either chain enable flushes too, so that both chains restart
+  // on one clk_fe edge.
+  logic [1:0] enable_q;
+  logic       enable_change;
+  logic       core_down;
+  logic       idle;
+  logic       start;
+  logic       clear;
+  logic       release_q;
+  logic       pending_q;
 
   assign core_down = core_off | core_rst;
   assign idle = ~req_q & ~release_q;
-  assign start = idle & (pending_q | report_core | core_down) & ~ack_core;
+  assign enable_change = enable_q != chain_en;
+  assign start = idle & (pending_q | report_core | core_down | enable_change) & ~ack_core;
   assign clear = req_q & ack_core & ~core_down;
 
   always_ff @(posedge clk_core) begin
@@ -236,10 +247,14 @@ module bsr_ingress #(
       // A core reset outside the request phase needs a flush of its own.
       if (start) begin
         pending_q <= 1'b0;
-      end else if (core_down && !req_q) begin
+      end else if ((core_down && !req_q) || enable_change) begin
         pending_q <= 1'b1;
       end
     end
+  end
+
+  always_ff @(posedge clk_core) begin
+    enable_q <= chain_en;
   end
 
   assign flush_busy = ~idle;
