@@ -206,6 +206,7 @@ module bsr
   logic                      e_tag;
   logic                      e_swap;
   logic [1:0]                e_swap_chain;
+  logic [1:0]                e_update;
   logic                      e_fold;
   logic                      s_valid;
   logic                      s_chain;
@@ -234,6 +235,7 @@ module bsr
     .e_swap       (e_swap),
     .e_fold       (e_fold),
     .e_swap_chain (e_swap_chain),
+    .e_update     (e_update),
     .s_valid      (s_valid),
     .s_chain      (s_chain),
     .s_tag        (s_tag),
@@ -259,6 +261,7 @@ module bsr
   logic [1:0][GAIN_BITS-1:0]    wb_g;
   logic [1:0][PHASE_BITS-1:0]   wb_p;
   logic [1:0][FREQ_BITS-1:0]    wb_fq;
+  logic [1:0]                   old_deltas;
 
   bsr_rotator u_rotator (
     .clk_core      (clk_core),
@@ -269,6 +272,7 @@ module bsr
     .e_swap        (e_swap),
     .e_fold        (e_fold),
     .e_swap_chain  (e_swap_chain),
+    .e_update      (e_update),
     .s_valid       (s_valid),
     .s_chain       (s_chain),
     .s_tag         (s_tag),
@@ -290,7 +294,8 @@ module bsr
     .y_data        (y_data),
     .wb_g          (wb_g),
     .wb_p          (wb_p),
-    .wb_fq         (wb_fq)
+    .wb_fq         (wb_fq),
+    .old_deltas    (old_deltas)
   );
 
   // INTERPOLATOR
@@ -493,6 +498,7 @@ module bsr
     .o_tag             (o_tag),
     .o_swap            (o_swap),
     .o_fold            (o_fold),
+    .old_deltas        (old_deltas),
     .load_valid        (load_valid),
     .load_word         (load_word),
     .wb_g              (wb_g),

@@ -38,6 +38,7 @@ module bsr_ctx
   input  logic                          o_tag,
   input  logic                          o_swap,
   input  logic                          o_fold,
+  input  logic [1:0]                    old_deltas,
 
   output logic [1:0]                    load_valid,
   output logic [1:0][CTX_BITS-1:0]      load_word,
@@ -115,6 +116,7 @@ module bsr_ctx
     .o_tag             (o_tag),
     .o_swap            (o_swap),
     .o_fold            (o_fold),
+    .old_deltas        (old_deltas),
     .sched_read        (eng_sched_read),
     .sched_entry       (sched_capture),
     .ctx_read          (eng_ctx_read),

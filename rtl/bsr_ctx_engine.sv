@@ -28,6 +28,7 @@ module bsr_ctx_engine
   input  logic        o_tag,
   input  logic        o_swap,
   input  logic        o_fold,
+  input  logic [1:0]  old_deltas,
 
   output logic        sched_read,
   input  logic [63:0] sched_entry,      // schedule capture register
@@ -115,7 +116,8 @@ module bsr_ctx_engine
   end
 
   // ACTIVE BANK
-  logic [1:0] active_valid;
+  // Every swap reaches both chains, enabled or not, so both hold one state.
+  logic       active_valid;
   logic [5:0] active_state;
   logic [5:0] load_state;
   logic       load_prior;
@@ -123,23 +125,25 @@ module bsr_ctx_engine
 
   always_ff @(posedge clk_core) begin
     if (core_rst) begin
-      active_valid <= 2'b00;
+      active_valid <= 1'b0;
       active_state <= 6'd0;
     end else if (tag_swap) begin
-      active_valid <= chain_en;
+      active_valid <= 1'b1;
       active_state <= load_state;
     end
   end
 
   // WRITE-BACK TRACKING PER CHAIN
   // The outgoing bank is final once the swap tag and then the fold (or the next tag) of
-  // that chain have passed the output stage, plus two cycles for the loop's fold update.
-  // The wait also runs when nothing is written, so that no load reaches a shadow before
-  // the swap tag has passed every unit.
+  // that chain have passed the output stage and the rotator has added the last AGC delta
+  // of the old state, plus two cycles for the loop's fold update. A swap without a sample
+  // and a chain that is disabled wait for nothing more. The wait also runs when nothing
+  // is written, so that no load reaches a shadow before the swap tag has passed every unit.
   typedef enum logic [2:0] {
     WB_IDLE,
     WB_TAG,
     WB_END,
+    WB_GAIN,
     WB_SETTLE1,
     WB_SETTLE2,
     WB_WRITE
@@ -150,10 +154,13 @@ module bsr_ctx_engine
   logic [1:0]      wb_write_now;
   logic [5:0]      wb_state;
   logic [1:0]      out_here;
+  logic [1:0]      swap_here;
   logic            wb_busy;
 
   assign out_here[0] = o_valid & ~o_chain;
   assign out_here[1] = o_valid & o_chain;
+  assign swap_here[0] = o_tag & o_swap & ~o_chain;
+  assign swap_here[1] = o_tag & o_swap & o_chain;
   assign wb_busy = (wb_phase[0] != WB_IDLE) | (wb_phase[1] != WB_IDLE);
 
   always_ff @(posedge clk_core) begin
@@ -166,18 +173,23 @@ module bsr_ctx_engine
         wb_write_now[c] <= (wb_phase[c] == WB_SETTLE2) & wb_write[c];
         case (wb_phase[c])
           WB_IDLE: begin
-            if (tag_swap & chain_en[c]) begin
+            if (tag_swap) begin
               wb_phase[c] <= WB_TAG;
-              wb_write[c] <= active_valid[c];
+              wb_write[c] <= active_valid;
             end
           end
           WB_TAG: begin
-            if (out_here[c] & o_tag & o_swap) begin
-              wb_phase[c] <= WB_END;
+            if (swap_here[c]) begin
+              wb_phase[c] <= o_valid ? WB_END : WB_SETTLE1;
             end
           end
           WB_END: begin
             if ((out_here[c] & (o_fold | o_tag)) | ~chain_en[c]) begin
+              wb_phase[c] <= WB_GAIN;
+            end
+          end
+          WB_GAIN: begin
+            if (~old_deltas[c] | ~chain_en[c]) begin
               wb_phase[c] <= WB_SETTLE1;
             end
           end
@@ -213,7 +225,7 @@ module bsr_ctx_engine
   logic       entry_same;
 
   assign load_start = run & ~shadow_ready & ~(|step) & ~wb_busy & ~tag_event;
-  assign entry_same = (|active_valid) & (sched_entry[SCHED_STATE_LSB +: 6] == active_state);
+  assign entry_same = active_valid & (sched_entry[SCHED_STATE_LSB +: 6] == active_state);
 
   always_ff @(posedge clk_core) begin
     if (core_rst | tag_event) begin

@@ -45,6 +45,7 @@ module bsr_interp
   // BANK AND CHAIN SELECT
   logic                    chain;
   logic                    swap_now;
+  logic                    bank_step;
   logic                    fold_now;
   logic                    fold_to_wb;
   logic                    fold_to_act;
@@ -59,6 +60,7 @@ module bsr_interp
 
   assign chain = y_chain;
   assign swap_now = y_tag & y_swap;
+  assign bank_step = y_valid | swap_now;    // a swap of a disabled chain comes without a sample
   assign fold_now = y_fold & fold_mu_valid[chain];
   assign fold_to_wb = fold_now & sym_swapped[chain];
   assign fold_to_act = fold_now & ~sym_swapped[chain];
@@ -94,7 +96,7 @@ module bsr_interp
     end else begin
       for (int k = 0; k < 2; k++) begin
         mu_sat[k] <= y_valid && chain == k[0] && fold_now && mu_clamped;
-        if (y_valid && chain == k[0]) begin
+        if (bank_step && chain == k[0]) begin
           act_mu[k] <= mu_used;
           if (swap_now | fold_to_wb) begin
             wb_mu[k] <= fold_to_wb ? mu_new : act_mu[k];

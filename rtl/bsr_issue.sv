@@ -24,6 +24,7 @@ module bsr_issue
   output logic                            e_swap,
   output logic                            e_fold,
   output logic [1:0]                      e_swap_chain,
+  output logic [1:0]                      e_update,
 
   output logic                            s_valid,
   output logic                            s_chain,
@@ -77,14 +78,16 @@ module bsr_issue
   // Both chains are read together so that a tag lands on the same sample pair of each.
   logic decide_slot;
   logic chains_ready;
+  logic swap_ready;
 
   assign decide_slot = slot == 2'd3;
   assign chains_ready = &(rd_avail | ~chain_en);
   assign read_go = decide_slot & (|chain_en) & chains_ready & ~core_off;
   assign tag_go = read_go & (strobe_q | strobe_pending);
 
+  assign swap_ready = shadow_ready & ~shadow_same;
   assign tag_event = tag_go;
-  assign tag_swap = tag_go & shadow_ready & ~shadow_same;
+  assign tag_swap = tag_go & swap_ready;
   assign tag_refused = tag_go & ~shadow_ready;
 
   always_ff @(posedge clk_core) begin
@@ -98,6 +101,7 @@ module bsr_issue
   // SYMBOL OFFSET PER CHAIN
   // Offsets are counted in sample pairs, since a tag always falls on sample a.
   // The count stops just past the fold point because nothing later depends on it.
+  // A chain that is disabled at a tag has no fold in that symbol.
   logic [1:0][PAIR_BITS-1:0] pairs;
   logic [1:0]                in_symbol;
   logic [1:0][PAIR_BITS-1:0] pairs_now;
@@ -128,6 +132,9 @@ module bsr_issue
           pairs[c] <= pairs_now[c];
         end
         in_symbol[c] <= in_symbol_now[c];
+      end else if (tag_go) begin
+        pairs[c] <= PAIR_BITS'(PAIR_MAX);
+        in_symbol[c] <= 1'b1;
       end
     end
   end
@@ -157,6 +164,8 @@ module bsr_issue
 
   // EARLY DESCRIPTOR STREAM
   // Slot order of one read is chain 0 a, chain 1 a, chain 0 b, chain 1 b.
+  // A swap also goes to a disabled chain, as a tag in its slot without a
+  // sample, so that both chains always hold the state of the schedule.
   logic e_valid_next;
   logic e_tag_next;
   logic e_swap_next;
@@ -166,14 +175,14 @@ module bsr_issue
     case (slot)
       2'd3: begin
         e_valid_next = read_go & chain_en[0];
-        e_tag_next = tag_go & chain_en[0];
-        e_swap_next = tag_swap & chain_en[0];
+        e_tag_next = tag_go & (chain_en[0] | swap_ready);
+        e_swap_next = tag_swap;
         e_fold_next = fold_a_next[0] & read_go & chain_en[0];
       end
       2'd0: begin
         e_valid_next = read_chains[1];
-        e_tag_next = read_tag & read_chains[1];
-        e_swap_next = read_swap & read_chains[1];
+        e_tag_next = (read_tag & read_chains[1]) | read_swap;
+        e_swap_next = read_swap;
         e_fold_next = read_fold_a1 & read_chains[1];
       end
       2'd1: begin
@@ -199,6 +208,7 @@ module bsr_issue
       e_swap <= 1'b0;
       e_fold <= 1'b0;
       e_swap_chain <= 2'b00;
+      e_update <= 2'b00;
     end else begin
       e_valid <= e_valid_next;
       e_chain <= ~slot[0];
@@ -209,6 +219,8 @@ module bsr_issue
       // accumulators): whenever e_chain is k, e_swap_chain[k] equals
       // e_tag & e_swap.
       e_swap_chain <= {2{e_tag_next & e_swap_next}} & {~slot[0], slot[0]};
+      // Loop state of chain k moves on a sample or a swap (e_update[k]).
+      e_update <= {2{e_valid_next | (e_tag_next & e_swap_next)}} & {~slot[0], slot[0]};
     end
   end
 

@@ -97,7 +97,7 @@ module bsr_loop
   always_comb begin
     for (int c = 0; c < 2; c++) begin
       tag_event[c] = y_valid && y_tag && y_chain == c[0];
-      swap_event[c] = tag_event[c] && y_swap;
+      swap_event[c] = y_tag && y_swap && y_chain == c[0];   // with or without a sample
       fold_exit[c] = o_valid && o_fold && o_chain == c[0];
     end
   end
@@ -107,7 +107,7 @@ module bsr_loop
       symbol_to_wb <= 2'b00;
     end else begin
       for (int c = 0; c < 2; c++) begin
-        if (tag_event[c]) begin
+        if (tag_event[c] || swap_event[c]) begin
           symbol_to_wb[c] <= y_swap;
         end
       end

@@ -11,6 +11,7 @@ module bsr_rotator
   input  logic                            e_swap,
   input  logic                            e_fold,
   input  logic [1:0]                      e_swap_chain,
+  input  logic [1:0]                      e_update,
 
   input  logic                            s_valid,
   input  logic                            s_chain,
@@ -38,7 +39,8 @@ module bsr_rotator
 
   output logic [1:0][GAIN_BITS-1:0]       wb_g,
   output logic [1:0][PHASE_BITS-1:0]      wb_p,
-  output logic [1:0][FREQ_BITS-1:0]       wb_fq
+  output logic [1:0][FREQ_BITS-1:0]       wb_fq,
+  output logic [1:0]                      old_deltas
 );
 
   localparam int SLOT_BITS = $clog2(AGC_DELAY);
@@ -107,6 +109,7 @@ module bsr_rotator
   logic                      fold_to_wb;
   logic                      agc_now;
   logic                      agc_old;
+  logic                      agc_wb;
   logic [GAIN_BITS-1:0]      cur_g;
   logic [PHASE_BITS-1:0]     cur_p;
   logic [GAIN_BITS-1:0]      out_g;
@@ -121,6 +124,7 @@ module bsr_rotator
   assign fold_to_wb = fold_now & sym_swapped[chain];
   assign agc_now = agc_started[chain];
   assign agc_old = swap_now | swap_recent[chain];
+  assign agc_wb = agc_now & agc_old & e_valid;
 
   assign cur_g = swap_now ? shd_g[chain] : act_g[chain];
   assign cur_p = swap_now ? shd_p[chain] : act_p[chain];
@@ -183,12 +187,12 @@ module bsr_rotator
       wb_fq <= '0;
     end else begin
       for (int k = 0; k < 2; k++) begin
-        if (e_valid && chain == k[0]) begin
+        if (e_update[k]) begin
           act_g[k] <= (agc_now & ~agc_old) ? gain_new : cur_g;
           act_p[k] <= own_p[k] + own_next_fq[k];
           act_fq[k] <= own_next_fq[k];
-          if (swap_now | (agc_now & agc_old)) begin
-            wb_g[k] <= (agc_now & agc_old) ? gain_new : out_g;
+          if (swap_now | agc_wb) begin
+            wb_g[k] <= agc_wb ? gain_new : out_g;
           end
           if (swap_now) begin
             wb_p[k] <= act_p[k];
@@ -218,6 +222,9 @@ module bsr_rotator
   end
 
   // SAMPLE COUNTS
+  // A swap without a sample (a disabled chain) marks the chain's next 8 samples
+  // as old, since the deltas they add come from its samples before the swap. The
+  // write-back of a disabled chain does not wait for them, so they are dropped.
   always_ff @(posedge clk_core) begin
     if (core_rst) begin
       sample_slot <= '0;
@@ -242,10 +249,16 @@ module bsr_rotator
           if (e_tag) begin
             sym_swapped[k] <= e_swap;
           end
+        end else if (e_update[k]) begin
+          swap_age[k] <= '1;
+          swap_recent[k] <= 1'b1;
+          sym_swapped[k] <= 1'b1;
         end
       end
     end
   end
+
+  assign old_deltas = swap_recent;
 
   // SIDE PIPE: ANGLE
   logic [ANGLE_BITS-1:0] angle;
