@@ -433,6 +433,7 @@ module bsr_tb;
   int chain_count [2];
   int chain_cycle [2];
   int single_chain = -1;  // the only enabled chain, or -1 for both
+  bit pair_free = 1'b0;
   bit prev_tag0 = 1'b0;
   real last_valid_time = 0.0;
   real latency_max_ns = 0.0;
@@ -559,7 +560,9 @@ module bsr_tb;
     chain_cycle[c] = core_negedges;
 
     // pair structure: chain 1 follows chain 0 in the next cycle with the same tag
-    if (single_chain >= 0) begin
+    if (pair_free) begin
+      // chain enables change under traffic, so the chain enable scenarios check pairs themselves
+    end else if (single_chain >= 0) begin
       if (c != single_chain)
         fail($sformatf("chain %0d sample while only chain %0d is enabled", c, single_chain));
     end else if (c == 1) begin
@@ -1699,9 +1702,72 @@ module bsr_tb;
     drop_until_ns = 0.0;
     single_chain = -1;
     fe_rate = 1;
+    refused_after_swap();
 
     // full-rate input on clk_b overflows both FIFOs; OVF counts the dropped words
     overflow_check();
+  endtask
+
+  // Defect scenario at the func_b rate: a strobe refused 2 samples after a swap
+  // leaves the write-back with every AGC delta of the outgoing state. The
+  // reference is the same pass without the refused strobe.
+  task automatic refused_after_swap_pass(input bit refuse, inout real tag_delay, output int gain [2]);
+    int captured;
+    real word_time;
+    real tag_first;
+    int tags_before;
+    en_state(20, 16'h0800);
+    en_state(21, 16'h1000);
+    en_state(22, 16'h1800);
+    en_restart(32'h0000_0033);
+    en_strobe();
+    en_send(40, 1'b0);
+    en_strobe();
+    tags_before = en_tag_time[0].size();
+    captured = fe_words_captured;
+    en_send(1, 1'b0);
+    wait (fe_words_captured > captured);
+    word_time = fe_last_capture;
+    if (refuse) begin
+      // the swap's read, found in the reference pass, and the next read 4 cycles later
+      while ($realtime < word_time + tag_delay - 12.5 * PERIOD_B_NS)
+        @(negedge clk_core_out);
+      pulse_strobe();
+    end
+    en_send(12, 1'b0);
+    drain(40);
+    if (en_tag_time[0].size() != tags_before + 1 + refuse) begin
+      fail($sformatf("refused strobe scenario: %0d tags after the swap, expected %0d", en_tag_time[0].size() - tags_before, 1 + refuse));
+    end else begin
+      tag_first = en_tag_time[0][tags_before];
+      if (!refuse)
+        tag_delay = tag_first - word_time;
+      else if (en_tag_time[0][tags_before + 1] - tag_first > 4.5 * PERIOD_B_NS)
+        fail($sformatf("refused strobe scenario: second tag %0.2f ns after the swap, expected on the next read", en_tag_time[0][tags_before + 1] - tag_first));
+    end
+    for (int c = 0; c < 2; c++)
+      ctx_gain(c, 20, gain[c]);
+  endtask
+
+  task automatic refused_after_swap();
+    int reference [2];
+    int gain [2];
+    real tag_delay;
+    monitor_mode = MODE_COUNT;
+    pair_free = 1'b1;
+    en_schedule(4, 20, 21, 22, 20);
+    wr(REG_AGC_CFG, 32'h0006_1800);
+    tag_delay = 0.0;
+    refused_after_swap_pass(1'b0, tag_delay, reference);
+    refused_after_swap_pass(1'b1, tag_delay, gain);
+    rd_expect(REG_REFUSE_COUNT, 32'h0000_FFFF, 32'h1, "REFUSE_COUNT after the refused strobe");
+    for (int c = 0; c < 2; c++)
+      if (gain[c] != reference[c])
+        fail($sformatf("chain %0d: state 20 written back with G 0x%04h after a refused strobe, 0x%04h without it", c, gain[c], reference[c]));
+    $display("CHECK refused strobe after a swap at the func_b rate: state 20 G 0x%04h and 0x%04h, reference 0x%04h and 0x%04h",
+             gain[0], gain[1], reference[0], reference[1]);
+    wr(REG_AGC_CFG, 32'h0008_2000);
+    pair_free = 1'b0;
   endtask
 
   task automatic overflow_check();
@@ -2123,6 +2189,203 @@ module bsr_tb;
     $display("CHECK strobes after core reset: %0d of 8 tagged", free_tag_hits);
   endtask
 
+  // CHAIN ENABLE SCENARIOS
+  // Both chains receive the same words here. Once both are enabled, the two
+  // samples of a pair must be equal, after the interpolator's older samples.
+  bit en_pair_check = 1'b0;
+  int en_skip = 0;
+  int en_compared = 0;
+  int en_pair_errors = 0;
+  logic [35:0] en_value0;
+  int en_cycle0 = -10;
+  int en_abs_i [2];
+  real en_tag_time [2][$];
+
+  always @(negedge clk_core_out) begin : chain_enable_monitor
+    int c;
+    if (monitor_armed && fft_valid) begin
+      c = int'(fft_chain);
+      en_abs_i[c] = $signed(fft_data[17:0]) < 0 ? -int'($signed(fft_data[17:0])) : int'($signed(fft_data[17:0]));
+      if (fft_sym_start)
+        en_tag_time[c].push_back($realtime);
+      if (c == 0) begin
+        en_value0 = fft_data;
+        en_cycle0 = core_negedges;
+      end else if (en_pair_check && en_skip > 0) begin
+        en_skip--;
+      end else if (en_pair_check) begin
+        en_compared++;
+        if (en_cycle0 != core_negedges - 1 || fft_data !== en_value0) begin
+          en_pair_errors++;
+          if (en_pair_errors <= 4)
+            fail($sformatf("chain enable: chain 1 sample I %0d Q %0d, its pair's chain 0 sample I %0d Q %0d (%0d cycles earlier)",
+                           $signed(fft_data[17:0]), $signed(fft_data[35:18]), $signed(en_value0[17:0]), $signed(en_value0[35:18]),
+                           core_negedges - en_cycle0));
+        end
+      end
+    end
+  end
+
+  // Words with the same samples on both chains: a constant (I 1000, Q 0) or distinct samples.
+  int en_next_sample = 1;
+
+  task automatic en_send(input int words, input bit distinct);
+    logic [95:0] d;
+    repeat (words) begin
+      for (int k = 0; k < 4; k++) begin
+        d[24 * k +: 24] = distinct ? id_sample(en_next_sample, 0) : {12'd0, 12'd1000};
+        en_next_sample++;
+      end
+      wait (fe_queue.size() < 2);
+      fe_queue.push_back({d, d});
+      fe_meta_queue.push_back(0);
+    end
+  endtask
+
+  // Context word 0 holds G and the low bits of P; every other loop field starts at 0.
+  task automatic en_state(input int state, input logic [15:0] gain);
+    for (int c = 0; c < 2; c++)
+      for (int w = 0; w < 4; w++)
+        wr(ctx_addr(c, state, w), w == 0 ? {16'd0, gain} : 32'd0);
+  endtask
+
+  task automatic en_schedule(input int length, input int first, input int second, input int third, input int fourth);
+    int states [4];
+    states = '{first, second, third, fourth};
+    for (int e = 0; e < length; e++) begin
+      wr(sched_addr(e, 0), 32'(states[e]));
+      wr(sched_addr(e, 1), 32'd0);
+    end
+    wr(REG_SCHED_LEN, 32'(length));
+  endtask
+
+  // Engine off, core reset on a clk_fe edge (so every pass keeps one slot phase), then CTRL.
+  task automatic en_restart(input logic [31:0] ctrl);
+    drain(40);
+    wr(REG_CTRL, {ctrl[31:1], 1'b0});
+    @(posedge clk_fe);
+    pulse_reset(1, 5.0);
+    wait (core_quiet == 1'b0 && rst_core_n);
+    core_cycles(20);
+    wr(REG_CTRL, ctrl);
+    core_cycles(100);
+  endtask
+
+  task automatic en_strobe();
+    drain(40);
+    pulse_strobe();
+    core_cycles(4);
+  endtask
+
+  task automatic ctx_gain(input int chain, input int state, output int gain);
+    logic [31:0] data;
+    rd(ctx_addr(chain, state, 0), data);
+    gain = int'(data[15:0]);
+  endtask
+
+  // Defect scenario: a chain disabled across swaps keeps its own state and is
+  // written back at every swap (interface specification, Symbol strobe).
+  task automatic chain_off_across_swaps();
+    int gain;
+    int leaving;
+    monitor_mode = MODE_COUNT;
+    pair_free = 1'b1;
+    en_state(1, 16'h0800);
+    en_state(2, 16'h1000);
+    en_schedule(2, 1, 2, 0, 0);
+    wr(REG_AGC_CFG, 32'h0006_1800);
+    en_restart(32'h0000_0033);
+    en_strobe();
+    en_send(35, 1'b0);
+    wr(REG_CTRL, 32'h0000_0013);
+    en_send(35, 1'b0);
+    en_strobe();
+    en_send(35, 1'b0);
+    en_strobe();
+    en_send(35, 1'b0);
+    ctx_gain(1, 2, gain);
+    if (gain != 16'h1000)
+      fail($sformatf("chain 1 disabled: state 2 entry G 0x%04h after its unchanged write-back, expected 0x1000", gain));
+    wr(REG_CTRL, 32'h0000_0033);
+    en_send(35, 1'b0);
+    drain(40);
+    leaving = en_abs_i[1];
+    en_strobe();
+    en_send(35, 1'b0);
+    ctx_gain(1, 1, gain);
+    if (gain <= 16'h0800)
+      fail($sformatf("chain 1: state 1 entry G 0x%04h after its write-back, the loaded value was 0x0800", gain));
+    en_strobe();
+    en_send(5, 1'b0);
+    drain(40);
+    if (4 * en_abs_i[1] < 3 * leaving)
+      fail($sformatf("chain 1 back in state 1: |I| %0d, it left state 1 at %0d", en_abs_i[1], leaving));
+    $display("CHECK chain disabled across swaps: chain 1 |I| %0d on leaving state 1, %0d on its return, entry G 0x%04h",
+             leaving, en_abs_i[1], gain);
+    wr(REG_AGC_CFG, 32'h0008_2000);
+  endtask
+
+  // Defect scenario: a chain enabled inside a symbol runs the state of that symbol.
+  task automatic chain_on_inside_symbol();
+    monitor_mode = MODE_COUNT;
+    pair_free = 1'b1;
+    en_state(1, 16'h0800);
+    en_state(2, 16'h1000);
+    en_schedule(2, 1, 2, 0, 0);
+    en_restart(32'h0000_0031);
+    en_strobe();
+    en_send(35, 1'b0);
+    wr(REG_CTRL, 32'h0000_0011);
+    en_send(35, 1'b0);
+    en_strobe();
+    en_send(20, 1'b0);
+    core_cycles(300);
+    en_compared = 0;
+    en_pair_errors = 0;
+    en_skip = 8;
+    en_pair_check = 1'b1;
+    wr(REG_CTRL, 32'h0000_0031);
+    en_send(40, 1'b0);
+    drain(40);
+    en_pair_check = 1'b0;
+    if (en_compared < 100)
+      fail($sformatf("chain enabled inside a symbol: only %0d pairs compared", en_compared));
+    $display("CHECK chain enabled inside a symbol: %0d pairs compared, %0d differ", en_compared, en_pair_errors);
+  endtask
+
+  // Defect scenario: after each re-enable both chains read words of one clk_fe cycle.
+  task automatic chain_on_alignment();
+    int total;
+    int wrong;
+    monitor_mode = MODE_COUNT;
+    pair_free = 1'b1;
+    en_restart(CTRL_PASS);
+    total = 0;
+    wrong = 0;
+    for (int k = 0; k < 3; k++) begin
+      fork
+        en_send(150, 1'b1);
+        begin
+          core_cycles(200);
+          wr(REG_CTRL, 32'h0000_0010);
+          core_cycles(300 + 203 * k);
+          en_compared = 0;
+          en_pair_errors = 0;
+          en_skip = 8;
+          en_pair_check = 1'b1;
+          wr(REG_CTRL, CTRL_PASS);
+        end
+      join
+      drain(40);
+      en_pair_check = 1'b0;
+      total += en_compared;
+      wrong += en_pair_errors;
+      if (en_compared < 100)
+        fail($sformatf("chain enable change %0d: only %0d pairs compared", k, en_compared));
+    end
+    $display("CHECK chains after re-enable: %0d pairs compared, %0d differ", total, wrong);
+  endtask
+
   task automatic test_strobes();
     watchdog_ns = 100000.0;
     power_on(1'b1);
@@ -2133,6 +2396,10 @@ module bsr_tb;
     drain(60);
     wr(REG_STATUS, 32'h0000_0031);
     rd_expect(REG_STATUS, 32'h0000_0031, 32'h0, "STATUS after write-one-to-clear");
+    chain_off_across_swaps();
+    chain_on_inside_symbol();
+    chain_on_alignment();
+    pair_free = 1'b0;
     $display("FIGURE fifo_to_fft_gap_latency_ns %0.2f", gap_latency_max_ns);
   endtask
 
