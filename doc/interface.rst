@@ -90,6 +90,15 @@ is out of reset and no flush is running. A word that arrives while the chain's F
 dropped and counted in ``OVF0`` or ``OVF1``. Words that arrive while the domain is in reset, a
 flush runs or the chain is disabled are dropped and not counted.
 
+A change of ``CTRL.chain_en`` flushes the FIFOs of both chains, as a domain reset does. Reads
+follow the new enables at once. Of the words that the FIFOs hold at the change, at most one more
+read (two samples of each enabled chain) leaves, and the rest are dropped, so a disabled chain
+keeps no old words. Words that arrive until the flush has ended (``STATUS.flush_busy`` 0) are
+dropped and not counted. From the first word accepted after the flush, both enabled chains take
+the words that the front end presented in the same clk_fe cycle, so a read pairs samples of one
+cycle. A chain that is enabled again still has its last samples from before in its interpolator
+history.
+
 .. list-table:: FFT and channel estimator (east edge, clk_core)
    :header-rows: 1
 
@@ -196,7 +205,15 @@ Symbol strobe
 
 ``sym_strobe`` is registered at the port. The first read after the registered strobe carries the
 tag: its first sample in each enabled chain has ``fft_sym_start`` = 1. Loop state changes on
-exactly that sample in both chains. A strobe while the core domain is in reset is ignored.
+exactly that sample in both chains. A strobe while the core domain is in reset is ignored. While
+both chains are disabled nothing is read, so strobes wait for the first read as in the last row of
+the strobe cases.
+
+The schedule applies to both chains whether they are enabled or not, so both chains always hold
+the same TCI state. At a swap a disabled chain swaps too, without a sample, and its outgoing state
+is written back at once to its own entry, as its last samples left it (Loop update delays gives
+what happens to their last AGC deltas). When the chain is enabled again it runs the state of the
+current symbol. A carry-over is decided once, for both chains.
 
 At each tag the engine decides:
 
@@ -231,6 +248,10 @@ written back to its own entry. ``fft_sym_start`` is 1 on the tagged samples in a
      - refused, because nothing is loaded; invalid banks are never written back
    * - two strobes before one read (no input)
      - one tag; the pending flag is set once
+   * - swap while a chain is disabled
+     - the disabled chain swaps too and its outgoing state is written back unchanged
+   * - chain disabled after a swap, before its write-back
+     - written back at once, as its samples left the state; AGC deltas not yet added are dropped
 
 Minimum strobe spacing. A strobe is accepted only after the write-back and the next load, which
 complete within 48 samples of each chain after a swap at full rate. The strobes must be at least
@@ -254,12 +275,16 @@ Counted in samples of one chain, independent of bubbles and clock phases:
    * - frequency and timing folds of symbol k-1
      - sample 32 of symbol k (the tagged sample is sample 0)
    * - context write-back after a swap
-     - after sample 32 of the symbol has left the FFT port, before the next load
+     - after sample 32 of the symbol, or the next tag if it comes first, has left the FFT port,
+       and after the old state's last AGC delta (added with sample 7), at any sample rate; before
+       the next load
    * - shadow load
      - after the write-back
 
 AGC deltas computed from samples before a swap are added to the outgoing state's write-back gain,
-never to the new state's gain.
+never to the new state's gain. The deltas of a chain's last 8 samples before it is disabled are
+added with its first 8 samples after it is enabled again. Those of a state that has been written
+back in the meantime are dropped.
 
 Channel-estimator ports
 -----------------------
@@ -302,7 +327,9 @@ time. Every accepted transaction is answered.
      - CTRL
      - RW
      - 0x0000003E
-     - [0] run, [1] agc_en, [2] freq_en, [3] time_en, [5:4] chain_en
+     - [0] run, [1] agc_en, [2] freq_en, [3] time_en, [5:4] chain_en (a change flushes both
+       chains' FIFOs, see Front-end ingress; a disabled chain follows the schedule, see Symbol
+       strobe)
    * - 0x008
      - STATUS
      - RO, W1C

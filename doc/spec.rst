@@ -145,11 +145,16 @@ Data flow and pipeline
 Both chains are read on one common decision. In the cycle before a read slot, ``bsr_issue``
 reads both enabled chains when each of them has a two-sample half-entry ready. This keeps the two
 polarizations aligned on the same sample pair, so a symbol starts on the same pair in both chains.
-A disabled chain (``CTRL.chain_en``) takes no part in the decision.
+A disabled chain (``CTRL.chain_en``) takes no part in the decision. A change of ``chain_en``
+starts the FIFO flush of both chains that a domain reset uses, and each writer waits until the
+flushes of both chains have ended, so both chains restart on the same clk_fe edge and stay on the
+same sample pair.
 
 The symbol strobe is registered at the port. The first read after it tags the first sample of that
 read in both chains. The tag is the definition of "the first sample after the strobe": gain,
-phase, mu and the estimators all change on exactly that sample.
+phase, mu and the estimators all change on exactly that sample. A swap also goes to a disabled
+chain, as a tag in its slot without a sample, on which the loop units swap banks and nothing else
+moves.
 
 The pipeline, counted from the cycle in which the FIFO read is issued (cycle 0):
 
@@ -378,7 +383,9 @@ the state of symbol k. The engine then waits until the outgoing state is final, 
 reads the schedule entry of symbol k+1 and loads the shadows from the context stores. Loop state
 lives in the unit that uses it, as an active and a shadow copy per chain. Each unit swaps when the
 tagged sample reaches it, so the strobe is a tag in the stream and no single net loads all the
-loop registers.
+loop registers. Every swap reaches both chains, enabled or not, so both hold the same state, one
+active state is kept for both and a carry-over is decided once. Both chains are written back at
+every swap.
 
 - If symbol k+1 uses the state that is already active, nothing is loaded and the active state
   carries over.
@@ -393,7 +400,10 @@ loop registers.
   ``SCHED_SET``, which takes effect at the next strobe.
 
 The write-back waits for the outgoing state to be final: the last AGC delta of the old state
-comes 8 samples after the swap, and the folds at 32 samples. The whole sequence completes within
+comes with the 8th sample of the chain after the swap, which the rotator counts whatever the sample
+rate, and the folds at 32 samples, or never if the next tag comes first. A swap without a sample,
+and a chain that is disabled before its write-back, wait for neither, and AGC deltas still to
+come for that state are dropped. The whole sequence completes within
 about 48 samples of each chain after an accepted swap, so strobes must be at least 128 samples of
 each chain apart. Real symbols are at least 1096 samples long.
 
