@@ -66,7 +66,7 @@ reason = "each dropped word toggles a level that the clk_core side counts"
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_cfg/chain_en*"]
-reason = "static chain enables from the configuration registers, synchronized into clk_fe"
+reason = "chain enables from the configuration registers, one bit into each chain's two-flop synchronizer in clk_fe; a change starts a FIFO flush that holds both writers off until the enables have settled"
 
 [[crossing]]
 scheme = "synchroniser"
