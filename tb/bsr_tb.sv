@@ -1703,6 +1703,8 @@ module bsr_tb;
     single_chain = -1;
     fe_rate = 1;
     refused_after_swap();
+    chain_on_alignment(2, 80);
+    pair_free = 1'b0;
 
     // full-rate input on clk_b overflows both FIFOs; OVF counts the dropped words
     overflow_check();
@@ -2354,7 +2356,7 @@ module bsr_tb;
   endtask
 
   // Defect scenario: after each re-enable both chains read words of one clk_fe cycle.
-  task automatic chain_on_alignment();
+  task automatic chain_on_alignment(input int changes, input int words);
     int total;
     int wrong;
     monitor_mode = MODE_COUNT;
@@ -2362,11 +2364,11 @@ module bsr_tb;
     en_restart(CTRL_PASS);
     total = 0;
     wrong = 0;
-    for (int k = 0; k < 3; k++) begin
+    for (int k = 0; k < changes; k++) begin
       fork
-        en_send(150, 1'b1);
+        en_send(words, 1'b1);
         begin
-          core_cycles(200);
+          core_cycles(200 + 8 * k);
           wr(REG_CTRL, 32'h0000_0010);
           core_cycles(300 + 203 * k);
           en_compared = 0;
@@ -2398,7 +2400,7 @@ module bsr_tb;
     rd_expect(REG_STATUS, 32'h0000_0031, 32'h0, "STATUS after write-one-to-clear");
     chain_off_across_swaps();
     chain_on_inside_symbol();
-    chain_on_alignment();
+    chain_on_alignment(3, 150);
     pair_free = 1'b0;
     $display("FIGURE fifo_to_fft_gap_latency_ns %0.2f", gap_latency_max_ns);
   endtask
