@@ -93,11 +93,10 @@ flush runs or the chain is disabled are dropped and not counted.
 A change of ``CTRL.chain_en`` flushes the FIFOs of both chains, as a domain reset does. Reads
 follow the new enables at once. Of the words that the FIFOs hold at the change, at most one more
 read (two samples of each enabled chain) leaves, and the rest are dropped, so a disabled chain
-keeps no old words. Words that arrive until the flush has ended (``STATUS.flush_busy`` 0) are
-dropped and not counted. From the first word accepted after the flush, both enabled chains take
-the words that the front end presented in the same clk_fe cycle, so a read pairs samples of one
-cycle. A chain that is enabled again still has its last samples from before in its interpolator
-history.
+keeps no old words. Words that arrive during the flush are dropped and not counted
+(``STATUS.flush_busy`` reads 1 while it runs). Both writers then start on the same clk_fe edge, so when the front end
+presents both chains' words in the same cycles, every read pairs samples of one cycle. A chain that
+is enabled again still has its last samples from before in its interpolator history.
 
 .. list-table:: FFT and channel estimator (east edge, clk_core)
    :header-rows: 1
