@@ -399,13 +399,13 @@ every swap.
 - The pointer advances on every strobe, accepted or refused. Software can move it with
   ``SCHED_SET``, which takes effect at the next strobe.
 
-The write-back waits for the outgoing state to be final: the last AGC delta of the old state
-comes with the 8th sample of the chain after the swap, which the rotator counts whatever the sample
-rate, and the folds at 32 samples, or never if the next tag comes first. A swap without a sample,
-and a chain that is disabled before its write-back, wait for neither, and AGC deltas still to
-come for that state are dropped. The whole sequence completes within
-about 48 samples of each chain after an accepted swap, so strobes must be at least 128 samples of
-each chain apart. Real symbols are at least 1096 samples long.
+The write-back waits for the outgoing state to be final. The last AGC delta of the old state
+comes with sample 7 of the new symbol, which the rotator counts whatever the sample rate, and the
+folds come at sample 32, or never if the next tag comes first. A swap without a sample, and a
+chain that is disabled before its write-back, wait for neither, and AGC deltas still to come for
+that state are dropped. The whole sequence completes within about 48 samples of each chain after
+an accepted swap, so strobes must be at least 128 samples of each chain apart. Real symbols are at
+least 1096 samples long.
 
 Memories
 --------
