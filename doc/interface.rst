@@ -91,6 +91,14 @@ sees it through the two-flop synchronization of the read pointer. A word that ar
 chain's FIFO is full is dropped and counted in ``OVF0`` or ``OVF1``. Words that arrive while the domain is in reset, a
 flush runs or the chain is disabled are dropped and not counted.
 
+A change of ``CTRL.chain_en`` flushes the FIFOs of both chains, as a domain reset does. Reads
+follow the new enables at once. Of the words that the FIFOs hold at the change, at most one more
+read (two samples of each enabled chain) leaves, and the rest are dropped, so a disabled chain
+keeps no old words. Words that arrive during the flush are dropped and not counted
+(``STATUS.flush_busy`` reads 1 while it runs). Both writers then start on the same clk_fe edge, so when the front end
+presents both chains' words in the same cycles, every read pairs samples of one cycle. A chain that
+is enabled again still has its last samples from before in its interpolator history.
+
 .. list-table:: FFT and channel estimator (east edge, clk_core)
    :header-rows: 1
 
@@ -197,8 +205,15 @@ Symbol strobe
 
 ``sym_strobe`` is registered at the port. The tag goes on the first read whose cycle 0 starts at
 least one clk_core edge after the edge that samples ``sym_strobe``: its first sample in each
-enabled chain has ``fft_sym_start`` = 1. Loop state changes on
-exactly that sample in both chains. A strobe while the core domain is in reset is ignored.
+enabled chain has ``fft_sym_start`` = 1. Loop state changes on exactly that sample in both chains.
+A strobe while the core domain is in reset is ignored. While both chains are disabled nothing is
+read, so strobes wait for the first read as in the last row of the strobe cases.
+
+The schedule applies to both chains whether they are enabled or not, so both chains always hold
+the same TCI state. At a swap a disabled chain swaps too, without a sample, and its outgoing state
+is written back at once to its own entry, as its last samples left it (Loop update delays gives
+what happens to their last AGC deltas). When the chain is enabled again it runs the state of the
+current symbol. A carry-over is decided once, for both chains.
 
 At each tag the engine decides:
 
@@ -234,6 +249,10 @@ written back to its own entry. ``fft_sym_start`` is 1 on the tagged samples in a
        completed and it swaps; invalid banks are never written back
    * - two strobes before one read (no input)
      - one tag; the pending flag is set once
+   * - swap while a chain is disabled
+     - the disabled chain swaps too and its outgoing state is written back unchanged
+   * - chain disabled after a swap, before its write-back
+     - written back at once, as its samples left the state; AGC deltas not yet added are dropped
 
 Minimum strobe spacing. A strobe is accepted only after the write-back and the next load, which
 complete within 48 samples of each chain after a swap at full rate. The strobes must be at least
@@ -257,12 +276,16 @@ Counted in samples of one chain, independent of bubbles and clock phases:
    * - frequency and timing folds of symbol k-1
      - sample 32 of symbol k (the tagged sample is sample 0)
    * - context write-back after a swap
-     - after sample 32 of the symbol has left the FFT port, before the next load
+     - after sample 32 of the symbol, or the next tag if it comes first, has left the FFT port,
+       and after the old state's last AGC delta (added with sample 7), at any sample rate; before
+       the next load
    * - shadow load
      - after the write-back
 
 AGC deltas computed from samples before a swap are added to the outgoing state's write-back gain,
-never to the new state's gain.
+never to the new state's gain. The deltas of a chain's last 8 samples before it is disabled are
+added with its first 8 samples after it is enabled again. Those of a state that has been written
+back in the meantime are dropped.
 
 The timing error takes the tagged sample and every second sample after it as the symbol instants,
 and the samples between them as the midpoints. A symbol whose samples at the FFT port were taken
@@ -311,9 +334,10 @@ Which sample first uses it is free.
      - CTRL
      - RW
      - 0x0000003E
-     - [0] run, [1] agc_en, [2] freq_en, [3] time_en, [5:4] chain_en. With run = 0 samples
-       flow and no shadow load starts. A tag then swaps only to a load completed before, and is
-       otherwise refused and counted.
+     - [0] run, [1] agc_en, [2] freq_en, [3] time_en, [5:4] chain_en (a change flushes both
+       chains' FIFOs, see Front-end ingress; a disabled chain follows the schedule, see Symbol
+       strobe). With run = 0 samples flow and no shadow load starts. A tag then swaps only to a
+       load completed before, and is otherwise refused and counted.
    * - 0x008
      - STATUS
      - RO, W1C
