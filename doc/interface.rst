@@ -212,7 +212,8 @@ read, so strobes wait for the first read as in the last row of the strobe cases.
 The schedule applies to both chains whether they are enabled or not, so both chains always hold
 the same TCI state. At a swap a disabled chain swaps too, without a sample, and its outgoing state
 is written back at once to its own entry, as its last samples left it (Loop update delays gives
-what happens to their last AGC deltas). When the chain is enabled again it runs the state of the
+what happens to their last AGC deltas). The disabled chain's new state advances P by one FQ step
+at the swap, as a tagged sample would. When the chain is enabled again it runs the state of the
 current symbol. A carry-over is decided once, for both chains.
 
 At each tag the engine decides:
@@ -629,11 +630,12 @@ completes.
        accesses answer SLVERR
      - the first strobe before a completed load is refused; no stale or duplicated sample
        reaches the FFT port; until the first accepted swap the FFT values, the folds and
-       ``STATUS[4]``, ``[5]`` are free
+       ``STATUS[4]``, ``[5]`` are free; the flush ends as for ``rst_fe_n``
    * - ``rst_fe_n`` alone
      - the write side; both FIFOs of each chain are flushed
      - front-end words dropped, not counted
-     - accepted words flow again once the flush has completed (``STATUS.flush_busy`` 0)
+     - words are accepted again, and ``STATUS.flush_busy`` is 0, at most 11 clk_fe cycles after
+       the release takes effect (specification, Resets)
    * - ``rst_cfg_n`` alone
      - the registers
      - every access answers SLVERR, windows included; an unmapped address answers DECERR

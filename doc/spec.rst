@@ -498,6 +498,14 @@ cleared only while the reader is held empty and the writer held off, and the far
 acknowledge extends the release. No pointer ever moves by more than one Gray step across a live
 crossing.
 
+The flush ends at most 11 clk_fe cycles after a domain reset's release takes effect. In the worst
+case the request is still crossing at the release: up to 3 clk_fe edges for the request to pass
+its synchronizer, 1 for the acknowledge flop, up to 4 clk_core edges (one clk_fe cycle at most, in
+both modes) for the acknowledge to cross and the request to fall, 3 for the fall to cross, 1 for
+the acknowledge to fall, and 1 because each writer waits for the other chain's flush. A word
+sampled at the last of these edges is written, and ``STATUS.flush_busy`` falls within the next
+4 clk_core edges.
+
 Size
 ----
 
