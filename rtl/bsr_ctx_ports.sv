@@ -62,12 +62,18 @@ module bsr_ctx_ports (
   end
 
   // PRIOR SEQUENCE
-  // One word is in flight at a time, chain 0 index 0 to 3 first, then chain 1.
+  // One word is in flight at a time, chain 0 index 0 to 3 first, then chain 1. A burst runs
+  // to its eighth word. A tag during a burst leaves its state waiting, and a later tag
+  // replaces a waiting state, so at most one burst waits and it is the newest.
   logic       prior_busy;
   logic [2:0] prior_count;
   logic [5:0] prior_seq_state;
   logic       prior_go;
+  logic       prior_last;
+  logic       prior_next;
   logic       prior_blocked;
+  logic       wait_valid;
+  logic [5:0] wait_state;
   logic [1:0] prior_flight;
   logic [2:0] flight_count;
   logic [5:0] flight_state;
@@ -76,26 +82,38 @@ module bsr_ctx_ports (
 
   assign prior_blocked = upd_pending[prior_count[2]];
   assign prior_go = prior_busy & ~prior_full & ~(|prior_flight) & ~prior_blocked;
+  assign prior_last = prior_go & (prior_count == 3'd7);
+  assign prior_next = prior_busy & ~prior_last;
 
+  // The count wraps to 0 on the eighth word, so every burst starts at chain 0 index 0.
   always_ff @(posedge clk_core) begin
     if (core_rst) begin
       prior_busy <= 1'b0;
       prior_count <= 3'd0;
       prior_flight <= 2'b00;
+      wait_valid <= 1'b0;
     end else begin
-      if (prior_start) begin
-        prior_busy <= 1'b1;
-        prior_count <= 3'd0;
-      end else if (prior_go) begin
-        prior_busy <= prior_count != 3'd7;
+      prior_busy <= prior_next | prior_start | wait_valid;
+      if (prior_go) begin
         prior_count <= prior_count + 3'd1;
+      end
+      if (prior_start) begin
+        wait_valid <= prior_next | wait_valid;
+      end else begin
+        wait_valid <= wait_valid & prior_next;
       end
       prior_flight <= {prior_flight[0], prior_go};
     end
   end
 
+  // Each burst reads the rows of the state latched at its own tag.
   always_ff @(posedge clk_core) begin
     if (prior_start) begin
+      wait_state <= prior_state;
+    end
+    if (~prior_next & wait_valid) begin
+      prior_seq_state <= wait_state;
+    end else if (~prior_next & prior_start) begin
       prior_seq_state <= prior_state;
     end
     if (prior_go) begin

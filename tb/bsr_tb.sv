@@ -987,7 +987,7 @@ module bsr_tb;
   endfunction
 
   // CHANNEL ESTIMATOR MODEL
-  int prior_mode = 0;  // 0 always ready, 1 random, 2 withhold until own update accepted
+  int prior_mode = 0;  // 0 always ready, 1 random, 2 withhold until own update accepted, 3 held by the test
   int prior_ready_pct = 100;
   logic [139:0] vec_prior [MAX_PRIOR];
   int prior_limit = 0;
@@ -1001,6 +1001,8 @@ module bsr_tb;
   logic [127:0] prof_prev [2][256];
   bit prof_touched [2][256];
   int prof_upd_cycle [2][256];
+  bit prior_withhold = 1'b0;
+  logic [136:0] prior_log [$];  // words taken in mode 3
   logic [127:0] prior_allow_now;
   logic [127:0] prior_allow_old;
   bit prior_use_model = 1'b0;
@@ -1077,6 +1079,7 @@ module bsr_tb;
     case (prior_mode)
       0: ce_prior_ready = 1'b1;
       1: ce_prior_ready = rnd_range(1, 100) <= prior_ready_pct;
+      3: ce_prior_ready = !prior_withhold;
       default: begin
         if (ce_prior_valid && !prior_waiting) begin
           // a new word: send its update first and hold ready until that is accepted
@@ -1092,6 +1095,8 @@ module bsr_tb;
       end
     endcase
     handshake = ce_prior_valid && ce_prior_ready;
+    if (handshake && prior_mode == 3)
+      prior_log.push_back(seen);
     if (handshake) begin
       if (prior_check_vec) begin
         if (prior_count >= prior_limit) begin
@@ -2270,6 +2275,89 @@ module bsr_tb;
     report_axi_balance();
   endtask
 
+  // One strobe with traffic behind it, so its tag comes on the first read.
+  task automatic prior_tag(input int words);
+    drain(60);
+    pulse_strobe();
+    core_cycles(4);
+    free_expect_tag = 1'b1;
+    free_tag_required = 1'b1;
+    for (int w = 0; w < words; w++)
+      vec_push_word(w % vec_words);
+    wait (fe_queue.size() == 0);
+  endtask
+
+  // Prior bursts of tags that come while the estimator withholds ready. Every burst that
+  // starts is sent whole, and of the bursts that wait behind it only the newest is sent.
+  task automatic prior_burst_queue();
+    int states [3];
+    logic [127:0] rows [2][3][4];
+    logic [136:0] expected [$];
+    int first [2];
+    int second [2];
+    int tags;
+    states = '{5, 6, 7};
+    monitor_mode = MODE_FREE;
+    prior_check_vec = 1'b0;
+    drain(60);
+    pulse_reset(1, 2.0);
+    wait (core_quiet == 1'b0 && rst_core_n);
+    wr(REG_CTRL, CTRL_PASS);
+    for (int e = 0; e < 3; e++) begin
+      wr(sched_addr(e, 0), 32'h0000_0100 | states[e]);
+      wr(sched_addr(e, 1), 32'h0);
+    end
+    wr(REG_SCHED_LEN, 32'd3);
+    for (int c = 0; c < 2; c++)
+      for (int k = 0; k < 3; k++)
+        for (int i = 0; i < 4; i++) begin
+          rows[c][k][i] = {rnd(), rnd(), rnd(), rnd()};
+          for (int w = 0; w < 4; w++)
+            wr(prof_addr(c, 4 * states[k] + i, w), rows[c][k][i][32 * w +: 32]);
+        end
+    prior_mode = 3;
+    prior_withhold = 1'b1;
+    prior_log.delete();
+    wr(REG_CTRL, CTRL_PASS | 32'h1);
+    core_cycles(70);
+
+    // schedule 5, 6, 7, 5, 6: two tags, then three, each group while ready is held low
+    first = '{0, 2};
+    second = '{1, 1};
+    for (int group = 0; group < 2; group++) begin
+      tags = tags_seen[0];
+      prior_tag(60);
+      prior_tag(60);
+      if (group == 1)
+        prior_tag(60);
+      wait (tags_seen[0] >= tags + 2 + group);
+      core_cycles(100);
+      if (!ce_prior_valid || prior_log.size() != 0)
+        fail($sformatf("prior group %0d: %0d words taken with ready low, valid %b", group, prior_log.size(), ce_prior_valid));
+      prior_withhold = 1'b0;
+      core_cycles(400);
+      prior_withhold = 1'b1;
+      expected.delete();
+      for (int b = 0; b < 2; b++)
+        for (int c = 0; c < 2; c++)
+          for (int i = 0; i < 4; i++)
+            expected.push_back({c[0], 6'(states[b == 0 ? first[group] : second[group]]), i[1:0],
+                                rows[c][b == 0 ? first[group] : second[group]][i]});
+      if (prior_log.size() != 16)
+        fail($sformatf("prior group %0d: %0d words, expected 16", group, prior_log.size()));
+      for (int n = 0; n < 16 && n < prior_log.size(); n++)
+        if (prior_log[n] !== expected[n])
+          fail($sformatf("prior group %0d word %0d: chain %0d state %0d index %0d data %h, expected chain %0d state %0d index %0d data %h",
+                         group, n, prior_log[n][136], prior_log[n][135:130], prior_log[n][129:128], prior_log[n][127:0],
+                         expected[n][136], expected[n][135:130], expected[n][129:128], expected[n][127:0]));
+      prior_log.delete();
+    end
+    drain(60);
+    free_expect_tag = 1'b0;
+    prior_mode = 0;
+    $display("CHECK ce_backpressure: two groups of prior bursts held across tags, %0d tags in all", tags_seen[0]);
+  endtask
+
   task automatic test_ce_backpressure();
     watchdog_ns = 100000.0;
     power_on(1'b1);
@@ -2282,6 +2370,7 @@ module bsr_tb;
       fail($sformatf("%0d ce_upd words posted, %0d accepted", upd_posted, upd_accepted));
     prof_readback();
     $display("CHECK ce_backpressure: %0d prior words, %0d updates accepted", prior_count, upd_accepted);
+    prior_burst_queue();
   endtask
 
   // every profile word the estimator updated holds its last update
