@@ -92,6 +92,7 @@ module bsr
   logic cfg_por;
   logic cfg_off;
   logic cfg_rst;
+  logic axi_open;
   logic fe_por;
   logic fe_off;
   logic fe_rst;
@@ -120,6 +121,7 @@ module bsr
     .cfg_por      (cfg_por),
     .cfg_off      (cfg_off),
     .cfg_rst      (cfg_rst),
+    .axi_open     (axi_open),
     .fe_por       (fe_por),
     .fe_off       (fe_off),
     .fe_rst       (fe_rst)
@@ -516,6 +518,7 @@ module bsr
     .cfg_por           (cfg_por),
     .cfg_off           (cfg_off),
     .cfg_rst           (cfg_rst),
+    .axi_open          (axi_open),
     .clk_core          (clk_core),
     .cfg_phase         (cfg_phase),
     .core_off          (core_off),

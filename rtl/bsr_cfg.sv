@@ -6,6 +6,7 @@ module bsr_cfg
   input  logic        cfg_por,
   input  logic        cfg_off,
   input  logic        cfg_rst,
+  input  logic        axi_open,
 
   input  logic        clk_core,
   input  logic        cfg_phase,
@@ -114,6 +115,20 @@ module bsr_cfg
 
   assign dropped = ((|ovf_count[0]) | (|ovf_count[1])) & ~core_busy;
 
+  // PORT GATE
+  // The clock unit closes the valids and readies asynchronously while rst_n is low.
+  logic aw_ready;
+  logic w_ready;
+  logic b_valid;
+  logic ar_ready;
+  logic r_valid;
+
+  assign axi_awready = aw_ready & axi_open;
+  assign axi_wready = w_ready & axi_open;
+  assign axi_bvalid = b_valid & axi_open;
+  assign axi_arready = ar_ready & axi_open;
+  assign axi_rvalid = r_valid & axi_open;
+
   // WRITE ADDRESS AND DATA CHANNELS
   logic        aw_held;
   logic [15:2] aw_addr;
@@ -127,15 +142,15 @@ module bsr_cfg
   always_ff @(posedge clk_cfg) begin
     if (cfg_por) begin
       aw_held <= 1'b0;
-      axi_awready <= 1'b0;
+      aw_ready <= 1'b0;
     end else if (axi_awvalid & axi_awready) begin
       aw_held <= 1'b1;
-      axi_awready <= 1'b0;
+      aw_ready <= 1'b0;
     end else if (b_done) begin
       aw_held <= 1'b0;
-      axi_awready <= 1'b1;
+      aw_ready <= 1'b1;
     end else begin
-      axi_awready <= ~aw_held;
+      aw_ready <= ~aw_held;
     end
   end
 
@@ -148,15 +163,15 @@ module bsr_cfg
   always_ff @(posedge clk_cfg) begin
     if (cfg_por) begin
       w_held <= 1'b0;
-      axi_wready <= 1'b0;
+      w_ready <= 1'b0;
     end else if (axi_wvalid & axi_wready) begin
       w_held <= 1'b1;
-      axi_wready <= 1'b0;
+      w_ready <= 1'b0;
     end else if (b_done) begin
       w_held <= 1'b0;
-      axi_wready <= 1'b1;
+      w_ready <= 1'b1;
     end else begin
-      axi_wready <= ~w_held;
+      w_ready <= ~w_held;
     end
   end
 
@@ -177,15 +192,15 @@ module bsr_cfg
   always_ff @(posedge clk_cfg) begin
     if (cfg_por) begin
       ar_held <= 1'b0;
-      axi_arready <= 1'b0;
+      ar_ready <= 1'b0;
     end else if (axi_arvalid & axi_arready) begin
       ar_held <= 1'b1;
-      axi_arready <= 1'b0;
+      ar_ready <= 1'b0;
     end else if (r_done) begin
       ar_held <= 1'b0;
-      axi_arready <= 1'b1;
+      ar_ready <= 1'b1;
     end else begin
-      axi_arready <= ~ar_held;
+      ar_ready <= ~ar_held;
     end
   end
 
@@ -240,8 +255,8 @@ module bsr_cfg
   logic w_wants_win;
   logic r_wants_win;
 
-  assign w_step = aw_held & w_held & ~axi_bvalid & ~w_wait;
-  assign r_step = ar_held & ~axi_rvalid & ~r_wait;
+  assign w_step = aw_held & w_held & ~b_valid & ~w_wait;
+  assign r_step = ar_held & ~r_valid & ~r_wait;
   assign w_refuse = cfg_busy | (w_core_side & core_busy);
   assign r_refuse = cfg_busy | (r_core_side & core_busy);
   assign w_local = w_step & w_is_reg & ~w_refuse;
@@ -297,21 +312,21 @@ module bsr_cfg
   // WRITE RESPONSE
   always_ff @(posedge clk_cfg) begin
     if (cfg_por) begin
-      axi_bvalid <= 1'b0;
+      b_valid <= 1'b0;
       axi_bresp <= RESP_OKAY;
     end else if (b_done) begin
-      axi_bvalid <= 1'b0;
+      b_valid <= 1'b0;
     end else if (w_step & ~w_is_reg & ~w_is_win) begin
-      axi_bvalid <= 1'b1;
+      b_valid <= 1'b1;
       axi_bresp <= RESP_DECERR;
     end else if (w_step & w_refuse) begin
-      axi_bvalid <= 1'b1;
+      b_valid <= 1'b1;
       axi_bresp <= RESP_SLVERR;
     end else if (w_local) begin
-      axi_bvalid <= 1'b1;
+      b_valid <= 1'b1;
       axi_bresp <= RESP_OKAY;
     end else if (w_wait & win_end) begin
-      axi_bvalid <= 1'b1;
+      b_valid <= 1'b1;
       axi_bresp <= win_err ? RESP_SLVERR : RESP_OKAY;
     end
   end
@@ -506,25 +521,25 @@ module bsr_cfg
   // READ RESPONSE
   always_ff @(posedge clk_cfg) begin
     if (cfg_por) begin
-      axi_rvalid <= 1'b0;
+      r_valid <= 1'b0;
       axi_rresp <= RESP_OKAY;
       axi_rdata <= 32'd0;
     end else if (r_done) begin
-      axi_rvalid <= 1'b0;
+      r_valid <= 1'b0;
     end else if (r_step & ~r_is_reg & ~r_is_win) begin
-      axi_rvalid <= 1'b1;
+      r_valid <= 1'b1;
       axi_rresp <= RESP_DECERR;
       axi_rdata <= 32'd0;
     end else if (r_step & r_refuse) begin
-      axi_rvalid <= 1'b1;
+      r_valid <= 1'b1;
       axi_rresp <= RESP_SLVERR;
       axi_rdata <= 32'd0;
     end else if (r_local) begin
-      axi_rvalid <= 1'b1;
+      r_valid <= 1'b1;
       axi_rresp <= RESP_OKAY;
       axi_rdata <= reg_rdata;
     end else if (r_wait & win_end) begin
-      axi_rvalid <= 1'b1;
+      r_valid <= 1'b1;
       axi_rresp <= win_err ? RESP_SLVERR : RESP_OKAY;
       axi_rdata <= win_err ? 32'd0 : win_rdata;
     end

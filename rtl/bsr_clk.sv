@@ -23,6 +23,7 @@ module bsr_clk (
   output logic cfg_por,
   output logic cfg_off,
   output logic cfg_rst,
+  output logic axi_open,                      // AXI valids and readies may leave the block
   output logic fe_por,
   output logic fe_off,
   output logic fe_rst
@@ -238,6 +239,19 @@ module bsr_clk (
     .reset     (cfg_off),
     .reset_late(cfg_rst)
   );
+
+  // AXI PORT GATE
+  // rst_n stops clk_cfg, so cfg_por reaches the AXI valid and ready registers only at the
+  // first clk_cfg edge after the release. This flop closes their outputs as soon as rst_n
+  // falls, with no clock, and follows cfg_por on clk_cfg, so it opens at the edge at which
+  // those registers leave reset.
+  always_ff @(posedge clk_cfg or negedge core_release_n) begin
+    if (!core_release_n) begin
+      axi_open <= 1'b0;
+    end else begin
+      axi_open <= ~cfg_por;
+    end
+  end
 
   // FRONT-END CLOCK ROOT
   bsr_clk_mux2 u_fe_clk_mux (

@@ -899,6 +899,58 @@ module bsr_tb;
     end
   end
 
+  // AXI PORTS ACROSS RST_N
+  // Every valid and ready is 0 while rst_n is low and at the first clk_cfg_out rising edge
+  // after it. That edge samples what the ports have held since the clk_core_out falling
+  // edge before it.
+  bit axi_reset_watch = 1'b0;
+  bit axi_after_release = 1'b0;
+  int axi_release_edges = 0;
+  int axi_reset_bad = 0;
+  logic [4:0] axi_reset_first_bad;
+  real rst_n_fall_ns = 0.0;
+  logic [4:0] axi_flags_held;
+
+  function automatic logic [4:0] axi_flags();
+    return {axi_awready, axi_wready, axi_bvalid, axi_arready, axi_rvalid};
+  endfunction
+
+  function automatic string axi_flag_text(input logic [4:0] flags);
+    return $sformatf("awready %b wready %b bvalid %b arready %b rvalid %b", flags[4], flags[3], flags[2], flags[1], flags[0]);
+  endfunction
+
+  always @(negedge rst_n) begin
+    rst_n_fall_ns = $realtime;
+    axi_reset_bad = 0;
+  end
+
+  always @(negedge clk_b) begin : axi_reset_monitor
+    if (axi_reset_watch && !rst_n && $realtime > rst_n_fall_ns && axi_flags() !== 5'b0) begin
+      if (axi_reset_bad == 0)
+        axi_reset_first_bad = axi_flags();
+      axi_reset_bad++;
+    end
+  end
+
+  always @(posedge rst_n) begin
+    if (axi_reset_watch && axi_reset_bad > 0)
+      fail($sformatf("AXI outputs not 0 during rst_n (%0d of its clk_b cycles), first seen %s", axi_reset_bad, axi_flag_text(axi_reset_first_bad)));
+    axi_reset_bad = 0;
+    axi_after_release = axi_reset_watch;
+  end
+
+  always @(negedge clk_core_out)
+    axi_flags_held = axi_flags();
+
+  always @(posedge clk_cfg_out) begin : axi_release_monitor
+    if (axi_after_release && rst_n) begin
+      axi_after_release = 1'b0;
+      axi_release_edges++;
+      if (axi_flags_held !== 5'b0)
+        fail($sformatf("first clk_cfg_out edge after rst_n sees %s", axi_flag_text(axi_flags_held)));
+    end
+  end
+
   logic [3:0] next_strobe = 4'hF;  // byte strobes of the next posted write
 
   task automatic axi_post(input bit write, input logic [15:0] addr, input logic [31:0] data, output int ticket);
@@ -1944,6 +1996,78 @@ module bsr_tb;
       fail($sformatf("unmapped read answered %0d, expected DECERR", resp));
   endtask
 
+  // A write or read answered while the master holds bready or rready low, then rst_n. The
+  // response must not survive the reset, and the master is ready from the release on.
+  task automatic axi_response_across_rst_n(input bit write);
+    int cycles;
+    int edges;
+    bit response;
+    bit aw_now;
+    bit w_now;
+    bit ar_now;
+    axi_hold = 1'b1;
+    @(negedge clk_cfg_out);
+    if (write) begin
+      axi_bready = 1'b0;
+      axi_awvalid = 1'b1;
+      axi_awaddr = REG_CP_THRESH;
+      axi_wvalid = 1'b1;
+      axi_wdata = 32'h0000_0155;
+      axi_wstrb = 4'hF;
+    end else begin
+      axi_rready = 1'b0;
+      axi_arvalid = 1'b1;
+      axi_araddr = REG_ID;
+    end
+
+    // address and data handshakes, then the response waits
+    cycles = 0;
+    while ((axi_awvalid || axi_wvalid || axi_arvalid) && cycles < 40) begin
+      aw_now = axi_awvalid && axi_awready;
+      w_now = axi_wvalid && axi_wready;
+      ar_now = axi_arvalid && axi_arready;
+      @(negedge clk_cfg_out);
+      cycles++;
+      if (aw_now)
+        axi_awvalid = 1'b0;
+      if (w_now)
+        axi_wvalid = 1'b0;
+      if (ar_now)
+        axi_arvalid = 1'b0;
+    end
+    cfg_cycles(6);
+    response = write ? axi_bvalid : axi_rvalid;
+    if (!response || cycles >= 40)
+      fail($sformatf("%s held by the master: no response before rst_n", write ? "write" : "read"));
+    axi_awvalid = 1'b0;
+    axi_wvalid = 1'b0;
+    axi_arvalid = 1'b0;
+
+    edges = axi_release_edges;
+    rst_n = 1'b0;
+    #30;
+    rst_n = 1'b1;
+    axi_bready = 1'b1;
+    axi_rready = 1'b1;
+    drop_until_ns = $realtime + 40.0 * PERIOD_FE_NS;
+    cycles = 0;
+    while (axi_release_edges == edges && cycles < 100) begin
+      @(negedge clk_core_out);
+      cycles++;
+    end
+    if (axi_release_edges == edges)
+      fail("no clk_cfg_out edge after rst_n");
+    axi_hold = 1'b0;
+
+    // rst_n ends the transaction that was waiting for its response
+    aw_handshakes = b_handshakes;
+    ar_handshakes = r_handshakes;
+
+    // the port works again, with the registers at their reset values
+    rd_expect(REG_ID, 32'hFFFF_FFFF, 32'h4253_5202, "ID after a response cut by rst_n");
+    rd_expect(REG_CP_THRESH, 32'hFFFF_FFFF, 32'h0000_0400, "CP_THRESH after rst_n");
+  endtask
+
   task automatic test_resets();
     logic [31:0] data;
     logic [1:0] resp;
@@ -1951,6 +2075,7 @@ module bsr_tb;
     int row;
     watchdog_ns = 120000.0;
     power_on(1'b1);
+    axi_reset_watch = 1'b1;
     register_check();
     fe_rate = 0;
     gap_latency_bound_ns = 2.0 * PERIOD_FE_NS + 28.0 * period_a;
@@ -2074,6 +2199,11 @@ module bsr_tb;
     if (row == 0)
       fail("no word was sent while the fe logic was in reset");
     $display("CHECK resets: %0d samples sent into a held fe port, %0d samples of chain 0 dropped in reset windows", row, ticket);
+
+    // responses held across rst_n, after the balance because they are never answered
+    axi_response_across_rst_n(1'b1);
+    axi_response_across_rst_n(1'b0);
+    $display("CHECK resets: AXI outputs judged at %0d first clk_cfg_out edges after rst_n", axi_release_edges);
     $display("FIGURE lost_samples %0d", lost_samples);
     $display("FIGURE fe_to_fft_latency_max_ns %0.2f", latency_max_ns);
   endtask
