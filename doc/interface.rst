@@ -268,6 +268,13 @@ After every tag that swaps or carries over, when the new schedule entry has its 
 the four prior words of the new state are sent on ``ce_prior_*``: chain 0 index 0 to 3, then
 chain 1 index 0 to 3. ``ce_prior_state`` is the TCI state.
 
+A burst is never cut. A tag that comes while a burst is running makes its own burst wait, and the
+waiting burst follows the running one whole. A burst runs until its eighth word has been read from
+the store, three cycles before that word shows at the port. Each burst carries the words of the
+state named at its own tag. At most one burst waits, so a further tag replaces the waiting burst
+with its own. An estimator that holds ``ce_prior_ready`` low across two tags therefore receives
+all 16 words of both states in order, and across three tags the bursts of the first and the third.
+
 An update on ``ce_upd_*`` writes word ``state * 4 + index`` of the chain's delay-profile store.
 ``ce_upd_ready`` never depends on ``ce_prior_ready``: a prior word that waits at the port leaves
 the store free for updates, so an estimator that holds ``ce_prior_ready`` low until its update is
@@ -282,7 +289,8 @@ Registers
 
 Access is over AXI4-Lite on clk_cfg. Responses are OKAY (0), SLVERR (2) while the target's domain
 is in reset, and DECERR (3) for an unmapped address. The block takes one write and one read at a
-time. Every accepted transaction is answered.
+time. Every accepted transaction is answered, unless ``rst_n`` falls before the master has taken
+the response (section Resets).
 
 .. list-table::
    :header-rows: 1
@@ -577,7 +585,8 @@ completes.
      - After it
    * - ``rst_n``
      - everything, the clock unit included; clk_b is selected
-     - every valid and ready 0; ``clk_sel_ack`` 0; AXI not ready
+     - every valid and ready 0, the AXI ones from the fall of ``rst_n`` without a clock and still
+       at the first ``clk_cfg_out`` rising edge after it; ``clk_sel_ack`` 0
      - registers at reset values; engine idle until ``CTRL.run``
    * - ``rst_core_n`` alone
      - core logic, loop state (active and shadow banks invalid), schedule pointer, counters; the
@@ -597,6 +606,12 @@ completes.
 
 The AXI handshake and response logic is reset by ``rst_n`` only, so a transaction accepted before
 ``rst_cfg_n`` or ``rst_core_n`` is always answered.
+
+``rst_n`` ends every AXI transaction in flight. As soon as it falls, ``axi_awready``,
+``axi_wready``, ``axi_arready``, ``axi_bvalid`` and ``axi_rvalid`` are 0, also at power-up from any
+register state, and a response that the master has not taken is withdrawn and never given. The
+five outputs are still 0 at the first ``clk_cfg_out`` rising edge after the release, so the fabric
+sees no transfer there. The readies rise when the release takes effect.
 
 Clock switching
 ---------------
