@@ -2456,16 +2456,16 @@ module bsr_tb;
     second = '{1, 1};
     for (int group = 0; group < 2; group++) begin
       tags = tags_seen[0];
-      prior_tag(60);
-      prior_tag(60);
+      prior_tag(40);
+      prior_tag(40);
       if (group == 1)
-        prior_tag(60);
+        prior_tag(40);
       wait (tags_seen[0] >= tags + 2 + group);
       core_cycles(100);
       if (!ce_prior_valid || prior_log.size() != 0)
         fail($sformatf("prior group %0d: %0d words taken with ready low, valid %b", group, prior_log.size(), ce_prior_valid));
       prior_withhold = 1'b0;
-      core_cycles(400);
+      core_cycles(200);
       prior_withhold = 1'b1;
       expected.delete();
       for (int b = 0; b < 2; b++)
