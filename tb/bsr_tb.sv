@@ -902,6 +902,58 @@ module bsr_tb;
     end
   end
 
+  // AXI PORTS ACROSS RST_N
+  // Every valid and ready is 0 while rst_n is low and at the first clk_cfg_out rising edge
+  // after it. That edge samples what the ports have held since the clk_core_out falling
+  // edge before it.
+  bit axi_reset_watch = 1'b0;
+  bit axi_after_release = 1'b0;
+  int axi_release_edges = 0;
+  int axi_reset_bad = 0;
+  logic [4:0] axi_reset_first_bad;
+  real rst_n_fall_ns = 0.0;
+  logic [4:0] axi_flags_held;
+
+  function automatic logic [4:0] axi_flags();
+    return {axi_awready, axi_wready, axi_bvalid, axi_arready, axi_rvalid};
+  endfunction
+
+  function automatic string axi_flag_text(input logic [4:0] flags);
+    return $sformatf("awready %b wready %b bvalid %b arready %b rvalid %b", flags[4], flags[3], flags[2], flags[1], flags[0]);
+  endfunction
+
+  always @(negedge rst_n) begin
+    rst_n_fall_ns = $realtime;
+    axi_reset_bad = 0;
+  end
+
+  always @(negedge clk_b) begin : axi_reset_monitor
+    if (axi_reset_watch && !rst_n && $realtime > rst_n_fall_ns && axi_flags() !== 5'b0) begin
+      if (axi_reset_bad == 0)
+        axi_reset_first_bad = axi_flags();
+      axi_reset_bad++;
+    end
+  end
+
+  always @(posedge rst_n) begin
+    if (axi_reset_watch && axi_reset_bad > 0)
+      fail($sformatf("AXI outputs not 0 during rst_n (%0d of its clk_b cycles), first seen %s", axi_reset_bad, axi_flag_text(axi_reset_first_bad)));
+    axi_reset_bad = 0;
+    axi_after_release = axi_reset_watch;
+  end
+
+  always @(negedge clk_core_out)
+    axi_flags_held = axi_flags();
+
+  always @(posedge clk_cfg_out) begin : axi_release_monitor
+    if (axi_after_release && rst_n) begin
+      axi_after_release = 1'b0;
+      axi_release_edges++;
+      if (axi_flags_held !== 5'b0)
+        fail($sformatf("first clk_cfg_out edge after rst_n sees %s", axi_flag_text(axi_flags_held)));
+    end
+  end
+
   logic [3:0] next_strobe = 4'hF;  // byte strobes of the next posted write
 
   task automatic axi_post(input bit write, input logic [15:0] addr, input logic [31:0] data, output int ticket);
@@ -990,7 +1042,7 @@ module bsr_tb;
   endfunction
 
   // CHANNEL ESTIMATOR MODEL
-  int prior_mode = 0;  // 0 always ready, 1 random, 2 withhold until own update accepted
+  int prior_mode = 0;  // 0 always ready, 1 random, 2 withhold until own update accepted, 3 held by the test
   int prior_ready_pct = 100;
   logic [139:0] vec_prior [MAX_PRIOR];
   int prior_limit = 0;
@@ -1004,6 +1056,8 @@ module bsr_tb;
   logic [127:0] prof_prev [2][256];
   bit prof_touched [2][256];
   int prof_upd_cycle [2][256];
+  bit prior_withhold = 1'b0;
+  logic [136:0] prior_log [$];  // words taken in mode 3
   logic [127:0] prior_allow_now;
   logic [127:0] prior_allow_old;
   bit prior_use_model = 1'b0;
@@ -1080,6 +1134,7 @@ module bsr_tb;
     case (prior_mode)
       0: ce_prior_ready = 1'b1;
       1: ce_prior_ready = rnd_range(1, 100) <= prior_ready_pct;
+      3: ce_prior_ready = !prior_withhold;
       default: begin
         if (ce_prior_valid && !prior_waiting) begin
           // a new word: send its update first and hold ready until that is accepted
@@ -1095,6 +1150,8 @@ module bsr_tb;
       end
     endcase
     handshake = ce_prior_valid && ce_prior_ready;
+    if (handshake && prior_mode == 3)
+      prior_log.push_back(seen);
     if (handshake) begin
       if (prior_check_vec) begin
         if (prior_count >= prior_limit) begin
@@ -2007,6 +2064,78 @@ module bsr_tb;
       fail($sformatf("unmapped read answered %0d, expected DECERR", resp));
   endtask
 
+  // A write or read answered while the master holds bready or rready low, then rst_n. The
+  // response must not survive the reset, and the master is ready from the release on.
+  task automatic axi_response_across_rst_n(input bit write);
+    int cycles;
+    int edges;
+    bit response;
+    bit aw_now;
+    bit w_now;
+    bit ar_now;
+    axi_hold = 1'b1;
+    @(negedge clk_cfg_out);
+    if (write) begin
+      axi_bready = 1'b0;
+      axi_awvalid = 1'b1;
+      axi_awaddr = REG_CP_THRESH;
+      axi_wvalid = 1'b1;
+      axi_wdata = 32'h0000_0155;
+      axi_wstrb = 4'hF;
+    end else begin
+      axi_rready = 1'b0;
+      axi_arvalid = 1'b1;
+      axi_araddr = REG_ID;
+    end
+
+    // address and data handshakes, then the response waits
+    cycles = 0;
+    while ((axi_awvalid || axi_wvalid || axi_arvalid) && cycles < 40) begin
+      aw_now = axi_awvalid && axi_awready;
+      w_now = axi_wvalid && axi_wready;
+      ar_now = axi_arvalid && axi_arready;
+      @(negedge clk_cfg_out);
+      cycles++;
+      if (aw_now)
+        axi_awvalid = 1'b0;
+      if (w_now)
+        axi_wvalid = 1'b0;
+      if (ar_now)
+        axi_arvalid = 1'b0;
+    end
+    cfg_cycles(6);
+    response = write ? axi_bvalid : axi_rvalid;
+    if (!response || cycles >= 40)
+      fail($sformatf("%s held by the master: no response before rst_n", write ? "write" : "read"));
+    axi_awvalid = 1'b0;
+    axi_wvalid = 1'b0;
+    axi_arvalid = 1'b0;
+
+    edges = axi_release_edges;
+    rst_n = 1'b0;
+    #30;
+    rst_n = 1'b1;
+    axi_bready = 1'b1;
+    axi_rready = 1'b1;
+    drop_until_ns = $realtime + 40.0 * PERIOD_FE_NS;
+    cycles = 0;
+    while (axi_release_edges == edges && cycles < 100) begin
+      @(negedge clk_core_out);
+      cycles++;
+    end
+    if (axi_release_edges == edges)
+      fail("no clk_cfg_out edge after rst_n");
+    axi_hold = 1'b0;
+
+    // rst_n ends the transaction that was waiting for its response
+    aw_handshakes = b_handshakes;
+    ar_handshakes = r_handshakes;
+
+    // the port works again, with the registers at their reset values
+    rd_expect(REG_ID, 32'hFFFF_FFFF, 32'h4253_5202, "ID after a response cut by rst_n");
+    rd_expect(REG_CP_THRESH, 32'hFFFF_FFFF, 32'h0000_0400, "CP_THRESH after rst_n");
+  endtask
+
   task automatic test_resets();
     logic [31:0] data;
     logic [1:0] resp;
@@ -2014,6 +2143,7 @@ module bsr_tb;
     int row;
     watchdog_ns = 120000.0;
     power_on(1'b1);
+    axi_reset_watch = 1'b1;
     register_check();
     fe_rate = 0;
     gap_latency_bound_ns = 2.0 * PERIOD_FE_NS + 28.0 * period_a;
@@ -2137,6 +2267,11 @@ module bsr_tb;
     if (row == 0)
       fail("no word was sent while the fe logic was in reset");
     $display("CHECK resets: %0d samples sent into a held fe port, %0d samples of chain 0 dropped in reset windows", row, ticket);
+
+    // responses held across rst_n, after the balance because they are never answered
+    axi_response_across_rst_n(1'b1);
+    axi_response_across_rst_n(1'b0);
+    $display("CHECK resets: AXI outputs judged at %0d first clk_cfg_out edges after rst_n", axi_release_edges);
     $display("FIGURE lost_samples %0d", lost_samples);
     $display("FIGURE fe_to_fft_latency_max_ns %0.2f", latency_max_ns);
   endtask
@@ -2539,6 +2674,89 @@ module bsr_tb;
     report_axi_balance();
   endtask
 
+  // One strobe with traffic behind it, so its tag comes on the first read.
+  task automatic prior_tag(input int words);
+    drain(60);
+    pulse_strobe();
+    core_cycles(4);
+    free_expect_tag = 1'b1;
+    free_tag_required = 1'b1;
+    for (int w = 0; w < words; w++)
+      vec_push_word(w % vec_words);
+    wait (fe_queue.size() == 0);
+  endtask
+
+  // Prior bursts of tags that come while the estimator withholds ready. Every burst that
+  // starts is sent whole, and of the bursts that wait behind it only the newest is sent.
+  task automatic prior_burst_queue();
+    int states [3];
+    logic [127:0] rows [2][3][4];
+    logic [136:0] expected [$];
+    int first [2];
+    int second [2];
+    int tags;
+    states = '{5, 6, 7};
+    monitor_mode = MODE_FREE;
+    prior_check_vec = 1'b0;
+    drain(60);
+    pulse_reset(1, 2.0);
+    wait (core_quiet == 1'b0 && rst_core_n);
+    wr(REG_CTRL, CTRL_PASS);
+    for (int e = 0; e < 3; e++) begin
+      wr(sched_addr(e, 0), 32'h0000_0100 | states[e]);
+      wr(sched_addr(e, 1), 32'h0);
+    end
+    wr(REG_SCHED_LEN, 32'd3);
+    for (int c = 0; c < 2; c++)
+      for (int k = 0; k < 3; k++)
+        for (int i = 0; i < 4; i++) begin
+          rows[c][k][i] = {rnd(), rnd(), rnd(), rnd()};
+          for (int w = 0; w < 4; w++)
+            wr(prof_addr(c, 4 * states[k] + i, w), rows[c][k][i][32 * w +: 32]);
+        end
+    prior_mode = 3;
+    prior_withhold = 1'b1;
+    prior_log.delete();
+    wr(REG_CTRL, CTRL_PASS | 32'h1);
+    core_cycles(70);
+
+    // schedule 5, 6, 7, 5, 6: two tags, then three, each group while ready is held low
+    first = '{0, 2};
+    second = '{1, 1};
+    for (int group = 0; group < 2; group++) begin
+      tags = tags_seen[0];
+      prior_tag(40);
+      prior_tag(40);
+      if (group == 1)
+        prior_tag(40);
+      wait (tags_seen[0] >= tags + 2 + group);
+      core_cycles(100);
+      if (!ce_prior_valid || prior_log.size() != 0)
+        fail($sformatf("prior group %0d: %0d words taken with ready low, valid %b", group, prior_log.size(), ce_prior_valid));
+      prior_withhold = 1'b0;
+      core_cycles(200);
+      prior_withhold = 1'b1;
+      expected.delete();
+      for (int b = 0; b < 2; b++)
+        for (int c = 0; c < 2; c++)
+          for (int i = 0; i < 4; i++)
+            expected.push_back({c[0], 6'(states[b == 0 ? first[group] : second[group]]), i[1:0],
+                                rows[c][b == 0 ? first[group] : second[group]][i]});
+      if (prior_log.size() != 16)
+        fail($sformatf("prior group %0d: %0d words, expected 16", group, prior_log.size()));
+      for (int n = 0; n < 16 && n < prior_log.size(); n++)
+        if (prior_log[n] !== expected[n])
+          fail($sformatf("prior group %0d word %0d: chain %0d state %0d index %0d data %h, expected chain %0d state %0d index %0d data %h",
+                         group, n, prior_log[n][136], prior_log[n][135:130], prior_log[n][129:128], prior_log[n][127:0],
+                         expected[n][136], expected[n][135:130], expected[n][129:128], expected[n][127:0]));
+      prior_log.delete();
+    end
+    drain(60);
+    free_expect_tag = 1'b0;
+    prior_mode = 0;
+    $display("CHECK ce_backpressure: two groups of prior bursts held across tags, %0d tags in all", tags_seen[0]);
+  endtask
+
   task automatic test_ce_backpressure();
     watchdog_ns = 100000.0;
     power_on(1'b1);
@@ -2551,6 +2769,7 @@ module bsr_tb;
       fail($sformatf("%0d ce_upd words posted, %0d accepted", upd_posted, upd_accepted));
     prof_readback();
     $display("CHECK ce_backpressure: %0d prior words, %0d updates accepted", prior_count, upd_accepted);
+    prior_burst_queue();
   endtask
 
   // every profile word the estimator updated holds its last update
