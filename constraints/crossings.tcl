@@ -36,13 +36,17 @@ set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_fe_root] 
 set_false_path -hold -from [get_clocks clk_fe_root] -to [get_cells u_cfg/u_fe_rst_sync.sync_q1*]
 
 # CLOCK MUX CONTROL
-# The clk_a enable request leaves the clk_b controller for a falling-edge
-# synchronizer on clk_a, and the controller's reset, released on clk_b, clears
-# both of its stages. The settled clk_a enable returns to clk_b.
-set_max_delay $mux_period -ignore_clock_latency -from [get_clocks clk_b] -to [get_cells {u_clk/u_a_enable_sync.sync_q1* u_clk/a_enable*}]
-set_false_path -hold -from [get_clocks clk_b] -to [get_cells {u_clk/u_a_enable_sync.sync_q1* u_clk/a_enable*}]
-set_max_delay $mux_period -ignore_clock_latency -from [get_clocks clk_a] -to [get_cells u_clk/u_a_on_sync.sync_q1*]
-set_false_path -hold -from [get_clocks clk_a] -to [get_cells u_clk/u_a_on_sync.sync_q1*]
+# The grant leaves the clk_b controller for a synchronizer on clk_a, and the
+# select request, held off by the clk_b reset stages, enters the clk_a select
+# synchronizer. The controller's clear, released on clk_b, clears the clk_a
+# controller and both of its synchronizers. clk_a's release and gate enable
+# return to clk_b, each through a synchronizer.
+set mux_a_cells [get_cells {u_clk/u_a_grant_sync.sync_q1* u_clk/a_granted* u_clk/u_a_select_sync.sync_q1* u_clk/a_select* u_clk/a_enable* u_clk/a_done*}]
+set_max_delay $mux_period -ignore_clock_latency -from [get_clocks clk_b] -to $mux_a_cells
+set_false_path -hold -from [get_clocks clk_b] -to $mux_a_cells
+set mux_b_cells [get_cells {u_clk/u_a_done_sync.sync_q1* u_clk/u_a_on_sync.sync_q1*}]
+set_max_delay $mux_period -ignore_clock_latency -from [get_clocks clk_a] -to $mux_b_cells
+set_false_path -hold -from [get_clocks clk_a] -to $mux_b_cells
 
 # ASYNCHRONOUS PINS
 # Resets and clk_sel have no clock at the pin and reach only synchronizers.

@@ -30,96 +30,155 @@ module bsr_clk (
 
   // MUX CONTROL RESET
   logic mux_release_n;
-  logic unused_mux_reset;
-  logic unused_mux_reset_late;
+  logic mux_reset;
+  logic mux_reset_late;
+  logic [3:0] mux_clear_q;                    // active low, one stage per clk_b cycle
+  logic mux_clear_n;
+  logic mux_ready;
 
-  bsr_rst_sync u_mux_rst_sync (
+  bsr_rst_sync #(
+    .LATE(1'b1)
+  ) u_mux_rst_sync (
     .clk       (clk_b),
     .enable    (1'b1),
     .arst_n    (rst_n),
     .release_n (mux_release_n),
-    .reset     (unused_mux_reset),
-    .reset_late(unused_mux_reset_late)
+    .reset     (mux_reset),
+    .reset_late(mux_reset_late)
   );
+
+  // rst_n first hands clk_core to clk_b through the request path below. The
+  // clear that sets the controller to clk_b comes seven clk_b edges after
+  // rst_n falls, by which time a running clk_a has given up the mux, so it
+  // changes no gate enable unless clk_a has stopped while selected.
+  always_ff @(posedge clk_b) begin
+    mux_clear_q <= {mux_clear_q[2:0], ~mux_reset_late};
+  end
+
+  assign mux_clear_n = mux_clear_q[3];
+
+  // Requests and clk_sel_ack wait until every stage above has let go, so no
+  // handover starts before the clear or in its release.
+  assign mux_ready = mux_release_n & ~mux_reset & ~mux_reset_late & (&mux_clear_q);
 
   // SELECT REQUEST
-  logic sel_sync;
-  logic a_on;
-  logic a_enable;
-  logic b_enable;
-  logic sel_req;
-  logic a_request;
-  logic b_request;
-  logic ack_q;
-  logic idle;
-  logic take;
-  logic sel_next;
+  // Each source's controller samples the request on its own clock. rst_n and
+  // test_mode request clk_b, and mux_ready holds that request for at least
+  // nine clk_b cycles, so clk_a sees even a short rst_n pulse.
+  logic select_request;
+  logic a_select;
+  logic b_select;
 
-  bsr_sync u_sel_sync (
-    .clk(clk_b),
-    .d  (clk_sel),
-    .q  (sel_sync)
+  assign select_request = clk_sel & mux_ready & ~test_mode;
+
+  bsr_sync #(
+    .RESET      (1'b1),
+    .RESET_VALUE(1'b0)
+  ) u_a_select_sync (
+    .clk   (clk_a),
+    .arst_n(mux_clear_n),
+    .d     (select_request),
+    .q     (a_select)
   );
 
+  bsr_sync #(
+    .RESET      (1'b1),
+    .RESET_VALUE(1'b0)
+  ) u_b_select_sync (
+    .clk   (clk_b),
+    .arst_n(mux_clear_n),
+    .d     (select_request),
+    .q     (b_select)
+  );
+
+  // HANDOVER
+  // a_grant passes the mux from the clk_b controller to the clk_a one, and
+  // a_done passes it back. A handover once started always completes, so a
+  // request that changes in the meantime is taken afterwards by the source
+  // that then holds the mux. a_grant is set only after a_done of the last
+  // handover has returned to 0.
+  logic a_grant;
+  logic a_granted;
+  logic a_done;
+  logic a_released;
+  logic a_enable;
+  logic b_enable;
+  logic grant_next;
+  logic a_on;
+  logic ack_q;
+
+  bsr_sync #(
+    .RESET      (1'b1),
+    .RESET_VALUE(1'b0)
+  ) u_a_grant_sync (
+    .clk   (clk_a),
+    .arst_n(mux_clear_n),
+    .d     (a_grant),
+    .q     (a_granted)
+  );
+
+  bsr_sync #(
+    .RESET      (1'b1),
+    .RESET_VALUE(1'b0)
+  ) u_a_done_sync (
+    .clk   (clk_b),
+    .arst_n(mux_clear_n),
+    .d     (a_done),
+    .q     (a_released)
+  );
+
+  // CLK_A CONTROLLER
+  // The falling-edge registers hold the gate enable steady while clk_a is
+  // high. clk_a takes the mux when granted, whatever its request, and gives
+  // it back at the first edge at which the request is 0.
+  always_ff @(negedge clk_a or negedge mux_clear_n) begin
+    if (!mux_clear_n) begin
+      a_enable <= 1'b0;
+      a_done <= 1'b0;
+    end else begin
+      a_enable <= a_granted & ~a_done & (a_select | ~a_enable);
+      a_done <= a_granted & (a_done | (a_enable & ~a_select));
+    end
+  end
+
+  // CLK_B CONTROLLER
+  assign grant_next = a_grant ? ~a_released : (b_select & ~a_released);
+
+  always_ff @(negedge clk_b or negedge mux_clear_n) begin
+    if (!mux_clear_n) begin
+      a_grant <= 1'b0;
+      b_enable <= 1'b1;
+    end else begin
+      a_grant <= grant_next;
+      b_enable <= ~grant_next & ~test_mode;
+    end
+  end
+
+  // SELECTION REPORT
+  // clk_sel_ack rises once the clk_a gate is seen open and falls once clk_a's
+  // controller has finished the handover back, after which clk_a may stop.
+  // It holds while granted, because a_on may fall an edge before a_released
+  // rises, and a grant that clk_a gives back at once raises it through
+  // a_released.
   bsr_sync #(
     .RESET      (1'b1),
     .RESET_VALUE(1'b0)
   ) u_a_on_sync (
     .clk   (clk_b),
-    .arst_n(mux_release_n),
+    .arst_n(mux_clear_n),
     .d     (a_enable),
     .q     (a_on)
   );
 
-  // The request register moves only when both enables have settled on
-  // it, so a reversal of clk_sel waits for the running switch to finish.
-  assign idle = sel_req ? (a_on & ~b_enable) : (~a_on & b_enable);
-  assign take = idle & (sel_sync != sel_req);
-  assign sel_next = take ? sel_sync : sel_req;
-
   always_ff @(posedge clk_b or negedge mux_release_n) begin
     if (!mux_release_n) begin
-      sel_req <= 1'b0;
-      a_request <= 1'b0;
       ack_q <= 1'b0;
     end else begin
-      sel_req <= sel_next;
-      a_request <= sel_next & ~b_enable & ~test_mode;
-      if (idle) begin
-        ack_q <= sel_req;
-      end
+      ack_q <= mux_ready & ((a_grant & (ack_q | a_on)) | a_released);
     end
   end
-
-  // The clk_b enable register shares the controller's clock, so the request
-  // is decoded straight into it.
-  assign b_request = ~sel_req & ~a_on & ~test_mode;
 
   assign clk_sel_ack = ack_q;
-
-  // SOURCE ENABLES
-  bsr_sync #(
-    .FALLING    (1'b1),
-    .RESET      (1'b1),
-    .RESET_VALUE(1'b0)
-  ) u_a_enable_sync (
-    .clk   (clk_a),
-    .arst_n(mux_release_n),
-    .d     (a_request),
-    .q     (a_enable)
-  );
-
-  // The clk_b request is already on clk_b, since a_on has passed its
-  // synchronizer, so one falling-edge register holds the clk_b gate's
-  // enable steady while clk_b is high. A second stage would only add a
-  // clk_b cycle to every switch to clk_b.
-  always_ff @(negedge clk_b or negedge mux_release_n) begin
-    if (!mux_release_n) begin
-      b_enable <= 1'b1;
-    end else begin
-      b_enable <= b_request;
-    end
-  end
 
   // CORE CLOCK ROOT
   logic gated_a;
@@ -181,25 +240,33 @@ module bsr_clk (
 
   // CFG CLOCK DIVIDER
   logic div_qn;
+  logic div_d;
+  logic div_hold_q;
+  logic div_hold;
   logic phase_q;
 
-  // Kit cell so the generated clock source keeps its name. SETN holds QN
-  // low in reset, and the first clk_core edge after release raises clk_cfg.
+  // The divider is held from the first clk_core edge after rst_n falls, so
+  // a clk_cfg phase is never cut, and let go with the release of the core
+  // synchronizer, so the first clk_core edge after that raises clk_cfg.
+  always_ff @(posedge clk_core) begin
+    div_hold_q <= ~core_release_n;
+  end
+
+  assign div_hold = div_hold_q & ~core_release_n;
+  assign div_d = div_qn | div_hold;
+
+  // Kit cell so the generated clock source keeps its name
   DFFASRHQNx1_ASAP7_75t_SL u_div_q (
     .CLK   (clk_core),
-    .D     (div_qn),
+    .D     (div_d),
     .RESETN(1'b1),
-    .SETN  (core_release_n),
+    .SETN  (1'b1),
     .QN    (div_qn)
   );
 
   // Copy of the divider phase for logic, to keep data loads off the clock net
-  always_ff @(posedge clk_core or negedge core_release_n) begin
-    if (!core_release_n) begin
-      phase_q <= 1'b1;
-    end else begin
-      phase_q <= ~phase_q;
-    end
+  always_ff @(posedge clk_core) begin
+    phase_q <= ~phase_q | div_hold;
   end
 
   assign cfg_phase = phase_q;
@@ -212,7 +279,7 @@ module bsr_clk (
   );
 
   // CFG RESETS
-  // These run on clk_core, so they still assert while rst_n holds the
+  // These run on clk_core, so they still assert while div_hold holds the
   // divider. Their plain stages step only in cfg_phase, so the resets change
   // on clk_cfg edges.
   logic unused_cfg_por_late;

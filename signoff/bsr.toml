@@ -75,13 +75,14 @@ reason = "the front end's logic reset is read as a status bit on clk_cfg through
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["clk_sel", "u_clk/a_request*", "u_clk/a_enable*"]
-reason = "clk_sel comes from the always-on power controller, and the mux enables cross between clk_a and clk_b, each through a two-flop synchronizer"
+from = ["clk_sel", "u_clk/a_grant*", "u_clk/a_done*", "u_clk/a_enable*"]
+gated_by = ["u_clk/mux_*"]
+reason = "clk_sel comes from the always-on power controller and is sampled on each source clock, the mux grant crosses from clk_b to clk_a and clk_a's release and gate enable return, each through a two-flop synchronizer; the clk_b reset stages hold the request off during and after rst_n"
 
 [[crossing]]
 scheme = "reset"
-from = ["rst_n", "rst_core_n", "rst_cfg_n", "rst_fe_n", "u_clk/mux_release_n*"]
-reason = "resets are asserted asynchronously and released through a two-flop synchronizer in each domain; the mux controller's reset clears the clk_a enable synchronizer"
+from = ["rst_n", "rst_core_n", "rst_cfg_n", "rst_fe_n", "u_clk/mux_release_n*", "u_clk/mux_clear*"]
+reason = "resets are asserted asynchronously and released through a two-flop synchronizer in each domain; the mux controller's clear, seven clk_b edges after rst_n falls, clears the clk_a controller and its synchronizers"
 
 [[crossing]]
 scheme = "other"
