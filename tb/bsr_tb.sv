@@ -709,9 +709,8 @@ module bsr_tb;
   bit pulse_check_on = 1'b0;
   int core_source = 0;  // 1 clk_a, 2 clk_b
   int unknown_edges = 0;
-  // switch window
+  // switch window, from the clk_sel change
   bit switch_on = 1'b0;
-  int switch_b_edges = 0;
   real switch_req_ns = 0.0;
   int switch_old = 0;
   real switch_last_old_rise = -1.0;
@@ -722,14 +721,8 @@ module bsr_tb;
   always @(posedge clk_a)
     last_rise_a = $realtime;
 
-  always @(posedge clk_b) begin
+  always @(posedge clk_b)
     last_rise_b = $realtime;
-    if (switch_on && switch_b_edges < 3) begin
-      switch_b_edges++;
-      if (switch_b_edges == 3)
-        switch_req_ns = $realtime;
-    end
-  end
 
   always @(clk_core_out) begin : pulse_monitor
     real now;
@@ -758,20 +751,47 @@ module bsr_tb;
         fail("clk_core_out rising edge that matches neither source");
       end
       core_source = source;
-      if (switch_on && switch_b_edges >= 3) begin
-        if (source == switch_old && !switch_seen_new)
+      if (switch_on && !switch_seen_new) begin
+        if (source == switch_old)
           switch_last_old_rise = now;
-        else if (source != 0 && source != switch_old && !switch_seen_new) begin
+        else if (source != 0) begin
           switch_seen_new = 1'b1;
           switch_first_new_rise = now;
         end
-      end else if (switch_on && source == switch_old) begin
-        switch_last_old_rise = now;
       end
     end else if (switch_on && !switch_seen_new && core_source == switch_old) begin
       switch_last_old_fall = now;
     end
   end
+
+  // FORWARDED CLOCKS ACROSS RST_N
+  // Every phase of clk_core_out and clk_cfg_out, rst_n low or not, while the
+  // reset sweep runs.
+  bit forward_check_on = 1'b0;
+  real forward_edge [2] = '{-1.0, -1.0};
+  real forward_min_ns [2] = '{1.0e9, 1.0e9};
+
+  task automatic forward_edge_seen(input int which, input logic level);
+    real width;
+    string clock;
+    string phase;
+    width = $realtime - forward_edge[which];
+    if (forward_check_on && forward_edge[which] >= 0.0) begin
+      if (width < forward_min_ns[which])
+        forward_min_ns[which] = width;
+      clock = which ? "clk_cfg_out" : "clk_core_out";
+      phase = level ? "low" : "high";
+      if (width < MIN_PULSE_NS - 0.000001)
+        fail($sformatf("%s %s phase of %0.4f ns, rst_n %b", clock, phase, width, rst_n));
+    end
+    forward_edge[which] = $realtime;
+  endtask
+
+  always @(clk_core_out)
+    forward_edge_seen(0, clk_core_out);
+
+  always @(clk_cfg_out)
+    forward_edge_seen(1, clk_cfg_out);
 
   // AXI MASTER
   typedef struct packed {
@@ -1743,11 +1763,11 @@ module bsr_tb;
     real old_cycles;
     real new_cycles;
     switch_old = to_a ? 2 : 1;
-    switch_b_edges = 0;
     switch_last_old_rise = -1.0;
     switch_last_old_fall = -1.0;
     switch_first_new_rise = -1.0;
     switch_seen_new = 1'b0;
+    switch_req_ns = $realtime;
     switch_on = 1'b1;
     switch_clock(to_a);
     #25;
@@ -1770,13 +1790,17 @@ module bsr_tb;
       if (new_cycles > worst_new)
         worst_new = new_cycles;
       if (old_cycles > 4.0 || new_cycles > 4.0)
-        fail($sformatf("switch to %s took %0.2f old and %0.2f new source cycles after the request register", to_a ? "clk_a" : "clk_b", old_cycles, new_cycles));
+        fail($sformatf("switch to %s took %0.2f old and %0.2f new source cycles from clk_sel", to_a ? "clk_a" : "clk_b", old_cycles, new_cycles));
     end
   endtask
 
   task automatic test_clkswitch();
     real worst_old;
     real worst_new;
+    real old_to_a;
+    real new_to_a;
+    real old_to_b;
+    real new_to_b;
     watchdog_ns = 100000.0;
     power_on(1'b0);
     fe_rate = 1;
@@ -1785,13 +1809,15 @@ module bsr_tb;
     start_id_mode();
     id_traffic = 1'b1;
     #500;
-    worst_old = 0.0;
-    worst_new = 0.0;
+    old_to_a = 0.0;
+    new_to_a = 0.0;
+    old_to_b = 0.0;
+    new_to_b = 0.0;
     for (int i = 0; i < 50; i++) begin
       #(real'(rnd_range(150000, 400000)) / 1000.0);
-      measure_switch(1'b1, 1'b1, worst_old, worst_new);
+      measure_switch(1'b1, 1'b1, old_to_a, new_to_a);
       #(real'(rnd_range(150000, 400000)) / 1000.0);
-      measure_switch(1'b0, 1'b1, worst_old, worst_new);
+      measure_switch(1'b0, 1'b1, old_to_b, new_to_b);
       if (i == 20)
         id_strobe_gap();
       if (i == 21)
@@ -1818,14 +1844,18 @@ module bsr_tb;
     #1500;
     run_a = 1'b1;
     #200;
-    measure_switch(1'b1, 1'b1, worst_old, worst_new);
+    measure_switch(1'b1, 1'b1, old_to_a, new_to_a);
     #500;
-    measure_switch(1'b0, 1'b1, worst_old, worst_new);
+    measure_switch(1'b0, 1'b1, old_to_b, new_to_b);
     #300;
     id_traffic = 1'b0;
     drain(200);
     id_final_check();
+    worst_old = old_to_a > old_to_b ? old_to_a : old_to_b;
+    worst_new = new_to_a > new_to_b ? new_to_a : new_to_b;
     $display("CHECK clkswitch: 51 switches each way timed, 24 rounds of reversals, clk_a stopped once");
+    $display("CHECK clkswitch from clk_sel: to clk_a %0.2f clk_b and %0.2f clk_a cycles, to clk_b %0.2f clk_a and %0.2f clk_b cycles",
+             old_to_a, new_to_a, old_to_b, new_to_b);
     $display("FIGURE switch_old_cycles_max %0.2f", worst_old);
     $display("FIGURE switch_new_cycles_max %0.2f", worst_new);
     $display("FIGURE lost_samples %0d", lost_samples);
@@ -1937,6 +1967,44 @@ module bsr_tb;
     axi_read(16'h0044, data, resp);
     if (resp !== DECERR)
       fail($sformatf("unmapped read answered %0d, expected DECERR", resp));
+  endtask
+
+  // rst_n falls at 40 phases of a clk_a cycle in func_a, then at 40 phases of
+  // a clk_cfg cycle in func_b with clk_a stopped. clk_core_out must run on from
+  // clk_b and clk_cfg_out must stop low, both without a short phase.
+  task automatic reset_phase_sweep();
+    forward_check_on = 1'b1;
+    for (int mode = 0; mode < 2; mode++) begin
+      if (mode == 1) begin
+        switch_clock(1'b0);
+        #100;
+        run_a = 1'b0;
+      end
+      for (int phase = 0; phase < 40; phase++) begin
+        if (mode == 0) begin
+          @(posedge clk_a);
+          #(real'(phase) * period_a / 40.0);
+        end else begin
+          @(posedge clk_cfg_out);
+          #(real'(phase) * 2.0 * PERIOD_B_NS / 40.0);
+        end
+        rst_n = 1'b0;
+        #40;
+        if (core_source != 2 || $realtime - forward_edge[0] > PERIOD_B_NS)
+          fail($sformatf("clk_core_out does not run from clk_b while rst_n is low (phase %0d of %s)", phase, mode ? "func_b" : "func_a"));
+        if (clk_cfg_out !== 1'b0 || $realtime - forward_edge[1] < 20.0)
+          fail($sformatf("clk_cfg_out does not stay low while rst_n is low (phase %0d of %s)", phase, mode ? "func_b" : "func_a"));
+        rst_n = 1'b1;
+        #30;
+        if (mode == 0)
+          switch_clock(1'b1);
+      end
+    end
+    run_a = 1'b1;
+    #100;
+    forward_check_on = 1'b0;
+    $display("CHECK reset sweep: rst_n at 40 clk_a phases in func_a and 40 clk_cfg phases in func_b, narrowest clk_core_out phase %0.4f ns, clk_cfg_out phase %0.4f ns",
+             forward_min_ns[0], forward_min_ns[1]);
   endtask
 
   task automatic test_resets();
@@ -2069,6 +2137,7 @@ module bsr_tb;
     if (row == 0)
       fail("no word was sent while the fe logic was in reset");
     $display("CHECK resets: %0d samples sent into a held fe port, %0d samples of chain 0 dropped in reset windows", row, ticket);
+    reset_phase_sweep();
     $display("FIGURE lost_samples %0d", lost_samples);
     $display("FIGURE fe_to_fft_latency_max_ns %0.2f", latency_max_ns);
   endtask
