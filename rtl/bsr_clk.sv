@@ -96,7 +96,8 @@ module bsr_clk (
   // a_done passes it back. A handover once started always completes, so a
   // request that changes in the meantime is taken afterwards by the source
   // that then holds the mux. a_grant is set only after a_done of the last
-  // handover has returned to 0.
+  // handover has returned to 0 and clk_sel_ack has fallen, so clk_sel_ack
+  // reports every finished switch.
   logic a_grant;
   logic a_granted;
   logic a_done;
@@ -142,7 +143,7 @@ module bsr_clk (
   end
 
   // CLK_B CONTROLLER
-  assign grant_next = a_grant ? ~a_released : (b_select & ~a_released);
+  assign grant_next = a_grant ? ~a_released : (b_select & ~a_released & ~ack_q);
 
   always_ff @(negedge clk_b or negedge mux_clear_n) begin
     if (!mux_clear_n) begin
