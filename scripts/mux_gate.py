@@ -193,7 +193,7 @@ def read_sdf(sdf, late):
 
 
 # FAULT
-# The clk_a gate of the core mux becomes a plain AND on clk_a and the request
+# The clk_a gate of the core mux becomes a plain AND on clk_a and the grant
 # register's clk_b-domain output, which opens and closes at any phase of
 # clk_a. It keeps the gate's clock delay.
 INSTANCE = re.compile(r"^ (\w+) (\\\S+|\w+)\s+\((.*?)\);", re.M | re.S)
@@ -207,10 +207,10 @@ def break_mux(text, arcs, wires, out):
         fail(f"clock gate {gate} not found")
     hit = found[0]
     pins = {pin.group(1): pin.group(2).strip() for pin in CONNECTION.finditer(hit.group(3))}
-    if "\\u_clk/a_request" not in text:
-        fail("net u_clk/a_request not found")
+    if "\\u_clk/a_grant " not in text:
+        fail("net u_clk/a_grant not found")
     replacement = (f" AND2x2_ASAP7_75t_SL {hit.group(2)}  (.A({pins['CLK']}),\n"
-                   f"    .B(\\u_clk/a_request ),\n    .Y({pins['GCLK']}));")
+                   f"    .B(\\u_clk/a_grant ),\n    .Y({pins['GCLK']}));")
     text = text[:hit.start()] + replacement + text[hit.end():]
     clock = arcs.get(gate, {}).get(("CLK", "GCLK"))
     if clock is None:
@@ -220,7 +220,7 @@ def break_mux(text, arcs, wires, out):
     path = os.path.join(out, "bsr_short_pulse.v")
     with open(path, "w") as handle:
         handle.write(text)
-    print(f"fault: {gate} is AND2x2_ASAP7_75t_SL on {pins['CLK']} and u_clk/a_request; edited netlist {path}")
+    print(f"fault: {gate} is AND2x2_ASAP7_75t_SL on {pins['CLK']} and u_clk/a_grant; edited netlist {path}")
     return text
 
 
@@ -405,10 +405,10 @@ def write_header(text, ports, pin_nets, out):
         fail(f"mux gate {mux} not found")
     # The resizer may clone the register; a clone has the same inputs and
     # carries the original's name with a number appended.
-    request = sorted((name for name in cells if name.startswith("u_clk/sel_req")), key=len)
-    if not request or "QN" not in cells[request[0]][1]:
-        fail(f"request register u_clk/sel_req not found ({request})")
-    request = request[:1]
+    grant = sorted((name for name in cells if name.startswith("u_clk/a_grant$")), key=len)
+    if not grant or "QN" not in cells[grant[0]][1]:
+        fail(f"grant register u_clk/a_grant not found ({grant})")
+    grant = grant[:1]
 
     # The register behind the fft_valid port, through its output buffers
     net = "fft_valid"
@@ -437,7 +437,7 @@ def write_header(text, ports, pin_nets, out):
     lines.append(f"  wire mux_in_b = {reference(pin_net(mux, 'B'))};")
     lines.append(f"  wire mux_out = {reference(cells[mux][1]['Y'])};")
     lines.append(f"  wire leaf_clock = {reference(pin_net(leaf, 'CLK'))};")
-    lines.append(f"  wire request_n = {reference(cells[request[0]][1]['QN'])};")
+    lines.append(f"  wire grant_n = {reference(cells[grant[0]][1]['QN'])};")
     lines.append(f"  localparam string LEAF_NAME = \"{leaf}/CLK\";")
     lines.append(f"  localparam string MUX_NAME = \"{mux}/Y\";")
     path = os.path.join(out, "bsr_gate_dut.svh")

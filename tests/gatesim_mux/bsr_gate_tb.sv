@@ -211,23 +211,27 @@ module bsr_gate_tb;
   // switch window
   bit window = 1'b0;
   int old_source;
-  real request_at;
+  real request_at;                            // the clk_sel change
   real old_fall_at;
   real new_rise_at;
   int new_pulses;
-  int request_changes = 0;
-  real request_changed_at = -1.0;
-  real request_phase = -1.0;                  // clk_a phase at the request, in cycles
+  int grant_changes = 0;
+  real grant_changed_at = -1.0;
+  real request_phase = -1.0;                  // clk_a phase at the clk_sel change, in cycles
 
-  // The request register is timed from the clk_b edge that loaded it.
-  always @(request_n)
+  // The grant register passes the mux from the clk_b controller to the clk_a
+  // one and is cleared when clk_b takes it back.
+  always @(grant_n)
     if (armed) begin
-      request_changes++;
-      request_changed_at = $realtime;
-      request_phase = clk_a_on && clk_a_rise >= 0.0 ? ($realtime - clk_a_rise) / CLK_A_NS : -1.0;
-      if (window && request_at < 0.0)
-        request_at = clk_b_rise;
+      grant_changes++;
+      grant_changed_at = $realtime;
     end
+
+  task automatic change_select(input bit value);
+    request_at = $realtime;
+    request_phase = clk_a_on && clk_a_rise >= 0.0 ? ($realtime - clk_a_rise) / CLK_A_NS : -1.0;
+    clk_sel = value;
+  endtask
 
   always @(mux_out) begin
     if (mux_out === 1'b1) begin
@@ -319,10 +323,10 @@ module bsr_gate_tb;
   // REQUEST TRACE
   bit tracing = 1'b0;
 
-  always @(clk_sel or request_n or clk_sel_ack)
+  always @(clk_sel or grant_n or clk_sel_ack)
     if (tracing)
-      $display("REVERSAL TRACE %0.3f ns: clk_sel %b, request register %b, clk_sel_ack %b, clk_core from %s",
-               $realtime, clk_sel, !request_n, clk_sel_ack, source == 1 ? "clk_a" : "clk_b");
+      $display("REVERSAL TRACE %0.3f ns: clk_sel %b, grant register %b, clk_sel_ack %b, clk_core from %s",
+               $realtime, clk_sel, !grant_n, clk_sel_ack, source == 1 ? "clk_a" : "clk_b");
 
   always @(source)
     if (tracing)
@@ -361,21 +365,20 @@ module bsr_gate_tb;
   endtask
 
   // clk_sel is held until clk_sel_ack equals it. The old source is timed from
-  // the request register to its last falling edge at the mux output, and the
+  // the clk_sel change to its last falling edge at the mux output, and the
   // new one from there to its first rising edge.
   task automatic switch_to(input bit to_a, input string label);
     real old_cycles;
     real new_cycles;
     open_window(to_a ? 2 : 1);
-    clk_sel = to_a;
+    change_select(to_a);
     wait_ack(to_a);
     if (clk_sel_ack !== to_a)
       error($sformatf("%s: clk_sel_ack did not follow clk_sel", label));
     #(SETTLE_NS);
     close_window(to_a);
-    if (request_at < 0.0 || new_rise_at < 0.0) begin
-      error($sformatf("%s: request register %s, new source %s", label,
-                      request_at < 0.0 ? "still" : "changed", new_rise_at < 0.0 ? "not seen" : "seen"));
+    if (new_rise_at < 0.0) begin
+      error($sformatf("%s: no pulse of the new source", label));
       return;
     end
     if (old_fall_at < request_at)
@@ -424,12 +427,12 @@ module bsr_gate_tb;
     int changes;
     real start;
     clk_sel_target = !from_a;
-    changes = request_changes;
+    changes = grant_changes;
     ack_reached = 1'b0;
     open_window(from_a ? 1 : 2);
     tracing = trace;
     start = $realtime;
-    clk_sel = !from_a;
+    change_select(!from_a);
     while ($realtime - start < delay && clk_sel_ack !== !from_a)
       #0.01;
     clk_sel = from_a;
@@ -445,9 +448,9 @@ module bsr_gate_tb;
     turn_min = delay < turn_min ? delay : turn_min;
     turn_max = delay > turn_max ? delay : turn_max;
 
-    // settled once clk_sel_ack equals clk_sel and the request register has
+    // settled once clk_sel_ack equals clk_sel and the grant register has
     // been still for 60 ns
-    while ($realtime - start < ACK_WAIT_NS && !(clk_sel_ack === from_a && $realtime - request_changed_at > 60.0
+    while ($realtime - start < ACK_WAIT_NS && !(clk_sel_ack === from_a && $realtime - grant_changed_at > 60.0
                                                  && $realtime - start > 60.0))
       #1.0;
     #(SETTLE_NS);
@@ -458,14 +461,14 @@ module bsr_gate_tb;
       not_as_specified++;
       error($sformatf("reversal after %0.3f ns: clk_sel_ack %b and clk_core from %s, expected %b and %s",
                       delay, clk_sel_ack, source == 1 ? "clk_a" : "clk_b", from_a, from_a ? "clk_a" : "clk_b"));
-    end else if (request_changes - changes == 2 && new_pulses > 0 && ack_reached) begin
+    end else if (grant_changes - changes == 2 && new_pulses > 0 && ack_reached) begin
       finished_then_back++;
-    end else if (request_changes == changes && new_pulses == 0 && !ack_reached) begin
+    end else if (grant_changes == changes && new_pulses == 0 && !ack_reached) begin
       never_sampled++;
     end else begin
       not_as_specified++;
-      error($sformatf("reversal after %0.3f ns: %0d request changes, %0d pulses of the other source, clk_sel_ack %s",
-                      delay, request_changes - changes, new_pulses, ack_reached ? "followed" : "never followed"));
+      error($sformatf("reversal after %0.3f ns: %0d grant changes, %0d pulses of the other source, clk_sel_ack %s",
+                      delay, grant_changes - changes, new_pulses, ack_reached ? "followed" : "never followed"));
     end
   endtask
 
@@ -570,7 +573,7 @@ module bsr_gate_tb;
     for (int p = 0; p < 3; p++)
       $display("LATENCY %s from the clk_a pin: rise %0.4f fall %0.4f", probe_name(p), latency[p][1], latency[p][0]);
     for (int to_a = 1; to_a >= 0; to_a--) begin
-      $write("PHASE of clk_a at the request to %s, in eighths of a cycle:", to_a ? "clk_a" : "clk_b");
+      $write("PHASE of clk_a at the clk_sel change to %s, in eighths of a cycle:", to_a ? "clk_a" : "clk_b");
       for (int k = 0; k < 8; k++)
         $write(" %0d", phases[to_a][k]);
       $write("\n");
