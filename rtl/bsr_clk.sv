@@ -64,7 +64,7 @@ module bsr_clk (
   // SELECT REQUEST
   // Each source's controller samples the request on its own clock. rst_n and
   // test_mode request clk_b, and mux_ready holds that request for at least
-  // nine clk_b cycles, so clk_a sees even a short rst_n pulse.
+  // eight clk_b cycles, so clk_a sees even a short rst_n pulse.
   logic select_request;
   logic a_select;
   logic b_select;
