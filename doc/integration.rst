@@ -87,14 +87,14 @@ Clocks
 clk_a, clk_b and clk_fe are asynchronous to each other. The top level need not relate their
 phases, and every crossing between them inside the block goes through a synchronizer.
 
-clk_core is made by a glitch-free mux: one ICG per source, the clk_a gate enabled through a
-two-flop synchronizer on the falling edge of clk_a, the clk_b gate through one falling-edge
-register on clk_b behind the two-flop synchronizer that brings the clk_a enable into clk_b, and
-one OR3 gate that also takes the gated scan_clk. Only these two cells stand between a pin and the clk_core tree, and one tree serves
-both sources. clk_cfg is a toggle flop on clk_core followed by a clock mux cell that selects
-scan_clk in test mode. It is synchronous to clk_core at 2:1, its rising edge follows every second
-rising edge of clk_core, and paths between the two are timed. clk_fe has its own small tree on
-the west side.
+clk_core is made by a glitch-free mux: one ICG per source, each enabled by a falling-edge register
+on its own source, and one OR3 gate that also takes the gated scan_clk. ``clk_sel`` is synchronized
+on both source clocks, and the two controllers pass the mux with a grant and a release through
+two-flop synchronizers. Only these two cells stand between a pin and the clk_core tree, and one
+tree serves both sources. clk_cfg is a toggle flop on clk_core followed by a clock mux cell that
+selects scan_clk in test mode. It is synchronous to clk_core at 2:1, its rising edge follows
+every second rising edge of clk_core, and paths between the two are timed. clk_fe has its own
+small tree on the west side.
 
 The block's own targets, from the pin to the registers at SS, are a clk_core skew of at most
 80 ps, a clk_core insertion of at most 350 ps and a clk_cfg insertion of at most 420 ps, in both
@@ -114,13 +114,33 @@ the power controller, and its rules are repeated here because the top level impl
 - clk_a may be stopped only when ``clk_sel`` and ``clk_sel_ack`` are both 0, after a completed
   switch to clk_b. A switch left half done with clk_a stopped stops clk_core until ``rst_n``.
 
-A switch completes within four cycles of the old source and four cycles of the new one, counted
-from the request register, with no clk_core pulse narrower than 0.47 ns. The RTL simulation of 50
-switches each way gives 1.96 cycles of the old source, 3.57 of the new one and a narrowest pulse
-of 0.4706 ns. At gate level on the routed netlist of release run 3 the longest switch is 2.17
-old and 3.64 new cycles at SS, and the low pulse is short of 0.47 ns without any switch, as the open
-items say. The top level should allow for that duty-cycle distortion in its own pulse-width
-checks of clk_core_out.
+The old source gives its last clk_core pulse within four of its cycles of the ``clk_sel`` change,
+and the new source its first pulse within four of its cycles after that, with no clk_core pulse
+narrower than 0.47 ns. On the release 1.4 RTL (commit cea10e8) the bench's 51 switches each way,
+counted from ``clk_sel``, give these worst figures, with a narrowest pulse of 0.4706 ns and no
+sample lost:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Switch
+     - Old source
+     - New source
+     - Release 1.3 RTL
+   * - clk_b to clk_a
+     - 2.46 clk_b cycles
+     - 3.00 clk_a cycles
+     - 3.50 and 3.57
+   * - clk_a to clk_b
+     - 2.48 clk_a cycles
+     - 2.99 clk_b cycles
+     - 8.31 and 2.53
+
+The releases up to 1.3 therefore miss the limit for a switch to clk_b, by a factor of two (open
+items). The gate-level run on the routed netlist counts from ``clk_sel`` as well and has not yet
+been run on a layout of the release 1.4 RTL. On release run 3 the low pulse at gate level is short
+of 0.47 ns without any switch, as the open items say. The top level should allow for that
+duty-cycle distortion in its own pulse-width checks of clk_core_out.
 
 Forwarded clocks
 ----------------
@@ -130,10 +150,12 @@ FFT, the channel estimator, the slot timer and the configuration fabric. Each is
 clock of its root in every mode, and in shift both carry scan_clk. The tree builder balances each
 as a sink of its tree, and it leaves through a BUFx4 in the clock unit and a port buffer.
 
-- ``clk_cfg_out`` is held low while ``rst_n`` is low and until its release has passed the
-  synchronizer on clk_core. The next clk_core edge raises it, so the AXI fabric sees no clock
-  before then.
-- ``clk_core_out`` runs from clk_b while ``rst_n`` is low, and follows every switch of the mux.
+- ``clk_cfg_out`` completes its phase when ``rst_n`` falls and is low from the second clk_core
+  edge after the fall until the release has passed the synchronizer on clk_core. The next clk_core
+  edge raises it, so the AXI fabric sees no clock before then.
+- ``clk_core_out`` moves to clk_b when ``rst_n`` falls, as in a switch, and runs from clk_b from
+  the eighth clk_b edge after the fall at the latest. It follows every switch of the mux, and
+  neither forwarded clock has a phase shorter than 0.47 ns across ``rst_n``.
 - The port budgets count from the mean clock arrival at the block's registers, and the edge at
   a forwarded clock's pin comes later than that by its port buffers. The top level therefore
   closes the FFT, estimator, strobe and AXI interfaces against the timing views, not against the
@@ -570,8 +592,10 @@ Open items
 These are the items that stand open in release 1.0, ``make signoff`` of commit 2f698f4 from an
 empty build folder (run record Release run 3). Its sign-off ended SIGNOFF PASS with 28
 checks passed: setup, hold and slew are met in func_a, func_b and shift at every corner, and
-rtl, equivalence, crossings, clocks, DRC, LVS, gate simulation, power and IR pass. The item below
-is the project's own check, a row of the sign-off pending list that sign-off does not judge.
+rtl, equivalence, crossings, clocks, DRC, LVS, gate simulation, power and IR pass. The first item
+below is the project's own check, a row of the sign-off pending list that sign-off does not judge.
+The second is the switch time counted from ``clk_sel``, which the gate-level run measured from
+the request register on these layouts.
 
 .. list-table::
    :header-rows: 1
@@ -586,6 +610,11 @@ is the project's own check, a row of the sign-off pending list that sign-off doe
      - Duty-cycle distortion of the OR3, the tree and clk_core_out's delay buffers against a
        limit 0.6 ps under half the clk_a period. No switch narrows a pulse. Three attempts are
        recorded (run record Clock duty cycle).
+   * - clock switch to clk_b, counted from ``clk_sel``
+     - 8.31 clk_a cycles of the old source against four (RTL bench of releases 1.0 to 1.3)
+     - ``clk_sel`` passes a clk_b synchronizer and the request register before the clk_a enable
+       synchronizer sees it. The release 1.4 RTL takes ``clk_sel`` on each source clock and
+       meets the limit (section Clocks). Its layout is not yet built.
 
 For the top level, this item matters at ``clk_core_out``: its own pulse-width checks of the
 forwarded clock should allow for the low pulse above.

@@ -577,7 +577,8 @@ completes.
      - After it
    * - ``rst_n``
      - everything, the clock unit included; clk_b is selected
-     - every valid and ready 0; ``clk_sel_ack`` 0; AXI not ready
+     - every valid and ready 0; ``clk_sel_ack`` 0; AXI not ready; ``clk_core_out`` runs from
+       clk_b and ``clk_cfg_out`` is low, as section Clock switching gives
      - registers at reset values; engine idle until ``CTRL.run``
    * - ``rst_core_n`` alone
      - core logic, loop state (active and shadow banks invalid), schedule pointer, counters; the
@@ -602,9 +603,18 @@ Clock switching
 ---------------
 
 After ``rst_n`` clk_core runs from clk_b and ``clk_sel_ack`` is 0. To switch, the power controller
-sets ``clk_sel`` and holds it until ``clk_sel_ack`` equals it. A switch completes within four
-cycles of the old source and four cycles of the new one, counted from the request register. No
-clk_core pulse is narrower than 0.47 ns, and no ingress sample is lost.
+sets ``clk_sel`` and holds it until ``clk_sel_ack`` equals it. The old source gives its last
+clk_core pulse within four of its cycles of the ``clk_sel`` change, and the new source gives its
+first pulse within four of its cycles after that. No clk_core pulse is narrower than 0.47 ns, and
+no ingress sample is lost. ``clk_sel_ack`` rises once clk_a drives clk_core, and falls once a
+switch to clk_b has finished, after which clk_a may stop.
+
+When ``rst_n`` falls, clk_core moves to clk_b as in a switch and runs from clk_b from the eighth
+clk_b edge after the fall at the latest, also when clk_a has stopped. ``clk_cfg_out`` completes its
+phase and stays low from the second clk_core edge after the fall until the release has passed the
+synchronizer on clk_core, and the next clk_core edge raises it. No phase of ``clk_core_out`` or
+``clk_cfg_out`` is shorter than 0.47 ns across ``rst_n``. After ``rst_n`` rises, ``clk_sel`` is
+taken from the tenth clk_b edge.
 
 Rules for the power controller:
 

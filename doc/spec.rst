@@ -122,19 +122,40 @@ Clocks and modes
      - unused
      - 200 MHz
 
-The clock mux has an ICG per source. The clk_a gate is enabled through a two-flop synchronizer on
-the falling edge of clk_a. The clk_b gate is enabled by one register on the falling edge of clk_b,
-since its request is already on clk_b: the clk_a enable reaches it through a two-flop
-synchronizer on clk_b. One OR3 gate combines the two gated sources and the gated test clock, so
-only two cells stand between a pin and the clk_core tree. The power controller drives ``clk_sel`` (1 selects clk_a). It
-is synchronized into clk_b and held in a request register that takes a new value only when the mux
-is idle, so a reversal during a switch waits for the switch to finish and both sources are never
-enabled together. The settled selection is reported on ``clk_sel_ack``.
+The clock mux has an ICG per source, and one OR3 gate combines the two gated sources and the
+gated test clock, so only two cells stand between a pin and the clk_core tree. Each gate is
+enabled by a register on the falling edge of its own source. The power controller drives
+``clk_sel`` (1 selects clk_a), and a two-flop synchronizer on each source clock takes it in, so
+the controller of the running source sees a request on its own clock. The clk_b controller hands
+the mux to clk_a with a grant, and the clk_a controller hands it back with a release. Each
+crosses through a two-flop synchronizer, and the receiving gate opens only after the other gate
+has closed, so both sources are never enabled together. A handover once started always
+completes, and a reversal of ``clk_sel`` meanwhile is taken afterwards as a new request. A new
+grant also waits until ``clk_sel_ack`` has reported the last switch back to clk_b.
+
+The switch times follow from the stages, counted from the ``clk_sel`` change:
+
+- old source: the synchronizer passes the request in one to two of its cycles and the enable
+  register falls half a cycle later, so its last pulse ends 1.5 to 2.5 cycles after ``clk_sel``;
+- new source: the grant or release passes a synchronizer on the new clock in one to two cycles,
+  the enable register follows half a cycle later and the gate opens at the next rising edge, so
+  its first pulse comes 2 to 3 cycles after the old source's last one.
+
+Each leaves at least one cycle of the four for synchronizer resolution and gate delays.
+
+``rst_n`` requests clk_b through the same synchronizers, held there by the clk_b reset stages for
+at least eight clk_b cycles, so a running clk_a gives up the mux at a cycle boundary, at most
+6.4 ns after the fall (a grant still in flight, 1.5 clk_b cycles, then 3.5 clk_a cycles). Seven
+clk_b edges after the fall, at least 12.2 ns, both controllers are cleared to clk_b. That clear
+changes no enable unless clk_a has stopped while selected, and then it restarts clk_core from
+clk_b.
 
 clk_cfg is a toggle flop on clk_core followed by a clock mux cell that also selects scan_clk in
 test mode. The generated clock is defined on that cell's output. Core and cfg paths are
-synchronous 2:1 and timed. clk_core and clk_cfg are forwarded on ``clk_core_out`` and
-``clk_cfg_out``.
+synchronous 2:1 and timed. When ``rst_n`` falls, the toggle flop is held from the first clk_core
+edge after the fall, so clk_cfg completes its phase and stops low, and it is let go with the
+release of the core reset synchronizer. clk_core and clk_cfg are forwarded on ``clk_core_out``
+and ``clk_cfg_out``.
 
 Every mode uses clock gating. The ICGs inserted by synthesis have their test enable on
 ``scan_en``.
@@ -574,6 +595,15 @@ Changes since freeze:
   M2-1). The bit has no flop of its own. It enters the read data mux beside the counters, so it
   follows them at the same edges as a counter read, and a write to ``STATUS`` cannot reach it.
   No other register changes.
+- Release 1.4, clock unit (commits bd97093 and cea10e8): ``clk_sel`` is synchronized on each
+  source clock, and the mux passes between the two controllers with a grant and a release, as
+  section Clocks and modes gives. ``rst_n`` reaches the mux through the request path, and the
+  divider is held from a clk_core edge. Reason: the testbench's ``rst_n`` sweep, in which
+  ``rst_n`` cut ``clk_core_out`` phases to 32 ps in func_a, because it preset the clk_b enable
+  while it cleared the clk_a one, and ``clk_cfg_out`` phases to 0 ps in func_b, because it set
+  the divider through SETN; and the switch to clk_b, which took up to 8.31 clk_a cycles from the
+  ``clk_sel`` change, because the request passed a clk_b synchronizer and a request register
+  before the clk_a enable synchronizer.
 
 Data runs from west to east:
 
@@ -812,8 +842,9 @@ clock arrival at the registers:
      - scan_clk
      - 40% of the period
 
-The crossings are the FIFO Gray pointers, the flush request and acknowledge, the clk_sel request,
-the mux enables, ``clk_sel_ack``, the resets and the overflow event toggles. Each has a
+The crossings are the FIFO Gray pointers, the flush request and acknowledge, the clk_sel request
+on each source clock, the mux grant, release and clk_a enable, the mux controller's clear,
+``clk_sel_ack``, the resets and the overflow event toggles. Each has a
 ``set_max_delay -ignore_clock_latency`` and a ``set_false_path -hold``. The mux's mode selection is
 case analysis on the mux enables. The asynchronous inputs are bounded by one clk_core period in
 func_a.

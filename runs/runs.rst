@@ -399,3 +399,14 @@ this file.
      - 0 (held-wire route, first round), DRC pass
      - cells 7,525 um^2 (release 1.3)
      - ``2026-12-25-release-5.rst``
+   * - clock-unit
+     - cea10e8
+     - RTL only: bench (12 runs), X check and the gate-level mux bench at zero delay, on release
+       1.3's and the new clock unit
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``2026-12-26-clock-unit.rst``

@@ -243,8 +243,9 @@ and gave the same figures. Release 1.1's, 1.2's and 1.3's figures are in their s
 | Lost samples | 0 | 0 | met |
 | FIFO read to FFT port | <= 16 cycles | 12 to 15 by design, bounded at the ports by the bench | met |
 | Narrowest clk_core pulse, gate level with SDF (own script, estimate) | >= 0.47 ns | low pulse 0.4426 / 0.4571 ns (SS / FF) at the mux output, 0.4216 / 0.4492 ns at a leaf, 0.3923 / 0.4384 ns at clk_core_out, with no switch; no switch narrows a pulse; best of three attempts 0.4653 ns at SS | open |
-| Longest clock switch, gate level (same) | <= 4 cycles of each source | 2.17 old and 3.64 new at SS, 2.08 and 3.60 at FF; 0 samples lost; 30 reversals as specified | met |
-| Narrowest clk_core pulse and switch, RTL bench | >= 0.47 ns, <= 4 cycles | 0.4706 ns, 1.96 and 3.57 cycles | met |
+| Longest clock switch from `clk_sel`, gate level (same) | <= 4 cycles of each source | not measured from `clk_sel` at gate level, where the RTL bench gives 8.31 clk_a cycles to clk_b; from the request register 2.17 old and 3.64 new at SS, 2.08 and 3.60 at FF; 0 samples lost; 30 reversals as specified | missed |
+| Narrowest clk_core pulse and switch from `clk_sel`, RTL bench | >= 0.47 ns, <= 4 cycles | 0.4706 ns; to clk_a 3.50 clk_b and 3.57 clk_a cycles, to clk_b 8.31 clk_a and 2.53 clk_b cycles | missed |
+| The same, release 1.4 RTL (commit cea10e8, no layout yet) | >= 0.47 ns, <= 4 cycles | 0.4706 ns; to clk_a 2.46 and 3.00 cycles, to clk_b 2.48 and 2.99 cycles; rst_n at 80 phases: narrowest 0.4706 ns on clk_core_out, 0.9412 ns on clk_cfg_out | met |
 | Hand-off views read back into a small top (own script) | every pin and arc | pass in func_a, func_b and shift at SS and FF; fails as it should on broken views | met |
 | Scan shift through every chain, final netlist (own script) | 8 chains | pass; the cut-chain copy fails | met |
 | Cells | about 50,000 | 42,686 at synthesis, 55,075 placed without taps and fill; cell area 7,392.1 um2 | recorded |
@@ -258,6 +259,11 @@ only, and on the assumed macro power, so they are estimates.
 - **Gate-level clk_core pulse (own check).** See Release 1.0 above. It is the only row of
   `signoff/pending`, with its best figure and the three attempts, and it stands in all four
   releases.
+- **Clock switch time from `clk_sel`.** Counted from the `clk_sel` change, as the requirements
+  count it, a switch to clk_b takes up to 8.31 clk_a cycles of the old source in all four
+  releases, against four, because `clk_sel` passes a clk_b synchronizer and the request register
+  before the clk_a enable synchronizer sees it. The release 1.4 RTL takes `clk_sel` on each source
+  clock and gives 2.48 cycles in the RTL bench; its gate-level run waits for its layout.
 - **Release 1.2: held wires over new pins.** In the dense rows of the data path no window is
   clear of held M2, so the plan accepts held wires over spare pins there and routes those 425
   nets again, as counted and bounded nets (specification, Spare cells).
