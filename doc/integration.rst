@@ -150,9 +150,10 @@ FFT, the channel estimator, the slot timer and the configuration fabric. Each is
 clock of its root in every mode, and in shift both carry scan_clk. The tree builder balances each
 as a sink of its tree, and it leaves through a BUFx4 in the clock unit and a port buffer.
 
-- ``clk_cfg_out`` completes its phase when ``rst_n`` falls and is low from the second clk_core
-  edge after the fall until the release has passed the synchronizer on clk_core. The next clk_core
-  edge raises it, so the AXI fabric sees no clock before then.
+- ``clk_cfg_out`` may rise once more at the first clk_core edge after ``rst_n`` falls. From the
+  second it is low until the release has passed the synchronizer on clk_core, and the next
+  clk_core edge raises it, so the AXI fabric sees no other clock edge while ``rst_n`` holds the
+  block.
 - ``clk_core_out`` moves to clk_b when ``rst_n`` falls, as in a switch, and runs from clk_b from
   the eighth clk_b edge after the fall at the latest. It follows every switch of the mux, and
   neither forwarded clock has a phase shorter than 0.47 ns across ``rst_n``.

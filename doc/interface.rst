@@ -610,11 +610,11 @@ no ingress sample is lost. ``clk_sel_ack`` rises once clk_a drives clk_core, and
 switch to clk_b has finished, after which clk_a may stop.
 
 When ``rst_n`` falls, clk_core moves to clk_b as in a switch and runs from clk_b from the eighth
-clk_b edge after the fall at the latest, also when clk_a has stopped. ``clk_cfg_out`` completes its
-phase and stays low from the second clk_core edge after the fall until the release has passed the
-synchronizer on clk_core, and the next clk_core edge raises it. No phase of ``clk_core_out`` or
-``clk_cfg_out`` is shorter than 0.47 ns across ``rst_n``. After ``rst_n`` rises, ``clk_sel`` is
-taken from the tenth clk_b edge.
+clk_b edge after the fall at the latest, also when clk_a has stopped. ``clk_cfg_out`` runs on at
+the first clk_core edge after the fall, so it may rise once more there, and is low from the
+second clk_core edge until the release has passed the synchronizer on clk_core. The next clk_core
+edge raises it. No phase of ``clk_core_out`` or ``clk_cfg_out`` is shorter than 0.47 ns across
+``rst_n``. After ``rst_n`` rises, ``clk_sel`` is taken from the tenth clk_b edge.
 
 Rules for the power controller:
 

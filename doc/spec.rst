@@ -153,8 +153,8 @@ clk_b.
 clk_cfg is a toggle flop on clk_core followed by a clock mux cell that also selects scan_clk in
 test mode. The generated clock is defined on that cell's output. Core and cfg paths are
 synchronous 2:1 and timed. When ``rst_n`` falls, the toggle flop is held from the first clk_core
-edge after the fall, so clk_cfg completes its phase and stops low, and it is let go with the
-release of the core reset synchronizer. clk_core and clk_cfg are forwarded on ``clk_core_out``
+edge after the fall, so clk_cfg toggles once more at most, without a short phase, and stops low.
+It is let go with the release of the core reset synchronizer. clk_core and clk_cfg are forwarded on ``clk_core_out``
 and ``clk_cfg_out``.
 
 Every mode uses clock gating. The ICGs inserted by synthesis have their test enable on
