@@ -1973,6 +1973,7 @@ module bsr_tb;
   // a clk_cfg cycle in func_b with clk_a stopped. clk_core_out must run on from
   // clk_b and clk_cfg_out must stop low, both without a short phase.
   task automatic reset_phase_sweep();
+    real fall_ns;
     forward_check_on = 1'b1;
     for (int mode = 0; mode < 2; mode++) begin
       if (mode == 1) begin
@@ -1989,7 +1990,24 @@ module bsr_tb;
           #(real'(phase) * 2.0 * PERIOD_B_NS / 40.0);
         end
         rst_n = 1'b0;
-        #40;
+        fall_ns = $realtime;
+        // clk_cfg_out is low from the second clk_core edge, and clk_core_out
+        // runs from clk_b from the eighth clk_b edge after the fall
+        fork
+          begin
+            repeat (2) @(posedge clk_core_out);
+            #0.001;
+            if (clk_cfg_out !== 1'b0)
+              fail($sformatf("clk_cfg_out not low at the second clk_core edge after rst_n fell (phase %0d of %s)", phase, mode ? "func_b" : "func_a"));
+          end
+          begin
+            repeat (8) @(posedge clk_b);
+            #0.001;
+            if (core_source != 2 || forward_edge[0] != last_rise_b)
+              fail($sformatf("clk_core_out not on clk_b at the eighth clk_b edge after rst_n fell (phase %0d of %s)", phase, mode ? "func_b" : "func_a"));
+          end
+        join
+        #(40.0 - ($realtime - fall_ns));
         if (core_source != 2 || $realtime - forward_edge[0] > PERIOD_B_NS)
           fail($sformatf("clk_core_out does not run from clk_b while rst_n is low (phase %0d of %s)", phase, mode ? "func_b" : "func_a"));
         if (clk_cfg_out !== 1'b0 || $realtime - forward_edge[1] < 20.0)
