@@ -2018,6 +2018,23 @@ module bsr_tb;
           switch_clock(1'b1);
       end
     end
+    // clk_a stopped while selected stops clk_core, and rst_n brings it back on clk_b
+    run_a = 1'b1;
+    #100;
+    switch_clock(1'b1);
+    run_a = 1'b0;
+    #100;
+    rst_n = 1'b0;
+    repeat (8) @(posedge clk_b);
+    #0.001;
+    if (core_source != 2 || forward_edge[0] != last_rise_b)
+      fail("clk_core_out not on clk_b at the eighth clk_b edge after rst_n fell with clk_a stopped while selected");
+    #40;
+    rst_n = 1'b1;
+    #30;
+    if (clk_sel_ack !== 1'b0)
+      fail("clk_sel_ack is not 0 after rst_n with clk_a stopped while selected");
+    switch_clock(1'b0);
     run_a = 1'b1;
     #100;
     forward_check_on = 1'b0;
