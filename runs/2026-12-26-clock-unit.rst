@@ -72,12 +72,17 @@ Figures
      - 0
    * - resets run, simulated time and wall time
      - 21.5 us, 1.6 s
-     - 27.6 us, 1.8 s
+     - 27.9 us, 1.4 to 2.0 s
 
 What was run and what was not
 -----------------------------
 
-- The bench, all 12 runs, on cea10e8: BENCH PASS in every run.
+- The bench, all 12 runs, on cea10e8: BENCH PASS in every run, the 12 together 40 s of wall
+  time as before. The sweep also checks that ``clk_cfg_out`` is low from the second clk_core edge
+  and ``clk_core_out`` on clk_b by the eighth clk_b edge after the fall, and the same with clk_a
+  stopped while selected. A copy of the RTL whose mux clear never acts fails that last case.
+- Coverage and mutants (``signoff run --only coverage,mutants``) on cea10e8 with the bench of
+  6e60cfd: both pass; the two clock-unit mutants drawn were caught.
 - ``make xcheck``: XCHECK PASS, 16 control outputs known from 300 ns.
 - ``scripts/mux_switch.py`` on that bench output: passed.
 - The gate-level mux bench (``tests/gatesim_mux``) at zero delay, on the RTL elaborated by yosys
