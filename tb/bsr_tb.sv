@@ -712,9 +712,8 @@ module bsr_tb;
   bit pulse_check_on = 1'b0;
   int core_source = 0;  // 1 clk_a, 2 clk_b
   int unknown_edges = 0;
-  // switch window
+  // switch window, from the clk_sel change
   bit switch_on = 1'b0;
-  int switch_b_edges = 0;
   real switch_req_ns = 0.0;
   int switch_old = 0;
   real switch_last_old_rise = -1.0;
@@ -725,14 +724,8 @@ module bsr_tb;
   always @(posedge clk_a)
     last_rise_a = $realtime;
 
-  always @(posedge clk_b) begin
+  always @(posedge clk_b)
     last_rise_b = $realtime;
-    if (switch_on && switch_b_edges < 3) begin
-      switch_b_edges++;
-      if (switch_b_edges == 3)
-        switch_req_ns = $realtime;
-    end
-  end
 
   always @(clk_core_out) begin : pulse_monitor
     real now;
@@ -761,20 +754,47 @@ module bsr_tb;
         fail("clk_core_out rising edge that matches neither source");
       end
       core_source = source;
-      if (switch_on && switch_b_edges >= 3) begin
-        if (source == switch_old && !switch_seen_new)
+      if (switch_on && !switch_seen_new) begin
+        if (source == switch_old)
           switch_last_old_rise = now;
-        else if (source != 0 && source != switch_old && !switch_seen_new) begin
+        else if (source != 0) begin
           switch_seen_new = 1'b1;
           switch_first_new_rise = now;
         end
-      end else if (switch_on && source == switch_old) begin
-        switch_last_old_rise = now;
       end
     end else if (switch_on && !switch_seen_new && core_source == switch_old) begin
       switch_last_old_fall = now;
     end
   end
+
+  // FORWARDED CLOCKS ACROSS RST_N
+  // Every phase of clk_core_out and clk_cfg_out, rst_n low or not, while the
+  // reset sweep runs.
+  bit forward_check_on = 1'b0;
+  real forward_edge [2] = '{-1.0, -1.0};
+  real forward_min_ns [2] = '{1.0e9, 1.0e9};
+
+  task automatic forward_edge_seen(input int which, input logic level);
+    real width;
+    string clock;
+    string phase;
+    width = $realtime - forward_edge[which];
+    if (forward_check_on && forward_edge[which] >= 0.0) begin
+      if (width < forward_min_ns[which])
+        forward_min_ns[which] = width;
+      clock = which ? "clk_cfg_out" : "clk_core_out";
+      phase = level ? "low" : "high";
+      if (width < MIN_PULSE_NS - 0.000001)
+        fail($sformatf("%s %s phase of %0.4f ns, rst_n %b", clock, phase, width, rst_n));
+    end
+    forward_edge[which] = $realtime;
+  endtask
+
+  always @(clk_core_out)
+    forward_edge_seen(0, clk_core_out);
+
+  always @(clk_cfg_out)
+    forward_edge_seen(1, clk_cfg_out);
 
   // AXI MASTER
   typedef struct packed {
@@ -1638,7 +1658,7 @@ module bsr_tb;
   // Pass-through configuration: engine and loops off, so fft_data = fe sample.
   task automatic pass_through_setup();
     wr(REG_CTRL, CTRL_PASS);
-    rd_expect(REG_ID, 32'hFFFF_FFFF, 32'h4253_5202, "ID");
+    rd_expect(REG_ID, 32'hFFFF_FFFF, 32'h4253_5203, "ID");
     rd_expect(REG_CTRL, 32'h0000_003F, CTRL_PASS, "CTRL");
   endtask
 
@@ -1868,11 +1888,11 @@ module bsr_tb;
     real old_cycles;
     real new_cycles;
     switch_old = to_a ? 2 : 1;
-    switch_b_edges = 0;
     switch_last_old_rise = -1.0;
     switch_last_old_fall = -1.0;
     switch_first_new_rise = -1.0;
     switch_seen_new = 1'b0;
+    switch_req_ns = $realtime;
     switch_on = 1'b1;
     switch_clock(to_a);
     #25;
@@ -1895,13 +1915,17 @@ module bsr_tb;
       if (new_cycles > worst_new)
         worst_new = new_cycles;
       if (old_cycles > 4.0 || new_cycles > 4.0)
-        fail($sformatf("switch to %s took %0.2f old and %0.2f new source cycles after the request register", to_a ? "clk_a" : "clk_b", old_cycles, new_cycles));
+        fail($sformatf("switch to %s took %0.2f old and %0.2f new source cycles from clk_sel", to_a ? "clk_a" : "clk_b", old_cycles, new_cycles));
     end
   endtask
 
   task automatic test_clkswitch();
     real worst_old;
     real worst_new;
+    real old_to_a;
+    real new_to_a;
+    real old_to_b;
+    real new_to_b;
     watchdog_ns = 100000.0;
     power_on(1'b0);
     fe_rate = 1;
@@ -1910,13 +1934,15 @@ module bsr_tb;
     start_id_mode();
     id_traffic = 1'b1;
     #500;
-    worst_old = 0.0;
-    worst_new = 0.0;
+    old_to_a = 0.0;
+    new_to_a = 0.0;
+    old_to_b = 0.0;
+    new_to_b = 0.0;
     for (int i = 0; i < 50; i++) begin
       #(real'(rnd_range(150000, 400000)) / 1000.0);
-      measure_switch(1'b1, 1'b1, worst_old, worst_new);
+      measure_switch(1'b1, 1'b1, old_to_a, new_to_a);
       #(real'(rnd_range(150000, 400000)) / 1000.0);
-      measure_switch(1'b0, 1'b1, worst_old, worst_new);
+      measure_switch(1'b0, 1'b1, old_to_b, new_to_b);
       if (i == 20)
         id_strobe_gap();
       if (i == 21)
@@ -1943,14 +1969,18 @@ module bsr_tb;
     #1500;
     run_a = 1'b1;
     #200;
-    measure_switch(1'b1, 1'b1, worst_old, worst_new);
+    measure_switch(1'b1, 1'b1, old_to_a, new_to_a);
     #500;
-    measure_switch(1'b0, 1'b1, worst_old, worst_new);
+    measure_switch(1'b0, 1'b1, old_to_b, new_to_b);
     #300;
     id_traffic = 1'b0;
     drain(200);
     id_final_check();
+    worst_old = old_to_a > old_to_b ? old_to_a : old_to_b;
+    worst_new = new_to_a > new_to_b ? new_to_a : new_to_b;
     $display("CHECK clkswitch: 51 switches each way timed, 24 rounds of reversals, clk_a stopped once");
+    $display("CHECK clkswitch from clk_sel: to clk_a %0.2f clk_b and %0.2f clk_a cycles, to clk_b %0.2f clk_a and %0.2f clk_b cycles",
+             old_to_a, new_to_a, old_to_b, new_to_b);
     $display("FIGURE switch_old_cycles_max %0.2f", worst_old);
     $display("FIGURE switch_new_cycles_max %0.2f", worst_new);
     $display("FIGURE lost_samples %0d", lost_samples);
@@ -2019,7 +2049,7 @@ module bsr_tb;
     masks = '{32'h0000_003F, 32'h0000_01FF, 32'h03FF_0003, 32'h000F_FFFF, 32'h0000_1F1F, 32'h0000_1F1F, 32'h0000_7FFF, 32'h0000_FFFF, 32'h0000_FFFF};
     resets = '{CTRL_RESET, 32'h1, 32'h0120_0002, 32'h0008_2000, 32'h0604, 32'h0604, 32'h0400, 32'h0, 32'h0};
     patterns = '{32'h0000_002A, 32'h0000_01A5, 32'h015A_0001, 32'h0005_A5A5, 32'h0000_0A15, 32'h0000_150A, 32'h0000_2A5A, 32'h0, 32'h0};
-    rd_expect(REG_ID, 32'hFFFF_FFFF, 32'h4253_5202, "ID");
+    rd_expect(REG_ID, 32'hFFFF_FFFF, 32'h4253_5203, "ID");
     rd_expect(REG_STATUS, 32'h0000_003F, 32'h0, "STATUS after reset");
     rd_expect(REG_SCHED_SET, 32'h8000_00FF, 32'h0, "SCHED_SET after reset");
     rd_expect(REG_REFUSE_COUNT, 32'h0000_FFFF, 32'h0, "REFUSE_COUNT after reset");
@@ -2032,7 +2062,7 @@ module bsr_tb;
     end
     // read-only registers ignore writes
     wr(REG_ID, 32'h0);
-    rd_expect(REG_ID, 32'hFFFF_FFFF, 32'h4253_5202, "ID after a write");
+    rd_expect(REG_ID, 32'hFFFF_FFFF, 32'h4253_5203, "ID after a write");
 
     // a write of any data clears an event counter
     for (int k = 0; k < 3; k++) begin
@@ -2132,8 +2162,81 @@ module bsr_tb;
     ar_handshakes = r_handshakes;
 
     // the port works again, with the registers at their reset values
-    rd_expect(REG_ID, 32'hFFFF_FFFF, 32'h4253_5202, "ID after a response cut by rst_n");
+    rd_expect(REG_ID, 32'hFFFF_FFFF, 32'h4253_5203, "ID after a response cut by rst_n");
     rd_expect(REG_CP_THRESH, 32'hFFFF_FFFF, 32'h0000_0400, "CP_THRESH after rst_n");
+  endtask
+
+  // rst_n falls at 40 phases of a clk_a cycle in func_a, then at 40 phases of
+  // a clk_cfg cycle in func_b with clk_a stopped. clk_core_out must run on from
+  // clk_b and clk_cfg_out must stop low, both without a short phase.
+  task automatic reset_phase_sweep();
+    real fall_ns;
+    forward_check_on = 1'b1;
+    for (int mode = 0; mode < 2; mode++) begin
+      if (mode == 1) begin
+        switch_clock(1'b0);
+        #100;
+        run_a = 1'b0;
+      end
+      for (int phase = 0; phase < 40; phase++) begin
+        if (mode == 0) begin
+          @(posedge clk_a);
+          #(real'(phase) * period_a / 40.0);
+        end else begin
+          @(posedge clk_cfg_out);
+          #(real'(phase) * 2.0 * PERIOD_B_NS / 40.0);
+        end
+        rst_n = 1'b0;
+        fall_ns = $realtime;
+        // clk_cfg_out is low from the second clk_core edge, and clk_core_out
+        // runs from clk_b from the eighth clk_b edge after the fall
+        fork
+          begin
+            repeat (2) @(posedge clk_core_out);
+            #0.001;
+            if (clk_cfg_out !== 1'b0)
+              fail($sformatf("clk_cfg_out not low at the second clk_core edge after rst_n fell (phase %0d of %s)", phase, mode ? "func_b" : "func_a"));
+          end
+          begin
+            repeat (8) @(posedge clk_b);
+            #0.001;
+            if (core_source != 2 || forward_edge[0] != last_rise_b)
+              fail($sformatf("clk_core_out not on clk_b at the eighth clk_b edge after rst_n fell (phase %0d of %s)", phase, mode ? "func_b" : "func_a"));
+          end
+        join
+        #(40.0 - ($realtime - fall_ns));
+        if (core_source != 2 || $realtime - forward_edge[0] > PERIOD_B_NS)
+          fail($sformatf("clk_core_out does not run from clk_b while rst_n is low (phase %0d of %s)", phase, mode ? "func_b" : "func_a"));
+        if (clk_cfg_out !== 1'b0 || $realtime - forward_edge[1] < 20.0)
+          fail($sformatf("clk_cfg_out does not stay low while rst_n is low (phase %0d of %s)", phase, mode ? "func_b" : "func_a"));
+        rst_n = 1'b1;
+        #30;
+        if (mode == 0)
+          switch_clock(1'b1);
+      end
+    end
+    // clk_a stopped while selected stops clk_core, and rst_n brings it back on clk_b
+    run_a = 1'b1;
+    #100;
+    switch_clock(1'b1);
+    run_a = 1'b0;
+    #100;
+    rst_n = 1'b0;
+    repeat (8) @(posedge clk_b);
+    #0.001;
+    if (core_source != 2 || forward_edge[0] != last_rise_b)
+      fail("clk_core_out not on clk_b at the eighth clk_b edge after rst_n fell with clk_a stopped while selected");
+    #40;
+    rst_n = 1'b1;
+    #30;
+    if (clk_sel_ack !== 1'b0)
+      fail("clk_sel_ack is not 0 after rst_n with clk_a stopped while selected");
+    switch_clock(1'b0);
+    run_a = 1'b1;
+    #100;
+    forward_check_on = 1'b0;
+    $display("CHECK reset sweep: rst_n at 40 clk_a phases in func_a and 40 clk_cfg phases in func_b, narrowest clk_core_out phase %0.4f ns, clk_cfg_out phase %0.4f ns",
+             forward_min_ns[0], forward_min_ns[1]);
   endtask
 
   task automatic test_resets();
@@ -2272,6 +2375,7 @@ module bsr_tb;
     axi_response_across_rst_n(1'b1);
     axi_response_across_rst_n(1'b0);
     $display("CHECK resets: AXI outputs judged at %0d first clk_cfg_out edges after rst_n", axi_release_edges);
+    reset_phase_sweep();
     $display("FIGURE lost_samples %0d", lost_samples);
     $display("FIGURE fe_to_fft_latency_max_ns %0.2f", latency_max_ns);
   endtask
@@ -3402,7 +3506,7 @@ module bsr_tb;
     release_values = '{32'h4253_5201, CTRL_RESET, 32'h0, 32'h1, 32'h0, 32'h0120_0002, 32'h0008_2000,
                        32'h0604, 32'h0604, 32'h0400, 32'h0, 32'h0, 32'h0};
     for (int i = 0; i < 13; i++) begin
-      expected = (addresses[i] == REG_ID) ? 32'h4253_5202 : release_values[i];
+      expected = (addresses[i] == REG_ID) ? 32'h4253_5203 : release_values[i];
       rd(addresses[i], data);
       if (data !== expected)
         fail($sformatf("register 0x%04h after reset reads 0x%08h, expected 0x%08h", addresses[i], data, expected));
@@ -3682,7 +3786,7 @@ module bsr_tb;
       #(200.0 + real'(rnd_range(0, 300)));
       if (reg_reader_on && vec_configured && axi_queue.size() == 0) begin
         axi_read(REG_ID, data, resp);
-        if (resp !== OKAY || data !== 32'h4253_5202)
+        if (resp !== OKAY || data !== 32'h4253_5203)
           fail($sformatf("ID read during traffic: 0x%08h resp %0d", data, resp));
         axi_read(REG_AGC_CFG, data, resp);
         if (resp !== OKAY || data !== vec_param[3])
