@@ -91,6 +91,9 @@ module ovf_sat_tb;
   logic [15:0] ovf_count;
   logic        flush_busy;
 
+  // The other chain's flush runs in step with this one's.
+  logic fe_hold;
+
   bsr_ingress #(
     .CHAIN(0)
   ) dut (
@@ -110,7 +113,9 @@ module ovf_sat_tb;
     .rd_data    (rd_data),
     .ovf_count  (ovf_count),
     .ovf_clear  (ovf_clear),
-    .flush_busy (flush_busy)
+    .flush_busy (flush_busy),
+    .fe_hold    (fe_hold),
+    .peer_hold  (fe_hold)
   );
 
   // DROPPED WORDS

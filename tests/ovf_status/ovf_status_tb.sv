@@ -9,7 +9,7 @@ module ovf_status_tb;
   localparam real TIMEOUT_NS = 3.0e6;
   localparam logic [15:0] LIMIT = 16'hFFFF;
   localparam int BEYOND_LIMIT = 40;             // words sent after OVF0 reads the limit
-  localparam logic [31:0] RELEASE_ID = 32'h4253_5202;
+  localparam logic [31:0] RELEASE_ID = 32'h4253_5203;
   localparam int DROPPED_BIT = 6;
   localparam int CORE_BUSY_BIT = 1;
 
@@ -66,7 +66,10 @@ module ovf_status_tb;
   logic [1:0]  ovf_clear;
   logic        flush_busy;
 
-  bsr_ingress #(.CHAIN(0)) u_ingress (.*, .rd_en(1'b0), .rd_avail(), .rd_data(), .ovf_clear(ovf_clear[0]));
+  // The other chain's flush runs in step with this one's.
+  logic fe_hold;
+
+  bsr_ingress #(.CHAIN(0)) u_ingress (.*, .rd_en(1'b0), .rd_avail(), .rd_data(), .ovf_clear(ovf_clear[0]), .peer_hold(fe_hold));
 
   // CONFIGURATION UNIT
   // Chain 1, the windows and the core events are held at rest.
@@ -87,6 +90,7 @@ module ovf_status_tb;
 
   bsr_cfg u_cfg (
     .*,
+    .axi_open(1'b1),
     .axi_wstrb(4'hF),
     .axi_bready(1'b1),
     .axi_rready(1'b1),
