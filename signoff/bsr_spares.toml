@@ -110,10 +110,9 @@ stage = "layout"
 reason = "scan flops and chains are put in after synthesis, and the clock gates take scan_en as their test enable"
 
 # FROZEN
-# Release 1.2 is release 1.1's final database with spare cells and their
-# ties added (flow/spares.mk). netlist and base_layers are not kept, since
-# adding cells changes both and this release is the base-layer change. Fill
-# is not compared.
+# The release database is the flow's final database with spare cells and
+# their ties added (flow/spares.mk). netlist and base_layers are not kept,
+# since adding cells changes both. Fill is not compared.
 [frozen]
 start = "build/bsr/6_final.odb"
 keep = ["ports", "logic", "placement", "clock_tree", "pins", "pin_order", "outline"]
@@ -123,11 +122,13 @@ except = [
 ]
 
 # TARGETS
-# Set from the group plan of scripts/spare_plan.py on release 1.1's final
-# DEF, before the run: 58 groups of 16 spares and 2 ties.
+# The plan of scripts/spare_plan.py is made inside the run, so the goals
+# bound it. A core of this size needs 58 groups of 16 spares and 2 ties on
+# the first layout that took spares; 64 groups allow for another spread of
+# the registers.
 [[goal]]
 figure = "cells_added"
-max = 1044
+max = 1152
 
 [[goal]]
 figure = "cells_removed"
@@ -141,11 +142,11 @@ max = 0
 figure = "cells_moved"
 max = 0
 
-# The 116 tie nets, the 425 held nets whose wires lie over the new cells'
-# pins or within spacing of their obstructions (the plan lists them), and
-# 150 for route rounds. A round routes every net named by a violation or
-# within 0.15 um of one, and in release 1.1's first ECO run 26 violations
-# chose 153 nets.
+# The 128 tie nets of 64 groups, up to 500 held nets whose wires lie over
+# the new cells' pins or within spacing of their obstructions (425 on the
+# first layout that took spares; the plan lists them), and 150 for route
+# rounds. A round routes every net named by a violation or within 0.15 um
+# of one, and in one ECO run 26 violations chose 153 nets.
 [[goal]]
 figure = "nets_rerouted"
-max = 691
+max = 778
