@@ -156,7 +156,9 @@ as a sink of its tree, and it leaves through a BUFx4 in the clock unit and a por
   block.
 - ``clk_core_out`` moves to clk_b when ``rst_n`` falls, as in a switch, and runs from clk_b from
   the eighth clk_b edge after the fall at the latest. It follows every switch of the mux, and
-  neither forwarded clock has a phase shorter than 0.47 ns across ``rst_n``.
+  neither forwarded clock has a phase shorter than 0.47 ns across ``rst_n``. At power-up both
+  are free until the eighth clk_b edge with ``rst_n`` low, because the mux registers start in
+  any state, so the top level must not rely on either forwarded clock until then.
 - The port budgets count from the mean clock arrival at the block's registers, and the edge at
   a forwarded clock's pin comes later than that by its port buffers. The top level therefore
   closes the FFT, estimator, strobe and AXI interfaces against the timing views, not against the

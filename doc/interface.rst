@@ -671,17 +671,23 @@ no ingress sample is lost. ``clk_sel_ack`` rises once clk_a drives clk_core, and
 switch to clk_b has finished, after which clk_a may stop.
 
 When ``rst_n`` falls, clk_core moves to clk_b as in a switch and runs from clk_b from the eighth
-clk_b edge after the fall at the latest, also when clk_a has stopped. ``clk_cfg_out`` runs on at
+clk_b edge after the fall at the latest, also when clk_a has stopped low. With clk_a stopped high
+while selected, clk_core stays high until clk_a runs again. ``clk_cfg_out`` runs on at
 the first clk_core edge after the fall, so it may rise once more there, and is low from the
 second clk_core edge until the release has passed the synchronizer on clk_core. The next clk_core
 edge raises it. No phase of ``clk_core_out`` or ``clk_cfg_out`` is shorter than 0.47 ns across
-``rst_n``. After ``rst_n`` rises, ``clk_sel`` is taken from the tenth clk_b edge.
+``rst_n``. At power-up the mux registers start in any state, so both clock outputs are free until
+the eighth clk_b edge with ``rst_n`` low. After ``rst_n`` rises, ``clk_sel`` is taken from the
+tenth clk_b edge.
 
 Rules for the power controller:
 
 - ``clk_sel`` must not select clk_a unless clk_a is running.
-- ``clk_sel`` is held until ``clk_sel_ack`` equals it. A change in the meantime waits until the
-  current switch has finished, and is then taken as a new request.
+- ``clk_sel`` must not change again until ``clk_sel_ack`` equals it. The controller samples
+  ``clk_sel`` on both sources, so a change that is withdrawn before ``clk_sel_ack`` follows can
+  still start a switch that no port shows, and ``clk_sel_ack`` may then pulse. Neither the
+  four-cycle bound nor the rule below holds after such a change until ``clk_sel_ack`` has
+  followed a held ``clk_sel``.
 - clk_a may be stopped only when ``clk_sel`` and ``clk_sel_ack`` are both 0, after a completed
   switch to clk_b. A switch that is left half-done with clk_a stopped stops clk_core until
   ``rst_n``.

@@ -131,7 +131,8 @@ the controller of the running source sees a request on its own clock. The clk_b 
 the mux to clk_a with a grant, and the clk_a controller hands it back with a release. Each
 crosses through a two-flop synchronizer, and the receiving gate opens only after the other gate
 has closed, so both sources are never enabled together. A handover once started always
-completes, and a reversal of ``clk_sel`` meanwhile is taken afterwards as a new request. A new
+completes, and a reversal of ``clk_sel`` meanwhile is taken afterwards as a new request, so a
+change withdrawn before ``clk_sel_ack`` follows can still start a switch. A new
 grant also waits until ``clk_sel_ack`` has reported the last switch back to clk_b.
 
 The switch times follow from the stages, counted from the ``clk_sel`` change:
