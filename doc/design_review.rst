@@ -501,3 +501,111 @@ spare-check-eco2``, ``make spare-check-eco2-broken`` and ``make spare-check-eco2
 ``MUX_GATE_ID=0x42535202``, whose only failures were the known low-pulse rows. The run of the
 mux bench on release 1.2's netlist with 0x42535202, which reported the ID read as an error, was
 made by hand during ECO 2's development and is not part of ``make signoff``.
+
+Change review: release 1.4, RTL repairs in a new layout
+-------------------------------------------------------
+
+Release 1.3's RTL was run at its ports against the requirements, AXI4 and the interface
+specification, and eight defects needed RTL changes (R4-1 to R4-8). Release 1.4 repairs them in
+the RTL, the bench, the model and the documents, and is laid out anew by the flow, with the spare
+stage on the flow's final database. The repaired RTL was then reviewed by working concrete cases
+through it, partly in simulations of the clock unit alone and of the whole block with scratch
+benches. Of its five findings (R4-9 to R4-13), two needed RTL changes and three only the
+interface specification and integration notes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - R4-1
+     - serious
+     - The specified timing error telescopes over the symbol to its end samples, so a signal
+       0.35 sample late or early leaves TI and MU where they were.
+     - A Gardner detector: the same product, summed on the midpoint samples (odd offsets from
+       the tag) only. Specification, model and RTL changed together, and the sign is stated.
+     - Bench run ``phase``: late raises MU and TI, early lowers them.
+   * - R4-2
+     - serious
+     - A chain disabled across a swap never swaps and is not written back, and when it comes
+       back it runs a stale state at the wrong gain.
+     - Every swap reaches both chains, as a tag without a sample in a disabled chain's slot, and
+       both chains are written back at every swap.
+     - Bench run ``strobes`` (disable across two swaps; enable inside a symbol).
+   * - R4-3
+     - serious
+     - After a chain is enabled again, the two chains read samples 2 to 6 apart for good.
+     - A change of ``CTRL.chain_en`` flushes both FIFOs, and each writer waits for both flushes,
+       so both restart on one clk_fe edge.
+     - Bench runs ``strobes`` (full rate) and ``funcb`` (one word in four).
+   * - R4-4
+     - medium
+     - A tag while a prior burst waits at the port restarts the burst, and its other words are
+       lost.
+     - A burst runs to its eighth word; a tag during it waits in a one-entry register that a
+       later tag replaces.
+     - Bench run ``ce_backpressure`` (ready held low across one and two tags).
+   * - R4-5
+     - medium
+     - At the func_b rate a refused strobe just after a swap starts the write-back before the
+       old state's last AGC deltas.
+     - The write-back also waits for the rotator's count of the old state's eight samples.
+     - Bench run ``funcb`` (write-back with and without the refused strobe).
+   * - R4-6
+     - serious
+     - A response waiting at ``rst_n`` is still valid at the first ``clk_cfg_out`` edge after it,
+       because ``rst_n`` stops clk_cfg and the valids clear only on it.
+     - The five AXI valids and readies pass an AND with ``axi_open``, which ``rst_n`` clears at
+       once and which opens with the registers' release.
+     - Bench run ``resets`` (write and read responses held across ``rst_n``; monitor during
+       every ``rst_n``).
+   * - R4-7
+     - serious
+     - ``rst_n`` cuts pulses on ``clk_core_out`` (65 to 186 ps) and ``clk_cfg_out`` (from
+       0 ps).
+     - ``rst_n`` enters the mux controller as a request for clk_b, and the divider is held from
+       the first clk_core edge after the fall.
+     - Bench run ``resets`` (``rst_n`` at 40 phases in func_a and 40 in func_b).
+   * - R4-8
+     - serious
+     - Counted from ``clk_sel``, a switch to clk_b takes 8.31 clk_a cycles of the old source.
+     - ``clk_sel`` is synchronized on each source clock; a grant and a release cross between
+       the two controllers.
+     - Bench run ``clkswitch`` (times from ``clk_sel``); gate-level mux runs at SS and FF.
+   * - R4-9
+     - serious
+     - A chain disabled inside symbol 1, swapped without a sample and enabled again inside
+       symbol 2 folds an estimate made of symbol 1's and symbol 2's samples into state 2
+       (TI = -5 where the loaded value is 0).
+     - The estimators hold a disabled chain's symbol start off, so the symbol in which a chain
+       comes back gives no estimates and no fold follows it.
+     - Bench run ``strobes`` (re-enable inside a symbol with the loops on).
+   * - R4-10
+     - medium
+     - ``clk_sel`` withdrawn before ``clk_sel_ack`` follows still starts a switch that no port
+       shows; clk_a stopped then stops clk_core, and the next switch misses four cycles.
+     - Interface rule: ``clk_sel`` must not change again until ``clk_sel_ack`` equals it.
+     - None; it is a rule for the power controller.
+   * - R4-11
+     - medium
+     - A chain disabled 4 to 8 cycles after its fold sample is read is written back with MU
+       folded and TI not.
+     - The write-back of a chain disabled before it waits until the chain's descriptors have
+       left the output stage.
+     - Bench run ``strobes`` (disable swept over the cycles after the fold read).
+   * - R4-12
+     - medium
+     - At power-up, with ``rst_n`` low, the mux registers start in any state and clk_core can
+       carry short phases until the controller's clear.
+     - Interface and integration notes: both forwarded clocks are free until the eighth clk_b
+       edge with ``rst_n`` low.
+     - None.
+   * - R4-13
+     - minor
+     - ``rst_n`` does not bring clk_core back when clk_a stopped high while selected.
+     - Interface: recovery is stated for clk_a stopped low.
+     - None.
