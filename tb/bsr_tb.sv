@@ -2627,8 +2627,131 @@ module bsr_tb;
     $display("CHECK chains after re-enable: %0d pairs compared, %0d differ", total, wrong);
   endtask
 
+  // Words with a constant chain 0 (I 1000) and, if asked, a square wave on chain 1.
+  task automatic en_send_square(input int words, input bit square);
+    logic [95:0] d0;
+    logic [95:0] d1;
+    int level [4];
+    level = '{-1800, 1800, 1800, -1800};
+    repeat (words) begin
+      for (int k = 0; k < 4; k++) begin
+        d0[24 * k +: 24] = {12'd0, 12'd1000};
+        d1[24 * k +: 24] = square ? {12'd0, 12'(level[k])} : {12'd0, 12'd1000};
+      end
+      wait (fe_queue.size() < 2);
+      fe_queue.push_back({d1, d0});
+      fe_meta_queue.push_back(0);
+    end
+  endtask
+
+  // Loop fields of one context entry: FQ, FI, MU, TI
+  task automatic ctx_loop(input int chain, input int state, output logic [23:0] fq, output logic [23:0] fi,
+                          output logic [15:0] mu, output logic [23:0] ti);
+    logic [31:0] data [4];
+    for (int w = 0; w < 4; w++)
+      rd(ctx_addr(chain, state, w), data[w]);
+    fq = data[1][31:8];
+    fi = data[2][23:0];
+    mu = {data[3][7:0], data[2][31:24]};
+    ti = data[3][31:8];
+  endtask
+
+  // Defect scenario: the symbol in which a chain is enabled again gives no estimates,
+  // so the next fold leaves the outgoing state as loaded (interface specification, Symbol strobe).
+  task automatic estimates_after_reenable();
+    logic [23:0] fq;
+    logic [23:0] fi;
+    logic [15:0] mu;
+    logic [23:0] ti;
+    monitor_mode = MODE_COUNT;
+    pair_free = 1'b1;
+    wr(REG_TIME_CFG, 32'h0000_0000);
+    en_state(1, 16'h1000);
+    en_state(2, 16'h1000);
+    en_state(3, 16'h1000);
+    en_schedule(3, 1, 2, 3, 0);
+    en_restart(32'h0000_003D);
+    en_strobe();
+    en_send_square(35, 1'b1);
+    wr(REG_CTRL, 32'h0000_001D);
+    en_send_square(35, 1'b0);
+    en_strobe();
+    en_send_square(35, 1'b0);
+    wr(REG_CTRL, 32'h0000_003D);
+    en_send_square(35, 1'b1);
+    en_strobe();
+    en_send_square(45, 1'b0);
+    drain(60);
+    for (int state = 1; state <= 2; state++) begin
+      ctx_loop(1, state, fq, fi, mu, ti);
+      if (fq != 0 || fi != 0 || mu != 0 || ti != 0)
+        fail($sformatf("chain 1 enabled again in symbol 2: state %0d entry FQ 0x%06h FI 0x%06h MU 0x%04h TI 0x%06h, expected all as loaded (0)",
+                       state, fq, fi, mu, ti));
+    end
+    $display("CHECK chain enabled again inside a symbol: chain 1 state 2 MU 0x%04h TI 0x%06h after its write-back", mu, ti);
+    wr(REG_TIME_CFG, 32'h0000_0604);
+  endtask
+
+  // Defect scenario: a chain disabled while its fold is in flight writes back the
+  // whole fold or none of it (specification, Folds).
+  task automatic disable_during_fold(input int first, input int last, input int step);
+    int seen;
+    int folded;
+    int unchanged;
+    logic [23:0] fq;
+    logic [23:0] fi;
+    logic [15:0] mu;
+    logic [23:0] ti;
+    monitor_mode = MODE_COUNT;
+    pair_free = 1'b1;
+    wr(REG_TIME_CFG, 32'h0000_0000);
+    folded = 0;
+    unchanged = 0;
+    for (int delay = first; delay <= last; delay += step) begin
+      for (int state = 1; state <= 2; state++)
+        for (int c = 0; c < 2; c++)
+          for (int w = 0; w < 4; w++)
+            wr(ctx_addr(c, state, w), w == 0 ? 32'h0000_1000 : w == 3 ? 32'h0000_0080 : 32'd0);
+      en_schedule(2, 1, 2, 0, 0);
+      en_restart(32'h0000_0039);
+      en_strobe();
+      en_send_square(35, 1'b1);
+      en_strobe();
+      fork
+        en_send_square(16, 1'b1);
+        begin
+          seen = 0;
+          while (seen < 20) begin
+            @(negedge clk_core_out);
+            if (fft_valid && fft_chain) begin
+              if (fft_sym_start)
+                seen = 1;
+              else if (seen > 0)
+                seen++;
+            end
+          end
+          core_cycles(delay);
+          wr(REG_CTRL, 32'h0000_0019);
+        end
+      join
+      drain(60);
+      ctx_loop(1, 1, fq, fi, mu, ti);
+      if ((mu != 16'h8000) != (ti != 0) || fq != 0 || fi != 0)
+        fail($sformatf("chain 1 disabled %0d cycles after its sample u = 19: state 1 FQ 0x%06h FI 0x%06h MU 0x%04h TI 0x%06h, a part of the fold",
+                       delay, fq, fi, mu, ti));
+      else if (ti != 0)
+        folded++;
+      else
+        unchanged++;
+    end
+    if (folded == 0 || unchanged == 0)
+      fail($sformatf("chain disabled during a fold: %0d folded and %0d unchanged write-backs, the sweep must see both", folded, unchanged));
+    $display("CHECK chain disabled during a fold: %0d write-backs folded, %0d unchanged", folded, unchanged);
+    wr(REG_TIME_CFG, 32'h0000_0604);
+  endtask
+
   task automatic test_strobes();
-    watchdog_ns = 100000.0;
+    watchdog_ns = 400000.0;
     power_on(1'b1);
     fe_rate = 0;
     gap_latency_bound_ns = 2.0 * PERIOD_FE_NS + 28.0 * period_a;
@@ -2640,6 +2763,8 @@ module bsr_tb;
     chain_off_across_swaps();
     chain_on_inside_symbol();
     chain_on_alignment(3, 150);
+    estimates_after_reenable();
+    disable_during_fold(1, 21, 2);
     pair_free = 1'b0;
     $display("FIGURE fifo_to_fft_gap_latency_ns %0.2f", gap_latency_max_ns);
   endtask
