@@ -380,6 +380,7 @@ module bsr
   bsr_est u_est (
     .clk_core   (clk_core),
     .core_rst   (core_rst),
+    .chain_en   (chain_en),
     .y_valid    (y_valid),
     .y_chain    (y_chain),
     .y_tag      (y_tag),

@@ -4,6 +4,7 @@ module bsr_est
 (
   input  logic             clk_core,
   input  logic             core_rst,
+  input  logic [1:0]       chain_en,
 
   // ROTATOR OUTPUT
   input  logic             y_valid,
@@ -195,12 +196,16 @@ module bsr_est
   assign offset_next = y_tag ? 13'd0 : offset_prev == OFFSET_MAX ? OFFSET_MAX : offset_prev + 13'd1;
 
   // Offsets start saturated, so nothing is stored or correlated before the first tag.
+  // A disabled chain is held the same way, because its next tag ends a symbol that
+  // holds samples of two states.
   always_ff @(posedge clk_core) begin
     if (core_rst) begin
       offset <= {OFFSET_MAX, OFFSET_MAX};
     end else begin
       for (int c = 0; c < 2; c++) begin
-        if (y_valid && y_chain == c[0]) begin
+        if (!chain_en[c]) begin
+          offset[c] <= OFFSET_MAX;
+        end else if (y_valid && y_chain == c[0]) begin
           offset[c] <= offset_next;
         end
       end
@@ -459,6 +464,10 @@ module bsr_est
         cp_done[c] <= ct_valid && ct_tag && ct_chain == c[0];
         if (ct_valid && ct_tag && ct_chain == c[0]) begin
           cp_has[c] <= cp_started[c];
+        end
+        if (!chain_en[c]) begin
+          cp_started[c] <= 1'b0;
+        end else if (ct_valid && ct_tag && ct_chain == c[0]) begin
           cp_started[c] <= 1'b1;
         end
       end
@@ -635,6 +644,10 @@ module bsr_est
         te_done[c] <= tt_valid && tt_tag && tt_chain == c[0];
         if (tt_valid && tt_tag && tt_chain == c[0]) begin
           te_has[c] <= te_started[c];
+        end
+        if (!chain_en[c]) begin
+          te_started[c] <= 1'b0;
+        end else if (tt_valid && tt_tag && tt_chain == c[0]) begin
           te_started[c] <= 1'b1;
         end
       end
