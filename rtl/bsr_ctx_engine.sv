@@ -133,11 +133,30 @@ module bsr_ctx_engine
     end
   end
 
+  // DISABLED CHAIN DRAIN
+  // A chain counts as drained 16 cycles after chain_en falls. Its reads up to the fall
+  // leave the output stage within 15 cycles of the read, and FI and TI fold only there.
+  logic [1:0][4:0] off_count;
+  logic [1:0]      chain_gone;
+
+  always_ff @(posedge clk_core) begin
+    for (int c = 0; c < 2; c++) begin
+      if (core_rst | chain_en[c]) begin
+        off_count[c] <= 5'd0;
+      end else if (~off_count[c][4]) begin
+        off_count[c] <= off_count[c] + 5'd1;
+      end
+    end
+  end
+
+  assign chain_gone[0] = off_count[0][4];
+  assign chain_gone[1] = off_count[1][4];
+
   // WRITE-BACK TRACKING PER CHAIN
   // The outgoing bank is final once the swap tag and then the fold (or the next tag) of
   // that chain have passed the output stage and the rotator has added the last AGC delta
   // of the old state, plus two cycles for the loop's fold update. A swap without a sample
-  // and a chain that is disabled wait for nothing more. The wait also runs when nothing
+  // and a drained chain wait for nothing more. The wait also runs when nothing
   // is written, so that no load reaches a shadow before the swap tag has passed every unit.
   typedef enum logic [2:0] {
     WB_IDLE,
@@ -184,12 +203,12 @@ module bsr_ctx_engine
             end
           end
           WB_END: begin
-            if ((out_here[c] & (o_fold | o_tag)) | ~chain_en[c]) begin
+            if ((out_here[c] & (o_fold | o_tag)) | chain_gone[c]) begin
               wb_phase[c] <= WB_GAIN;
             end
           end
           WB_GAIN: begin
-            if (~old_deltas[c] | ~chain_en[c]) begin
+            if (~old_deltas[c] | chain_gone[c]) begin
               wb_phase[c] <= WB_SETTLE1;
             end
           end
