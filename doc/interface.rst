@@ -214,7 +214,9 @@ the same TCI state. At a swap a disabled chain swaps too, without a sample, and 
 is written back at once to its own entry, as its last samples left it (Loop update delays gives
 what happens to their last AGC deltas). The disabled chain's new state advances P by one FQ step
 at the swap, as a tagged sample would. When the chain is enabled again it runs the state of the
-current symbol. A carry-over is decided once, for both chains.
+current symbol. The symbol in which a chain is enabled again gives no estimates for that chain,
+so no fold follows it. A chain that is disabled while its fold is under way writes back either
+the whole fold (FQ, FI, MU and TI) or none of it. A carry-over is decided once, for both chains.
 
 At each tag the engine decides:
 

@@ -357,7 +357,8 @@ u is the offset of a sample from its symbol's tagged sample. The symbol length i
   wrapping), so a symbol of U samples sums U/2 - 1 terms.
 
 Both are latched at the tag that ends the symbol. The stretch from a core reset to the first tag
-gives no estimates.
+gives no estimates. The symbol in which a chain is enabled again gives no estimates for that
+chain, so no fold follows it.
 
 Folds
 ~~~~~
