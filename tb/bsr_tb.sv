@@ -2693,11 +2693,13 @@ module bsr_tb;
   endtask
 
   // Defect scenario: a chain disabled while its fold is in flight writes back the
-  // whole fold or none of it (specification, Folds).
+  // whole fold or none of it (interface specification, Symbol strobe). Junk in a
+  // reserved word shows that the write-back took place.
   task automatic disable_during_fold(input int first, input int last, input int step);
     int seen;
     int folded;
     int unchanged;
+    logic [31:0] data;
     logic [23:0] fq;
     logic [23:0] fi;
     logic [15:0] mu;
@@ -2717,6 +2719,7 @@ module bsr_tb;
       en_strobe();
       en_send_square(35, 1'b1);
       en_strobe();
+      wr(ctx_addr(1, 1, 4), 32'hDEAD_BEEF);
       fork
         en_send_square(16, 1'b1);
         begin
@@ -2735,6 +2738,9 @@ module bsr_tb;
         end
       join
       drain(60);
+      rd(ctx_addr(1, 1, 4), data);
+      if (data != 0)
+        fail($sformatf("chain 1 disabled %0d cycles after its sample u = 19: state 1 word 4 0x%08h, no write-back", delay, data));
       ctx_loop(1, 1, fq, fi, mu, ti);
       if ((mu != 16'h8000) != (ti != 0) || fq != 0 || fi != 0)
         fail($sformatf("chain 1 disabled %0d cycles after its sample u = 19: state 1 FQ 0x%06h FI 0x%06h MU 0x%04h TI 0x%06h, a part of the fold",
@@ -2764,7 +2770,7 @@ module bsr_tb;
     chain_on_inside_symbol();
     chain_on_alignment(3, 150);
     estimates_after_reenable();
-    disable_during_fold(1, 21, 2);
+    disable_during_fold(4, 15, 1);
     pair_free = 1'b0;
     $display("FIGURE fifo_to_fft_gap_latency_ns %0.2f", gap_latency_max_ns);
   endtask
