@@ -1787,7 +1787,7 @@ module bsr_tb;
     overflow_check();
   endtask
 
-  // Defect scenario at the func_b rate: a strobe refused 2 samples after a swap
+  // At the func_b rate: a strobe refused 2 samples after a swap
   // leaves the write-back with every AGC delta of the outgoing state. The
   // reference is the same pass without the refused strobe.
   task automatic refused_after_swap_pass(input bit refuse, inout real tag_delay, output int gain [2]);
@@ -2524,7 +2524,7 @@ module bsr_tb;
     gain = int'(data[15:0]);
   endtask
 
-  // Defect scenario: a chain disabled across swaps keeps its own state and is
+  // A chain disabled across swaps keeps its own state and is
   // written back at every swap (interface specification, Symbol strobe).
   task automatic chain_off_across_swaps();
     int gain;
@@ -2566,7 +2566,7 @@ module bsr_tb;
     wr(REG_AGC_CFG, 32'h0008_2000);
   endtask
 
-  // Defect scenario: a chain enabled inside a symbol runs the state of that symbol.
+  // A chain enabled inside a symbol runs the state of that symbol.
   task automatic chain_on_inside_symbol();
     monitor_mode = MODE_COUNT;
     pair_free = 1'b1;
@@ -2594,7 +2594,7 @@ module bsr_tb;
     $display("CHECK chain enabled inside a symbol: %0d pairs compared, %0d differ", en_compared, en_pair_errors);
   endtask
 
-  // Defect scenario: after each re-enable both chains read words of one clk_fe cycle.
+  // After each re-enable both chains read words of one clk_fe cycle.
   task automatic chain_on_alignment(input int changes, input int words);
     int total;
     int wrong;
@@ -2656,7 +2656,7 @@ module bsr_tb;
     ti = data[3][31:8];
   endtask
 
-  // Defect scenario: the symbol in which a chain is enabled again gives no estimates,
+  // The symbol in which a chain is enabled again gives no estimates,
   // so the next fold leaves the outgoing state as loaded (interface specification, Symbol strobe).
   task automatic estimates_after_reenable();
     logic [23:0] fq;
@@ -2692,7 +2692,7 @@ module bsr_tb;
     wr(REG_TIME_CFG, 32'h0000_0604);
   endtask
 
-  // Defect scenario: a chain disabled while its fold is in flight writes back the
+  // A chain disabled while its fold is in flight writes back the
   // whole fold or none of it (interface specification, Symbol strobe). Junk in a
   // reserved word shows that the write-back took place.
   task automatic disable_during_fold(input int first, input int last, input int step);
