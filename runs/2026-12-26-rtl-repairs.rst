@@ -108,6 +108,41 @@ after it. Their outputs now pass an AND with ``axi_open``, a flop in the clock u
    ERROR at 21539.885 ns: axi_bvalid rose on a clk_core edge without a clk_cfg edge
    ERROR at 21542.937 ns: first clk_cfg_out edge after rst_n sees awready 0 wready 0 bvalid 1 arready 1 rvalid 0
 
+Review of the repairs
+---------------------
+
+The repaired RTL (commit eec07d4) was reviewed by working cases through it, in scratch benches
+of the clock unit alone and of the whole block (design review, Change review: release 1.4,
+R4-9 to R4-13). Two findings needed RTL changes, and each got a scenario in the strobes run that
+fails on eec07d4 and passes after the change (commits dadfa28, 9624102):
+
+- a chain enabled again inside a symbol folded an estimate made of two states' samples into the
+  new state, because the estimators moved only on samples and never saw the swap without a
+  sample; a disabled chain's estimators now hold its symbol start off;
+- a chain disabled 4 to 8 cycles after its fold sample was read was written back with MU folded
+  and TI not, because the write-back left its wait at once when ``chain_en`` fell; it now waits
+  16 cycles, the longest read-to-output latency.
+
+.. code-block:: text
+
+   ERROR at 41563.013 ns: chain 1 enabled again in symbol 2: state 2 entry FQ 0x000000 FI 0x000000 MU 0x0000 TI 0xfffff7, expected all as loaded (0)
+   ERROR at 51752.184 ns: chain 1 disabled 12 cycles after its sample u = 19: state 1 FQ 0x000000 FI 0x000000 MU 0x8002 TI 0x000000, a part of the fold
+   ERROR at 55104.653 ns: chain disabled during a fold: 0 folded and 8 unchanged write-backs, the sweep must see both
+   SUMMARY test=strobes seed=1 errors=6 time_ns=55112.2
+   BENCH FAIL
+
+After the change: ``CHECK chain enabled again inside a symbol: chain 1 state 2 MU 0x0000 TI
+0x000000 after its write-back`` and ``CHECK chain disabled during a fold: 7 write-backs folded,
+5 unchanged``. A copy of the RTL whose drain wait is 8 cycles instead of 16 fails the sweep at
+two of its delays (``disabled 9 cycles after its sample u = 19 ... a part of the fold``), so the
+sweep tells the two waits apart. The frequency half of both findings is not exercised: the
+scenario's symbols are shorter than N + CP_LEN, so the CP sum stays 0 and FI and FQ never move.
+
+The other three findings were answered in the interface specification alone: ``clk_sel`` must
+not change again until ``clk_sel_ack`` equals it, the clock outputs are free at power-up until
+the eighth clk_b edge with ``rst_n`` low, and ``rst_n`` recovers clk_core only from a clk_a
+stopped low.
+
 Together
 --------
 
