@@ -2628,6 +2628,8 @@ module bsr_tb;
   endtask
 
   // Words with a constant chain 0 (I 1000) and, if asked, a square wave on chain 1.
+  bit square_chain0 = 1'b0;  // the square wave also on chain 0
+
   task automatic en_send_square(input int words, input bit square);
     logic [95:0] d0;
     logic [95:0] d1;
@@ -2635,7 +2637,7 @@ module bsr_tb;
     level = '{-1800, 1800, 1800, -1800};
     repeat (words) begin
       for (int k = 0; k < 4; k++) begin
-        d0[24 * k +: 24] = {12'd0, 12'd1000};
+        d0[24 * k +: 24] = square && square_chain0 ? {12'd0, 12'(level[k])} : {12'd0, 12'd1000};
         d1[24 * k +: 24] = square ? {12'd0, 12'(level[k])} : {12'd0, 12'd1000};
       end
       wait (fe_queue.size() < 2);
@@ -2695,7 +2697,7 @@ module bsr_tb;
   // A chain disabled while its fold is in flight writes back the
   // whole fold or none of it (interface specification, Symbol strobe). Junk in a
   // reserved word shows that the write-back took place.
-  task automatic disable_during_fold(input int first, input int last, input int step);
+  task automatic disable_during_fold(input int chain, input int first, input int last, input int step);
     int seen;
     int folded;
     int unchanged;
@@ -2706,6 +2708,7 @@ module bsr_tb;
     logic [23:0] ti;
     monitor_mode = MODE_COUNT;
     pair_free = 1'b1;
+    square_chain0 = chain == 0;
     wr(REG_TIME_CFG, 32'h0000_0000);
     folded = 0;
     unchanged = 0;
@@ -2719,14 +2722,14 @@ module bsr_tb;
       en_strobe();
       en_send_square(35, 1'b1);
       en_strobe();
-      wr(ctx_addr(1, 1, 4), 32'hDEAD_BEEF);
+      wr(ctx_addr(chain, 1, 4), 32'hDEAD_BEEF);
       fork
         en_send_square(16, 1'b1);
         begin
           seen = 0;
           while (seen < 20) begin
             @(negedge clk_core_out);
-            if (fft_valid && fft_chain) begin
+            if (fft_valid && fft_chain == chain[0]) begin
               if (fft_sym_start)
                 seen = 1;
               else if (seen > 0)
@@ -2734,25 +2737,26 @@ module bsr_tb;
             end
           end
           core_cycles(delay);
-          wr(REG_CTRL, 32'h0000_0019);
+          wr(REG_CTRL, chain == 0 ? 32'h0000_0029 : 32'h0000_0019);
         end
       join
       drain(60);
-      rd(ctx_addr(1, 1, 4), data);
+      rd(ctx_addr(chain, 1, 4), data);
       if (data != 0)
-        fail($sformatf("chain 1 disabled %0d cycles after its sample u = 19: state 1 word 4 0x%08h, no write-back", delay, data));
-      ctx_loop(1, 1, fq, fi, mu, ti);
+        fail($sformatf("chain %0d disabled %0d cycles after its sample u = 19: state 1 word 4 0x%08h, no write-back", chain, delay, data));
+      ctx_loop(chain, 1, fq, fi, mu, ti);
       if ((mu != 16'h8000) != (ti != 0) || fq != 0 || fi != 0)
-        fail($sformatf("chain 1 disabled %0d cycles after its sample u = 19: state 1 FQ 0x%06h FI 0x%06h MU 0x%04h TI 0x%06h, a part of the fold",
-                       delay, fq, fi, mu, ti));
+        fail($sformatf("chain %0d disabled %0d cycles after its sample u = 19: state 1 FQ 0x%06h FI 0x%06h MU 0x%04h TI 0x%06h, a part of the fold",
+                       chain, delay, fq, fi, mu, ti));
       else if (ti != 0)
         folded++;
       else
         unchanged++;
     end
     if (folded == 0 || unchanged == 0)
-      fail($sformatf("chain disabled during a fold: %0d folded and %0d unchanged write-backs, the sweep must see both", folded, unchanged));
-    $display("CHECK chain disabled during a fold: %0d write-backs folded, %0d unchanged", folded, unchanged);
+      fail($sformatf("chain %0d disabled during a fold: %0d folded and %0d unchanged write-backs, the sweep must see both", chain, folded, unchanged));
+    $display("CHECK chain %0d disabled during a fold: %0d write-backs folded, %0d unchanged", chain, folded, unchanged);
+    square_chain0 = 1'b0;
     wr(REG_TIME_CFG, 32'h0000_0604);
   endtask
 
@@ -2770,7 +2774,8 @@ module bsr_tb;
     chain_on_inside_symbol();
     chain_on_alignment(3, 150);
     estimates_after_reenable();
-    disable_during_fold(4, 15, 1);
+    disable_during_fold(1, 4, 15, 1);
+    disable_during_fold(0, 4, 15, 1);
     pair_free = 1'b0;
     $display("FIGURE fifo_to_fft_gap_latency_ns %0.2f", gap_latency_max_ns);
   endtask
