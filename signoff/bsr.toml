@@ -49,6 +49,13 @@ model = ["rtl/macros/fakeram_256x64.sv"]
 
 # CROSSINGS
 [[crossing]]
+scheme = "other"
+modes = ["func_a", "func_b"]
+from = ["*"]
+to = ["scan_out"]
+reason = "scan_out carries the last flop of each chain and is read only in shift, where every chain flop runs on scan_clk; in the functional modes the port has no receiver"
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["u_ingress*/u_wptr_sync.d*", "u_ingress*/rgray_q*"]
 reason = "FIFO pointers cross in Gray code, one step at a time, through two-flop synchronizers"
@@ -81,15 +88,13 @@ reason = "clk_sel comes from the always-on power controller and is sampled on ea
 
 [[crossing]]
 scheme = "reset"
-from = ["rst_n", "rst_core_n", "rst_cfg_n", "rst_fe_n", "u_clk/mux_release_n*", "u_clk/mux_clear*"]
-reason = "resets are asserted asynchronously and released through a two-flop synchronizer in each domain; the mux controller's clear, seven clk_b edges after rst_n falls, clears the clk_a controller and its synchronizers"
+from = ["rst_n", "rst_core_n", "rst_cfg_n", "rst_fe_n", "u_clk/mux_release_n*", "u_clk/mux_reset*"]
+reason = "resets are asserted asynchronously and released through a two-flop synchronizer in each domain; the mux controller's reset stages on clk_b also hold the clk_a select synchronizer's input low"
 
 [[crossing]]
 scheme = "other"
-modes = ["func_a", "func_b"]
-from = ["*"]
-to = ["scan_out"]
-reason = "scan_out carries the last flop of each chain and is read only in shift, where every chain flop runs on scan_clk; in the functional modes the port has no receiver"
+from = ["u_clk/mux_clear*"]
+reason = "the mux controller's clear comes from clk_b registers seven clk_b edges after rst_n falls, when a running clk_a has given up the mux, and clears the clk_a controller at once; at its release the grant synchronizer and with it the inputs of a_enable and a_done are still 0, so no cleared register changes, and the request waits until the clear has passed (mux_ready)"
 
 # STRUCTURE
 [[allow]]
