@@ -77,8 +77,15 @@ foreach port [get_ports *] {
         }
         set checks {}
         set bounds {}
+        # A path that case analysis stops at a gate (clk_sel at the select
+        # request's gate in shift) ends on no clock and gives no arc.
         foreach end $ends {
             if {[$end is_unconstrained]} {
+                continue
+            }
+            set end_clock [get_property $end [expr {$direction eq "input" ? "endpoint_clock" : "startpoint_clock"}]]
+            if {$end_clock eq "NULL" || $end_clock eq ""} {
+                puts "views: $port_name $side path in $mode ends on no clock at [get_full_name [get_property $end endpoint]]"
                 continue
             }
             if {[$end is_path_delay]} {
