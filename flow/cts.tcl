@@ -95,36 +95,41 @@ foreach inst $roots {
 }
 [find_inst $core_mux] swapMaster [$db findMaster OR3x4_ASAP7_75t_SL]
 
-# CLK_B PIN NET
-# The clk_b pin also clocks the mux controller flops, which doubles its load
-# against clk_a's and slows the edge into the clk_b gate. The controller
-# flops get a buffer of their own, so that both mux gates see the same pin
-# load.
-set pin_net [[$block findBTerm clk_b] getNet]
-set gate_clock [[find_inst u_clk/u_b_gate.u_cell] findITerm CLK]
-set controller {}
-foreach iterm [$pin_net getITerms] {
-    if {$iterm ne $gate_clock} {
-        lappend controller $iterm
+# SOURCE PIN NETS
+# Each source pin also clocks its controller's flops in the clock unit. They
+# get a buffer of their own, so that each mux gate sees the pin alone and the
+# flops hang on a tree, as every register must.
+foreach {pin gate} {clk_a u_clk/u_a_gate.u_cell clk_b u_clk/u_b_gate.u_cell} {
+    set pin_net [[$block findBTerm $pin] getNet]
+    set gate_clock [[find_inst $gate] findITerm CLK]
+    set controller {}
+    foreach iterm [$pin_net getITerms] {
+        if {$iterm ne $gate_clock} {
+            lappend controller $iterm
+        }
     }
-}
-set sum_x 0
-set sum_y 0
-foreach iterm $controller {
-    lassign [lrange [$iterm getAvgXY] 1 2] x y
-    set sum_x [expr {$sum_x + $x}]
-    set sum_y [expr {$sum_y + $y}]
-}
-set controller_buffer [odb::dbInst_create $block [$db findMaster BUFx4_ASAP7_75t_SL] u_clk/clk_b_control_buf]
-$controller_buffer setLocation [expr {$sum_x / [llength $controller]}] [expr {$sum_y / [llength $controller]}]
-$controller_buffer setPlacementStatus PLACED
-set controller_net [odb::dbNet_create $block u_clk/clk_b_control]
-$controller_net setSigType CLOCK
-[$controller_buffer findITerm A] connect $pin_net
-[$controller_buffer findITerm Y] connect $controller_net
-foreach iterm $controller {
-    $iterm disconnect
-    $iterm connect $controller_net
+    if {![llength $controller]} {
+        error "clock tree: $pin clocks no controller flop"
+    }
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $controller {
+        lassign [lrange [$iterm getAvgXY] 1 2] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+    }
+    set controller_buffer [odb::dbInst_create $block [$db findMaster BUFx4_ASAP7_75t_SL] u_clk/${pin}_control_buf]
+    $controller_buffer setLocation [expr {$sum_x / [llength $controller]}] [expr {$sum_y / [llength $controller]}]
+    $controller_buffer setPlacementStatus PLACED
+    set controller_net [odb::dbNet_create $block u_clk/${pin}_control]
+    $controller_net setSigType CLOCK
+    [$controller_buffer findITerm A] connect $pin_net
+    [$controller_buffer findITerm Y] connect $controller_net
+    foreach iterm $controller {
+        $iterm disconnect
+        $iterm connect $controller_net
+    }
+    puts "clock tree: $pin drives [llength $controller] controller pins through u_clk/${pin}_control_buf"
 }
 
 # TREES
