@@ -7,8 +7,10 @@ sample bus, and has its supply pins on M9. These notes give what the top level n
 block, connect it and close timing and power around it. What the ports and registers do is in the
 interface specification, and the derivation of the budgets is in the specification.
 
-Release 1.0 (commit 2f698f4) passes sign-off. One own target that sign-off does not measure is
-open, and it is listed with its figures at the end.
+Release 1.4 is described here. It is not yet declared: its release run is in progress, and until
+it ends release 1.3 (commit ea8f776) is the last signed-off release. One own target that sign-off
+does not measure is open, and it is listed with its figures at the end. Section Releases lists
+the earlier releases.
 
 Outline and pins
 ----------------
@@ -109,8 +111,8 @@ the power controller, and its rules are repeated here because the top level impl
 
 - After ``rst_n`` clk_core runs from clk_b and ``clk_sel_ack`` is 0.
 - ``clk_sel`` (1 selects clk_a) must not select clk_a unless clk_a is running.
-- ``clk_sel`` is held until ``clk_sel_ack`` equals it. A change in the meantime waits until the
-  running switch has finished, and is then taken as a new request.
+- ``clk_sel`` must not change again until ``clk_sel_ack`` equals it. A change withdrawn earlier
+  can still start a switch that no port shows.
 - clk_a may be stopped only when ``clk_sel`` and ``clk_sel_ack`` are both 0, after a completed
   switch to clk_b. A switch left half done with clk_a stopped stops clk_core until ``rst_n``.
 
@@ -390,52 +392,33 @@ The block's drop is checked against the whole 3%. The top level may therefore ad
 6.7 mV on VSS and 8.0 mV on VDD from its supply to the block's M9 pins at the func_a current.
 ``make ir-report`` prints the drop per rail from the last whole sign-off run.
 
-Release 1.1: register change
-----------------------------
+Spare cells
+-----------
 
-Release 1.1 is release 1.0 with one functional ECO (``make eco1``). A write of any data to
-``OVF0`` (0x028), ``OVF1`` (0x02C) or ``REFUSE_COUNT`` (0x030) now clears that counter, so that
-firmware can clear them between measurement windows without a core reset. In release 1.0 such a
-write answered OKAY and changed nothing. The write now answers SLVERR while the core domain is in
-reset, as the other core-domain registers do, and then clears nothing. The clear edge and the
-outcome of an event near it are in the interface specification, Counter clear. Nothing else at
-the ports, pins, outline or clocks changes, and the hand-off views of release 1.1 are built from
-the ECO's database into ``build/eco1/views``.
-
-Release 1.1 is commit f10a6d1. Its ECO run (run record ECO 1, run 2: one ``make signoff-eco1``
-on release run 3's build folder) ended SIGNOFF PASS with 29 checks passed, the frozen check
-against release 1.0's database among them: 273 cells added (the cones' 252 and 21 buffers), 164
-removed, none resized or moved, 555 nets re-routed and every other net's wires unchanged. Setup
-at SS reads +19.7 / +595.5 / +669.0 ps in func_a, func_b and shift, and hold at FF +7.1 ps in the
-functional modes and +6.8 ps in shift, as in release 1.0 but for func_b's setup (+605.2 ps
-there). The open item below stands for release 1.1 as well.
-
-Release 1.2: spare cells
-------------------------
-
-Release 1.2 is release 1.1 with groups of spare cells on free sites (``make spares``), so that a
-later logic change can be wired in the metal layers alone. Nothing at the ports, pins, outline,
-clocks or registers changes, and the function is release 1.1's. The hand-off views of release
-1.2 are built from its database into ``build/spares/views``.
+The release database is the flow's final database with groups of spare cells on free sites
+(``make spares``), so that a later logic change can be wired in the metal layers alone. The
+spares change nothing at the ports, pins, outline, clocks or registers, and the hand-off views
+are built from that database into ``build/spares/views``.
 
 .. list-table:: Spare groups
    :header-rows: 1
    :widths: 25 75
 
    * - Item
-     - Release 1.2
+     - Release 1.4
    * - groups
-     - 58, each of 16 spares and 2 ties on up to 6 rows and 10 um
+     - 58 in layout trial A, each of 16 spares and 2 ties on up to 6 rows and 10 um
    * - spares in a group
      - 2 INVx2, 2 NAND2x1, 2 NOR2x1, AND3x1, OR3x1, AOI21x1, OAI21x1, AOI22x1, OAI22x1, XOR2x2,
        BUFx4, 2 DFFHQNx1, all LVT
    * - ties in a group
      - 2 TIELOx1; every spare input, the flops' CLK and D included, is on one of them
    * - count
-     - 928 spares and 116 ties, 1.89% of the 55,195 placed cells of release 1.1
+     - 928 spares and 116 ties in layout trial A, 1.88% of its 55,516 placed cells
    * - spread
-     - every register within 20 um (Manhattan, centre to centre) of every cell of some group; a
-       group beside the clock unit, outside its box; none in a macro halo
+     - every register within 20 um (Manhattan, centre to centre) of every cell of some group,
+       the worst at 18.98 um in layout trial A; a group beside the clock unit, outside its box; none in a macro
+       halo
    * - names
      - cells ``spare_gNNN_KIND`` (``inv0``, ``inv1``, ``nand0``, ``nand1``, ``nor0``, ``nor1``,
        ``and3``, ``or3``, ``aoi21``, ``oai21``, ``aoi22``, ``oai22``, ``xor2``, ``buf``,
@@ -448,101 +431,71 @@ The spares are found by one query, for example ``get_cells spare_*`` in OpenSTA 
 ``spare_`` over the database's instances, and a group by its prefix ``spare_gNNN_``. The group
 plan, with every cell's site and tie net, is ``build/spares/plan.txt``.
 
-Release 1.2 is commit 79cdeca. Release run 4 (run record Release run 4) was one ``make
-signoff`` of that commit from an empty build folder, which rebuilt releases 1.0, 1.1 and 1.2;
-``signoff run signoff/bsr_spares.toml`` on release 1.2's database ended SIGNOFF PASS with 29
-checks passed, the frozen check against release 1.1's database and every goal included. Setup
-at SS reads +18.4 / +595.8 / +669.0 ps in func_a, func_b and shift, hold at FF +7.0 ps in the
-functional modes and +6.8 ps in shift, and the worst slew at SS 309.6 ps against 320 ps, on a
-55-pin net that the spares' route took again. The own gate-level clk_core low pulse check fails
-on release 1.2 as on release 1.0 and 1.1 (Open items).
-
 A metal-only ECO that uses a spare must clear dont_touch on each spare that it rewires
 (``$inst setDoNotTouch 0``), disconnect the inputs that it uses from the tie net and leave the
 unused inputs tied. It must move no spare and no other cell. Its own sign-off keeps base_layers
-against release 1.2's database.
+against the release database.
 
-Release 1.3: dropped-word status and revision ID
-------------------------------------------------
+Releases
+--------
 
-Release 1.3 is release 1.2 with a metal-only ECO (``make eco2``). ``STATUS[6]`` (dropped,
-read-only) is 1 while ``OVF0`` or ``OVF1`` is non-zero and ``STATUS[1]`` is 0, so firmware sees a
-dropped front-end word from its one ``STATUS`` read per slot. ``ID`` reads 0x42535202, and its low
-byte is the metal revision (0x01 in releases 1.0 to 1.2). The cases are in the interface
-specification, sections Dropped front-end words and Identifier. No cell is added, removed, moved
-or resized, the fill stays, and nothing at the ports, pins, outline, clocks or scan chains
-changes. The hand-off views of release 1.3 are built from its database into
-``build/eco2/views``.
+Release 1.4 is a new layout of the RTL by the flow, and the spare stage on its final database.
+Releases 1.0 to 1.3 are kept as their commits. Their ECO make files, patches and sign-off
+configurations (``flow/eco1.mk``, ``flow/eco2.mk``, ``eco/``, ``signoff/bsr_eco1.toml``,
+``signoff/bsr_eco2.toml``) stay in the tree outside the build, and ``make signoff`` at commit
+9724457 rebuilds those four releases.
 
-The change is wired from 36 of release 1.2's spares in four groups, placed by the plan
-``eco/eco2_plan.txt`` before the run. Three read data registers of the configuration unit take new
-inputs.
-
-.. list-table:: Spares used
+.. list-table::
    :header-rows: 1
-   :widths: 14 16 20 50
+   :widths: 10 12 48 30
 
-   * - Group
-     - Centre (um)
-     - Spares used
-     - Function
-   * - ``spare_g025``
-     - 138.2, 46.3
-     - 11 of 16
-     - OR of chain 1's count (``ovf_count[16]`` to ``[31]``) to four signals
-   * - ``spare_g037``
-     - 135.6, 70.0
-     - 11 of 16
-     - OR of chain 0's count (``ovf_count[0]`` to ``[15]``) to four signals
-   * - ``spare_g034``
-     - 152.2, 63.4
-     - 8 of 16
-     - OR of the eight, gated by the core-in-reset bit and the ``STATUS`` address, and a BUFx4
-       that drives the 70 um net north
-   * - ``spare_g057``
-     - 156.0, 128.1
-     - 6 of 16
-     - load condition and OR into ``axi_rdata[6]``; clear of ``axi_rdata[0]`` and set of
-       ``axi_rdata[1]`` on a local read of ``ID``
+   * - Release
+     - Commit
+     - Layout
+     - Record
+   * - 1.0
+     - 2f698f4
+     - the flow's layout of the frozen RTL
+     - Release run 3
+   * - 1.1
+     - f10a6d1
+     - ECO 1 on release 1.0 (clearable counters)
+     - ECO 1, run 2
+   * - 1.2
+     - 79cdeca
+     - spare cells on release 1.1
+     - Release run 4
+   * - 1.3
+     - ea8f776
+     - metal-only ECO 2 on release 1.2 (``STATUS[6]``, ID 0x42535202)
+     - Release run 5
+   * - 1.4
+     - not yet declared
+     - the flow's layout of the repaired RTL, with spare cells (ID 0x42535203)
+     - Release run 6
 
-The changed registers are ``u_cfg/axi_rdata[0]``, ``[1]`` and ``[6]``, each of which keeps its
-old input net as an input of its correction. The used spares have lost dont_touch, and the 892
-unused spares and 116 ties keep it, so ``get_cells spare_*`` with ``dont_touch`` false finds the
-36 used ones. Every tie net keeps at least two spare inputs. 85 nets changed (36 new) and 12 held
-nets that lay over the rewired pins were routed with every other net's wires held. No clock net
-and none of release 1.2's 144 slew-bound nets was routed again. The base layers are release 1.2's
-(frozen check), and the routed nets' shapes change on every metal layer from M1 to M7 and on the
-vias V1 to V6 (``make eco2-layers``), so a re-spin of release 1.3 from release 1.2's masks takes
-those 13 masks. The route was not held to fewer layers.
+Release 1.4 behaves differently from release 1.3 at these ports and registers, each as the
+interface specification now states:
 
-The new path starts at a counter flop on clk_core and ends at ``axi_rdata[6]`` on clk_cfg, one
-clk_core period later (941.2 ps in func_a). At SS its worst case runs from ``ovf_count[8]`` of
-chain 0 through nine gates and 138.2 um of wire, of which 70.0 um is the buffered net from group
-34 to group 57, and takes 494.0 ps from the clock pin to the D pin, 368.3 ps inside the period
-(``make eco2-path``, run by hand on release run 5's build). The tightest path through the spares is the existing read-step path into
-``axi_rdata[0]``, which gains the correction's two gates and a 19.1 um net and keeps 50.7 ps of
-setup slack at SS.
+- the timing error is a Gardner detector on the midpoint samples, so the timing loop follows a
+  late or early signal (specification, Estimates and Folds);
+- a disabled chain follows the schedule, is written back at every swap, and gives no estimates
+  in the symbol in which it comes back; a change of ``CTRL.chain_en`` flushes both FIFOs
+  (Symbol strobe, Front-end ingress);
+- a prior burst always runs to its eighth word, and a tag during it waits (Channel-estimator
+  ports);
+- the write-back waits for the old state's last AGC delta at any sample rate (Loop update
+  delays);
+- the AXI valids and readies are 0 from the fall of ``rst_n`` and at the first
+  ``clk_cfg_out`` edge after it (Resets);
+- ``rst_n`` cuts no pulse of ``clk_core_out`` or ``clk_cfg_out``, a switch completes within four
+  cycles of each source counted from ``clk_sel``, and ``clk_sel`` must not change again until
+  ``clk_sel_ack`` equals it (Clock switching);
+- ``ID`` reads 0x42535203.
 
-The used groups are no longer complete, so 506 of the 6,759 registers have no complete group
-within 20 um (189 in ``u_cfg``, 171 in ``u_loop``, 96 in ``u_ctx``, 25 in ``u_est``, 19 in
-``u_interp``, 4 in ``u_rotator`` and one each in ``u_ingress1`` and ``u_out``); the farthest,
-``u_cfg/aw_addr[4]``, lies 35.13 um from one. Every register still lies within 20 um of a group
-with an unused inverting gate and an unused flop (worst 18.98 um), which the specification,
-Spare cells after use, requires. ``make spare-check-eco2`` lists them.
-
-A later metal-only change must leave the 36 used spares and their nets alone, or route them
-again as its own change. The groups that still hold every cell are listed by ``make
-spare-check-eco2``, and the plan of release 1.3 is the model for the next plan.
-
-Release 1.3 is commit ea8f776. Release run 5 (run record Release run 5) was one ``make
-signoff`` of that commit from an empty build folder, which rebuilt releases 1.0, 1.1 and 1.2 byte
-for byte and then release 1.3; ``signoff run signoff/bsr_eco2.toml`` on release 1.3's database
-ended SIGNOFF PASS with 29 checks passed, the frozen check against release 1.2's database with
-base_layers kept and every goal included (0 cells added, removed, resized or moved, 96 nets
-re-routed). Setup at SS reads +17.4 / +596.1 / +669.0 ps in func_a, func_b and shift, hold at FF
-+7.0 ps in the functional modes and +6.8 ps in shift, and the worst slew at SS 309.7 ps. The own
-gate-level clk_core low pulse check fails on release 1.3 as on the earlier releases (Open items),
-and its bench reads the new ID without error.
+Layout trial 1 (commit eec07d4, run record Release 1.4 layout trials) met setup, hold and slew
+in every mode and corner and failed sign-off on crossings and clocks, both mended since. Release
+run 6 is in progress.
 
 Hand-off views
 --------------
@@ -592,13 +545,8 @@ inside the models comes from typical-only views with a 10% derate.
 Open items
 ----------
 
-These are the items that stand open in release 1.0, ``make signoff`` of commit 2f698f4 from an
-empty build folder (run record Release run 3). Its sign-off ended SIGNOFF PASS with 28
-checks passed: setup, hold and slew are met in func_a, func_b and shift at every corner, and
-rtl, equivalence, crossings, clocks, DRC, LVS, gate simulation, power and IR pass. The first item
-below is the project's own check, a row of the sign-off pending list that sign-off does not judge.
-The second is the switch time counted from ``clk_sel``, which the gate-level run measured from
-the request register on these layouts.
+These items stand open for release 1.4, whose release run is in progress. The figures are those
+of layout trial 1 (commit eec07d4).
 
 .. list-table::
    :header-rows: 1
@@ -608,30 +556,26 @@ the request register on these layouts.
      - Figure
      - Cause
    * - gate-level clk_core pulse
-     - low pulse 0.4426 ns at SS and 0.4571 ns at FF at the mux output, 0.3923 and 0.4384 ns at
+     - low pulse 0.4428 ns at SS and 0.457 ns at FF at the mux output, 0.3914 and 0.4435 ns at
        clk_core_out, without a switch
      - Duty-cycle distortion of the OR3, the tree and clk_core_out's delay buffers against a
        limit 0.6 ps under half the clk_a period. No switch narrows a pulse. Three attempts are
        recorded (run record Clock duty cycle).
-   * - clock switch to clk_b, counted from ``clk_sel``
-     - 8.31 clk_a cycles of the old source against four (RTL bench of releases 1.0 to 1.3)
-     - ``clk_sel`` passes a clk_b synchronizer and the request register before the clk_a enable
-       synchronizer sees it. The release 1.4 RTL takes ``clk_sel`` on each source clock and
-       meets the limit (section Clocks). Its layout is not yet built.
 
 For the top level, this item matters at ``clk_core_out``: its own pulse-width checks of the
 forwarded clock should allow for the low pulse above.
 
-Release run 4 (commit 79cdeca) gave the same figures on the databases of release 1.1 and 1.2.
-Release 1.2 adds two weaknesses that pass sign-off but are listed here. The worst slew at SS is
-309.6 ps against 320 ps, on ``u_ctx/net8532``, a 55-pin net that the spares' route took again.
-In the dense rows of the data path, held wires covered spare pins, so 425 held nets were routed
-again (specification, Spare cells); every other net's wires are unchanged.
+Release 1.4 has these weaknesses, which pass sign-off:
 
-Release run 5 (commit ea8f776) gave the same figures on the databases of releases 1.0 to 1.2 and
-the same low-pulse figures on release 1.3's. Release 1.3 adds these weaknesses, which pass
-sign-off. The four used groups are no longer complete, and 506 registers have no complete group
-within 20 um (section Release 1.3). The read-step path into ``axi_rdata[0]`` keeps 50.7 ps of
-setup slack at SS, down from 119.6 ps. The block's worst setup at SS moved from +18.4 to +17.4 ps
-through a held ``u_loop`` net routed again over a used group's pins. The change touches all 13
-masks from M1 to M7.
+- A change of ``CTRL.chain_en`` flushes both FIFOs, so the chain that stays enabled loses the
+  words that the flush finds, and up to eight AGC deltas of a chain disabled across a swap are
+  dropped (interface specification, Front-end ingress and Loop update delays).
+- ``clk_sel`` must not change again until ``clk_sel_ack`` equals it; a withdrawn change can start
+  a switch that no port shows. At power-up both forwarded clocks are free until the eighth clk_b
+  edge with ``rst_n`` low, and ``rst_n`` recovers clk_core only from a clk_a stopped low (section
+  Forwarded clocks; interface specification, Clock switching).
+- The mux controller's clear after ``rst_n`` relies on the clock frequencies: a running clk_a
+  gives up the mux within 6.4 ns, and the clear comes at least 12.2 ns after the fall. If
+  ``rst_n`` falls again within about one clk_core cycle of the core synchronizer's release, the
+  divider's D input can change asynchronously.
+- The clk_core insertion at SS reached 349.3 ps against 350 in layout trial 1.

@@ -646,15 +646,11 @@ Changes since freeze:
   M2-1). The bit has no flop of its own. It enters the read data mux beside the counters, so it
   follows them at the same edges as a counter read, and a write to ``STATUS`` cannot reach it.
   No other register changes.
-- Release 1.4, clock unit (commits bd97093 and cea10e8): ``clk_sel`` is synchronized on each
-  source clock, and the mux passes between the two controllers with a grant and a release, as
-  section Clocks and modes gives. ``rst_n`` reaches the mux through the request path, and the
-  divider is held from a clk_core edge. Reason: the testbench's ``rst_n`` sweep, in which
-  ``rst_n`` cut ``clk_core_out`` phases to 32 ps in func_a, because it preset the clk_b enable
-  while it cleared the clk_a one, and ``clk_cfg_out`` phases to 0 ps in func_b, because it set
-  the divider through SETN; and the switch to clk_b, which took up to 8.31 clk_a cycles from the
-  ``clk_sel`` change, because the request passed a clk_b synchronizer and a request register
-  before the clk_a enable synchronizer.
+- Release 1.4: the repairs R4-1 to R4-9 and R4-11 of the design review's change review of
+  release 1.4, each with its failing bench scenario (run records RTL repairs and Clock unit). The
+  timing error, the chain-enable rules, the prior queue, the write-back wait, the AXI port gate
+  and the clock mux controller are described in their sections here and in the interface
+  specification.
 
 Data runs from west to east:
 
@@ -749,9 +745,10 @@ database measures the insertion per stage before the clock unit is frozen.
 Spare cells
 -----------
 
-Release 1.2 adds groups of spare cells to release 1.1's routed database, so that a later logic
+The spare stage adds groups of spare cells to the flow's routed database, so that a later logic
 change can be made in the metal layers alone. Every group holds the same cells. The mix follows
-what a small fix needs and what ECO 1's cones used. Counted from release 1.1's netlist, ECO 1 added
+what a small fix needs and what the cones of the first functional ECO used. Counted from the
+netlist of release 1.1, that ECO added
 39 NAND2, 38 inverters, 36 AND3, 23 OR2, 21 buffers, 20 OR3, 17 OR4, 14 AOI21, 9 NOR2, 8 OA21, 7
 OAI21 and 7 AO21, with a few other gates.
 
@@ -803,7 +800,7 @@ things raise the count. Diamonds overlap the core's edges and the macros. A grou
 over up to 10 um, which shrinks its diamond. In the dense rows no free window lies near some
 registers, so their groups stand further off.
 
-The plan (``scripts/spare_plan.py``) reads release 1.1's routed DEF and works as follows:
+The plan (``scripts/spare_plan.py``) reads the flow's routed DEF and works as follows:
 
 - A group's window is 6 rows by 10 um. Each cell goes on sites that held only fill, outside every
   macro's 2 um halo and outside the clock unit's box. The cells go widest first, each to the
@@ -811,7 +808,7 @@ The plan (``scripts/spare_plan.py``) reads release 1.1's routed DEF and works as
 - No new cell goes where a clock wire lies. A re-routed leaf net moves its registers' clock
   arrivals, and in the first trial 28 re-routed clock nets left shift hold at FF 1.1 ps short and
   the clock pin slew at 66 ps. The same holds for every net with a pin above 200 ps of slew at SS
-  in release 1.1 (``flow/spares_keep.tcl``, 144 nets). A high-fanout net routed again can take a
+  in the flow's layout (``flow/spares_keep.tcl``, 126 nets in layout trial A). A high-fanout net routed again can take a
   longer way, and in the third trial the 40-pin ``u_ctx/net7767`` went from 227 to 325 ps
   against the 320 ps limit, so the bound is that limit less about 100 ps.
 - No held wire on M1 or M2 may touch a cell's pins where a clear window lies within 3 um. In the
@@ -827,10 +824,10 @@ The plan (``scripts/spare_plan.py``) reads release 1.1's routed DEF and works as
   box. The rest are chosen greedily, each time the window that brings the most uncovered
   registers within 19 um.
 
-On release 1.1's database the plan gives 58 groups and 1,044 cells, 1.89% of the 55,195 placed
-cells. The worst register lies 18.98 um from a whole group, and the clock unit's group stands
-1.62 um from the clock unit's box. 425 held nets lie over the new cells or near their M2 wiring
-and are routed again with the 116 tie nets.
+On the flow's layout of layout trial A (run record Release 1.4 layout trials) the plan gives 58
+groups and 1,044 cells, 1.88% of the 55,516 placed cells. The worst register lies 18.98 um from a
+whole group, and the clock unit's group stands 1.62 um from the clock unit's box. 428 held nets
+lie over the new cells or near their M2 wiring and are routed again with the 116 tie nets.
 
 Half of a group's spares, those nearer its first tie, are tied to that tie and the rest to the
 second, and each output is left open. No spare is on a scan chain. The spares and ties are
@@ -844,14 +841,14 @@ Spare cells after use
 
 A metal-only ECO uses spares by connection alone. It clears dont_touch on each spare that it
 rewires and on no other cell, moves each used input off its tie net, leaves the unused inputs
-tied and the unused outputs open, and moves no cell. Its plan (``eco/eco2_plan.txt`` for release
-1.3) is written before the run and names each used spare with its master and connections, the
+tied and the unused outputs open, and moves no cell. Its plan (``eco/eco2_plan.txt`` is the one
+that release 1.3 used) is written before the run and names each used spare with its master and connections, the
 registers that take new inputs, and the held nets that the route must take again.
 
-After use the rules of release 1.2 hold with these changes:
+After use the rules above hold with these changes:
 
 - Every tie net keeps at least one spare input. A tie net with only its driver stopped the route
-  at the splice in release 1.2's first trial, and removing the tie would be a cell change.
+  at the splice in a trial, and removing the tie would be a cell change.
 - A group with any spare used is no longer complete. The registers that no longer lie within
   20 um of a complete group are counted and listed, and the count has no limit.
 - Every register must still lie within 20 um (Manhattan, centre to centre, to every cell of the
