@@ -410,3 +410,36 @@ this file.
      - 
      - 
      - ``2026-12-26-clock-unit.rst``
+   * - rtl-repairs
+     - f7e8259, c5f1c9d
+     - RTL only: the new bench scenarios on release 1.3's RTL (each failed) and on the repairs
+       (each passed); the review's two RTL findings on eec07d4 (failed) and after their fix
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``2026-12-26-rtl-repairs.rst``
+   * - trial-A
+     - 9724457 with both ECO patches, spare stage of da5fa24
+     - release 1.3's RTL through the flow to GDS, then the spare stage: 58 groups, 544 nets
+       routed in round 1 with 0 violations, frozen 8 of 8 and the spare goals met
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - ``2026-12-26-layout-trials.rst``
+   * - trial-1
+     - eec07d4
+     - ``make signoff`` to the flow's sign-off: SIGNOFF FAIL bsr, 26 passed, failed crossings
+       and clocks (both mended in bea576d and 7cf9369); stopped in the spare stage
+     - +6.3
+     - 0
+     - +5.7 (FF)
+     - 0
+     - 0, DRC pass
+     - cells 7,456 um^2
+     - ``2026-12-26-layout-trials.rst``
