@@ -284,11 +284,20 @@ For shift, the tester sets:
    * - ``scan_in[7:0]``, ``scan_out[7:0]``
      - chain data, 40% budgets
      - ``scan_in`` held, ``scan_out`` not read
+   * - ``rst_n``
+     - 1, released with clk_b running for at least 10 cycles after ``test_mode`` rises and
+       before the first shift edge
+     - as in operation
 
-``test_mode`` also closes both source gates of the clock mux, through their synchronizers. clk_b,
-and clk_a if it was selected, must therefore run for a few cycles after ``test_mode`` rises and
-before the first shift edge. Our shift simulation holds ``rst_n`` low and pulses every clock 8
-times with ``test_mode`` at 1 before it shifts. Only shift is constrained (the shift mode's SDC),
+``test_mode`` also closes both source gates of the clock mux, through their synchronizers, but
+only once ``rst_n`` is high. While ``rst_n`` is low the mux controller's clear holds the clk_b gate
+open, so a shift with ``rst_n`` low and clk_b running also clocks every chain on clk_b edges.
+After ``rst_n`` rises the clear lets go within 9 clk_b edges, and the next falling edge closes
+the gate. clk_b, and clk_a if it was selected, must therefore run for at least 10 clk_b cycles
+after ``test_mode`` rises and ``rst_n`` is released, before the first shift edge. Our shift
+simulation sets ``test_mode`` and ``scan_en``, pulses every clock 8 times with ``rst_n`` low and
+8 times after its release, and then shifts on scan_clk alone with no clk_b edge, so it does not
+check the clk_b gate. Only shift is constrained (the shift mode's SDC),
 so capture cycles are not timed by the block. The scan description among the hand-off views gives
 each chain's length, lockup latches, inversion and order of cells.
 
