@@ -7,8 +7,9 @@ sample bus, and has its supply pins on M9. These notes give what the top level n
 block, connect it and close timing and power around it. What the ports and registers do is in the
 interface specification, and the derivation of the budgets is in the specification.
 
-Release 1.4 is described here. It is not yet declared: its release run is in progress, and until
-it ends release 1.3 (commit ea8f776) is the last signed-off release. One own target that sign-off
+Release 1.4 is described here. It is not declared: its release run (commit 7cf9369, run record
+Release run 6) failed sign-off on the clock slew of the clk_core root net, so release 1.3 (commit
+ea8f776) is the last signed-off release. One own target that sign-off
 does not measure is open, and it is listed with its figures at the end. Section Releases lists
 the earlier releases.
 
@@ -479,7 +480,7 @@ configurations (``flow/eco1.mk``, ``flow/eco2.mk``, ``eco/``, ``signoff/bsr_eco1
      - metal-only ECO 2 on release 1.2 (``STATUS[6]``, ID 0x42535202)
      - Release run 5
    * - 1.4
-     - not yet declared
+     - not declared (release run 6: 7cf9369)
      - the flow's layout of the repaired RTL, with spare cells (ID 0x42535203)
      - Release run 6
 
@@ -502,9 +503,12 @@ interface specification now states:
   ``clk_sel_ack`` equals it (Clock switching);
 - ``ID`` reads 0x42535203.
 
-Layout trial 1 (commit eec07d4, run record Release 1.4 layout trials) met setup, hold and slew
-in every mode and corner and failed sign-off on crossings and clocks, both mended since. Release
-run 6 is in progress.
+Release run 6 (commit 7cf9369) met setup and hold in every mode and corner (+16.4 ps at SS in
+func_a, +6.0 ps of hold at FF in shift) and passed crossings, clocks, equivalence, rtl, gate
+simulation, DRC, LVS, power and IR, and failed the electrical check on 42 clock pins over 320 ps
+of slew, all on the clk_core root net, where the tree's clock-gate balancing had raised 71 clock
+gates. The spare stage then stopped in its plan, so no release database with spare cells
+exists. A new run of the flow with a mended tree is needed before release 1.4 can be declared.
 
 Hand-off views
 --------------
@@ -554,8 +558,7 @@ inside the models comes from typical-only views with a 10% derate.
 Open items
 ----------
 
-These items stand open for release 1.4, whose release run is in progress. The figures are those
-of layout trial 1 (commit eec07d4).
+These items stand open for release 1.4. The figures are those of release run 6 (commit 7cf9369).
 
 .. list-table::
    :header-rows: 1
@@ -565,7 +568,7 @@ of layout trial 1 (commit eec07d4).
      - Figure
      - Cause
    * - gate-level clk_core pulse
-     - low pulse 0.4428 ns at SS and 0.457 ns at FF at the mux output, 0.3914 and 0.4435 ns at
+     - low pulse 0.4442 ns at SS and 0.4569 ns at FF at the mux output, 0.3828 and 0.427 ns at
        clk_core_out, without a switch
      - Duty-cycle distortion of the OR3, the tree and clk_core_out's delay buffers against a
        limit 0.6 ps under half the clk_a period. No switch narrows a pulse. Three attempts are
@@ -587,4 +590,6 @@ Release 1.4 has these weaknesses, which pass sign-off:
   gives up the mux within 6.4 ns, and the clear comes at least 12.2 ns after the fall. If
   ``rst_n`` falls again within about one clk_core cycle of the core synchronizer's release, the
   divider's D input can change asynchronously.
-- The clk_core insertion at SS reached 349.3 ps against 350 in layout trial 1.
+- The clock tree of release run 6 fails sign-off's slew limit at 42 clock pins and misses the
+  block's own skew and insertion targets (197.7 ps and 373.1 ps at SS), and the spare plan finds
+  no window within 19 um of 10 registers of that layout (specification, Spare cells).

@@ -443,3 +443,15 @@ this file.
      - 0, DRC pass
      - cells 7,456 um^2
      - ``2026-12-26-layout-trials.rst``
+   * - release-6
+     - 7cf9369
+     - ``make signoff`` from an empty build folder: SIGNOFF FAIL bsr, 27 passed, failed
+       electrical (42 clock pins over 320 ps on the clk_core root net); own clock report missed
+       skew and insertion; spare plan stopped (10 registers beyond 19 um)
+     - +16.4
+     - 0
+     - +6.0 (shift FF)
+     - 0
+     - 0, DRC pass
+     - cells 7,760 um^2
+     - ``2026-12-26-release-6.rst``

@@ -10,9 +10,9 @@ ASAP7 level with 11 SRAM macros, and one layout must close func_a (clk_core 1062
 
 ![Routed layout](doc/layout.png)
 
-Routed layout of trial 1 of release 1.4 (commit eec07d4, before the spare stage), drawn by
-`scripts/layout_png.py` from the flow's final database: macros blue, standard cells grey, the
-top's M7 bands hatched green and pins red. The clock unit is purple at
+Routed layout of release run 6 (commit 7cf9369, the flow's final database, without spare cells),
+drawn by `scripts/layout_png.py`: macros blue, standard cells grey, the top's M7 bands hatched
+green and pins red. The clock unit is purple at
 the south centre, between the clk_a and clk_b pins, and clock buffers are orange. The routed
 clock tree is drawn in red: the heaviest lines carry the root from the clock unit to the tree's
 centre, thin dark red lines its next levels and pale red lines the smaller trees below the clock
@@ -22,7 +22,7 @@ east, CP buffers on the south.
 
 ## Release 1.4
 
-Release 1.4 is a new layout of the RTL by the flow, with spare cells added by the spare stage on
+Release 1.4 is to be a new layout of the RTL by the flow, with spare cells added by the spare stage on
 its final database. Its RTL repairs release 1.3's at the ports: the timing error is a Gardner
 detector, a disabled chain follows the schedule and keeps its state, a chain-enable change
 realigns both FIFOs, prior bursts are not cut, the write-back holds every AGC delta at any
@@ -30,37 +30,43 @@ rate, the AXI outputs are 0 through `rst_n`, `rst_n` cuts no forwarded clock pul
 switch completes within four cycles of each source counted from `clk_sel` (integration notes,
 Releases; design review, Change review: release 1.4). `ID` reads 0x42535203.
 
-**Release 1.4 is not yet declared.** Release run 6, one `make signoff` of commit 7cf9369 from an
-empty build folder, started at 08:52 UTC on 2026-12-26 and is in progress. Trial 1 of the same
-RTL but for the review's two RTL findings (commit eec07d4, record
-`runs/2026-12-26-layout-trials.rst`) met setup, hold and slew in every mode and corner, passed
-equivalence, rtl, gate simulation, mutants, coverage, DRC, LVS, power and IR, and ended SIGNOFF
-FAIL on two checks, both mended since: crossings (three entries for the new mux controller,
-commit bea576d, which then passed 13 of 13 on that build) and clocks (clk_a's controller flops
-hung on the pin net without a buffer, commit 7cf9369, which changes the layout). Its figures stand
-below as the trial's, not as the release's.
+**Release 1.4 is not declared, and release 1.3 (commit ea8f776) stays the last signed-off
+release.** Release run 6 was one `make signoff` of commit 7cf9369 from an empty build folder,
+08:52 UTC on 2026-12-26, with its verdict at 11:21 (record `runs/2026-12-26-release-6.rst`). Its sign-off of the
+flow's layout ended **SIGNOFF FAIL bsr: 27 passed; failed: electrical**. Setup, hold, crossings,
+clocks, equivalence, rtl, gate simulation, mutants, coverage, DRC, LVS, power and IR passed. The
+failure is the slew at 42 clock pins (worst 438.7 ps at SS against 320), all on the clk_core root
+net: the tree's clock-gate balancing in `flow/cts.tcl` raised 71 clock gates, most of `u_est`,
+onto that net, and the own clock report shows the same tree missing its skew and insertion
+targets (197.7 ps and 373.1 ps at SS). The cause of the lateness that made the gates rise has
+not been traced. The spare stage then stopped in its plan (10 registers beyond 19 um of any
+window, worst 21.1 um), so the release database with spare cells was not built. Layout trial 1
+(commit eec07d4, record `runs/2026-12-26-layout-trials.rst`) of nearly the same RTL had a clean
+tree (skew 70.8 ps) and failed only on crossings and the clk_a controller's tree, both mended in
+7cf9369.
 
 ## Targets and measured results
 
-| Target | Limit | Measured (trial 1, commit eec07d4) | Status |
+| Target | Limit | Measured (release run 6, commit 7cf9369; trial 1, commit eec07d4, where marked) | Status |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL on crossings and clocks, 26 passed; both mended since | open until release run 6 |
-| func_a setup, SS | >= 0 | +6.3 ps | met in the trial |
-| func_b and shift setup, SS | >= 0 | +261.2 / +261.2 ps | met in the trial |
-| Hold, FF | >= 0 | +5.7 ps | met in the trial |
-| clk_core skew, SS, func_a (own script) | <= 80 ps | 70.8 ps | met in the trial |
-| clk_core insertion from the pin, SS, func_a / func_b (same) | <= 350 ps | 349.3 / 345.1 ps | met in the trial, 0.7 ps left |
-| Crossings, equivalence, rtl, gate simulation, DRC, LVS | pass | crossings failed (mended, 13 of 13 on the trial build); the rest pass | see verdict |
-| SLVT share (own script) | <= 25% of cells | 3.03% | met in the trial |
-| Static IR drop per rail (estimate) | <= 3% | VDD 1.86%, VSS 2.04% | met in the trial |
-| Power, func_a workload (estimate) | | 68.14 mW | recorded |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL bsr, 27 passed, failed electrical (clock slew on the clk_core root net) | missed |
+| func_a setup, SS | >= 0 | +16.4 ps (output `ce_upd_ready`); +23.0 ps inside | met |
+| func_b and shift setup, SS | >= 0 | +271.3 / +271.3 ps | met |
+| Hold, FF, functional / shift | >= 0 | +7.0 / +6.0 ps | met |
+| Slew, SS | <= 320 ps | 42 clock pins over, worst 438.7 ps | missed |
+| clk_core skew, SS, func_a (own script) | <= 80 ps | 197.7 ps (trial 1: 70.8 ps) | missed |
+| clk_core insertion from the pin, SS, func_a (same) | <= 350 ps | 373.1 ps (trial 1: 349.3 ps) | missed |
+| Crossings, clocks, equivalence, rtl, gate simulation, DRC, LVS | pass | pass (crossings 13 of 13, clocks 33 of 33) | met |
+| SLVT share (own script) | <= 25% of cells | passed (trial 1: 3.03%) | met |
+| Static IR drop per rail (estimate) | <= 3% | VDD 1.86%, VSS 2.04% | met |
+| Power, func_a workload (estimate) | | 68.42 mW | recorded |
 | Throughput at the full func_a rate (bench) | >= 925 samples per kcycle | 925.21 | met |
 | Lost samples (bench) | 0 | 0 | met |
-| Clock switch from `clk_sel`, gate level with SDF, SS / FF (own script, estimate) | <= 4 cycles of each source | old 2.67 / 2.58, new 3.14 / 3.09 cycles; 30 reversals as specified; 0 lost | met in the trial |
+| Clock switch from `clk_sel`, gate level with SDF, SS / FF (own script, estimate) | <= 4 cycles of each source | old 2.63 / 2.50, new 3.17 / 3.07 cycles; 30 reversals as specified; 0 lost | met |
 | Clock switch from `clk_sel`, RTL bench | <= 4 cycles of each source | old 2.48, new 3.00 cycles | met |
-| Narrowest clk_core pulse, gate level with SDF (own script, estimate) | >= 0.47 ns | low pulse 0.4428 / 0.457 ns (SS / FF) at the mux output, 0.3914 / 0.4435 ns at clk_core_out, with no switch; no switch narrows a pulse | open |
+| Narrowest clk_core pulse, gate level with SDF (own script, estimate) | >= 0.47 ns | low pulse 0.4442 / 0.4569 ns (SS / FF) at the mux output, 0.3828 / 0.427 ns at clk_core_out, with no switch; no switch narrows a pulse | open |
 | Narrowest forwarded clock phase across `rst_n`, RTL bench | >= 0.47 ns | 0.4706 ns on clk_core_out, 0.9412 ns on clk_cfg_out | met |
-| Mutants, coverage | 26 of 30, 14 of 20; 90% | 27 of 30, 19 of 20; lines 98.76%, branches 97.52% | met in the trial |
+| Mutants, coverage | 26 of 30, 14 of 20; 90% | 26 of 30, 19 of 20; lines 98.77%, branches 97.56% | met |
 | Outline, die | 1.6:1, at most 29,871 um2 | 218.592 x 136.620 um, 29,864 um2 | met |
 
 The IR, power and gate-level mux figures rest on the fakeram Liberty views, which are typical
@@ -68,13 +74,17 @@ only, and on the assumed macro power, so they are estimates.
 
 ## What is open
 
-- **Release run 6** is in progress; until it ends, release 1.4 is not declared and release 1.3
-  (commit ea8f776) is the last signed-off release.
+- **Release 1.4's layout.** Release run 6 fails sign-off on the clock slew of the clk_core root
+  net and the own clock report on skew and insertion, from the clock-gate balancing of
+  `flow/cts.tcl` (see above); the cause has not been traced, and a new run of the flow is needed.
+- **Spare cells.** The spare plan finds no window within 19 um of 10 registers of release run 6's
+  layout (worst 21.1 um at (162.3, 32.0) um, between the south CP buffer and the east
+  delay-profile stores, where clock wires and kept nets take the free sites), so the stage
+  stops; on layout trial A the same stage passed. It was tried once.
 - **Gate-level clk_core pulse (own check).** The low pulse is short of 0.47 ns without any switch,
   from the duty-cycle distortion of the OR3, the tree and clk_core_out's delay buffers against a
   limit 0.6 ps under half the clk_a period (three attempts in `runs/2026-12-23-clock-duty.rst`).
   It is the row of `signoff/pending` in every release, so `make signoff` exits non-zero.
-- **Clock insertion margin.** The trial's clk_core insertion at SS reached 349.3 ps against 350.
 - **Mutant survivor in new logic.** A stuck bit in chain 0's drain counter of the context engine
   shortens the wait from 16 to 8 cycles, and neither disable-during-fold sweep tells the two
   apart on chain 0 (chain 1's does). The four other survivors are the ones traced in
