@@ -609,3 +609,10 @@ interface specification and integration notes.
      - ``rst_n`` does not bring clk_core back when clk_a stopped high while selected.
      - Interface: recovery is stated for clk_a stopped low.
      - None.
+
+The bench scenarios in the last column ran in the sign-off of release run 6 (commit 7cf9369, run
+record Release run 6) on RTL and, in gatesim, on the synthesized and final netlists, and passed;
+each was also run on the RTL before its repair and failed (run records RTL repairs and Clock
+unit). The gate-level mux runs of R4-8 ran on that run's routed netlist with SDF and met four
+cycles of each source from ``clk_sel``. That sign-off failed on the clock tree's slew, so release
+1.4 is not declared.
