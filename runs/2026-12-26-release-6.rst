@@ -47,10 +47,13 @@ no clock gate in layout trial 1. ``reports/4_cts_tree.txt`` lists delay buffers 
 builder inserted and the flow removed (``delay_buffer_removed delaybuf_25_clk_core 276.8 35``
 and seven more), then the clock-gate balancing raising most of ``u_est``'s gates round after
 round (``clock_gate u_est/_9386_ raised 56.9 53.3``), which trial 1's tree did for a few gates
-only. Both syntheses have 95 clock gates. What made the gates' registers late enough to rise to
-the root has not been traced: the RTL change of the review's two findings (``bsr_est``'s enable
-terms, the context engine's drain counter) and the clk_a controller buffer of ``flow/cts.tcl``
-are the two differences from trial 1.
+only (36 raises and no delay buffer removed, against 231 and 8 here). Both syntheses have 95
+clock gates. The clock tree stage run again by hand on this run's placement, once with this
+commit's ``flow/cts.tcl`` and once with eec07d4's (without the clk_a controller buffer), gave the
+same 231 raises and 8 removed delay buffers both times, so the buffer is not the cause. The
+placement of this netlist, which differs from trial 1's by the review's two RTL fixes, makes the
+balancing loop raise gates round after round, and the loop has no bound on the net it raises a
+gate onto. What made those registers late has not been traced further.
 
 The own clock report on the same tree:
 

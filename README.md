@@ -38,8 +38,9 @@ clocks, equivalence, rtl, gate simulation, mutants, coverage, DRC, LVS, power an
 failure is the slew at 42 clock pins (worst 438.7 ps at SS against 320), all on the clk_core root
 net: the tree's clock-gate balancing in `flow/cts.tcl` raised 71 clock gates, most of `u_est`,
 onto that net, and the own clock report shows the same tree missing its skew and insertion
-targets (197.7 ps and 373.1 ps at SS). The cause of the lateness that made the gates rise has
-not been traced. The spare stage then stopped in its plan (10 registers beyond 19 um of any
+targets (197.7 ps and 373.1 ps at SS). The tree stage rerun on that placement with trial 1's
+clock-tree script gives the same raises, so the cause lies in the loop's lack of a bound on this
+placement, not in the new clk_a buffer; what made the registers late has not been traced. The spare stage then stopped in its plan (10 registers beyond 19 um of any
 window, worst 21.1 um), so the release database with spare cells was not built. Layout trial 1
 (commit eec07d4, record `runs/2026-12-26-layout-trials.rst`) of nearly the same RTL had a clean
 tree (skew 70.8 ps) and failed only on crossings and the clk_a controller's tree, both mended in
