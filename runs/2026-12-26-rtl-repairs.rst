@@ -71,7 +71,7 @@ now also waits for the rotator's count of those eight samples.
    SUMMARY test=funcb seed=1 errors=6 time_ns=65834.1
    BENCH FAIL
 
-After the repair chain 1's entry is written back (G 0x5bb1) and it returns to state 1 at |I| 5902
+After the repair chain 1's entry is written back (G 0x5bb1) and it returns to state 1 at a magnitude of I of 5902
 against 5508 when it left, 0 of 136 pairs differ with the chain enabled inside a symbol, 0 of 716
 (func_a rate) and 0 of 308 (func_b rate) after the re-enables, and state 20 is written back with
 G 0x41f1 with and without the refused strobe.
