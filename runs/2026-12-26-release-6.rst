@@ -53,7 +53,10 @@ commit's ``flow/cts.tcl`` and once with eec07d4's (without the clk_a controller 
 same 231 raises and 8 removed delay buffers both times, so the buffer is not the cause. The
 placement of this netlist, which differs from trial 1's by the review's two RTL fixes, makes the
 balancing loop raise gates round after round, and the loop has no bound on the net it raises a
-gate onto. What made those registers late has not been traced further.
+gate onto. What made those registers late has not been traced further. The same stage with the
+loop forbidden to raise a gate onto a ``clknet_0_*`` net, tried by hand on this placement and not
+committed, raised 41 gates and left the root net with its 2 BUFx12 loads only; its skew and
+insertion were not measured, since the gates that stay lower keep their late registers.
 
 The own clock report on the same tree:
 
