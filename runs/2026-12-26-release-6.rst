@@ -33,6 +33,9 @@ Run
        [162.3, 32.0]``; the release database with spare cells was not built, and its sign-off
        did not run
 
+``make signoff`` ended with ``failed: mux-gate-FF mux-gate-SS signoff run clock-report
+signoff-spares`` and ``make: *** [Makefile:283: signoff] Error 1``.
+
 The failure:
 
 .. code-block:: text
