@@ -585,6 +585,17 @@ while {1} {
 # more than the band late is first given the three-times drive, and if
 # still late it is hung one level higher in the tree, provided its
 # registers then stay within the band of the mean on the early side.
+#
+# A raised gate loads its new parent net, which slows every branch on it.
+# Three bounds keep that from feeding on itself, as it did on the placement
+# of release run 6, where 231 raises put 71 gates on the root buffer's net
+# and 42 clock pins broke the 320 ps slew limit:
+# - no gate goes onto the net of the tree's root buffer (clknet_0_<clock>,
+#   the builder's name), which feeds the whole trunk;
+# - a gate whose registers are not earlier after its raise than before it
+#   goes back to its former net and is not raised again;
+# - a round that widens the spread of the register arrivals is undone as a
+#   whole, and the loop ends.
 set gate_band 15.0 ;# ps
 set gate_master [$db findMaster ICGx3_ASAP7_75t_SL]
 set balanced {}
@@ -598,39 +609,95 @@ proc register_arrivals {} {
     }
     return $arrival
 }
-for {set round 0} {$round < 20} {incr round} {
+proc gate_times {inst arrival} {
+    set times {}
+    foreach sink [clock_cone [[$inst findITerm GCLK] getNet]] {
+        if {[dict exists $arrival $sink]} {
+            lappend times [dict get $arrival $sink]
+        }
+    }
+    return $times
+}
+proc spread {arrival} {
+    set values [dict values $arrival]
+    return [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]
+}
+set frozen [dict create]
+set last_round {}
+set last_spread ""
+for {set round 0} {$round < 30} {incr round} {
     estimate_parasitics -placement
     set arrival [register_arrivals]
+    set now_spread [spread $arrival]
+    # Undo a round that widened the spread, and stop.
+    if {$last_spread ne "" && $now_spread > $last_spread + 0.5} {
+        foreach change [lreverse $last_round] {
+            lassign $change kind inst old
+            if {$kind eq "sized"} {
+                $inst swapMaster $old
+            } else {
+                set clock_pin [$inst findITerm CLK]
+                $clock_pin disconnect
+                $clock_pin connect $old
+            }
+            lappend balanced [list [$inst getName] undone $kind [format %.1f $now_spread] [format %.1f $last_spread]]
+        }
+        estimate_parasitics -placement
+        break
+    }
+    # Put back each gate of the last round whose registers did not move
+    # earlier, then measure again before any new change.
+    set reverted 0
+    foreach change $last_round {
+        lassign $change kind inst old before
+        if {$kind ne "raised"} {
+            continue
+        }
+        set times [gate_times $inst $arrival]
+        set after [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+        if {$after >= $before} {
+            set clock_pin [$inst findITerm CLK]
+            $clock_pin disconnect
+            $clock_pin connect $old
+            dict set frozen [$inst getName] 1
+            lappend balanced [list [$inst getName] returned [format %.1f $before] [format %.1f $after]]
+            set reverted 1
+        }
+    }
+    set last_round {}
+    if {$reverted} {
+        set last_spread ""
+        continue
+    }
+    set last_spread $now_spread
     set mean [expr {[tcl::mathop::+ {*}[dict values $arrival]] / [dict size $arrival]}]
-    set changed 0
     foreach inst [$block getInsts] {
         set master [[$inst getMaster] getName]
         if {![string match ICG* $master] || [string match u_clk/* [$inst getName]]} {
             continue
         }
-        set times {}
-        foreach sink [clock_cone [[$inst findITerm GCLK] getNet]] {
-            if {[dict exists $arrival $sink]} {
-                lappend times [dict get $arrival $sink]
-            }
-        }
+        set times [gate_times $inst $arrival]
         if {![llength $times]} {
             continue
         }
-        set late [expr {[tcl::mathop::+ {*}$times] / [llength $times] - $mean}]
+        set average [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+        set late [expr {$average - $mean}]
         set earliest [expr {[tcl::mathfunc::min {*}$times] - $mean}]
         if {$late <= $gate_band} {
             continue
         }
         if {[regexp {^ICGx[12]_} $master]} {
+            lappend last_round [list sized $inst [$inst getMaster]]
             $inst swapMaster $gate_master
             lappend balanced [list [$inst getName] sized [format %.1f $late]]
-            set changed 1
+            continue
+        }
+        if {[dict exists $frozen [$inst getName]]} {
             continue
         }
         set clock_pin [$inst findITerm CLK]
         set parent [input_net [$clock_pin getNet]]
-        if {$parent eq ""} {
+        if {$parent eq "" || [string match clknet_0_* [$parent getName]]} {
             continue
         }
         set driver ""
@@ -647,15 +714,16 @@ for {set round 0} {$round < 20} {incr round} {
         if {$earliest - $step < -$gate_band} {
             continue
         }
+        lappend last_round [list raised $inst [$clock_pin getNet] $average]
         $clock_pin disconnect
         $clock_pin connect $parent
         lappend balanced [list [$inst getName] raised [format %.1f $late] [format %.1f $step]]
-        set changed 1
     }
-    if {!$changed} {
+    if {![llength $last_round]} {
         break
     }
 }
+set gate_rounds $round
 
 # SLVT DUMMY LOADS AND CLOCK OUTPUTS
 # The tree builder takes its dummy loads from any Vt, and the port buffers of
@@ -741,6 +809,7 @@ foreach entry $hung {
 foreach entry $trimmed {
     puts $report "delay_buffer_removed [join $entry { }]"
 }
+puts $report "clock_gate_rounds $gate_rounds"
 foreach entry $balanced {
     puts $report "clock_gate [join $entry { }]"
 }
