@@ -1781,6 +1781,7 @@ module bsr_tb;
     fe_rate = 1;
     refused_after_swap();
     chain_on_alignment(2, 80);
+    disable_before_fold_exit();
     pair_free = 1'b0;
 
     // full-rate input on clk_b overflows both FIFOs; OVF counts the dropped words
@@ -2756,6 +2757,82 @@ module bsr_tb;
     if (folded == 0 || unchanged == 0)
       fail($sformatf("chain %0d disabled during a fold: %0d folded and %0d unchanged write-backs, the sweep must see both", chain, folded, unchanged));
     $display("CHECK chain %0d disabled during a fold: %0d write-backs folded, %0d unchanged", chain, folded, unchanged);
+    square_chain0 = 1'b0;
+    wr(REG_TIME_CFG, 32'h0000_0604);
+  endtask
+
+  // Chain 0 offsets after a tag and the edge of its fold sample
+  bit fold_watch = 1'b0;
+  int fold_offset = -1;
+  int fold_edge = -1;
+
+  always @(negedge clk_core_out) begin : fold_watcher
+    if (fold_watch && fft_valid && !fft_chain) begin
+      if (fft_sym_start)
+        fold_offset = 0;
+      else if (fold_offset >= 0)
+        fold_offset++;
+      if (fold_offset == 32)
+        fold_edge = core_rises;
+    end
+  end
+
+  // Chain 0 is disabled at the earliest edge that still lets its fold sample u = 32 out,
+  // so u = 32 reaches the FFT port 12 cycles after the change, and the write-back must
+  // hold the whole fold. At the func_b rate clk_core, clk_cfg and clk_fe keep one phase,
+  // so the fixed wait after u = 16 lands on that edge in every run.
+  task automatic disable_before_fold_exit();
+    int change_edge;
+    logic [31:0] data;
+    logic [23:0] fq;
+    logic [23:0] fi;
+    logic [15:0] mu;
+    logic [23:0] ti;
+    monitor_mode = MODE_COUNT;
+    pair_free = 1'b1;
+    square_chain0 = 1'b1;
+    wr(REG_TIME_CFG, 32'h0000_0000);
+    for (int state = 1; state <= 2; state++)
+      for (int w = 0; w < 4; w++)
+        wr(ctx_addr(0, state, w), w == 0 ? 32'h0000_1000 : w == 3 ? 32'h0000_0080 : 32'd0);
+    en_schedule(2, 1, 2, 0, 0);
+    en_restart(32'h0000_0039);
+    en_strobe();
+    en_send_square(35, 1'b1);
+    en_strobe();
+    wr(ctx_addr(0, 1, 4), 32'hDEAD_BEEF);
+    fold_offset = -1;
+    fold_edge = -1;
+    fold_watch = 1'b1;
+    fork
+      en_send_square(9, 1'b1);
+      begin
+        wait (fold_offset == 16);
+        core_cycles(47);
+        wr(REG_CTRL, 32'h0000_0029);
+        change_edge = bvalid_rise_edge;
+      end
+    join
+    drain(60);
+    fold_watch = 1'b0;
+
+    // earliest change that lets u = 32 out
+    if (fold_edge < 0)
+      fail("chain 0 disabled before its fold sample left: sample u = 32 never reached the FFT port");
+    else if (fold_edge - change_edge != 12)
+      fail($sformatf("chain 0 disabled before its fold sample left: sample u = 32 at the FFT port %0d cycles after the change, expected 12",
+                     fold_edge - change_edge));
+
+    // whole fold written back
+    rd(ctx_addr(0, 1, 4), data);
+    if (data != 0)
+      fail($sformatf("chain 0 disabled before its fold sample left: state 1 word 4 0x%08h, no write-back", data));
+    ctx_loop(0, 1, fq, fi, mu, ti);
+    if (mu == 16'h8000 || ti == 0 || fq != 0 || fi != 0)
+      fail($sformatf("chain 0 disabled before its fold sample left: state 1 FQ 0x%06h FI 0x%06h MU 0x%04h TI 0x%06h, expected the whole fold",
+                     fq, fi, mu, ti));
+    $display("CHECK chain 0 disabled before its fold sample left: sample u = 32 at the FFT port %0d cycles after the change, MU 0x%04h TI 0x%06h written back",
+             fold_edge - change_edge, mu, ti);
     square_chain0 = 1'b0;
     wr(REG_TIME_CFG, 32'h0000_0604);
   endtask
