@@ -587,15 +587,16 @@ while {1} {
 # registers then stay within the band of the mean on the early side.
 #
 # A raised gate loads its new parent net, which slows every branch on it.
-# Three bounds keep that from feeding on itself, as it did on the placement
-# of release run 6, where 231 raises put 71 gates on the root buffer's net
-# and 42 clock pins broke the 320 ps slew limit:
-# - no gate goes onto the net of the tree's root buffer (clknet_0_<clock>,
-#   the builder's name), which feeds the whole trunk;
-# - a gate whose registers are not earlier after its raise than before it
-#   goes back to its former net and is not raised again;
-# - a round that widens the spread of the register arrivals is undone as a
-#   whole, and the loop ends.
+# On the placement of release run 6 the raises fed on each other: 231 of
+# them put 71 gates on the root buffer's net, and 42 clock pins broke the
+# 320 ps slew limit. On release run 7's placement the eight raises of one
+# round, two of them onto one net, left the four u_ctx gates later than
+# before, while u_ctx/_8512_ raised alone clocked its registers 28 ps
+# earlier. So the loop sizes all late ICGx1 and ICGx2 gates in one step and
+# then raises one gate a step, the latest first, never onto the root
+# buffer's net (clknet_0_<clock>, the builder's name). A step after which
+# the gate's registers are not earlier, or the register arrivals spread
+# wider, is undone, and that gate is not tried again.
 set gate_band 15.0 ;# ps
 set gate_master [$db findMaster ICGx3_ASAP7_75t_SL]
 set balanced {}
@@ -623,54 +624,47 @@ proc spread {arrival} {
     return [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]
 }
 set frozen [dict create]
-set last_round {}
-set last_spread ""
-for {set round 0} {$round < 30} {incr round} {
+set sizing 1
+set step_change {}
+set last_spread inf
+for {set round 0} {$round < 40} {incr round} {
     estimate_parasitics -placement
     set arrival [register_arrivals]
     set now_spread [spread $arrival]
-    # Undo a round that widened the spread, and stop.
-    if {$last_spread ne "" && $now_spread > $last_spread + 0.5} {
-        foreach change [lreverse $last_round] {
-            lassign $change kind inst old
-            if {$kind eq "sized"} {
-                $inst swapMaster $old
-            } else {
-                set clock_pin [$inst findITerm CLK]
-                $clock_pin disconnect
-                $clock_pin connect $old
-            }
-            lappend balanced [list [$inst getName] undone $kind [format %.1f $now_spread] [format %.1f $last_spread]]
+
+    # JUDGE THE LAST STEP
+    if {[llength $step_change]} {
+        lassign $step_change kind changes before
+        set undo [expr {$now_spread > $last_spread + 0.5}]
+        if {$kind eq "raised" && !$undo} {
+            lassign [lindex $changes 0] inst old
+            set times [gate_times $inst $arrival]
+            set undo [expr {[tcl::mathop::+ {*}$times] / [llength $times] >= $before}]
         }
-        estimate_parasitics -placement
-        break
-    }
-    # Put back each gate of the last round whose registers did not move
-    # earlier, then measure again before any new change.
-    set reverted 0
-    foreach change $last_round {
-        lassign $change kind inst old before
-        if {$kind ne "raised"} {
+        set step_change {}
+        if {$undo} {
+            foreach change $changes {
+                lassign $change inst old
+                if {$kind eq "sized"} {
+                    $inst swapMaster $old
+                    set sizing 0
+                } else {
+                    set clock_pin [$inst findITerm CLK]
+                    $clock_pin disconnect
+                    $clock_pin connect $old
+                    dict set frozen [$inst getName] 1
+                }
+                lappend balanced [list [$inst getName] undone $kind [format %.1f $now_spread] [format %.1f $last_spread]]
+            }
             continue
         }
-        set times [gate_times $inst $arrival]
-        set after [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-        if {$after >= $before} {
-            set clock_pin [$inst findITerm CLK]
-            $clock_pin disconnect
-            $clock_pin connect $old
-            dict set frozen [$inst getName] 1
-            lappend balanced [list [$inst getName] returned [format %.1f $before] [format %.1f $after]]
-            set reverted 1
-        }
-    }
-    set last_round {}
-    if {$reverted} {
-        set last_spread ""
-        continue
     }
     set last_spread $now_spread
+
+    # LATE GATES
     set mean [expr {[tcl::mathop::+ {*}[dict values $arrival]] / [dict size $arrival]}]
+    set to_size {}
+    set best ""
     foreach inst [$block getInsts] {
         set master [[$inst getMaster] getName]
         if {![string match ICG* $master] || [string match u_clk/* [$inst getName]]} {
@@ -687,12 +681,12 @@ for {set round 0} {$round < 30} {incr round} {
             continue
         }
         if {[regexp {^ICGx[12]_} $master]} {
-            lappend last_round [list sized $inst [$inst getMaster]]
-            $inst swapMaster $gate_master
-            lappend balanced [list [$inst getName] sized [format %.1f $late]]
+            if {$sizing} {
+                lappend to_size [list $inst $late]
+            }
             continue
         }
-        if {[dict exists $frozen [$inst getName]]} {
+        if {[dict exists $frozen [$inst getName]] || ($best ne "" && $late <= [lindex $best 1])} {
             continue
         }
         set clock_pin [$inst findITerm CLK]
@@ -714,14 +708,30 @@ for {set round 0} {$round < 30} {incr round} {
         if {$earliest - $step < -$gate_band} {
             continue
         }
-        lappend last_round [list raised $inst [$clock_pin getNet] $average]
-        $clock_pin disconnect
-        $clock_pin connect $parent
-        lappend balanced [list [$inst getName] raised [format %.1f $late] [format %.1f $step]]
+        set best [list $inst $late $average $parent $step]
     }
-    if {![llength $last_round]} {
+
+    # SIZE, OR RAISE THE LATEST
+    if {[llength $to_size]} {
+        set changes {}
+        foreach entry $to_size {
+            lassign $entry inst late
+            lappend changes [list $inst [$inst getMaster]]
+            $inst swapMaster $gate_master
+            lappend balanced [list [$inst getName] sized [format %.1f $late]]
+        }
+        set step_change [list sized $changes 0]
+        continue
+    }
+    if {$best eq ""} {
         break
     }
+    lassign $best inst late average parent step
+    set clock_pin [$inst findITerm CLK]
+    set step_change [list raised [list [list $inst [$clock_pin getNet]]] $average]
+    $clock_pin disconnect
+    $clock_pin connect $parent
+    lappend balanced [list [$inst getName] raised [format %.1f $late] [format %.1f $step]]
 }
 set gate_rounds $round
 
