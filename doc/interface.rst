@@ -255,7 +255,9 @@ written back to its own entry. ``fft_sym_start`` is 1 on the tagged samples in a
    * - swap while a chain is disabled
      - the disabled chain swaps too and its outgoing state is written back unchanged
    * - chain disabled after a swap, before its write-back
-     - written back at once, as its samples left the state; AGC deltas not yet added are dropped
+     - written back once the samples read before the change have left (16 clk_core cycles), as
+       they left the state; AGC deltas not yet added are dropped. A chain enabled again within
+       those 16 cycles is written back as an enabled chain is
 
 Minimum strobe spacing. A strobe is accepted only after the write-back and the next load, which
 complete within 48 samples of each chain after a swap at full rate. The strobes must be at least
