@@ -610,9 +610,9 @@ interface specification and integration notes.
      - Interface: recovery is stated for clk_a stopped low.
      - None.
 
-The bench scenarios in the last column ran in the sign-off of release run 6 (commit 7cf9369, run
-record Release run 6) on RTL and, in gatesim, on the synthesized and final netlists, and passed;
+The bench scenarios in the last column ran in the sign-off of release run 8 (commit 91ec987, run
+record Release run 8) on RTL and, in gatesim, on the synthesized and final netlists, and passed;
 each was also run on the RTL before its repair and failed (run records RTL repairs and Clock
 unit). The gate-level mux runs of R4-8 ran on that run's routed netlist with SDF and met four
-cycles of each source from ``clk_sel``. That sign-off failed on the clock tree's slew, so release
-1.4 is not declared.
+cycles of each source from ``clk_sel``. That sign-off failed on the port skew at SS in func_a, so
+release 1.4 is not declared.

@@ -7,9 +7,9 @@ sample bus, and has its supply pins on M9. These notes give what the top level n
 block, connect it and close timing and power around it. What the ports and registers do is in the
 interface specification, and the derivation of the budgets is in the specification.
 
-Release 1.4 is described here. It is not declared: its release run (commit 7cf9369, run record
-Release run 6) failed sign-off on the clock slew of the clk_core root net, so release 1.3 (commit
-ea8f776) is the last signed-off release. One own target that sign-off
+Release 1.4 is described here. It is not declared: its latest release run (commit 91ec987, run
+record Release run 8) failed sign-off on the port skew of the clk_core port registers at SS in
+func_a, so release 1.3 (commit ea8f776) is the last signed-off release. One own target that sign-off
 does not measure is open, and it is listed with its figures at the end. Section Releases lists
 the earlier releases.
 
@@ -480,9 +480,9 @@ configurations (``flow/eco1.mk``, ``flow/eco2.mk``, ``eco/``, ``signoff/bsr_eco1
      - metal-only ECO 2 on release 1.2 (``STATUS[6]``, ID 0x42535202)
      - Release run 5
    * - 1.4
-     - not declared (release run 6: 7cf9369)
+     - not declared (release run 8: 91ec987)
      - the flow's layout of the repaired RTL, with spare cells (ID 0x42535203)
-     - Release run 6
+     - Release runs 6, 7 and 8
 
 Release 1.4 behaves differently from release 1.3 at these ports and registers, each as the
 interface specification now states:
@@ -503,12 +503,14 @@ interface specification now states:
   ``clk_sel_ack`` equals it (Clock switching);
 - ``ID`` reads 0x42535203.
 
-Release run 6 (commit 7cf9369) met setup and hold in every mode and corner (+16.4 ps at SS in
-func_a, +6.0 ps of hold at FF in shift) and passed crossings, clocks, equivalence, rtl, gate
-simulation, DRC, LVS, power and IR, and failed the electrical check on 42 clock pins over 320 ps
-of slew, all on the clk_core root net, where the tree's clock-gate balancing had raised 71 clock
-gates. The spare stage then stopped in its plan, so no release database with spare cells
-exists. A new run of the flow with a mended tree is needed before release 1.4 can be declared.
+Release run 8 (commit 91ec987) met setup and hold in every mode and corner (+21.3 ps at SS in
+func_a, +5.1 ps of hold at FF in shift), met the slew limits, and passed crossings, equivalence,
+rtl, gate simulation, DRC, LVS, power and IR. The own clock report met skew (77.4 ps) and
+insertion (329.8 ps) at SS. It failed the port skew at SS in func_a: the 256 prior-data output
+registers of ``u_ctx`` (``ce_prior_data``) are clocked 56.8 ps after the clk_core mean against
+47.1 ps, and pass at TT and FF. Their clock gate stands far from its own tree. A new run of the
+flow with that gate placed beside its tree is needed before release 1.4 can be declared, and
+the hand-off views of release run 8 must not be used at the top level.
 
 Hand-off views
 --------------
@@ -558,7 +560,7 @@ inside the models comes from typical-only views with a 10% derate.
 Open items
 ----------
 
-These items stand open for release 1.4. The figures are those of release run 6 (commit 7cf9369).
+These items stand open for release 1.4. The figures are those of release run 8 (commit 91ec987).
 
 .. list-table::
    :header-rows: 1
@@ -568,7 +570,7 @@ These items stand open for release 1.4. The figures are those of release run 6 (
      - Figure
      - Cause
    * - gate-level clk_core pulse
-     - low pulse 0.4442 ns at SS and 0.4569 ns at FF at the mux output, 0.3828 and 0.427 ns at
+     - low pulse 0.443 ns at SS and 0.4574 ns at FF at the mux output, 0.3928 and 0.4433 ns at
        clk_core_out, without a switch
      - Duty-cycle distortion of the OR3, the tree and clk_core_out's delay buffers against a
        limit 0.6 ps under half the clk_a period. No switch narrows a pulse. Three attempts are
@@ -590,6 +592,6 @@ Release 1.4 has these weaknesses, which pass sign-off:
   gives up the mux within 6.4 ns, and the clear comes at least 12.2 ns after the fall. If
   ``rst_n`` falls again within about one clk_core cycle of the core synchronizer's release, the
   divider's D input can change asynchronously.
-- The clock tree of release run 6 fails sign-off's slew limit at 42 clock pins and misses the
-  block's own skew and insertion targets (197.7 ps and 373.1 ps at SS), and the spare plan finds
-  no window within 19 um of 10 registers of that layout (specification, Spare cells).
+- The clock gate of the ``u_ctx`` prior-data registers stands far from its own tree, so release
+  run 8's layout fails sign-off's port skew at SS in func_a (56.8 ps against 47.1); that layout
+  is not for use at the top level.

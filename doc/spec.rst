@@ -828,9 +828,11 @@ On the flow's layout of layout trial A (run record Release 1.4 layout trials) th
 groups and 1,044 cells, 1.88% of the 55,516 placed cells. The worst register lies 18.98 um from a
 whole group, and the clock unit's group stands 1.62 um from the clock unit's box. 428 held nets
 lie over the new cells or near their M2 wiring and are routed again with the 116 tie nets. On the
-layout of release run 6 the plan stops: 10 registers lie beyond 19 um of any window, the worst
-21.1 um from one at (162.3, 32.0) um, between the south CP buffer and the east delay-profile
-stores, where clock wires and kept nets take the free sites.
+layout of release run 7 it gives 63 groups and 1,134 cells, and the worst register lies 18.98 um
+from a whole group. On the layout of release run 6, whose tree needed 3,280 hold buffers in
+func_a against 2,603 in release run 7, the plan stops: 10 registers lie beyond 19 um of any
+window, the worst 21.1 um from one at (162.3, 32.0) um, between the south CP buffer and the east
+delay-profile stores, where the cells leave too few free sites for a group.
 
 Half of a group's spares, those nearer its first tie, are tied to that tie and the rest to the
 second, and each output is left open. No spare is on a scan chain. The spares and ties are

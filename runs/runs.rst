@@ -455,3 +455,38 @@ this file.
      - 0, DRC pass
      - cells 7,760 um^2
      - ``2026-12-26-release-6.rst``
+   * - release-7
+     - e4786c4
+     - ``make signoff`` from an empty build folder: SIGNOFF FAIL bsr, 27 passed, failed clocks
+       (port skew 60.1 ps at SS in func_a); own clock report missed skew (86.0 ps); spare plan
+       passed (63 groups), stage ended by hand at its placement step
+     - +24.4
+     - 0
+     - +6.9 (shift FF)
+     - 0
+     - 0, DRC pass
+     - cells 7,440 um^2
+     - ``2026-12-26-release-7.rst``
+   * - mutants-a2f8229
+     - a2f8229
+     - ``signoff run --only lock,design,bench,mutants,coverage`` with its own output folder:
+       27 of 30 and 19 of 20 mutants caught
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``2026-12-26-release-8.rst``
+   * - release-8
+     - 91ec987
+     - ``make signoff`` from an empty build folder: SIGNOFF FAIL bsr, 27 passed, failed clocks
+       (port skew 56.8 ps at SS in func_a); own clock report met skew (77.4 ps) and insertion
+       (329.8 ps)
+     - +21.3
+     - 0
+     - +5.1 (shift FF)
+     - 0
+     - 0, DRC pass
+     - cells 7,464 um^2
+     - ``2026-12-26-release-8.rst``

@@ -10,7 +10,7 @@ ASAP7 level with 11 SRAM macros, and one layout must close func_a (clk_core 1062
 
 ![Routed layout](doc/layout.png)
 
-Routed layout of release run 6 (commit 7cf9369, the flow's final database, without spare cells),
+Routed layout of release run 8 (commit 91ec987, the flow's final database, without spare cells),
 drawn by `scripts/layout_png.py`: macros blue, standard cells grey, the top's M7 bands hatched
 green and pins red. The clock unit is purple at
 the south centre, between the clk_a and clk_b pins, and clock buffers are orange. The routed
@@ -31,43 +31,46 @@ switch completes within four cycles of each source counted from `clk_sel` (integ
 Releases; design review, Change review: release 1.4). `ID` reads 0x42535203.
 
 **Release 1.4 is not declared, and release 1.3 (commit ea8f776) stays the last signed-off
-release.** Release run 6 was one `make signoff` of commit 7cf9369 from an empty build folder,
-08:52 UTC on 2026-12-26, with its verdict at 11:21 (record `runs/2026-12-26-release-6.rst`). Its sign-off of the
-flow's layout ended **SIGNOFF FAIL bsr: 27 passed; failed: electrical**. Setup, hold, crossings,
-clocks, equivalence, rtl, gate simulation, mutants, coverage, DRC, LVS, power and IR passed. The
-failure is the slew at 42 clock pins (worst 438.7 ps at SS against 320), all on the clk_core root
-net: the tree's clock-gate balancing in `flow/cts.tcl` raised 71 clock gates, most of `u_est`,
-onto that net, and the own clock report shows the same tree missing its skew and insertion
-targets (197.7 ps and 373.1 ps at SS). The tree stage rerun on that placement with trial 1's
-clock-tree script gives the same raises, so the cause lies in the loop's lack of a bound on this
-placement, not in the new clk_a buffer; what made the registers late has not been traced. The spare stage then stopped in its plan (10 registers beyond 19 um of any
-window, worst 21.1 um), so the release database with spare cells was not built. Layout trial 1
-(commit eec07d4, record `runs/2026-12-26-layout-trials.rst`) of nearly the same RTL had a clean
-tree (skew 70.8 ps) and failed only on crossings and the clk_a controller's tree, both mended in
-7cf9369.
+release.** Release run 8 was one `make signoff` of commit 91ec987 from an empty build folder,
+14:32 UTC on 2026-12-26, with its verdict at 16:53 (record `runs/2026-12-26-release-8.rst`). Its
+sign-off of the flow's layout ended **SIGNOFF FAIL bsr: 27 passed; failed: clocks**. Setup, hold,
+electrical, crossings, equivalence, rtl, gate simulation, mutants, coverage, DRC, LVS, power and
+IR passed, and the own clock report met skew (77.4 ps) and insertion (329.8 ps) at SS. The
+failure is the port skew at SS in func_a: the 256 prior-data output registers of `u_ctx` are
+clocked 56.8 ps after the clk_core mean against 47.1 ps. Their clock gate `u_ctx/_8512_` stands
+40 um west of the root of its own tree and of its enable logic, and each of its two clock wires
+takes about 61 ps on the routed database. The next step is to stand each clock gate beside its
+tree's root in the tree stage; it has not been tried.
+
+The clock-gate balance of `flow/cts.tcl` was mended on the way. In release run 6 it raised gates
+without a bound until 71 hung on the root buffer's net and 42 clock pins broke the slew limit
+(record `runs/2026-12-26-release-6.rst`). Release run 7 (e4786c4, record
+`runs/2026-12-26-release-7.rst`) bounded it but undid every raise, and its port skew was
+60.1 ps. The loop now raises one gate a step and undoes a step that does not help.
 
 ## Targets and measured results
 
-| Target | Limit | Measured (release run 6, commit 7cf9369; trial 1, commit eec07d4, where marked) | Status |
+| Target | Limit | Measured (release run 8, commit 91ec987) | Status |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL bsr, 27 passed, failed electrical (clock slew on the clk_core root net) | missed |
-| func_a setup, SS | >= 0 | +16.4 ps (output `ce_upd_ready`); +23.0 ps inside | met |
-| func_b and shift setup, SS | >= 0 | +271.3 / +271.3 ps | met |
-| Hold, FF, functional / shift | >= 0 | +7.0 / +6.0 ps | met |
-| Slew, SS | <= 320 ps | 42 clock pins over, worst 438.7 ps | missed |
-| clk_core skew, SS, func_a (own script) | <= 80 ps | 197.7 ps (trial 1: 70.8 ps) | missed |
-| clk_core insertion from the pin, SS, func_a (same) | <= 350 ps | 373.1 ps (trial 1: 349.3 ps) | missed |
-| Crossings, clocks, equivalence, rtl, gate simulation, DRC, LVS | pass | pass (crossings 13 of 13, clocks 33 of 33) | met |
-| SLVT share (own script) | <= 25% of cells | passed (trial 1: 3.03%) | met |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL bsr, 27 passed, failed clocks (port skew at SS in func_a) | missed |
+| Port skew at clk_core port registers, func_a (sign-off) | <= 47.1 ps (5% of the period) | 56.8 ps at SS (`u_ctx/ce_prior_data[113]`), 42.8 ps at TT, 35.6 ps at FF | missed |
+| func_a setup, SS | >= 0 | +21.3 ps inside (`u_interp`); +28.7 ps at outputs | met |
+| func_b and shift setup, SS | >= 0 | +268.9 / +268.9 ps | met |
+| Hold, FF, functional / shift | >= 0 | +6.1 / +5.1 ps | met |
+| Slew, SS | <= 320 ps | 0 pins over, worst 251.9 ps; clock pins at TT 49.7 ps against 60 | met |
+| clk_core skew, SS, func_a / func_b (own script) | <= 80 ps | 77.4 / 77.4 ps (52.1 ps at FF) | met |
+| clk_core insertion from the pin, SS, func_a / func_b (same) | <= 350 ps | 329.8 / 333.2 ps | met |
+| Crossings, clocks, equivalence, rtl, gate simulation, DRC, LVS | pass | pass except clocks (crossings 13 of 13, clocks 32 of 33) | see above |
+| SLVT share (own script) | <= 25% of cells | passed | met |
 | Static IR drop per rail (estimate) | <= 3% | VDD 1.86%, VSS 2.04% | met |
-| Power, func_a workload (estimate) | | 68.42 mW | recorded |
+| Power, func_a workload (estimate) | | 67.94 mW | recorded |
 | Throughput at the full func_a rate (bench) | >= 925 samples per kcycle | 925.21 | met |
 | Lost samples (bench) | 0 | 0 | met |
-| Clock switch from `clk_sel`, gate level with SDF, SS / FF (own script, estimate) | <= 4 cycles of each source | old 2.63 / 2.50, new 3.17 / 3.07 cycles; 30 reversals as specified; 0 lost | met |
+| Clock switch from `clk_sel`, gate level with SDF, SS / FF (own script, estimate) | <= 4 cycles of each source | old 2.61 / 2.50, new 3.14 / 3.06 cycles; 30 reversals as specified; 0 lost | met |
 | Clock switch from `clk_sel`, RTL bench | <= 4 cycles of each source | old 2.48, new 3.00 cycles | met |
-| Narrowest clk_core pulse, gate level with SDF (own script, estimate) | >= 0.47 ns | low pulse 0.4442 / 0.4569 ns (SS / FF) at the mux output, 0.3828 / 0.427 ns at clk_core_out, with no switch; no switch narrows a pulse | open |
+| Narrowest clk_core pulse, gate level with SDF (own script, estimate) | >= 0.47 ns | low pulse 0.443 / 0.4574 ns (SS / FF) at the mux output, 0.3928 / 0.4433 ns at clk_core_out, with no switch; no switch narrows a pulse | open |
 | Narrowest forwarded clock phase across `rst_n`, RTL bench | >= 0.47 ns | 0.4706 ns on clk_core_out, 0.9412 ns on clk_cfg_out | met |
-| Mutants, coverage | 26 of 30, 14 of 20; 90% | 26 of 30, 19 of 20; lines 98.77%, branches 97.56% | met |
+| Mutants, coverage | 26 of 30, 14 of 20; 90% | 27 of 30, 19 of 20; lines 98.77%, branches 97.56% | met |
 | Outline, die | 1.6:1, at most 29,871 um2 | 218.592 x 136.620 um, 29,864 um2 | met |
 
 The IR, power and gate-level mux figures rest on the fakeram Liberty views, which are typical
@@ -75,26 +78,31 @@ only, and on the assumed macro power, so they are estimates.
 
 ## What is open
 
-- **Release 1.4's layout.** Release run 6 fails sign-off on the clock slew of the clk_core root
-  net and the own clock report on skew and insertion, from the clock-gate balancing of
-  `flow/cts.tcl` (see above); the cause has not been traced, and a new run of the flow is needed.
-- **Spare cells.** The spare plan finds no window within 19 um of 10 registers of release run 6's
-  layout (worst 21.1 um at (162.3, 32.0) um, between the south CP buffer and the east
-  delay-profile stores, where clock wires and kept nets take the free sites), so the stage
-  stops; on layout trial A the same stage passed. It was tried once.
+- **Release 1.4's layout.** Release run 8 fails sign-off on the port skew of the `u_ctx`
+  prior-data registers at SS in func_a (56.8 ps against 47.1), from the placement of their clock
+  gate far from its own tree (see above). The fix in the tree stage and a new run of the flow are
+  still to come. Two runs of the mended balance loop have been made (release runs 7 and 8).
+- **Spare cells.** On release run 7's layout the spare plan passed (63 groups, 1,134 cells, worst
+  register 18.98 um from a whole group). On release run 6's it found no window within 19 um of 10
+  registers (worst 21.1 um), in a channel that release run 6's extra hold buffers had filled. The
+  release database with spare cells of release run 8 and its sign-off had not finished when these
+  figures were written.
 - **Gate-level clk_core pulse (own check).** The low pulse is short of 0.47 ns without any switch,
   from the duty-cycle distortion of the OR3, the tree and clk_core_out's delay buffers against a
   limit 0.6 ps under half the clk_a period (three attempts in `runs/2026-12-23-clock-duty.rst`).
   It is the row of `signoff/pending` in every release, so `make signoff` exits non-zero.
-- **Mutant survivor in new logic.** A stuck bit in chain 0's drain counter of the context engine
-  shortens the wait from 16 to 8 cycles, and neither disable-during-fold sweep tells the two
-  apart on chain 0 (chain 1's does). The four other survivors are the ones traced in
-  `runs/2026-12-22-mutants.rst`; the `sym_swapped` trace rests on the fold sample lying an even
-  count after the tag, which was not traced again for a chain enabled inside a symbol.
+- **Mutant survivors.** The four survivors are the ones traced in `runs/2026-12-22-mutants.rst`;
+  the `sym_swapped` trace rests on the fold sample lying an even count after the tag, which was
+  not traced again for a chain enabled inside a symbol. The drain counter's survivor of release
+  run 6 is caught by a pass in the `funcb` run that disables chain 0 at the last edge that still
+  lets its fold sample out. That pass rests on the fixed phase of clk_core, clk_cfg and clk_fe
+  in func_b, and it fails with "expected 12" if a change moves that phase.
 - **Chain enables.** A change of `CTRL.chain_en` flushes both FIFOs, so the chain that stays
   enabled loses the words that the flush finds; up to eight AGC deltas of a chain disabled across
   a swap are dropped. The frequency half of the re-enable and fold scenarios is not exercised,
-  because their symbols are shorter than N + CP_LEN.
+  because their symbols are shorter than N + CP_LEN. A chain enabled again within 16 clk_core
+  cycles of its disable, before its write-back, is not exercised either; the interface rule for
+  it comes from reading the RTL.
 - **Clock unit.** `clk_sel` must not change again until `clk_sel_ack` equals it (a withdrawn
   change can start a switch that no port shows). The clock outputs are free at power-up until the
   eighth clk_b edge with `rst_n` low, and `rst_n` recovers clk_core only from a clk_a stopped low.
