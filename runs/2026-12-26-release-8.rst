@@ -61,8 +61,15 @@ buffer that drives its clock input stands at (149.5, 58.6)), against about 20 ps
 At the tree stage, with placement parasitics, the same tree read its registers only 22 ps after
 the mean, so the estimate there hides most of the cost of these wires. The enable path of the
 gate has 393.5 ps of setup slack at SS, so the gate can move toward its tree without harm to it.
-The fix, not tried in this run, is in the tree stage: stand each clock gate beside the root of its
-own tree once the branch buffers have moved, and judge the balance there.
+The gate did not stand there after placement. In ``3_place.odb`` it is at (211.1, 119.3) um,
+beside its enable logic. The tree stage's first half, run by hand on this placement up to the
+tree builder's call, leaves it at (183.8, 85.0) um, so ``clock_tree_synthesis`` moves the clock
+gates, which it clusters as macro sinks of the trunk (``-macro_clustering_size 10``). The final
+legalization of the stage moves it 18.0 um further west (its largest move is 18.8 um). The fix,
+not yet tried, is in the tree stage: after the builder, stand each clock gate near the root of
+its own tree, on free sites, and judge the balance with the wire resistance of the layers that
+these wires take. Placement parasitics with the M5 clock setting read the two wires of this gate
+about 60 ps shorter than the routed database does.
 
 Bench pass for the drain counter
 --------------------------------

@@ -39,8 +39,10 @@ IR passed, and the own clock report met skew (77.4 ps) and insertion (329.8 ps) 
 failure is the port skew at SS in func_a: the 256 prior-data output registers of `u_ctx` are
 clocked 56.8 ps after the clk_core mean against 47.1 ps. Their clock gate `u_ctx/_8512_` stands
 40 um west of the root of its own tree and of its enable logic, and each of its two clock wires
-takes about 61 ps on the routed database. The next step is to stand each clock gate beside its
-tree's root in the tree stage; it has not been tried.
+takes about 61 ps on the routed database. The tree builder itself moved that gate away from its
+logic (from (211.1, 119.3) to (183.8, 85.0) um), and the stage's legalization moved it 18 um
+further. The next step is to stand each clock gate near its tree's root after the builder; it
+has not been tried.
 
 The clock-gate balance of `flow/cts.tcl` was mended on the way. In release run 6 it raised gates
 without a bound until 71 hung on the root buffer's net and 42 clock pins broke the slew limit
