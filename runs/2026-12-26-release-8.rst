@@ -29,8 +29,13 @@ Run
      - clock-report met skew (77.4 ps) and insertion (329.8 ps) at SS in func_a; mux-gate-SS and
        mux-gate-FF failed on the known low pulse only; views, views-check, views-check-broken,
        mux-gate-broken, shift-sim and the IR report passed
-   * - spare stage and its sign-off
-     - still running when this record was written; not part of the figures below
+   * - spare stage
+     - ``plan: 57 groups, 1026 cells, 1.84% of 55746 placed cells; worst register 18.98 um from a
+       whole group``; dont_touch set on 1,026 spares and ties; spare-check and
+       spare-check-broken passed
+   * - ``signoff run signoff/bsr_spares.toml --record``
+     - **SIGNOFF FAIL bsr_spares: 28 passed; failed: clocks** (the same port skew, 56.6 ps);
+       frozen and goals passed (verdict at about 17:47)
 
 The failure:
 
@@ -146,5 +151,5 @@ Figures
      - 67.94 mW; VDD 1.86%, VSS 2.04%
      - 67.92 mW; worst rail 2.04%
 
-Not run when this record was written: the sign-off of the release database with spare cells and
-the release bars.
+``make signoff`` ended with ``make: *** [Makefile:283: signoff] Error 1``, listing the own
+mux-gate rows, ``signoff run`` and ``signoff-spares``. Not run: the release bars.

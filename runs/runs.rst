@@ -482,7 +482,7 @@ this file.
      - 91ec987
      - ``make signoff`` from an empty build folder: SIGNOFF FAIL bsr, 27 passed, failed clocks
        (port skew 56.8 ps at SS in func_a); own clock report met skew (77.4 ps) and insertion
-       (329.8 ps)
+       (329.8 ps); spare stage 57 groups, SIGNOFF FAIL bsr_spares, 28 passed, failed clocks
      - +21.3
      - 0
      - +5.1 (shift FF)

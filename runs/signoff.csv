@@ -68,26 +68,26 @@ bsr_eco2,setup_slack_ns,0.017437
 bsr_eco2,synth_cells,42678
 bsr_eco2,timed_endpoints,31780
 bsr_eco2,wire_length_um,403754
-bsr_spares,bench_cycles,79822
+bsr_spares,bench_cycles,79810
 bsr_spares,bench_fe_to_fft_latency_max_ns,33.08
-bsr_spares,bench_fifo_to_fft_gap_latency_ns,27.05
+bsr_spares,bench_fifo_to_fft_gap_latency_ns,25.78
 bsr_spares,bench_funcb_gap_latency_ns,46.08
 bsr_spares,bench_lost_samples,0
 bsr_spares,bench_min_clk_core_pulse_ns,0.4706
 bsr_spares,bench_samples_per_kcycle,925.21
-bsr_spares,bench_switch_new_cycles_max,3.57
-bsr_spares,bench_switch_old_cycles_max,1.96
-bsr_spares,bench_workload_vectors_end_ns,11980
-bsr_spares,cell_area_um2,7525.23
+bsr_spares,bench_switch_new_cycles_max,3
+bsr_spares,bench_switch_old_cycles_max,2.48
+bsr_spares,bench_workload_vectors_end_ns,11971
+bsr_spares,cell_area_um2,7583.89
 bsr_spares,core_area_um2,28348.2
 bsr_spares,die_area_um2,29864
-bsr_spares,excepted_endpoints,386
+bsr_spares,excepted_endpoints,424
 bsr_spares,exceptions,35
-bsr_spares,hold_slack_ns,0.006832
+bsr_spares,hold_slack_ns,0.00532
 bsr_spares,max_delays_ns,7.97568
 bsr_spares,period_ns,0.94118
-bsr_spares,power_mw,68.1419
-bsr_spares,setup_slack_ns,0.018449
-bsr_spares,synth_cells,42669
-bsr_spares,timed_endpoints,31780
-bsr_spares,wire_length_um,402913
+bsr_spares,power_mw,67.9459
+bsr_spares,setup_slack_ns,0.021274
+bsr_spares,synth_cells,42792
+bsr_spares,timed_endpoints,31920
+bsr_spares,wire_length_um,407037

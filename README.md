@@ -84,11 +84,11 @@ only, and on the assumed macro power, so they are estimates.
   prior-data registers at SS in func_a (56.8 ps against 47.1), from the placement of their clock
   gate far from its own tree (see above). The fix in the tree stage and a new run of the flow are
   still to come. Two runs of the mended balance loop have been made (release runs 7 and 8).
-- **Spare cells.** On release run 7's layout the spare plan passed (63 groups, 1,134 cells, worst
-  register 18.98 um from a whole group). On release run 6's it found no window within 19 um of 10
-  registers (worst 21.1 um), in a channel that release run 6's extra hold buffers had filled. The
-  release database with spare cells of release run 8 and its sign-off had not finished when these
-  figures were written.
+- **Spare cells.** The spare stage of release run 8 placed 57 groups (1,026 cells, worst register
+  18.98 um from a whole group), and `spare-check` passed. The sign-off of that release database
+  (`signoff/bsr_spares.toml`) failed only on the same port skew (56.6 ps), with frozen and goals
+  passed. On release run 6's layout the plan had found no window within 19 um of 10 registers,
+  in a channel that that run's extra hold buffers had filled.
 - **Gate-level clk_core pulse (own check).** The low pulse is short of 0.47 ns without any switch,
   from the duty-cycle distortion of the OR3, the tree and clk_core_out's delay buffers against a
   limit 0.6 ps under half the clk_a period (three attempts in `runs/2026-12-23-clock-duty.rst`).
