@@ -76,6 +76,42 @@ its own tree, on free sites, and judge the balance with the wire resistance of t
 these wires take. Placement parasitics with the M5 clock setting read the two wires of this gate
 about 60 ps shorter than the routed database does.
 
+Hand trial: the gate beside its tree
+------------------------------------
+
+On a copy of this run's routed database before fill (``5_eco.odb``), ``u_ctx/_8512_`` was moved
+beside the root of its own tree, at (204.6, 78.8) um, and hung from the nearest leaf of the
+clk_core trunk, ``clknet_leaf_3_clk_core``, whose buffer stands 56 um away. Every other cell was
+locked. The flow's ``flow/eco_route.tcl`` and ``flow/final.tcl`` then routed (0 violations) and
+extracted the copy, and the own clock report read it at SS in func_a. No repair ran, and sign-off
+was not run on it, so its port skew and hold were not measured.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Own clock report, func_a SS
+     - Release run 8
+     - Gate beside its tree (hand trial)
+   * - gate output to the tree's root buffer
+     - 61.4 ps
+     - 27.0 ps
+   * - driver output to gate output
+     - 61.0 ps (from ``clkbuf_1_1__f_clk_core``)
+     - 39.9 ps (from ``clkbuf_leaf_3_clk_core``)
+   * - ``ce_prior_data[113]``, and the register mean
+     - 329.8 ps, 271.0 ps
+     - 320.4 ps, 268.1 ps
+   * - clk_core skew
+     - 77.4 ps
+     - 74.4 ps
+
+The latest register moves from 58.8 to 52.3 ps after the mean on this report's scale, about 6.5
+ps, which alone would not bring the port skew under 47.1 ps. The three BUFx12 levels below the
+gate, which take its 128 registers across 44 by 42 um, cost about 65 ps, against about 50 ps for
+the two levels below the other gates. The tree stage therefore needs both changes: the gate beside
+its tree's root, and a shallower tree below it (or the gate hung one trunk level higher, as the
+balance loop now does, from a driver near that root).
+
 Bench pass for the drain counter
 --------------------------------
 

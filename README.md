@@ -41,8 +41,10 @@ clocked 56.8 ps after the clk_core mean against 47.1 ps. Their clock gate `u_ctx
 40 um west of the root of its own tree and of its enable logic, and each of its two clock wires
 takes about 61 ps on the routed database. The tree builder itself moved that gate away from its
 logic (from (211.1, 119.3) to (183.8, 85.0) um), and the stage's legalization moved it 18 um
-further. The next step is to stand each clock gate near its tree's root after the builder; it
-has not been tried.
+further. A hand trial on a copy of the routed database that stood the gate beside its tree
+made its registers only about 6.5 ps earlier, because the gate's own tree is three BUFx12 levels
+deep. The next step, in the tree stage, is both that move and a shallower tree below the gate;
+it has not been tried.
 
 The clock-gate balance of `flow/cts.tcl` was mended on the way. In release run 6 it raised gates
 without a bound until 71 hung on the root buffer's net and 42 clock pins broke the slew limit
