@@ -506,7 +506,7 @@ interface specification now states:
 Release run 8 (commit 91ec987) met setup and hold in every mode and corner (+21.3 ps at SS in
 func_a, +5.1 ps of hold at FF in shift), met the slew limits, and passed crossings, equivalence,
 rtl, gate simulation, DRC, LVS, power and IR. The own clock report met skew (77.4 ps) and
-insertion (329.8 ps) at SS. It failed the port skew at SS in func_a: the 256 prior-data output
+insertion (329.8 ps) at SS. It failed the port skew at SS in func_a: the 128 prior-data output
 registers of ``u_ctx`` (``ce_prior_data``) are clocked 56.8 ps after the clk_core mean against
 47.1 ps, and pass at TT and FF. Their clock gate stands far from its own tree. A new run of the
 flow with that gate placed beside its tree is needed before release 1.4 can be declared, and

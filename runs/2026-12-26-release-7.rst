@@ -81,7 +81,7 @@ and the own clock report on the routed database:
    clk_core insertion min 249.5 mean 272.7 max 335.4 ps, limit 350, met
    clk_core skew 86.0 ps, limit 80, missed
 
-The late registers are the 256 prior-data output registers of ``u_ctx``, behind the gate
+The late registers are the 128 prior-data output registers of ``u_ctx``, behind the gate
 ``u_ctx/_8512_``. That gate stands at (165.8, 85.1) um, while the root of its own tree was moved
 to the centre of its four branch buffers at (204.6, 79.9) um, so the ICGx3 drives 40 um of wire
 into three more levels of BUFx12: 110 ps from the gate to a register, against about 50 ps below

@@ -36,7 +36,7 @@ release.** Release run 8 was one `make signoff` of commit 91ec987 from an empty 
 sign-off of the flow's layout ended **SIGNOFF FAIL bsr: 27 passed; failed: clocks**. Setup, hold,
 electrical, crossings, equivalence, rtl, gate simulation, mutants, coverage, DRC, LVS, power and
 IR passed, and the own clock report met skew (77.4 ps) and insertion (329.8 ps) at SS. The
-failure is the port skew at SS in func_a: the 256 prior-data output registers of `u_ctx` are
+failure is the port skew at SS in func_a: the 128 prior-data output registers of `u_ctx` are
 clocked 56.8 ps after the clk_core mean against 47.1 ps. Their clock gate `u_ctx/_8512_` stands
 40 um west of the root of its own tree and of its enable logic, and each of its two clock wires
 takes about 61 ps on the routed database. The tree builder itself moved that gate away from its
