@@ -69,8 +69,9 @@ gate has 393.5 ps of setup slack at SS, so the gate can move toward its tree wit
 The gate did not stand there after placement. In ``3_place.odb`` it is at (211.1, 119.3) um,
 beside its enable logic. The tree stage's first half, run by hand on this placement up to the
 tree builder's call, leaves it at (183.8, 85.0) um, so ``clock_tree_synthesis`` moves the clock
-gates, which it clusters as macro sinks of the trunk (``-macro_clustering_size 10``). The final
-legalization of the stage moves it 18.0 um further west (its largest move is 18.8 um). The fix,
+gates, which it clusters as macro sinks of the trunk (``-macro_clustering_size 10``). The rest of
+the stage moves it 18.0 um further west, most likely in its final legalization, whose largest
+move is 18.8 um (not traced step by step). The fix,
 not yet tried, is in the tree stage: after the builder, stand each clock gate near the root of
 its own tree, on free sites, and judge the balance with the wire resistance of the layers that
 these wires take. Placement parasitics with the M5 clock setting read the two wires of this gate

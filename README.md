@@ -40,8 +40,8 @@ failure is the port skew at SS in func_a: the 128 prior-data output registers of
 clocked 56.8 ps after the clk_core mean against 47.1 ps. Their clock gate `u_ctx/_8512_` stands
 40 um west of the root of its own tree and of its enable logic, and each of its two clock wires
 takes about 61 ps on the routed database. The tree builder itself moved that gate away from its
-logic (from (211.1, 119.3) to (183.8, 85.0) um), and the stage's legalization moved it 18 um
-further. A hand trial on a copy of the routed database that stood the gate beside its tree
+logic (from (211.1, 119.3) to (183.8, 85.0) um), and the rest of the stage moved it 18 um
+further (most likely its final legalization, whose largest move is 18.8 um). A hand trial on a copy of the routed database that stood the gate beside its tree
 made its registers only about 6.5 ps earlier, because the gate's own tree is three BUFx12 levels
 deep. The next step, in the tree stage, is both that move and a shallower tree below the gate;
 it has not been tried.
