@@ -1781,6 +1781,7 @@ module bsr_tb;
     fe_rate = 1;
     refused_after_swap();
     chain_on_alignment(2, 80);
+    enable_change_other_chain(2, 600);
     disable_before_fold_exit();
     pair_free = 1'b0;
 
@@ -2628,6 +2629,116 @@ module bsr_tb;
     $display("CHECK chains after re-enable: %0d pairs compared, %0d differ", total, wrong);
   endtask
 
+  // RAMP ACROSS ENABLE CHANGES
+  // Both chains receive one ramp: sample n has I = n mod 2000 - 1000 and
+  // Q = n / 2000 mod 2000 - 1000. At unity gain a watched chain must give
+  // every sample of it, each one step after the last.
+  bit ramp_traffic = 1'b0;
+  int ramp_next = 0;
+  bit ramp_watch [2] = '{1'b0, 1'b0};
+  int ramp_prev [2] = '{-1, -1};
+  int ramp_seen [2] = '{0, 0};
+  int ramp_lost [2] = '{0, 0};
+
+  function automatic logic [23:0] ramp_sample(input int n);
+    int i_value;
+    int q_value;
+    logic [11:0] i_bits;
+    logic [11:0] q_bits;
+    i_value = (n % 2000) - 1000;
+    q_value = ((n / 2000) % 2000) - 1000;
+    i_bits = i_value[11:0];
+    q_bits = q_value[11:0];
+    return {q_bits, i_bits};
+  endfunction
+
+  always @(negedge clk_fe) begin : ramp_producer
+    logic [95:0] d;
+    if (ramp_traffic && fe_queue.size() < 2) begin
+      for (int k = 0; k < 4; k++)
+        d[24 * k +: 24] = ramp_sample(ramp_next + k);
+      ramp_next += 4;
+      fe_queue.push_back({d, d});
+      fe_meta_queue.push_back(0);
+    end
+  end
+
+  always @(negedge clk_core_out) begin : ramp_monitor
+    int c;
+    int i_value;
+    int q_value;
+    int n;
+    if (monitor_armed && fft_valid) begin
+      c = int'(fft_chain);
+      ramp_seen[c]++;
+      i_value = int'($signed(fft_data[17:0]));
+      q_value = int'($signed(fft_data[35:18]));
+      n = (i_value + 1000) + 2000 * (q_value + 1000);
+      if (!ramp_watch[c]) begin
+        ramp_prev[c] = -1;
+      end else if (i_value < -1000 || i_value > 999 || q_value < -1000 || q_value > 999) begin
+        fail($sformatf("chain %0d: FFT sample I %0d Q %0d is not a ramp sample", c, i_value, q_value));
+      end else begin
+        if (ramp_prev[c] >= 0 && n != ramp_prev[c] + 1) begin
+          if (n > ramp_prev[c])
+            ramp_lost[c] += n - ramp_prev[c] - 1;
+          fail($sformatf("chain %0d: ramp sample %0d follows %0d at the FFT port", c, n, ramp_prev[c]));
+        end
+        ramp_prev[c] = n;
+      end
+    end
+  end
+
+  // The enable of one chain goes off and on again while the other chain is
+  // watched. Once the chain is back for 8 samples both chains leave on one pair.
+  task automatic enable_change_other_chain(input int changes, input int settle);
+    int pairs;
+    int wrong;
+    int back;
+    int delay;
+    int other;
+    monitor_mode = MODE_COUNT;
+    pair_free = 1'b1;
+    en_state(1, 16'h1000);
+    en_schedule(1, 1, 0, 0, 0);
+    en_restart(32'h0000_0031);
+    en_strobe();
+    ramp_next = 0;
+    ramp_traffic = 1'b1;
+    core_cycles(400);
+    pairs = 0;
+    wrong = 0;
+    for (int watched = 0; watched < 2; watched++) begin
+      other = 1 - watched;
+      ramp_lost[watched] = 0;
+      ramp_watch[watched] = 1'b1;
+      for (int k = 0; k < changes; k++) begin
+        en_pair_check = 1'b0;
+        wr(REG_CTRL, watched == 0 ? 32'h0000_0011 : 32'h0000_0021);
+        delay = changes > 1 ? 300 + 1500 * k / (changes - 1) : 300;
+        core_cycles(delay);
+        back = ramp_seen[other];
+        wr(REG_CTRL, 32'h0000_0031);
+        wait (ramp_seen[other] >= back + 8);
+        en_compared = 0;
+        en_pair_errors = 0;
+        en_skip = 0;
+        en_pair_check = 1'b1;
+        core_cycles(settle);
+        en_pair_check = 1'b0;
+        pairs += en_compared;
+        wrong += en_pair_errors;
+        if (en_compared < 100)
+          fail($sformatf("chain %0d enabled again (change %0d): only %0d pairs compared", other, k, en_compared));
+      end
+      ramp_watch[watched] = 1'b0;
+    end
+    ramp_traffic = 1'b0;
+    drain(40);
+    $display("CHECK enable change of the other chain: %0d and %0d samples lost on chains 0 and 1, %0d pairs compared, %0d differ",
+             ramp_lost[0], ramp_lost[1], pairs, wrong);
+  endtask
+
   // Words with a constant chain 0 (I 1000) and, if asked, a square wave on chain 1.
   bit square_chain0 = 1'b0;  // the square wave also on chain 0
 
@@ -2850,6 +2961,7 @@ module bsr_tb;
     chain_off_across_swaps();
     chain_on_inside_symbol();
     chain_on_alignment(3, 150);
+    enable_change_other_chain(3, 1000);
     estimates_after_reenable();
     disable_during_fold(1, 4, 15, 1);
     disable_during_fold(0, 4, 15, 1);
