@@ -11,7 +11,13 @@ module bsr_ingress #(
   input  logic [95:0] fe_data,
   input  logic [1:0]  chain_en,               // configuration register bits, one per chain
   output logic        fe_hold,
+  output logic        fe_running,
+  output logic        fe_writing,
+  output logic [6:0]  fe_write_next,
   input  logic        peer_hold,              // the other chain's fe_hold
+  input  logic        peer_running,
+  input  logic        peer_writing,
+  input  logic [6:0]  peer_write_next,
 
   // read side, clk_core
   input  logic        clk_core,
@@ -23,7 +29,12 @@ module bsr_ingress #(
   output logic [47:0] rd_data,
   output logic [15:0] ovf_count,
   input  logic        ovf_clear,
-  output logic        flush_busy
+  output logic        flush_busy,
+  output logic [7:0]  rd_next,                // read index and half of the next cycle
+  output logic        rd_steady,
+  input  logic [7:0]  peer_rd_next,
+  input  logic        peer_steady,
+  output logic        chain_on                // enabled and joined, for the core units
 );
 
   localparam int PTR_BITS = 7;
@@ -105,12 +116,14 @@ module bsr_ingress #(
   logic [PTR_BITS-1:0] wgray_next;
   logic                full_q;
   logic                ovf_toggle_q;
+  logic                running_q;
 
-  // Each writer also waits for the other chain's flush. The two request
-  // synchronizers can resolve a clk_fe cycle apart, and both chains must take
-  // their first word after a flush from the same clk_fe cycle.
+  // A stopped writer also waits for the other chain's flush when that writer is
+  // stopped too. The two request synchronizers can resolve a clk_fe cycle apart,
+  // and chains flushed together must take their first word from the same clk_fe
+  // cycle. A running writer never waits for the other chain.
   assign fe_hold = held_q | req_fe;
-  assign writer_on = ~fe_hold & ~peer_hold & ~report_q & ~fe_rst & enable_fe;
+  assign writer_on = ~fe_hold & ~report_q & ~fe_rst & enable_fe & ~(peer_hold & ~peer_running & ~running_q);
   assign write = in_valid_q & writer_on & ~full_q;
   assign overflow = in_valid_q & writer_on & full_q;
   assign wbin_next = wbin_q + {{(PTR_BITS-1){1'b0}}, write};
@@ -135,6 +148,41 @@ module bsr_ingress #(
       ovf_toggle_q <= 1'b0;
     end else if (overflow) begin
       ovf_toggle_q <= ~ovf_toggle_q;
+    end
+  end
+
+  always_ff @(posedge clk_fe) begin
+    if (fe_por) begin
+      running_q <= 1'b0;
+    end else begin
+      running_q <= writer_on;
+    end
+  end
+
+  assign fe_running = running_q;
+  assign fe_writing = writer_on;
+  assign fe_write_next = wbin_next;
+
+  // FE ALIGNMENT RECORD
+  // Taken at the edge where the acknowledge falls. The word that this writer
+  // takes first lands at the other chain's next write index, if that chain runs.
+  logic                held_end;
+  logic                align_valid_fe;
+  logic [PTR_BITS-1:0] align_ptr_fe;
+
+  assign held_end = held_q & ~req_fe & ~fe_rst;
+
+  always_ff @(posedge clk_fe) begin
+    if (fe_por) begin
+      align_valid_fe <= 1'b0;
+    end else if (held_end) begin
+      align_valid_fe <= peer_writing;
+    end
+  end
+
+  always_ff @(posedge clk_fe) begin
+    if (held_end) begin
+      align_ptr_fe <= peer_write_next;
     end
   end
 
@@ -212,9 +260,8 @@ module bsr_ingress #(
   // CORE FLUSH HANDSHAKE
   // The core side is master: it requests with req_q, clears the read pointer
   // once the front end holds, and stays busy until the acknowledge falls.
-  // A change of either chain enable flushes too, so that both chains restart
-  // on one clk_fe edge.
-  logic [1:0] enable_q;
+  // A change of the chain's own enable flushes too.
+  logic       enable_q;
   logic       enable_change;
   logic       core_down;
   logic       idle;
@@ -225,7 +272,7 @@ module bsr_ingress #(
 
   assign core_down = core_off | core_rst;
   assign idle = ~req_q & ~release_q;
-  assign enable_change = enable_q != chain_en;
+  assign enable_change = enable_q != chain_en[CHAIN];
   assign start = idle & (pending_q | report_core | core_down | enable_change) & ~ack_core;
   assign clear = req_q & ack_core & ~core_down;
 
@@ -254,10 +301,51 @@ module bsr_ingress #(
   end
 
   always_ff @(posedge clk_core) begin
-    enable_q <= chain_en;
+    enable_q <= chain_en[CHAIN];
   end
 
   assign flush_busy = ~idle;
+
+  // CORE ALIGNMENT
+  // A chain whose writer started beside a running one counts as disabled until
+  // the other chain's reader stands at the start of the recorded word. The record
+  // is read at the edge where the acknowledge falls, long after it was taken.
+  // wait_q is set from the other reader's next position, so it is exact in every
+  // cycle but the first, when avail_q is still 0 and the reader stalls.
+  logic                align_load;
+  logic                aligning_q;
+  logic                wait_q;
+  logic [PTR_BITS-1:0] align_core_q;
+  logic                peer_at;
+  logic                peer_reading;
+
+  assign align_load = release_q & ~ack_core;
+  assign peer_at = peer_rd_next == {align_core_q, 1'b0};
+  assign peer_reading = chain_en[1-CHAIN] & peer_steady;
+
+  always_ff @(posedge clk_core) begin
+    if (core_por || start) begin
+      aligning_q <= 1'b0;
+      wait_q <= 1'b0;
+    end else if (align_load) begin
+      aligning_q <= align_valid_fe & chain_en[CHAIN];
+      wait_q <= 1'b0;
+    end else if (peer_at || !peer_reading) begin
+      aligning_q <= 1'b0;
+      wait_q <= 1'b0;
+    end else begin
+      wait_q <= aligning_q;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (align_load) begin
+      align_core_q <= align_ptr_fe;
+    end
+  end
+
+  assign rd_steady = idle & ~aligning_q;
+  assign chain_on = chain_en[CHAIN] & ~wait_q;
 
   // READ POINTER
   logic                half_q;
@@ -272,6 +360,7 @@ module bsr_ingress #(
   assign rbin_next = rbin_q + {{(PTR_BITS-1){1'b0}}, rd_en & half_q};
   assign rgray_next = rbin_next ^ (rbin_next >> 1);
   assign reader_live = idle & ~start & ~core_down;
+  assign rd_next = {rbin_next, half_next};
 
   always_ff @(posedge clk_core) begin
     if (core_por || clear) begin
