@@ -91,13 +91,20 @@ sees it through the two-flop synchronization of the read pointer. A word that ar
 chain's FIFO is full is dropped and counted in ``OVF0`` or ``OVF1``. Words that arrive while the domain is in reset, a
 flush runs or the chain is disabled are dropped and not counted.
 
-A change of ``CTRL.chain_en`` flushes the FIFOs of both chains, as a domain reset does. Reads
-follow the new enables at once. Of the words that the FIFOs hold at the change, at most one more
-read (two samples of each enabled chain) leaves, and the rest are dropped, so a disabled chain
-keeps no old words. Words that arrive during the flush are dropped and not counted
-(``STATUS.flush_busy`` reads 1 while it runs). Both writers then start on the same clk_fe edge, so when the front end
-presents both chains' words in the same cycles, every read pairs samples of one cycle. A chain that
-is enabled again still has its last samples from before in its interpolator history.
+A change of one chain's bit in ``CTRL.chain_en`` flushes that chain's FIFO alone, and the other
+chain keeps every word. Reads follow the new enables at once. Of the words that the flushed FIFO
+holds at the change, at most one more read (two samples) leaves, and the rest are dropped, so a
+disabled chain keeps no old words. Words that arrive during the flush are dropped and not counted
+(``STATUS.flush_busy`` reads 1 while it runs). While the flush of a chain that is enabled again
+runs, the other chain's reads wait.
+
+When a chain is enabled again while the other chain runs, its first word is read together with
+the other chain's word of the same clk_fe cycle. Until the other chain's reads reach that word,
+the chain is not read and counts as disabled, as section Symbol strobe describes. After a domain
+reset, or a change that enables both chains at once, both writers start on the same clk_fe edge.
+When the front end presents both chains' words in the same cycles, every read therefore pairs
+samples of one cycle. A chain that is enabled again still has its last samples from before in
+its interpolator history.
 
 .. list-table:: FFT and channel estimator (east edge, clk_core)
    :header-rows: 1
@@ -347,9 +354,9 @@ sample first uses it is free.
      - CTRL
      - RW
      - 0x0000003E
-     - [0] run, [1] agc_en, [2] freq_en, [3] time_en, [5:4] chain_en (a change flushes both
-       chains' FIFOs, see Front-end ingress; a disabled chain follows the schedule, see Symbol
-       strobe). With run = 0 samples flow and no shadow load starts. A tag then swaps only to a
+     - [0] run, [1] agc_en, [2] freq_en, [3] time_en, [5:4] chain_en (a change of a bit flushes
+       that chain's FIFO alone, see Front-end ingress; a disabled chain follows the schedule, see
+       Symbol strobe). With run = 0 samples flow and no shadow load starts. A tag then swaps only to a
        load completed before, and is otherwise refused and counted.
    * - 0x008
      - STATUS
