@@ -66,10 +66,18 @@ module ovf_status_tb;
   logic [1:0]  ovf_clear;
   logic        flush_busy;
 
-  // The other chain's flush runs in step with this one's.
-  logic fe_hold;
+  // The other chain's flush and reader run in step with this one's.
+  logic       fe_hold;
+  logic       fe_running;
+  logic       fe_writing;
+  logic [6:0] fe_write_next;
+  logic [7:0] rd_next;
+  logic       rd_steady;
+  logic       chain_on;
 
-  bsr_ingress #(.CHAIN(0)) u_ingress (.*, .rd_en(1'b0), .rd_avail(), .rd_data(), .ovf_clear(ovf_clear[0]), .peer_hold(fe_hold));
+  bsr_ingress #(.CHAIN(0)) u_ingress (.*, .rd_en(1'b0), .rd_avail(), .rd_data(), .ovf_clear(ovf_clear[0]), .peer_hold(fe_hold),
+                                      .peer_running(fe_running), .peer_writing(fe_writing), .peer_write_next(fe_write_next),
+                                      .peer_rd_next(rd_next), .peer_steady(rd_steady));
 
   // CONFIGURATION UNIT
   // Chain 1, the windows and the core events are held at rest.
