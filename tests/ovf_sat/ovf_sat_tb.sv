@@ -91,31 +91,48 @@ module ovf_sat_tb;
   logic [15:0] ovf_count;
   logic        flush_busy;
 
-  // The other chain's flush runs in step with this one's.
-  logic fe_hold;
+  // The other chain's flush and reader run in step with this one's.
+  logic       fe_hold;
+  logic       fe_running;
+  logic       fe_writing;
+  logic [6:0] fe_write_next;
+  logic [7:0] rd_next;
+  logic       rd_steady;
+  logic       chain_on;
 
   bsr_ingress #(
     .CHAIN(0)
   ) dut (
-    .clk_fe     (clk_fe),
-    .fe_por     (fe_por),
-    .fe_off     (fe_off),
-    .fe_rst     (fe_rst),
-    .fe_valid   (fe_valid),
-    .fe_data    (fe_data),
-    .chain_en   (2'b01),
-    .clk_core   (clk_core),
-    .core_por   (core_por),
-    .core_off   (core_off),
-    .core_rst   (core_rst),
-    .rd_en      (1'b0),
-    .rd_avail   (rd_avail),
-    .rd_data    (rd_data),
-    .ovf_count  (ovf_count),
-    .ovf_clear  (ovf_clear),
-    .flush_busy (flush_busy),
-    .fe_hold    (fe_hold),
-    .peer_hold  (fe_hold)
+    .clk_fe          (clk_fe),
+    .fe_por          (fe_por),
+    .fe_off          (fe_off),
+    .fe_rst          (fe_rst),
+    .fe_valid        (fe_valid),
+    .fe_data         (fe_data),
+    .chain_en        (2'b01),
+    .clk_core        (clk_core),
+    .core_por        (core_por),
+    .core_off        (core_off),
+    .core_rst        (core_rst),
+    .rd_en           (1'b0),
+    .rd_avail        (rd_avail),
+    .rd_data         (rd_data),
+    .ovf_count       (ovf_count),
+    .ovf_clear       (ovf_clear),
+    .flush_busy      (flush_busy),
+    .fe_hold         (fe_hold),
+    .fe_running      (fe_running),
+    .fe_writing      (fe_writing),
+    .fe_write_next   (fe_write_next),
+    .peer_hold       (fe_hold),
+    .peer_running    (fe_running),
+    .peer_writing    (fe_writing),
+    .peer_write_next (fe_write_next),
+    .rd_next         (rd_next),
+    .rd_steady       (rd_steady),
+    .peer_rd_next    (rd_next),
+    .peer_steady     (rd_steady),
+    .chain_on        (chain_on)
   );
 
   // DROPPED WORDS
