@@ -539,8 +539,8 @@ interface specification and integration notes.
    * - R4-3
      - serious
      - After a chain is enabled again, the two chains read samples 2 to 6 apart for good.
-     - A change of ``CTRL.chain_en`` flushes both FIFOs, and each writer waits for both flushes,
-       so both restart on one clk_fe edge.
+     - A chain enabled again is read from the word that the other chain took in the clk_fe
+       cycle of its writer's start; only the changed chain is flushed.
      - Bench runs ``strobes`` (full rate) and ``funcb`` (one word in four).
    * - R4-4
      - medium

@@ -490,8 +490,9 @@ interface specification now states:
 - the timing error is a Gardner detector on the midpoint samples, so the timing loop follows a
   late or early signal (specification, Estimates and Folds);
 - a disabled chain follows the schedule, is written back at every swap, and gives no estimates
-  in the symbol in which it comes back; a change of ``CTRL.chain_en`` flushes both FIFOs
-  (Symbol strobe, Front-end ingress);
+  in the symbol in which it comes back; a change of one chain's enable flushes that chain's
+  FIFO alone, and a chain enabled again pairs its first word with the other chain's word of the
+  same clk_fe cycle (Symbol strobe, Front-end ingress);
 - a prior burst always runs to its eighth word, and a tag during it waits (Channel-estimator
   ports);
 - the write-back waits for the old state's last AGC delta at any sample rate (Loop update
@@ -581,9 +582,8 @@ forwarded clock should allow for the low pulse above.
 
 Release 1.4 has these weaknesses, which pass sign-off:
 
-- A change of ``CTRL.chain_en`` flushes both FIFOs, so the chain that stays enabled loses the
-  words that the flush finds, and up to eight AGC deltas of a chain disabled across a swap are
-  dropped (interface specification, Front-end ingress and Loop update delays).
+- Up to eight AGC deltas of a chain disabled across a swap are dropped (interface
+  specification, Loop update delays).
 - ``clk_sel`` must not change again until ``clk_sel_ack`` equals it; a withdrawn change can start
   a switch that no port shows. At power-up both forwarded clocks are free until the eighth clk_b
   edge with ``rst_n`` low, and ``rst_n`` recovers clk_core only from a clk_a stopped low (section

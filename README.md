@@ -101,9 +101,10 @@ only, and on the assumed macro power, so they are estimates.
   run 6 is caught by a pass in the `funcb` run that disables chain 0 at the last edge that still
   lets its fold sample out. That pass rests on the fixed phase of clk_core, clk_cfg and clk_fe
   in func_b, and it fails with "expected 12" if a change moves that phase.
-- **Chain enables.** A change of `CTRL.chain_en` flushes both FIFOs, so the chain that stays
-  enabled loses the words that the flush finds; up to eight AGC deltas of a chain disabled across
-  a swap are dropped. The frequency half of the re-enable and fold scenarios is not exercised,
+- **Chain enables.** Up to eight AGC deltas of a chain disabled across a swap are dropped. The
+  pairing of a chain enabled again rests on a margin of at least four clk_core cycles between
+  the record of the other chain's write index and that chain's first read of it (4:1 clock ratio
+  in func_b); no circuit checks it. The frequency half of the re-enable and fold scenarios is not exercised,
   because their symbols are shorter than N + CP_LEN. A chain enabled again within 16 clk_core
   cycles of its disable, before its write-back, is not exercised either; the interface rule for
   it comes from reading the RTL.
