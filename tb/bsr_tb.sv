@@ -1780,6 +1780,7 @@ module bsr_tb;
     single_chain = -1;
     fe_rate = 1;
     refused_after_swap();
+    swaps_after_reenable(1, 20, 20, 6, 3);
     chain_on_alignment(2, 80);
     disable_before_fold_exit();
     pair_free = 1'b0;
@@ -2595,6 +2596,139 @@ module bsr_tb;
     $display("CHECK chain enabled inside a symbol: %0d pairs compared, %0d differ", en_compared, en_pair_errors);
   endtask
 
+  function automatic int usat16(input int value);
+    return value < 0 ? 0 : value > 65535 ? 65535 : value;
+  endfunction
+
+  // Gain written back for a state that took n samples of the constant input (I 1000, Q 0)
+  // at P 0, with the deltas of all its samples (specification, Rotator and AGC).
+  function automatic int agc_gain_after(input int gain, input int samples, input int target, input int shift);
+    int delta [$];
+    int coefficient;
+    int y;
+    int power;
+    for (int n = 0; n < samples; n++) begin
+      if (n >= 8)
+        gain = usat16(gain + delta[n - 8]);
+      coefficient = (gain * 2047) >>> 12;  // cosine Q[256]
+      y = (1000 * coefficient + 1024) >>> 11;
+      y = y > 32767 ? 32767 : y;
+      power = (y * y) >>> 15;
+      power = power > 65535 ? 65535 : power;
+      delta.push_back((target - power) >>> shift);
+    end
+    for (int n = samples < 8 ? 0 : samples - 8; n < samples; n++)
+      gain = usat16(gain + delta[n]);
+    return gain;
+  endfunction
+
+  // Samples of one chain at the FFT port before the first tag of either chain
+  bit agc_watch = 1'b0;
+  int agc_chain = 0;
+  int agc_before_tag = 0;
+  int agc_first_edge = -1;
+  bit agc_tag_seen = 1'b0;
+
+  always @(negedge clk_core_out) begin : reenable_watcher
+    if (agc_watch && fft_valid) begin
+      if (fft_sym_start)
+        agc_tag_seen = 1'b1;
+      if (int'(fft_chain) == agc_chain) begin
+        if (agc_first_edge < 0)
+          agc_first_edge = core_rises;
+        if (!agc_tag_seen)
+          agc_before_tag++;
+      end
+    end
+  end
+
+  // States 1 (A), 2 (B) and 3 (C) in turn, AGC on, the other loops off. The chain is
+  // disabled in A, swaps to B without a sample, and is enabled again with a strobe that many
+  // cycles after the response. B must be written back with the deltas of its own samples on
+  // that chain, since A's last deltas are dropped with A's write-back.
+  task automatic swap_after_reenable(input int chain, input int words, input int delay,
+                                     output int samples, output int join_delay);
+    int gain;
+    int expected;
+    logic [31:0] data;
+    string where;
+    for (int c = 0; c < 2; c++)
+      for (int state = 1; state <= 3; state++)
+        wr(ctx_addr(c, state, 0), state == 1 ? 32'h0000_0800 : 32'h0000_1000);
+    en_restart(32'h0000_0033);
+    en_strobe();
+    en_send(35, 1'b0);
+    drain(40);
+    wr(REG_CTRL, chain == 0 ? 32'h0000_0023 : 32'h0000_0013);
+    en_send(words, 1'b0);
+    en_strobe();
+    en_send(words, 1'b0);
+    wr(ctx_addr(chain, 2, 4), 32'hDEAD_BEEF);
+    agc_chain = chain;
+    agc_before_tag = 0;
+    agc_first_edge = -1;
+    agc_tag_seen = 1'b0;
+    fork
+      en_send(48, 1'b0);
+      begin
+        core_cycles(80);
+        agc_watch = 1'b1;
+        wr(REG_CTRL, 32'h0000_0033);
+        while (core_rises < bvalid_rise_edge + delay)
+          @(negedge clk_core_out);
+        pulse_strobe();
+      end
+    join
+    drain(60);
+    agc_watch = 1'b0;
+    samples = agc_before_tag;
+    join_delay = agc_first_edge - bvalid_rise_edge;
+    where = $sformatf("chain %0d enabled again, strobe %0d cycles after the response", chain, delay);
+    rd_expect(REG_REFUSE_COUNT, 32'h0000_FFFF, 32'h0, {where, ": REFUSE_COUNT"});
+    rd(ctx_addr(chain, 2, 4), data);
+    if (!agc_tag_seen || agc_first_edge < 0) begin
+      samples = -1;
+      fail($sformatf("%s: no tag or no sample of the chain at the FFT port", where));
+    end else if (data != 0) begin
+      fail($sformatf("%s: state 2 word 4 0x%08h, no write-back of B", where, data));
+    end else begin
+      ctx_gain(chain, 2, gain);
+      expected = agc_gain_after(16'h1000, samples, 16'h1800, 6);
+      if (gain != expected)
+        fail($sformatf("%s: state 2 written back with G 0x%04h after %0d samples of B, expected 0x%04h",
+                       where, gain, samples, expected));
+      $display("CHECK %s: %0d samples of B before the swap, G 0x%04h written back, first sample %0d cycles after the response",
+               where, samples, gain, join_delay);
+    end
+  endtask
+
+  // The first strobe comes right after the response, so it is tagged on the first read
+  // after the flush. Later strobes step through the chain's first reads until a swap
+  // lands inside its first 8 samples, and fail if none does.
+  task automatic swaps_after_reenable(input int chain, input int first_words, input int words, input int step, input int passes);
+    int samples;
+    int join_delay;
+    int unused;
+    int landed;
+    monitor_mode = MODE_COUNT;
+    pair_free = 1'b1;
+    en_state(1, 16'h0800);
+    en_state(2, 16'h1000);
+    en_state(3, 16'h1000);
+    en_schedule(3, 1, 2, 3, 0);
+    wr(REG_AGC_CFG, 32'h0006_1800);
+    swap_after_reenable(chain, first_words, 0, samples, join_delay);
+    landed = 0;
+    for (int k = 0; k < passes && landed == 0 && samples < 8; k++) begin
+      swap_after_reenable(chain, words, join_delay - 16 + step * k, samples, unused);
+      if (samples > 0 && samples < 8)
+        landed++;
+    end
+    if (landed == 0)
+      fail($sformatf("chain %0d enabled again: no swap landed on samples 1 to 7 of the chain", chain));
+    wr(REG_AGC_CFG, 32'h0008_2000);
+  endtask
+
   // After each re-enable both chains read words of one clk_fe cycle.
   task automatic chain_on_alignment(input int changes, input int words);
     int total;
@@ -2849,6 +2983,7 @@ module bsr_tb;
     rd_expect(REG_STATUS, 32'h0000_0031, 32'h0, "STATUS after write-one-to-clear");
     chain_off_across_swaps();
     chain_on_inside_symbol();
+    swaps_after_reenable(0, 75, 40, 3, 6);
     chain_on_alignment(3, 150);
     estimates_after_reenable();
     disable_during_fold(1, 4, 15, 1);
