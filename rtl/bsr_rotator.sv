@@ -81,12 +81,14 @@ module bsr_rotator
   // The delta for each chain's next sample is read a cycle ahead to keep the queue out of
   // the gain loop. A delta comes at most 8 cycles after its y sample, and so at least two
   // cycles before the sample that uses it, which leaves its slot written in time.
+  // A delta of a state already written back is read as 0.
   logic [1:0][DELTA_BITS-1:0] delta_next;
   logic [1:0][SLOT_BITS-1:0]  sample_slot;    // sample count mod AGC_DELAY
+  logic [1:0]                 drop_recent;    // next deltas belong to a written-back state
 
   always_ff @(posedge clk_core) begin
     for (int k = 0; k < 2; k++) begin
-      delta_next[k] <= delta_slot[k][sample_slot[k]];
+      delta_next[k] <= drop_recent[k] ? '0 : delta_slot[k][sample_slot[k]];
     end
   end
 
@@ -100,6 +102,7 @@ module bsr_rotator
   logic [1:0]                 agc_started;    // AGC_DELAY samples seen
   logic [1:0][SLOT_BITS-1:0]  swap_age;
   logic [1:0]                 swap_recent;    // deltas still belong to the outgoing state
+  logic [1:0][SLOT_BITS-1:0]  drop_age;
   logic [1:0]                 sym_swapped;
 
   // BANK AND CHAIN SELECT
@@ -124,7 +127,7 @@ module bsr_rotator
   assign fold_to_wb = fold_now & sym_swapped[chain];
   assign agc_now = agc_started[chain];
   assign agc_old = swap_now | swap_recent[chain];
-  assign agc_wb = agc_now & agc_old & e_valid;
+  assign agc_wb = agc_now & (swap_now ^ swap_recent[chain]) & e_valid;
 
   assign cur_g = swap_now ? shd_g[chain] : act_g[chain];
   assign cur_p = swap_now ? shd_p[chain] : act_p[chain];
@@ -225,12 +228,18 @@ module bsr_rotator
   // A swap without a sample (a disabled chain) marks the chain's next 8 samples
   // as old, since the deltas they add come from its samples before the swap. The
   // write-back of a disabled chain does not wait for them, so they are dropped.
+  // A tagged swap comes only after the previous write-back, so the rest of an
+  // older swap's 8 samples add deltas of a state already written back. They are
+  // dropped, the tagged sample's own included (agc_wb), and the deltas after
+  // them go to the new write-back.
   always_ff @(posedge clk_core) begin
     if (core_rst) begin
       sample_slot <= '0;
       agc_started <= '0;
       swap_age <= '0;
       swap_recent <= '0;
+      drop_age <= '0;
+      drop_recent <= '0;
       sym_swapped <= '0;
     end else begin
       for (int k = 0; k < 2; k++) begin
@@ -246,12 +255,21 @@ module bsr_rotator
             swap_age[k] <= swap_age[k] + 1'b1;
             swap_recent[k] <= swap_age[k] != SLOT_BITS'(AGC_DELAY - 2);
           end
+          if (swap_now) begin
+            drop_age[k] <= swap_age[k] + 1'b1;
+            drop_recent[k] <= swap_recent[k] & (swap_age[k] != SLOT_BITS'(AGC_DELAY - 2));
+          end else if (drop_recent[k]) begin
+            drop_age[k] <= drop_age[k] + 1'b1;
+            drop_recent[k] <= drop_age[k] != SLOT_BITS'(AGC_DELAY - 2);
+          end
           if (e_tag) begin
             sym_swapped[k] <= e_swap;
           end
         end else if (e_update[k]) begin
           swap_age[k] <= '1;
           swap_recent[k] <= 1'b1;
+          drop_age[k] <= '1;
+          drop_recent[k] <= 1'b1;
           sym_swapped[k] <= 1'b1;
         end
       end
