@@ -290,7 +290,9 @@ Counted in samples of one chain, independent of bubbles and clock phases:
 AGC deltas computed from samples before a swap are added to the outgoing state's write-back gain,
 never to the new state's gain. The deltas of a chain's last 8 samples before it is disabled are
 added with its first 8 samples after it is enabled again. Those of a state that has been written
-back in the meantime are dropped.
+back in the meantime are dropped, also when the next swap comes within those 8 samples. The state
+that this swap takes out is written back with the deltas of its own samples alone, and with its
+loaded gain if the chain gave it no sample.
 
 The timing error takes the tagged sample and every second sample after it as the symbol instants,
 and the samples between them as the midpoints. A symbol whose samples at the FFT port were taken
