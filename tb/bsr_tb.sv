@@ -2622,12 +2622,25 @@ module bsr_tb;
     return gain;
   endfunction
 
-  // Samples of one chain at the FFT port before the first tag of either chain
+  // Samples of one chain at the FFT port before and from the first tag of either chain
   bit agc_watch = 1'b0;
   int agc_chain = 0;
   int agc_before_tag = 0;
+  int agc_from_tag = 0;
   int agc_first_edge = -1;
   bit agc_tag_seen = 1'b0;
+  bit agc_chain_tagged = 1'b0;
+  int agc_cut_samples = 0;  // samples of B before the disable
+
+  task automatic agc_watch_start(input int chain);
+    agc_chain = chain;
+    agc_before_tag = 0;
+    agc_from_tag = 0;
+    agc_first_edge = -1;
+    agc_tag_seen = 1'b0;
+    agc_chain_tagged = 1'b0;
+    agc_watch = 1'b1;
+  endtask
 
   always @(negedge clk_core_out) begin : reenable_watcher
     if (agc_watch && fft_valid) begin
@@ -2636,20 +2649,29 @@ module bsr_tb;
       if (int'(fft_chain) == agc_chain) begin
         if (agc_first_edge < 0)
           agc_first_edge = core_rises;
-        if (!agc_tag_seen)
+        if (fft_sym_start)
+          agc_chain_tagged = 1'b1;
+        if (agc_tag_seen)
+          agc_from_tag++;
+        else
           agc_before_tag++;
       end
     end
   end
 
   // States 1 (A), 2 (B) and 3 (C) in turn, AGC on, the other loops off. The chain is
-  // disabled in A, swaps to B without a sample, and is enabled again with a strobe that many
-  // cycles after the response. B must be written back with the deltas of its own samples on
-  // that chain, since A's last deltas are dropped with A's write-back.
-  task automatic swap_after_reenable(input int chain, input int words, input int delay,
+  // disabled in A and swaps to B without a sample. With a lead, the strobe to B comes that
+  // many cycles before the disable's response instead, so that the chain is disabled within
+  // its first samples of B and A is written back once the chain has drained. The chain is
+  // enabled again with a strobe delay cycles after the response. B must be written back
+  // with the deltas of its own samples on that chain, since A's last deltas are dropped
+  // with A's write-back.
+  task automatic swap_after_reenable(input int chain, input int words, input int delay, input int lead,
                                      output int samples, output int join_delay);
     int gain;
     int expected;
+    int start;
+    int latency;
     logic [31:0] data;
     string where;
     for (int c = 0; c < 2; c++)
@@ -2659,20 +2681,45 @@ module bsr_tb;
     en_strobe();
     en_send(35, 1'b0);
     drain(40);
-    wr(REG_CTRL, chain == 0 ? 32'h0000_0023 : 32'h0000_0013);
-    en_send(words, 1'b0);
-    en_strobe();
+    agc_cut_samples = 0;
+    if (lead > 0) begin
+      // the response latency is taken from a first write, and the later of
+      // the disable and the strobe waits for the other
+      fork
+        en_send(words, 1'b0);
+        begin
+          core_cycles(80);
+          start = core_rises;
+          wr(REG_CTRL, 32'h0000_0033);
+          latency = bvalid_rise_edge - start;
+          agc_watch_start(chain);
+          fork
+            begin
+              core_cycles(lead - latency);
+              wr(REG_CTRL, chain == 0 ? 32'h0000_0023 : 32'h0000_0013);
+            end
+            begin
+              core_cycles(latency - lead);
+              pulse_strobe();
+            end
+          join
+        end
+      join
+      drain(40);
+      agc_watch = 1'b0;
+      agc_cut_samples = agc_from_tag;
+    end else begin
+      wr(REG_CTRL, chain == 0 ? 32'h0000_0023 : 32'h0000_0013);
+      en_send(words, 1'b0);
+      en_strobe();
+    end
     en_send(words, 1'b0);
     wr(ctx_addr(chain, 2, 4), 32'hDEAD_BEEF);
-    agc_chain = chain;
-    agc_before_tag = 0;
-    agc_first_edge = -1;
-    agc_tag_seen = 1'b0;
     fork
       en_send(48, 1'b0);
       begin
         core_cycles(80);
-        agc_watch = 1'b1;
+        agc_watch_start(chain);
         wr(REG_CTRL, 32'h0000_0033);
         while (core_rises < bvalid_rise_edge + delay)
           @(negedge clk_core_out);
@@ -2681,9 +2728,11 @@ module bsr_tb;
     join
     drain(60);
     agc_watch = 1'b0;
-    samples = agc_before_tag;
+    samples = agc_cut_samples + agc_before_tag;
     join_delay = agc_first_edge - bvalid_rise_edge;
     where = $sformatf("chain %0d enabled again, strobe %0d cycles after the response", chain, delay);
+    if (lead > 0)
+      where = $sformatf("%s, %0d samples of B before the disable", where, agc_cut_samples);
     rd_expect(REG_REFUSE_COUNT, 32'h0000_FFFF, 32'h0, {where, ": REFUSE_COUNT"});
     rd(ctx_addr(chain, 2, 4), data);
     if (!agc_tag_seen || agc_first_edge < 0) begin
@@ -2693,7 +2742,8 @@ module bsr_tb;
       fail($sformatf("%s: state 2 word 4 0x%08h, no write-back of B", where, data));
     end else begin
       ctx_gain(chain, 2, gain);
-      expected = agc_gain_after(16'h1000, samples, 16'h1800, 6);
+      // a swap without a sample drops B's own pending deltas too
+      expected = agc_chain_tagged ? agc_gain_after(16'h1000, samples, 16'h1800, 6) : 16'h1000;
       if (gain != expected)
         fail($sformatf("%s: state 2 written back with G 0x%04h after %0d samples of B, expected 0x%04h",
                        where, gain, samples, expected));
@@ -2717,15 +2767,24 @@ module bsr_tb;
     en_state(3, 16'h1000);
     en_schedule(3, 1, 2, 3, 0);
     wr(REG_AGC_CFG, 32'h0006_1800);
-    swap_after_reenable(chain, first_words, 0, samples, join_delay);
+    swap_after_reenable(chain, first_words, 0, 0, samples, join_delay);
     landed = 0;
     for (int k = 0; k < passes && landed == 0 && samples < 8; k++) begin
-      swap_after_reenable(chain, words, join_delay - 16 + step * k, samples, unused);
+      swap_after_reenable(chain, words, join_delay - 16 + step * k, 0, samples, unused);
       if (samples > 0 && samples < 8)
         landed++;
     end
     if (landed == 0)
       fail($sformatf("chain %0d enabled again: no swap landed on samples 1 to 7 of the chain", chain));
+    // disabled on samples 1 to 7 of B, and swapped to C on the chain's first samples
+    landed = 0;
+    for (int lead = 10; lead <= 22 && landed == 0; lead += 6) begin
+      swap_after_reenable(chain, words, 0, lead, samples, unused);
+      if (agc_cut_samples > 0 && agc_chain_tagged && samples < 8)
+        landed++;
+    end
+    if (landed == 0)
+      fail($sformatf("chain %0d disabled within B's first 8 samples: no pass swapped to C inside them", chain));
     wr(REG_AGC_CFG, 32'h0008_2000);
   endtask
 
