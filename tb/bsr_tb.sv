@@ -2754,12 +2754,14 @@ module bsr_tb;
 
   // The first strobe comes right after the response, so it is tagged on the first read
   // after the flush. Later strobes step through the chain's first reads until a swap
-  // lands inside its first 8 samples, and fail if none does.
+  // lands inside its first 8 samples, and fail if none does. The last delay that put the
+  // tag on the chain's first sample is kept for the passes with a disable in B.
   task automatic swaps_after_reenable(input int chain, input int first_words, input int words, input int step, input int passes);
     int samples;
     int join_delay;
     int unused;
     int landed;
+    int first_read;
     monitor_mode = MODE_COUNT;
     pair_free = 1'b1;
     en_state(1, 16'h0800);
@@ -2768,18 +2770,21 @@ module bsr_tb;
     en_schedule(3, 1, 2, 3, 0);
     wr(REG_AGC_CFG, 32'h0006_1800);
     swap_after_reenable(chain, first_words, 0, 0, samples, join_delay);
+    first_read = agc_chain_tagged && samples == 0 ? 0 : -1;
     landed = 0;
     for (int k = 0; k < passes && landed == 0 && samples < 8; k++) begin
       swap_after_reenable(chain, words, join_delay - 16 + step * k, 0, samples, unused);
       if (samples > 0 && samples < 8)
         landed++;
+      if ((samples > 0 && first_read < 0) || (agc_chain_tagged && samples == 0))
+        first_read = join_delay - 16 + step * k;
     end
     if (landed == 0)
       fail($sformatf("chain %0d enabled again: no swap landed on samples 1 to 7 of the chain", chain));
     // disabled on samples 1 to 7 of B, and swapped to C on the chain's first samples
     landed = 0;
     for (int lead = 10; lead <= 22 && landed == 0; lead += 6) begin
-      swap_after_reenable(chain, words, 0, lead, samples, unused);
+      swap_after_reenable(chain, words, first_read, lead, samples, unused);
       if (agc_cut_samples > 0 && agc_chain_tagged && samples < 8)
         landed++;
     end
