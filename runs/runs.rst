@@ -421,6 +421,17 @@ this file.
      - 
      - 
      - ``2026-12-26-rtl-repairs.rst``
+   * - rtl-repairs-2
+     - c93e83d, 2e82943, merge 5908f10
+     - RTL only: the chain-enable and AGC-delta scenarios on ab7a776's RTL (each failed) and on
+       the repairs (each passed); bench 18 of 18 on the merge
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``2026-12-26-rtl-repairs-2.rst``
    * - trial-A
      - 9724457 with both ECO patches, spare stage of da5fa24
      - release 1.3's RTL through the flow to GDS, then the spare stage: 58 groups, 544 nets
