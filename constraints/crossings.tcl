@@ -1,8 +1,8 @@
-# Every crossing below ends on the first stage of a two-flop synchronizer, or
-# on the clear pins of one. Each is bounded by one clk_core period of the mode
-# so that a Gray pointer or handshake bit never arrives more than a cycle
-# late, and its hold check is dropped because the synchronizer resolves any
-# overlap. The mux control crossings are bounded by one clk_a period.
+# Every crossing below but the ingress alignment record ends on the first
+# stage of a two-flop synchronizer, or on the clear pins of one. Each is
+# bounded by one clk_core period of the mode so that a Gray pointer or
+# handshake bit never arrives more than a cycle late, and its hold check is
+# dropped because the synchronizer resolves any overlap. The mux control crossings are bounded by one clk_a period.
 set mux_period 941.18
 
 # INGRESS FIFO GRAY POINTERS
@@ -19,6 +19,14 @@ set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_core] -to
 set_false_path -hold -from [get_clocks clk_core] -to [get_cells u_ing*/u_req_sync.sync_q1*]
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_fe_root] -to [get_cells {u_ing*/u_ack_sync.sync_q1* u_ing*/u_report_sync.sync_q1*}]
 set_false_path -hold -from [get_clocks clk_fe_root] -to [get_cells {u_ing*/u_ack_sync.sync_q1* u_ing*/u_report_sync.sync_q1*}]
+
+# INGRESS ALIGNMENT RECORD
+# Held data, not a synchronizer: taken in clk_fe at the edge where a flush
+# ends and read in clk_core at the falling acknowledge, two synchronizer
+# stages later, so the record is stable long before it is read. One clk_core
+# period bounds it like the handshake bits.
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_fe_root] -to [get_cells {u_ing*/aligning_q* u_ing*/align_core_q*}]
+set_false_path -hold -from [get_clocks clk_fe_root] -to [get_cells {u_ing*/aligning_q* u_ing*/align_core_q*}]
 
 # INGRESS OVERFLOW EVENTS
 # One toggle per dropped word, counted on the clk_core side.
