@@ -257,255 +257,6 @@ foreach entry $held {
         [format %.1f [ord::dbu_to_microns $best_distance]]]
 }
 
-# DEEP GATE TREES
-# Below a clock gate the tree builder builds an H-tree of BUFx12 buffers with
-# eight registers a leaf, three levels deep for the u_ctx and u_interp gates
-# of 128 to 224 registers, and places its root at the centre of its loads,
-# which can lie across an SRAM from the gate. On release run 8 the u_ctx
-# prior-data gate _8512_ clocked registers on both sides of the profile
-# SRAMs, its wire to its tree's root crossed them, and those registers were
-# clocked 57 ps after the mean of the registers at the ports (309 ps at SS
-# in func_a), while the placement estimate of the tree showed them within
-# the band. Such a tree is rebuilt: the registers are grouped as the free
-# leaves are, up to 30 within 40 um, each group gets a BUFx16f at its
-# centre, and the leaves are driven by four from a BUFx12 at their centre.
-set regroup_size 30
-set regroup_span [ord::microns_to_dbu 40.0]
-set regrouped {}
-proc gate_tree {net} {
-    set sinks {}
-    set cells {}
-    set nets {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            continue
-        }
-        set inst [$iterm getInst]
-        if {[string match clkload* [$inst getName]]} {
-            lappend cells $inst
-        } elseif {[regexp {^BUF} [[$inst getMaster] getName]]} {
-            set output [[$inst findITerm Y] getNet]
-            lappend cells $inst
-            if {$output ne "NULL"} {
-                lappend nets $output
-                lassign [gate_tree $output] more_sinks more_cells more_nets
-                lappend sinks {*}$more_sinks
-                lappend cells {*}$more_cells
-                lappend nets {*}$more_nets
-            }
-        } else {
-            lappend sinks $iterm
-        }
-    }
-    return [list $sinks $cells $nets]
-}
-proc tree_depth {net} {
-    set depth 0
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {![$iterm isOutputSignal] && [regexp {^BUF} [[$inst getMaster] getName]]} {
-            set output [[$inst findITerm Y] getNet]
-            if {$output ne "NULL"} {
-                set depth [expr {max($depth, [tree_depth $output] + 1)}]
-            }
-        }
-    }
-    return $depth
-}
-proc centre {iterms} {
-    set sum_x 0
-    set sum_y 0
-    foreach iterm $iterms {
-        lassign [lrange [$iterm getAvgXY] 1 2] x y
-        set sum_x [expr {$sum_x + $x}]
-        set sum_y [expr {$sum_y + $y}]
-    }
-    return [list [expr {int($sum_x / [llength $iterms])}] [expr {int($sum_y / [llength $iterms])}]]
-}
-# Groups are cut at a gap of more than 10 um where there is one, and
-# otherwise into equal parts along the longer side.
-proc sink_groups {points size span} {
-    set count [llength $points]
-    set xs [lmap point $points {lindex $point 1}]
-    set ys [lmap point $points {lindex $point 2}]
-    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    if {$count <= $size && $width + $height <= $span} {
-        return [list [lmap point $points {lindex $point 0}]]
-    }
-    set widest [ord::microns_to_dbu 10.0]
-    set cut 0
-    foreach axis {1 2} {
-        set sorted [lsort -integer -index $axis $points]
-        for {set i 1} {$i < $count} {incr i} {
-            set gap [expr {[lindex $sorted $i $axis] - [lindex $sorted [expr {$i - 1}] $axis]}]
-            if {$gap > $widest} {
-                set widest $gap
-                set cut $i
-                set cut_points $sorted
-            }
-        }
-    }
-    if {$cut} {
-        return [concat [sink_groups [lrange $cut_points 0 [expr {$cut - 1}]] $size $span] \
-            [sink_groups [lrange $cut_points $cut end] $size $span]]
-    }
-    set axis [expr {$width >= $height ? 1 : 2}]
-    set sorted [lsort -integer -index $axis $points]
-    set parts [expr {max(2, ($count + $size - 1) / $size, int(ceil(double($width + $height) / $span)))}]
-    set groups {}
-    for {set part 0} {$part < $parts} {incr part} {
-        set first [expr {$part * $count / $parts}]
-        set last [expr {($part + 1) * $count / $parts - 1}]
-        lappend groups {*}[sink_groups [lrange $sorted $first $last] $size $span]
-    }
-    return $groups
-}
-proc macro_between {x1 y1 x2 y2} {
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {![[$inst getMaster] isBlock]} {
-            continue
-        }
-        set box [$inst getBBox]
-        if {[$box xMin] < max($x1, $x2) && [$box xMax] > min($x1, $x2)
-                && [$box yMin] < max($y1, $y2) && [$box yMax] > min($y1, $y2)} {
-            return 1
-        }
-    }
-    return 0
-}
-proc side_distance {x y side} {
-    set distance 0
-    foreach driver $side {
-        lassign [$driver getLocation] dx dy
-        set distance [expr {$distance + abs($dx - $x) + abs($dy - $y)}]
-    }
-    return [expr {double($distance) / [llength $side]}]
-}
-proc side_order {x y first second} {
-    return [expr {[side_distance $x $y $first] < [side_distance $x $y $second] ? -1 : 1}]
-}
-set gates [lmap inst [$block getInsts] {expr {[string match ICG* [[$inst getMaster] getName]] ? $inst : [continue]}}]
-foreach gate $gates {
-    if {[string match u_clk/* [$gate getName]]} {
-        continue
-    }
-    set gate_net [[$gate findITerm GCLK] getNet]
-    if {$gate_net eq "NULL" || [tree_depth $gate_net] < 3} {
-        continue
-    }
-    lassign [gate_tree $gate_net] sinks cells nets
-    foreach iterm $sinks {
-        $iterm disconnect
-    }
-    foreach inst $cells {
-        odb::dbInst_destroy $inst
-    }
-    foreach net $nets {
-        odb::dbNet_destroy $net
-    }
-    set points [lmap iterm $sinks {list $iterm {*}[lrange [$iterm getAvgXY] 1 2]}]
-    set groups [sink_groups $points $regroup_size $regroup_span]
-    set index [llength $regrouped]
-    set leaves {}
-    foreach group $groups {
-        set leaf [odb::dbInst_create $block [$db findMaster BUFx16f_ASAP7_75t_SL] clkbuf_regroup_${index}_leaf_[llength $leaves]]
-        $leaf setLocation {*}[centre $group]
-        $leaf setPlacementStatus PLACED
-        set leaf_net [odb::dbNet_create $block clknet_regroup_${index}_leaf_[llength $leaves]]
-        $leaf_net setSigType CLOCK
-        [$leaf findITerm Y] connect $leaf_net
-        foreach iterm $group {
-            $iterm connect $leaf_net
-        }
-        lappend leaves $leaf
-    }
-    set points [lmap leaf $leaves {list $leaf {*}[$leaf getLocation]}]
-    set drivers {}
-    foreach group [sink_groups $points 4 [ord::microns_to_dbu 1000.0]] {
-        set driver [odb::dbInst_create $block [$db findMaster $::env(CLOCK_ROOT_BUFFER)] clkbuf_regroup_${index}_root_[llength $drivers]]
-        set sum_x 0
-        set sum_y 0
-        foreach leaf $group {
-            lassign [$leaf getLocation] x y
-            incr sum_x $x
-            incr sum_y $y
-        }
-        $driver setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
-        $driver setPlacementStatus PLACED
-        set driver_net [odb::dbNet_create $block clknet_regroup_${index}_root_[llength $drivers]]
-        $driver_net setSigType CLOCK
-        [$driver findITerm A] connect $gate_net
-        [$driver findITerm Y] connect $driver_net
-        foreach leaf $group {
-            [$leaf findITerm A] connect $driver_net
-        }
-        lappend drivers $driver
-    }
-
-    # Drivers on the two sides of an SRAM form two sides. Each side gets a
-    # buffer of its own, and both stand beside the gate, so that the wire
-    # across the SRAM is driven by a BUFx16f and not by the gate: on release
-    # run 8 the gate's 43 um wire across the u_ctx profile SRAMs to its tree's
-    # root was extracted at 22 fF and 1.7 kohm, nearly four times the
-    # capacitance of other clock wires of that length.
-    set sides [list $drivers]
-    if {[llength $drivers] > 1} {
-        set sides {}
-        foreach driver $drivers {
-            set placed 0
-            foreach side $sides {
-                if {![macro_between {*}[$driver getLocation] {*}[[lindex $side 0] getLocation]]} {
-                    set sides [lreplace $sides [lsearch -exact $sides $side] [lsearch -exact $sides $side] [concat $side [list $driver]]]
-                    set placed 1
-                    break
-                }
-            }
-            if {!$placed} {
-                lappend sides [list $driver]
-            }
-        }
-    }
-    # The gate itself stays on the side nearest its own parent.
-    lassign [driver_location [[$gate findITerm CLK] getNet]] parent_x parent_y
-    set sides [lsort -command [list side_order $parent_x $parent_y] $sides]
-    lassign [$gate getLocation] gate_x gate_y
-    set side_roots {}
-    foreach side $sides {
-        set sum_x 0
-        set sum_y 0
-        foreach driver $side {
-            lassign [$driver getLocation] x y
-            incr sum_x $x
-            incr sum_y $y
-        }
-        set side_x [expr {$sum_x / [llength $side]}]
-        set side_y [expr {$sum_y / [llength $side]}]
-        set side_master $::env(CLOCK_ROOT_BUFFER)
-        if {$side eq [lindex $sides 0]} {
-            $gate setLocation $side_x $side_y
-        } else {
-            lassign [$gate getLocation] side_x side_y
-            set side_master BUFx16f_ASAP7_75t_SL
-        }
-        set side_root [odb::dbInst_create $block [$db findMaster $side_master] clkbuf_regroup_${index}_side_[llength $side_roots]]
-        $side_root setLocation $side_x $side_y
-        $side_root setPlacementStatus PLACED
-        set side_net [odb::dbNet_create $block clknet_regroup_${index}_side_[llength $side_roots]]
-        $side_net setSigType CLOCK
-        [$side_root findITerm A] connect $gate_net
-        [$side_root findITerm Y] connect $side_net
-        foreach driver $side {
-            [$driver findITerm A] disconnect
-            [$driver findITerm A] connect $side_net
-        }
-        lappend side_roots $side_root
-    }
-    lassign [$gate getLocation] root_x root_y
-    lappend regrouped [list [$gate getName] [llength $sinks] [llength $cells] [llength $leaves] [llength $drivers] [llength $sides] \
-        [format %.1f [ord::dbu_to_microns [expr {abs($gate_x - $root_x) + abs($gate_y - $root_y)}]]]]
-}
-
 # WIDE LEAVES
 # Below a clock gate the tree builder builds an H-tree of BUFx12 leaves
 # without the 40 um cluster bound. On the release-2 layout the clock pins of
@@ -536,6 +287,16 @@ proc leaf_sinks {net} {
         lappend sinks $iterm
     }
     return $sinks
+}
+proc centre {iterms} {
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $iterms {
+        lassign [lrange [$iterm getAvgXY] 1 2] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+    }
+    return [list [expr {int($sum_x / [llength $iterms])}] [expr {int($sum_y / [llength $iterms])}]]
 }
 set pending {}
 foreach inst [$block getInsts] {
@@ -707,8 +468,7 @@ if {$::env(CLOCK_BRANCH_MOVE)} {
 # the latest sinks are those behind three or four of them. Delay buffers
 # are taken out again, each time the one ahead of most of the sinks within
 # 10 ps of the latest clk_core sink, while the spread of all register and
-# SRAM clock pins stays within the skew goal, or does not widen where it is
-# already beyond it.
+# SRAM clock pins stays within the skew goal.
 set skew_goal 65.0 ;# ps from the tree root, no derate, against the 80 ps target
 set band 10.0 ;# ps
 
@@ -764,7 +524,6 @@ while {1} {
         dict set arrival $name [get_property [get_pins $escaped] arrival_max_rise]
     }
     set latest [tcl::mathfunc::max {*}[dict values $arrival]]
-    set allowed [expr {max($skew_goal, $latest - [tcl::mathfunc::min {*}[dict values $arrival]])}]
     set best ""
     set best_count 0
     foreach inst [$block getInsts] {
@@ -795,7 +554,7 @@ while {1} {
             set low [expr {min($low, $time)}]
             set high [expr {max($high, $time)}]
         }
-        if {$count > $best_count && $high - $low <= $allowed} {
+        if {$count > $best_count && $high - $low <= $skew_goal} {
             set best $inst
             set best_count $count
         }
@@ -1063,9 +822,6 @@ foreach entry $trimmed {
 puts $report "clock_gate_rounds $gate_rounds"
 foreach entry $balanced {
     puts $report "clock_gate [join $entry { }]"
-}
-foreach entry $regrouped {
-    puts $report "gate_tree_rebuilt [join $entry { }]"
 }
 foreach entry $split {
     puts $report "leaf_split [join $entry { }]"

@@ -80,6 +80,15 @@ opt_dff
 opt -keepdc -fast
 opt_clean -purge
 
+# PORT REGISTERS WITHOUT A CLOCK GATE
+# The prior-data output registers of u_ctx lie on three sides of the profile
+# SRAMs, so a clock gate of their own must drive a tree across the SRAMs. On
+# release runs 7 to 9 they were clocked 47 to 60 ps after the mean of the port
+# registers at SS, against the port-skew limit of 47 ps. Their enable is built
+# as a feedback mux instead, and they hang on the free tree as the other port
+# registers do.
+dffunmap -ce-only bsr_ctx*/w:ce_prior_data %ci1
+
 # CLOCK GATES
 set gated {}
 foreach module [tee -q -s result.string select -list-mod *] {
