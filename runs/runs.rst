@@ -501,3 +501,14 @@ this file.
      - 0, DRC pass
      - cells 7,464 um^2
      - ``2026-12-26-release-8.rst``
+   * - release-9
+     - 5908f10, eba7c3c
+     - two starts of ``make signoff``, stopped at detailed and global route; clock-tree trials on
+       release run 8's placement
+     - -162.5 at placement (first start), +0.2 (second)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``2026-12-26-release-9.rst``
