@@ -609,10 +609,23 @@ interface specification and integration notes.
      - ``rst_n`` does not bring clk_core back when clk_a stopped high while selected.
      - Interface: recovery is stated for clk_a stopped low.
      - None.
+   * - R4-14
+     - serious
+     - A change of one chain's enable flushes both FIFOs, and the chain that stays enabled loses
+       the words that the flush finds.
+     - Only the changed chain is flushed; a chain enabled again joins at the other chain's word
+       of its writer's first clk_fe cycle.
+     - Bench runs ``strobes`` (full rate) and ``funcb`` (one word in four).
+   * - R4-15
+     - medium
+     - A swap within a re-enabled chain's first 8 samples writes the deltas of a state already
+       written back into the outgoing state's write-back gain.
+     - The rest of the older 8-sample count drops those deltas ahead of the gain loop.
+     - Bench runs ``strobes`` (chain 0, func_a) and ``funcb`` (chain 1, func_b).
 
-The bench scenarios in the last column ran in the sign-off of release run 8 (commit 91ec987, run
-record Release run 8) on RTL and, in gatesim, on the synthesized and final netlists, and passed;
-each was also run on the RTL before its repair and failed (run records RTL repairs and Clock
-unit). The gate-level mux runs of R4-8 ran on that run's routed netlist with SDF and met four
-cycles of each source from ``clk_sel``. That sign-off failed on the port skew at SS in func_a, so
-release 1.4 is not declared.
+The bench scenarios in the last column ran in the sign-off of release run 10 (commit d22fd64, run
+record Release run 10) on RTL and, in gatesim, on the synthesized and final netlists, and passed;
+each was also run on the RTL before its repair and failed (run records RTL repairs, RTL repairs
+second set, and Clock unit). The gate-level mux runs of R4-8 ran on that run's routed netlist with
+SDF and met four cycles of each source from ``clk_sel``. That sign-off failed on setup at SS in
+func_a by 8.3 ps, so release 1.4 is not declared.

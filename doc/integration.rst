@@ -7,11 +7,11 @@ sample bus, and has its supply pins on M9. These notes give what the top level n
 block, connect it and close timing and power around it. What the ports and registers do is in the
 interface specification, and the derivation of the budgets is in the specification.
 
-Release 1.4 is described here. It is not declared: its latest release run (commit 91ec987, run
-record Release run 8) failed sign-off on the port skew of the clk_core port registers at SS in
-func_a, so release 1.3 (commit ea8f776) is the last signed-off release. One own target that sign-off
-does not measure is open, and it is listed with its figures at the end. Section Releases lists
-the earlier releases.
+Release 1.4 is described here. It is not declared: its latest release run (commit d22fd64, run
+record Release run 10) failed sign-off on setup at SS in func_a by 8.3 ps on two endpoints, so
+release 1.3 (commit ea8f776) is the last signed-off release. One own target that sign-off does
+not measure is open, and it is listed with its figures at the end. Section Releases lists the
+earlier releases.
 
 Outline and pins
 ----------------
@@ -480,9 +480,9 @@ configurations (``flow/eco1.mk``, ``flow/eco2.mk``, ``eco/``, ``signoff/bsr_eco1
      - metal-only ECO 2 on release 1.2 (``STATUS[6]``, ID 0x42535202)
      - Release run 5
    * - 1.4
-     - not declared (release run 8: 91ec987)
+     - not declared (release run 10: d22fd64)
      - the flow's layout of the repaired RTL, with spare cells (ID 0x42535203)
-     - Release runs 6, 7 and 8
+     - Release runs 6 to 10
 
 Release 1.4 behaves differently from release 1.3 at these ports and registers, each as the
 interface specification now states:
@@ -495,8 +495,9 @@ interface specification now states:
   same clk_fe cycle (Symbol strobe, Front-end ingress);
 - a prior burst always runs to its eighth word, and a tag during it waits (Channel-estimator
   ports);
-- the write-back waits for the old state's last AGC delta at any sample rate (Loop update
-  delays);
+- the write-back waits for the old state's last AGC delta at any sample rate, and a swap within
+  a re-enabled chain's first 8 samples writes the outgoing state back with its own deltas alone
+  (Loop update delays);
 - the AXI valids and readies are 0 from the fall of ``rst_n`` and at the first
   ``clk_cfg_out`` edge after it (Resets);
 - ``rst_n`` cuts no pulse of ``clk_core_out`` or ``clk_cfg_out``, a switch completes within four
@@ -504,14 +505,15 @@ interface specification now states:
   ``clk_sel_ack`` equals it (Clock switching);
 - ``ID`` reads 0x42535203.
 
-Release run 8 (commit 91ec987) met setup and hold in every mode and corner (+21.3 ps at SS in
-func_a, +5.1 ps of hold at FF in shift), met the slew limits, and passed crossings, equivalence,
-rtl, gate simulation, DRC, LVS, power and IR. The own clock report met skew (77.4 ps) and
-insertion (329.8 ps) at SS. It failed the port skew at SS in func_a: the 128 prior-data output
-registers of ``u_ctx`` (``ce_prior_data``) are clocked 56.8 ps after the clk_core mean against
-47.1 ps, and pass at TT and FF. Their clock gate stands far from its own tree. A new run of the
-flow with that gate placed beside its tree is needed before release 1.4 can be declared, and
-the hand-off views of release run 8 must not be used at the top level.
+Release run 10 (commit d22fd64) met hold in every mode and corner (+6.4 ps at FF), setup in
+func_b and shift and at every output, the slew limits and the port skew (15.1 ps against 47.1 at
+SS in func_a), and passed crossings, equivalence, rtl, gate simulation, DRC, LVS, power and IR.
+The own clock report met skew (61.5 ps) and insertion (316.5 ps) at SS. Setup at SS in func_a
+misses by 8.3 ps on two endpoints, ``u_rotator/act_p[47]`` and ``[46]`` from ``u_issue/e_fold``.
+The 128 prior-data output registers of ``u_ctx`` (``ce_prior_data``) are not clock gated: their
+enable is a feedback mux, so they are clocked from the free tree with the other port registers.
+A repair of the two endpoints by an ECO stage and its sign-off are needed before release 1.4 can
+be declared, and the hand-off views of release run 10 must not be used at the top level.
 
 Hand-off views
 --------------
@@ -561,7 +563,7 @@ inside the models comes from typical-only views with a 10% derate.
 Open items
 ----------
 
-These items stand open for release 1.4. The figures are those of release run 8 (commit 91ec987).
+These items stand open for release 1.4. The figures are those of release run 10 (commit d22fd64).
 
 .. list-table::
    :header-rows: 1
@@ -570,8 +572,13 @@ These items stand open for release 1.4. The figures are those of release run 8 (
    * - Item
      - Figure
      - Cause
+   * - setup at SS in func_a (sign-off)
+     - -8.3 ps on ``u_rotator/act_p[47]`` and ``[46]``, -10.6 ps in all
+     - The phase accumulator's carry chain from ``u_issue/e_fold`` takes 0.890 ns, and its
+       capture register is clocked 38 ps before the launch register. The flow's ECO stage ended
+       at -3.5 ps on the routed database and could not repair it (run record Release run 10).
    * - gate-level clk_core pulse
-     - low pulse 0.443 ns at SS and 0.4574 ns at FF at the mux output, 0.3928 and 0.4433 ns at
+     - low pulse 0.4429 ns at SS and 0.4572 ns at FF at the mux output, 0.3927 and 0.4419 ns at
        clk_core_out, without a switch
      - Duty-cycle distortion of the OR3, the tree and clk_core_out's delay buffers against a
        limit 0.6 ps under half the clk_a period. No switch narrows a pulse. Three attempts are
@@ -584,6 +591,11 @@ Release 1.4 has these weaknesses, which pass sign-off:
 
 - Up to eight AGC deltas of a chain disabled across a swap are dropped (interface
   specification, Loop update delays).
+- The pairing of a chain enabled again rests on a margin of at least four clk_core cycles
+  between the record of the other chain's write index and that chain's first read of it (4:1
+  clock ratio in func_b). No circuit checks it, and a miss would hold the returning chain for a
+  full lap of the FIFO pointer. While the flush of a returning chain runs, the other chain's
+  reads wait.
 - ``clk_sel`` must not change again until ``clk_sel_ack`` equals it; a withdrawn change can start
   a switch that no port shows. At power-up both forwarded clocks are free until the eighth clk_b
   edge with ``rst_n`` low, and ``rst_n`` recovers clk_core only from a clk_a stopped low (section
@@ -592,6 +604,5 @@ Release 1.4 has these weaknesses, which pass sign-off:
   gives up the mux within 6.4 ns, and the clear comes at least 12.2 ns after the fall. If
   ``rst_n`` falls again within about one clk_core cycle of the core synchronizer's release, the
   divider's D input can change asynchronously.
-- The clock gate of the ``u_ctx`` prior-data registers stands far from its own tree, so release
-  run 8's layout fails sign-off's port skew at SS in func_a (56.8 ps against 47.1); that layout
-  is not for use at the top level.
+- Release run 10's layout misses setup at SS in func_a by 8.3 ps on two endpoints of the
+  rotator's phase accumulator; that layout is not for use at the top level.

@@ -512,3 +512,15 @@ this file.
      - 
      - 
      - ``2026-12-26-release-9.rst``
+   * - release-10
+     - d22fd64
+     - ``make signoff`` from an empty build folder: SIGNOFF FAIL bsr, 27 passed, failed slack
+       (setup -8.3 ps at SS in func_a, 2 endpoints); port skew 15.1 ps; own clock report met skew
+       (61.5 ps) and insertion (316.5 ps)
+     - -8.3
+     - -0.011
+     - +6.4 (FF)
+     - 0
+     - 0, DRC pass
+     - cells 7,566 um^2
+     - ``2026-12-26-release-10.rst``

@@ -9,19 +9,19 @@ bsr,bench_samples_per_kcycle,925.21
 bsr,bench_switch_new_cycles_max,3
 bsr,bench_switch_old_cycles_max,2.48
 bsr,bench_workload_vectors_end_ns,11971
-bsr,cell_area_um2,7464.22
+bsr,cell_area_um2,7565.49
 bsr,core_area_um2,28348.2
 bsr,die_area_um2,29864
-bsr,excepted_endpoints,424
-bsr,exceptions,35
-bsr,hold_slack_ns,0.005143
+bsr,excepted_endpoints,520
+bsr,exceptions,37
+bsr,hold_slack_ns,0.00639
 bsr,max_delays_ns,7.97568
 bsr,period_ns,0.94118
-bsr,power_mw,67.9435
-bsr,setup_slack_ns,0.021346
-bsr,synth_cells,42792
-bsr,timed_endpoints,31920
-bsr,wire_length_um,406365
+bsr,power_mw,68.611
+bsr,setup_slack_ns,-0.008262
+bsr,synth_cells,43330
+bsr,timed_endpoints,32097
+bsr,wire_length_um,408078
 bsr_eco1,bench_cycles,79822
 bsr_eco1,bench_fe_to_fft_latency_max_ns,33.08
 bsr_eco1,bench_fifo_to_fft_gap_latency_ns,27.05

@@ -10,7 +10,7 @@ ASAP7 level with 11 SRAM macros, and one layout must close func_a (clk_core 1062
 
 ![Routed layout](doc/layout.png)
 
-Routed layout of release run 8 (commit 91ec987, the flow's final database, without spare cells),
+Routed layout of release run 10 (commit d22fd64, the flow's final database, without spare cells),
 drawn by `scripts/layout_png.py`: macros blue, standard cells grey, the top's M7 bands hatched
 green and pins red. The clock unit is purple at
 the south centre, between the clk_a and clk_b pins, and clock buffers are orange. The routed
@@ -25,72 +25,69 @@ east, CP buffers on the south.
 Release 1.4 is to be a new layout of the RTL by the flow, with spare cells added by the spare stage on
 its final database. Its RTL repairs release 1.3's at the ports: the timing error is a Gardner
 detector, a disabled chain follows the schedule and keeps its state, a chain-enable change
-realigns both FIFOs, prior bursts are not cut, the write-back holds every AGC delta at any
-rate, the AXI outputs are 0 through `rst_n`, `rst_n` cuts no forwarded clock pulse, and a clock
-switch completes within four cycles of each source counted from `clk_sel` (integration notes,
-Releases; design review, Change review: release 1.4). `ID` reads 0x42535203.
+flushes only the changed chain and a chain enabled again pairs with the other chain's word of
+the same clk_fe cycle, prior bursts are not cut, the write-back holds every AGC delta at any
+rate and drops those of a state already written back, the AXI outputs are 0 through `rst_n`,
+`rst_n` cuts no forwarded clock pulse, and a clock switch completes within four cycles of each
+source counted from `clk_sel` (integration notes, Releases; design review, Change review:
+release 1.4). `ID` reads 0x42535203.
 
 **Release 1.4 is not declared, and release 1.3 (commit ea8f776) stays the last signed-off
-release.** Release run 8 was one `make signoff` of commit 91ec987 from an empty build folder,
-14:32 UTC on 2026-12-26, with its verdict at 16:53 (record `runs/2026-12-26-release-8.rst`). Its
-sign-off of the flow's layout ended **SIGNOFF FAIL bsr: 27 passed; failed: clocks**. Setup, hold,
-electrical, crossings, equivalence, rtl, gate simulation, mutants, coverage, DRC, LVS, power and
-IR passed, and the own clock report met skew (77.4 ps) and insertion (329.8 ps) at SS. The
-failure is the port skew at SS in func_a: the 128 prior-data output registers of `u_ctx` are
-clocked 56.8 ps after the clk_core mean against 47.1 ps. Their clock gate `u_ctx/_8512_` stands
-40 um west of the root of its own tree and of its enable logic, and each of its two clock wires
-takes about 61 ps on the routed database. The tree builder itself moved that gate away from its
-logic (from (211.1, 119.3) to (183.8, 85.0) um), and the rest of the stage moved it 18 um
-further (most likely its final legalization, whose largest move is 18.8 um). A hand trial on a copy of the routed database that stood the gate beside its tree
-made its registers only about 6.5 ps earlier, because the gate's own tree is three BUFx12 levels
-deep. The next step, in the tree stage, is both that move and a shallower tree below the gate;
-it has not been tried.
+release.** Release run 10 was one `make signoff` of commit d22fd64 from an empty build folder,
+21:51 UTC on 2026-12-26, with its verdict at about 00:47 (record
+`runs/2026-12-26-release-10.rst`). Its sign-off of the flow's layout ended **SIGNOFF FAIL bsr:
+27 passed; failed: slack**. Setup misses by 8.3 ps at SS in func_a on 2 of 8,197 endpoints, the
+top bits of the rotator's phase accumulator (`u_rotator/act_p[47]` and `[46]`) from the fold flag
+of `u_issue`, whose capture register is clocked 38 ps before the launch register. Every other
+check passed: hold, slew, clocks (port skew 15.1 ps against 47.1 at SS in func_a), crossings,
+equivalence, rtl, gate simulation, mutants, coverage, DRC, LVS, power and IR. The flow's ECO
+stage ended at -3.5 ps on the routed database and could not repair the path (RSZ-0062). The
+next step is a scripted ECO stage on the routed database for these two endpoints.
 
-The clock-gate balance of `flow/cts.tcl` was mended on the way. In release run 6 it raised gates
-without a bound until 71 hung on the root buffer's net and 42 clock pins broke the slew limit
-(record `runs/2026-12-26-release-6.rst`). Release run 7 (e4786c4, record
-`runs/2026-12-26-release-7.rst`) bounded it but undid every raise, and its port skew was
-60.1 ps. The loop now raises one gate a step and undoes a step that does not help.
+The port skew that failed release runs 7 and 8 (56.8 ps in run 8) is met. The 128 prior-data
+output registers of `u_ctx` lie on several sides of the profile SRAMs, so any tree below one
+clock gate for them crosses the SRAMs, and the placement estimate of the tree misses what such a
+wire costs (release run 8: a 43 um gate wire extracted at 22.3 fF). Synthesis now builds their
+enable as a feedback mux, and they hang on the free tree (record `runs/2026-12-26-release-9.rst`,
+which also holds two stopped starts and the clock-tree trials before this fix).
 
 ## Targets and measured results
 
-| Target | Limit | Measured (release run 8, commit 91ec987) | Status |
+| Target | Limit | Measured (release run 10, commit d22fd64) | Status |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL bsr, 27 passed, failed clocks (port skew at SS in func_a) | missed |
-| Port skew at clk_core port registers, func_a (sign-off) | <= 47.1 ps (5% of the period) | 56.8 ps at SS (`u_ctx/ce_prior_data[113]`), 42.8 ps at TT, 35.6 ps at FF | missed |
-| func_a setup, SS | >= 0 | +21.3 ps inside (`u_interp`); +28.7 ps at outputs | met |
-| func_b and shift setup, SS | >= 0 | +268.9 / +268.9 ps | met |
-| Hold, FF, functional / shift | >= 0 | +6.1 / +5.1 ps | met |
-| Slew, SS | <= 320 ps | 0 pins over, worst 251.9 ps; clock pins at TT 49.7 ps against 60 | met |
-| clk_core skew, SS, func_a / func_b (own script) | <= 80 ps | 77.4 / 77.4 ps (52.1 ps at FF) | met |
-| clk_core insertion from the pin, SS, func_a / func_b (same) | <= 350 ps | 329.8 / 333.2 ps | met |
-| Crossings, clocks, equivalence, rtl, gate simulation, DRC, LVS | pass | pass except clocks (crossings 13 of 13, clocks 32 of 33) | see above |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL bsr, 27 passed, failed slack (setup at SS in func_a) | missed |
+| func_a setup, SS | >= 0 | -8.3 ps (`u_issue/e_fold` to `u_rotator/act_p[47]`, 2 endpoints, -10.6 ps in all); +51.5 ps at outputs | missed |
+| func_b and shift setup, SS | >= 0 | +275.3 / +275.3 ps | met |
+| Hold, FF, functional / shift | >= 0 | +6.4 / +6.4 ps | met |
+| Port skew at clk_core port registers, func_a (sign-off) | <= 47.1 ps (5% of the period) | 15.1 ps at SS (`u_out/fft_data[16]`), 14.8 ps at TT and FF | met |
+| Slew, SS | <= 320 ps | 0 pins over, worst 251.2 ps; clock pins at TT 55.6 ps against 60 | met |
+| clk_core skew, SS, func_a / func_b (own script) | <= 80 ps | 61.5 / 61.5 ps (44.5 ps at FF) | met |
+| clk_core insertion from the pin, SS, func_a / func_b (same) | <= 350 ps | 316.5 / 319.4 ps | met |
+| Crossings, clocks, equivalence, rtl, gate simulation, DRC, LVS | pass | pass (crossings 14 of 14, clocks 33 of 33) | met |
 | SLVT share (own script) | <= 25% of cells | passed | met |
 | Static IR drop per rail (estimate) | <= 3% | VDD 1.86%, VSS 2.04% | met |
-| Power, func_a workload (estimate) | | 67.94 mW | recorded |
+| Power, func_a workload (estimate) | | 68.61 mW | recorded |
 | Throughput at the full func_a rate (bench) | >= 925 samples per kcycle | 925.21 | met |
 | Lost samples (bench) | 0 | 0 | met |
-| Clock switch from `clk_sel`, gate level with SDF, SS / FF (own script, estimate) | <= 4 cycles of each source | old 2.61 / 2.50, new 3.14 / 3.06 cycles; 30 reversals as specified; 0 lost | met |
+| Clock switch from `clk_sel`, gate level with SDF, SS / FF (own script, estimate) | <= 4 cycles of each source | old 2.6 / 2.53, new 3.16 / 3.05 cycles; 30 reversals as specified; 0 lost | met |
 | Clock switch from `clk_sel`, RTL bench | <= 4 cycles of each source | old 2.48, new 3.00 cycles | met |
-| Narrowest clk_core pulse, gate level with SDF (own script, estimate) | >= 0.47 ns | low pulse 0.443 / 0.4574 ns (SS / FF) at the mux output, 0.3928 / 0.4433 ns at clk_core_out, with no switch; no switch narrows a pulse | open |
+| Narrowest clk_core pulse, gate level with SDF (own script, estimate) | >= 0.47 ns | low pulse 0.4429 / 0.4572 ns (SS / FF) at the mux output, 0.3927 / 0.4419 ns at clk_core_out, with no switch; no switch narrows a pulse | open |
 | Narrowest forwarded clock phase across `rst_n`, RTL bench | >= 0.47 ns | 0.4706 ns on clk_core_out, 0.9412 ns on clk_cfg_out | met |
-| Mutants, coverage | 26 of 30, 14 of 20; 90% | 27 of 30, 19 of 20; lines 98.77%, branches 97.56% | met |
+| Mutants, coverage | 26 of 30, 14 of 20; 90% | 27 of 30, 19 of 20; lines 98.80%, branches 97.62% | met |
 | Outline, die | 1.6:1, at most 29,871 um2 | 218.592 x 136.620 um, 29,864 um2 | met |
 
 The IR, power and gate-level mux figures rest on the fakeram Liberty views, which are typical
-only, and on the assumed macro power, so they are estimates.
+only, and on the assumed macro power, so they are estimates. The cell area is 7,565.5 um2
+(56,738 placed cells), the wire length 408,078 um.
 
 ## What is open
 
-- **Release 1.4's layout.** Release run 8 fails sign-off on the port skew of the `u_ctx`
-  prior-data registers at SS in func_a (56.8 ps against 47.1), from the placement of their clock
-  gate far from its own tree (see above). The fix in the tree stage and a new run of the flow are
-  still to come. Two runs of the mended balance loop have been made (release runs 7 and 8).
-- **Spare cells.** The spare stage of release run 8 placed 57 groups (1,026 cells, worst register
-  18.98 um from a whole group), and `spare-check` passed. The sign-off of that release database
-  (`signoff/bsr_spares.toml`) failed only on the same port skew (56.6 ps), with frozen and goals
-  passed. On release run 6's layout the plan had found no window within 19 um of 10 registers,
-  in a channel that that run's extra hold buffers had filled.
+- **Release 1.4's layout.** Release run 10 fails sign-off on setup at SS in func_a by 8.3 ps on
+  two endpoints of the rotator's phase accumulator (see above). A scripted ECO stage on the
+  routed database and its sign-off are still to come.
+- **Spare cells.** The spare stage and the sign-off of the release database
+  (`signoff/bsr_spares.toml`) of release run 10 run after the figures above; release run 8's
+  spare stage placed 57 groups (1,026 cells, worst register 18.98 um from a whole group).
 - **Gate-level clk_core pulse (own check).** The low pulse is short of 0.47 ns without any switch,
   from the duty-cycle distortion of the OR3, the tree and clk_core_out's delay buffers against a
   limit 0.6 ps under half the clk_a period (three attempts in `runs/2026-12-23-clock-duty.rst`).
@@ -104,7 +101,8 @@ only, and on the assumed macro power, so they are estimates.
 - **Chain enables.** Up to eight AGC deltas of a chain disabled across a swap are dropped. The
   pairing of a chain enabled again rests on a margin of at least four clk_core cycles between
   the record of the other chain's write index and that chain's first read of it (4:1 clock ratio
-  in func_b); no circuit checks it. The frequency half of the re-enable and fold scenarios is not exercised,
+  in func_b); no circuit checks it. While the flush of a returning chain runs, the other chain's
+  reads wait. The frequency half of the re-enable and fold scenarios is not exercised,
   because their symbols are shorter than N + CP_LEN. A chain enabled again within 16 clk_core
   cycles of its disable, before its write-back, is not exercised either; the interface rule for
   it comes from reading the RTL.
@@ -116,7 +114,8 @@ only, and on the assumed macro power, so they are estimates.
 - **Timing loop test.** The bench checks the direction of the pull for a ±0.35-sample offset at
   8 taps in func_a, not its size or convergence.
 - **The sign-off bench is at its limit of 12 runs**; the new scenarios went into existing runs,
-  which take about 44 s together against the 40 s aim.
+  which took 76 s together in release run 10's sign-off against the 40 s aim, and sign-off notes
+  that this slows gate simulation and mutants.
 
 ## Earlier releases
 
