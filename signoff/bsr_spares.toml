@@ -66,6 +66,11 @@ from = ["u_ingress*/req_q*", "u_ingress*/held_q*", "u_ingress*/report_q*"]
 reason = "flush request, acknowledge and front-end reset report are levels held until the far side answers"
 
 [[crossing]]
+scheme = "qualified"
+from = ["u_ingress*/align_valid_fe*", "u_ingress*/align_ptr_fe*"]
+reason = "the alignment record is captured at the clk_fe edge where the flush acknowledge falls and is read by the clk_core side only at the edge where that acknowledge's synchronizer output falls"
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["u_ingress*/ovf_toggle_q*"]
 reason = "each dropped word toggles a level that the clk_core side counts"
@@ -73,7 +78,7 @@ reason = "each dropped word toggles a level that the clk_core side counts"
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_cfg/chain_en*"]
-reason = "chain enables from the configuration registers, one bit into each chain's two-flop synchronizer in clk_fe; a change starts a FIFO flush that holds both writers off until the enables have settled"
+reason = "chain enables from the configuration registers, one bit into each chain's two-flop synchronizer in clk_fe; a change of a bit starts that chain's FIFO flush, which holds its writer off until the enable has settled"
 
 [[crossing]]
 scheme = "synchroniser"
