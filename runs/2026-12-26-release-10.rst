@@ -88,10 +88,36 @@ TT the same path has +236.7 ps.
 Not done
 --------
 
-- The spare stage and the sign-off of the release database (``signoff/bsr_spares.toml``) run
-  after this record's figures; their result is added below when it is in.
 - The last 8.3 ps were not repaired. A scripted ECO stage on the routed database (setup on
   these two endpoints, then hold again and a re-route) is the next step.
 - The release run's own gate-level mux figures: low pulse 0.4429 ns at SS and 0.4572 ns at FF
   at the mux output, 0.3927 and 0.4419 ns at ``clk_core_out``; switches from ``clk_sel`` 2.6 and
   3.16 source cycles at SS, 2.53 and 3.05 at FF; 0 samples lost and 30 reversals as specified.
+
+Spare stage
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - spare plan
+     - ``plan: 63 groups, 1134 cells, 2.00% of 56749 placed cells; worst register 18.98 um from a
+       whole group``; dont_touch set on 1,134 spares and ties; spare-check and
+       spare-check-broken passed
+   * - ``signoff run signoff/bsr_spares.toml --record``
+     - **SIGNOFF FAIL bsr_spares (not signed off): 27 passed; failed: crossings, slack** (verdict
+       at about 01:50 UTC)
+
+Frozen passed with 0 changes to ports, logic, placement and clock tree, and goals passed (1,134
+cells added against 1,152, 632 nets rerouted against 778). Setup at SS in func_a read -7.8 ps on
+the same two endpoints. Crossings failed because the release database's configuration lacked the
+entry of the ingress alignment record that the flow's configuration has:
+
+.. code-block:: text
+
+   fail unlisted/func_a: 16 crossings with no [[crossing]] entry: u_ingress0.align_ptr_fe[6] (clk_fe) to u_ingress0.align_core_q[6] (clk_a), u_ingress0.align_valid_fe (clk_fe) to u_ingress0.aligning_q (clk_a), ...
+
+Commit 3dba76e adds the entry to ``signoff/bsr_spares.toml``. Port skew on the release database
+is 15.0 ps at SS in func_a.

@@ -516,7 +516,8 @@ this file.
      - d22fd64
      - ``make signoff`` from an empty build folder: SIGNOFF FAIL bsr, 27 passed, failed slack
        (setup -8.3 ps at SS in func_a, 2 endpoints); port skew 15.1 ps; own clock report met skew
-       (61.5 ps) and insertion (316.5 ps)
+       (61.5 ps) and insertion (316.5 ps); spare stage 63 groups, SIGNOFF FAIL bsr_spares, 27
+       passed, failed crossings (entry missing from its configuration) and slack
      - -8.3
      - -0.011
      - +6.4 (FF)

@@ -87,9 +87,11 @@ only, and on the assumed macro power, so they are estimates. The cell area is 7,
 - **Release 1.4's layout.** Release run 10 fails sign-off on setup at SS in func_a by 8.3 ps on
   two endpoints of the rotator's phase accumulator (see above). The useful-skew stage of commit
   63cc232 is meant to repair them; its run and sign-off are still to come.
-- **Spare cells.** The spare stage and the sign-off of the release database
-  (`signoff/bsr_spares.toml`) of release run 10 run after the figures above; release run 8's
-  spare stage placed 57 groups (1,026 cells, worst register 18.98 um from a whole group).
+- **Spare cells.** The spare stage of release run 10 placed 63 groups (1,134 cells, worst
+  register 18.98 um from a whole group), and `spare-check` passed. The sign-off of that release
+  database (`signoff/bsr_spares.toml`) failed on the same setup miss (-7.8 ps) and on crossings,
+  because its configuration lacked the ingress alignment record's entry (added in commit
+  3dba76e); frozen and goals passed.
 - **Gate-level clk_core pulse (own check).** The low pulse is short of 0.47 ns without any switch,
   from the duty-cycle distortion of the OR3, the tree and clk_core_out's delay buffers against a
   limit 0.6 ps under half the clk_a period (three attempts in `runs/2026-12-23-clock-duty.rst`).
