@@ -103,25 +103,7 @@ $(BUILD)/5_route.sum: $(BUILD)/5_grt.odb FORCE
 $(BUILD)/5_eco.sum: $(BUILD)/5_route.odb FORCE
 	$(call stamp,$< $(STAGE_SCRIPTS) flow/eco.tcl flow/eco_route.tcl flow/eco.mk flow/eco_stage.mk $(CONSTRAINTS),$(ROUTE_SETTINGS) $(ECO_HOLD_MARGIN) $(ECO_MACRO_HOLD_UNCERTAINTY) $(ECO_SETUP_MARGIN) $(ECO_SLEW_MARGIN) $(ECO_MAX_WIRE_UM))
 
-# USEFUL SKEW
-# Launch registers clocked one buffer stage earlier on the routed database.
-# In release run 10 the fold flag of u_issue was clocked 38 ps after the top
-# bits of the rotator's phase accumulator that it feeds, and the path missed
-# setup at SS in func_a by 8.3 ps after both ECO passes. Clocked from the net
-# above its leaf (39 ps earlier at SS, 29 ps at FF), its worst paths out keep
-# 88 ps (SS) and 38 ps (FF) of hold before the move, and its paths in 262 ps
-# of setup at SS.
-export SKEW_EARLY = u_issue/e_fold$$_SDFF_PP0_
-
-$(BUILD)/5_skew.sum: $(BUILD)/5_eco.odb FORCE
-	$(call stamp,$< $(STAGE_SCRIPTS) flow/skew_eco.tcl flow/eco_route.tcl,$(ROUTE_SETTINGS) $(SKEW_EARLY))
-
-$(BUILD)/5_skew.odb: $(BUILD)/5_skew.sum
-	$(call run,$(OPENROAD) flow/skew_eco.tcl,5_skew_edit)
-	$(call run,SOURCE=5_skew_edit TARGET=5_skew $(OPENROAD) flow/eco_route.tcl,5_skew_route)
-	@grep -h '^skew eco\|^eco route' $(LOGS)/5_skew_edit.log $(LOGS)/5_skew_route.log
-
-$(BUILD)/6_final.sum: $(BUILD)/5_skew.odb FORCE
+$(BUILD)/6_final.sum: $(BUILD)/5_eco.odb FORCE
 	$(call stamp,$< $(STAGE_SCRIPTS) flow/final.tcl,$(FINAL_SETTINGS))
 
 $(BUILD)/6_gds.sum: $(BUILD)/6_final.def FORCE

@@ -576,7 +576,9 @@ These items stand open for release 1.4. The figures are those of release run 10 
      - -8.3 ps on ``u_rotator/act_p[47]`` and ``[46]``, -10.6 ps in all
      - The phase accumulator's carry chain from ``u_issue/e_fold`` takes 0.890 ns, and its
        capture register is clocked 38 ps before the launch register. The flow's ECO stage ended
-       at -3.5 ps on the routed database and could not repair it (run record Release run 10).
+       at -3.5 ps on the routed database and could not repair it (run record Release run 10). A
+       useful-skew stage on the routed database left -4.8 ps and a hold miss after its re-route
+       (run record Useful-skew stage).
    * - gate-level clk_core pulse
      - low pulse 0.4429 ns at SS and 0.4572 ns at FF at the mux output, 0.3927 and 0.4419 ns at
        clk_core_out, without a switch

@@ -1,6 +1,6 @@
 source flow/settings.tcl
 
-read_db $build/5_skew.odb
+read_db $build/5_eco.odb
 set block [ord::get_db_block]
 
 # FILL

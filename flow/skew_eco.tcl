@@ -2,7 +2,8 @@ source flow/settings.tcl
 
 # Useful skew on the routed database: each register in SKEW_EARLY is clocked
 # from the net above its leaf, one buffer stage earlier. The wires of the two
-# nets go, and eco_route.tcl routes the database again.
+# nets go, and eco_route.tcl routes the database again. Outside the build:
+# commit 63cc232 runs it as the stage 5_skew between 5_eco and 6_final.
 read_db $build/5_eco.odb
 set_parasitic_layers
 set block [ord::get_db_block]

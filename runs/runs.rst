@@ -525,3 +525,15 @@ this file.
      - 0, DRC pass
      - cells 7,566 um^2
      - ``2026-12-26-release-10.rst``
+   * - skew-stage
+     - 63cc232
+     - useful-skew stage on release run 10's routed database (``u_issue/e_fold`` one stage
+       earlier, full re-route); sign-off stopped after the slack check failed: setup -4.8 ps,
+       hold -5.2 ps in shift at FF
+     - -4.8
+     - -0.005
+     - -5.2 (shift FF)
+     - 0
+     - 0, DRC pass
+     - 
+     - ``2026-12-27-skew-stage.rst``

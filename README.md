@@ -41,10 +41,11 @@ top bits of the rotator's phase accumulator (`u_rotator/act_p[47]` and `[46]`) f
 of `u_issue`, whose capture register is clocked 38 ps before the launch register. Every other
 check passed: hold, slew, clocks (port skew 15.1 ps against 47.1 at SS in func_a), crossings,
 equivalence, rtl, gate simulation, mutants, coverage, DRC, LVS, power and IR. The flow's ECO
-stage ended at -3.5 ps on the routed database and could not repair the path (RSZ-0062). Commit
-63cc232 adds a useful-skew stage after it (`flow/skew_eco.tcl`, registers named by `SKEW_EARLY`
-in the Makefile), which clocks `u_issue/e_fold` from the net above its leaf, 39 ps earlier at
-SS, and routes the database again. Its layout has not been signed off yet.
+stage ended at -3.5 ps on the routed database and could not repair the path (RSZ-0062). A
+useful-skew stage that clocked `u_issue/e_fold` one buffer stage earlier and routed the database
+again (commit 63cc232, `flow/skew_eco.tcl`, now outside the build) left -4.8 ps of setup on
+another path into the same bit and broke hold in shift at FF by 5.2 ps after the full re-route
+(record `runs/2026-12-27-skew-stage.rst`), so `make signoff` builds release run 10's layout.
 
 The port skew that failed release runs 7 and 8 (56.8 ps in run 8) is met. The 128 prior-data
 output registers of `u_ctx` lie on several sides of the profile SRAMs, so any tree below one
@@ -85,8 +86,9 @@ only, and on the assumed macro power, so they are estimates. The cell area is 7,
 ## What is open
 
 - **Release 1.4's layout.** Release run 10 fails sign-off on setup at SS in func_a by 8.3 ps on
-  two endpoints of the rotator's phase accumulator (see above). The useful-skew stage of commit
-  63cc232 is meant to repair them; its run and sign-off are still to come.
+  two endpoints of the rotator's phase accumulator (see above). One repair has been tried, the
+  useful-skew stage of commit 63cc232; its full re-route moved other paths by a few ps. A repair
+  that keeps the wires, or one followed by setup and hold sessions, is still to come.
 - **Spare cells.** The spare stage of release run 10 placed 63 groups (1,134 cells, worst
   register 18.98 um from a whole group), and `spare-check` passed. The sign-off of that release
   database (`signoff/bsr_spares.toml`) failed on the same setup miss (-7.8 ps) and on crossings,
@@ -133,7 +135,8 @@ only, and on the assumed macro power, so they are estimates. The cell area is 7,
 Release run 5 rebuilt all four from an empty build folder with one `make signoff` of ea8f776.
 Their ECO make files, patches and configurations (`flow/eco1.mk`, `flow/eco2.mk`, `eco/`,
 `signoff/bsr_eco1.toml`, `signoff/bsr_eco2.toml`) stay in the tree, outside the build and CI, and
-run at commit 9724457, where `make signoff` rebuilds releases 1.0 to 1.3. The history of the
+run at commit 9724457, where `make signoff` rebuilds releases 1.0 to 1.3. The useful-skew stage
+`flow/skew_eco.tcl` stays outside the build too and runs at commit 63cc232. The history of the
 closure fixes is in the run records (`runs/runs.rst` lists them all).
 
 ## Using it
@@ -146,7 +149,7 @@ ASAP7 kit under `$FLOW_HOME/platforms/asap7`. Python 3 with NumPy runs the model
 |---|---|
 | `make test` | the CI test: sign-off of lock, design, bench, mutants and coverage, a read of the spare configuration, the flow through placement with the floorplan check, `signoff run --early` on the placed database, the four-state check, `ovf-sat` and `ovf-status` |
 | `make vectors` | regenerates `tests/cases/` from the model |
-| `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make final`, `make gds` | the flow stages, each saving a database under `build/bsr/`; `eco` repairs hold, slew and setup on the extracted routed database in two passes, each ending in a re-route, the second with hold repaired again after the slow session; `final` first runs the useful-skew stage (`5_skew.odb`) |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make final`, `make gds` | the flow stages, each saving a database under `build/bsr/`; `eco` repairs hold, slew and setup on the extracted routed database in two passes, each ending in a re-route, the second with hold repaired again after the slow session |
 | `make spares`, `make signoff-spares`, `make spares-picture` | the spare groups on the flow's final database into `build/spares/` (the release database), their sign-off with `signoff/bsr_spares.toml` and the own checks, and the layout picture with the groups drawn |
 | `make signoff` | everything from a clean checkout to GDS, then `signoff run --record` on the flow's database and, beside it in three groups, every own check below, then `signoff-spares`; each failure is listed at the end |
 | `make spare-check`, `make spare-check-broken` | own check of the spares on the final database (every register within 20 um of a whole group, inputs tied, outputs open, no spare on a chain, dont_touch set), and its run on a copy without the west third's groups, which must fail |
