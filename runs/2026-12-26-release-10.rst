@@ -88,8 +88,8 @@ TT the same path has +236.7 ps.
 Not done
 --------
 
-- The last 8.3 ps were not repaired. A scripted ECO stage on the routed database (setup on
-  these two endpoints, then hold again and a re-route) is the next step.
+- The last 8.3 ps were not repaired here. A useful-skew stage on this run's routed database is
+  in run record Useful-skew stage.
 - The release run's own gate-level mux figures: low pulse 0.4429 ns at SS and 0.4572 ns at FF
   at the mux output, 0.3927 and 0.4419 ns at ``clk_core_out``; switches from ``clk_sel`` 2.6 and
   3.16 source cycles at SS, 2.53 and 3.05 at FF; 0 samples lost and 30 reversals as specified.
