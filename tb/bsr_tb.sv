@@ -3122,6 +3122,127 @@ module bsr_tb;
     wr(REG_TIME_CFG, 32'h0000_0604);
   endtask
 
+  // Words of a complex tone, the same on both chains: amplitude TONE_LEVEL, offset
+  // TONE_CYCLES cycles per sample, phase carried from word to word.
+  localparam real TONE_LEVEL = 1500.0;
+  real tone_phase = 0.0;
+
+  task automatic en_send_tone(input int words, input real cycles);
+    logic [95:0] d;
+    int i_value;
+    int q_value;
+    repeat (words) begin
+      for (int k = 0; k < 4; k++) begin
+        i_value = $rtoi($floor(TONE_LEVEL * $cos(6.283185307179586 * tone_phase) + 0.5));
+        q_value = $rtoi($floor(TONE_LEVEL * $sin(6.283185307179586 * tone_phase) + 0.5));
+        d[24 * k +: 24] = {12'(q_value), 12'(i_value)};
+        tone_phase += cycles;
+        if (tone_phase >= 1.0)
+          tone_phase -= 1.0;
+        if (tone_phase < 0.0)
+          tone_phase += 1.0;
+      end
+      wait (fe_queue.size() < 2);
+      fe_queue.push_back({d, d});
+      fe_meta_queue.push_back(0);
+    end
+  endtask
+
+  // Each chain's frequency estimate comes from its own samples and tags
+  // (specification, Estimates and Folds). One chain runs alone from a core reset, the
+  // other disabled, on a tone at FFT bin 37 with an offset of +0.1/N cycles per sample
+  // (the bin turns the phase 2.6 times over the CP, so that the 2-bit codes average);
+  // its first full symbol (tag 1 to tag 2, N = 1024, CP_LEN 72, 1120 samples) gives a CP
+  // angle of about +0.1 turn, so ferr = theta >>> 2 is about +1638 times the detector
+  // gain g.
+  // Its fold goes to the outgoing state 1, which then holds FI = -(ferr >>> 6) and
+  // FQ = FI - (ferr >>> 4), both negative. The run is repeated for the other chain on
+  // the same words and tag times, and both chains must leave the same entry.
+  task automatic frequency_one_chain();
+    logic [23:0] fq [2];
+    logic [23:0] fi [2];
+    logic [15:0] mu;
+    logic [23:0] ti;
+    int ferr;
+    int fi_value;
+    int fq_value;
+    monitor_mode = MODE_COUNT;
+    pair_free = 1'b1;
+    wr(REG_FFT_CFG, (32'd72 << 16) | 32'd0);
+    wr(REG_FREQ_CFG, 32'h0000_0604);
+    wr(REG_CP_THRESH, 32'h0000_0400);
+    for (int c = 0; c < 2; c++) begin
+      en_state(1, 16'h1000);
+      en_state(2, 16'h1000);
+      en_schedule(2, 1, 2, 0, 0);
+      en_restart(c == 0 ? 32'h0000_0015 : 32'h0000_0025);
+      tone_phase = 0.0;
+      en_strobe();
+      en_send_tone(280, 37.1 / 1024.0);
+      en_strobe();
+      en_send_tone(40, 37.1 / 1024.0);
+      drain(60);
+      ctx_loop(c, 1, fq[c], fi[c], mu, ti);
+      fi_value = int'($signed(fi[c]));
+      fq_value = int'($signed(fq[c]));
+      ferr = 16 * (fi_value - fq_value);
+      $display("CHECK frequency fold of chain %0d alone: state 1 entry FI %0d FQ %0d (ferr about %0d)",
+               c, fi_value, fq_value, ferr);
+      // g from 0.5 to 1.3: ferr from 819 to 2129, FI from -34 to -12, FI - FQ from 51 to 133
+      if (!(fi_value >= -34 && fi_value <= -12 && fi_value - fq_value >= 51 && fi_value - fq_value <= 133))
+        fail($sformatf("chain %0d alone on a tone at bin 37 + 0.1: state 1 entry FI %0d FQ %0d, expected FI -34 to -12 and FI - FQ 51 to 133",
+                       c, fi_value, fq_value));
+    end
+    if (fi[0] !== fi[1] || fq[0] !== fq[1])
+      fail($sformatf("frequency fold of one chain alone: chain 0 FI %0d FQ %0d, chain 1 FI %0d FQ %0d on the same words",
+                     $signed(fi[0]), $signed(fq[0]), $signed(fi[1]), $signed(fq[1])));
+  endtask
+
+  // The symbol in which a chain is enabled again gives no frequency estimate for
+  // that chain (specification, Estimates), on a signal whose CP angle is not 0. Both
+  // chains get the tone of frequency_one_chain. Chain 1 runs the whole of symbol 1
+  // and is disabled just before tag 2, enabled again 20 words into symbol 2 and
+  // then gets 1200 more samples; symbol 3 starts with a swap, so the fold after tag 3
+  // would go to the outgoing state 2. Chain 1's state 2 entry must keep its loaded
+  // FQ and FI (0), while chain 0's state 2 entry, folded from the same samples, shows
+  // that symbol 2 had an angle (FI -34 to -12, as in frequency_one_chain).
+  task automatic frequency_after_reenable();
+    logic [23:0] fq [2];
+    logic [23:0] fi [2];
+    logic [15:0] mu;
+    logic [23:0] ti;
+    int fi_value;
+    monitor_mode = MODE_COUNT;
+    pair_free = 1'b1;
+    en_state(1, 16'h1000);
+    en_state(2, 16'h1000);
+    en_state(3, 16'h1000);
+    en_schedule(3, 1, 2, 3, 0);
+    en_restart(32'h0000_0035);
+    tone_phase = 0.0;
+    en_strobe();
+    en_send_tone(290, 37.1 / 1024.0);
+    wr(REG_CTRL, 32'h0000_0015);
+    en_send_tone(10, 37.1 / 1024.0);
+    en_strobe();
+    en_send_tone(20, 37.1 / 1024.0);
+    wr(REG_CTRL, 32'h0000_0035);
+    en_send_tone(300, 37.1 / 1024.0);
+    en_strobe();
+    en_send_tone(40, 37.1 / 1024.0);
+    drain(60);
+    for (int c = 0; c < 2; c++)
+      ctx_loop(c, 2, fq[c], fi[c], mu, ti);
+    fi_value = int'($signed(fi[0]));
+    $display("CHECK frequency after a chain is enabled again: state 2 entry chain 0 FI %0d FQ %0d, chain 1 FI %0d FQ %0d",
+             fi_value, $signed(fq[0]), $signed(fi[1]), $signed(fq[1]));
+    if (!(fi_value >= -34 && fi_value <= -12))
+      fail($sformatf("chain 0 on a tone at bin 37 + 0.1: state 2 entry FI %0d, expected -34 to -12", fi_value));
+    if (fi[1] != 0 || fq[1] != 0)
+      fail($sformatf("chain 1 enabled again in symbol 2: state 2 entry FI %0d FQ %0d, expected both as loaded (0)",
+                     $signed(fi[1]), $signed(fq[1])));
+  endtask
+
   // A chain disabled while its fold is in flight writes back the
   // whole fold or none of it (interface specification, Symbol strobe). Junk in a
   // reserved word shows that the write-back took place.
@@ -3282,6 +3403,8 @@ module bsr_tb;
     enable_toggles_other_chain(40);
     enable_during_other_flush();
     estimates_after_reenable();
+    frequency_one_chain();
+    frequency_after_reenable();
     disable_during_fold(1, 4, 15, 1);
     disable_during_fold(0, 4, 15, 1);
     pair_free = 1'b0;
