@@ -583,3 +583,15 @@ this file.
      - 0, DRC pass
      - cells 7,486 um^2
      - ``2026-12-27-release-13.rst``
+   * - bench-frequency
+     - 24a2455
+     - RTL only: two frequency-fold scenarios on a tone; both failed on the estimator fault at
+       line 470 and passed on the RTL; bench 18 of 18, mutants 27 of 30 and 18 of 20, coverage
+       passed
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``2026-12-27-bench-frequency.rst``

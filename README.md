@@ -100,8 +100,10 @@ only, and on the assumed macro power, so they are estimates. The cell area is 7,
 - **Chain enables.** Up to eight AGC deltas of a chain disabled across a swap are dropped. The
   pairing of a chain enabled again rests on a margin of at least four clk_core cycles between
   the record of the other chain's write index and that chain's first read of it (4:1 clock ratio
-  in func_b); no circuit checks it. The frequency half of the re-enable and fold scenarios is not exercised,
-  because their symbols are shorter than N + CP_LEN. A chain enabled again within 16 clk_core
+  in func_b); no circuit checks it. The frequency half of the fold scenarios is not exercised,
+  because their symbols are shorter than N + CP_LEN; that of a re-enable is exercised for chain 1
+  only, and each chain's frequency fold alone, on one tone at N = 1024 (record
+  `runs/2026-12-27-bench-frequency.rst`). A chain enabled again within 16 clk_core
   cycles of its disable, before its write-back, is not exercised either; the interface rule for
   it comes from reading the RTL.
 - **Clock unit.** `clk_sel` must not change again until `clk_sel_ack` equals it (a withdrawn
