@@ -595,3 +595,15 @@ this file.
      - 
      - 
      - ``2026-12-27-bench-frequency.rst``
+   * - release-14
+     - 24a2455
+     - ``make signoff`` from an empty build folder (bench with the frequency scenarios): SIGNOFF
+       PASS bsr, 28 passed, and SIGNOFF PASS bsr_spares, 29 passed; sign-off figures the same as
+       release-13's; gatesim 24 of 24
+     - +30.1
+     - 0
+     - +8.0 (FF)
+     - 0
+     - 0, DRC pass
+     - cells 7,486 um^2
+     - ``2026-12-27-release-14.rst``

@@ -41,6 +41,9 @@ register 18.98 um from a whole group), `spare-check` passed, and the sign-off of
 database (`signoff/bsr_spares.toml`) ended **SIGNOFF PASS bsr_spares: 29 passed**. **Release 1.4 is declared at commit
 e57c738** (main merged it as b8ddb3f). The own row of `signoff/pending`, the gate-level
 clk_core pulse, stays open as in every release.
+Release run 14, one `make signoff` of commit 24a2455 (the bench with two frequency scenarios
+added; RTL, constraints and flow unchanged), ended in both verdicts again with every sign-off
+figure the same and gate simulation 24 of 24 (record `runs/2026-12-27-release-14.rst`).
 
 Two changes of this run are for timing alone and keep the function. The rotator's fold select
 picks between two finished phase sums instead of choosing an adder operand (commit 8b6a6d6),
@@ -114,7 +117,7 @@ only, and on the assumed macro power, so they are estimates. The cell area is 7,
 - **Timing loop test.** The bench checks the direction of the pull for a ±0.35-sample offset at
   8 taps in func_a, not its size or convergence.
 - **The sign-off bench is at its limit of 12 runs**; the new scenarios went into existing runs,
-  which took 76 s together in release run 13's sign-off against the 40 s aim, and sign-off notes
+  which took 76 s together in release run 13's sign-off and 62 s in release run 14's, against the 40 s aim, and sign-off notes
   that this slows gate simulation and mutants.
 
 ## Earlier releases
